@@ -1,0 +1,299 @@
+Marocain-MCG specification
+==========================
+
+Marocain-MCG is the match candidate generator of one compression engine in
+the SSD controller. It takes the byte stream of 4 KB blocks, looks up earlier
+positions of the same block that may repeat the bytes at each position,
+measures how far each repeat goes, and sends one 64-bit record per position to
+the sequence encoder. It runs one position per cycle on ``clk_core`` at
+1.0 GHz, which is 1.0 GB/s, whatever the conflict rate in its hash tables. The
+block also carries the controller's 528-bit write bus across its slot and
+holds the engine's node of the register ring.
+
+The level is ``mcg`` (top module ``mcg``), flat, in ASAP7. Ports, registers
+and the record format are in the interface description (doc/interface.rst);
+this document says how the block works, and gives every rule that the
+reference model and the RTL must agree on bit for bit.
+
+Parameters
+----------
+
+============================  ======  ============================================
+Name                          Value   Meaning
+============================  ======  ============================================
+``COMPARE_BYTES`` (W)         32      compare window, 16 to 32 allowed
+``QUEUE_DEPTH``               4       insert queue entries per bank
+``FIFO_DEPTH``                16      output FIFO records
+``FORCE_SLOTS``               16      slots a line write may wait
+``BUFFER_BYTES``              56      bytes held ahead of the next position
+============================  ======  ============================================
+
+Positions and slots
+-------------------
+
+A block is 4096 bytes, sent as 512 beats of eight bytes. Byte ``k`` of a beat
+is ``in_data[8k+7:8k]``, so beat ``b`` holds bytes ``8b`` to ``8b+7``. Position
+``x`` (0 to 4095) is the byte offset in the block. A position enters the
+pipeline at P0 once its window is held and the output FIFO has a credit, and
+then moves one stage a cycle to P12 without ever stalling.
+
+Every change of table state (grants, bank writes, queue entries, drops, valid
+bits) happens in the *table slot* of a position, which is the cycle in which
+that position is at P2. Every change of history state (line writes, forced
+writes) happens in the *history slot* of a position, the cycle in which it is
+at P8. A cycle with no position at P2 changes no table state, and a cycle with
+no position at P8 changes no history state. All rules below are stated in
+positions, so the records depend on the byte stream alone. Gaps in
+``in_valid``, low ``rec_ready`` and the phase of ``clk_ring`` change only when
+records leave, never what they hold.
+
+Window and input
+----------------
+
+Position ``x`` has a window of ``W_x`` bytes, ``x`` to ``x+W_x-1``. The beat
+that completes it is ``c(x)``::
+
+    n(x) = (x + W - 1) >> 3                 normal rule
+    t(x) = 511 - floor((4095 - x) / 10)      tail rule
+    c(x) = min(n(x), t(x))
+    W_x  = min(W, 8*c(x) + 8 - x)
+
+In mid-block ``c(x) = n(x)`` and the window is W bytes, so each beat completes
+eight windows. Near the end of a block the tail rule takes over and shortens
+the windows so that no beat completes more than ten. For W = 32 the switch
+comes at position 3906 and position 4095 has a one-byte window. A shortened
+window of ``W_x`` bytes is about a fifth of the distance to the block end, so
+a long match near the end is cut and the encoder chains the records that
+follow.
+
+The window unit keeps the incoming bytes in four 32-byte *line registers*,
+line ``L`` of the block (bytes ``32L`` to ``32L+31``) in register ``L mod 4``.
+Let ``X`` be the next position to admit and ``N`` the number of beats taken in
+its block (counting on into the next block, since blocks follow each other
+without a gap in the line numbering). Then:
+
+* ``in_ready`` is high when the unit holds a configuration received since its
+  reset, no block is being dropped after a framing error, the bytes taken stay
+  within ``X + 56`` after this beat (``8N + 8 <= X + 56``), and either the beat
+  is one of a block's first ``c(0)`` beats (which complete no window) or it is
+  needed by the next position but one, ``N <= c(X+1)``.
+* Position ``X`` is admitted in a cycle when beat ``c(X)`` was taken in an
+  earlier cycle and a FIFO credit is free.
+
+So a beat arrives at most one cycle before it is needed, and the last of the
+ten positions that a tail beat completes is admitted ten cycles after the beat.
+
+A block starts only while the newest configuration has the engine enabled. A
+beat with ``in_last`` before beat 511 ends the block early. The positions whose
+windows are complete have already been admitted and keep their records; the
+rest of the block gives no records, and the framing error counter counts one.
+The unit then takes no beat until the pipeline is empty, and the next beat is
+beat 0 of a new block. ``in_last`` missing on beat 511 is not an error that we
+can see, so the next beat simply starts the next block.
+
+Hashing (P1)
+------------
+
+There are three tables, t = 0, 1 and 2, hashing the first 4, 5 and 8 bytes of
+the window (length ``len_t``). A table is *active* for position ``x`` when
+``W_x >= len_t``. An inactive table neither looks up nor inserts.
+
+With ``b_i`` the byte at ``x+i``, each byte gives a 24-bit word made of three
+copies of itself with two masks, rotated left by an amount that depends on the
+table and the byte index, and the hash is their exclusive or::
+
+    word_i  = {b_i, b_i ^ 8'hA5, b_i ^ 8'h3C}
+    h_t     = XOR over i < len_t of rotl24(word_i, (7*i + 11*t) mod 24)
+    bank_t  = (h_t[23:16] * 6) >> 8                     0 to 5
+    row_t   = h_t[6:0]          for t = 0               0 to 127
+            = 128 + h_t[5:0]    for t = 1               128 to 191
+            = 192 + h_t[5:0]    for t = 2               192 to 255
+    tag_t   = h_t[11:8]
+
+The hash is exclusive-or only, so P1 is a short tree of XOR gates and the
+bank index needs one small multiplier.
+
+Tables (P2 to P4)
+-----------------
+
+Each of the six banks is one 256x64 macro. A word is a *bucket* of four
+16-bit entries, entry ``k`` in bits ``16k+15:16k``, newest in entry 0. An entry
+is ``{tag[3:0], position[11:0]}``. The empty entry is ``16'hFFFF``; position
+4095 is never inserted (no table is active there), so it can't be mistaken for
+a real one. Each bank word also has a valid bit in registers.
+
+A bucket is read through *views*, lists of entries newest first. ``first4(v)``
+is the first four entries of a view, padded with empty entries.
+
+**Table slot of position x.** The steps happen in this order:
+
+1. If ``x`` is a block's first position, every valid bit is cleared, every
+   queue is emptied and every staged insert is discarded.
+2. Per bank, the lookups of ``x`` that map to it compete. Table 2 wins over
+   table 1, which wins over table 0. The winner reads its row; each loser is a
+   *dropped lookup*. A bank with no lookup gives its slot to the head of its
+   queue: a head that holds a full bucket is written and leaves the queue, a
+   head that holds only new entries reads its row instead (a *fill read*). A
+   head filled in the slot before this one can't be written yet, since its
+   data is still arriving, and the bank is then idle.
+3. The staged inserts of position ``x-3`` join their queues, table 2 first,
+   if ``x-3`` is in the same block as ``x``. An insert to a row that already
+   has an entry in the queue merges into it. Otherwise it takes a free entry,
+   or is a *dropped insert* when the queue is full after this slot's write.
+
+Rows never share an entry, and a queue holds at most one entry for a row.
+An entry holds either a full bucket, or a list of one to four new entries
+(newest first) whose bucket has not been read. After its fill read a list
+entry becomes full with ``first4(list ++ word)``, where the word counts as
+empty if its valid bit was clear. A write sets the word's valid bit.
+
+**Inserts.** At P4, position ``x`` makes one insert per active table, entry
+``e = {tag_t, x}``. If its lookup won, the insert carries the full bucket
+``first4([e] ++ bucket(x,t))``. If its lookup was dropped, it carries the list
+``[e]``. Merging an insert into entry ``q``:
+
+* a full insert replaces ``q`` with its bucket (which already holds all that
+  ``q`` held, see below);
+* a list insert puts ``e`` in front of ``q``'s list, or in front of ``q``'s
+  bucket keeping four, and ``q`` keeps its kind.
+
+**Lookups.** The bucket that position ``x`` sees in table ``t`` is
+``first4(view)`` of the newest of these sources for its bank and row, taken in
+this order, where a list source adds its entries and goes on to the next
+source and a full source ends the view:
+
+1. the insert of ``x-1`` (same block only),
+2. the insert of ``x-2`` (same block only),
+3. the queue entry for the row as it stands after the slot of ``x``,
+4. the macro word as read in the slot of ``x``, if its valid bit is set.
+
+Inserts of ``x-1`` and ``x-2`` are seen whether or not they will be dropped
+later, and older inserts only if they joined a queue. A full insert from
+``x-1`` is newer than everything the queue or macro holds, so the view stops
+there. The hits of table ``t`` are the bucket entries whose tag equals
+``tag_t``, in bucket order; the empty entry never hits.
+
+Merge (P5, P6)
+--------------
+
+The hits become offsets ``o = x - position``. They are taken in a fixed order:
+table 2, then 1, then 0, each in bucket order. An offset equal to an earlier
+one is dropped, and the first four that remain go to lanes 0 to 3.
+
+Verify (P7 to P10)
+------------------
+
+Each lane holds its own copy of the block's history in two 64x256 macros,
+even lines in one and odd lines in the other, line ``L`` in row ``L >> 1`` of
+macro ``L & 1``. A candidate at offset ``o`` compares the source bytes
+starting at ``s = x - o`` with the window of ``x``, over ``W_x`` bytes. The
+source spans lines ``L0 = s >> 5`` and ``L0 + 1``.
+
+**Line writes.** Lines 0 to 126 of a block are written into every lane. Line
+``L`` becomes *due* at position ``32L + 32``. Each lane writes its due line in
+the first history slot, from that position on, in which the lane does not read
+the macro that holds the line. If the lane reads that macro in every slot up to
+position ``32L + 47`` (16 slots), the write is forced in that slot, and that
+lane's candidate of position ``32L + 47`` is given length 0 and counted as a
+*verify drop*. Line 127 is never written, since only its own block reads it
+and the line registers hold it until then.
+
+**Sources.** In the history slot of ``x`` a lane takes a line from its macro
+when the lane has already written it, and from the line registers otherwise.
+A line that is written in this very slot is not read by that lane, so the
+choice never depends on timing. Bytes at or past ``x`` (a candidate with
+``o < W_x``) lie in the line registers, so overlapping matches need no special
+case. The window of ``x`` itself is also aligned from the line registers.
+
+The line registers hold each line long enough. Line ``L`` is needed until
+position ``32L + 47`` has left P9, and its register is refilled by line
+``L + 4``, whose first beat can arrive only once ``X >= 32L + 80`` by the
+buffer rule. No position older than ``X - 13`` is in the pipeline.
+
+**Length.** The match length is the number of leading bytes ``i < W_x`` for
+which the source byte equals the window byte. A lane with no candidate, or
+with a forced write, reports length 0.
+
+Rank and record (P11, P12)
+--------------------------
+
+A lane's candidate is eligible when its length is at least ``min_match``.
+Its score is ``8 * length - offset_cost * bits(o)``, where ``bits(o)`` is the
+bit length of the offset (1 to 12). The best score wins, the lower lane on a
+tie. With no eligible candidate the record is a literal. The record goes into
+the output FIFO at the end of P12 and leaves on ``rec_data``.
+
+``min_match`` and ``offset_cost`` come from the configuration that was active
+when the position's block started.
+
+Latency and throughput
+----------------------
+
+A position is admitted at P0 at the latest ten cycles after the beat that
+completes its window, runs P0 to P12 in 13 cycles, and is presented on
+``rec_data`` one cycle after P12. So with ``rec_ready`` high the record is
+taken at most 23 cycles after that beat, against the limit of 24. We count a
+beat at its transfer cycle and a record at its transfer cycle.
+
+The FIFO gives credits for its 16 places. Thirteen positions can be in flight,
+so a FIFO of 16 covers the pipeline and the one-cycle return of a credit, and
+a full rate of one record a cycle continues as long as ``rec_ready`` stays
+high. Between blocks the first beats of the next block arrive while the last
+ten positions of the old block are admitted, so a run of back-to-back blocks
+loses no cycle.
+
+Configuration and status
+------------------------
+
+The configuration (engine enable, ``min_match``, ``offset_cost``) lives in the
+ring node on ``clk_ring``. It crosses to the core by a four-phase request and
+acknowledge handshake, with the data held still while the request is high. The
+ring side sends the whole configuration whenever it has been written, after a
+ring reset, and whenever it sees the core's *configuration needed* level. The
+core sets that level in reset and clears it when a configuration arrives, so a
+core reset of any length is followed by a new configuration. A received
+configuration is held as *pending* and becomes *active* when the next block's
+first position is admitted.
+
+The core counts positions, records, dropped lookups, dropped inserts, verify
+drops, framing errors and blocks, 32 bits each. The counters pass the clamps
+into snapshot registers on the always-on supply, clocked by ``clk_core``,
+which load only while the clamps are open and clear while the core is in
+reset. The ring node keeps its own copy, refreshed by a second four-phase
+handshake that it runs continuously. A ring read is answered from that copy
+and never waits on the core.
+
+Clocks, resets and isolation
+----------------------------
+
+================  =======  ==============  =====================================
+Clock             Period   Supply          Notes
+================  =======  ==============  =====================================
+``clk_core``      1.0 ns   VDD, VDD_CMP    root gate on VDD for the VDD_CMP
+                                           branch, gates per table and lane
+``clk_ring``      4.0 ns   VDD             asynchronous to ``clk_core``
+scan shift        10 ns    both            same clock ports
+================  =======  ==============  =====================================
+
+All flops reset synchronously, since no ASAP7 scan flop has an asynchronous
+reset. ``cmp_iso_en`` and ``cmp_rst_n`` are each captured in one VDD flop on
+``clk_core``, and nothing else reads the pins. The isolation register
+disables the root clock gate and closes the clamps in the same cycle, so the
+clamps are open in exactly the cycles at whose end the core is clocked. The
+reset register resets the VDD_CMP logic and also closes the clamps. In shift
+mode ``scan_en`` holds the scan output clamps open, so that shifted values in
+the two registers can't cut the VDD_CMP chains off.
+
+A VDD flop remembers whether the west port is in the middle of a block: it is
+set by a beat taken without ``in_last``, cleared by a beat with ``in_last``,
+and cleared by isolation. After a core reset the window unit drops beats up
+to and including the next ``in_last`` when that flop is set, so a reset in
+mid-block resumes at the next block, while a power-up after a clean stop keeps
+its first block.
+
+Power-down: stop at a block end, assert ``cmp_rst_n``, then ``cmp_iso_en``,
+then switch VDD_CMP off. Power-up: switch on with both asserted, release
+``cmp_iso_en``, hold reset for at least four cycles, then release it.
+
+``ring_rst_n`` resets the ring node on ``clk_ring``. While it is low the node
+passes no flit. The write bus has no reset.

@@ -1,0 +1,58 @@
+// Shared sizes and pipeline types of the match candidate generator
+package mcg_pkg;
+
+  // Compare window in bytes, 16 to 32
+  parameter int COMPARE_BYTES = 32;
+
+  parameter int TABLES = 3;
+  parameter int BANKS = 6;
+  parameter int LANES = 4;
+  parameter int QUEUE_DEPTH = 4;
+  parameter int FIFO_DEPTH = 16;
+  parameter int FORCE_SLOTS = 16;
+  parameter int BUFFER_BYTES = 56;
+  parameter int WBUS_BITS = 528;
+  parameter int FLIT_BITS = 46;
+  parameter int SCAN_CHAINS = 16;
+  parameter int COUNTERS = 7;
+
+  // Table entry: {tag, position}; all ones is the empty entry
+  parameter logic [15:0] EMPTY_ENTRY = 16'hFFFF;
+
+  // Position information carried down the pipeline
+  typedef struct packed {
+    logic        first;
+    logic        last;
+    logic [2:0]  block;
+    logic [11:0] position;
+    logic [5:0]  length;
+    logic [7:0]  literal;
+  } position_t;
+
+  // Per-table lookup request from the hash stage
+  typedef struct packed {
+    logic       active;
+    logic [2:0] bank;
+    logic [7:0] row;
+    logic [3:0] tag;
+  } lookup_t;
+
+  // Core configuration, as held in the ring node
+  typedef struct packed {
+    logic [3:0] offset_cost;
+    logic [5:0] min_match;
+    logic       enable;
+  } config_t;
+
+  // Counter order in the status crossing and the register map
+  typedef enum int {
+    COUNT_POSITIONS = 0,
+    COUNT_RECORDS = 1,
+    COUNT_LOOKUP_DROPS = 2,
+    COUNT_INSERT_DROPS = 3,
+    COUNT_VERIFY_DROPS = 4,
+    COUNT_FRAMING = 5,
+    COUNT_BLOCKS = 6
+  } counter_index_t;
+
+endpackage
