@@ -217,7 +217,8 @@ with a forced write, reports length 0.
 Rank and record (P11, P12)
 --------------------------
 
-A lane's candidate is eligible when its length is at least ``min_match``.
+A lane's candidate is eligible when its length is at least ``min_match`` and
+at least 1.
 Its score is ``8 * length - offset_cost * bits(o)``, where ``bits(o)`` is the
 bit length of the offset (1 to 12). The best score wins, the lower lane on a
 tie. With no eligible candidate the record is a literal. The record goes into
