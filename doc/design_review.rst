@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work by
+reviewers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through it and reported the faults they could
+show. The plan was then fixed, and the specification follows the fixed plan.
+A second reading of the plan later raised five more cases (R2-1 to R2-5).
+
+Each row gives the failing case, its severity, what we changed, and the bench
+run (``bench:`` with the run's plusargs name) or flow run that shows it fixed.
+Runs and their figures are in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - Period-1 text with two tables on one bank. One lookup loses every
+       position, and its insert was dropped with it although the queue had
+       room, so about one insert in six was lost in random text.
+     - Every insert is queued. One whose lookup lost carries only its entry,
+       and the queue reads the bucket in a free slot before writing it.
+     - bench: ``conflict`` (insert drops against the model's count)
+   * - DR-2
+     - serious
+     - Six equal bytes. The insert of p+1 merged into p's entry while that
+       entry was being written and vanished. With period 2, a write between
+       p's read and p's bucket stage was missed, losing every other insert.
+     - A written entry leaves the queue before the slot's joins. A lookup
+       sees the inserts of the two previous positions, the queue entry after
+       its own slot and the macro word, newest first.
+     - bench: ``periods`` (periods 1, 2, 3 and 8, record by record)
+   * - DR-3
+     - serious
+     - The same bytes gave different records with a gap in ``in_valid`` or a
+       low ``rec_ready``, because queue entries and line writes followed
+       cycles.
+     - Table state changes in table slots and history state in history
+       slots, both defined by positions. An insert of x joins in the slot of
+       x+3.
+     - bench: ``gaps`` (random gaps and stalls, records equal to the gap-free
+       run)
+   * - DR-4
+     - serious
+     - The last beat of a block completes W+7 windows, so position 4095's
+       record came about 52 cycles after that beat, against 24.
+     - The tail rule shortens windows so that no beat completes more than
+       ten. The bound holds for every position.
+     - bench: ``workload`` (``max_latency_cycles`` over every position)
+   * - DR-5
+     - minor
+     - Back-to-back blocks lost two cycles each at the block boundary.
+     - A new block's first beats, which complete no window, are taken as
+       soon as there is room.
+     - bench: ``workload`` (``positions_per_cycle`` over four blocks)
+   * - DR-6
+     - serious
+     - Clamps driven straight from ``cmp_iso_en`` and ``cmp_rst_n`` left
+       -30 to 70 ps on pin-to-port paths after both budgets.
+     - Both pins are captured in one VDD flop each at the north edge, and only
+       those flops drive the clamps, the root gate and the core reset.
+     - flow: func setup at SS on those paths
+   * - DR-7
+     - serious
+     - Isolation raised with records in the FIFO. The clamps closed a cycle
+       before the core clock stopped, so a record was popped unseen and
+       another was taken twice on release.
+     - One isolation register drives both the clamps and the root clock gate,
+       so the clamps are open in exactly the cycles at whose end the core is
+       clocked.
+     - bench: ``isolation``
+   * - DR-8
+     - serious
+     - After a core reset alone the core ran on reset values while ring reads
+       showed the programmed ones, and an enable reset to 0 left ``in_ready``
+       low for good.
+     - The core asks for its configuration with a level after every reset,
+       and the ring node sends the whole configuration again. ``in_ready``
+       stays low until a configuration has arrived.
+     - bench: ``core_reset`` and ``ring_reset``
+   * - DR-9
+     - minor
+     - A snapshot in flight at isolation captured clamped counters.
+     - Snapshots sit in VDD registers on ``clk_core`` that load only while
+       the clamps are open.
+     - bench: ``isolation`` (counter read while isolated)
+   * - DR-10
+     - minor
+     - A configuration written in mid-block took effect at a position that
+       depended on the clock phase.
+     - A configuration takes effect at the next block's first position.
+     - bench: ``config_change``
+   * - DR-11
+     - minor
+     - In shift mode a low ``cmp_rst_n`` would clamp the core's scan outputs,
+       and the root gate's register would stop the core's shift clock.
+     - Shift mode holds ``cmp_rst_n`` high and ``cmp_iso_en`` low, and every
+       clock gate's test enable is ``scan_en``.
+     - scan shift simulation through every chain
+   * - DR-12
+     - minor
+     - Isolation and reset released together let the core resume in
+       mid-block before its clock returned.
+     - Reset is synchronous, so it acts only while the clock runs. The
+       power-up order is stated in the integration notes.
+     - bench: ``isolation`` (power-up order)
+   * - DR-13
+     - serious
+     - VDD_CMP near 90 mW on seven bumps is three times the kit's measured
+       case per bump, so the drop would read 4 to 10% against 2.4%.
+     - Sources over each bump's pad footprint on M9, VDD's upper straps only
+       in the north strip, VDD_CMP and VSS sharing M7 to M9 with wide straps
+       elsewhere, and the drop measured on the first floorplan's grid.
+     - flow: static IR on the trial floorplan, then every full run
+   * - DR-14
+     - serious
+     - Hold buffers on 2,556 SRAM inputs would add about 12,800 instances and
+       push utilization past 52%.
+     - SRAM clock pins join the register tree after the tree is built, the
+       history write data takes its hold delay once before its eight-way
+       fan-out, and the outline follows the trial placement's counts.
+     - flow: hold-buffer count and utilization in the runs table
+   * - DR-15
+     - minor
+     - Sign-off wants a 10% derate on cells with only a typical view, which
+       covers all 14 SRAMs.
+     - Every mode's constraints derate both SRAM cells by 10%, early and late.
+     - sign-off sdc check
+   * - DR-16
+     - minor
+     - Two columns of 42 um table macros leave the band about 20 um, where
+       528 write-bus pins need most of the M4 and M6 slots.
+     - Write-bus pins may extend below the band, and the bus runs on M6
+       tracks kept free of straps over the banks.
+     - flow: pin placement and global-route overflow
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - serious
+     - A two-cycle core reset falls between two ``clk_ring`` samples of a
+       ready flag, so no rise is seen, no configuration is sent, and
+       ``in_ready`` stays low for ever.
+     - The core raises a *configuration needed* level from reset until a
+       configuration arrives, and the ring node sends whenever it sees it.
+     - bench: ``core_reset`` (two-cycle pulse)
+   * - R2-2
+     - serious
+     - After a core reset the core can't tell a mid-block reset (drop the
+       rest of the block) from a power-up at a block end (keep the next
+       block).
+     - A VDD flop tracks whether the west port is in mid-block. Isolation
+       clears it, a core reset leaves it, and the core drops input after a
+       reset only while it is set.
+     - bench: ``core_reset``
+   * - R2-3
+     - serious
+     - A dropped insert was visible to a lookup or not depending on input
+       gaps, since it sat in staging for a variable time.
+     - A lookup of x always sees the inserts of x-1 and x-2, dropped or not,
+       and older inserts only once they joined a queue.
+     - bench: ``gaps`` on the conflict stream
+   * - R2-4
+     - serious
+     - Line writes tied to the table slot conflict with reads three stages
+       later, so the lost candidate depended on gaps.
+     - Line writes, the 16-slot limit and the lost candidate are defined by
+       the position in the history slot (P8).
+     - bench: ``gaps`` on the long-offset stream
+   * - R2-5
+     - minor
+     - Shifted ones through the isolation register, or zeros through the
+       reset register, closed the clamps of the core's scan outputs.
+     - ``scan_en`` holds the scan-output clamps open. ``scan_en`` must be low
+       whenever VDD_CMP is off.
+     - scan shift simulation through every chain
