@@ -298,3 +298,50 @@ then switch VDD_CMP off. Power-up: switch on with both asserted, release
 
 ``ring_rst_n`` resets the ring node on ``clk_ring``. While it is low the node
 passes no flit. The write bus has no reset.
+
+Sizes and margins
+-----------------
+
+**Tables.** A bank has 256 rows, so the three tables have 768 (4-byte), 384
+(5-byte) and 384 (8-byte) buckets of four entries over the six banks, room
+for 6,144 positions in a 4,096-position block. Each position makes three
+lookups and three inserts, so a bank sees one access per slot on average.
+Lookups come first and the queues smooth the inserts; in the conflict-heavy
+case the queues fill and inserts are dropped, which costs match quality but
+never throughput.
+
+**Queues.** Four entries per bank hold a burst of inserts to one bank while
+its lookups keep winning. An entry is a row, a full flag and 64 bits of
+bucket or list, so the six queues take about 1,800 flops.
+
+**Line registers.** Four 32-byte registers are enough. A line is needed until
+position ``32L+47`` has left P9, and the register is refilled only when
+``X >= 32L + 80``, when every position in the pipeline is past ``32L+67``.
+The buffer limit of 56 bytes ahead of ``X`` sets that margin, and still leaves
+room for a new block's first three beats while the old block's last ten
+positions are admitted.
+
+**Latency.** The worst position is the tenth one completed by a tail beat. It
+is admitted ten cycles after the beat, reaches P12 twelve cycles later, and
+its record is taken in the next cycle, 23 cycles after the beat. That leaves
+one cycle against the limit of 24, so a position can't take a fourteenth
+stage without giving up a tail slot.
+
+**FIFO.** Thirteen positions are in flight at most, one record is on the
+port, and a credit comes back one cycle after its record leaves. Sixteen
+places keep one position a cycle flowing with ``rec_ready`` high.
+
+**Macros.** The six 256x64 macros take 688 um² each and the eight 64x256
+macros 1,517 um² each, 16,266 um² together.
+
+**Power.** At the peak workload the macros take 3 mW each (256x64) and 6 mW
+each (64x256), 66 mW together. For about 50,000 cells with 10,000 flops we
+estimate 30 mW of clock and logic on VDD_CMP and 5 mW on VDD, most of it the
+write bus at half toggle. So VDD_CMP carries about 95 mW, or 14 mW on each of
+its seven bumps, which is why the grid is designed and its drop measured on
+the first floorplan.
+
+**Bumps.** The 50 um array over a 300 x 150 um outline has 18 sites. Every
+other site is VSS, nine in all. VDD takes two sites in the north row, over
+the always-on band, and VDD_CMP the other seven, one of them in the north
+row.
