@@ -110,7 +110,8 @@ Address  Register          Kind  Reset     Contents
                                            ``min_match`` (4), bits 10:7
                                            ``offset_cost`` (4)
 0x02     ``STATUS``        RO    0         bit 0 the core needs a configuration,
-                                           bit 1 a configuration is being sent
+                                           bit 1 a ``CONFIG`` value that the
+                                           core has not acknowledged yet
 0x03     ``POSITIONS``     RO    0         positions admitted
 0x04     ``RECORDS``       RO    0         records sent
 0x05     ``LOOKUP_DROPS``  RO    0         lookups that lost their bank

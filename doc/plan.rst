@@ -249,10 +249,20 @@ Configuration and status
 The configuration (engine enable, ``min_match``, ``offset_cost``) lives in the
 ring node on ``clk_ring``. It crosses to the core by a four-phase request and
 acknowledge handshake, with the data held still while the request is high. The
-ring side sends the whole configuration whenever it has been written, after a
-ring reset, and whenever it sees the core's *configuration needed* level. The
-core sets that level in reset and clears it when a configuration arrives, so a
-core reset of any length is followed by a new configuration. A received
+ring side sends the whole configuration over and over, starting each handshake
+as soon as the last one has ended. The core sets a *configuration needed* level
+in reset and clears it when a configuration arrives, so a core reset of any
+length, a ring reset or a write to ``CONFIG`` is followed by a send within a
+few cycles of both clocks.
+
+Sending continuously also covers isolation. If isolation stops the core clock
+in the middle of a handshake, the clamped acknowledge reads low on the ring
+side although the core still holds it high, and a send started then would
+never be taken. The next handshake after isolation carries the configuration
+again. The ring side can't tell a clamped acknowledge from a real one, which
+is why we don't send on events alone.
+
+A received
 configuration is held as *pending* and becomes *active* when the next block's
 first position is admitted.
 
