@@ -37,7 +37,8 @@ proc unit_of {name} {
 }
 
 # Gates without a unit in their name go to the unit of the first register,
-# macro or clamp that they feed, found backwards from those.
+# macro or clock gate that they feed, found backwards from those. Clamps own
+# only their AND gates, so logic before them stays with the core unit.
 array set owner {}
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -49,7 +50,7 @@ proc driver_of {net} {
 }
 
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {[string first . [$inst getName]] < 0} {
+    if {[string first . [$inst getName]] < 0 || [string match u_clamp_* [$inst getName]]} {
         continue
     }
     set unit [unit_of [$inst getName]]
@@ -74,7 +75,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 }
 
-# Gates that feed only ports go to the unit that drives them
+# Gates that feed only ports and clamps go to the unit that drives them
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string first . $name] >= 0 || [info exists owner($name)]} {
