@@ -38,5 +38,6 @@ synthesize -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
+report_estimate -path_count 10 > $out/estimate.txt
 write_register_record -flat $out/registers.tsv
 write_netlist -flat $out/mcg.v
