@@ -4,9 +4,11 @@
 # Registers, clamps, clock gates and macros keep their hierarchical names, so
 # those under u_core are on VDD_CMP and the rest on VDD. Gates and buffers have
 # no hierarchy in the netlist, and the flow adds more, so each takes the domain
-# of what it drives: a cell that feeds a VDD register, clamp or output port,
-# through other such cells, is on VDD. Cells without signal pins (taps, fill)
-# take the domain of the rows they stand in.
+# of what it drives: a cell that feeds a VDD register, clock gate, output port
+# or the enable of a clamp, through other such cells, is on VDD. What feeds a
+# clamp's data pin (A) is the core's own logic and stays on VDD_CMP, as in the
+# cell counts by unit. Cells without signal pins (taps, fill) take the domain
+# of the rows they stand in.
 
 namespace eval domains {
     variable band_name band
@@ -64,8 +66,12 @@ namespace eval domains {
         while {[llength $queue]} {
             set inst [lindex $queue end]
             set queue [lrange $queue 0 end-1]
+            set clamp [string match {u_clamp_*} [$inst getName]]
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                if {$clamp && [[$iterm getMTerm] getName] eq "A"} {
                     continue
                 }
                 foreach source [[$iterm getNet] getITerms] {
