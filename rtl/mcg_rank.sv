@@ -1,3 +1,8 @@
+// Rank picks the best of the four verified candidates and builds the record
+// of the position. P11 scores every lane, eight bits for each byte of match
+// less offset_cost bits for each bit of offset. P12 takes the best eligible
+// score, the lower lane on a tie, and assembles the 64-bit record that goes
+// into the output FIFO.
 module mcg_rank
   import mcg_pkg::*;
 (
@@ -15,5 +20,149 @@ module mcg_rank
   output logic             p12_valid,
   output logic [63:0]      p12_record
 );
-  // stub
+
+  // Configuration of the position's block
+  config_t configuration;
+
+  assign configuration = block_config[p10_info.block[0]];
+
+  // Offset bit length
+  logic [3:0] offset_bits [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      offset_bits[lane] = '0;
+      for (int b = 0; b < 12; b++) begin
+        if (p10_candidate_offset[lane][b]) begin
+          offset_bits[lane] = 4'(b + 1);
+        end
+      end
+    end
+  end
+
+  // Scores and eligibility
+  logic [7:0]        offset_weight [LANES];
+  logic signed [9:0] score         [LANES];
+  logic [LANES-1:0]  eligible;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      offset_weight[lane] = 8'(configuration.offset_cost) * 8'(offset_bits[lane]);
+      score[lane] = signed'({1'b0, p10_length[lane], 3'b000}) - signed'({2'b00, offset_weight[lane]});
+      eligible[lane] = (p10_length[lane] != 6'd0) && (p10_length[lane] >= configuration.min_match);
+    end
+  end
+
+  // P11 registers
+  logic              p11_valid;
+  logic [11:0]       p11_position;
+  logic [7:0]        p11_literal;
+  logic              p11_first;
+  logic              p11_last;
+  logic [2:0]        p11_block;
+  logic [11:0]       p11_offset [LANES];
+  logic [5:0]        p11_length [LANES];
+  logic signed [9:0] p11_score  [LANES];
+  logic [LANES-1:0]  p11_eligible;
+  logic [LANES-1:0]  p11_verify_drop;
+  logic [2:0]        p11_candidates;
+  logic [8:0]        p11_table_flags;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      p11_valid <= 1'b0;
+    end else begin
+      p11_valid <= p10_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    p11_position <= p10_info.position;
+    p11_literal <= p10_info.literal;
+    p11_first <= p10_info.first;
+    p11_last <= p10_info.last;
+    p11_block <= p10_info.block;
+    p11_offset <= p10_candidate_offset;
+    p11_length <= p10_length;
+    p11_score <= score;
+    p11_eligible <= eligible;
+    p11_verify_drop <= p10_verify_drop;
+    p11_candidates <= p10_candidates;
+    p11_table_flags <= p10_table_flags;
+  end
+
+  // Best lane
+  // Each pair of lanes is compared at once rather than in a tournament, so
+  // the choice is one compare deep.
+  logic [LANES-1:0] chosen;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      chosen[lane] = p11_eligible[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other < lane && p11_eligible[other] && p11_score[other] >= p11_score[lane]) begin
+          chosen[lane] = 1'b0;
+        end
+        if (other > lane && p11_eligible[other] && p11_score[other] > p11_score[lane]) begin
+          chosen[lane] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Match fields
+  logic [11:0] match_offset;
+  logic [5:0]  match_length;
+
+  always_comb begin
+    match_offset = '0;
+    match_length = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (chosen[lane]) begin
+        match_offset = match_offset | p11_offset[lane];
+        match_length = match_length | p11_length[lane];
+      end
+    end
+  end
+
+  // Record
+  logic [63:0] record;
+
+  assign record = {
+    p11_position,
+    p11_literal,
+    match_offset,
+    match_length,
+    |chosen,
+    p11_first,
+    p11_last,
+    p11_block,
+    p11_candidates,
+    chosen,
+    p11_verify_drop,
+    p11_table_flags
+  };
+
+  // P12 registers
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      p12_valid <= 1'b0;
+    end else begin
+      p12_valid <= p11_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    p12_record <= record;
+  end
+
+  // Verify never reports a length without a candidate or past the window,
+  // and a block starts only with the engine enabled
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_check
+    length_needs_candidate: assert property (@(posedge clock) disable iff (reset) p10_valid && !p10_candidate_valid[lane] |-> p10_length[lane] == 6'd0);
+    length_within_window: assert property (@(posedge clock) disable iff (reset) p10_valid |-> p10_length[lane] <= p10_info.length);
+  end
+
+  block_enabled: assert property (@(posedge clock) disable iff (reset) p10_valid |-> configuration.enable);
+
 endmodule
