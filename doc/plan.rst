@@ -198,8 +198,11 @@ lane's candidate of position ``32L + 47`` is given length 0 and counted as a
 *verify drop*. Line 127 is never written, since only its own block reads it
 and the line registers hold it until then.
 
-**Sources.** In the history slot of ``x`` a lane takes a line from its macro
-when the lane has already written it, and from the line registers otherwise.
+**Sources.** In the history slot of ``x`` a lane with a candidate takes both
+lines ``L0`` and ``L0 + 1``, each from its macro when the lane has already
+written it and from the line registers otherwise. It does so even when no
+compared byte lies in ``L0 + 1`` (a short window), so a lane reads a macro
+exactly when it holds one of the two lines.
 A line that is written in this very slot is not read by that lane, so the
 choice never depends on timing. Bytes at or past ``x`` (a candidate with
 ``o < W_x``) lie in the line registers, so overlapping matches need no special
