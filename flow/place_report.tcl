@@ -13,14 +13,15 @@ proc report_line {out line} {
     puts $out $line
 }
 
-# Timing by the SDC's derates and uncertainty, placement parasitics
+# Timing by the SDC's derates and uncertainty, placement parasitics. The
+# slack commands give seconds.
 estimate_parasitics -placement
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set tns [sta::total_negative_slack_cmd max]
-report_line $out [format "setup wns       %.3f ns" [expr {min(0.0, $setup) / 1000.0}]]
-report_line $out [format "setup tns       %.3f ns" [expr {$tns / 1000.0}]]
-report_line $out [format "hold wns        %.3f ns, before the clock tree" [expr {min(0.0, $hold) / 1000.0}]]
+report_line $out [format "setup wns       %.3f ns" [expr {min(0.0, $setup) * 1e9}]]
+report_line $out [format "setup tns       %.3f ns" [expr {$tns * 1e9}]]
+report_line $out [format "hold wns        %.3f ns, before the clock tree" [expr {min(0.0, $hold) * 1e9}]]
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/place_paths.txt
 report_checks -path_delay max -digits 1 >> $::env(REPORTS_DIR)/place_paths.txt
 
