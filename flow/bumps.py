@@ -1,23 +1,24 @@
 #!/usr/bin/env python3
 """Writes the bump map of mcg, flow/bumps.csv."""
+import argparse
 import csv
-import sys
 
-DIE_WIDTH = 300.0
-DIE_HEIGHT = 150.0
 PITCH = 50.0
 PAD = 16.0
 
 
-def bump_map():
-    columns = int(DIE_WIDTH // PITCH)
-    rows = int(DIE_HEIGHT // PITCH)
+def bump_map(die_width, die_height):
+    # The array is centred on the die
+    columns = int(die_width // PITCH)
+    rows = int(die_height // PITCH)
+    x0 = (die_width - columns * PITCH + PITCH) / 2
+    y0 = (die_height - rows * PITCH + PITCH) / 2
     north = rows - 1
     sites = {}
     for row in range(rows):
         for column in range(columns):
-            x = PITCH / 2 + column * PITCH
-            y = PITCH / 2 + row * PITCH
+            x = x0 + column * PITCH
+            y = y0 + row * PITCH
             net = "VSS" if (row + column) % 2 == 0 else "VDD_CMP"
             sites[(column, row)] = [x, y, net]
 
@@ -32,10 +33,14 @@ def bump_map():
 
 
 def main():
-    out = open(sys.argv[1], "w", newline="") if len(sys.argv) > 1 else sys.stdout
-    writer = csv.writer(out, lineterminator="\n")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("die_width", type=float)
+    parser.add_argument("die_height", type=float)
+    parser.add_argument("out", nargs="?", default="flow/bumps.csv")
+    args = parser.parse_args()
+    writer = csv.writer(open(args.out, "w", newline=""), lineterminator="\n")
     writer.writerow(["bump", "x_um", "y_um", "net", "pad_um"])
-    for name, x, y, net in bump_map():
+    for name, x, y, net in bump_map(args.die_width, args.die_height):
         writer.writerow([name, f"{x:.1f}", f"{y:.1f}", net, f"{PAD:.1f}"])
 
 

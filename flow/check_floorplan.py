@@ -6,8 +6,12 @@ import os
 import re
 import sys
 
+# The specification's 52% holds after the clock tree and repair. A placed
+# design before the tree must stay under it, but by no more than the tree,
+# scan flops, hold buffers and repair are expected to add (8 points).
 UTILIZATION_TARGET = 52.0
 UTILIZATION_MARGIN = 3.0
+UTILIZATION_BEFORE_TREE = 8.0
 HALO_UM = 1.0
 CHANNEL_UM = 10.0
 TOP_SIGNAL_LAYER = "M7"
@@ -70,6 +74,14 @@ def read_def(path):
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     design["die"] = tuple(int(v) for v in die.groups())
+
+    # Core: the rows' extent
+    rows = [tuple(int(v) for v in m) for m in
+            re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text, re.M)]
+    heights = sorted({y for _, y, _, _ in rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    design["core"] = (min(x for x, _, _, _ in rows), heights[0],
+                      max(x + n * step for x, _, n, step in rows), heights[-1] + row_height)
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
     for entry in section.group(1).split(";"):
@@ -145,7 +157,7 @@ def main():
     dbu = design["dbu"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
     die_width, die_height = (die_x1 - die_x0) / dbu, (die_y1 - die_y0) / dbu
-    core = [float(v) for v in settings["CORE_AREA"].split()]
+    core = [v / dbu for v in design["core"]]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     def box(name):
@@ -167,8 +179,12 @@ def main():
     used = sum(sizes[design["components"][n][0]][0] * sizes[design["components"][n][0]][1]
                for n in design["components"])
     utilization = 100.0 * used / core_area
-    report.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_MARGIN,
-                 f"{utilization:.1f}% of {core_area:.0f} um2, {UTILIZATION_TARGET:.0f} +- {UTILIZATION_MARGIN:.0f} wanted")
+    if re.match(r"[23]_", os.path.basename(args.def_file)):
+        low, high = UTILIZATION_TARGET - UTILIZATION_BEFORE_TREE, UTILIZATION_TARGET
+    else:
+        low, high = UTILIZATION_TARGET - UTILIZATION_MARGIN, UTILIZATION_TARGET + UTILIZATION_MARGIN
+    report.check("utilization", low <= utilization <= high,
+                 f"{utilization:.1f}% of {core_area:.0f} um2, {low:.0f} to {high:.0f} wanted")
 
     # Keep-outs: macros inside the core and apart, no cell within a halo
     macro_boxes = {n: box(n) for n in macros}

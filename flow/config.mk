@@ -40,10 +40,15 @@ export NUM_CORES ?= 8
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
-# Die 300 x 150 um, twice as wide as tall. The core is 20 sites and 4 rows
-# inside it, 5515 sites by 546 rows.
-export DIE_AREA  = 0 0 300 150
-export CORE_AREA = 1.08 1.08 298.89 148.5
+# The die is twice as wide as it is tall. The core starts 1.08 um (20 sites,
+# 4 rows) inside it and takes an even number of rows, so that its top edge
+# is a VSS rail like the bottom one.
+MCG_DIE_HEIGHT = 150
+MCG_DIE_WIDTH := $(shell awk 'BEGIN { print 2 * $(MCG_DIE_HEIGHT) }')
+MCG_CORE_TOP := $(shell awk 'BEGIN { rows = int(($(MCG_DIE_HEIGHT) - 2.16) / 0.27); \
+                                     print 1.08 + 0.27 * (rows - rows % 2) }')
+export DIE_AREA  = 0 0 $(MCG_DIE_WIDTH) $(MCG_DIE_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { print $(MCG_DIE_WIDTH) - 1.08 }') $(MCG_CORE_TOP)
 
 # Rows of the always-on band along the north edge of the core. The count
 # is even, so the band starts on a VSS rail that both supplies share.

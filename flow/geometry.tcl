@@ -17,21 +17,29 @@ namespace eval floorplan {
     variable band_y0 [expr {$core_y1 - $band_rows * $row_height}]
     variable band_y1 $core_y1
 
-    # Table banks: two columns of three, pins facing the arbiter between them
+    # Macro sizes
     variable bank_width 16.72
     variable bank_height 42.0
-    variable bank_west_x [expr {$core_x0 + 23.0}]
-    variable arbiter_width 30.0
-    variable bank_east_x [expr {$bank_west_x + $bank_width + $arbiter_width}]
-
-    # Verify lanes: 2 x 2, each lane's even and odd history macros facing
-    # each other across its aligner
     variable history_width 33.25
     variable history_height 46.8
-    variable aligner_width 20.0
-    variable lane_gap_x 10.0
-    variable lane_gap_y 16.0
-    variable lane_x0 [expr {$bank_east_x + $bank_width + 10.5}]
-    variable lane_pitch_x [expr {2 * $history_width + $aligner_width + $lane_gap_x}]
-    variable lane_pitch_y [expr {$history_height + $lane_gap_y}]
+
+    # Each row of macros, west to east: window and hash, a column of table
+    # banks facing east, the arbiter, a column facing west, merge, then two
+    # lanes, each an even history macro facing east, its aligner and an odd
+    # one facing west, and last rank and the output FIFO. The channels share
+    # the width that the macros leave in fixed parts, which give 23, 30,
+    # 10.5, 20 (each aligner), 10 and 17.9 um on the 300 um die.
+    set spare [expr {$core_width - 2 * $bank_width - 4 * $history_width}]
+    variable bank_west_x [expr {$core_x0 + 0.175 * $spare}]
+    variable arbiter_width [expr {0.228 * $spare}]
+    variable bank_east_x [expr {$bank_west_x + $bank_width + $arbiter_width}]
+    variable lane_x0 [expr {$bank_east_x + $bank_width + 0.080 * $spare}]
+    variable aligner_width [expr {0.152 * $spare}]
+    variable lane_pitch_x [expr {2 * $history_width + $aligner_width + 0.076 * $spare}]
+
+    # Lane rows: lanes 2 and 3 on the core's south edge, lanes 0 and 1 above
+    # them with 0.365 of the floor's spare height between, 16 um on the
+    # 300 um die
+    set floor_spare [expr {$band_y0 - $core_y0 - 2 * $history_height}]
+    variable lane_pitch_y [expr {$history_height + 0.365 * $floor_spare}]
 }

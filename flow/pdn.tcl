@@ -61,9 +61,14 @@ define_pdn_grid -name macros -macro -default -voltage_domains Core -halo {1.0 1.
 add_pdn_connect -grid macros -layers {M4 M5}
 
 # The write bus crosses the table banks on M6 just below the band, so no M6
-# strap is drawn there (design review DR-16). A blockage keeps the straps
-# out while the grid is built.
-set bus_bottom 117.0
+# strap is drawn there, from 6 um below its lowest pin up (design review
+# DR-16). A blockage keeps the straps out while the grid is built.
+set bus_bottom $floorplan::band_y0
+foreach bterm [$block getBTerms] {
+    if {[string match {wbus_*} [$bterm getName]]} {
+        set bus_bottom [expr {min($bus_bottom, [ord::dbu_to_microns [[[lindex [$bterm getBPins] 0] getBBox] yMin]] - 6.0)}]
+    }
+}
 set bus_window [odb::dbObstruction_create $block [$tech findLayer M6] \
     [expr {round(($floorplan::bank_west_x - 1.0) * $dbu)}] [expr {round($bus_bottom * $dbu)}] \
     [expr {round(($floorplan::bank_east_x + $floorplan::bank_width + 1.0) * $dbu)}] \
@@ -80,6 +85,14 @@ while {[gets $file line] >= 0} {
     lappend bumps [split $line ,]
 }
 close $file
+set die [$block getDieArea]
+foreach bump $bumps {
+    lassign $bump name x y net pad
+    if {$x - $pad / 2.0 < 0 || $y - $pad / 2.0 < 0
+        || $x + $pad / 2.0 > [ord::dbu_to_microns [$die xMax]] || $y + $pad / 2.0 > [ord::dbu_to_microns [$die yMax]]} {
+        utl::error FLW 941 "pdn.tcl: bump $name lies off the die; write flow/bumps.csv again for this outline"
+    }
+}
 
 # North strip: from the bottom of the VDD pads up, across the die. VDD has
 # M8 and M9 there, and M7 over the band, beside VSS. Only the north row's

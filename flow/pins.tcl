@@ -2,6 +2,7 @@
 
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
+set core_top [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 
 # Ports of a pattern, lowest bit first
 proc ports_of {patterns} {
@@ -46,7 +47,7 @@ proc place_edge_pins {names edge layers start step} {
 # each bit leaves at the height where it came in. Pairs of bits share one
 # 0.096 um step, one on M4 and one on M6, which keeps the bus within 26 um
 # of the top, most of it above the table banks.
-set bus_top 148.4
+set bus_top [expr {$core_top - 0.1}]
 set bus_step -0.048
 place_edge_pins [ports_of {wbus_in[*]}] west {M4 M6} $bus_top $bus_step
 set bus_bottom [place_edge_pins [ports_of {wbus_out[*]}] east {M4 M6} $bus_top $bus_step]
