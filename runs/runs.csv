@@ -1,0 +1,6 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,notes
+fp1-trial-grid,2026-12-20,cccca8c,floorplan,,,,,,22163,37909,development netlist; cells and macros; static drop at estimated peak VDD 1.23% VDD_CMP 1.99% VSS 1.45%
+pl1-trial-place,2026-12-20,6599ed7,place,,,,9764 gcell edges over adjusted capacity by 17506 tracks; 0 short; 10% of die over 100% (max 145%),,22548,49895,development netlist; utilization 51.4%; cells and area count taps and macros; slack unread (report printed seconds as ns)
+pl2-full-300,2026-12-20,8343681,place,-0.171,-3.634,,13028 gcell edges over adjusted capacity by 13843 tracks; 0 short,,27078,83689,full netlist of the day; utilization 61.7% before the clock tree; outline too small
+fp2-grid-340,2026-12-20,eb788a7,floorplan,,,,,,26309,65524,outline 340 x 170 um; static drop at estimated peak VDD 1.20% VDD_CMP 1.48% VSS 1.07%
+pl3-place-340,2026-12-20,eb788a7,place,-0.046,-0.587,,1667 gcell edges over adjusted capacity by 1704 tracks; 0 short,,27031,83097,outline 340 x 170 um; utilization 47.8% before the clock tree; 65019 synthesized cells and 9539 placement buffers and 7952 taps
