@@ -23,7 +23,7 @@ report_line $out [format "setup wns       %.3f ns" [expr {min(0.0, $setup) * 1e9
 report_line $out [format "setup tns       %.3f ns" [expr {$tns * 1e9}]]
 report_line $out [format "hold wns        %.3f ns, before the clock tree" [expr {min(0.0, $hold) * 1e9}]]
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/place_paths.txt
-report_checks -path_delay max -digits 1 >> $::env(REPORTS_DIR)/place_paths.txt
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -digits 1 >> $::env(REPORTS_DIR)/place_paths.txt
 
 # Cells and utilization
 set cells 0
