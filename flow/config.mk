@@ -77,7 +77,3 @@ export PRE_DETAIL_PLACE_TCL          = $(MCG_FLOW)/fence.tcl
 # Clock tree and repair
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# Final report: M8 and M9 carry the grid but have no resistance in the
-# platform, so the drop analysis needs values for them.
-export PRE_FINAL_REPORT_TCL = $(MCG_FLOW)/layer_rc.tcl
