@@ -62,9 +62,8 @@ eqcheck: $(SYNTH_DIR)/mcg.v $(EQCHECK_NETLIST) | $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	if [ "$(EQCHECK_SCAN)" = 1 ]; then \
-	  sed -e 's/^\( *\)output \(\[[0-9]*:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-	      -e '/^module mcg *(/,/);/s/\([(,] *\)scan_out *,/\1/' \
-	      $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/mcg.v; \
+	  perl -0pe 's{(module\s+mcg\s*\()(.*?)(\);)}{my ($$m, $$p, $$e) = ($$1, $$2, $$3); $$p =~ s/\bscan_out\b\s*,?//; $$p =~ s/,\s*$$//; "$$m$$p$$e"}se; s{^(\s*)output\s+(\[\d+:0\]\s*)?scan_out\s*;}{$$1wire $$2scan_out;}m' \
+	    $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/mcg.v; \
 	  gatesyn ref --top mcg $(SYNTH_LIB_FLAGS) --remove-port scan_out \
 	    -o $(EQCHECK_DIR)/in/ref.v $(SYNTH_RTL) > $(EQCHECK_DIR)/ref.log 2>&1 || (tail -20 $(EQCHECK_DIR)/ref.log; exit 1); \
 	else \
