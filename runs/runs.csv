@@ -4,3 +4,4 @@ pl1-trial-place,2026-12-20,6599ed7,place,,,,9764 gcell edges over adjusted capac
 pl2-full-300,2026-12-20,8343681,place,-0.171,-3.634,,13028 gcell edges over adjusted capacity by 13843 tracks; 0 short,,27078,83689,full netlist of the day; utilization 61.7% before the clock tree; outline too small
 fp2-grid-340,2026-12-20,eb788a7,floorplan,,,,,,26309,65524,outline 340 x 170 um; static drop at estimated peak VDD 1.20% VDD_CMP 1.48% VSS 1.07%
 pl3-place-340,2026-12-20,eb788a7,place,-0.046,-0.587,,1667 gcell edges over adjusted capacity by 1704 tracks; 0 short,,27031,83097,outline 340 x 170 um; utilization 47.8% before the clock tree; 65019 synthesized cells and 9539 placement buffers and 7952 taps
+synth_first,2026-12-20,d9cffcf,synth,0.001,,,,,21738,35763,committed RTL with window FIFO counters and receiver still stubs; slack is the synthesis estimate with ideal clocks; 6838 flops; 14 SRAMs; LVT and RVT with 0% SLVT
