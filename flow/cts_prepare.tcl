@@ -1,0 +1,41 @@
+# Before the clock tree: wire values, clock cells and the SRAM clock pins
+
+source $::env(MCG_FLOW)/legalize.tcl
+
+# The platform's clock wire value is about 51 ohm/um, while the tree runs on
+# M5 at 19, so its estimate of insertion delay would be far too long.
+set_wire_rc -clock -layer M5
+
+# Clock cells. LVT keeps the insertion delay, and with it the on-chip
+# variation between the branches, about a sixth shorter than RVT.
+set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, clocked well before the
+# registers, which costs hold buffers on every SRAM output path. We take the
+# 14 clock pins off here and hang them on the register tree once it stands
+# (cts_repair.tcl). Each SRAM keeps the pin that drove it, the root clock
+# gate's output, as the start of its search.
+set ::mcg_sram_clock_sources [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 970 "cts_prepare.tcl: [$inst getName] has no clock net"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+    }
+    if {$driver eq ""} {
+        utl::error FLW 971 "cts_prepare.tcl: clock net [$net getName] of [$inst getName] has no driver"
+    }
+    dict set ::mcg_sram_clock_sources [$inst getName] $driver
+    $pin disconnect
+}
+utl::info FLW 972 "cts_prepare.tcl: [dict size $::mcg_sram_clock_sources] SRAM clock pins taken off before the tree"

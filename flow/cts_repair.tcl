@@ -1,0 +1,237 @@
+# After the clock tree: constraints with the built tree, SRAM clocks on the
+# register tree, then setup and hold repair at both corners
+
+source $::env(MCG_FLOW)/legalize.tcl
+source $::env(MCG_FLOW)/slack.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Constraints with the tree, so that the port budgets count from the mean
+# clock arrival at the registers
+set ::clock_tree_built 1
+source $::env(MCG_SDC_FILE)
+estimate_parasitics -placement
+
+# Clock arrival at a pin at the slow corner, midway between early and late,
+# in ps, as the constraints measure it at the registers
+proc slow_arrival {pin_name} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 973 "cts_repair.tcl: no clk_core arrival at $pin_name"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Nets of the tree below a clock pin that carry its own polarity, through
+# buffers and inverters, as {net driver_pin x y}
+proc tree_nets {inst_name pin_name} {
+    set block [ord::get_db_block]
+    set start [[$block findInst $inst_name] findITerm $pin_name]
+    set queue [list [list $start 0]]
+    set found {}
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] driver inverted
+        set queue [lrange $queue 1 end]
+        set net [$driver getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {!$inverted} {
+            lappend found [list $net "[$inst getName]/[[$driver getMTerm] getName]" \
+                [[$inst getBBox] xMin] [[$inst getBBox] yMin]]
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set master [[$load getInst] getMaster]
+            set kind [string range [$master getName] 0 2]
+            if {$kind ni {BUF INV}} {
+                continue
+            }
+            foreach output [[$load getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue [list $output [expr {$inverted ^ ($kind eq "INV")}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# SRAM clocks
+# Each SRAM is clocked about sram_lead ps before the mean of the registers,
+# which covers most of the 50 ps hold at its inputs. Setup there has the
+# slack to give, since the address and write data leave registers early in
+# P2. A buffer of its own beside the clock pin drives the SRAM, so the tree's
+# nets keep their loads. Only the root gate's own branch is ungated, and it
+# has few nets, far apart, so an estimate of the wire picks poorly: we rank
+# the nets by the estimate, try the best eight on every SRAM at once, and keep
+# the one that came nearest.
+set sram_lead 60.0
+set sram_buffer BUFx4_ASAP7_75t_L
+set register_mean [mean_clock_arrival clk_core slow]
+set buffer_master [[ord::get_db] findMaster $sram_buffer]
+
+set candidates {}
+foreach source [lsort -unique [dict values $::mcg_sram_clock_sources]] {
+    foreach candidate [tree_nets {*}$source] {
+        lassign $candidate net driver x y
+        lappend candidates [list $net [slow_arrival $driver] $x $y]
+    }
+}
+
+# Tree nets by how near their arrival, with the buffer and the wire to the
+# SRAM, comes to a goal. A BUFx4 with 25 fF takes about 20 ps at the slow
+# corner, and its wire about 0.45 ps a micron.
+proc ranked_nets {candidates goal x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net arrival net_x net_y
+        set length [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+        lappend ranked [list [expr {abs($arrival + 20.0 + 0.45 * $length - $goal)}] $net]
+    }
+    return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
+}
+
+proc connect_input {buffer net} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+}
+
+set index 0
+set sram_buffers {}
+set goal [expr {$register_mean - $sram_lead}]
+foreach {sram_name source} $::mcg_sram_clock_sources {
+    set sram [$block findInst $sram_name]
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+    set clock_net [odb::dbNet_create $block sram_clock_$index]
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    set outward [expr {[$sram getOrient] eq "MY" ? 2.0 : -2.0}]
+    $buffer setLocation [expr {$pin_x + round($outward * $dbu)}] $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers [list $sram_name $buffer [lrange [ranked_nets $candidates $goal $pin_x $pin_y] 0 7]]
+    incr index
+}
+detailed_placement
+
+set best [dict create]
+for {set trial 0} {$trial < 8} {incr trial} {
+    foreach entry $sram_buffers {
+        lassign $entry sram_name buffer nets
+        connect_input $buffer [lindex $nets $trial]
+    }
+    estimate_parasitics -placement
+    foreach entry $sram_buffers {
+        lassign $entry sram_name buffer nets
+        set miss [expr {abs([slow_arrival $sram_name/clk] - $goal)}]
+        if {![dict exists $best $sram_name] || $miss < [lindex [dict get $best $sram_name] 0]} {
+            dict set best $sram_name [list $miss [lindex $nets $trial]]
+        }
+    }
+}
+foreach entry $sram_buffers {
+    lassign $entry sram_name buffer nets
+    connect_input $buffer [lindex [dict get $best $sram_name] 1]
+}
+estimate_parasitics -placement
+
+# The repairs would size these buffers again as their own, which moves the
+# SRAM clocks, so they are kept as they stand.
+foreach entry $sram_buffers {
+    lassign $entry sram_name buffer
+    set_dont_touch [get_cells [$buffer getName]]
+    utl::info FLW 975 "cts_repair.tcl: $sram_name clocked [format %.1f [expr {$register_mean - [slow_arrival $sram_name/clk]}]] ps before the registers from [[[$buffer findITerm A] getNet] getName]"
+}
+
+# Hold at the SRAM inputs before repair, to judge the lead
+set sram_hold {}
+foreach corner {slow fast} {
+    set worst 1e9
+    foreach entry $sram_buffers {
+        lassign $entry sram_name
+        with_output_to_variable text [list report_checks -path_delay min -scenes $corner \
+            -to [get_pins -of_objects [get_cells $sram_name] -filter "direction == input"] \
+            -format end -group_path_count 1 -digits 1]
+        foreach {line slack} [regexp -all -inline -line {\s(\S+) \((?:VIOLATED|MET)\)} $text] {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    lappend sram_hold $corner $worst
+}
+
+# Repair
+# Slew and load first, for the new SRAM clock buffers and the scan enable,
+# then setup, then hold, counted apart
+repair_design_helper
+set before_hold [llength [$block getInsts]]
+repair_timing_helper -setup
+set after_setup [llength [$block getInsts]]
+repair_timing_helper -hold
+set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report
+set out [open $::env(REPORTS_DIR)/cts_repair.txt w]
+proc report_line {out line} {
+    puts $line
+    puts $out $line
+}
+
+report_line $out [format "register mean     %.1f ps at the slow corner" $register_mean]
+foreach {sram_name source} $::mcg_sram_clock_sources {
+    set arrival [slow_arrival $sram_name/clk]
+    report_line $out [format "sram clock        %-50s %.1f ps, %.1f before the mean" $sram_name $arrival [expr {$register_mean - $arrival}]]
+}
+foreach {corner worst} $sram_hold {
+    report_line $out [format "sram inputs       worst hold %.1f ps at the %s corner before repair" $worst $corner]
+}
+foreach corner {slow fast} {
+    foreach side {max min} {
+        report_line $out [corner_line $corner $side]
+    }
+}
+report_line $out "setup repair      [expr {$after_setup - $before_hold}] cells added"
+set hold_total 0
+foreach inst [$block getInsts] {
+    incr hold_total [regexp {^hold\d+$} [$inst getName]]
+}
+report_line $out "hold buffers      $hold_total, $hold_buffers of them from the hold repair here"
+report_line $out "cells             [llength [$block getInsts]], taps and macros included"
+
+# Scan enable tree: fanout of the port's net and the largest below it
+set scan_net [[$block findBTerm scan_en] getNet]
+set largest 0
+set queue [list $scan_net]
+while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    set largest [expr {max($largest, $loads)}]
+}
+report_line $out "scan_en           [llength [$scan_net getITerms]] loads at the port, at most $largest on one net of its tree"
+close $out
