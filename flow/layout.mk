@@ -1,0 +1,19 @@
+# Layout settings of mcg from the clock tree on, by stage, on top of the
+# floorplan and placement settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# Clock tree
+# The tree's own timing repair is skipped: the hook after the tree reads the
+# constraints again first, so that port budgets count from the built tree.
+export PRE_CTS_TCL  = $(MCG_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(MCG_FLOW)/cts_repair.tcl
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(MCG_FLOW)/route_prepare.tcl
+
+# Final report, with the supplies connected by domain before the flow's own
+# global connection runs
+export PRE_FINAL_REPORT_TCL = $(MCG_FLOW)/final_prepare.tcl
+export PWR_NETS_VOLTAGES    = VDD 0.7 VDD_CMP 0.7
+export GND_NETS_VOLTAGES    = VSS 0.0
