@@ -1,0 +1,86 @@
+# Layout of mcg after placement: clock tree, routing, finishing, GDS and
+# hand-off views, run by laypnr in OpenROAD-flow-scripts, then sign-off.
+# Stages keep their databases in build/flow as the placement does, and each
+# runs again only when its inputs or the stage before it changed.
+
+# The settings of these stages, which include flow/config.mk
+LAYOUT_CONFIG := $(CURDIR)/flow/layout.mk
+
+# laypnr's tree builder spends skew on timing unless a limit bounds it, and
+# the port registers on the VDD branch and behind the root gate must stay
+# within 30 ps of the mean arrival. Its other flags are its defaults.
+LAYOUT_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -max_skew 30
+
+LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(LAYOUT_CONFIG) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+
+# Inputs of each stage
+LAYOUT_COMMON := $(FLOW_COMMON) tools/layout.mk flow/layout.mk flow/legalize.tcl flow/slack.tcl
+CTS_INPUTS := flow/cts_prepare.tcl flow/cts_repair.tcl
+ROUTE_INPUTS := flow/route_prepare.tcl flow/route_report.tcl
+FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl
+GDS_INPUTS := flow/picture.tcl
+
+.PHONY: cts route final gds views signoff
+
+# Clock tree with its repair
+CTS_COMMANDS = rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
+  $(LAYOUT_ORFS) do-cts
+
+cts: place
+	$(call flow_stage,cts,place,$(LAYOUT_COMMON) $(CTS_INPUTS),$(CTS_COMMANDS))
+
+# Global route with repair, detailed route and fill cells, then the stage
+# report from the routed database
+ROUTE_COMMANDS = rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
+  $(LAYOUT_ORFS) do-route && \
+  $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=5_report
+
+route: cts
+	$(call flow_stage,route,cts,$(LAYOUT_COMMON) $(ROUTE_INPUTS),$(ROUTE_COMMANDS))
+
+# Final database, DEF, netlist and parasitics
+FINAL_COMMANDS = rm -f $(FLOW_RESULTS)/6_* && $(LAYOUT_ORFS) do-finish
+
+final: route
+	$(call flow_stage,final,route,$(LAYOUT_COMMON) $(FINAL_INPUTS),$(FINAL_COMMANDS))
+
+# GDS merged by KLayout from the final DEF and the cells' GDS, and a picture.
+# The platform's layer map puts pin shapes on datatype 251 with their labels
+# on 2, which is where the checks read them, so the GDS needs no change.
+GDS_COMMANDS = $(LAYOUT_ORFS) do-gds && \
+  $(MAKE) --no-print-directory layout-picture FLOW_PICTURE_STAGE=6_final
+
+gds: final
+	$(call flow_stage,gds,final,$(LAYOUT_COMMON) $(GDS_INPUTS),$(GDS_COMMANDS))
+
+# Hand-off views: LEF abstract and a Liberty model for each corner, each
+# corner in a session of its own, from constraints without driving cells
+VIEWS_DIR := $(BUILD)/views
+VIEWS_COMMANDS = mkdir -p $(VIEWS_DIR) && \
+  grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc && \
+  for corner in slow fast; do \
+    $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
+      CORNERS=$$corner MCG_VIEW_CORNER=$$corner MCG_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
+  done && \
+  cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
+     $(FLOW_RESULTS)/6_views.sdc constraints/mcg.upf flow/bumps.csv $(VIEWS_DIR)/
+
+views: gds
+	$(call flow_stage,views,gds,$(LAYOUT_COMMON) flow/views.tcl,$(VIEWS_COMMANDS))
+
+# Sign-off of every level, then the project's own checks. Both run even when
+# the first fails, and the target fails when either does.
+SIGNOFF_OUT := $(BUILD)/signoff/mcg
+
+signoff: gds views
+	status=0; \
+	signoff run signoff/mcg.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
