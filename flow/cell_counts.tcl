@@ -1,5 +1,6 @@
 # Cell counts of mcg by unit, flops, SRAMs and Vt, from a netlist, DEF or odb.
 # openroad -exit -no_init flow/cell_counts.tcl, with NETLIST, DEF or ODB set.
+# It exits with 1 when SLVT cells pass the specification's 32% of all cells.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -158,4 +159,10 @@ if {$total > 0} {
 }
 if {$physical > 0} {
     puts "taps, fill and end caps left out: $physical"
+}
+
+# SLVT share against the specification's limit
+if {$total == 0 || 100.0 * $slvt / $total > 32.0} {
+    puts "FAULT SLVT share over 32% of cells, or no cells"
+    exit 1
 }
