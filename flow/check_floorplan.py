@@ -294,24 +294,45 @@ def main():
         for inst, pin in terminals:
             if inst == "PIN":
                 port_net[pin.replace("\\", "")] = net
+    def reach(net, end):
+        """Scan inputs and the chain's end found from a net through buffers,
+        inverters, lockup latches and the scan output clamps."""
+        found, stack, seen = [], [net], set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net == end:
+                found.append(None)
+            for inst, pin in loads.get(net, []):
+                master = design["components"][inst][0]
+                if pin == "SI":
+                    found.append(inst)
+                elif master.startswith(("BUF", "INV", "CKINV", "HB", "DLL")) or (
+                        master.startswith("AND2") and inst.startswith("u_clamp_") and pin == "A"):
+                    stack.extend(outputs.get(inst, []))
+        return found
+
     faults = []
     lengths = []
     for chain in range(SCAN_CHAINS):
-        net = port_net.get(f"scan_in[{chain}]")
         end = port_net.get(f"scan_out[{chain}]")
+        net = port_net.get(f"scan_in[{chain}]")
         flops, seen = 0, set()
-        while net is not None and net != end and net not in seen:
-            seen.add(net)
-            steps = loads.get(net, [])
-            scan = [i for i, p in steps if p == "SI"]
-            follow = scan or [i for i, p in steps if design["components"][i][0].startswith(("BUF", "INV", "AND2", "DLL"))]
-            if len(follow) != 1:
-                net = None
+        while net is not None:
+            found = reach(net, end)
+            flops_found = [f for f in found if f is not None and f not in seen]
+            if len(flops_found) == 1:
+                seen.add(flops_found[0])
+                flops += 1
+                net = (outputs.get(flops_found[0]) or [None])[0]
+            else:
+                if None not in found or flops_found:
+                    faults.append(f"chain {chain} broken after {flops} flops")
                 break
-            flops += bool(scan)
-            net = (outputs.get(follow[0]) or [None])[0]
-        if net != end or flops == 0:
-            faults.append(f"chain {chain} broken after {flops} flops")
+        if flops == 0 and f"chain {chain} broken after 0 flops" not in faults:
+            faults.append(f"chain {chain} has no scan flops")
         lengths.append(flops)
     report.check("scan chains", not faults,
                  f"{SCAN_CHAINS - len(faults)} of {SCAN_CHAINS} chains whole, lengths {lengths} {faults[:2]}")
