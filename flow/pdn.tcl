@@ -94,28 +94,29 @@ foreach bump $bumps {
     }
 }
 
-# North strip: from the bottom of the VDD pads up, across the die. VDD has
-# M8 and M9 there, and M7 over the band, beside VSS. Only the north row's
-# VDD_CMP bump keeps the M9 straps under its pad, which take its current
-# down into the floor.
+# North strip: from the bottom of the VDD pads to the top. The band above
+# it takes VDD and VSS on M7 and M8. Between the two VDD bumps, below the
+# band, the strip's power straps on M7 and M8 take turns between VDD_CMP
+# and VDD, so that VDD's current can run along the strip to the band's
+# middle while the switched logic under the strip keeps its own supply.
+# M9 is VDD over each VDD pad and 4 um either side, VDD_CMP elsewhere.
 set strip_y0 1e9
-set north_pads {}
+set vdd_west 1e9
+set vdd_east 0
+set vdd_zones {}
 foreach bump $bumps {
     lassign $bump name x y net pad
     if {$net eq "VDD"} {
         set strip_y0 [expr {min($strip_y0, $y - $pad / 2.0)}]
+        set vdd_west [expr {min($vdd_west, $x)}]
+        set vdd_east [expr {max($vdd_east, $x)}]
+        lappend vdd_zones [list [expr {$x - $pad / 2.0 - 4.0}] [expr {$x + $pad / 2.0 + 4.0}]]
     }
 }
-foreach bump $bumps {
-    lassign $bump name x y net pad
-    if {$net eq "VDD_CMP" && $y + $pad / 2.0 > $strip_y0} {
-        lappend north_pads [list [expr {$x - $pad / 2.0}] [expr {$x + $pad / 2.0}]]
-    }
-}
-proc under_pad {x pads} {
-    foreach pad $pads {
-        lassign $pad low high
-        if {$x + 1.0 > $low && $x - 1.0 < $high} {
+proc in_zone {x zones} {
+    foreach zone $zones {
+        lassign $zone low high
+        if {$x > $low && $x < $high} {
             return 1
         }
     }
@@ -162,11 +163,15 @@ set band_y0 $floorplan::band_y0
 # straps 0.544 um, its widest, which leaves 80% of M7 to signals.
 set strap_pitch 3.0
 
-# M7: VDD_CMP over the floor, VDD over the band
+# M7: VDD_CMP over the floor, VDD over the band, and in the strip below
+# the band every other power strap VDD between the VDD bumps
 set index 0
 for {set x [expr {$x0 + $strap_pitch / 2}]} {$x < $x1 - 0.3} {set x [expr {$x + $strap_pitch}]} {
     if {$index % 2} {
         draw_strap VSS M7 $x 0.544 $y0 $y1
+    } elseif {$index % 4 && $x > $vdd_west && $x < $vdd_east} {
+        draw_strap VDD_CMP M7 $x 0.544 $y0 [expr {$strip_y0 - 0.5}]
+        draw_strap VDD M7 $x 0.544 $strip_y0 $y1
     } else {
         draw_strap VDD_CMP M7 $x 0.544 $y0 [expr {$band_y0 - 0.5}]
         draw_strap VDD M7 $x 0.544 $band_y0 $y1
@@ -174,8 +179,9 @@ for {set x [expr {$x0 + $strap_pitch / 2}]} {$x < $x1 - 0.3} {set x [expr {$x + 
     incr index
 }
 
-# M8: VDD_CMP and VSS below the north strip, VDD and VSS in it, where the
-# band's current runs from the two VDD bumps to the band's middle
+# M8: VDD_CMP and VSS below the strip, VDD and VSS over the band, and in
+# the strip below the band every other power strap VDD between the VDD
+# bumps, with 1 um gaps where it changes
 set index 0
 for {set y [expr {$y0 + $strap_pitch / 2}]} {$y + 1.0 <= $strip_y0 - 1.7} {set y [expr {$y + $strap_pitch}]} {
     draw_strap [expr {$index % 2 ? "VSS" : "VDD_CMP"}] M8 $y 2.0 $x0 $x1
@@ -183,21 +189,31 @@ for {set y [expr {$y0 + $strap_pitch / 2}]} {$y + 1.0 <= $strip_y0 - 1.7} {set y
 }
 set index 0
 for {set y [expr {$strip_y0 + 0.3}]} {$y + 1.0 < $y1} {set y [expr {$y + $strap_pitch}]} {
-    draw_strap [expr {$index % 2 ? "VSS" : "VDD"}] M8 $y 2.0 $x0 $x1
+    if {$index % 2} {
+        draw_strap VSS M8 $y 2.0 $x0 $x1
+    } elseif {$y - 1.0 >= $band_y0} {
+        draw_strap VDD M8 $y 2.0 $x0 $x1
+    } elseif {$index % 4} {
+        draw_strap VDD_CMP M8 $y 2.0 $x0 [expr {$vdd_west - 1.0}]
+        draw_strap VDD M8 $y 2.0 $vdd_west $vdd_east
+        draw_strap VDD_CMP M8 $y 2.0 [expr {$vdd_east + 1.0}] $x1
+    } else {
+        draw_strap VDD_CMP M8 $y 2.0 $x0 $x1
+    }
     incr index
 }
 
-# M9: VDD_CMP below the north strip and under the north VDD_CMP pad, VDD
-# elsewhere in the strip, with 1 um between the two where they change
+# M9: VDD_CMP, but for VDD in the strip near the VDD bumps, with 1 um
+# between the two where they change
 set index 0
 for {set x [expr {$x0 + $strap_pitch / 2}]} {$x + 1.0 < $x1} {set x [expr {$x + $strap_pitch}]} {
     if {$index % 2} {
         draw_strap VSS M9 $x 2.0 $y0 $y1
-    } elseif {[under_pad $x $north_pads]} {
-        draw_strap VDD_CMP M9 $x 2.0 $y0 $y1
-    } else {
+    } elseif {[in_zone $x $vdd_zones]} {
         draw_strap VDD_CMP M9 $x 2.0 $y0 [expr {$strip_y0 - 1.0}]
         draw_strap VDD M9 $x 2.0 $strip_y0 $y1
+    } else {
+        draw_strap VDD_CMP M9 $x 2.0 $y0 $y1
     }
     incr index
 }
