@@ -70,7 +70,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCG_FLOW)/place_first.tcl
 export PRE_DETAIL_PLACE_TCL          = $(MCG_FLOW)/fence.tcl
 
