@@ -5,3 +5,5 @@ pl2-full-300,2026-12-20,8343681,place,-0.171,-3.634,,13028 gcell edges over adju
 fp2-grid-340,2026-12-20,eb788a7,floorplan,,,,,,26309,65524,outline 340 x 170 um; static drop at estimated peak VDD 1.20% VDD_CMP 1.48% VSS 1.07%
 pl3-place-340,2026-12-20,eb788a7,place,-0.046,-0.587,,1667 gcell edges over adjusted capacity by 1704 tracks; 0 short,,27031,83097,outline 340 x 170 um; utilization 47.8% before the clock tree; 65019 synthesized cells and 9539 placement buffers and 7952 taps
 synth_first,2026-12-20,d9cffcf,synth,0.001,,,,,21738,35763,committed RTL with window FIFO counters and receiver still stubs; slack is the synthesis estimate with ideal clocks; 6838 flops; 14 SRAMs; LVT and RVT with 0% SLVT
+pl4-grid-strip,2026-12-20,7772d50,place,-0.174,-9.014,,,,28066,85632,scan flops and chains in; density 0.55; placed drop estimate VDD 1.53% VDD_CMP 2.59% VSS 1.60%
+pl5-density-040,2026-12-20,3fd2658,place,-0.082,-4.497,,4418 gcell edges over adjusted capacity by 4749 tracks; 0 short,,28096,86130,density 0.40; placed drop estimate VDD 1.51% VDD_CMP 2.08% VSS 1.25%; floorplan check passes all 8 targets
