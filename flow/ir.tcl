@@ -12,13 +12,11 @@ load_design $::env(IR_STAGE).odb 2_floorplan.sdc
 set supply_volts 0.7
 set prefix $::env(REPORTS_DIR)/$::env(IR_STAGE)_ir
 
-# Estimated peak power in watts. VDD_CMP is the specification's paper
-# estimate, SRAMs included. VDD is mostly the write bus at 50% toggle: 1,584
-# wire segments of about 100 um at 20 fF each take 3.9 mW at 0.7 V and
-# 1 GHz, and its registers, repeaters, clock branch, ring node and
-# snapshots about 2 mW more.
+# Estimated peak power in watts, from the specification's sizes and margins:
+# 3 mW in each 256x64 SRAM and 6 mW in each 64x256, 30 mW of clock and logic
+# on VDD_CMP and 5 mW on VDD.
 set macro_power {fakeram_256x64 0.003 fakeram7_64x256 0.006}
-set domain_power [dict create VDD_CMP 0.090 VDD 0.006]
+set domain_power [dict create VDD_CMP [expr {0.066 + 0.030}] VDD 0.005]
 
 # M8 and M9 have no resistance in the platform: 0.4 ohm a square, as M7
 set_layer_rc -layer M8 -resistance 0.01 -capacitance 1e-10
