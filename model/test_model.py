@@ -1,0 +1,166 @@
+"""Hand-worked examples from the specification."""
+
+import unittest
+from collections import Counter
+
+from mcg_model import (
+    EMPTY, Config, HistoryLanes, Lookup, Model, TableBanks, blocks_to_beats,
+    completing_beat, pack_record, table_address, table_hash, unpack_record,
+    window_bytes,
+)
+
+
+def lookups_of(*requests):
+    return {table: Lookup(bank, row, tag) for table, bank, row, tag in requests}
+
+
+class WindowRule(unittest.TestCase):
+    def test_block_end(self):
+        self.assertEqual(completing_beat(4095), 511)
+        self.assertEqual(window_bytes(4095), 1)
+        self.assertEqual(window_bytes(4092), 4)
+
+    def test_tail_rule_start(self):
+        # both rules give beat 492 here, and the tail rule first shortens a window at 3945
+        self.assertEqual(completing_beat(3905), 492)
+        self.assertEqual(completing_beat(3906), 492)
+        self.assertEqual(window_bytes(3906), 32)
+        self.assertEqual(min(x for x in range(4096) if window_bytes(x) < 32), 3945)
+        self.assertEqual(window_bytes(3945), 31)
+
+    def test_windows_per_beat(self):
+        for compare_bytes in (16, 24, 32):
+            per_beat = Counter(completing_beat(x, compare_bytes) for x in range(4096))
+            self.assertEqual(max(per_beat.values()), 10)
+            self.assertEqual(per_beat[200], 8)
+        self.assertEqual(completing_beat(0), 3)
+        self.assertEqual(completing_beat(0, 16), 1)
+
+
+class Hashing(unittest.TestCase):
+    def test_zero_bytes(self):
+        # word 0x00A53C rotated by 0, 7, 14 and 21
+        expected = 0x00A53C ^ 0x529E00 ^ 0x4F0029 ^ 0x8014A7
+        data = bytes(8)
+        self.assertEqual(table_hash(data, 0, 0), expected)
+        self.assertEqual(table_address(expected, 0), ((0x9D * 6) >> 8, expected & 0x7F, (expected >> 8) & 0xF))
+
+
+class Tables(unittest.TestCase):
+    def test_list_insert_seen_by_next_position(self):
+        banks = TableBanks()
+
+        # position 0: table 0 loses bank 1 to table 2
+        first = banks.slot(0, lookups_of((2, 1, 200, 7), (0, 1, 5, 3)))
+        self.assertTrue(first[2].won)
+        self.assertFalse(first[0].won)
+        self.assertEqual(banks.lookup_drops, 1)
+
+        # position 1: table 0 wins and sees the list of position 0
+        second = banks.slot(1, lookups_of((0, 1, 5, 3)))
+        self.assertTrue(second[0].won)
+        self.assertEqual(second[0].bucket, [0x3000, EMPTY, EMPTY, EMPTY])
+        self.assertEqual(second[0].hits, [0x3000])
+
+    def test_view_order(self):
+        banks = TableBanks()
+
+        # two dropped lookups, then one that wins and sees both lists, newest first
+        banks.slot(0, lookups_of((2, 1, 200, 7), (0, 1, 5, 3)))
+        banks.slot(1, lookups_of((2, 1, 201, 7), (0, 1, 5, 3)))
+        third = banks.slot(2, lookups_of((0, 1, 5, 3)))
+        self.assertEqual(third[0].bucket, [0x3001, 0x3000, EMPTY, EMPTY])
+
+    def test_no_merge_into_written_entry(self):
+        banks = TableBanks()
+
+        # position 0's bucket is written in slot 4, where position 1's insert joins
+        banks.slot(0, lookups_of((0, 3, 7, 0)))
+        second = banks.slot(1, lookups_of((0, 3, 7, 0)))
+        self.assertEqual(second[0].bucket, [0x0000, EMPTY, EMPTY, EMPTY])
+        for x in (2, 3, 4):
+            banks.slot(x, {})
+        self.assertEqual(banks.words[3][7], [0x0000, EMPTY, EMPTY, EMPTY])
+        self.assertEqual(len(banks.queues[3]), 1)
+        self.assertEqual(banks.queues[3][0].entries, [0x0001, 0x0000, EMPTY, EMPTY])
+
+    def test_queue_full_drop(self):
+        banks = TableBanks()
+
+        # every table of every position on bank 0, so the queue never drains
+        for x in range(5):
+            banks.slot(x, lookups_of((2, 0, 192 + x, 1), (1, 0, 128 + x, 1), (0, 0, x, 1)))
+        self.assertEqual(banks.lookup_drops, 10)
+
+        # slot 3 takes three entries of position 0, slot 4 one of position 1
+        self.assertEqual(len(banks.queues[0]), 4)
+        self.assertEqual(banks.insert_drops, 2)
+        self.assertEqual([entry.row for entry in banks.queues[0]], [192, 128, 0, 193])
+
+    def test_fill_read_then_idle_then_write(self):
+        banks = TableBanks()
+
+        # position 0 loses bank 2, so its table 0 insert is a list
+        banks.slot(0, lookups_of((2, 2, 192, 0), (0, 2, 9, 4)))
+        banks.slot(1, {})
+        banks.slot(2, {})
+
+        # both join in slot 3, behind them come write, fill read, idle and write
+        banks.slot(3, {})
+        self.assertFalse(banks.queues[2][1].full)
+        banks.slot(4, {})
+        self.assertTrue(banks.valid[2][192])
+        banks.slot(5, {})
+        self.assertTrue(banks.queues[2][0].full)
+        banks.slot(6, {})
+        self.assertFalse(banks.valid[2][9])
+        banks.slot(7, {})
+        self.assertEqual(banks.words[2][9], [0x4000, EMPTY, EMPTY, EMPTY])
+        self.assertEqual(banks.queues[2], [])
+
+
+class History(unittest.TestCase):
+    def test_forced_write(self):
+        lanes = HistoryLanes()
+
+        # lane 0 reads lines 0 and 1 from slot 65 on, so line 2 is forced at 111
+        forced = {}
+        for x in range(120):
+            offsets = [x] if x >= 64 else []
+            forced[x] = lanes.slot(x, offsets)
+        self.assertEqual(forced[111], [0])
+        self.assertEqual(sum(len(lost) for lost in forced.values()), 1)
+        self.assertTrue(lanes.written[0][2])
+        self.assertTrue(lanes.written[1][2])
+
+
+class Records(unittest.TestCase):
+    def test_config_reset(self):
+        self.assertEqual(Config.from_word(0x209), Config(1, 4, 4))
+        self.assertEqual(Config(1, 6, 9).word, 0x48D)
+
+    def test_fields(self):
+        record = pack_record({"position": 4095, "literal": 0x41, "last": 1, "block": 5, "table_hit": 4})
+        self.assertEqual(record, 0xFFF4100000D00100)
+        self.assertEqual(unpack_record(record)["block"], 5)
+
+    def test_period_one(self):
+        records, counters = Model().run(blocks_to_beats([b"a" * 4096]), [Config()])
+        self.assertEqual(len(records), 4096)
+        middle = unpack_record(records[100])
+        self.assertEqual(middle["match"], 1)
+        self.assertEqual(middle["offset"], 1)
+        self.assertEqual(middle["length"], 32)
+        self.assertEqual(unpack_record(records[4095])["table_active"], 0)
+
+    def test_framing(self):
+        blocks = [b"x" * 4096, b"y" * 1608, b"z" * 4096]
+        records, counters = Model().run(blocks_to_beats(blocks), [Config()] * 3)
+        self.assertEqual(len(records), 4096 + 1577 + 4096)
+        self.assertEqual(counters[5:], [1, 3])
+        self.assertEqual(unpack_record(records[4096 + 1576])["position"], 1576)
+        self.assertEqual(unpack_record(records[4096 + 1577])["block"], 2)
+
+
+if __name__ == "__main__":
+    unittest.main()
