@@ -1,0 +1,245 @@
+#!/usr/bin/env python3
+"""Testbench cases from the reference model, written to tests/cases."""
+
+import argparse
+import random
+import sys
+import time
+from pathlib import Path
+
+from mcg_model import (
+    BLOCK_BYTES, COUNTER_NAMES, TABLE_BYTES, Config, Model, blocks_to_beats,
+    rotate_left24, table_address, table_hash, unpack_record,
+)
+
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# Chosen with the model because most phrases of ten bytes or more leave some
+# phase whose bank queue fills, so that one table stops hitting there.
+WORKLOAD_PHRASE = b"a for write. "
+WORKLOAD_HIT_SHARE = 0.98
+LETTERS = b"abcdefghijklmnopqrstuvwxyz"
+TEXT_BYTES = LETTERS + LETTERS.upper() + b"0123456789 ,.;:-'()"
+WORDS = (
+    "the a of to and in is for on with page block host flash write read queue "
+    "engine record match table hash window byte offset length rank power clock "
+    "ring data lane line bank entry word sector erase program status command "
+    "buffer channel die plane controller error retry map cache"
+).split()
+
+
+# Stream builders
+
+def repeated(unit, size=BLOCK_BYTES, start=0):
+    count = (start + size) // len(unit) + 2
+    return (unit * count)[start:start + size]
+
+
+def random_bytes(generator, size):
+    return bytes(generator.randrange(256) for _ in range(size))
+
+
+def mixed_text(seed, size=BLOCK_BYTES):
+    """Words, numbers and copies of earlier text, so offsets and lengths vary."""
+    generator = random.Random(seed)
+    text = bytearray()
+    while len(text) < size:
+        roll = generator.random()
+        if roll < 0.12 and len(text) > 256:
+            length = generator.randint(6, 48)
+            start = generator.randrange(len(text) - length)
+            text += text[start:start + length]
+        elif roll < 0.22:
+            text += str(generator.randrange(10 ** generator.randint(1, 6))).encode()
+        else:
+            text += generator.choice(WORDS).encode()
+        text += generator.choice([b" ", b" ", b" ", b", ", b". ", b"\n"])
+    return bytes(text[:size])
+
+
+def bank_collision(pattern):
+    data = repeated(pattern, len(pattern) + 8)
+    for phase in range(len(pattern)):
+        banks = [table_address(table_hash(data, phase, t), t)[0] for t in range(3)]
+        if len(set(banks)) < 3:
+            return True
+    return False
+
+
+def periodic_pattern(period):
+    """First seeded pattern of lowercase letters in which two tables share a bank."""
+    generator = random.Random(period)
+    while True:
+        pattern = bytes(generator.choice(LETTERS) for _ in range(period))
+        if bank_collision(pattern):
+            return pattern
+
+
+class FastHash:
+    """Table hashes from per-byte terms, for the byte-by-byte searches."""
+
+    def __init__(self):
+        self.terms = [[[rotate_left24((b << 16) | ((b ^ 0xA5) << 8) | (b ^ 0x3C), 7 * i + 11 * t)
+                        for b in range(256)] for i in range(8)] for t in range(3)]
+
+    def value(self, data, x, table, count=None):
+        value = 0
+        for i in range(TABLE_BYTES[table] if count is None else count):
+            value ^= self.terms[table][i][data[x + i]]
+        return value
+
+    @staticmethod
+    def bank(value):
+        return (((value >> 16) & 0xFF) * 6) >> 8
+
+
+def conflict_text(seed, size=BLOCK_BYTES):
+    """Text chosen byte by byte so that the tables of each position share a bank.
+
+    Byte y completes the 5-byte hash of y-4 and the 8-byte hash of y-7, so it
+    is chosen to put them on the bank of the 4-byte hash of the same position.
+    A third term keeps a byte for y+1 that can do the same for y-3, and a
+    small one puts neighbouring positions on one bank, which fills queues.
+    """
+    fast = FastHash()
+    reach = [{fast.bank((top << 16) ^ fast.terms[1][4][c]) for c in TEXT_BYTES} for top in range(256)]
+    generator = random.Random(seed)
+    text = bytearray()
+    for y in range(size):
+        choices = list(TEXT_BYTES)
+        generator.shuffle(choices)
+        best, best_score = None, -1
+        for choice in choices:
+            text.append(choice)
+            score = 0
+            if y >= 4 and fast.bank(fast.value(text, y - 4, 1)) == fast.bank(fast.value(text, y - 4, 0)):
+                score += 4
+            if y >= 7 and fast.bank(fast.value(text, y - 7, 2)) == fast.bank(fast.value(text, y - 7, 0)):
+                score += 2
+            if y >= 3:
+                bank = fast.bank(fast.value(text, y - 3, 0))
+                if bank in reach[(fast.value(text, y - 3, 1, 4) >> 16) & 0xFF]:
+                    score += 4
+                if y >= 4 and bank == fast.bank(fast.value(text, y - 4, 0)):
+                    score += 1
+            text.pop()
+            if score > best_score:
+                best, best_score = choice, score
+        text.append(best)
+    return bytes(text)
+
+
+# Cases
+
+def case_workload():
+    blocks = [repeated(WORKLOAD_PHRASE, start=k * BLOCK_BYTES) for k in range(4)]
+    return blocks, [Config()] * 4
+
+
+def case_random():
+    generator = random.Random(2)
+    return [random_bytes(generator, BLOCK_BYTES) for _ in range(2)], [Config()] * 2
+
+
+def case_conflict():
+    return [conflict_text(31), conflict_text(32)], [Config()] * 2
+
+
+def case_periods():
+    return [repeated(periodic_pattern(p)) for p in (1, 2, 3, 8)], [Config()] * 4
+
+
+def case_long_offset():
+    generator = random.Random(5)
+    return [repeated(random_bytes(generator, 1024)) for _ in range(2)], [Config()] * 2
+
+
+def case_config_change():
+    blocks = [mixed_text(61), mixed_text(62), mixed_text(63)]
+    return blocks, [Config(), Config(1, 6, 9), Config(1, 3, 0)]
+
+
+def case_framing():
+    blocks = [mixed_text(71), mixed_text(72)[:201 * 8], mixed_text(73)]
+    return blocks, [Config()] * 3
+
+
+CASES = {
+    "workload": case_workload,
+    "random": case_random,
+    "conflict": case_conflict,
+    "periods": case_periods,
+    "long_offset": case_long_offset,
+    "config_change": case_config_change,
+    "framing": case_framing,
+}
+
+
+# Files
+
+def case_files(beats, configs, records, counters):
+    return {
+        "stream": [f"{(last << 64) | word:018x}" for word, last in beats],
+        "records": [f"{record:016x}" for record in records],
+        "config": [f"{config.word:03x}" for config in configs],
+        "counts": [f"{value:08x}" for value in counters],
+    }
+
+
+def hit_share(records):
+    """Share of positions past each block's first 64 at which every active table hits."""
+    fields = [unpack_record(r) for r in records]
+    counted = [f for f in fields if f["position"] >= 64 and f["table_active"]]
+    return sum(f["table_hit"] == f["table_active"] for f in counted) / len(counted)
+
+
+def summary_line(name, records, counters):
+    matches = sum((r >> 25) & 1 for r in records)
+    values = dict(zip(COUNTER_NAMES, counters))
+    return (f"{name:14s} {len(records):7d} {matches:7d} {values['lookup_drops']:7d} "
+            f"{values['insert_drops']:7d} {values['verify_drops']:7d} {hit_share(records):8.3f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--compare-bytes", type=int, default=32, help="COMPARE_BYTES, 16 to 32")
+    parser.add_argument("--out", type=Path, default=CASES_DIRECTORY, help="case directory")
+    parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
+    parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to build")
+    args = parser.parse_args()
+    if not 16 <= args.compare_bytes <= 32:
+        parser.error("COMPARE_BYTES must be 16 to 32")
+    for name in args.cases:
+        if name not in CASES:
+            parser.error(f"no case {name}, choose from {', '.join(CASES)}")
+
+    start = time.time()
+    failures = 0
+    print(f"{'case':14s} {'records':>7s} {'matches':>7s} {'lookup':>7s} {'insert':>7s} {'verify':>7s} {'all hit':>8s}")
+    for name in args.cases:
+        blocks, configs = CASES[name]()
+        beats = blocks_to_beats(blocks)
+        records, counters = Model(args.compare_bytes).run(beats, configs)
+        print(summary_line(name, records, counters))
+
+        # the workload must keep every table busy
+        if name == "workload" and hit_share(records) < WORKLOAD_HIT_SHARE:
+            print(f"workload: every table hits at only {hit_share(records):.3f} of positions")
+            failures += 1
+
+        for kind, lines in case_files(beats, configs, records, counters).items():
+            path = args.out / f"{name}.{kind}.hex"
+            text = "\n".join(lines) + "\n"
+            if not args.check:
+                args.out.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+            elif not path.exists() or path.read_text() != text:
+                print(f"{path} differs from the model")
+                failures += 1
+
+    print(f"{time.time() - start:.1f} s")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
