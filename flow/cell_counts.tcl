@@ -1,6 +1,4 @@
-# Cell counts of mcg by unit, flops, SRAMs and Vt, from a netlist, DEF or odb.
-# openroad -exit -no_init flow/cell_counts.tcl, with NETLIST, DEF or ODB set.
-# It exits with 1 when SLVT cells pass the specification's 32% of all cells.
+# Cells by unit, from NETLIST, DEF or ODB: openroad -exit -no_init flow/cell_counts.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 

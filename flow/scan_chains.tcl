@@ -1,11 +1,4 @@
-# Scan chains of mcg as the layout wires them, from a DEF or database.
-# openroad -exit -no_init flow/scan_chains.tcl with DEF or ODB set; a database
-# written by the router is read in the router, which takes the same script.
-# Each chain is traced from scan_in[k] through SI pins, buffers and inverters
-# to scan_out[k], and the script exits with 1 if a chain is broken, mixes
-# clocks or supplies, leaves its group, ends on a synchronizer's first stage,
-# is longer than another of its group by more than one flop, or a scan flop
-# is on no chain.
+# Scan chains as wired, from DEF or ODB: openroad -exit -no_init flow/scan_chains.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -119,7 +112,8 @@ proc reach {net} {
     list $iterms $bterms
 }
 
-# Trace
+# Trace each chain from scan_in through SI pins, buffers and inverters. A
+# fault below makes the script exit with 1.
 set faults {}
 set on_chain [dict create]
 set lengths [dict create]

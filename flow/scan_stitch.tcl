@@ -1,16 +1,7 @@
-# Scan chains by location, after the first global placement.
-# Sixteen chains, each on one clock and one supply: chains 0 and 1 hold the
-# always-on clk_core flops, chain 2 the clk_ring flops of the ring node, and
-# chains 3 to 15 the VDD_CMP flops of u_core. Within a group the flops are
-# ordered along vertical strips, up one strip and down the next, and the
-# order is cut into chains of equal length. scan_in[k] feeds the first SI,
-# and the last QN replaces the constant at scan_out[k] (chains 0 to 2) or at
-# the data pin of clamp bit k-3 of u_clamp_scan_out (chains 3 to 15).
-#
-# SDFH has QN only, so every stage inverts; the pattern generator allows for
-# it. Hook scripts are sourced inside a procedure, so the work runs in
-# procedures of a namespace of its own.
+# Sixteen scan chains by clock, supply and location, after the first placement
 
+# Hook scripts are sourced inside a procedure, so the work runs in procedures
+# of a namespace of its own.
 namespace eval scan_stitch {
     variable block
     variable strip_um 10.0
@@ -195,7 +186,8 @@ namespace eval scan_stitch {
         variable block [ord::get_db_block]
         variable strip_um
 
-        # Groups by clock and supply
+        # Groups by clock and supply: chains 0 and 1 take the always-on clk_core
+        # flops, chain 2 the ring node and chains 3 to 15 the VDD_CMP flops.
         set groups [dict create always_on {} ring {} core {}]
         foreach inst [$block getInsts] {
             if {![string match SDF* [[$inst getMaster] getName]]} {
@@ -215,7 +207,7 @@ namespace eval scan_stitch {
             }
         }
 
-        # Chains in order along the strips, each group cut evenly
+        # Chains in order along vertical strips, each group cut evenly
         set chains {}
         foreach {group first count} {always_on 0 2 ring 2 1 core 3 13} {
             set insts [dict get $groups $group]
@@ -235,7 +227,9 @@ namespace eval scan_stitch {
             }
         }
 
-        # Stitch
+        # Stitch. SDFH has QN only, so every stage inverts, which the pattern
+        # generator allows for. The last QN takes the place of the RTL's
+        # constant at scan_out, or at the clamp before it on chains 3 to 15.
         for {set k 0} {$k < 16} {incr k} {
             set chain [dict get $chains $k]
 

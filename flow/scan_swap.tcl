@@ -1,18 +1,13 @@
-# Scan flops in place of plain ones, after the floorplan and before placement.
-# Each DFFHQNx* or DFFLQNx* becomes the SDFHx* or SDFLx* of the same drive and
-# Vt, under the same name and with the same connections. SE joins scan_en at
-# once. SI is tied to the flop's own QN until scan_stitch.tcl makes the chains,
-# which leaves no pin open and pulls on nothing during the first placement.
-#
+# Scan flops in place of plain ones, after the floorplan
+
 # Hook scripts are sourced inside a procedure, and a plain set in a namespace
 # can reach a global variable of the same name, so the work runs in procedures
 # of a namespace of its own.
-
 namespace eval scan_swap {
     variable block
     variable scan_enable
 
-    # Replace one flop, keeping its name, place, group and connections
+    # One flop for another, same name, place, group and connections
     proc replace {inst master} {
         variable block
         variable scan_enable
@@ -51,6 +46,8 @@ namespace eval scan_swap {
             set net [odb::dbNet_create $block "${name}_scan_q"]
             $output connect $net
         }
+        # SI sits on the flop's own QN until the chains are stitched, which
+        # leaves no pin open and pulls on nothing in the first placement.
         [$twin findITerm SE] connect $scan_enable
         [$twin findITerm SI] connect [$output getNet]
     }
@@ -71,6 +68,7 @@ namespace eval scan_swap {
         set masters {}
         foreach inst [$block getInsts] {
             set name [[$inst getMaster] getName]
+            # Same edge, drive and Vt
             if {[regexp {^DFF([HL])QNx([0-9]+)(_ASAP7_75t_[A-Z]+)$} $name -> edge drive vt]} {
                 set twin_name SDF${edge}x${drive}${vt}
                 set master [$db findMaster $twin_name]
