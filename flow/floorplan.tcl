@@ -73,7 +73,7 @@ foreach stage {1 2} {
 }
 
 # Register arrays of the write bus: 528 registers each, in every band row,
-# with a free site column beside each register column for the inverters and
+# with a register's width left free beside each column for the inverters and
 # wires. Bit order runs from the top row down, like the pins.
 proc place_register_array {insts center_x} {
     set block [ord::get_db_block]
