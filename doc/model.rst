@@ -70,11 +70,11 @@ otherwise. Every seed is fixed.
 ==============  ======  ===============================================================
 Case            Blocks  Stream
 ==============  ======  ===============================================================
-workload        4       the phrase "a for write. " repeated across all four blocks
+workload        4       the phrase "power for, " repeated across all four blocks
 random          2       uniformly random bytes
 conflict        2       text chosen byte by byte so that the tables of a position
                         share a bank
-periods         4       period 1, 2, 3 and 8 (``e``, ``bc``, ``elt``, ``hlmegwbc``)
+periods         4       period 1, 2, 3 and 8 (``s``, ``bc``, ``hsr``, ``hlmegwbc``)
 long_offset     2       1 KB of random bytes repeated four times per block
 config_change   3       mixed text; block 1 uses ``min_match`` 6 and ``offset_cost`` 9,
                         block 2 ``min_match`` 3 and ``offset_cost`` 0
@@ -87,7 +87,7 @@ fills, and one table stops hitting there. With this phrase every active table
 hits at every position past the first 64 of each block, whatever phase a
 block starts at. The periods case picks, for each period, the first seeded
 pattern in which two tables of some position share a bank, so that a lookup
-is lost at every repeat (the period-1 byte puts tables 0 and 2 on bank 4).
+is lost at every repeat.
 The framing case keeps the 1577 positions of its short block whose last
 window beat (beat 200) was received.
 
@@ -96,13 +96,13 @@ With ``COMPARE_BYTES`` 32 the model gives:
 ==============  =======  =======  ============  ============  ============
 Case            Records  Matches  Lookup drops  Insert drops  Verify drops
 ==============  =======  =======  ============  ============  ============
-workload        16384    16316    0             2492          0
-random          8192     0        3874          4517          458
-conflict        8192     0        10330         9909          372
-periods         16384    16354    12420         1021          0
-long_offset     8192     2800     3889          4758          453
-config_change   12288    2683     6103          6491          606
-framing         9769     2503     4810          5113          447
+workload        16384    16324    0             5895          0
+random          8192     0        3886          4575          0
+conflict        8192     0        12232         8658          0
+periods         16384    16354    9876          551           0
+long_offset     8192     5812     3876          4640          95
+config_change   12288    6119     5586          6930          25
+framing         9769     5371     4486          5591          26
 ==============  =======  =======  ============  ============  ============
 
 The framing case also counts one framing error, and every case counts its
@@ -111,16 +111,15 @@ blocks as started.
 What the figures show
 ---------------------
 
-Each term of the hash copies one byte into all three bytes of a 24-bit word
-with fixed masks, so ``h[k] ^ h[k-8]`` is the same for every input. A table's
-hash therefore takes only 256 values, the tag is the low row bits with a fixed
-mask, and every valid entry of a bucket hits. That is why random bytes give
-3.7 candidates per position and lanes read their macros in nearly every slot,
-so random text has as many forced writes as the long-offset case.
+Random bytes give almost no candidates, since a 4-bit tag rejects most
+entries and a true repeat of four bytes is rare. In the workload every active
+table hits at every position past the first 64 of each block, and the queues
+still drop about a third of the inserts, because the phrase's positions keep
+landing on the same few rows and the lookups take their banks first.
 
 Random text also fills the bank queues. Each position needs three writes, and
 its lookups take 2.5 of the six bank slots on average, so about one insert in
-five is dropped (4517 of 24524). Periodic text drops fewer, since inserts to a
+five is dropped (4575 of 24524). Periodic text drops fewer, since inserts to a
 queued row merge.
 
 Readings of the specification

@@ -98,11 +98,11 @@ There are three tables, t = 0, 1 and 2, hashing the first 4, 5 and 8 bytes of
 the window (length ``len_t``). A table is *active* for position ``x`` when
 ``W_x >= len_t``. An inactive table neither looks up nor inserts.
 
-With ``b_i`` the byte at ``x+i``, each byte gives a 24-bit word made of three
-copies of itself with two masks, rotated left by an amount that depends on the
-table and the byte index, and the hash is their exclusive or::
+With ``b_i`` the byte at ``x+i``, each byte gives a 24-bit word made of
+itself and two rotated, masked copies, rotated left by an amount that depends
+on the table and the byte index, and the hash is their exclusive or::
 
-    word_i  = {b_i, b_i ^ 8'hA5, b_i ^ 8'h3C}
+    word_i  = {b_i, rotl8(b_i, 3) ^ 8'hA5, rotl8(b_i, 5) ^ 8'h3C}
     h_t     = XOR over i < len_t of rotl24(word_i, (7*i + 11*t) mod 24)
     bank_t  = (h_t[23:16] * 6) >> 8                     0 to 5
     row_t   = h_t[6:0]          for t = 0               0 to 127
@@ -111,7 +111,12 @@ table and the byte index, and the hash is their exclusive or::
     tag_t   = h_t[11:8]
 
 The hash is exclusive-or only, so P1 is a short tree of XOR gates and the
-bank index needs one small multiplier.
+bank index needs one small multiplier. The three copies in a word must differ
+by more than a constant: with three plain copies every hash bit would equal
+the one eight places below it plus a constant, so a table would reach only
+256 buckets and every tag would follow from the row. With the rotated copies
+the map from the window's bytes to the 24 hash bits has full rank for all
+three tables.
 
 Tables (P2 to P4)
 -----------------

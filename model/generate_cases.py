@@ -9,14 +9,14 @@ from pathlib import Path
 
 from mcg_model import (
     BLOCK_BYTES, COUNTER_NAMES, TABLE_BYTES, Config, Model, blocks_to_beats,
-    rotate_left24, table_address, table_hash, unpack_record,
+    byte_word, rotate_left24, table_address, table_hash, unpack_record,
 )
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 # Chosen with the model because most phrases of ten bytes or more leave some
 # phase whose bank queue fills, so that one table stops hitting there.
-WORKLOAD_PHRASE = b"a for write. "
+WORKLOAD_PHRASE = b"power for, "
 WORKLOAD_HIT_SHARE = 0.98
 LETTERS = b"abcdefghijklmnopqrstuvwxyz"
 TEXT_BYTES = LETTERS + LETTERS.upper() + b"0123456789 ,.;:-'()"
@@ -79,7 +79,7 @@ class FastHash:
     """Table hashes from per-byte terms, for the byte-by-byte searches."""
 
     def __init__(self):
-        self.terms = [[[rotate_left24((b << 16) | ((b ^ 0xA5) << 8) | (b ^ 0x3C), 7 * i + 11 * t)
+        self.terms = [[[rotate_left24(byte_word(b), 7 * i + 11 * t)
                         for b in range(256)] for i in range(8)] for t in range(3)]
 
     def value(self, data, x, table, count=None):

@@ -52,12 +52,18 @@ def rotate_left24(word, amount):
     return ((word << amount) | (word >> (24 - amount))) & 0xFFFFFF
 
 
+def rotate_left8(byte, amount):
+    return ((byte << amount) | (byte >> (8 - amount))) & 0xFF
+
+
+def byte_word(byte):
+    return (byte << 16) | ((rotate_left8(byte, 3) ^ 0xA5) << 8) | (rotate_left8(byte, 5) ^ 0x3C)
+
+
 def table_hash(data, x, table):
     value = 0
     for i in range(TABLE_BYTES[table]):
-        byte = data[x + i]
-        word = (byte << 16) | ((byte ^ 0xA5) << 8) | (byte ^ 0x3C)
-        value ^= rotate_left24(word, 7 * i + 11 * table)
+        value ^= rotate_left24(byte_word(data[x + i]), 7 * i + 11 * table)
     return value
 
 

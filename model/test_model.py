@@ -46,6 +46,26 @@ class Hashing(unittest.TestCase):
         self.assertEqual(table_address(expected, 0), ((0x9D * 6) >> 8, expected & 0x7F, (expected >> 8) & 0xF))
 
 
+    def test_full_rank(self):
+        # Every hash bit must depend on the window, or tables lose buckets
+        for table, length in enumerate((4, 5, 8)):
+            base = table_hash(bytes(8), 0, table)
+            rows = []
+            for i in range(length):
+                for bit in range(8):
+                    data = bytearray(8)
+                    data[i] = 1 << bit
+                    rows.append(table_hash(bytes(data), 0, table) ^ base)
+            rank = 0
+            for bit in range(24):
+                pivot = next((row for row in rows if row >> bit & 1), None)
+                if pivot is None:
+                    continue
+                rows = [row ^ pivot if row >> bit & 1 else row for row in rows if row is not pivot]
+                rank += 1
+            self.assertEqual(rank, 24)
+
+
 class Tables(unittest.TestCase):
     def test_list_insert_seen_by_next_position(self):
         banks = TableBanks()
