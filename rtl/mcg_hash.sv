@@ -18,12 +18,16 @@ module mcg_hash
     return (word << amount) | (word >> (24 - amount));
   endfunction
 
+  function automatic logic [7:0] rotate_byte(input logic [7:0] value, input int amount);
+    return (value << amount) | (value >> (8 - amount));
+  endfunction
+
   // Byte words
   logic [23:0] byte_word [8];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      byte_word[i] = {p0_bytes[8*i +: 8], p0_bytes[8*i +: 8] ^ 8'hA5, p0_bytes[8*i +: 8] ^ 8'h3C};
+      byte_word[i] = {p0_bytes[8*i +: 8], rotate_byte(p0_bytes[8*i +: 8], 3) ^ 8'hA5, rotate_byte(p0_bytes[8*i +: 8], 5) ^ 8'h3C};
     end
   end
 
