@@ -60,8 +60,9 @@ that completes it is ``c(x)``::
 
 In mid-block ``c(x) = n(x)`` and the window is W bytes, so each beat completes
 eight windows. Near the end of a block the tail rule takes over and shortens
-the windows so that no beat completes more than ten. For W = 32 the switch
-comes at position 3906 and position 4095 has a one-byte window. A shortened
+the windows so that no beat completes more than ten. For W = 32 the first
+shortened window is that of position 3945 (31 bytes), for W = 16 that of
+position 4025 (15 bytes), and position 4095 always has a one-byte window. A shortened
 window of ``W_x`` bytes is about a fifth of the distance to the block end, so
 a long match near the end is cut and the encoder chains the records that
 follow.
