@@ -40,3 +40,36 @@ foreach line [list \
 close $out
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def
+
+# Pin order for the integration notes: each edge in order along it, west and
+# east from the top down, north from west to east
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pin [lindex [$bterm getBPins] 0]
+    set box [$pin getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[$box xMin] == [$die xMin]} {
+        lappend pins [list west [expr {-$y}] [$bterm getName] $x $y]
+    } elseif {[$box xMax] == [$die xMax]} {
+        lappend pins [list east [expr {-$y}] [$bterm getName] $x $y]
+    } else {
+        lappend pins [list north $x [$bterm getName] $x $y]
+    }
+    dict set layers [$bterm getName] [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+}
+set out [open $::env(REPORTS_DIR)/pin_order.csv w]
+puts $out "edge,order,pin,layer,x_um,y_um"
+foreach edge {west north east} {
+    set order 0
+    foreach entry [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+        lassign $entry side key name x y
+        puts $out [format "%s,%d,%s,%s,%.3f,%.3f" $edge $order $name [dict get $layers $name] $x $y]
+        incr order
+    }
+}
+close $out
