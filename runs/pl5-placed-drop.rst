@@ -62,7 +62,9 @@ The worst paths now end at the window's byte registers
 (``u_core.u_window.window_bytes[45]``, -82 ps), with the scan multiplexer in
 front of every register.
 
-The floorplan check passes all eight targets on pl5: the outline, 49.7%
+Sign-off's early run on pl5's DEF passes every check it runs there (lock,
+taps, exceptions, constrained, sdc: 56,838 timed endpoints). The floorplan
+check passes all eight targets on pl5: the outline, 49.7%
 utilization before the clock tree, keep-outs, pin sides, macro facing, the
 band (5,998 always-on cells), routing layers, and the 16 chains of 643 to 776
 flops (303 for the ring node's chain). With one scan input cut out of the
