@@ -60,21 +60,32 @@ add_pdn_connect -grid band -layers {M5 M6}
 define_pdn_grid -name macros -macro -default -voltage_domains Core -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid macros -layers {M4 M5}
 
-# The write bus crosses the table banks on M6 just below the band, so no M6
-# strap is drawn there, from 6 um below its lowest pin up (design review
-# DR-16). A blockage keeps the straps out while the grid is built.
+# Where the write bus crosses the table banks on M6, below the band, no M6
+# strap is drawn, from 6 um below its lowest pin to the banks' top (design
+# review DR-16). A blockage keeps the straps out while the grid is built.
 set bus_bottom $floorplan::band_y0
 foreach bterm [$block getBTerms] {
     if {[string match {wbus_*} [$bterm getName]]} {
         set bus_bottom [expr {min($bus_bottom, [ord::dbu_to_microns [[[lindex [$bterm getBPins] 0] getBBox] yMin]] - 6.0)}]
     }
 }
-set bus_window [odb::dbObstruction_create $block [$tech findLayer M6] \
-    [expr {round(($floorplan::bank_west_x - 1.0) * $dbu)}] [expr {round($bus_bottom * $dbu)}] \
-    [expr {round(($floorplan::bank_east_x + $floorplan::bank_width + 1.0) * $dbu)}] \
-    [expr {round($floorplan::band_y0 * $dbu)}]]
+set bank_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set bank_top [expr {max($bank_top, [ord::dbu_to_microns [[$inst getBBox] yMax]])}]
+    }
+}
+set bus_window ""
+if {$bus_bottom < $bank_top} {
+    set bus_window [odb::dbObstruction_create $block [$tech findLayer M6] \
+        [expr {round(($floorplan::bank_west_x - 1.0) * $dbu)}] [expr {round($bus_bottom * $dbu)}] \
+        [expr {round(($floorplan::bank_east_x + $floorplan::bank_width + 1.0) * $dbu)}] \
+        [expr {round($bank_top * $dbu)}]]
+}
 pdngen -dont_add_pins
-odb::dbObstruction_destroy $bus_window
+if {$bus_window ne ""} {
+    odb::dbObstruction_destroy $bus_window
+}
 pdngen -reset
 
 # Bumps
