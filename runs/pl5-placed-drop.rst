@@ -70,6 +70,33 @@ band (5,998 always-on cells), routing layers, and the 16 chains of 643 to 776
 flops (303 for the ring node's chain). With one scan input cut out of the
 DEF it fails on chain 12.
 
+The cause, found after
+----------------------
+
+The grid script kept M6 free of straps from 6 um below the lowest write
+bus pin up to the band, over the table bank columns, as the design review
+asked where the bus crosses the banks (DR-16). On the 300 x 150 um die the
+bus pins reached down over the banks' tops. On 340 x 170 um the banks end
+at y 127 um and the bus pins start at 143 um, so the window lay over no
+bank, only over the dense logic above them, and took its M6 VDD_CMP straps
+away. That was the corner where VDD_CMP dropped most. The window now spans
+only the height where the bus and the banks overlap, none on this die
+(run pl6, same placement settings as pl5):
+
+=====================  ======  ======
+Figure                 pl5     pl6
+=====================  ======  ======
+Drop VDD               1.51%   1.51%
+Drop VDD_CMP           2.08%   1.08%
+Drop VSS               1.25%   0.91%
+Setup WNS              -0.082  -0.075 ns
+Setup TNS              -4.497  -4.289 ns
+Gcell edges over cap.  4,418   6,988
+=====================  ======  ======
+
+The grid changes of the first table stay, since they did no harm, and the
+density of 0.40 stays for its timing.
+
 Not checked
 -----------
 

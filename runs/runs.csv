@@ -7,3 +7,4 @@ pl3-place-340,2026-12-20,eb788a7,place,-0.046,-0.587,,1667 gcell edges over adju
 synth_first,2026-12-20,d9cffcf,synth,0.001,,,,,21738,35763,committed RTL with window FIFO counters and receiver still stubs; slack is the synthesis estimate with ideal clocks; 6838 flops; 14 SRAMs; LVT and RVT with 0% SLVT
 pl4-grid-strip,2026-12-20,7772d50,place,-0.174,-9.014,,,,28066,85632,scan flops and chains in; density 0.55; placed drop estimate VDD 1.53% VDD_CMP 2.59% VSS 1.60%
 pl5-density-040,2026-12-20,3fd2658,place,-0.082,-4.497,,4418 gcell edges over adjusted capacity by 4749 tracks; 0 short,,28096,86130,density 0.40; placed drop estimate VDD 1.51% VDD_CMP 2.08% VSS 1.25%; floorplan check passes all 8 targets
+pl6-m6-window,2026-12-20,bc82d71,place,-0.075,-4.289,,6988 gcell edges over adjusted capacity by 7412 tracks; 0 short,,28098,86139,M6 window only over the banks (none on this die); placed drop estimate VDD 1.51% VDD_CMP 1.08% VSS 0.91%
