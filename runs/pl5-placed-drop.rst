@@ -1,5 +1,5 @@
-pl4 and pl5: static drop with the cells placed
-==============================================
+pl4 to pl6: static drop with the cells placed
+============================================
 
 On the 340 x 170 um outline the floorplan's drop, with the taps standing in
 for the cells, was well inside the limit. We then ran the same analysis on
