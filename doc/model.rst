@@ -88,10 +88,10 @@ hits at every position past the first 64 of each block, whatever phase a
 block starts at. The periods case picks, for each period, the first seeded
 pattern in which two tables of some position share a bank, so that a lookup
 is lost at every repeat.
-The framing case keeps the 1577 positions of its short block whose last
+The framing case keeps the 1593 positions of its short block whose last
 window beat (beat 200) was received.
 
-With ``COMPARE_BYTES`` 32 the model gives:
+With ``COMPARE_BYTES`` 16 the model gives:
 
 ==============  =======  =======  ============  ============  ============
 Case            Records  Matches  Lookup drops  Insert drops  Verify drops
@@ -102,7 +102,7 @@ conflict        8192     0        12232         8658          0
 periods         16384    16354    9876          551           0
 long_offset     8192     5812     3876          4640          95
 config_change   12288    6119     5586          6930          25
-framing         9769     5371     4486          5591          26
+framing         9785     5380     4491          5594          26
 ==============  =======  =======  ============  ============  ============
 
 The framing case also counts one framing error, and every case counts its

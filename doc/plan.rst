@@ -21,7 +21,7 @@ Parameters
 ============================  ======  ============================================
 Name                          Value   Meaning
 ============================  ======  ============================================
-``COMPARE_BYTES`` (W)         32      compare window, 16 to 32 allowed
+``COMPARE_BYTES`` (W)         16      compare window, 16 to 32 allowed
 ``QUEUE_DEPTH``               4       insert queue entries per bank
 ``FIFO_DEPTH``                16      output FIFO records
 ``FORCE_SLOTS``               16      slots a line write may wait
@@ -350,8 +350,19 @@ stage without giving up a tail slot.
 port, and a credit comes back one cycle after its record leaves. Sixteen
 places keep one position a cycle flowing with ``rec_ready`` high.
 
-**Macros.** The six 256x64 macros take 688 um² each and the eight 64x256
-macros 1,517 um² each, 16,266 um² together.
+**Macros.** The six 256x64 macros are 16.72 x 42.0 um (702 um²) and the
+eight 64x256 macros 33.25 x 46.8 um (1,556 um²), 16,662 um² together.
+
+**Compare window.** The first full synthesis with a 32-byte window gave
+65,524 cells, and its trial placement 86,139 instances with taps, scan and
+repair buffers, against the 50,000 planned. The verify lanes, whose aligners
+and compares scale with the window, were about 20,000 of those cells and the
+tables about 29,000, most of the latter the word valid bits and the queues
+that the table rules need. The window is the one size that the requirements
+leave open (16 to 32 bytes), so we set ``COMPARE_BYTES`` to 16, the value that
+brings the design nearest the plan. A match is then measured over at most 16
+bytes, and the encoder chains records for longer ones. The runs table gives
+the counts before and after.
 
 **Power.** At the peak workload the macros take 3 mW each (256x64) and 6 mW
 each (64x256), 66 mW together. For about 50,000 cells with 10,000 flops we

@@ -2,6 +2,7 @@
 """Testbench cases from the reference model, written to tests/cases."""
 
 import argparse
+import re
 import random
 import sys
 import time
@@ -200,9 +201,19 @@ def summary_line(name, records, counters):
             f"{values['insert_drops']:7d} {values['verify_drops']:7d} {hit_share(records):8.3f}")
 
 
+def package_compare_bytes():
+    # The RTL's package holds the one value of COMPARE_BYTES
+    package = CASES_DIRECTORY.parent.parent / "rtl" / "mcg_pkg.sv"
+    found = re.search(r"parameter\s+int\s+COMPARE_BYTES\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise SystemExit(f"no COMPARE_BYTES in {package}")
+    return int(found.group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--compare-bytes", type=int, default=32, help="COMPARE_BYTES, 16 to 32")
+    parser.add_argument("--compare-bytes", type=int, default=package_compare_bytes(),
+                        help="COMPARE_BYTES, 16 to 32 (default: the RTL package's)")
     parser.add_argument("--out", type=Path, default=CASES_DIRECTORY, help="case directory")
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="cases to build")

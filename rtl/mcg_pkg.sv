@@ -2,7 +2,7 @@
 package mcg_pkg;
 
   // Compare window in bytes, 16 to 32
-  parameter int COMPARE_BYTES = 32;
+  parameter int COMPARE_BYTES = 16;
 
   parameter int TABLES = 3;
   parameter int BANKS = 6;
