@@ -21,6 +21,7 @@ ci-place: place
 # Placed netlist for the equivalence check, written by the router from the
 # placed database
 ci-netlist: ci-place
+	mkdir -p $(CI_OUT)
 	echo 'read_db $(abspath $(FLOW_RESULTS))/3_place.odb' > $(CI_OUT)/netlist.tcl
 	echo 'write_verilog $(abspath $(CI_PLACED_NETLIST))' >> $(CI_OUT)/netlist.tcl
 	$(LAYPNR) -exit -no_init $(CI_OUT)/netlist.tcl > $(CI_OUT)/netlist.log 2>&1 || (tail -20 $(CI_OUT)/netlist.log; exit 1)
