@@ -12,6 +12,11 @@ synth = "build/synth/mcg.v"
 def = "$layout/results/asap7/mcg/base/6_final.def"
 gds = "$layout/results/asap7/mcg/base/6_final.gds"
 
+# Peak power: the bench's sustained workload, in the functional mode
+[power]
+workload = "test=workload"
+mode = "func"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mcg.sdc"]
