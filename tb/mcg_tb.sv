@@ -1,0 +1,1123 @@
+// Self-checking top-level testbench of mcg. It feeds the reference model's
+// streams, compares every record with the model's, checks each record against
+// the bytes that were sent, and exercises the ring, both resets and isolation.
+module mcg_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import mcg_pkg::*;
+
+  localparam int W = COMPARE_BYTES;
+  localparam int BLOCK_BEATS = 512;
+  localparam int MAX_BEATS = 8 * BLOCK_BEATS;
+  localparam int MAX_RECORDS = 8 * 4096;
+  localparam int MAX_BLOCKS = 8;
+  localparam int MAX_SENT = 16;
+  localparam int LATENCY_LIMIT = 24;
+
+  localparam logic [10:0] CONFIG_RESET = 11'h209;
+  localparam logic [31:0] ID_VALUE = 32'h4D434701;
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONFIG = 8'h01;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h02;
+  localparam logic [7:0] ADDRESS_POSITIONS = 8'h03;
+  localparam logic [7:0] ADDRESS_RECORDS = 8'h04;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_STALLS = 1;
+  localparam int READY_TOGGLE = 2;
+
+  // Ports
+  logic                   clk_core;
+  logic                   clk_ring;
+  logic                   in_valid;
+  logic                   in_ready;
+  logic [63:0]            in_data;
+  logic                   in_last;
+  logic [WBUS_BITS-1:0]   wbus_in;
+  logic [WBUS_BITS-1:0]   wbus_out;
+  logic                   rec_valid;
+  logic                   rec_ready;
+  logic [63:0]            rec_data;
+  logic                   ring_in_valid;
+  logic [FLIT_BITS-1:0]   ring_in_flit;
+  logic                   ring_out_valid;
+  logic [FLIT_BITS-1:0]   ring_out_flit;
+  logic                   ring_rst_n;
+  logic                   cmp_iso_en;
+  logic                   cmp_rst_n;
+  logic                   scan_en;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  mcg dut (
+    .clk_core      (clk_core),
+    .clk_ring      (clk_ring),
+    .in_valid      (in_valid),
+    .in_ready      (in_ready),
+    .in_data       (in_data),
+    .in_last       (in_last),
+    .wbus_in       (wbus_in),
+    .wbus_out      (wbus_out),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_flit  (ring_in_flit),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_flit (ring_out_flit),
+    .ring_rst_n    (ring_rst_n),
+    .cmp_iso_en    (cmp_iso_en),
+    .cmp_rst_n     (cmp_rst_n),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  mcg_ring_master u_ring (
+    .clk_ring      (clk_ring),
+    .ring_rst_n    (ring_rst_n),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_flit  (ring_in_flit),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_flit (ring_out_flit)
+  );
+
+  mcg_wbus_checker u_wbus (
+    .clk_core(clk_core),
+    .wbus_in (wbus_in),
+    .wbus_out(wbus_out)
+  );
+
+  // Run settings
+  string test_name;
+  string case_folder;
+  int unsigned seed;
+  real period_ns;
+  real ring_period_ns;
+  real ring_phase_ns;
+  real watchdog_ns;
+  int unsigned random_state;
+
+  int errors = 0;
+  longint cycle = 0;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(int unsigned limit);
+    return next_random() % limit;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("BENCH ERROR cycle %0d: %s", cycle, message);
+    end
+    if (errors == 200) begin
+      $display("BENCH ERROR too many errors, run stopped");
+      finish_run();
+    end
+  endfunction
+
+  // Window of a position
+  function automatic int completing_beat(int position);
+    int normal;
+    int tail;
+    normal = (position + W - 1) >> 3;
+    tail = 511 - (4095 - position) / 10;
+    return normal < tail ? normal : tail;
+  endfunction
+
+  function automatic int window_bytes(int position);
+    int bytes;
+    bytes = 8 * completing_beat(position) + 8 - position;
+    return bytes < W ? bytes : W;
+  endfunction
+
+  function automatic int ones(logic [31:0] bits);
+    int count = 0;
+    for (int i = 0; i < 32; i++) begin
+      count += int'(bits[i]);
+    end
+    return count;
+  endfunction
+
+  // Case files from the reference model
+  logic [71:0] stream [MAX_BEATS];
+  logic [64:0] records [MAX_RECORDS];
+  logic [11:0] config_words [MAX_BLOCKS + 1];
+  logic [32:0] count_words [COUNTERS + 1];
+
+  string case_name;
+  int stream_beats;
+  int record_count;
+  int block_count;
+  int block_first_beat [MAX_BLOCKS];
+  int block_beats [MAX_BLOCKS];
+  int block_first_record [MAX_BLOCKS];
+  int block_records [MAX_BLOCKS];
+  logic [10:0] block_config [MAX_BLOCKS];
+  int case_counts [COUNTERS];
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 0;
+    end
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  function automatic bit load_case(string name);
+    string base;
+    int block;
+
+    base = {case_folder, "/", name};
+    case_name = name;
+    foreach (stream[i]) stream[i] = {1'b1, 71'd0};
+    foreach (records[i]) records[i] = {1'b1, 64'd0};
+    foreach (config_words[i]) config_words[i] = 12'h800;
+    foreach (count_words[i]) count_words[i] = {1'b1, 32'd0};
+
+    foreach (block_first_beat[i]) begin
+      block_first_beat[i] = 0;
+      block_beats[i] = 0;
+      block_first_record[i] = 0;
+      block_records[i] = 0;
+      block_config[i] = CONFIG_RESET;
+    end
+
+    // Every file must be there
+    if (!file_exists({base, ".stream.hex"}) || !file_exists({base, ".records.hex"}) ||
+        !file_exists({base, ".config.hex"}) || !file_exists({base, ".counts.hex"})) begin
+      fail($sformatf("case %s: files %s.*.hex missing", name, base));
+      return 0;
+    end
+    $readmemh({base, ".stream.hex"}, stream);
+    $readmemh({base, ".records.hex"}, records);
+    $readmemh({base, ".config.hex"}, config_words);
+    $readmemh({base, ".counts.hex"}, count_words);
+
+    // Beats, split into blocks at in_last or after 512 beats
+    stream_beats = 0;
+    while (stream_beats < MAX_BEATS && stream[stream_beats][71:65] === 7'd0) begin
+      stream_beats++;
+    end
+    block_count = 0;
+    for (int beat = 0; beat < stream_beats; beat++) begin
+      if (block_count == MAX_BLOCKS) begin
+        fail($sformatf("case %s: more than %0d blocks", name, MAX_BLOCKS));
+        return 0;
+      end
+      if (block_beats[block_count] == 0) begin
+        block_first_beat[block_count] = beat;
+      end
+      block_beats[block_count]++;
+      if (stream[beat][64] || block_beats[block_count] == BLOCK_BEATS) begin
+        block_count++;
+      end
+    end
+    if (block_count == 0 || block_count < MAX_BLOCKS && block_beats[block_count] != 0) begin
+      fail($sformatf("case %s: stream of %0d beats does not end a block", name, stream_beats));
+      return 0;
+    end
+
+    // Records, grouped by the block field (fewer than eight blocks per case)
+    record_count = 0;
+    while (record_count < MAX_RECORDS && records[record_count][64] === 1'b0) begin
+      record_count++;
+    end
+    for (int i = 0; i < record_count; i++) begin
+      block = int'(records[i][22:20]);
+      if (block >= block_count || (i > 0 && block < int'(records[i - 1][22:20]))) begin
+        fail($sformatf("case %s: record %0d has block field %0d", name, i, block));
+        return 0;
+      end
+      if (block_records[block] == 0) begin
+        block_first_record[block] = i;
+      end
+      block_records[block]++;
+    end
+
+    for (int k = 0; k < block_count; k++) begin
+      if (config_words[k][11] !== 1'b0) begin
+        fail($sformatf("case %s: no configuration for block %0d", name, k));
+        return 0;
+      end
+      block_config[k] = config_words[k][10:0];
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (count_words[i][32] !== 1'b0) begin
+        fail($sformatf("case %s: counter %0d missing", name, i));
+        return 0;
+      end
+      case_counts[i] = int'(count_words[i][31:0]);
+    end
+
+    $display("case %s: %0d blocks, %0d beats, %0d records", name, block_count, stream_beats, record_count);
+    return 1;
+  endfunction
+
+  function automatic logic [7:0] stream_byte(int block, int position);
+    return stream[block_first_beat[block] + position / 8][8 * (position % 8) +: 8];
+  endfunction
+
+  // Blocks sent in this run, in order
+  int sent_count = 0;
+  int sent_block [MAX_SENT];
+  logic [10:0] sent_config [MAX_SENT];
+  int sent_beats_taken [MAX_SENT];
+  longint beat_cycle [MAX_SENT][BLOCK_BEATS];
+
+  // Beats still to offer, as sent * 1024 + beat
+  int feed [$];
+
+  // Records still expected, with the sent block they belong to
+  logic [63:0] expect_record [$];
+  int expect_sent [$];
+
+  // Counters expected since the core's reset
+  int expected_counts [COUNTERS];
+  bit insert_drops_known;
+  int core_blocks;
+
+  function automatic void clear_expected_counts();
+    foreach (expected_counts[i]) expected_counts[i] = 0;
+    insert_drops_known = 1;
+    core_blocks = 0;
+  endfunction
+
+  // Core-side state seen by the monitor
+  longint last_progress = 0;
+  longint first_record_cycle = -1;
+  longint last_record_cycle = -1;
+  int records_received = 0;
+  int beats_taken = 0;
+  int max_latency = 0;
+  bit latency_limited = 0;
+  int latency_misses = 0;
+  logic reset_sampled = 1'b0;
+  logic isolation_sampled = 1'b1;
+
+  // Driver settings
+  int in_gap_percent = 0;
+  int in_gap_left = 0;
+  int ready_mode = READY_ALWAYS;
+  int ready_stall_left = 0;
+  bit ready_hold_low = 0;
+
+  // Record checks
+  function automatic void check_record(logic [63:0] got);
+    logic [63:0] expected;
+    int sent;
+    int block;
+    int position;
+    int literal;
+    int offset;
+    int length;
+    int lane;
+    int window;
+    int match_length;
+    int lane_index;
+    int min_match;
+    int beat;
+    int latency;
+
+    if (expect_record.size() == 0) begin
+      fail($sformatf("record %h with none expected", got));
+      return;
+    end
+    expected = expect_record.pop_front();
+    sent = expect_sent.pop_front();
+    block = sent_block[sent];
+
+    if (got !== expected) begin
+      fail($sformatf("block %0d position %0d: expected %h, got %h", sent, int'(expected[63:52]),
+                     expected, got));
+    end
+
+    // Checks from the bytes sent, whatever the model says
+    position = int'(got[63:52]);
+    literal = int'(got[51:44]);
+    offset = int'(got[43:32]);
+    length = int'(got[31:26]);
+    lane = int'(got[16:13]);
+    window = window_bytes(position);
+    min_match = int'(sent_config[sent][6:1]);
+
+    beat = completing_beat(position);
+    if (beat >= block_beats[block]) begin
+      fail($sformatf("position %0d has a record, but its block ended at beat %0d", position,
+                     block_beats[block] - 1));
+      return;
+    end
+    if (literal != int'(stream_byte(block, position))) begin
+      fail($sformatf("position %0d: literal %h, byte sent %h", position, literal,
+                     stream_byte(block, position)));
+    end
+    if (got[24] !== (position == 0) || got[23] !== (position == 4095)) begin
+      fail($sformatf("position %0d: first %b, last %b", position, got[24], got[23]));
+    end
+    if (got[2:0] !== {window >= 8, window >= 5, window >= 4}) begin
+      fail($sformatf("position %0d: table_active %b with a %0d-byte window", position, got[2:0], window));
+    end
+    if (((got[8:6] | got[5:3]) & ~got[2:0]) != 0) begin
+      fail($sformatf("position %0d: hit or lookup drop on an inactive table", position));
+    end
+    if (got[19:17] > 4 || (got[19:17] != 0) != (got[8:6] != 0)) begin
+      fail($sformatf("position %0d: %0d candidates with table_hit %b", position, got[19:17], got[8:6]));
+    end
+    if ((got[12:9] >> got[19:17]) != 0) begin
+      fail($sformatf("position %0d: verify drop on an empty lane", position));
+    end
+
+    if (got[25]) begin
+      lane_index = $clog2(lane);
+      match_length = 0;
+      if (offset >= 1 && offset <= position) begin
+        while (match_length < window && stream_byte(block, position - offset + match_length)
+               == stream_byte(block, position + match_length)) begin
+          match_length++;
+        end
+      end
+      if (lane == 0 || (lane & (lane - 1)) != 0 || lane_index >= int'(got[19:17]) || got[9 + lane_index]) begin
+        fail($sformatf("position %0d: match from lane %b with %0d candidates, verify drops %b",
+                       position, lane, got[19:17], got[12:9]));
+      end
+      if (offset < 1 || offset > position) begin
+        fail($sformatf("position %0d: offset %0d points outside the block", position, offset));
+      end else if (length != match_length) begin
+        fail($sformatf("position %0d: length %0d at offset %0d, the bytes match for %0d", position,
+                       length, offset, match_length));
+      end
+      if (length < 1 || length < min_match) begin
+        fail($sformatf("position %0d: length %0d below min_match %0d", position, length, min_match));
+      end
+    end else if (offset != 0 || length != 0 || lane != 0) begin
+      fail($sformatf("position %0d: literal with offset %0d, length %0d, lane %b", position, offset,
+                     length, lane));
+    end
+
+    // Latency from the beat completing the window
+    if (sent_beats_taken[sent] <= beat) begin
+      fail($sformatf("position %0d left before its beat %0d was taken", position, beat));
+      return;
+    end
+    latency = int'(cycle - beat_cycle[sent][beat]);
+    if (latency > max_latency) begin
+      max_latency = latency;
+    end
+    if (latency_limited && latency > LATENCY_LIMIT) begin
+      latency_misses++;
+      if (latency_misses <= 5) begin
+        fail($sformatf("position %0d: %0d cycles after beat %0d", position, latency, beat));
+      end
+    end
+  endfunction
+
+  // Core-side monitor and drivers: sample at the edge, drive a quarter later
+  always @(posedge clk_core) begin
+    bit clamped;
+    bit beat_moves;
+    bit record_moves;
+    int entry;
+
+    cycle++;
+    clamped = reset_sampled !== 1'b1 || isolation_sampled !== 1'b0;
+    beat_moves = in_valid === 1'b1 && in_ready === 1'b1;
+    record_moves = rec_valid === 1'b1 && rec_ready === 1'b1;
+
+    // The clamps close one edge after the pins, and hold 0
+    if (cycle > 1) begin
+      if (clamped) begin
+        if (in_ready !== 1'b0 || rec_valid !== 1'b0 || rec_data !== 64'd0) begin
+          fail($sformatf("port open while the core is isolated or in reset: in_ready %b rec_valid %b rec_data %h",
+                         in_ready, rec_valid, rec_data));
+        end
+        beat_moves = 0;
+        record_moves = 0;
+      end else if ($isunknown({in_ready, rec_valid}) || rec_valid === 1'b1 && $isunknown(rec_data)) begin
+        fail($sformatf("unknown on the ports: in_ready %b rec_valid %b rec_data %h", in_ready, rec_valid,
+                       rec_data));
+      end
+    end
+
+    if (beat_moves) begin
+      if (feed.size() == 0) begin
+        fail("beat taken with none offered");
+      end else begin
+        entry = feed.pop_front();
+        beat_cycle[entry / 1024][entry % 1024] = cycle;
+        sent_beats_taken[entry / 1024] = entry % 1024 + 1;
+      end
+      beats_taken++;
+      last_progress = cycle;
+    end
+
+    if (record_moves) begin
+      check_record(rec_data);
+      records_received++;
+      if (first_record_cycle < 0) begin
+        first_record_cycle = cycle;
+      end
+      last_record_cycle = cycle;
+      last_progress = cycle;
+    end
+
+    reset_sampled = cmp_rst_n;
+    isolation_sampled = cmp_iso_en;
+
+    #(period_ns / 4);
+
+    // Input beats, held until taken
+    if (!(in_valid === 1'b1 && !beat_moves)) begin
+      if (beat_moves && in_gap_percent > 0 && random_below(100) < in_gap_percent) begin
+        in_gap_left = 1 + random_below(12);
+      end
+      if (feed.size() > 0 && in_gap_left == 0) begin
+        entry = feed[0];
+        in_valid = 1'b1;
+        {in_last, in_data} = stream[block_first_beat[sent_block[entry / 1024]] + entry % 1024][64:0];
+      end else begin
+        if (in_gap_left > 0) begin
+          in_gap_left--;
+        end
+        in_valid = 1'b0;
+        in_data = {next_random(), next_random()};
+        in_last = next_random() & 1;
+      end
+    end
+
+    // Record acceptance
+    case (ready_mode)
+      READY_STALLS: begin
+        if (ready_stall_left > 0) begin
+          ready_stall_left--;
+          rec_ready = 1'b0;
+        end else begin
+          rec_ready = 1'b1;
+          if (random_below(100) < 6) begin
+            ready_stall_left = 1 + random_below(random_below(4) == 0 ? 48 : 6);
+          end
+        end
+      end
+      READY_TOGGLE: rec_ready = next_random() & 1;
+      default: rec_ready = 1'b1;
+    endcase
+    if (ready_hold_low) begin
+      rec_ready = 1'b0;
+    end
+
+    scan_in = SCAN_CHAINS'(next_random());
+  end
+
+  // Sequence steps run an eighth of a cycle after the edge
+  task automatic tick(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk_core);
+      #(period_ns / 8);
+    end
+  endtask
+
+  task automatic stalled(string what);
+    fail($sformatf("%s: nothing moved for 5000 cycles; %0d beats to offer, %0d records expected",
+                   what, feed.size(), expect_record.size()));
+    finish_run();
+  endtask
+
+  task automatic wait_beat(int sent, int beat);
+    while (sent_beats_taken[sent] <= beat) begin
+      tick();
+      if (cycle - last_progress > 5000) begin
+        stalled($sformatf("waiting for beat %0d of block %0d", beat, sent));
+      end
+    end
+  endtask
+
+  task automatic drain();
+    while (feed.size() > 0 || expect_record.size() > 0) begin
+      tick();
+      if (cycle - last_progress > 5000) begin
+        stalled("draining");
+      end
+    end
+    tick(4);
+  endtask
+
+  // Queue a block's beats, and its records if it will be processed
+  function automatic int feed_block(int block, logic [10:0] settings);
+    int sent;
+    if (sent_count == MAX_SENT) begin
+      fail("too many blocks for one run");
+      finish_run();
+    end
+    sent = sent_count++;
+    sent_block[sent] = block;
+    sent_config[sent] = settings;
+    sent_beats_taken[sent] = 0;
+    for (int beat = 0; beat < block_beats[block]; beat++) begin
+      feed.push_back(sent * 1024 + beat);
+    end
+    return sent;
+  endfunction
+
+  // The model numbers blocks from the start of the case; the core from its
+  // own reset, which composed runs move.
+  function automatic void expect_block(int sent, bit from_start);
+    int block;
+    logic [63:0] record;
+    block = sent_block[sent];
+    if (from_start && block != core_blocks) begin
+      fail($sformatf("block %0d sent as block %0d of the core", block, core_blocks));
+    end
+    for (int i = block_first_record[block]; i < block_first_record[block] + block_records[block]; i++) begin
+      record = records[i][63:0];
+      record[22:20] = 3'(core_blocks);
+      expect_record.push_back(record);
+      expect_sent.push_back(sent);
+      expected_counts[COUNT_LOOKUP_DROPS] += ones(32'(record[5:3]));
+      expected_counts[COUNT_VERIFY_DROPS] += ones(32'(record[12:9]));
+    end
+    insert_drops_known = 0;
+    expected_counts[COUNT_POSITIONS] += block_records[block];
+    expected_counts[COUNT_RECORDS] += block_records[block];
+    expected_counts[COUNT_BLOCKS] += 1;
+    if (block_beats[block] < BLOCK_BEATS) begin
+      expected_counts[COUNT_FRAMING] += 1;
+    end
+    core_blocks++;
+  endfunction
+
+  function automatic int send_block(int block, logic [10:0] settings, bit from_start = 0);
+    int sent;
+    sent = feed_block(block, settings);
+    expect_block(sent, from_start);
+    return sent;
+  endfunction
+
+  // Ring accesses
+  logic [10:0] ring_config = CONFIG_RESET;
+
+  task automatic write_config(logic [10:0] settings);
+    u_ring.write(ADDRESS_CONFIG, 32'(settings));
+    ring_config = settings;
+  endtask
+
+  task automatic check_counters(string what);
+    logic [31:0] value;
+    // The ring's copy follows within a few clk_ring cycles
+    tick(int'(64.0 * ring_period_ns / period_ns));
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (i == COUNT_INSERT_DROPS && !insert_drops_known) begin
+        continue;
+      end
+      u_ring.read(ADDRESS_POSITIONS + 8'(i), value);
+      if (value !== 32'(expected_counts[i])) begin
+        fail($sformatf("%s: counter %0d read %0d, expected %0d", what, i, value, expected_counts[i]));
+      end
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] values [COUNTERS]);
+    for (int i = 0; i < COUNTERS; i++) begin
+      u_ring.read(ADDRESS_POSITIONS + 8'(i), values[i]);
+    end
+  endtask
+
+  // Core reset alone, the pin low for a number of edges. Records still in
+  // the core when the reset register takes the pin are lost with their block.
+  task automatic core_reset(int cycles);
+    cmp_rst_n = 1'b0;
+    tick();
+    expect_record.delete();
+    expect_sent.delete();
+    clear_expected_counts();
+    tick(cycles - 1);
+    cmp_rst_n = 1'b1;
+  endtask
+
+  // A configuration reaches the core within a few cycles of both clocks.
+  // Traffic waits for STATUS to go idle, or a block could start on the value
+  // that was on its way before.
+  task automatic settle_config();
+    logic [31:0] status;
+    repeat (32) begin
+      u_ring.read(ADDRESS_STATUS, status);
+      if (status === 32'd0) return;
+    end
+    fail($sformatf("STATUS still %h after a CONFIG write", status));
+  endtask
+
+  // Power-up from both asserted, as the specification orders it
+  task automatic bring_up(logic [10:0] settings, bit poll_status = 0);
+    logic [31:0] values [$];
+    bit seen;
+
+    // The ring reset lasts long enough for the handshakes between the clocks
+    // to settle, which a four-state start needs.
+    tick(int'(16.0 * ring_period_ns / period_ns));
+    u_ring.release_reset();
+    tick(2);
+    cmp_iso_en = 1'b0;
+    tick(6);
+    if (poll_status) begin
+      // The node shows a configuration on its way while the core comes up
+      fork
+        u_ring.poll(ADDRESS_STATUS, 24, values);
+        begin
+          tick(4);
+          cmp_rst_n = 1'b1;
+        end
+      join
+      seen = 0;
+      foreach (values[i]) begin
+        if (values[i][31:2] != 0) begin
+          fail($sformatf("STATUS read %h", values[i]));
+        end
+        seen |= values[i][1:0] != 0;
+      end
+      if (!seen) begin
+        fail("STATUS never showed a configuration needed or being sent");
+      end
+    end else begin
+      cmp_rst_n = 1'b1;
+    end
+    write_config(settings);
+    settle_config();
+    clear_expected_counts();
+    tick(2);
+  endtask
+
+  // Configuration writes in mid-block for the next block: a stray value
+  // first, then the right one, which must win.
+  task automatic change_configs(int first_sent);
+    int sent;
+    int beats;
+    for (int k = 0; k + 1 < block_count; k++) begin
+      if (block_config[k + 1] == block_config[k]) begin
+        continue;
+      end
+      sent = first_sent + k;
+      beats = block_beats[k];
+      wait_beat(sent, beats / 3);
+      write_config(block_config[k + 1] ^ 11'h7FE);
+      wait_beat(sent, beats / 2);
+      write_config(block_config[k + 1]);
+      settle_config();
+    end
+  endtask
+
+  // A whole case, blocks back to back, checked against the model
+  task automatic play_case();
+    int first_sent;
+    if (block_config[0] != ring_config) begin
+      write_config(block_config[0]);
+      settle_config();
+    end
+    first_sent = sent_count;
+    for (int k = 0; k < block_count; k++) begin
+      void'(send_block(k, block_config[k], 1));
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (i != COUNT_INSERT_DROPS && expected_counts[i] != case_counts[i]) begin
+        fail($sformatf("case %s: counter %0d is %0d in the model, %0d in its records", case_name, i,
+                       case_counts[i], expected_counts[i]));
+      end
+    end
+    expected_counts[COUNT_INSERT_DROPS] = case_counts[COUNT_INSERT_DROPS];
+    insert_drops_known = 1;
+    change_configs(first_sent);
+    drain();
+    check_counters(case_name);
+  endtask
+
+  task automatic need_case(string name);
+    if (!load_case(name)) begin
+      finish_run();
+    end
+  endtask
+
+  // Configurations for the reset runs, from the config_change case
+  function automatic int changed_block();
+    for (int k = 0; k < block_count; k++) begin
+      if (block_config[k] != CONFIG_RESET && block_config[k][0]) begin
+        return k;
+      end
+    end
+    fail("config_change has no block with an enabled configuration other than the reset value");
+    return -1;
+  endfunction
+
+  function automatic int reset_value_block();
+    for (int k = 0; k < block_count; k++) begin
+      if (block_config[k] == CONFIG_RESET) begin
+        return k;
+      end
+    end
+    fail("config_change has no block with the reset configuration");
+    return -1;
+  endfunction
+
+  // Runs
+  task automatic run_straight(string name);
+    need_case(name);
+    latency_limited = 1;
+    bring_up(block_config[0]);
+    play_case();
+  endtask
+
+  task automatic run_workload();
+    longint span;
+    run_straight("workload");
+    span = last_record_cycle - first_record_cycle;
+    $display("FIGURE positions_per_cycle %0.4f", real'(records_received - 1) / real'(span));
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+    $display("FIGURE cycles %0d", span + 1);
+    $display("FIGURE workload_start_ns %0.1f", real'(first_record_cycle) * period_ns);
+    $display("FIGURE workload_end_ns %0.1f", real'(last_record_cycle) * period_ns);
+    if (span > records_received - 1) begin
+      fail($sformatf("%0d records over %0d cycles, below one position a cycle", records_received, span + 1));
+    end
+  endtask
+
+  // Two cases with input gaps and record stalls, a clean stop and a core
+  // reset between them
+  task automatic run_gaps();
+    in_gap_percent = 30;
+    ready_mode = READY_STALLS;
+    need_case("conflict");
+    bring_up(block_config[0]);
+    play_case();
+    need_case("long_offset");
+    write_config(block_config[0]);
+    settle_config();
+    core_reset(6);
+    play_case();
+  endtask
+
+  task automatic run_core_reset();
+    int block;
+    int sent;
+    int mark;
+    logic [10:0] settings;
+
+    need_case("config_change");
+    block = changed_block();
+    if (block < 0) return;
+    settings = block_config[block];
+    bring_up(settings);
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      sent = send_block(block, settings);
+      wait_beat(sent, 300);
+      core_reset(pulse == 0 ? 2 : 10);
+      $display("core reset for %0d cycles in block %0d, %0d records in all", pulse == 0 ? 2 : 10, sent,
+               records_received);
+
+      // The first cycle after the reset must offer a beat
+      if (in_valid !== 1'b1) begin
+        fail("no beat offered in the first cycle after the core reset");
+      end
+      mark = beats_taken;
+      repeat (400) begin
+        if (beats_taken > mark) break;
+        tick();
+      end
+      if (beats_taken == mark) begin
+        fail("in_ready stayed low after the core reset");
+      end
+    end
+
+    // Dropped rest, then a block under the programmed configuration
+    sent = send_block(block, settings);
+    drain();
+    check_counters("after a core reset in mid-block");
+
+    // A reset after a clean stop keeps the next block whole
+    core_reset(6);
+    sent = send_block(block, settings);
+    drain();
+    check_counters("after a core reset at a block end");
+  endtask
+
+  // A ring reset returns CONFIG to its reset value and sends that to the
+  // core, so the block in progress keeps its configuration and the next one
+  // runs on the reset value until CONFIG is written again.
+  task automatic run_ring_reset();
+    int changed;
+    int plain;
+    int sent;
+    logic [31:0] data;
+
+    need_case("config_change");
+    changed = changed_block();
+    plain = reset_value_block();
+    if (changed < 0 || plain < 0) return;
+    bring_up(block_config[changed]);
+
+    sent = send_block(changed, block_config[changed]);
+    wait_beat(sent, 250);
+    u_ring.reset_node(5, ADDRESS_CONFIG, 32'(CONFIG_RESET));
+    ring_config = CONFIG_RESET;
+    $display("ring reset in block %0d, CONFIG back to %h", sent, CONFIG_RESET);
+
+    // Flits that pass the node
+    u_ring.access(2'd0, 4'd3, ADDRESS_CONFIG, 32'h1234_5678, data);
+    u_ring.access(2'd1, 4'd1, ADDRESS_CONFIG, 32'(block_config[changed]), data);
+    u_ring.access(2'd2, 4'd0, ADDRESS_CONFIG, 32'h0000_0123, data);
+    u_ring.access(2'd3, 4'd0, ADDRESS_CONFIG, 32'h0000_0456, data);
+    u_ring.read_expect(ADDRESS_CONFIG, 32'(CONFIG_RESET), "CONFIG after passing flits");
+
+    sent = send_block(plain, CONFIG_RESET);
+    wait_beat(sent, 250);
+    write_config(block_config[changed]);
+    sent = send_block(changed, block_config[changed]);
+    drain();
+    check_counters("after a ring reset");
+  endtask
+
+  task automatic run_isolation();
+    int block;
+    int sent;
+    int early;
+    int held;
+    int refresh;
+    logic [10:0] settings;
+    logic [31:0] values [$];
+    logic [31:0] first_read [COUNTERS];
+    logic [31:0] second_read [COUNTERS];
+
+    need_case("config_change");
+    block = changed_block();
+    if (block < 0) return;
+    settings = block_config[block];
+    bring_up(settings);
+    ready_mode = READY_TOGGLE;
+
+    // Isolation with records in flight, while RECORDS is read back to back.
+    // The ring's copy is refreshed every few clk_ring cycles, so a read while
+    // isolated may show any count from the last refresh window.
+    refresh = int'(16.0 * ring_period_ns / period_ns);
+    sent = send_block(block, settings);
+    wait_beat(sent, 150);
+    fork
+      u_ring.poll(ADDRESS_RECORDS, 48, values);
+      begin
+        tick(20);
+        early = records_received;
+        tick(refresh);
+        cmp_iso_en = 1'b1;
+        tick();
+        held = records_received;
+      end
+    join
+    $display("isolated after %0d records, %0d RECORDS reads around it", held, values.size());
+    foreach (values[i]) begin
+      if (i > 0 && values[i] < values[i - 1] || values[i] > 32'(records_received)) begin
+        fail($sformatf("RECORDS read %0d after %0d, with %0d records sent", values[i],
+                       i > 0 ? values[i - 1] : 0, records_received));
+      end
+    end
+    read_counters(first_read);
+    tick(40);
+    read_counters(second_read);
+    if (first_read != second_read) begin
+      fail("counters moved while isolated");
+    end
+    if (first_read[COUNT_RECORDS] < 32'(early) || first_read[COUNT_RECORDS] > 32'(held)) begin
+      fail($sformatf("RECORDS read %0d while isolated, %0d records sent by then and %0d a refresh earlier",
+                     first_read[COUNT_RECORDS], held, early));
+    end
+    if (first_read[COUNT_BLOCKS] !== 32'd1) begin
+      fail($sformatf("BLOCKS read %0d while isolated", first_read[COUNT_BLOCKS]));
+    end
+    if (records_received != held) begin
+      fail("records moved while isolated");
+    end
+    cmp_iso_en = 1'b0;
+
+    // With the port still for a while, the counters read the same before
+    // and during isolation, and RECORDS is exact
+    wait_beat(sent, 350);
+    ready_hold_low = 1;
+    tick(2 * refresh);
+    read_counters(first_read);
+    cmp_iso_en = 1'b1;
+    tick();
+    held = records_received;
+    tick(refresh);
+    read_counters(second_read);
+    if (first_read != second_read) begin
+      fail("counters read differently before and during isolation");
+    end
+    if (second_read[COUNT_RECORDS] !== 32'(held)) begin
+      fail($sformatf("RECORDS read %0d while isolated after %0d records", second_read[COUNT_RECORDS], held));
+    end
+    if (second_read[COUNT_POSITIONS] < 32'(held) || second_read[COUNT_POSITIONS] > 32'(held + FIFO_DEPTH)) begin
+      fail($sformatf("POSITIONS read %0d while isolated with %0d records out", second_read[COUNT_POSITIONS],
+                     held));
+    end
+    $display("isolated after %0d records with the port still", held);
+    tick(100);
+    cmp_iso_en = 1'b0;
+    tick(4);
+    ready_hold_low = 0;
+
+    sent = send_block(block, settings);
+    drain();
+    check_counters("after isolation");
+
+    // Power-down at a block end, VDD_CMP off, power-up and traffic
+    cmp_rst_n = 1'b0;
+    tick();
+    clear_expected_counts();
+    tick(2);
+    cmp_iso_en = 1'b1;
+    tick(int'(32.0 * ring_period_ns / period_ns));
+    u_ring.read_expect(ADDRESS_RECORDS, 32'd0, "RECORDS with the core powered down");
+    tick(100);
+    $display("power-up after %0d records", records_received);
+    cmp_iso_en = 1'b0;
+    tick(5);
+    cmp_rst_n = 1'b1;
+    sent = send_block(block, settings);
+    drain();
+    check_counters("after power-up");
+  endtask
+
+  // Register map, and a start held back by a disabled engine
+  task automatic run_registers();
+    logic [10:0] disabled;
+    logic [10:0] pattern;
+    logic [31:0] data;
+    logic [7:0] unmapped [5] = '{8'h0A, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    int sent;
+
+    need_case("random");
+    disabled = {4'hF, 6'd63, 1'b0};
+    bring_up(disabled, 1);
+
+    u_ring.read_expect(ADDRESS_ID, ID_VALUE, "ID");
+    u_ring.write(ADDRESS_ID, 32'h1234_5678);
+    u_ring.read_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    for (int i = 0; i < 11; i++) begin
+      pattern = 11'd1 << i;
+      write_config(pattern);
+      u_ring.read_expect(ADDRESS_CONFIG, 32'(pattern), "CONFIG");
+      pattern = ~pattern;
+      write_config(pattern);
+      u_ring.read_expect(ADDRESS_CONFIG, 32'(pattern), "CONFIG");
+    end
+    foreach (unmapped[i]) begin
+      u_ring.read_expect(unmapped[i], 32'd0, "unmapped address");
+      u_ring.write(unmapped[i], 32'hFFFF_FFFF);
+      u_ring.read_expect(unmapped[i], 32'd0, "unmapped address after a write");
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      u_ring.write(ADDRESS_POSITIONS + 8'(i), 32'hFFFF_FFFF);
+      u_ring.read_expect(ADDRESS_POSITIONS + 8'(i), 32'd0, "counter before traffic");
+    end
+    u_ring.write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    u_ring.read_expect(ADDRESS_STATUS, 32'd0, "STATUS");
+    u_ring.access(2'd1, 4'd2, ADDRESS_CONFIG, 32'h0, data);
+    u_ring.access(2'd3, 4'd0, ADDRESS_CONFIG, 32'h0, data);
+    u_ring.read_expect(ADDRESS_CONFIG, 32'(pattern), "CONFIG after passing flits");
+    write_config(disabled);
+    settle_config();
+
+    // No block may start while the engine is disabled
+    sent = feed_block(0, block_config[0]);
+    tick(2000);
+    if (records_received != 0) begin
+      fail($sformatf("%0d records with the engine disabled", records_received));
+    end
+    expect_block(sent, 1);
+    write_config(block_config[0]);
+    for (int k = 1; k < block_count; k++) begin
+      void'(send_block(k, block_config[k], 1));
+    end
+    expected_counts[COUNT_INSERT_DROPS] = case_counts[COUNT_INSERT_DROPS];
+    insert_drops_known = 1;
+    change_configs(sent);
+    drain();
+    check_counters("random");
+  endtask
+
+  function automatic void finish_run();
+    int total;
+    total = errors + u_ring.errors + u_wbus.errors;
+    $display("run %s: %0d beats, %0d records, %0d ring accesses, %0d write bus cycles checked, max latency %0d",
+             test_name, beats_taken, records_received, u_ring.accesses, u_wbus.checked, max_latency);
+    if (total == 0 && expect_record.size() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (expect_record.size() != 0) begin
+        $display("BENCH ERROR %0d records never came", expect_record.size());
+      end
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Settings and clocks
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) ring_period_ns = 3.97 * period_ns;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 200000.0 * period_ns;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) | 1;
+    ring_phase_ns = real'(random_below(1000)) / 1000.0 * ring_period_ns;
+    u_ring.period_ns = ring_period_ns;
+    u_ring.random_state = next_random() | 1;
+    u_wbus.period_ns = period_ns;
+    u_wbus.random_state = next_random() | 1;
+
+    clk_core = 1'b0;
+    clk_ring = 1'b0;
+    in_valid = 1'b0;
+    in_data = '0;
+    in_last = 1'b0;
+    rec_ready = 1'b0;
+    cmp_iso_en = 1'b1;
+    cmp_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    clear_expected_counts();
+
+    fork
+      forever #(period_ns / 2) clk_core = ~clk_core;
+      begin
+        #(ring_phase_ns);
+        forever #(ring_period_ns / 2) clk_ring = ~clk_ring;
+      end
+      begin
+        #(watchdog_ns);
+        $display("BENCH ERROR watchdog: run %s still going at %0.0f ns", test_name, $realtime);
+        errors++;
+        finish_run();
+      end
+    join_none
+
+    $display("run %s, seed %0d, clk_core %0.3f ns, clk_ring %0.3f ns from %0.3f ns", test_name, seed,
+             period_ns, ring_period_ns, ring_phase_ns);
+    case (test_name)
+      "workload": run_workload();
+      "random", "conflict", "periods", "long_offset", "config_change", "framing": run_straight(test_name);
+      "gaps": run_gaps();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "isolation": run_isolation();
+      "registers": run_registers();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
