@@ -197,11 +197,15 @@ foreach {sram_name source} $::mcg_sram_clock_sources {
 foreach {corner worst} $sram_hold {
     report_line $out [format "sram inputs       worst hold %.1f ps at the %s corner before repair" $worst $corner]
 }
+# Slack with scan_en held low, as in sign-off's functional mode, and the
+# hold taken off again before the constraints are written for later stages
+set_case_analysis 0 [get_ports scan_en]
 foreach corner {slow fast} {
     foreach side {max min} {
         report_line $out [corner_line $corner $side]
     }
 }
+unset_case_analysis [get_ports scan_en]
 report_line $out "setup repair      [expr {$after_setup - $before_hold}] cells added"
 set hold_total 0
 foreach inst [$block getInsts] {

@@ -35,8 +35,11 @@ if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
 }
 report_line $out "router drc        $violations"
 
-# Timing on extracted wires
+# Timing on extracted wires, with scan_en held low as in sign-off's
+# functional mode. The flow leaves it free so that shift paths get hold
+# repair, which times scan_en to every scan flop within a clk_core cycle.
 set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_route.spef
