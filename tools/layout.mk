@@ -76,11 +76,13 @@ views: gds
 	$(call flow_stage,views,gds,$(LAYOUT_COMMON) flow/views.tcl,$(VIEWS_COMMANDS))
 
 # Sign-off of every level, then the project's own checks. Both run even when
-# the first fails, and the target fails when either does.
+# the first fails, and the target fails when either does. SIGNOFF_FLAGS adds
+# options, such as --record after a change that moves the figures.
 SIGNOFF_OUT := $(BUILD)/signoff/mcg
+SIGNOFF_FLAGS ?=
 
 signoff: gds views
 	status=0; \
-	signoff run signoff/mcg.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/mcg.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
