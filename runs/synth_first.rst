@@ -84,7 +84,7 @@ repair.
 Checks
 ------
 
-``make eqcheck`` proved the working-tree netlist equal to the RTL it was made
+The equivalence check proved the working-tree netlist equal to the RTL it was made
 from in two minutes. A copy with one clamp gate changed from ``AND2x2`` to
 ``OR2x2`` failed (exit 1). A scanned trial netlist (flops swapped, placed and
 stitched by ``flow/scan_swap.tcl`` and ``flow/scan_stitch.tcl``) also
