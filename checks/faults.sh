@@ -1,0 +1,104 @@
+#!/bin/sh
+# Each check once on its deliberate test bugs from tests/faults
+
+work=$CHECKS_DIR/faults
+rm -rf "$work"
+mkdir -p "$work"
+rejected=0
+missed=""
+
+# reject CASE CHECK TEXT COMMAND...
+# The check must fail for the planted reason, with its FAIL line, a non-zero
+# exit and the case's own text in the log. A check that fails for another
+# reason (a patch that no longer compiles, say) leaves the case missed.
+reject() {
+  case_name=$1
+  check=$2
+  text=$3
+  shift 3
+  log=$work/$case_name.log
+  "$@" > "$log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && grep -q "^$check: FAIL" "$log" && grep -q -- "$text" "$log"; then
+    echo "  $case_name: $(grep "^$check: FAIL" "$log" | tail -1 | cut -c1-150)"
+    rejected=$((rejected + 1))
+  else
+    echo "  $case_name: not rejected for its bug (status $status), see $log"
+    missed="$missed $case_name"
+  fi
+}
+
+# missed CASE REASON
+missed() {
+  echo "  $1: $2"
+  missed="$missed $1"
+}
+
+# The RTL with a case's patch applied
+patched() {
+  mkdir -p "$work/$1" && cp -r rtl "$work/$1/" && patch -s -d "$work/$1" -p1 < "tests/faults/$1.patch"
+}
+
+# Clamps
+if [ -f "$SYNTH_NETLIST" ] && python3 tests/faults/clamp_bypass.py "$SYNTH_NETLIST" "$work/clamp_bypass.v"; then
+  reject clamp_bypass check-clamps "unclamped:" \
+    env NETLIST="$work/clamp_bypass.v" DOMAINS_OUT="$work/clamp_bypass.domains" \
+      openroad -exit -no_init checks/clamps.tcl
+  reject clamp_bypass_cmp_off fourstate-cmp-off "rec_valid unknown" \
+    python3 checks/fourstate.py cmp_off --no-rtl --netlist "$work/clamp_bypass.v" \
+      --domains "$work/clamp_bypass.domains" --out "$work/clamp_bypass_cmp_off"
+else
+  missed clamp_bypass "no synthesized netlist to damage at $SYNTH_NETLIST"
+fi
+
+# VDD_CMP held unknown
+for case_name in cmp_off_unclamped cmp_off_snapshot_unclamped; do
+  if patched $case_name; then
+    text="rec_valid unknown"
+    [ $case_name = cmp_off_snapshot_unclamped ] && text="unknown: .*u_snapshot"
+    reject $case_name fourstate-cmp-off "$text" \
+      python3 checks/fourstate.py cmp_off --rtl "$work/$case_name/rtl" --out "$work/$case_name/run"
+  else
+    missed $case_name "its patch does not apply to rtl/"
+  fi
+done
+
+# Reset from all-X
+if patched reset_clamps_open_early; then
+  reject reset_clamps_open_early fourstate-reset "in_ready unknown" \
+    python3 checks/fourstate.py reset --rtl "$work/reset_clamps_open_early/rtl" --out "$work/reset_clamps_open_early/run"
+else
+  missed reset_clamps_open_early "its patch does not apply to rtl/"
+fi
+
+# Scan shift, on the stitched netlist as Verilog
+layout=""
+for candidate in $SCAN_LAYOUTS; do
+  if [ -z "$layout" ] && [ -f "$candidate" ]; then
+    layout=$candidate
+  fi
+done
+stitched=$layout
+if [ "${layout%.def}" != "$layout" ]; then
+  stitched=$work/stitched.v
+  DEF=$layout CHAINS_OUT=$work/chains.txt VERILOG_OUT=$stitched \
+    openroad -exit -no_init checks/scan_trace.tcl > "$work/stitched.log" 2>&1 || stitched=""
+fi
+if [ -z "$layout" ]; then
+  missed scan_enable_missing "the layout has no stitched netlist yet"
+elif [ -n "$stitched" ] && python3 tests/faults/scan_enable_missing.py "$stitched" "$work/scan_enable_missing.v"; then
+  reject scan_enable_missing scan-shift "scan_out is" \
+    python3 checks/scan_shift.py --out "$work/scan_enable_missing" "$work/scan_enable_missing.v"
+else
+  missed scan_enable_missing "no stitched netlist could be damaged"
+fi
+
+# Latency
+reject latency_late check-latency "max_latency_cycles 29" python3 checks/latency.py tests/faults/latency_late.log
+
+if [ -z "$missed" ]; then
+  echo "checks-faults: PASS: $rejected deliberate test bugs, each rejected by its check"
+  exit 0
+fi
+echo "checks-faults: FAIL: $rejected rejected, missed:$missed"
+exit 1
