@@ -171,10 +171,15 @@ foreach corner {slow fast} {
 
 # Repair
 # Slew and load first, for the new SRAM clock buffers and the scan enable,
-# then setup, then hold, counted apart
+# then setup, then hold, counted apart. Setup is repaired with scan_en held
+# low as in sign-off's functional mode, since its shift paths have 10 ns
+# there and no 1 ns path from the pin to 11,000 scan flops can be met. Hold
+# is repaired with it free, so that the shift paths get their hold buffers.
 repair_design_helper
 set before_hold [llength [$block getInsts]]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
+unset_case_analysis [get_ports scan_en]
 set after_setup [llength [$block getInsts]]
 repair_timing_helper -hold
 set hold_buffers [expr {[llength [$block getInsts]] - $after_setup}]

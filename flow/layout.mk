@@ -9,8 +9,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL  = $(MCG_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(MCG_FLOW)/cts_repair.tcl
 
-# Global route
-export PRE_GLOBAL_ROUTE_TCL = $(MCG_FLOW)/route_prepare.tcl
+# Global route. The stage's own repair is skipped for the hook's, which
+# repairs setup with scan_en held low as sign-off's functional mode does.
+export PRE_GLOBAL_ROUTE_TCL    = $(MCG_FLOW)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(MCG_FLOW)/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final report, with the supplies connected by domain before the flow's own
 # global connection runs
