@@ -23,7 +23,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs of each stage
 LAYOUT_COMMON := $(FLOW_COMMON) tools/layout.mk flow/layout.mk flow/legalize.tcl flow/slack.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := flow/route_prepare.tcl flow/route_report.tcl
+ROUTE_INPUTS := flow/route_prepare.tcl flow/route_repair.tcl flow/route_report.tcl
 FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl
 GDS_INPUTS := flow/picture.tcl
 
