@@ -1,6 +1,6 @@
-# The project's own checks beyond sign-off (see doc/checks.rst), with the
-# simulator command lines that the scripts in checks/ take as templates.
-# Each target prints one PASS or FAIL line and keeps its log in build/checks.
+# The project's own checks beyond sign-off, with the simulator command lines
+# that the scripts in checks/ take as templates. Each target prints one PASS
+# or FAIL line and keeps its log in build/checks.
 
 CHECKS_DIR := $(BUILD)/checks
 CHECKS_SYNTH_NETLIST := $(BUILD)/synth/mcg.v
@@ -14,7 +14,7 @@ CHECKS_LAYOUT_DEF = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def $(FLOW_RE
 CHECKS_FINAL = $(wildcard $(FLOW_RESULTS)/6_final.v)
 CHECKS_SCAN_LAYOUTS = $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/3_place.def
 CHECKS_LATENCY_SOURCES = $(BUILD)/signoff/mcg/report.json \
-  $(BUILD)/bench/verilator/test=workload.log $(BUILD)/bench/poppy/test=workload.log
+  $(BUILD)/bench/verilator/test=workload.log $(BUILD)/bench/sim/test=workload.log
 
 CHECKS_ENV = RTL_FILES="$(RTL_FILES)" MACRO_MODELS="$(MACRO_MODELS)" FLOW_HOME=$(FLOW_HOME) \
   SIMULATOR='$(CHECKS_SIMULATOR)' SCAN_SIMULATOR='$(CHECKS_SCAN_SIMULATOR)'
