@@ -1,0 +1,188 @@
+Checks beyond sign-off
+======================
+
+The sign-off command judges most of what the design must meet, but a few
+targets of the specification are outside it: the clamps on every crossing out
+of VDD_CMP, the four-state behaviour with VDD_CMP off and after reset, the
+scan chains, and the latency that the bench measures. We hold these with
+short checks of our own in ``checks/``. ``make checks`` runs all of them, and
+each can be run alone by its target. Every check prints one line that starts
+with its name and PASS or FAIL, keeps its log in ``build/checks``, and exits
+non-zero on failure. A check that can't run fails too, whether from a missing
+netlist, a crash, a time-out or a log without a verdict.
+
+================== ============================================ ==================================================
+Target             Reads                                        Passes when
+================== ============================================ ==================================================
+check-clamps       the layout's DEF (final, else placed), or    every net driven from VDD_CMP reaches VDD cells and
+                   the synthesized netlist before there is one  output ports only at the data pin of a clamp
+fourstate-cmp-off  the RTL, then the final netlist, or the      with VDD_CMP off, no always-on flop, output port or
+                   synthesized one before there is one          write-bus bit is unknown and ring reads answer
+fourstate-reset    as fourstate-cmp-off                         from all-X, no control output is unknown once the
+                                                                resets of the power-up order have acted
+scan-shift         the layout's stitched netlist (final, else   random bits come out of every one of the 16 chains
+                   placed)                                      after exactly its traced length
+check-latency      the newest of the sign-off report and the    ``max_latency_cycles`` is at most 24 and
+                   bench's workload logs that has both figures  ``positions_per_cycle`` at least 1.0
+================== ============================================ ==================================================
+
+Clamps
+------
+
+The check reads the design into OpenROAD and finds every net that a VDD_CMP
+cell drives. Each load of such a net outside VDD_CMP must be the ``A`` pin of
+a clamp cell (``u_clamp_*.bit_gate[i].u_cell``, an ``AND2x*``), and no output
+port may hang on it. Scan outputs are no exception, so chains 3 to 15 must end
+at their clamps too. The check counts the crossings and the clamps that carry
+them.
+
+In a layout a cell's domain is the net on its supply pin. A netlist has no
+supplies, so there the domain comes from names. Registers, macros, clock gates
+and clamps keep their hierarchy, and those under ``u_core`` are on VDD_CMP.
+A gate without a hierarchical name is on VDD when it feeds a VDD cell or an
+output port through other such gates. Logic that feeds only a clamp's data
+pin belongs to the core, because that is where the clamp must cut it.
+
+VDD_CMP held unknown
+--------------------
+
+The testbench takes VDD_CMP through one off, on and off cycle:
+
+====================== ===============================================================
+Phase                  What happens
+====================== ===============================================================
+off from power-on      ``cmp_iso_en`` high and ``cmp_rst_n`` low from the start,
+                       ``ring_rst_n`` low for five ``clk_ring`` cycles, then 400
+                       cycles of write-bus traffic and two rounds of ring reads
+power-up               VDD_CMP on, ``cmp_iso_en`` released, reset held eight more
+                       cycles, then ``in_ready`` awaited for at most 2,000 cycles
+traffic                one block of random bytes, and 200 cycles for the records
+power-down             ``cmp_rst_n`` low, four cycles later ``cmp_iso_en`` high, four
+                       cycles later VDD_CMP off
+off again              400 cycles of write-bus traffic and two rounds of ring reads
+====================== ===============================================================
+
+While VDD_CMP is off, every output port must be known at every falling edge
+of ``clk_core``. Throughout, ``wbus_out`` must equal ``wbus_in`` of two
+``clk_core`` cycles earlier, with a new random word every cycle. A round of
+ring reads reads all ten registers with hop zero, and each read must come
+back one ``clk_ring`` cycle later as a read response with known data, ``ID``
+reading ``0x4D434701``. From the end of the resets to the end of the run, no
+always-on signal may ever be unknown. In the RTL that is every signal of
+``u_power``, ``u_wbus``, ``u_snapshot`` and ``u_ring``, taken from a dump. In
+a netlist it is the output of every always-on flop.
+
+In the RTL we switch VDD_CMP off by forcing every output of ``u_core``, and
+the data input of every clamp, to X. In a netlist every output of every
+VDD_CMP cell turns X, flops, macros and gates alike, about 59,000 outputs in
+the synthesized netlist. Forcing that many signals from the testbench ran a
+hundred times slower than the run itself, so the check writes a copy of the
+netlist in which each such output passes a gate that the testbench switches.
+
+Reset from all-X
+----------------
+
+Here the design starts with every register unknown. VDD_CMP comes up by the
+power-up order: both pins asserted, ``cmp_iso_en`` released after four
+``clk_core`` cycles, ``cmp_rst_n`` released six cycles after that, and
+``ring_rst_n`` released after five ``clk_ring`` cycles. Then 96 beats of
+random bytes go in, with ``rec_ready`` low one cycle in four, while the ring
+master reads every register in turn. From the second edge of each clock to
+the end, ``in_ready``, ``rec_valid`` and ``scan_out`` (``scan_en`` low) must be
+known at every falling edge of ``clk_core``, and ``ring_out_valid`` at every
+falling edge of ``clk_ring``.
+
+Scan shift
+----------
+
+The chains are traced in OpenROAD from ``scan_in[k]`` through SI pins,
+buffers, inverters and the scan clamp to ``scan_out[k]``. Every SDFH stage
+inverts, since the cell has only ``QN``, and so does every inverter on the
+way. Repair may use a clock inverter (``CKINVDCx*``) as a buffer on a chain,
+and the trace counts it. The trace fails on a chain that forks, loops, stops
+before its scan output, or leaves a scan flop off every chain.
+
+The simulation holds the shift mode (``scan_en`` high, ``cmp_iso_en`` low,
+``cmp_rst_n`` high) with both clocks at 10 ns. Every chain gets its own
+random bits, one per cycle, for its traced length plus 256 cycles, and each
+bit must appear at ``scan_out[k]`` after exactly that length, inverted when
+the chain's inversions are odd. So 256 bits pass through every chain, and a
+chain one flop longer or shorter than traced fails at once.
+
+The kit's flops change ``QN`` in the same instant as their clock edge.
+Without delays, a flop one clock buffer further down the tree would then take
+its neighbour's new bit, so the simulation uses flop models of our own with
+10 ps from the clock edge to ``QN``, and the kit's models for every other
+cell.
+
+Latency
+-------
+
+The bench's workload run prints ``FIGURE max_latency_cycles`` and ``FIGURE
+positions_per_cycle``, and sign-off holds both as goals. check-latency only
+collects them for the README, from the newest of the sign-off report and the
+bench's workload logs that has both.
+
+Deliberate test bugs
+--------------------
+
+Every check has been seen to fail on a bad input. The inputs are kept in
+``tests/faults``, and ``make checks-faults`` plants each one in a copy and
+passes only when its check fails for that reason.
+
+===================================== ================== ===================================================
+Case                                  Check              Planted bug and how it showed
+===================================== ================== ===================================================
+``clamp_bypass.py``                   check-clamps,      ``rec_valid`` leaves the synthesized netlist through
+                                      fourstate-cmp-off  a buffer instead of its clamp. The clamp check named
+                                                         the crossing from ``u_core.u_fifo.rec_valid``, and
+                                                         the netlist run saw ``rec_valid`` unknown from 38 ns.
+``cmp_off_unclamped.patch``           fourstate-cmp-off  the same bypass in the RTL. ``rec_valid`` was
+                                                         unknown from 38 ns.
+``cmp_off_snapshot_unclamped.patch``  fourstate-cmp-off  the status snapshots load the counters ahead of
+                                                         their clamps. The dump showed
+                                                         ``u_snapshot.counters`` unknown.
+``reset_clamps_open_early.patch``     fourstate-reset    the clamps open on isolation alone, before the
+                                                         core's reset has acted. ``in_ready`` and
+                                                         ``rec_valid`` were unknown at 5 ns.
+``scan_enable_missing.py``            scan-shift         one flop of the placed netlist has ``SE`` tied low.
+                                                         Chain 6 gave X from its 775th cycle on.
+``latency_late.log``                  check-latency      a workload log with 29 cycles and 0.889 positions
+                                                         a cycle.
+===================================== ================== ===================================================
+
+Last results
+------------
+
+``make checks`` and ``make checks-faults`` ran on 2026-12-20 with the checks
+of commit 984a906, on the working tree of that day, in which the
+configuration receiver, counters, output FIFO and window held edits not yet
+committed. The synthesized netlist had ``COMPARE_BYTES`` of 16 (60,567 cells,
+11,028 registers). The placed DEF was the one in ``build/flow`` from the
+32-byte netlist, stitched (86,153 cells, 11,668 scan flops). No routed
+design existed yet.
+
+================== ====== ==================================================================
+Check              Result Figures
+================== ====== ==================================================================
+check-clamps       PASS   placed DEF: 305 crossings, all through the 305 clamps (292
+                          functional and 13 scan outputs), domains from supply pins
+fourstate-cmp-off  PASS   RTL: 92 always-on signals known, 5,454 write-bus words, 40 ring
+                          reads, 4,096 records between the off phases. Synthesized netlist:
+                          59,091 VDD_CMP outputs switched, 1,590 always-on flop outputs
+                          known, 40 ring reads
+fourstate-reset    PASS   RTL and synthesized netlist: 1,326 ``clk_core`` and 333
+                          ``clk_ring`` cycles judged, 96 beats, 753 records
+scan-shift         PASS   placed DEF: 11,668 flops on 16 chains of 303 to 776, 256 bits
+                          through each
+check-latency      PASS   ``max_latency_cycles`` 23, ``positions_per_cycle`` 1.0000, from
+                          the four-state bench's workload log
+checks-faults      PASS   all 7 cases rejected for their planted bug
+================== ====== ==================================================================
+
+What has not run yet: the clamp check on the final DEF, the four-state runs
+on the routed netlist with domains from its supplies, and the scan shift on
+the routed netlist. The targets take those inputs as soon as the layout
+writes ``6_final.def`` and ``6_final.v``. Until a stitched netlist exists,
+scan-shift fails with a message saying so, and so does the scan case of
+checks-faults.
