@@ -6,8 +6,12 @@ log=$2
 shift 2
 mkdir -p "$(dirname "$log")"
 
-"$@" > "$log" 2>&1
+# Half an hour is far beyond any check, so a run that long has hung
+timeout 1800 "$@" > "$log" 2>&1
 status=$?
+if [ $status -eq 124 ]; then
+  echo "$name: FAIL: no verdict after 1800 s" >> "$log"
+fi
 verdict=$(grep -E "^$name: (PASS|FAIL)" "$log" | tail -1)
 last=$(tail -1 "$log")
 
