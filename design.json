@@ -7,7 +7,9 @@
     "rtl/mcg_sync.sv",
     "rtl/mcg_sram_256x64.sv",
     "rtl/mcg_sram_64x256.sv",
+    "rtl/mcg_byte_aligner.sv",
     "rtl/mcg_config_receiver.sv",
+    "rtl/mcg_config_sender.sv",
     "rtl/mcg_counters.sv",
     "rtl/mcg_hash.sv",
     "rtl/mcg_merge.sv",
@@ -15,9 +17,13 @@
     "rtl/mcg_power_control.sv",
     "rtl/mcg_rank.sv",
     "rtl/mcg_ring_node.sv",
+    "rtl/mcg_status_refresher.sv",
     "rtl/mcg_status_snapshot.sv",
+    "rtl/mcg_table_bank.sv",
     "rtl/mcg_table_banks.sv",
+    "rtl/mcg_table_lookup.sv",
     "rtl/mcg_verify.sv",
+    "rtl/mcg_verify_lane.sv",
     "rtl/mcg_window.sv",
     "rtl/mcg_write_bus.sv",
     "rtl/mcg_core.sv",
@@ -56,6 +62,8 @@
   "bench": {
     "top": "mcg_tb",
     "files": [
+      "tb/mcg_ring_master.sv",
+      "tb/mcg_wbus_checker.sv",
       "tb/mcg_tb.sv"
     ],
     "inc": [],
@@ -64,7 +72,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=conflict",
+      "+test=periods",
+      "+test=long_offset",
+      "+test=gaps",
+      "+test=config_change",
+      "+test=framing",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=isolation",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",
