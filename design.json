@@ -72,19 +72,20 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=random",
-      "+test=conflict",
-      "+test=periods",
-      "+test=long_offset",
-      "+test=gaps",
-      "+test=config_change",
-      "+test=framing",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=isolation",
-      "+test=registers"
-    ]
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=conflict +seed=3",
+      "+test=periods +seed=4",
+      "+test=long_offset +seed=5",
+      "+test=gaps +seed=6",
+      "+test=config_change +seed=7",
+      "+test=framing +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=ring_reset +seed=10",
+      "+test=isolation +seed=11",
+      "+test=registers +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/mcg_model.py",

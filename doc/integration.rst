@@ -57,6 +57,8 @@ the core's scan outputs open.
 Register ring
 -------------
 
+Hold ``ring_rst_n`` low for at least 16 ``clk_ring`` cycles, so that the
+handshakes between the ring node and the core settle from any start state.
 While ``ring_rst_n`` is low the node passes no flit, and any flit that reaches
 it is lost. The ring master must therefore time out a request that gets no
 response, and send it again. A node answers a read from its own copy of the
