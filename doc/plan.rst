@@ -375,3 +375,57 @@ the first floorplan.
 other site is VSS, nine in all. VDD takes two sites in the north row, over
 the always-on band, and VDD_CMP the other seven, one of them in the north
 row.
+
+Floorplan
+---------
+
+The die is 340 x 170 um, twice as wide as it is tall, with the core 1.08 um
+inside it. The first trial at 300 x 150 um filled 61.7% of the core before the
+clock tree, so we widened it once from the trial placement's counts. The
+outline is proposed for freezing with the first routed design (see the runs
+table and the README).
+
+The always-on cells sit in a band of 38 rows (10.3 um) along the north edge:
+power control, the ring node, the status snapshots, every clamp and the two
+write-bus stages. The band is a fenced region, so no switched cell enters it
+and no always-on cell leaves it, and the switched floor below it stays one
+piece. Write-bus stage 1 is an array of flops at about a third of the width
+and stage 2 at two thirds, so each of the three segments of the bus is about
+110 um. The ring node and power control sit under the north pins, the
+``in_ready`` clamp to the west and the record clamps to the east.
+
+Data flows west to east below the band. The six table banks stand in two
+abutted columns of three (x 31 um and 87 um), pins facing each other across
+the arbiter and crossbar between them. The eight history macros form a 2 x 2
+array of lanes, each lane's even and odd macros facing each other across the
+lane's aligner. Rank and the output FIFO sit at the east edge under the
+record clamps. Macro pins are all on one edge (M4), so orientation sets the
+side they face.
+
+========  ==============================================================
+Edge      Pins
+========  ==============================================================
+west      ``wbus_in`` on M4 and M6 over about 25 um, then ``in_*``
+east      ``wbus_out`` at the heights of ``wbus_in``, then ``rec_*``
+north     ``scan_*``, ``cmp_*``, ``clk_*`` and ``ring_*`` on M5
+========  ==============================================================
+
+The pin order is in doc/pin_order.csv.
+
+Power grid and bumps
+--------------------
+
+Each supply has M1 and M2 rails in its own rows (VDD in the band, VDD_CMP
+below it) and M5 and M6 straps, over the macros too. Above that, VDD_CMP and
+VSS alternate every 3 um on M7 (0.544 um wide), M8 and M9 (2 um). VDD gets
+M7 and M8 over the band and M9 over its two pads, so its upper straps stay in
+the north strip. VSS is one net in metal across both domains.
+
+The bumps are a 50 um array centred on the die, 18 sites in three rows of
+six (flow/bumps.csv). Every other site is VSS. VDD takes the two outer power
+sites of the north row, at x 95 and 295 um over the band, and VDD_CMP the
+other seven, one of them in the north row. The drop analysis feeds each net
+on its M9 straps under its bumps' 16 um pads. On the placed trial the
+router's analysis read 1.51% on VDD, 1.08% on VDD_CMP and 0.91% on VSS at
+the estimated peak (run pl6), within the 2.4% that the specification's limit
+sets at the measured peak.
