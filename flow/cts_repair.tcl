@@ -219,28 +219,36 @@ foreach inst [$block getInsts] {
 report_line $out "hold buffers      $hold_total, $hold_buffers of them from the hold repair here"
 report_line $out "cells             [llength [$block getInsts]], taps and macros included"
 
-# Scan enable tree: fanout of the port's net and the largest below it
-set scan_net [[$block findBTerm scan_en] getNet]
+# Scan enable tree, through buffers and inverters: nets, depth, the largest
+# fanout on one net, and the scan enable pins it reaches
+set queue [list [list [[$block findBTerm scan_en] getNet] 0]]
+set tree_nets 0
+set depth 0
 set largest 0
-set queue [list $scan_net]
+set enables 0
 while {[llength $queue]} {
-    set net [lindex $queue 0]
+    lassign [lindex $queue 0] net level
     set queue [lrange $queue 1 end]
+    incr tree_nets
+    set depth [expr {max($depth, $level)}]
     set loads 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         incr loads
-        if {[string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
-            foreach output [[$iterm getInst] getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
-                    lappend queue [$output getNet]
+                    lappend queue [list [$output getNet] [expr {$level + 1}]]
                 }
             }
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+            incr enables
         }
     }
     set largest [expr {max($largest, $loads)}]
 }
-report_line $out "scan_en           [llength [$scan_net getITerms]] loads at the port, at most $largest on one net of its tree"
+report_line $out "scan_en           $enables enable pins, $tree_nets nets $depth deep, at most $largest loads on one"
 close $out

@@ -8,3 +8,7 @@ synth_first,2026-12-20,d9cffcf,synth,0.001,,,,,21738,35763,committed RTL with wi
 pl4-grid-strip,2026-12-20,7772d50,place,-0.174,-9.014,,,,28066,85632,scan flops and chains in; density 0.55; placed drop estimate VDD 1.53% VDD_CMP 2.59% VSS 1.60%
 pl5-density-040,2026-12-20,3fd2658,place,-0.082,-4.497,,4418 gcell edges over adjusted capacity by 4749 tracks; 0 short,,28096,86130,density 0.40; placed drop estimate VDD 1.51% VDD_CMP 2.08% VSS 1.25%; floorplan check passes all 8 targets
 pl6-m6-window,2026-12-20,bc82d71,place,-0.075,-4.289,,6988 gcell edges over adjusted capacity by 7412 tracks; 0 short,,28098,86139,M6 window only over the banks (none on this die); placed drop estimate VDD 1.51% VDD_CMP 1.08% VSS 0.91%
+cts1-sram-clocks,2026-12-20,9842358,cts,-0.018,-0.346,0.010,,,,85890,copy of the 340 x 170 um placement before scan; SRAM clocks 23 to 68 ps before the registers; SRAM inputs met hold before repair; 194 hold buffers
+rt2-stock-repair,2026-12-20,ad0dd04,route,-0.034,-0.099,0.006,291 tracks over adjusted capacity; 0 short,101,23243,52602,clean checkout; scan_en free in the global route's setup repair; 1746 hold buffers; SLVT 11.5%; drc: 97 M8 grid spacing and 4 M4 at abutted table banks
+rt2-scan-en-repair,2026-12-20,79bf7f8,route,-0.019,-0.026,0.006,217 tracks over adjusted capacity; 0 short,101,23130,51864,same placement; setup repaired with scan_en held low; 1444 hold buffers (14 at SRAM inputs); SLVT 5.9%
+so1-first-signoff,2026-12-20,ad0dd04,signoff,-0.011,-0.019,-0.005,,4,23243,52602,SIGNOFF FAIL with 15 checks passed; RTL before the window unit landed so bench power and drop did not run; routing 4 M4 markers at abutted banks; hold misses at scan inputs
