@@ -14,7 +14,7 @@ gds = "$layout/results/asap7/mcg/base/6_final.gds"
 
 # Peak power: the bench's sustained workload, in the functional mode
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 mode = "func"
 
 # Each net is fed over its bumps' pads: a point every 2 um along each of its
