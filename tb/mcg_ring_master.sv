@@ -185,24 +185,35 @@ module mcg_ring_master
     ring_rst_n = 1'b1;
   endtask
 
-  // Node reset for a number of clk_ring cycles, with a request sent into
-  // it that must be lost, then a read in the first cycle after it ends
-  task automatic reset_node(input int cycles, input logic [7:0] address, input logic [31:0] expected);
-    logic [31:0] data;
+  // Node reset with a request sent into it that must be lost
+  task automatic hold_reset();
     @(posedge clk_ring);
     #(period_ns / 4);
     ring_rst_n = 1'b0;
     lost(8'h00);
-    for (int i = 0; i < cycles; i++) begin
-      @(posedge clk_ring);
-      #(period_ns / 4);
-    end
+  endtask
+
+  // Reset release with a read in the first cycle after it
+  task automatic end_reset(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    @(posedge clk_ring);
+    #(period_ns / 4);
     ring_rst_n = 1'b1;
     access(READ_REQUEST, 4'd0, address, next_random(), data, 1);
     if (data !== expected) begin
       fail($sformatf("first read after the node reset: address %h read %h, expected %h",
                      address, data, expected));
     end
+  endtask
+
+  // Node reset for a number of clk_ring cycles
+  task automatic reset_node(input int cycles, input logic [7:0] address, input logic [31:0] expected);
+    hold_reset();
+    for (int i = 1; i < cycles; i++) begin
+      @(posedge clk_ring);
+      #(period_ns / 4);
+    end
+    end_reset(address, expected);
   endtask
 
   // Requests back to back in every clk_ring cycle, for polling

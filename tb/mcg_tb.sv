@@ -852,7 +852,9 @@ module mcg_tb;
     int changed;
     int plain;
     int sent;
+    int mark;
     logic [31:0] data;
+    logic [31:0] values [COUNTERS];
 
     need_case("config_change");
     changed = changed_block();
@@ -879,6 +881,44 @@ module mcg_tb;
     sent = send_block(changed, block_config[changed]);
     drain();
     check_counters("after a ring reset");
+
+    // Core reset, then isolation, while the node is held in reset, which
+    // keeps the counter handshake idle. The node's copy then comes back from
+    // snapshots that the clamps keep from loading, and these must have
+    // cleared with the core reset.
+    u_ring.hold_reset();
+    core_reset(4);
+    tick(2);
+    cmp_iso_en = 1'b1;
+    tick(2);
+    u_ring.end_reset(ADDRESS_CONFIG, 32'(CONFIG_RESET));
+    ring_config = CONFIG_RESET;
+    tick(int'(16.0 * ring_period_ns / period_ns));
+    read_counters(values);
+    foreach (values[i]) begin
+      if (values[i] !== 32'd0) begin
+        fail($sformatf("counter %0d read %0d while isolated after a core reset", i, values[i]));
+      end
+    end
+    cmp_iso_en = 1'b0;
+    tick(4);
+    settle_config();
+
+    // Core reset while the node is held in reset. The core needs a
+    // configuration until the node's first send after its reset, so STATUS
+    // shows it in the first cycle and no beat is taken before.
+    u_ring.hold_reset();
+    core_reset(4);
+    sent = send_block(plain, CONFIG_RESET);
+    mark = beats_taken;
+    tick(int'(8.0 * ring_period_ns / period_ns));
+    if (beats_taken != mark) begin
+      fail("beat taken before the core had a configuration");
+    end
+    u_ring.end_reset(ADDRESS_STATUS, 32'h3);
+    settle_config();
+    drain();
+    check_counters("after a core reset inside a ring reset");
   endtask
 
   task automatic run_isolation();
