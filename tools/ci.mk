@@ -3,7 +3,7 @@
 # and scan targets. Each part fails the run on its own.
 
 CI_OUT := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 CI_PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
 
