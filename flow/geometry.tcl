@@ -20,6 +20,10 @@ namespace eval floorplan {
     # Macro sizes
     variable bank_width 16.72
     variable bank_height 42.0
+
+    # Banks of a column stand four rows apart. Abutted, the router ran M4
+    # wires to a lower bank's top pins within spacing of the upper bank.
+    variable bank_gap [expr {4 * $row_height}]
     variable history_width 33.25
     variable history_height 46.8
 

@@ -30,14 +30,14 @@ proc place_facing {name x y facing} {
 }
 
 # Table banks: banks 0 to 2 up the west column facing east, 3 to 5 up the
-# east column facing west, abutted so that the band keeps the most room
-# above them for the write bus.
+# east column facing west, close together so that the band keeps the most
+# room above them for the write bus.
 set banks [macros_of fakeram_256x64]
 if {[llength $banks] != 6} {
     utl::error FLW 910 "macros.tcl: [llength $banks] table banks, six expected"
 }
 for {set i 0} {$i < 3} {incr i} {
-    set y [expr {$floorplan::core_y0 + $i * $floorplan::bank_height}]
+    set y [expr {$floorplan::core_y0 + $i * ($floorplan::bank_height + $floorplan::bank_gap)}]
     place_facing [lindex $banks $i] $floorplan::bank_west_x $y east
     place_facing [lindex $banks [expr {$i + 3}]] $floorplan::bank_east_x $y west
 }
