@@ -12,3 +12,4 @@ cts1-sram-clocks,2026-12-20,9842358,cts,-0.018,-0.346,0.010,,,,85890,copy of the
 rt2-stock-repair,2026-12-20,ad0dd04,route,-0.034,-0.099,0.006,291 tracks over adjusted capacity; 0 short,101,23243,52602,clean checkout; scan_en free in the global route's setup repair; 1746 hold buffers; SLVT 11.5%; drc: 97 M8 grid spacing and 4 M4 at abutted table banks
 rt2-scan-en-repair,2026-12-20,79bf7f8,route,-0.019,-0.026,0.006,217 tracks over adjusted capacity; 0 short,101,23130,51864,same placement; setup repaired with scan_en held low; 1444 hold buffers (14 at SRAM inputs); SLVT 5.9%
 so1-first-signoff,2026-12-20,ad0dd04,signoff,-0.011,-0.019,-0.005,,4,23243,52602,SIGNOFF FAIL with 15 checks passed; RTL before the window unit landed so bench power and drop did not run; routing 4 M4 markers at abutted banks; hold misses at scan inputs
+so3-macro-power,2026-12-20,e0ac126,signoff,,,,,,,,power check alone: block 75.7 mW by Liberty (SRAMs 39.6 mW); 256x64 2.852 mW and 64x256 2.811 mW on average; macro_mw 0.15 and 3.19

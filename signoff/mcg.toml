@@ -17,6 +17,12 @@ gds = "$layout/results/asap7/mcg/base/6_final.gds"
 workload = "test=workload,seed=1"
 mode = "func"
 
+# The SRAM views' own power at the workload falls short of the
+# specification's 3 mW and 6 mW; these add the rest, as derived in the
+# specification under Sizes and margins.
+macro_mw.fakeram_256x64 = 0.15
+macro_mw.fakeram7_64x256 = 3.19
+
 # Each net is fed over its bumps' pads: a point every 2 um along each of its
 # M9 straps under a pad of flow/bumps.csv, as flow/ir_sources.py prints them
 # from the floorplan's DEF. Run it again when the grid or the bumps move.
