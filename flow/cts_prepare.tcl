@@ -6,6 +6,13 @@ source $::env(MCG_FLOW)/legalize.tcl
 # M5 at 19, so its estimate of insertion delay would be far too long.
 set_wire_rc -clock -layer M5
 
+# Clamps
+# The repairs swap the inputs of AND gates and rebuild small cones, which on
+# a clamp puts the core's signal onto the enable pin, or removes the clamp.
+# Its driver then counts as always-on and moves into the band, unclamped.
+# Synthesis marks the clamps, but the mark does not reach the layout.
+set_dont_touch [get_cells u_clamp_*]
+
 # Clock cells. LVT keeps the insertion delay, and with it the on-chip
 # variation between the branches, about a sixth shorter than RVT.
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
