@@ -133,15 +133,17 @@ def switched_netlist(netlist, cells, target, switch):
             return match.group(0)
         body = match.group(3)
         for pin in cell[2]:
-            body = re.sub(r"(\.%s\()(.*?)(\)\s*[,\n])" % re.escape(pin),
+            body = re.sub(r"(\.%s\()(.*?)(\)\s*(?:[,\n]|$))" % re.escape(pin),
                           lambda pin_match: pin_match.group(1) + reroute(pin_match.group(2)) + pin_match.group(3),
                           body, count=1, flags=re.S)
         return match.group(1) + match.group(2) + "(" + body + ");"
 
-    text = re.sub(r"^(  \w+ )(\\\S+ |\w+ )\s*\((.*?)\);", instance, text, flags=re.S | re.M)
+    # Synthesis writes two spaces and a pin a line, the router one space and
+    # the last pin's parenthesis on the closing one
+    text = re.sub(r"^([ \t]*\w+[ \t]+)(\\\S+[ \t]+|\w+[ \t]*)\((.*?)\);", instance, text, flags=re.S | re.M)
     if not wires:
         raise CheckFailure("no output of a VDD_CMP cell found in " + netlist)
-    first_wire = text.index("\n  wire ") + 1
+    first_wire = re.search(r"^[ \t]*wire ", text, re.M).start()
     end = text.rindex("endmodule")
     text = (text[:first_wire] + "".join("  wire %s;\n" % wire for wire in wires) + text[first_wire:end]
             + "\n".join(assigns) + "\nendmodule\n")
