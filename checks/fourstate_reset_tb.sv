@@ -1,6 +1,7 @@
 // From all-X through the power-up order into a short burst of traffic. Once
-// each reset has acted, no control output may be unknown: in_ready, rec_valid
-// and scan_out (scan_en low) on clk_core, ring_out_valid on clk_ring.
+// each reset has acted, no control output may be unknown: in_ready and
+// rec_valid on clk_core, ring_out_valid on clk_ring, and the clamped scan
+// outputs of the core while its reset holds their clamps.
 module fourstate_reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -53,13 +54,22 @@ module fourstate_reset_tb;
     end
   endfunction
 
+  // Core reset as the reset register holds it
+  logic core_reset_held = 1'b1;
+
+  always @(posedge clk_core) begin
+    core_reset_held <= !cmp_rst_n;
+  end
+
   // Control outputs
+  // Once the clamps open, scan_out[k] shows the last flop of chain k, which
+  // may be a data flop without reset, and chains 0 to 2 have no clamp.
   always @(negedge clk_core) begin
     if (core_checking) begin
       core_samples++;
       if ($isunknown(in_ready)) fail("in_ready unknown");
       if ($isunknown(rec_valid)) fail("rec_valid unknown");
-      if ($isunknown(scan_out)) fail("scan_out unknown");
+      if (core_reset_held && $isunknown(scan_out[15:3])) fail("scan_out unknown while clamped");
     end
   end
 

@@ -88,9 +88,18 @@ power-up order: both pins asserted, ``cmp_iso_en`` released after four
 ``ring_rst_n`` released after five ``clk_ring`` cycles. Then 96 beats of
 random bytes go in, with ``rec_ready`` low one cycle in four, while the ring
 master reads every register in turn. From the second edge of each clock to
-the end, ``in_ready``, ``rec_valid`` and ``scan_out`` (``scan_en`` low) must be
-known at every falling edge of ``clk_core``, and ``ring_out_valid`` at every
-falling edge of ``clk_ring``.
+the end, ``in_ready`` and ``rec_valid`` must be known at every falling edge of
+``clk_core``, and ``ring_out_valid`` at every falling edge of ``clk_ring``.
+``scan_out[15:3]`` (``scan_en`` low) must be known while the reset register
+holds the core in reset, since their clamps hold them then.
+
+We don't judge ``scan_out`` once the clamps open. The specification opens the
+scan output clamps with all the others, so in functional mode
+``scan_out[k]`` shows the last flop of chain ``k``, and the stitching may end
+a chain on a data flop without reset. On the first routed design chain 10
+ended on ``u_core.u_verify.g_lane[0].u_lane.p9_coarse[112]``, which stayed
+unknown until the traffic reached it 106 cycles after the reset. Chains 0 to
+2 have no clamp at all.
 
 Scan shift
 ----------
