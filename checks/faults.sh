@@ -93,6 +93,16 @@ else
   missed scan_enable_missing "no stitched netlist could be damaged"
 fi
 
+# Scan output clamps from all-X, which only a stitched netlist can show
+if [ -z "$layout" ]; then
+  missed scan_clamps_open "the layout has no stitched netlist yet"
+elif [ -n "$stitched" ] && python3 tests/faults/scan_clamps_open.py "$stitched" "$work/scan_clamps_open.v"; then
+  reject scan_clamps_open fourstate-reset "scan_out unknown while clamped" \
+    python3 checks/fourstate.py reset --no-rtl --netlist "$work/scan_clamps_open.v" --out "$work/scan_clamps_open"
+else
+  missed scan_clamps_open "no stitched netlist could be damaged"
+fi
+
 # Latency
 reject latency_late check-latency "max_latency_cycles 29" python3 checks/latency.py tests/faults/latency_late.log
 

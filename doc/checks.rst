@@ -156,6 +156,9 @@ Case                                  Check              Planted bug and how it 
                                                          ``rec_valid`` were unknown at 5 ns.
 ``scan_enable_missing.py``            scan-shift         one flop of the placed netlist has ``SE`` tied low.
                                                          Chain 6 gave X from its 775th cycle on.
+``scan_clamps_open.py``               fourstate-reset    the scan output clamps of the stitched netlist have
+                                                         their enable tied high. On the routed netlist
+                                                         ``scan_out`` was unknown while clamped from 2 ns.
 ``latency_late.log``                  check-latency      a workload log with 29 cycles and 0.889 positions
                                                          a cycle.
 ===================================== ================== ===================================================
