@@ -81,6 +81,27 @@ proc reach {start} {
     return $found
 }
 
+# Cell behind a scan output's buffers and inverters
+proc port_source {name} {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "no cell"
+        }
+        if {[pass_kind $driver] ni {buffer inverter}} {
+            return "[$driver getName] ([[$driver getMaster] getName])"
+        }
+        set net [[$driver getFirstInput] getNet]
+    }
+    return "no cell"
+}
+
 # Trace
 # From scan_in[k] through SI pins, buffers, inverters and the scan clamp to
 # scan_out[k]. Every SDFH stage inverts, since it has QN only, and so does
@@ -105,7 +126,9 @@ for {set k 0} {$k < 16} {incr k} {
         if {[llength $next] == 0} {
             set ends [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $found port] "scan_out\[$k\]"]
             if {[llength $ends] != 1} {
-                fail "chain $k stops after $length flops without reaching scan_out\[$k\]"
+                set last [expr {$length ? "at [$inst getName]" : "at scan_in\[$k\]"}]
+                fail "chain $k stops after $length flops $last without reaching scan_out\[$k\],\
+                      which comes from [port_source scan_out\[$k\]]"
             }
             incr inversions [lindex $ends 0 2]
             break
