@@ -68,8 +68,9 @@ proc tree_nets {inst_name pin_name} {
 # P2. A buffer of its own beside the clock pin drives the SRAM, so the tree's
 # nets keep their loads. Only the root gate's own branch is ungated, and it
 # has few nets, far apart, so an estimate of the wire picks poorly: we rank
-# the nets by the estimate, try the best eight on every SRAM at once, and keep
-# the one that came nearest.
+# the nets by the estimate, try the best twelve on every SRAM at once, and
+# keep the one that came nearest, a late miss counting three times an early
+# one, since only a late SRAM clock costs hold buffers.
 set sram_lead 60.0
 set sram_buffer BUFx4_ASAP7_75t_L
 set register_mean [mean_clock_arrival clk_core slow]
@@ -119,13 +120,13 @@ foreach {sram_name source} $::mcg_sram_clock_sources {
     set outward [expr {[$sram getOrient] eq "MY" ? 2.0 : -2.0}]
     $buffer setLocation [expr {$pin_x + round($outward * $dbu)}] $pin_y
     $buffer setPlacementStatus PLACED
-    lappend sram_buffers [list $sram_name $buffer [lrange [ranked_nets $candidates $goal $pin_x $pin_y] 0 7]]
+    lappend sram_buffers [list $sram_name $buffer [lrange [ranked_nets $candidates $goal $pin_x $pin_y] 0 11]]
     incr index
 }
 detailed_placement
 
 set best [dict create]
-for {set trial 0} {$trial < 8} {incr trial} {
+for {set trial 0} {$trial < 12} {incr trial} {
     foreach entry $sram_buffers {
         lassign $entry sram_name buffer nets
         connect_input $buffer [lindex $nets $trial]
@@ -133,7 +134,8 @@ for {set trial 0} {$trial < 8} {incr trial} {
     estimate_parasitics -placement
     foreach entry $sram_buffers {
         lassign $entry sram_name buffer nets
-        set miss [expr {abs([slow_arrival $sram_name/clk] - $goal)}]
+        set late [expr {[slow_arrival $sram_name/clk] - $goal}]
+        set miss [expr {$late > 0 ? 3.0 * $late : -$late}]
         if {![dict exists $best $sram_name] || $miss < [lindex [dict get $best $sram_name] 0]} {
             dict set best $sram_name [list $miss [lindex $nets $trial]]
         }
