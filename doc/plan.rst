@@ -392,11 +392,12 @@ row.
 Floorplan
 ---------
 
-The die is 340 x 170 um, twice as wide as it is tall, with the core 1.08 um
+The die is 330 x 165 um, twice as wide as it is tall, with the core 1.08 um
 inside it. The first trial at 300 x 150 um filled 61.7% of the core before the
-clock tree, so we widened it once from the trial placement's counts. The
-outline is proposed for freezing with the first routed design (see the runs
-table and the README).
+clock tree, so we widened it to 340 x 170 um from the trial placement's
+counts. The first routed design of the complete RTL filled 49.1% of that core
+(run rt1), and 330 x 165 um brings the routed design to the 52.0% that the
+requirements set (run rt2). That is the outline we propose to freeze.
 
 The always-on cells sit in a band of 38 rows (10.3 um) along the north edge:
 power control, the ring node, the status snapshots, every clamp and the two
@@ -435,8 +436,9 @@ M7 and M8 over the band and M9 over its two pads, so its upper straps stay in
 the north strip. VSS is one net in metal across both domains.
 
 The bumps are a 50 um array centred on the die, 18 sites in three rows of
-six (flow/bumps.csv). Every other site is VSS. VDD takes the two outer power
-sites of the north row, at x 95 and 295 um over the band, and VDD_CMP the
+six (flow/bumps.csv, written by flow/bumps.py). Every other site is VSS. VDD
+takes the two outer power sites of the north row, at x 90 and 290 um over the
+band, and VDD_CMP the
 other seven, one of them in the north row. The drop analysis feeds each net
 on its M9 straps under its bumps' 16 um pads. On the placed trial the
 router's analysis read 1.51% on VDD, 1.08% on VDD_CMP and 0.91% on VSS at

@@ -43,7 +43,7 @@ export SKIP_REPORT_METRICS = 1
 # The die is twice as wide as it is tall. The core starts 1.08 um (20 sites,
 # 4 rows) inside it and takes an even number of rows, so that its top edge
 # is a VSS rail like the bottom one.
-MCG_DIE_HEIGHT = 170
+MCG_DIE_HEIGHT = 165
 MCG_DIE_WIDTH := $(shell awk 'BEGIN { print 2 * $(MCG_DIE_HEIGHT) }')
 MCG_CORE_TOP := $(shell awk 'BEGIN { rows = int(($(MCG_DIE_HEIGHT) - 2.16) / 0.27); \
                                      print 1.08 + 0.27 * (rows - rows % 2) }')
