@@ -396,8 +396,8 @@ The die is 330 x 165 um, twice as wide as it is tall, with the core 1.08 um
 inside it. The first trial at 300 x 150 um filled 61.7% of the core before the
 clock tree, so we widened it to 340 x 170 um from the trial placement's
 counts. The first routed design of the complete RTL filled 49.1% of that core
-(run rt1), and 330 x 165 um brings the routed design to the 52.0% that the
-requirements set (run rt2). That is the outline we propose to freeze.
+(run so2-complete-rtl), and 330 x 165 um brings the routed design to the 52.0% that the
+requirements set (run rt4-outline-330). That is the outline we propose to freeze.
 
 The always-on cells sit in a band of 38 rows (10.3 um) along the north edge:
 power control, the ring node, the status snapshots, every clamp and the two

@@ -14,3 +14,5 @@ rt2-scan-en-repair,2026-12-20,79bf7f8,route,-0.019,-0.026,0.006,217 tracks over 
 so1-first-signoff,2026-12-20,ad0dd04,signoff,-0.011,-0.019,-0.005,,4,23243,52602,SIGNOFF FAIL with 15 checks passed; RTL before the window unit landed so bench power and drop did not run; routing 4 M4 markers at abutted banks; hold misses at scan inputs
 so3-macro-power,2026-12-20,e0ac126,signoff,,,,,,,,power check alone: block 75.7 mW by Liberty (SRAMs 39.6 mW); 256x64 2.852 mW and 64x256 2.811 mW on average; macro_mw 0.15 and 3.19
 rt3-clamps-kept,2026-12-20,6b91dc0,route,,,,,,,,clamps kept with set_dont_touch through the repairs; check-clamps 305 of 305 and scan-shift 16 chains pass on the routed copy (were 270 of 303 and chain 3 broken)
+so2-complete-rtl,2026-12-20,cfbe833,signoff,0.008,0.000,0.004,,4,27760,78066,first whole sign-off of the complete RTL at 340 x 170 um; 24 checks pass; routing 4 M4 markers at abutted banks; power and ir not run (workload named without its seed); utilization 49.1%; own checks: clamps 270 of 303 and chain 3 broken
+rt4-outline-330,2026-12-20,0f60c6e,route,0.004,0.000,0.015,7752 tracks over adjusted capacity; 0 short,92,,79969,outline 330 x 165 um on the same RTL; placed WNS -0.050 ns; utilization 52.0% after routing (flow report)
