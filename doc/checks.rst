@@ -167,34 +167,37 @@ Last results
 ------------
 
 ``make checks`` and ``make checks-faults`` ran on 2026-12-20 with the checks
-of commit 984a906, on the working tree of that day, in which the
-configuration receiver, counters, output FIFO and window held edits not yet
-committed. The synthesized netlist had ``COMPARE_BYTES`` of 16 (60,567 cells,
-11,028 registers). The placed DEF was the one in ``build/flow`` from the
-32-byte netlist, stitched (86,153 cells, 11,668 scan flops). No routed
-design existed yet.
+of commit 78c2e3e, on the first routed design, which was built from commit
+cfbe833 (``6_final.def`` and ``6_final.v``, 245,601 cells with fill, 10,920
+scan flops, 16 bytes compared). Its synthesized netlist served the faults
+that damage one.
 
 ================== ====== ==================================================================
 Check              Result Figures
 ================== ====== ==================================================================
-check-clamps       PASS   placed DEF: 305 crossings, all through the 305 clamps (292
-                          functional and 13 scan outputs), domains from supply pins
-fourstate-cmp-off  PASS   RTL: 92 always-on signals known, 5,454 write-bus words, 40 ring
-                          reads, 4,096 records between the off phases. Synthesized netlist:
-                          59,091 VDD_CMP outputs switched, 1,590 always-on flop outputs
-                          known, 40 ring reads
-fourstate-reset    PASS   RTL and synthesized netlist: 1,326 ``clk_core`` and 333
-                          ``clk_ring`` cycles judged, 96 beats, 753 records
-scan-shift         PASS   placed DEF: 11,668 flops on 16 chains of 303 to 776, 256 bits
-                          through each
+check-clamps       FAIL   final DEF: 305 crossings, 35 of them to VDD cells ahead of a
+                          clamp, 270 of the 303 named clamps used, domains from supply pins
+fourstate-cmp-off  PASS   RTL as before. Routed netlist: 73,642 VDD_CMP outputs switched,
+                          1,590 always-on flop outputs known, 5,454 write-bus words, 40
+                          ring reads, 4,096 records between the off phases
+fourstate-reset    PASS   RTL and routed netlist: 1,321 ``clk_core`` and 332 ``clk_ring``
+                          cycles judged, 96 beats, 753 records
+scan-shift         FAIL   chain 3 stops after 717 flops, since ``scan_out[3]`` comes from
+                          ``remap24954``, an AND2 that is no clamp by name
 check-latency      PASS   ``max_latency_cycles`` 23, ``positions_per_cycle`` 1.0000, from
-                          the four-state bench's workload log
-checks-faults      PASS   all 7 cases rejected for their planted bug
+                          the sign-off report
+checks-faults      FAIL   7 of 8 cases rejected. ``scan_enable_missing`` failed on chain 3
+                          like the undamaged netlist, so not for its own bug
 ================== ====== ==================================================================
 
-What has not run yet: the clamp check on the final DEF, the four-state runs
-on the routed netlist with domains from its supplies, and the scan shift on
-the routed netlist. The targets take those inputs as soon as the layout
-writes ``6_final.def`` and ``6_final.v``. Until a stitched netlist exists,
-scan-shift fails with a message saying so, and so does the scan case of
-checks-faults.
+Both failures come from the repair on the global routes, which changed 35
+clamps. It swapped A and B on 33 clamps of ``rec_data``, so their data
+inverters counted as always-on logic and were moved into the band's first
+row (y 158.22 um), and it rebuilt the scan output clamps of chains 3 and 4
+as ``remap24954`` and ``remap24956``, whose data cones went into the band
+the same way. The placed design and the design after the clock tree still
+had all 305 clamps as synthesized.
+
+In a copy of ``6_final.v`` with those two clamps given back their names and
+their data on A, scan-shift passed (10,920 flops on 16 chains of 303 to
+718, 256 bits through each), and so did checks-faults with all 8 cases.
