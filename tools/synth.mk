@@ -16,6 +16,15 @@ SYNTH_LIB_NAMES := $(foreach vt,$(SYNTH_VT), \
   asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib)
 SYNTH_LIBS := $(addprefix $(LIB_DIR)/,$(SYNTH_LIB_NAMES))
+
+# A layout netlist also holds the SLVT cells that timing repair chose
+EQCHECK_LIB_NAMES := $(SYNTH_LIB_NAMES) $(foreach vt,SL, \
+  asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib \
+  asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib \
+  asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib)
+EQCHECK_LIBS := $(addprefix $(LIB_DIR)/,$(EQCHECK_LIB_NAMES))
 SYNTH_MACRO_LIBS := $(NLDM_DIR)/fakeram_256x64.lib $(NLDM_DIR)/fakeram7_64x256.lib
 
 # Run-time copies of the kit's libraries, unpacked
@@ -57,7 +66,7 @@ EQCHECK_NETLIST ?= $(SYNTH_DIR)/mcg.v
 EQCHECK_SCAN ?= 0
 
 .PHONY: eqcheck
-eqcheck: $(SYNTH_DIR)/mcg.v $(EQCHECK_NETLIST) | $(EQCHECK_DIR)
+eqcheck: $(SYNTH_DIR)/mcg.v $(EQCHECK_NETLIST) $(EQCHECK_LIBS) | $(EQCHECK_DIR)
 	rm -rf $(EQCHECK_DIR)/in
 	mkdir -p $(EQCHECK_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
@@ -71,7 +80,7 @@ eqcheck: $(SYNTH_DIR)/mcg.v $(EQCHECK_NETLIST) | $(EQCHECK_DIR)
 	  cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(EQCHECK_DIR)/in/; \
 	fi
 	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job.yaml
-	printf "liberty_files: [%s]\n" "$$(realpath $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/.*/'&'/" | paste -sd, -)" >> $(EQCHECK_DIR)/job.yaml
+	printf "liberty_files: [%s]\n" "$$(realpath $(EQCHECK_LIBS) $(SYNTH_MACRO_LIBS) | sed "s/.*/'&'/" | paste -sd, -)" >> $(EQCHECK_DIR)/job.yaml
 	if [ "$(EQCHECK_SCAN)" = 1 ]; then echo "constants: {scan_en: 0}" >> $(EQCHECK_DIR)/job.yaml; fi
 	cd "$$(realpath $(EQCHECK_DIR))" && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep "Verdict" run.log | cut -c1-400; exit $$status
