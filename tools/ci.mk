@@ -1,11 +1,12 @@
 # CI: sign-off's front checks, the flow through placement, equivalence of the
 # placed netlist, sign-off's early run on the placed DEF, and the floorplan
-# and scan targets. Each part fails the run on its own.
+# and scan targets. Each part fails the run on its own. Paths are expanded
+# late, since tools/flow.mk, which sets FLOW_RESULTS, is read after this file.
 
-CI_OUT := $(BUILD)/ci
+CI_OUT = $(BUILD)/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
-CI_PLACED_DEF := $(FLOW_RESULTS)/3_place.def
-CI_PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
+CI_PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+CI_PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 
 .PHONY: ci ci-signoff ci-place ci-netlist ci-eqcheck ci-early ci-floorplan
 
