@@ -26,9 +26,9 @@ macro_mw.fakeram7_64x256 = 3.19
 # Each net is fed over its bumps' pads: a point every 2 um along each of its
 # M9 straps under a pad of flow/bumps.csv, as flow/ir_sources.py prints them
 # from the floorplan's DEF. Run it again when the grid or the bumps move.
-sources.VDD = [["M9", 86.596, 128.0], ["M9", 86.596, 130.0], ["M9", 86.596, 132.0], ["M9", 86.596, 134.0], ["M9", 86.596, 136.0], ["M9", 86.596, 138.0], ["M9", 86.596, 140.0], ["M9", 86.596, 142.0], ["M9", 92.596, 128.0], ["M9", 92.596, 130.0], ["M9", 92.596, 132.0], ["M9", 92.596, 134.0], ["M9", 92.596, 136.0], ["M9", 92.596, 138.0], ["M9", 92.596, 140.0], ["M9", 92.596, 142.0], ["M9", 98.596, 128.0], ["M9", 98.596, 130.0], ["M9", 98.596, 132.0], ["M9", 98.596, 134.0], ["M9", 98.596, 136.0], ["M9", 98.596, 138.0], ["M9", 98.596, 140.0], ["M9", 98.596, 142.0], ["M9", 290.596, 128.0], ["M9", 290.596, 130.0], ["M9", 290.596, 132.0], ["M9", 290.596, 134.0], ["M9", 290.596, 136.0], ["M9", 290.596, 138.0], ["M9", 290.596, 140.0], ["M9", 290.596, 142.0], ["M9", 296.596, 128.0], ["M9", 296.596, 130.0], ["M9", 296.596, 132.0], ["M9", 296.596, 134.0], ["M9", 296.596, 136.0], ["M9", 296.596, 138.0], ["M9", 296.596, 140.0], ["M9", 296.596, 142.0], ["M9", 302.596, 128.0], ["M9", 302.596, 130.0], ["M9", 302.596, 132.0], ["M9", 302.596, 134.0], ["M9", 302.596, 136.0], ["M9", 302.596, 138.0], ["M9", 302.596, 140.0], ["M9", 302.596, 142.0]]
-sources.VDD_CMP = [["M9", 86.596, 28.0], ["M9", 86.596, 30.0], ["M9", 86.596, 32.0], ["M9", 86.596, 34.0], ["M9", 86.596, 36.0], ["M9", 86.596, 38.0], ["M9", 86.596, 40.0], ["M9", 86.596, 42.0], ["M9", 92.596, 28.0], ["M9", 92.596, 30.0], ["M9", 92.596, 32.0], ["M9", 92.596, 34.0], ["M9", 92.596, 36.0], ["M9", 92.596, 38.0], ["M9", 92.596, 40.0], ["M9", 92.596, 42.0], ["M9", 98.596, 28.0], ["M9", 98.596, 30.0], ["M9", 98.596, 32.0], ["M9", 98.596, 34.0], ["M9", 98.596, 36.0], ["M9", 98.596, 38.0], ["M9", 98.596, 40.0], ["M9", 98.596, 42.0], ["M9", 188.596, 28.0], ["M9", 188.596, 30.0], ["M9", 188.596, 32.0], ["M9", 188.596, 34.0], ["M9", 188.596, 36.0], ["M9", 188.596, 38.0], ["M9", 188.596, 40.0], ["M9", 188.596, 42.0], ["M9", 194.596, 28.0], ["M9", 194.596, 30.0], ["M9", 194.596, 32.0], ["M9", 194.596, 34.0], ["M9", 194.596, 36.0], ["M9", 194.596, 38.0], ["M9", 194.596, 40.0], ["M9", 194.596, 42.0], ["M9", 200.596, 28.0], ["M9", 200.596, 30.0], ["M9", 200.596, 32.0], ["M9", 200.596, 34.0], ["M9", 200.596, 36.0], ["M9", 200.596, 38.0], ["M9", 200.596, 40.0], ["M9", 200.596, 42.0], ["M9", 290.596, 28.0], ["M9", 290.596, 30.0], ["M9", 290.596, 32.0], ["M9", 290.596, 34.0], ["M9", 290.596, 36.0], ["M9", 290.596, 38.0], ["M9", 290.596, 40.0], ["M9", 290.596, 42.0], ["M9", 296.596, 28.0], ["M9", 296.596, 30.0], ["M9", 296.596, 32.0], ["M9", 296.596, 34.0], ["M9", 296.596, 36.0], ["M9", 296.596, 38.0], ["M9", 296.596, 40.0], ["M9", 296.596, 42.0], ["M9", 302.596, 28.0], ["M9", 302.596, 30.0], ["M9", 302.596, 32.0], ["M9", 302.596, 34.0], ["M9", 302.596, 36.0], ["M9", 302.596, 38.0], ["M9", 302.596, 40.0], ["M9", 302.596, 42.0], ["M9", 38.596, 78.0], ["M9", 38.596, 80.0], ["M9", 38.596, 82.0], ["M9", 38.596, 84.0], ["M9", 38.596, 86.0], ["M9", 38.596, 88.0], ["M9", 38.596, 90.0], ["M9", 38.596, 92.0], ["M9", 44.596, 78.0], ["M9", 44.596, 80.0], ["M9", 44.596, 82.0], ["M9", 44.596, 84.0], ["M9", 44.596, 86.0], ["M9", 44.596, 88.0], ["M9", 44.596, 90.0], ["M9", 44.596, 92.0], ["M9", 50.596, 78.0], ["M9", 50.596, 80.0], ["M9", 50.596, 82.0], ["M9", 50.596, 84.0], ["M9", 50.596, 86.0], ["M9", 50.596, 88.0], ["M9", 50.596, 90.0], ["M9", 50.596, 92.0], ["M9", 140.596, 78.0], ["M9", 140.596, 80.0], ["M9", 140.596, 82.0], ["M9", 140.596, 84.0], ["M9", 140.596, 86.0], ["M9", 140.596, 88.0], ["M9", 140.596, 90.0], ["M9", 140.596, 92.0], ["M9", 146.596, 78.0], ["M9", 146.596, 80.0], ["M9", 146.596, 82.0], ["M9", 146.596, 84.0], ["M9", 146.596, 86.0], ["M9", 146.596, 88.0], ["M9", 146.596, 90.0], ["M9", 146.596, 92.0], ["M9", 152.596, 78.0], ["M9", 152.596, 80.0], ["M9", 152.596, 82.0], ["M9", 152.596, 84.0], ["M9", 152.596, 86.0], ["M9", 152.596, 88.0], ["M9", 152.596, 90.0], ["M9", 152.596, 92.0], ["M9", 236.596, 78.0], ["M9", 236.596, 80.0], ["M9", 236.596, 82.0], ["M9", 236.596, 84.0], ["M9", 236.596, 86.0], ["M9", 236.596, 88.0], ["M9", 236.596, 90.0], ["M9", 236.596, 92.0], ["M9", 242.596, 78.0], ["M9", 242.596, 80.0], ["M9", 242.596, 82.0], ["M9", 242.596, 84.0], ["M9", 242.596, 86.0], ["M9", 242.596, 88.0], ["M9", 242.596, 90.0], ["M9", 242.596, 92.0], ["M9", 248.596, 78.0], ["M9", 248.596, 80.0], ["M9", 248.596, 82.0], ["M9", 248.596, 84.0], ["M9", 248.596, 86.0], ["M9", 248.596, 88.0], ["M9", 248.596, 90.0], ["M9", 248.596, 92.0], ["M9", 188.596, 128.0], ["M9", 188.596, 130.0], ["M9", 188.596, 132.0], ["M9", 188.596, 134.0], ["M9", 188.596, 136.0], ["M9", 188.596, 138.0], ["M9", 188.596, 140.0], ["M9", 188.596, 142.0], ["M9", 194.596, 128.0], ["M9", 194.596, 130.0], ["M9", 194.596, 132.0], ["M9", 194.596, 134.0], ["M9", 194.596, 136.0], ["M9", 194.596, 138.0], ["M9", 194.596, 140.0], ["M9", 194.596, 142.0], ["M9", 200.596, 128.0], ["M9", 200.596, 130.0], ["M9", 200.596, 132.0], ["M9", 200.596, 134.0], ["M9", 200.596, 136.0], ["M9", 200.596, 138.0], ["M9", 200.596, 140.0], ["M9", 200.596, 142.0]]
-sources.VSS = [["M9", 41.556, 28.0], ["M9", 41.556, 30.0], ["M9", 41.556, 32.0], ["M9", 41.556, 34.0], ["M9", 41.556, 36.0], ["M9", 41.556, 38.0], ["M9", 41.556, 40.0], ["M9", 41.556, 42.0], ["M9", 47.556, 28.0], ["M9", 47.556, 30.0], ["M9", 47.556, 32.0], ["M9", 47.556, 34.0], ["M9", 47.556, 36.0], ["M9", 47.556, 38.0], ["M9", 47.556, 40.0], ["M9", 47.556, 42.0], ["M9", 53.556, 28.0], ["M9", 53.556, 30.0], ["M9", 53.556, 32.0], ["M9", 53.556, 34.0], ["M9", 53.556, 36.0], ["M9", 53.556, 38.0], ["M9", 53.556, 40.0], ["M9", 53.556, 42.0], ["M9", 137.556, 28.0], ["M9", 137.556, 30.0], ["M9", 137.556, 32.0], ["M9", 137.556, 34.0], ["M9", 137.556, 36.0], ["M9", 137.556, 38.0], ["M9", 137.556, 40.0], ["M9", 137.556, 42.0], ["M9", 143.556, 28.0], ["M9", 143.556, 30.0], ["M9", 143.556, 32.0], ["M9", 143.556, 34.0], ["M9", 143.556, 36.0], ["M9", 143.556, 38.0], ["M9", 143.556, 40.0], ["M9", 143.556, 42.0], ["M9", 149.556, 28.0], ["M9", 149.556, 30.0], ["M9", 149.556, 32.0], ["M9", 149.556, 34.0], ["M9", 149.556, 36.0], ["M9", 149.556, 38.0], ["M9", 149.556, 40.0], ["M9", 149.556, 42.0], ["M9", 239.556, 28.0], ["M9", 239.556, 30.0], ["M9", 239.556, 32.0], ["M9", 239.556, 34.0], ["M9", 239.556, 36.0], ["M9", 239.556, 38.0], ["M9", 239.556, 40.0], ["M9", 239.556, 42.0], ["M9", 245.556, 28.0], ["M9", 245.556, 30.0], ["M9", 245.556, 32.0], ["M9", 245.556, 34.0], ["M9", 245.556, 36.0], ["M9", 245.556, 38.0], ["M9", 245.556, 40.0], ["M9", 245.556, 42.0], ["M9", 251.556, 28.0], ["M9", 251.556, 30.0], ["M9", 251.556, 32.0], ["M9", 251.556, 34.0], ["M9", 251.556, 36.0], ["M9", 251.556, 38.0], ["M9", 251.556, 40.0], ["M9", 251.556, 42.0], ["M9", 89.556, 78.0], ["M9", 89.556, 80.0], ["M9", 89.556, 82.0], ["M9", 89.556, 84.0], ["M9", 89.556, 86.0], ["M9", 89.556, 88.0], ["M9", 89.556, 90.0], ["M9", 89.556, 92.0], ["M9", 95.556, 78.0], ["M9", 95.556, 80.0], ["M9", 95.556, 82.0], ["M9", 95.556, 84.0], ["M9", 95.556, 86.0], ["M9", 95.556, 88.0], ["M9", 95.556, 90.0], ["M9", 95.556, 92.0], ["M9", 101.556, 78.0], ["M9", 101.556, 80.0], ["M9", 101.556, 82.0], ["M9", 101.556, 84.0], ["M9", 101.556, 86.0], ["M9", 101.556, 88.0], ["M9", 101.556, 90.0], ["M9", 101.556, 92.0], ["M9", 191.556, 78.0], ["M9", 191.556, 80.0], ["M9", 191.556, 82.0], ["M9", 191.556, 84.0], ["M9", 191.556, 86.0], ["M9", 191.556, 88.0], ["M9", 191.556, 90.0], ["M9", 191.556, 92.0], ["M9", 197.556, 78.0], ["M9", 197.556, 80.0], ["M9", 197.556, 82.0], ["M9", 197.556, 84.0], ["M9", 197.556, 86.0], ["M9", 197.556, 88.0], ["M9", 197.556, 90.0], ["M9", 197.556, 92.0], ["M9", 203.556, 78.0], ["M9", 203.556, 80.0], ["M9", 203.556, 82.0], ["M9", 203.556, 84.0], ["M9", 203.556, 86.0], ["M9", 203.556, 88.0], ["M9", 203.556, 90.0], ["M9", 203.556, 92.0], ["M9", 287.556, 78.0], ["M9", 287.556, 80.0], ["M9", 287.556, 82.0], ["M9", 287.556, 84.0], ["M9", 287.556, 86.0], ["M9", 287.556, 88.0], ["M9", 287.556, 90.0], ["M9", 287.556, 92.0], ["M9", 293.556, 78.0], ["M9", 293.556, 80.0], ["M9", 293.556, 82.0], ["M9", 293.556, 84.0], ["M9", 293.556, 86.0], ["M9", 293.556, 88.0], ["M9", 293.556, 90.0], ["M9", 293.556, 92.0], ["M9", 299.556, 78.0], ["M9", 299.556, 80.0], ["M9", 299.556, 82.0], ["M9", 299.556, 84.0], ["M9", 299.556, 86.0], ["M9", 299.556, 88.0], ["M9", 299.556, 90.0], ["M9", 299.556, 92.0], ["M9", 41.556, 128.0], ["M9", 41.556, 130.0], ["M9", 41.556, 132.0], ["M9", 41.556, 134.0], ["M9", 41.556, 136.0], ["M9", 41.556, 138.0], ["M9", 41.556, 140.0], ["M9", 41.556, 142.0], ["M9", 47.556, 128.0], ["M9", 47.556, 130.0], ["M9", 47.556, 132.0], ["M9", 47.556, 134.0], ["M9", 47.556, 136.0], ["M9", 47.556, 138.0], ["M9", 47.556, 140.0], ["M9", 47.556, 142.0], ["M9", 53.556, 128.0], ["M9", 53.556, 130.0], ["M9", 53.556, 132.0], ["M9", 53.556, 134.0], ["M9", 53.556, 136.0], ["M9", 53.556, 138.0], ["M9", 53.556, 140.0], ["M9", 53.556, 142.0], ["M9", 137.556, 128.0], ["M9", 137.556, 130.0], ["M9", 137.556, 132.0], ["M9", 137.556, 134.0], ["M9", 137.556, 136.0], ["M9", 137.556, 138.0], ["M9", 137.556, 140.0], ["M9", 137.556, 142.0], ["M9", 143.556, 128.0], ["M9", 143.556, 130.0], ["M9", 143.556, 132.0], ["M9", 143.556, 134.0], ["M9", 143.556, 136.0], ["M9", 143.556, 138.0], ["M9", 143.556, 140.0], ["M9", 143.556, 142.0], ["M9", 149.556, 128.0], ["M9", 149.556, 130.0], ["M9", 149.556, 132.0], ["M9", 149.556, 134.0], ["M9", 149.556, 136.0], ["M9", 149.556, 138.0], ["M9", 149.556, 140.0], ["M9", 149.556, 142.0], ["M9", 239.556, 128.0], ["M9", 239.556, 130.0], ["M9", 239.556, 132.0], ["M9", 239.556, 134.0], ["M9", 239.556, 136.0], ["M9", 239.556, 138.0], ["M9", 239.556, 140.0], ["M9", 239.556, 142.0], ["M9", 245.556, 128.0], ["M9", 245.556, 130.0], ["M9", 245.556, 132.0], ["M9", 245.556, 134.0], ["M9", 245.556, 136.0], ["M9", 245.556, 138.0], ["M9", 245.556, 140.0], ["M9", 245.556, 142.0], ["M9", 251.556, 128.0], ["M9", 251.556, 130.0], ["M9", 251.556, 132.0], ["M9", 251.556, 134.0], ["M9", 251.556, 136.0], ["M9", 251.556, 138.0], ["M9", 251.556, 140.0], ["M9", 251.556, 142.0]]
+sources.VDD = [["M9", 86.596, 125.5], ["M9", 86.596, 127.5], ["M9", 86.596, 129.5], ["M9", 86.596, 131.5], ["M9", 86.596, 133.5], ["M9", 86.596, 135.5], ["M9", 86.596, 137.5], ["M9", 86.596, 139.5], ["M9", 92.596, 125.5], ["M9", 92.596, 127.5], ["M9", 92.596, 129.5], ["M9", 92.596, 131.5], ["M9", 92.596, 133.5], ["M9", 92.596, 135.5], ["M9", 92.596, 137.5], ["M9", 92.596, 139.5], ["M9", 98.596, 125.5], ["M9", 98.596, 127.5], ["M9", 98.596, 129.5], ["M9", 98.596, 131.5], ["M9", 98.596, 133.5], ["M9", 98.596, 135.5], ["M9", 98.596, 137.5], ["M9", 98.596, 139.5], ["M9", 284.596, 125.5], ["M9", 284.596, 127.5], ["M9", 284.596, 129.5], ["M9", 284.596, 131.5], ["M9", 284.596, 133.5], ["M9", 284.596, 135.5], ["M9", 284.596, 137.5], ["M9", 284.596, 139.5], ["M9", 290.596, 125.5], ["M9", 290.596, 127.5], ["M9", 290.596, 129.5], ["M9", 290.596, 131.5], ["M9", 290.596, 133.5], ["M9", 290.596, 135.5], ["M9", 290.596, 137.5], ["M9", 290.596, 139.5], ["M9", 296.596, 125.5], ["M9", 296.596, 127.5], ["M9", 296.596, 129.5], ["M9", 296.596, 131.5], ["M9", 296.596, 133.5], ["M9", 296.596, 135.5], ["M9", 296.596, 137.5], ["M9", 296.596, 139.5]]
+sources.VDD_CMP = [["M9", 86.596, 25.5], ["M9", 86.596, 27.5], ["M9", 86.596, 29.5], ["M9", 86.596, 31.5], ["M9", 86.596, 33.5], ["M9", 86.596, 35.5], ["M9", 86.596, 37.5], ["M9", 86.596, 39.5], ["M9", 92.596, 25.5], ["M9", 92.596, 27.5], ["M9", 92.596, 29.5], ["M9", 92.596, 31.5], ["M9", 92.596, 33.5], ["M9", 92.596, 35.5], ["M9", 92.596, 37.5], ["M9", 92.596, 39.5], ["M9", 98.596, 25.5], ["M9", 98.596, 27.5], ["M9", 98.596, 29.5], ["M9", 98.596, 31.5], ["M9", 98.596, 33.5], ["M9", 98.596, 35.5], ["M9", 98.596, 37.5], ["M9", 98.596, 39.5], ["M9", 182.596, 25.5], ["M9", 182.596, 27.5], ["M9", 182.596, 29.5], ["M9", 182.596, 31.5], ["M9", 182.596, 33.5], ["M9", 182.596, 35.5], ["M9", 182.596, 37.5], ["M9", 182.596, 39.5], ["M9", 188.596, 25.5], ["M9", 188.596, 27.5], ["M9", 188.596, 29.5], ["M9", 188.596, 31.5], ["M9", 188.596, 33.5], ["M9", 188.596, 35.5], ["M9", 188.596, 37.5], ["M9", 188.596, 39.5], ["M9", 194.596, 25.5], ["M9", 194.596, 27.5], ["M9", 194.596, 29.5], ["M9", 194.596, 31.5], ["M9", 194.596, 33.5], ["M9", 194.596, 35.5], ["M9", 194.596, 37.5], ["M9", 194.596, 39.5], ["M9", 284.596, 25.5], ["M9", 284.596, 27.5], ["M9", 284.596, 29.5], ["M9", 284.596, 31.5], ["M9", 284.596, 33.5], ["M9", 284.596, 35.5], ["M9", 284.596, 37.5], ["M9", 284.596, 39.5], ["M9", 290.596, 25.5], ["M9", 290.596, 27.5], ["M9", 290.596, 29.5], ["M9", 290.596, 31.5], ["M9", 290.596, 33.5], ["M9", 290.596, 35.5], ["M9", 290.596, 37.5], ["M9", 290.596, 39.5], ["M9", 296.596, 25.5], ["M9", 296.596, 27.5], ["M9", 296.596, 29.5], ["M9", 296.596, 31.5], ["M9", 296.596, 33.5], ["M9", 296.596, 35.5], ["M9", 296.596, 37.5], ["M9", 296.596, 39.5], ["M9", 32.596, 75.5], ["M9", 32.596, 77.5], ["M9", 32.596, 79.5], ["M9", 32.596, 81.5], ["M9", 32.596, 83.5], ["M9", 32.596, 85.5], ["M9", 32.596, 87.5], ["M9", 32.596, 89.5], ["M9", 38.596, 75.5], ["M9", 38.596, 77.5], ["M9", 38.596, 79.5], ["M9", 38.596, 81.5], ["M9", 38.596, 83.5], ["M9", 38.596, 85.5], ["M9", 38.596, 87.5], ["M9", 38.596, 89.5], ["M9", 44.596, 75.5], ["M9", 44.596, 77.5], ["M9", 44.596, 79.5], ["M9", 44.596, 81.5], ["M9", 44.596, 83.5], ["M9", 44.596, 85.5], ["M9", 44.596, 87.5], ["M9", 44.596, 89.5], ["M9", 134.596, 75.5], ["M9", 134.596, 77.5], ["M9", 134.596, 79.5], ["M9", 134.596, 81.5], ["M9", 134.596, 83.5], ["M9", 134.596, 85.5], ["M9", 134.596, 87.5], ["M9", 134.596, 89.5], ["M9", 140.596, 75.5], ["M9", 140.596, 77.5], ["M9", 140.596, 79.5], ["M9", 140.596, 81.5], ["M9", 140.596, 83.5], ["M9", 140.596, 85.5], ["M9", 140.596, 87.5], ["M9", 140.596, 89.5], ["M9", 146.596, 75.5], ["M9", 146.596, 77.5], ["M9", 146.596, 79.5], ["M9", 146.596, 81.5], ["M9", 146.596, 83.5], ["M9", 146.596, 85.5], ["M9", 146.596, 87.5], ["M9", 146.596, 89.5], ["M9", 236.596, 75.5], ["M9", 236.596, 77.5], ["M9", 236.596, 79.5], ["M9", 236.596, 81.5], ["M9", 236.596, 83.5], ["M9", 236.596, 85.5], ["M9", 236.596, 87.5], ["M9", 236.596, 89.5], ["M9", 242.596, 75.5], ["M9", 242.596, 77.5], ["M9", 242.596, 79.5], ["M9", 242.596, 81.5], ["M9", 242.596, 83.5], ["M9", 242.596, 85.5], ["M9", 242.596, 87.5], ["M9", 242.596, 89.5], ["M9", 248.596, 75.5], ["M9", 248.596, 77.5], ["M9", 248.596, 79.5], ["M9", 248.596, 81.5], ["M9", 248.596, 83.5], ["M9", 248.596, 85.5], ["M9", 248.596, 87.5], ["M9", 248.596, 89.5], ["M9", 182.596, 125.5], ["M9", 182.596, 127.5], ["M9", 182.596, 129.5], ["M9", 182.596, 131.5], ["M9", 182.596, 133.5], ["M9", 182.596, 135.5], ["M9", 182.596, 137.5], ["M9", 182.596, 139.5], ["M9", 188.596, 125.5], ["M9", 188.596, 127.5], ["M9", 188.596, 129.5], ["M9", 188.596, 131.5], ["M9", 188.596, 133.5], ["M9", 188.596, 135.5], ["M9", 188.596, 137.5], ["M9", 188.596, 139.5], ["M9", 194.596, 125.5], ["M9", 194.596, 127.5], ["M9", 194.596, 129.5], ["M9", 194.596, 131.5], ["M9", 194.596, 133.5], ["M9", 194.596, 135.5], ["M9", 194.596, 137.5], ["M9", 194.596, 139.5]]
+sources.VSS = [["M9", 35.556, 25.5], ["M9", 35.556, 27.5], ["M9", 35.556, 29.5], ["M9", 35.556, 31.5], ["M9", 35.556, 33.5], ["M9", 35.556, 35.5], ["M9", 35.556, 37.5], ["M9", 35.556, 39.5], ["M9", 41.556, 25.5], ["M9", 41.556, 27.5], ["M9", 41.556, 29.5], ["M9", 41.556, 31.5], ["M9", 41.556, 33.5], ["M9", 41.556, 35.5], ["M9", 41.556, 37.5], ["M9", 41.556, 39.5], ["M9", 47.556, 25.5], ["M9", 47.556, 27.5], ["M9", 47.556, 29.5], ["M9", 47.556, 31.5], ["M9", 47.556, 33.5], ["M9", 47.556, 35.5], ["M9", 47.556, 37.5], ["M9", 47.556, 39.5], ["M9", 131.556, 25.5], ["M9", 131.556, 27.5], ["M9", 131.556, 29.5], ["M9", 131.556, 31.5], ["M9", 131.556, 33.5], ["M9", 131.556, 35.5], ["M9", 131.556, 37.5], ["M9", 131.556, 39.5], ["M9", 137.556, 25.5], ["M9", 137.556, 27.5], ["M9", 137.556, 29.5], ["M9", 137.556, 31.5], ["M9", 137.556, 33.5], ["M9", 137.556, 35.5], ["M9", 137.556, 37.5], ["M9", 137.556, 39.5], ["M9", 143.556, 25.5], ["M9", 143.556, 27.5], ["M9", 143.556, 29.5], ["M9", 143.556, 31.5], ["M9", 143.556, 33.5], ["M9", 143.556, 35.5], ["M9", 143.556, 37.5], ["M9", 143.556, 39.5], ["M9", 233.556, 25.5], ["M9", 233.556, 27.5], ["M9", 233.556, 29.5], ["M9", 233.556, 31.5], ["M9", 233.556, 33.5], ["M9", 233.556, 35.5], ["M9", 233.556, 37.5], ["M9", 233.556, 39.5], ["M9", 239.556, 25.5], ["M9", 239.556, 27.5], ["M9", 239.556, 29.5], ["M9", 239.556, 31.5], ["M9", 239.556, 33.5], ["M9", 239.556, 35.5], ["M9", 239.556, 37.5], ["M9", 239.556, 39.5], ["M9", 245.556, 25.5], ["M9", 245.556, 27.5], ["M9", 245.556, 29.5], ["M9", 245.556, 31.5], ["M9", 245.556, 33.5], ["M9", 245.556, 35.5], ["M9", 245.556, 37.5], ["M9", 245.556, 39.5], ["M9", 83.556, 75.5], ["M9", 83.556, 77.5], ["M9", 83.556, 79.5], ["M9", 83.556, 81.5], ["M9", 83.556, 83.5], ["M9", 83.556, 85.5], ["M9", 83.556, 87.5], ["M9", 83.556, 89.5], ["M9", 89.556, 75.5], ["M9", 89.556, 77.5], ["M9", 89.556, 79.5], ["M9", 89.556, 81.5], ["M9", 89.556, 83.5], ["M9", 89.556, 85.5], ["M9", 89.556, 87.5], ["M9", 89.556, 89.5], ["M9", 95.556, 75.5], ["M9", 95.556, 77.5], ["M9", 95.556, 79.5], ["M9", 95.556, 81.5], ["M9", 95.556, 83.5], ["M9", 95.556, 85.5], ["M9", 95.556, 87.5], ["M9", 95.556, 89.5], ["M9", 185.556, 75.5], ["M9", 185.556, 77.5], ["M9", 185.556, 79.5], ["M9", 185.556, 81.5], ["M9", 185.556, 83.5], ["M9", 185.556, 85.5], ["M9", 185.556, 87.5], ["M9", 185.556, 89.5], ["M9", 191.556, 75.5], ["M9", 191.556, 77.5], ["M9", 191.556, 79.5], ["M9", 191.556, 81.5], ["M9", 191.556, 83.5], ["M9", 191.556, 85.5], ["M9", 191.556, 87.5], ["M9", 191.556, 89.5], ["M9", 197.556, 75.5], ["M9", 197.556, 77.5], ["M9", 197.556, 79.5], ["M9", 197.556, 81.5], ["M9", 197.556, 83.5], ["M9", 197.556, 85.5], ["M9", 197.556, 87.5], ["M9", 197.556, 89.5], ["M9", 281.556, 75.5], ["M9", 281.556, 77.5], ["M9", 281.556, 79.5], ["M9", 281.556, 81.5], ["M9", 281.556, 83.5], ["M9", 281.556, 85.5], ["M9", 281.556, 87.5], ["M9", 281.556, 89.5], ["M9", 287.556, 75.5], ["M9", 287.556, 77.5], ["M9", 287.556, 79.5], ["M9", 287.556, 81.5], ["M9", 287.556, 83.5], ["M9", 287.556, 85.5], ["M9", 287.556, 87.5], ["M9", 287.556, 89.5], ["M9", 293.556, 75.5], ["M9", 293.556, 77.5], ["M9", 293.556, 79.5], ["M9", 293.556, 81.5], ["M9", 293.556, 83.5], ["M9", 293.556, 85.5], ["M9", 293.556, 87.5], ["M9", 293.556, 89.5], ["M9", 35.556, 125.5], ["M9", 35.556, 127.5], ["M9", 35.556, 129.5], ["M9", 35.556, 131.5], ["M9", 35.556, 133.5], ["M9", 35.556, 135.5], ["M9", 35.556, 137.5], ["M9", 35.556, 139.5], ["M9", 41.556, 125.5], ["M9", 41.556, 127.5], ["M9", 41.556, 129.5], ["M9", 41.556, 131.5], ["M9", 41.556, 133.5], ["M9", 41.556, 135.5], ["M9", 41.556, 137.5], ["M9", 41.556, 139.5], ["M9", 47.556, 125.5], ["M9", 47.556, 127.5], ["M9", 47.556, 129.5], ["M9", 47.556, 131.5], ["M9", 47.556, 133.5], ["M9", 47.556, 135.5], ["M9", 47.556, 137.5], ["M9", 47.556, 139.5], ["M9", 131.556, 125.5], ["M9", 131.556, 127.5], ["M9", 131.556, 129.5], ["M9", 131.556, 131.5], ["M9", 131.556, 133.5], ["M9", 131.556, 135.5], ["M9", 131.556, 137.5], ["M9", 131.556, 139.5], ["M9", 137.556, 125.5], ["M9", 137.556, 127.5], ["M9", 137.556, 129.5], ["M9", 137.556, 131.5], ["M9", 137.556, 133.5], ["M9", 137.556, 135.5], ["M9", 137.556, 137.5], ["M9", 137.556, 139.5], ["M9", 143.556, 125.5], ["M9", 143.556, 127.5], ["M9", 143.556, 129.5], ["M9", 143.556, 131.5], ["M9", 143.556, 133.5], ["M9", 143.556, 135.5], ["M9", 143.556, 137.5], ["M9", 143.556, 139.5], ["M9", 233.556, 125.5], ["M9", 233.556, 127.5], ["M9", 233.556, 129.5], ["M9", 233.556, 131.5], ["M9", 233.556, 133.5], ["M9", 233.556, 135.5], ["M9", 233.556, 137.5], ["M9", 233.556, 139.5], ["M9", 239.556, 125.5], ["M9", 239.556, 127.5], ["M9", 239.556, 129.5], ["M9", 239.556, 131.5], ["M9", 239.556, 133.5], ["M9", 239.556, 135.5], ["M9", 239.556, 137.5], ["M9", 239.556, 139.5], ["M9", 245.556, 125.5], ["M9", 245.556, 127.5], ["M9", 245.556, 129.5], ["M9", 245.556, 131.5], ["M9", 245.556, 133.5], ["M9", 245.556, 135.5], ["M9", 245.556, 137.5], ["M9", 245.556, 139.5]]
 
 [[mode]]
 name = "func"
