@@ -65,14 +65,14 @@ proc tree_nets {inst_name pin_name} {
 # Each SRAM is clocked about sram_lead ps before the mean of the registers,
 # which covers most of the 50 ps hold at its inputs. Setup there has the
 # slack to give, since the address and write data leave registers early in
-# P2. A buffer of its own beside the clock pin drives the SRAM, so the tree's
-# nets keep their loads. Only the root gate's own branch is ungated, and it
+# P2. A buffer of its own drives each SRAM, so the tree's nets keep their
+# loads. Only the root gate's own branch is ungated, and it
 # has few nets, far apart, so an estimate of the wire picks poorly: we rank
 # the nets by the estimate, try the best twelve on every SRAM at once, and
 # keep the one that came nearest, a late miss counting three times an early
 # one, since only a late SRAM clock costs hold buffers.
 set sram_lead 60.0
-set sram_buffer BUFx4_ASAP7_75t_L
+set sram_buffer BUFx8_ASAP7_75t_L
 set register_mean [mean_clock_arrival clk_core slow]
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 
@@ -98,12 +98,21 @@ proc ranked_nets {candidates goal x y} {
     return [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]
 }
 
-proc connect_input {buffer net} {
+# The buffer stands beside the driver of its tree net, so that the tree
+# sees a short stub and one input, and the buffer drives the long wire to
+# the SRAM. Beside the SRAM it loaded the tree net with that wire, which made
+# the branches below it (the history write gate's among them) late.
+proc hang_buffer {buffer net} {
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
     $input connect $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $buffer setLocation {*}[[$iterm getInst] getLocation]
+        }
+    }
 }
 
 set index 0
@@ -117,20 +126,18 @@ foreach {sram_name source} $::mcg_sram_clock_sources {
     set clock_net [odb::dbNet_create $block sram_clock_$index]
     [$buffer findITerm Y] connect $clock_net
     $pin connect $clock_net
-    set outward [expr {[$sram getOrient] eq "MY" ? 2.0 : -2.0}]
-    $buffer setLocation [expr {$pin_x + round($outward * $dbu)}] $pin_y
     $buffer setPlacementStatus PLACED
     lappend sram_buffers [list $sram_name $buffer [lrange [ranked_nets $candidates $goal $pin_x $pin_y] 0 11]]
     incr index
 }
-detailed_placement
 
 set best [dict create]
 for {set trial 0} {$trial < 12} {incr trial} {
     foreach entry $sram_buffers {
         lassign $entry sram_name buffer nets
-        connect_input $buffer [lindex $nets $trial]
+        hang_buffer $buffer [lindex $nets $trial]
     }
+    detailed_placement
     estimate_parasitics -placement
     foreach entry $sram_buffers {
         lassign $entry sram_name buffer nets
@@ -143,8 +150,9 @@ for {set trial 0} {$trial < 12} {incr trial} {
 }
 foreach entry $sram_buffers {
     lassign $entry sram_name buffer nets
-    connect_input $buffer [lindex [dict get $best $sram_name] 1]
+    hang_buffer $buffer [lindex [dict get $best $sram_name] 1]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # The repairs would size these buffers again as their own, which moves the
@@ -197,6 +205,17 @@ proc report_line {out line} {
 }
 
 report_line $out [format "register mean     %.1f ps at the slow corner" $register_mean]
+
+# Spread of the registers about the mean, as the port-skew check measures it
+set farthest 0.0
+foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[regexp {^(fakeram|ICG)} [get_property [get_cells $cell] ref_name]]} {
+        continue
+    }
+    set farthest [expr {max($farthest, abs([slow_arrival [get_full_name $pin]] - $register_mean))}]
+}
+report_line $out [format "register spread   every register within %.1f ps of the mean" $farthest]
 foreach {sram_name source} $::mcg_sram_clock_sources {
     set arrival [slow_arrival $sram_name/clk]
     report_line $out [format "sram clock        %-50s %.1f ps, %.1f before the mean" $sram_name $arrival [expr {$register_mean - $arrival}]]
