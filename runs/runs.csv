@@ -16,3 +16,4 @@ so3-macro-power,2026-12-20,e0ac126,signoff,,,,,,,,power check alone: block 75.7 
 rt3-clamps-kept,2026-12-20,6b91dc0,route,,,,,,,,clamps kept with set_dont_touch through the repairs; check-clamps 305 of 305 and scan-shift 16 chains pass on the routed copy (were 270 of 303 and chain 3 broken)
 so2-complete-rtl,2026-12-20,cfbe833,signoff,0.008,0.000,0.004,,4,27760,78066,first whole sign-off of the complete RTL at 340 x 170 um; 24 checks pass; routing 4 M4 markers at abutted banks; power and ir not run (workload named without its seed); utilization 49.1%; own checks: clamps 270 of 303 and chain 3 broken
 rt4-outline-330,2026-12-20,0f60c6e,route,0.004,0.000,0.015,7752 tracks over adjusted capacity; 0 short,92,,79969,outline 330 x 165 um on the same RTL; placed WNS -0.050 ns; utilization 52.0% after routing (flow report)
+so4-full,2026-12-20,6b91dc0,signoff,-0.009,-0.023,0.011,,0,27363,76597,full design at 340 x 170 um from make signoff; 25 checks and all 5 own checks pass; fails drop VDD 2.59% at the band's west end, setup at in_data into the window registers, port skew 83 ps at the history write registers; power 101.4 mW
