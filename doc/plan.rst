@@ -444,3 +444,14 @@ on its M9 straps under its bumps' 16 um pads. On the placed trial the
 router's analysis read 1.51% on VDD, 1.08% on VDD_CMP and 0.91% on VSS at
 the estimated peak (run pl6), within the 2.4% that the specification's limit
 sets at the measured peak.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names for its figures. The
+first whole sign-off of the complete RTL closed setup and hold in every mode
+at every corner, passed the bench, coverage, mutants and the gate-level runs,
+and left only layout and configuration faults, which the later runs fixed
+without touching the RTL. From here on an RTL change needs a reason from a
+report, a review or a failing test, and the outline of 330 x 165 um (52.0%
+utilization on the routed design) is proposed as the frozen outline.
