@@ -17,3 +17,5 @@ rt3-clamps-kept,2026-12-20,6b91dc0,route,,,,,,,,clamps kept with set_dont_touch 
 so2-complete-rtl,2026-12-20,cfbe833,signoff,0.008,0.000,0.004,,4,27760,78066,first whole sign-off of the complete RTL at 340 x 170 um; 24 checks pass; routing 4 M4 markers at abutted banks; power and ir not run (workload named without its seed); utilization 49.1%; own checks: clamps 270 of 303 and chain 3 broken
 rt4-outline-330,2026-12-20,0f60c6e,route,0.004,0.000,0.015,7752 tracks over adjusted capacity; 0 short,92,,79969,outline 330 x 165 um on the same RTL; placed WNS -0.050 ns; utilization 52.0% after routing (flow report)
 so4-full,2026-12-20,6b91dc0,signoff,-0.009,-0.023,0.011,,0,27363,76597,full design at 340 x 170 um from make signoff; 25 checks and all 5 own checks pass; fails drop VDD 2.59% at the band's west end, setup at in_data into the window registers, port skew 83 ps at the history write registers; power 101.4 mW
+so5-outline-330,2026-12-20,ba68aae,signoff,0.006,0.000,0.003,,0,27645,77404,first whole sign-off at 330 x 165 um; 27 checks pass with routing clean and all own checks passing; ir not judged (feed points still at the 340 x 170 um bumps); utilization 51.9%; power 102.5 mW; SLVT 6.0%
+so6-hold-ports,2026-12-20,47ef663,signoff,,,-0.019,,0,,,tree with SRAM clock buffers beside their drivers and setup repair 20 ps past zero; hold misses on 8 wbus_in to stage-1 paths (-19 ps at SS); drop VDD 2.69% against 2.4% at the write bus input buffers; VDD_CMP and VSS pass; run stopped after ir
