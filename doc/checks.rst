@@ -166,38 +166,30 @@ Case                                  Check              Planted bug and how it 
 Last results
 ------------
 
-``make checks`` and ``make checks-faults`` ran on 2026-12-20 with the checks
-of commit 78c2e3e, on the first routed design, which was built from commit
-cfbe833 (``6_final.def`` and ``6_final.v``, 245,601 cells with fill, 10,920
-scan flops, 16 bytes compared). Its synthesized netlist served the faults
-that damage one.
+``make signoff`` ran the checks on the routed design of run so7-final, built
+from a clean checkout at commit ``6f36b0a`` (``6_final.def`` and
+``6_final.v``, 10,920 scan flops, 16 bytes compared).
 
 ================== ====== ==================================================================
 Check              Result Figures
 ================== ====== ==================================================================
-check-clamps       FAIL   final DEF: 305 crossings, 35 of them to VDD cells ahead of a
-                          clamp, 270 of the 303 named clamps used, domains from supply pins
-fourstate-cmp-off  PASS   RTL as before. Routed netlist: 73,642 VDD_CMP outputs switched,
-                          1,590 always-on flop outputs known, 5,454 write-bus words, 40
-                          ring reads, 4,096 records between the off phases
+check-clamps       PASS   final DEF: 305 crossings out of VDD_CMP, 305 of 305 clamps on
+                          them, domains from supply pins
+fourstate-cmp-off  PASS   RTL: 92 always-on signals known, 5,454 write-bus words, 40 ring
+                          reads. Routed netlist: 72,010 VDD_CMP outputs switched off,
+                          1,590 always-on flop outputs known
 fourstate-reset    PASS   RTL and routed netlist: 1,321 ``clk_core`` and 332 ``clk_ring``
                           cycles judged, 96 beats, 753 records
-scan-shift         FAIL   chain 3 stops after 717 flops, since ``scan_out[3]`` comes from
-                          ``remap24954``, an AND2 that is no clamp by name
+scan-shift         PASS   10,920 flops on 16 chains of 303 to 718, 256 bits through each
 check-latency      PASS   ``max_latency_cycles`` 23, ``positions_per_cycle`` 1.0000, from
                           the sign-off report
-checks-faults      FAIL   7 of 8 cases rejected. ``scan_enable_missing`` failed on chain 3
-                          like the undamaged netlist, so not for its own bug
 ================== ====== ==================================================================
 
-Both failures come from the repair on the global routes, which changed 35
-clamps. It swapped A and B on 33 clamps of ``rec_data``, so their data
-inverters counted as always-on logic and were moved into the band's first
-row (y 158.22 um), and it rebuilt the scan output clamps of chains 3 and 4
-as ``remap24954`` and ``remap24956``, whose data cones went into the band
-the same way. The placed design and the design after the clock tree still
-had all 305 clamps as synthesized.
-
-In a copy of ``6_final.v`` with those two clamps given back their names and
-their data on A, scan-shift passed (10,920 flops on 16 chains of 303 to
-718, 256 bits through each), and so did checks-faults with all 8 cases.
+On the first routed design (from commit ``cfbe833``) check-clamps and
+scan-shift failed. The repair on the global routes had swapped the pins of 33
+record clamps and rebuilt the scan output clamps of chains 3 and 4, so their
+data cones were taken for always-on logic and moved into the band's first
+row. The flow now keeps every clamp untouched through the repairs (run
+rt3-clamps-kept), and both checks pass. ``make checks-faults`` rejected all
+eight deliberate test bugs on a copy of that design with the two clamps
+restored; it has not run on the so7-final design.
