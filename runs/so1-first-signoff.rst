@@ -5,7 +5,7 @@ We ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
 ``ad0dd04``, which built synthesis, floorplan, placement, tree, routing,
 GDS and views from nothing (four minutes to GDS on eight threads) and then
 ran every check once (28 minutes). The clone stood outside the project's
-folder, so the lock check had no ``../shared/lock`` to compare (N/A), and the
+folder, so the lock check found no locked limits to compare (N/A), and the
 project's own checks were not yet committed (``make checks`` had no rule and
 failed). The RTL at that commit did not yet hold the window unit in full,
 so the design had 35,749 synthesized cells and the bench failed on it. The run judged the layout flow more than the
