@@ -14,14 +14,14 @@ set_wire_rc -clock -layer M5
 set_dont_touch [get_cells u_clamp_*]
 
 # Clock cells. LVT keeps the insertion delay, and with it the on-chip
-# variation between the branches, about a sixth shorter than RVT.
+# variation between the branches, shorter than the RVT that the platform
+# names first.
 set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # SRAM clock pins
-# The tree builder gives macros a tree of their own, clocked well before the
-# registers, which costs hold buffers on every SRAM output path. We take the
-# 14 clock pins off here and hang them on the register tree once it stands
-# (cts_repair.tcl). Each SRAM keeps the pin that drove it, the root clock
+# The tree builder gives macros a tree of their own, not balanced with the
+# registers. We take the 14 clock pins off here and hang them on the
+# register tree once it stands, at a chosen lead (cts_repair.tcl). Each SRAM keeps the pin that drove it, the root clock
 # gate's output, as the start of its search.
 set ::mcg_sram_clock_sources [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

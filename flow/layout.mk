@@ -10,8 +10,8 @@ export PRE_CTS_TCL  = $(MCG_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(MCG_FLOW)/cts_repair.tcl
 
 # Setup repair aims 20 ps past zero, at the tree and on the global routes.
-# Sign-off read the input port paths up to 10 ps worse than the flow's own
-# extraction, and routing took another 10 to 20 ps from the global routes.
+# Sign-off read the window's input port paths 9 ps short where the repair had
+# left them at zero.
 export SETUP_SLACK_MARGIN = 20
 
 # Global route. The stage's own repair is skipped for the hook's, which
