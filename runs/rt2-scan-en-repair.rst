@@ -15,14 +15,9 @@ shift paths get hold repair. Setup is then timed from the pin to all 11,000
 scan enable pins within one clk_core cycle with a 500 ps budget, through a
 tree of about 450 ps. No tree can meet that, and sign-off never asks it:
 its functional modes hold ``scan_en`` at 0 and its shift mode times it at
-10 ns. The stock global route repair spent itself there::
-
-    repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
-    [INFO RSZ-0094] Found 321 endpoints with setup violations.
-        0 | ... | -112.863 |   -10155.4 |    321 | u_ring.u_status_refresher.counters\[117\]$_SDFFE_PP0P_/SE
-    final | ... | -118.365 |    -9554.7 |    255 | u_ring.u_status_refresher.counters\[117\]$_SDFFE_PP0P_/SE
-    [INFO RSZ-0051] Resized 4401 instances: 1693 up, 0 up match, 163 down, 2545 VT
-
+10 ns. The stock global route repair spent itself there: it found 321
+failing endpoints, the worst at -112.9 ps on a scan enable pin of the ring
+node, resized 4,401 cells, and ended at -118.4 ps with 255 still failing,
 and the seven real endpoints (a table bank's bucket registers, fed from a
 table lookup's registers 65 ps later on the tree) were left at -34 ps.
 

@@ -45,8 +45,7 @@ repair. The design has 1,912 hold buffers in all, 33 of them at SRAM
 inputs, against the 12,800 that the design review feared.
 
 The overflow is counted against the global router's capacity after its 25%
-derating. Every one of the 6,271 edges over it still had free tracks
-(GRT-9010), and 5.1% of the die lay over 100% of what the detailed router
+derating. Every one of the 6,271 edges over it still had free tracks, and 5.1% of the die lay over 100% of what the detailed router
 can fill, most of it on M6 and M4 in the channels between each lane's two
 history macros, where the aligners take 512 bits a cycle. The detailed
 router closed every signal net. Its 92 markers are all spacing between the
