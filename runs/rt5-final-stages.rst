@@ -45,14 +45,15 @@ repair. The design has 1,912 hold buffers in all, 33 of them at SRAM
 inputs, against the 12,800 that the design review feared.
 
 The overflow is counted against the global router's capacity after its 25%
-derating. Every one of the 6,271 edges over it still had free tracks, and 5.1% of the die lay over 100% of what the detailed router
-can fill, most of it on M6 and M4 in the channels between each lane's two
-history macros, where the aligners take 512 bits a cycle. The detailed
-router closed every signal net. Its 92 markers are all spacing between the
-M8 straps of VDD_CMP or VDD and those of VSS, which the grid leaves 0.96 um
-apart once the straps are snapped to the track grid, under the spacing
-that the router asks for straps that wide. Sign-off
-leaves spacing between supply wires to the DRC deck, which passed.
+derating. Every one of the 6,271 edges over it still had free tracks, and
+5.1% of the die lay over 100% of what the detailed router can fill, most of
+it on M6 and M4 in the channels between each lane's two history macros,
+where the aligners take 512 bits a cycle. The detailed router closed every
+signal net. Its 92 markers are all spacing between the M8 straps of VDD_CMP
+or VDD and those of VSS, which the grid leaves 0.96 um apart once the straps
+are snapped to the track grid, under the spacing that the router asks for
+straps that wide. Sign-off leaves spacing between supply wires to the DRC
+deck, which passed.
 
 The flow's own extraction reads setup at -11 ps on two write bus outputs,
 where sign-off reads +47 ps at worst. We have not looked into the
