@@ -23,7 +23,10 @@ README's figures come from this run, and runs/signoff.csv holds its record.
           pass drop/VSS: 1.0064 % (at most 2.4)
     SIGNOFF FAIL mcg (not signed off): 27 passed; failed: ir
 
-The project's own checks all passed: 305 of 305 crossings clamped, both
+That clean checkout had no pending list yet, so the verdict read FAIL. The
+same commit run in the project's folder, with the drop on VDD listed in
+signoff/pending, ends in ``SIGNOFF OPEN`` with the same figures. The
+project's own checks all passed: 305 of 305 crossings clamped, both
 four-state runs, the scan shift through all 16 chains, and 23 cycles of
 latency at one position a cycle.
 
