@@ -134,6 +134,7 @@ if {$from_supply == 0} {
 
 # Crossings
 set crossings 0
+set clamped {}
 set clamps_used 0
 set faults {}
 foreach net [$block getNets] {
@@ -170,6 +171,7 @@ foreach net [$block getNets] {
         set pin [[$iterm getMTerm] getName]
         if {[is_clamp $load] && $pin eq "A"} {
             incr clamps_used
+            lappend clamped [list [$load getName] $core_driver]
         } else {
             lappend faults "[$net getName] from $core_driver to [$load getName]/$pin"
         }
@@ -196,6 +198,24 @@ if {[info exists ::env(DOMAINS_OUT)]} {
         if {[info exists domain([$inst getName])]} {
             puts $list "$domain([$inst getName]) [[$inst getMaster] getName] [$inst getName] $outputs"
         }
+    }
+    close $list
+}
+
+# Crossing list for the UPF check: every clamp cell, then each crossing by
+# its clamp and core driver, and any unclamped one
+if {[info exists ::env(CROSSINGS_OUT)]} {
+    set list [open $::env(CROSSINGS_OUT) w]
+    foreach inst [$block getInsts] {
+        if {[is_clamp $inst]} {
+            puts $list "clamp [string map {\\ {}} [$inst getName]]"
+        }
+    }
+    foreach crossing $clamped {
+        puts $list "crossing [string map {\\ {}} [join $crossing]]"
+    }
+    foreach fault $faults {
+        puts $list "unclamped [string map {\\ {}} $fault]"
     }
     close $list
 }

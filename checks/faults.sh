@@ -51,6 +51,27 @@ else
   missed clamp_bypass "no synthesized netlist to damage at $SYNTH_NETLIST"
 fi
 
+# UPF isolation, against the crossings of the synthesized netlist
+crossings=$work/upf_crossings.txt
+if [ -f "$SYNTH_NETLIST" ] && env NETLIST="$SYNTH_NETLIST" CROSSINGS_OUT="$crossings" \
+     openroad -exit -no_init checks/clamps.tcl > "$work/upf_crossings.log" 2>&1; then
+  for doctoring in group clamp; do
+    case $doctoring in
+      group) case_name=upf_group_missing; text="in no isolation strategy" ;;
+      clamp) case_name=upf_clamp_value; text="clamp value 1" ;;
+    esac
+    if python3 tests/faults/upf_doctored.py $doctoring constraints/mcg.upf "$work/$case_name.upf"; then
+      reject $case_name check-upf "$text" \
+        tclsh checks/upf_check.tcl "$work/$case_name.upf" "$crossings" rtl
+    else
+      missed $case_name "the UPF no longer holds what the case changes"
+    fi
+  done
+else
+  missed upf_group_missing "no crossing list from the synthesized netlist at $SYNTH_NETLIST"
+  missed upf_clamp_value "no crossing list from the synthesized netlist at $SYNTH_NETLIST"
+fi
+
 # VDD_CMP held unknown
 for case_name in cmp_off_unclamped cmp_off_snapshot_unclamped; do
   if patched $case_name; then

@@ -3,7 +3,7 @@ Checks beyond sign-off
 
 The sign-off command judges most of what the design must meet, but a few
 targets of the specification are outside it: the clamps on every crossing out
-of VDD_CMP, the four-state behaviour with VDD_CMP off and after reset, the
+of VDD_CMP and the power intent that names them, the four-state behaviour with VDD_CMP off and after reset, the
 scan chains, and the latency that the bench measures. We hold these with
 short checks of our own in ``checks/``. ``make checks`` runs all of them, and
 each can be run alone by its target. Every check prints one line that starts
@@ -16,6 +16,9 @@ Target             Reads                                        Passes when
 ================== ============================================ ==================================================
 check-clamps       the layout's DEF (final, else placed), or    every net driven from VDD_CMP reaches VDD cells and
                    the synthesized netlist before there is one  output ports only at the data pin of a clamp
+check-upf          the UPF, with the crossings that the clamp   every crossing is given to its clamp cell by an
+                   check lists from the same DEF or netlist     isolation strategy with the RTL clamp's value,
+                                                                enable and sense
 fourstate-cmp-off  the RTL, then the final netlist, or the      with VDD_CMP off, no always-on flop, output port or
                    synthesized one before there is one          write-bus bit is unknown and ring reads answer
 fourstate-reset    as fourstate-cmp-off                         from all-X, no control output is unknown once the
@@ -42,6 +45,29 @@ and clamps keep their hierarchy, and those under ``u_core`` are on VDD_CMP.
 A gate without a hierarchical name is on VDD when it feeds a VDD cell or an
 output port through other such gates. Logic that feeds only a clamp's data
 pin belongs to the core, because that is where the clamp must cut it.
+
+Power intent
+------------
+
+The UPF must describe the clamps that the design holds, so that no tool
+adds isolation of its own and chip-level checks see the right clamp values.
+Each port group that leaves ``u_core`` has a strategy that maps its bits onto
+the clamp cells with ``-instance``, and the scan chains 3 to 15 have one more
+(``iso_scan_out``). check-upf runs the clamp check with a crossing list as
+output, reads the UPF in a Tcl interpreter of its own that records every UPF
+command, and reads ``rtl/mcg.sv`` and ``rtl/mcg_clamp.sv``. A command that it
+doesn't know stops it with a failure.
+
+For every crossing in the list, the clamp cell (for example
+``u_clamp_rec_data.bit_gate[5].u_cell``) must be named in a strategy of the
+domain on VDD_CMP, with the isolation supply on VDD. The strategy must hold
+the clamp value and sense that the RTL cell gives (an ``AND2`` holds 0 while
+its enable is low), take as isolation signal the ``u_power`` output that
+drives the clamp's ``open`` input (``clamp_open``, or ``scan_clamp_open`` for
+the scan outputs), and map the cell to the bit of the ``u_core`` port that
+feeds it. A cell that the UPF names but the design lacks fails too. The
+synthesized netlist has no scan crossings yet, since the chains are stitched
+in the layout, so there the scan clamps are only counted as present.
 
 VDD_CMP held unknown
 --------------------
@@ -159,6 +185,13 @@ Case                                  Check              Planted bug and how it 
 ``scan_clamps_open.py``               fourstate-reset    the scan output clamps of the stitched netlist have
                                                          their enable tied high. On the routed netlist
                                                          ``scan_out`` was unknown while clamped from 2 ns.
+``upf_doctored.py group``             check-upf          the ``rec_valid`` group left out of the UPF. The
+                                                         check named
+                                                         ``u_clamp_rec_valid.bit_gate[0].u_cell`` as in no
+                                                         isolation strategy.
+``upf_doctored.py clamp``             check-upf          the core's port groups clamped to 1. All 292
+                                                         crossings of the synthesized netlist showed clamp
+                                                         value 1 against the ``AND2``'s 0.
 ``latency_late.log``                  check-latency      a workload log with 29 cycles and 0.889 positions
                                                          a cycle.
 ===================================== ================== ===================================================
@@ -193,3 +226,8 @@ row. The flow now keeps every clamp untouched through the repairs (run
 rt3-clamps-kept), and both checks pass. ``make checks-faults`` rejected all
 eight deliberate test bugs on a copy of that design with the two clamps
 restored; it has not run on the so7-final design.
+
+check-upf came after that run. On the so7-final DEF it passes with 305
+crossings in seven isolation strategies and all 305 clamp cells named, and
+the two UPF cases of ``make checks-faults`` were rejected with the synthesized
+netlist of the same run. The other cases were not run again then.
