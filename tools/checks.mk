@@ -20,12 +20,12 @@ CHECKS_ENV = RTL_FILES="$(RTL_FILES)" MACRO_MODELS="$(MACRO_MODELS)" FLOW_HOME=$
   SIMULATOR='$(CHECKS_SIMULATOR)' SCAN_SIMULATOR='$(CHECKS_SCAN_SIMULATOR)'
 CHECKS_VERDICT = $(CHECKS_ENV) checks/verdict.sh
 
-.PHONY: checks check-clamps fourstate-cmp-off fourstate-reset scan-shift check-latency checks-faults
+.PHONY: checks check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency checks-faults
 
 # Every check, on to the end even after a failure
 checks:
 	@status=0; \
-	for target in check-clamps fourstate-cmp-off fourstate-reset scan-shift check-latency; do \
+	for target in check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -35,6 +35,16 @@ check-clamps:
 	@$(CHECKS_VERDICT) check-clamps $(CHECKS_DIR)/logs/check-clamps.log \
 	  env $(if $(CHECKS_LAYOUT_DEF),DEF=$(CHECKS_LAYOUT_DEF),NETLIST=$(CHECKS_SYNTH_NETLIST)) \
 	  openroad -exit -no_init checks/clamps.tcl
+
+# The UPF's isolation against the crossings that the clamp check lists. The
+# list is removed first, so that a failed listing can't leave an old one.
+check-upf:
+	@mkdir -p $(CHECKS_DIR)/check-upf && rm -f $(CHECKS_DIR)/check-upf/crossings.txt
+	@env $(if $(CHECKS_LAYOUT_DEF),DEF=$(CHECKS_LAYOUT_DEF),NETLIST=$(CHECKS_SYNTH_NETLIST)) FLOW_HOME=$(FLOW_HOME) \
+	  CROSSINGS_OUT=$(CHECKS_DIR)/check-upf/crossings.txt \
+	  openroad -exit -no_init checks/clamps.tcl > $(CHECKS_DIR)/check-upf/crossings.log 2>&1 || true
+	@$(CHECKS_VERDICT) check-upf $(CHECKS_DIR)/logs/check-upf.log \
+	  tclsh checks/upf_check.tcl constraints/mcg.upf $(CHECKS_DIR)/check-upf/crossings.txt rtl
 
 # The four-state simulations run the RTL and then a netlist: the final one with
 # its domains from the layout's supplies, or the synthesized one with domains
