@@ -124,6 +124,15 @@ else
   missed scan_clamps_open "no stitched netlist could be damaged"
 fi
 
+# Grid, on the layout's DEF with one history macro cut off
+if [ -f "$GRID_DEF" ] && python3 tests/faults/grid_macro_cut.py "$GRID_DEF" "$work/grid_macro_cut.def"; then
+  reject grid_macro_cut check-grid "not reached: macro u_core.u_verify" \
+    python3 checks/grid_connectivity.py "$work/grid_macro_cut.def" --flow-home "$FLOW_HOME"
+  rm -f "$work/grid_macro_cut.def"
+else
+  missed grid_macro_cut "no layout DEF to damage at $GRID_DEF"
+fi
+
 # Latency
 reject latency_late check-latency "max_latency_cycles 29" python3 checks/latency.py tests/faults/latency_late.log
 

@@ -27,6 +27,8 @@ scan-shift         the layout's stitched netlist (final, else   random bits come
                    placed)                                      after exactly its traced length
 check-latency      the newest of the sign-off report and the    ``max_latency_cycles`` is at most 24 and
                    bench's workload logs that has both figures  ``positions_per_cycle`` at least 1.0
+check-grid         the layout's DEF (final, else placed) and    every supply pin of every cell and macro on VDD,
+                   the kit's LEF views                          VDD_CMP and VSS reaches a bump of its own net
 ================== ============================================ ==================================================
 
 Clamps
@@ -158,6 +160,20 @@ positions_per_cycle``, and sign-off holds both as goals. check-latency only
 collects them for the README, from the newest of the sign-off report and the
 bench's workload logs that has both.
 
+Grid in one piece
+-----------------
+
+The always-on band, the write bus and its clock branch sit over the switched
+floor, and the VDD straps of the north strip cut the VDD_CMP straps there.
+check-grid shows that no VDD_CMP cell or macro ends up on an island without
+a bump. It reads the special nets of the DEF and joins every grid shape with
+the shapes it overlaps or abuts on its layer, a via joining its own metal
+shapes. A supply pin is reached when one of its shapes, placed from the
+kit's LEF view, touches a piece of its own net that a bump pin touches. The
+bump pins are the net's M9 strap pieces under each pad. The check prints, for
+each net, the pins reached out of all, the pieces of the grid and the bumps
+that feed them, and names every pin that is not reached.
+
 Deliberate test bugs
 --------------------
 
@@ -194,6 +210,10 @@ Case                                  Check              Planted bug and how it 
                                                          value 1 against the ``AND2``'s 0.
 ``latency_late.log``                  check-latency      a workload log with 29 cycles and 0.889 positions
                                                          a cycle.
+``grid_macro_cut.py``                 check-grid         the VDD_CMP vias from M4 up over lane 0's even
+                                                         history macro are left out of the final DEF. The
+                                                         check named that macro's ``VDD`` pin, 13 of 14
+                                                         macro pins reached.
 ===================================== ================== ===================================================
 
 Last results
@@ -216,7 +236,11 @@ fourstate-reset    PASS   RTL and routed netlist: 1,321 ``clk_core`` and 332 ``c
 scan-shift         PASS   10,920 flops on 16 chains of 303 to 718, 256 bits through each
 check-latency      PASS   ``max_latency_cycles`` 23, ``positions_per_cycle`` 1.0000, from
                           the sign-off report
+check-grid         PASS   final DEF: 210,854 cell and 14 macro pins on VDD_CMP, 22,032 cell
+                          pins on VDD, 232,886 and 14 on VSS, each net in one piece
 ================== ====== ==================================================================
+
+check-grid was added after that run and ran alone on its final DEF.
 
 On the first routed design (from commit ``cfbe833``) check-clamps and
 scan-shift failed. The repair on the global routes had swapped the pins of 33
