@@ -20,12 +20,12 @@ CHECKS_ENV = RTL_FILES="$(RTL_FILES)" MACRO_MODELS="$(MACRO_MODELS)" FLOW_HOME=$
   SIMULATOR='$(CHECKS_SIMULATOR)' SCAN_SIMULATOR='$(CHECKS_SCAN_SIMULATOR)'
 CHECKS_VERDICT = $(CHECKS_ENV) checks/verdict.sh
 
-.PHONY: checks check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency checks-faults
+.PHONY: checks check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid checks-faults
 
 # Every check, on to the end even after a failure
 checks:
 	@status=0; \
-	for target in check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency; do \
+	for target in check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -78,8 +78,14 @@ check-latency:
 	@$(CHECKS_VERDICT) check-latency $(CHECKS_DIR)/logs/check-latency.log \
 	  python3 checks/latency.py $(CHECKS_LATENCY_SOURCES)
 
+# Every supply pin of the layout to a bump of its net, through the grid
+check-grid:
+	@$(CHECKS_VERDICT) check-grid $(CHECKS_DIR)/logs/check-grid.log \
+	  python3 checks/grid_connectivity.py $(or $(CHECKS_LAYOUT_DEF),$(FLOW_RESULTS)/6_final.def) --flow-home $(FLOW_HOME)
+
 # Each check on its deliberate test bugs, where it must fail
 checks-faults:
 	@$(CHECKS_VERDICT) checks-faults $(CHECKS_DIR)/logs/checks-faults.log \
 	  env CHECKS_DIR=$(CHECKS_DIR) SYNTH_NETLIST=$(CHECKS_SYNTH_NETLIST) SCAN_LAYOUTS="$(CHECKS_SCAN_LAYOUTS)" \
+	  GRID_DEF=$(CHECKS_LAYOUT_DEF) \
 	  checks/faults.sh
