@@ -2,9 +2,11 @@ Integration notes
 =================
 
 Marocain-MCG sits in the slot between the block buffer (west) and the
-sequence encoder (east), under the chip's power switch array for VDD_CMP. This
-note is for whoever places it in the controller: supplies, power sequencing,
-the ring, and the views we hand over.
+sequence encoder (east), under the chip's power switch array for VDD_CMP. It
+is delivered as a hard macro. Figures come from run so7-final (commit
+``6f36b0a``) unless a row says otherwise, and the final layout will change
+them. ``make integration`` measures them again from ``build/flow`` and
+``build/signoff/mcg`` into ``build/integration``.
 
 Supplies
 --------
@@ -19,31 +21,57 @@ VDD_CMP    yes         the matcher with its 14 SRAMs
 VSS        no          both, joined in metal inside the block
 =========  ==========  ======================================================
 
-Both supplies are 0.7 V. The switch array above the block cuts VDD_CMP when
-compression is disabled. The always-on cells lie in one band of rows along the
-north edge, so the switched floor below is one piece.
+Both supplies are 0.7 V, so no signal needs a level shifter. The switch array
+above the block cuts VDD_CMP when compression is disabled, and the block holds
+no switch and no power-good output of its own. The always-on cells lie in one
+band of rows along the north edge, so the switched floor below is one piece.
+
+``constraints/mcg.upf`` describes this in UPF 2.1. It has the domains PD_TOP
+(VDD) and PD_CMP (``u_core``, on VDD_CMP), three legal states (both on, VDD_CMP
+off, both off) and VDD_CMP on with VDD off as illegal. Its isolation names the
+RTL clamps (``mcg_clamp``, ``u_clamp_*``) as the isolation cells, so no tool
+must add any. Every clamp holds its output at 0 while ``u_power``'s
+``clamp_open`` is low, that is while the isolation register holds 1 or the
+reset register holds the core in reset. Every output port is driven from VDD.
 
 Power sequencing
 ----------------
 
-Power-down:
+``cmp_iso_en`` and ``cmp_rst_n`` are each captured in one VDD flop on
+``clk_core``, so each change acts one cycle after the edge that samples it.
+The isolation register stops the core's clock at its root gate and closes
+the clamps in the same cycle. The reset is synchronous, so it acts only while
+isolation is released and the core clock runs. For that reason isolation is
+released before the reset at power-up. The other order would leave the core
+unreset when its clock starts. We count ``clk_core`` cycles from the first
+step of each sequence. The power-down gaps are those that the four-state
+check runs (Checks beyond sign-off, VDD_CMP held unknown), and the four cycles
+of reset after isolation ends are the specification's least. Longer gaps are
+fine.
 
-1. Stop sending beats at a block end and let the last records drain.
-2. Assert ``cmp_rst_n`` (low).
-3. Assert ``cmp_iso_en`` (high).
-4. Switch VDD_CMP off.
+================  ======  ========================================================
+Step              Cycle   Action
+================  ======  ========================================================
+power-down        0       Stop at a block end: the last beat with ``in_last`` has
+                          been taken and ``rec_valid`` stays low.
+                  0       ``cmp_rst_n`` low. The clamps close at cycle 1.
+                  4       ``cmp_iso_en`` high. The core clock stops at cycle 5.
+                  8       VDD_CMP off at the switch array.
+power-up          0       VDD_CMP on, with ``cmp_rst_n`` low and ``cmp_iso_en``
+                          high.
+                  S       VDD_CMP settled, after the switch array's own settling
+                          time, which the chip must know.
+                  S       ``cmp_iso_en`` low. The core clock runs and the core
+                          is reset, while the clamps stay closed by the reset.
+                  S + 4   ``cmp_rst_n`` high, at the earliest. The clamps open
+                          one cycle later.
+================  ======  ========================================================
 
-Power-up:
-
-1. Switch VDD_CMP on with ``cmp_rst_n`` low and ``cmp_iso_en`` high.
-2. Release ``cmp_iso_en``. The core clock runs, and the clamps stay closed
-   because the core is in reset.
-3. Hold ``cmp_rst_n`` low for at least four ``clk_core`` cycles, then
-   release it.
-
-The reset is synchronous, so it only acts while isolation is released and the
-core clock runs. The core then asks the ring node for its configuration and
-raises ``in_ready`` once it has one, a few ``clk_ring`` cycles later.
+After power-up the core asks the ring node for its configuration and raises
+``in_ready`` once it has one, a few ``clk_ring`` cycles later. ``scan_en``
+must be low whenever VDD_CMP is off, and through both sequences, because it
+opens the clamps of the scan outputs and runs the core clock past its root
+gate.
 
 A core reset alone, in mid-traffic, is allowed. The records in flight are
 lost, and the core drops the rest of the current block up to its ``in_last``
@@ -51,27 +79,188 @@ before it starts on the next block. Isolation alone, in mid-traffic, loses
 nothing: the core's clock stops and the clamps close in the same cycles, and
 the records continue where they stopped once isolation is released.
 
-``scan_en`` must be low whenever VDD_CMP is off, since it holds the clamps of
-the core's scan outputs open.
-
 Register ring
 -------------
+
+The ring node is one stage of the chip's register ring on ``clk_ring``
+(250 MHz, asynchronous to ``clk_core``). A flit enters on ``ring_in_valid``
+and ``ring_in_flit`` and leaves on ``ring_out_valid`` and ``ring_out_flit``
+exactly one ``clk_ring`` cycle later. A request whose hop count is zero is
+executed here and leaves as its response in the same slot, and any other flit
+leaves with its hop count one less. So the ring has no backpressure and needs
+no buffer. The flit format and the register map are in Marocain-MCG
+interface, under Register ring.
 
 Hold ``ring_rst_n`` low for at least 16 ``clk_ring`` cycles, so that the
 handshakes between the ring node and the core settle from any start state.
 While ``ring_rst_n`` is low the node passes no flit, and any flit that reaches
-it is lost. The ring master must therefore time out a request that gets no
-response, and send it again. A node answers a read from its own copy of the
-counters, so a read never waits on the core and works with VDD_CMP off.
+it is lost, so the ring master must time out a request that gets no response
+and send it again.
 
-Timing at the edges
--------------------
+Inside the block the ring node reaches the core only through four-phase
+handshakes with two-flop synchronizers. The configuration crosses to
+``clk_core`` and the counters come back through VDD snapshot registers. A
+read is answered from the ring node's own copy, so it never waits on the core
+and works with VDD_CMP off. The chip sees none of this crossing. It only has
+to time the ring ports against ``clk_ring``.
 
-The block's budgets at its ports are the ones of the specification's limits:
-400 ps for the west stream, 550 ps for the write bus on both edges, 450 ps for
-the records, 1.6 ns for the ring against ``clk_ring``, and 500 ps for the
-isolation, reset and scan pins in functional modes. The write bus takes
-exactly two ``clk_core`` cycles from ``wbus_in`` to ``wbus_out``.
+Ports
+-----
+
+Each budget is the time that the chip may take outside the block, from its
+clock edge to an input pin and from an output pin to its capturing flop. It
+counts from the mean clock arrival at the block's registers, so the chip's
+tree must bring its own edge to the same time (see Clocks). Every input is
+timed with the drive of a ``BUFx2_ASAP7_75t_R`` and must be driven at least
+as strongly, and every output is timed with 5 fF of load and must see no
+more. Hold was closed with zero minimum delay outside, so each input may
+change at the chip's clock edge but not before it.
+
+======================================  ====  ============  ======  ========
+Ports                                   Dir   Clock         Budget  In shift
+======================================  ====  ============  ======  ========
+``in_valid``, ``in_data``, ``in_last``  in    ``clk_core``  400 ps  4.0 ns
+``in_ready``                            out   ``clk_core``  400 ps  4.0 ns
+``wbus_in``                             in    ``clk_core``  550 ps  4.0 ns
+``wbus_out``                            out   ``clk_core``  550 ps  4.0 ns
+``rec_ready``                           in    ``clk_core``  450 ps  4.0 ns
+``rec_valid``, ``rec_data``             out   ``clk_core``  450 ps  4.0 ns
+``ring_in_*``, ``ring_rst_n``           in    ``clk_ring``  1.6 ns  4.0 ns
+``ring_out_*``                          out   ``clk_ring``  1.6 ns  4.0 ns
+``cmp_iso_en``, ``cmp_rst_n``           in    ``clk_core``  500 ps  4.0 ns
+``scan_en``, ``scan_in[k]``             in    ``clk_core``  500 ps  4.0 ns
+``scan_out[k]``                         out   ``clk_core``  500 ps  4.0 ns
+``scan_in[2]``, ``scan_out[2]``         both  ``clk_ring``  500 ps  4.0 ns
+======================================  ====  ============  ======  ========
+
+Here ``k`` is any chain but 2. In the shift mode both clocks run at 10 ns.
+The pins and their order along each edge are in ``doc/pin_order.csv``.
+
+Write bus
+---------
+
+``wbus_out`` equals ``wbus_in`` of exactly two ``clk_core`` cycles earlier,
+bit for bit, with no reset and no handshake. The bus passes two banks of 528
+flops, near a third and near two thirds of the block's width, with repeaters
+between them, all on VDD. It runs in every mode, VDD_CMP off included. With
+550 ps outside at each end, the chip's own write path across the slot sees
+two full ``clk_core`` cycles of latency and no more.
+
+Clocks
+------
+
+The tables give the insertion delay from each clock port to its sinks, which
+the chip's tree must balance against, and its spread, the skew inside the
+block. They are nominal delays on the final database's parasitics, with the
+ports driven by ``BUFx2_ASAP7_75t_R`` and the constraints' 5% derates left
+out, so that the chip can add its own variation. The SRAM clock pins join the
+tree early on purpose, to cover the hold of their inputs, so they have rows
+of their own. ``flow/clock_report.tcl`` wrote these figures from run
+so7-final, one corner a session.
+
+===========  ==================  =====  ===========  ===========  ===========
+Clock        Sinks               Count  Slow (ps)    Fast (ps)    Spread slow
+                                        min to max   min to max   and fast
+===========  ==================  =====  ===========  ===========  ===========
+clk_core     VDD flops           1,287  385 to 391   218 to 223   6 / 5 ps
+clk_core     VDD_CMP flops       9,330  359 to 391   203 to 223   32 / 19 ps
+clk_core     VDD_CMP SRAMs       14     289 to 329   168 to 190   40 / 22 ps
+clk_ring     VDD flops           303    143 to 147   80 to 83     4 / 4 ps
+===========  ==================  =====  ===========  ===========  ===========
+
+The mean insertion delay of ``clk_core`` is 372 ps at the slow corner and
+212 ps at the fast one, and that of ``clk_ring`` 145 ps and 82 ps. Sign-off,
+with its derates and its own extraction, put the mean arrival at the port
+registers at 363 ps (slow) and 208 ps (fast) for ``clk_core``, and at 143 ps
+and 81 ps for ``clk_ring``. Its port-skew check read 18 ps over the 2,281
+port registers of ``clk_core`` and 2 ps over the 297 of ``clk_ring`` at the
+slow corner. ``clk_core`` reaches the VDD_CMP flops through the root clock
+gate in ``u_power``, so with VDD_CMP off only the VDD flops are clocked.
+
+Bumps
+-----
+
+The bumps lie on a 50 um array, centred on the 330 x 165 um outline, each
+with a 16 um pad (``flow/bumps.csv``, with the die's lower left corner at 0,
+0). Alternate sites are VSS. VDD has the outer two power sites of the north
+row, over the always-on band, and VDD_CMP the other seven.
+
+The current of each bump is the one of sign-off's static drop analysis, at
+the power of the bench's workload, which is the specification's peak. The
+specification's drop limit is set at 1.25 times this peak, so the chip's
+bump and package sizing should take the same factor.
+``flow/bump_currents.py`` adds up, for each bump, the current that leaves its
+feed points on the M9 straps under its pad, and checks that the bumps of each
+net carry the analysis's total to 1%.
+
+=====  =====  =====  ========  ============
+Bump   x um   y um   Net       Current (mA)
+=====  =====  =====  ========  ============
+B00    40     32.5   VSS       13.74
+B01    90     32.5   VDD_CMP   19.48
+B02    140    32.5   VSS       18.15
+B03    190    32.5   VDD_CMP   18.19
+B04    240    32.5   VSS       18.80
+B05    290    32.5   VDD_CMP   18.37
+B10    40     82.5   VDD_CMP   22.91
+B11    90     82.5   VSS       17.26
+B12    140    82.5   VDD_CMP   21.23
+B13    190    82.5   VSS       17.55
+B14    240    82.5   VDD_CMP   20.97
+B15    290    82.5   VSS       18.65
+B20    40     132.5  VSS       13.31
+B21    90     132.5  VDD       8.44
+B22    140    132.5  VSS       15.00
+B23    190    132.5  VDD_CMP   11.40
+B24    240    132.5  VSS       13.83
+B25    290    132.5  VDD       5.31
+=====  =====  =====  ========  ============
+
+The nets carry 13.74 mA (VDD), 132.56 mA (VDD_CMP) and 146.30 mA (VSS).
+
+Power
+-----
+
+==================================  =========  ==========  ======================
+Case                                VDD        VDD_CMP     Source
+==================================  =========  ==========  ======================
+workload, func mode                 9.62 mW    92.8 mW     sign-off, so7-final
+VDD_CMP off, write bus as in the    9.85 mW    0           our own estimate,
+workload                                                   so7-final
+==================================  =========  ==========  ======================
+
+At the workload sign-off's power check gives 102.4 mW in all at the typical
+corner, without a split by supply. The split comes from its static drop
+analysis, which gives each net's share of the same power. Both figures are
+estimates, because the SRAM views are typical only and their power is
+brought up to the specification's 3 mW and 6 mW a macro by sign-off's
+configuration.
+
+For VDD alone with VDD_CMP off we ran ``flow/power_by_supply.tcl`` at the
+typical corner with sign-off's activity of the workload run. It sums the
+power of the cells whose supply pin is on VDD. For the cmp_off case it keeps
+the workload's activity on the write bus, the ring node, their repeaters and
+the clock tree up to the root gate, and holds every other pin still, since
+the clamps, snapshots and power registers don't move with the core off. The
+same session gives 9.96 mW for VDD at the workload, against sign-off's 9.62
+mW. The write bus takes nearly all of it, so with the bus idle VDD would draw
+far less, which we have not measured.
+
+Known limits
+------------
+
+* The SRAM views are typical only, so power, static drop and every timing
+  path through an SRAM are estimates.
+* Sign-off's DRC deck ran on 113 of the die's 561 windows in run so7-final,
+  as it does by default. The rest of the die was not checked by it.
+* The static drop on VDD was 2.64% in run so7-final, against the
+  specification's 2.4%, and stands in the pending list. VDD_CMP (1.14%) and
+  VSS (1.01%) were within it.
+* The UPF follows the RTL's hierarchy, and the layout's netlist is flat. The
+  scan chains cross into the always-on domain only once they are stitched in
+  the layout, so the UPF names the scan clamps' data pins as their crossing.
+* The block gives no indication that VDD_CMP has settled. The chip must time
+  the power-up from its switch array.
 
 Hand-off views
 --------------
