@@ -1,0 +1,116 @@
+Test
+====
+
+Marocain-MCG is tested through full scan. Every flop is a muxed-D scan flop
+(``SDFH*``), swapped in after the floorplan and stitched by location after
+the first placement into 16 chains, each within one clock and one supply.
+``scan_en`` selects the scan input of every flop and enables every clock
+gate, the root gate of VDD_CMP included. The 14 SRAMs are on no chain. A scan
+flop has only ``QN``, so each stage inverts, and a chain inverts overall when
+its flops and the inverters on its way add up to an odd count.
+
+Chains
+------
+
+Chains 0 and 1 hold the always-on ``clk_core`` flops (write bus, power
+control and status snapshots), chain 2 the ring node on ``clk_ring``, and
+chains 3 to 15 the flops on VDD_CMP. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, and chains 3 to 15 leave through their clamps. The table is
+run so7-final's (commit ``6f36b0a``).
+
+=====  ============  ========  ======  =========
+Chain  Clock         Domain    Length  Inverting
+=====  ============  ========  ======  =========
+0      ``clk_core``  VDD       643     yes
+1      ``clk_core``  VDD       644     no
+2      ``clk_ring``  VDD       303     yes
+3      ``clk_core``  VDD_CMP   717     yes
+4      ``clk_core``  VDD_CMP   718     no
+5      ``clk_core``  VDD_CMP   718     no
+6      ``clk_core``  VDD_CMP   717     yes
+7      ``clk_core``  VDD_CMP   718     no
+8      ``clk_core``  VDD_CMP   718     no
+9      ``clk_core``  VDD_CMP   717     yes
+10     ``clk_core``  VDD_CMP   718     no
+11     ``clk_core``  VDD_CMP   718     no
+12     ``clk_core``  VDD_CMP   717     yes
+13     ``clk_core``  VDD_CMP   718     no
+14     ``clk_core``  VDD_CMP   718     no
+15     ``clk_core``  VDD_CMP   718     no
+=====  ============  ========  ======  =========
+
+The 10,920 flops are balanced within each group: 643 and 644 on the VDD
+chains of ``clk_core``, 717 and 718 on the VDD_CMP chains. The ring chain
+holds all 303 flops of its clock. Across all 16 chains the lengths spread from
+303 to 718, and the longest sets the shift to 718 cycles a pattern.
+
+The hand-off's scan chain file, ``mcg_scan_chains.csv`` in ``build/views``,
+gives each chain's ports, clock, domain, length, inversion and its first and
+last flop. ``make scan-chain-file`` writes it from ``6_final.odb``, so it
+follows the layout of the day and is never edited.
+
+Protocol
+--------
+
+A pattern is shifted in with ``scan_en`` high, captured with one clock pulse
+with ``scan_en`` low, and shifted out while the next one shifts in. Both
+clocks run at 10 ns (100 MHz) in the shift. The isolation and reset pins stay
+released throughout, so that the core is clocked, out of reset and unclamped
+at the capture, and the two registers that capture them hold the same values
+after it.
+
+===========================  =========  ===============  ================
+Pin                          Shift      Capture          VDD_CMP off
+===========================  =========  ===============  ================
+``scan_en``                  1          0                0, always
+``cmp_iso_en``               0          0                1
+``cmp_rst_n``                1          1                0
+``clk_core``, ``clk_ring``   10 ns      one pulse        as in operation
+``scan_in[k]``               the bits   free             free
+``scan_out[15:3]``           the bits   not observed     0, clamped
+``scan_out[2:0]``            the bits   not observed     last flop of the
+                                                         chain
+other inputs                 free       from the         as in operation
+                                        pattern
+===========================  =========  ===============  ================
+
+Note that the isolation register (``u_power.iso_register``) and the reset
+register are on a chain. In the capture ``scan_en`` is low, so a pattern that
+loads the isolation register with 1 stops the core's clock at the root gate,
+and one that loads the reset register with 0 resets the core and closes the
+clamps. Patterns should load them as the pins hold them (isolation 0, reset
+1). In the shift neither can stop the clock or close the scan clamps, since
+``scan_en`` holds both open.
+
+With VDD_CMP off there is no scan test. ``scan_en`` must stay low, because it
+would open the scan output clamps and run the clock past the root gate into
+the unpowered core. The clamps hold ``scan_out[15:3]`` at 0, and
+``scan_out[2:0]`` show the last flop of the always-on chains.
+
+Shift timing
+------------
+
+Sign-off times the shift mode with both clocks at 10 ns and 4.0 ns outside
+the block on every data port, at each corner. In run so7-final every item
+passed:
+
+======  ============  ===========
+Corner  Setup slack   Hold slack
+======  ============  ===========
+SS      +440.6 ps     +1.4 ps
+TT      +642.2 ps     +5.3 ps
+FF      +750.6 ps     +5.2 ps
+======  ============  ===========
+
+The worst setup path is the configuration's crossing from the ring node into
+the core (``u_ring.u_config_sender.data[10]`` to
+``u_core.u_config.pending_config[10]``), which keeps its 1.0 ns bound in every
+mode. The worst hold path is a write-bus input into its first stage. The
+scan shift simulation (Checks beyond sign-off, Scan shift) passed 256 random
+bits through every chain of the same layout.
+
+ATPG
+----
+
+Stuck-at coverage is being estimated in a separate effort. Its figures are
+pending and will be given here.
