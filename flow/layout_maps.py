@@ -260,22 +260,24 @@ class Picture:
         self.layout.dbu = 0.001
         self.top = self.layout.create_cell("map")
         self.colours = {}
-        self.font = db.TextGenerator.default_generator()
 
-    def _shapes(self, colour):
-        if colour not in self.colours:
-            self.colours[colour] = self.layout.layer(len(self.colours) + 1, 0)
-        return self.top.shapes(self.colours[colour])
+    def _shapes(self, colour, depth=2):
+        """Shapes of one colour at one depth. The view draws later layers
+        over earlier ones, so depth 0 lies under depth 1 and so on."""
+        key = (depth, colour)
+        if key not in self.colours:
+            self.colours[key] = self.layout.layer(len(self.colours) + 1, 0)
+        return self.top.shapes(self.colours[key])
 
-    def box(self, colour, rect):
-        self._shapes(colour).insert(self.db.DBox(*rect))
+    def box(self, colour, rect, depth=2):
+        self._shapes(colour, depth).insert(self.db.DBox(*rect))
 
-    def boxes(self, colour, rects):
+    def boxes(self, colour, rects, depth=0):
         region = self.db.Region()
         for rect in rects:
             region.insert(self.db.Box(*(round(v * 1000) for v in rect)))
         region.merge()
-        self._shapes(colour).insert(region)
+        self._shapes(colour, depth).insert(region)
 
     def frame(self, colour, rect, width=0.4):
         outer = self.db.Region(self.db.DBox(*rect).to_itype(0.001))
@@ -287,31 +289,42 @@ class Picture:
         self._shapes(colour).insert(path)
 
     def text(self, colour, string, x, y, size=4.0, align="left"):
-        region = self.font.text(string, 0.001, size)
-        box = region.bbox()
-        dx = {"left": 0, "center": box.width() // 2, "right": box.width()}[align]
-        self._shapes(colour).insert(region.moved(round(x * 1000) - box.left - dx, round(y * 1000) - box.bottom))
+        # Font 3 is KLayout's scalable sans-serif stroke font, the only one
+        # with lower case that the view scales by the text's size
+        text = self.db.DText(string, x, y)
+        text.size = size
+        text.font = 3
+        text.halign = {"left": 0, "center": 1, "right": 2}[align]
+        text.valign = 1
+        self._shapes(colour).insert(text)
 
     def save(self, path, view, width_px):
         import klayout.lay as lay
         layout_view = lay.LayoutView()
         layout_view.set_config("background-color", "#ffffff")
         layout_view.set_config("grid-visible", "false")
+        layout_view.set_config("apply-text-trans", "true")
         cellview = layout_view.show_layout(self.layout, False)
-        for colour, index in self.colours.items():
+
+        # The view makes a default entry for every layer, which would draw
+        # each shape again in a colour of its own
+        layout_view.clear_layers()
+        for (depth, colour), index in sorted(self.colours.items()):
             node = lay.LayerPropertiesNode()
             node.source_layer_index = index
             node.source_cellview = cellview
             node.fill_color = colour
             node.frame_color = colour
+            node.text_color = colour
             node.dither_pattern = 0
             node.width = 0
             layout_view.insert_layer(layout_view.end_layers(), node)
         layout_view.max_hier()
         x0, y0, x1, y1 = view
         height_px = round(width_px * (y1 - y0) / (x1 - x0))
-        layout_view.zoom_box(self.db.DBox(x0, y0, x1, y1))
-        layout_view.save_image(str(path), width_px, height_px)
+        box = self.db.DBox(x0, y0, x1, y1)
+        layout_view.zoom_box(box)
+        layout_view.save_image_with_options(str(path), width_px, height_px, 0, 2, 0, box, False)
 
 
 def ramp(fraction):
@@ -331,10 +344,10 @@ def colour_scale(picture, x0, y0, width, height, steps, labels, title):
     """A horizontal colour bar with its labels below and title above."""
     for step in range(steps):
         left = x0 + width * step / steps
-        picture.box(ramp((step + 0.5) / steps), (left, y0, left + width / steps, y0 + height))
+        picture.box(ramp((step + 0.5) / steps), (left, y0, left + width / steps, y0 + height), 0)
     picture.frame(0x000000, (x0, y0, x0 + width, y0 + height), 0.2)
     for fraction, label in labels:
         x = x0 + width * fraction
         picture.box(0x000000, (x - 0.15, y0 - 1.2, x + 0.15, y0))
-        picture.text(0x000000, label, x, y0 - 5.0, 3.0, "center")
-    picture.text(0x000000, title, x0, y0 + height + 1.5, 3.2)
+        picture.text(0x000000, label, x, y0 - 3.5, 3.0, "center")
+    picture.text(0x000000, title, x0, y0 + height + 3.0, 3.2)
