@@ -24,7 +24,7 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_COMMON := $(FLOW_COMMON) tools/layout.mk flow/layout.mk flow/legalize.tcl flow/slack.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_repair.tcl
 ROUTE_INPUTS := flow/route_prepare.tcl flow/route_repair.tcl flow/route_report.tcl
-FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl
+FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl flow/final_timing.tcl
 GDS_INPUTS := flow/picture.tcl
 
 .PHONY: cts route final gds views signoff
@@ -45,8 +45,21 @@ ROUTE_COMMANDS = rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
 route: cts
 	$(call flow_stage,route,cts,$(LAYOUT_COMMON) $(ROUTE_INPUTS),$(ROUTE_COMMANDS))
 
-# Final database, DEF, netlist and parasitics
-FINAL_COMMANDS = rm -f $(FLOW_RESULTS)/6_* && $(LAYOUT_ORFS) do-finish
+# Final database, DEF, netlist and parasitics, then the final timing of
+# each mode at each corner, each in a session of its own. The run target
+# pipes through tee, so a session that failed shows by its missing report.
+TIMING_MODES := func cmp_off shift
+FINAL_COMMANDS = rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/6_timing_* && \
+  $(LAYOUT_ORFS) do-finish && \
+  for mode in $(TIMING_MODES); do \
+    for corner in slow fast; do \
+      $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner \
+        CORNERS=$$corner MCG_TIMING_MODE=$$mode && \
+      test -s $(FLOW_REPORTS)/6_timing_$${mode}_$$corner.txt || exit 1; \
+    done; \
+  done && \
+  cat $(foreach mode,$(TIMING_MODES),$(FLOW_REPORTS)/6_timing_$(mode)_slow.txt $(FLOW_REPORTS)/6_timing_$(mode)_fast.txt) \
+    > $(FLOW_REPORTS)/final_timing.txt
 
 final: route
 	$(call flow_stage,final,route,$(LAYOUT_COMMON) $(FINAL_INPUTS),$(FINAL_COMMANDS))
