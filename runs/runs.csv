@@ -22,3 +22,4 @@ so6-hold-ports,2026-12-20,47ef663,signoff,,,-0.019,,0,,,tree with SRAM clock buf
 so7-final,2026-12-20,6f36b0a,signoff,0.047,0.000,0.001,,0,27371,76995,make signoff from a clean checkout; 27 checks pass; ir fails on VDD 2.64% (VDD_CMP 1.14% VSS 1.01%); hold on input ports repaired to 50 ps on the global routes; utilization 51.8%; SLVT 7.2%; power 102.4 mW; all own checks pass
 ir1-band-straps,2026-12-20,2c9b4de,floorplan,,,,,,,,drop at the floorplan by the router's analysis (estimate) with the strip's alternate VDD straps on M7 and M8 run the whole width: VDD 1.69% to 1.23%, VDD_CMP 1.43% to 1.57%, VSS 1.14% unchanged; not committed to the flow, sign-off not run
 rt5-final-stages,2026-12-20,6f36b0a,route,-0.011,-0.012,0.004,6424 tracks over adjusted capacity on 6271 edges; all with free tracks,92,27371,84821,flow's reports of the so7-final layout: 1533 hold buffers (33 at SRAM inputs) and 379 port hold buffers; SRAM clocks 27 to 56 ps early; registers within 7.1 ps of the mean after the tree; SLVT 6.5%; router markers all M8 supply spacing
+ft1-final-timing,2026-12-20,48186d6,final,0.035,0.000,-0.008,,,,,flow's final timing of the so7-final layout per mode and corner in sessions of their own; worst setup and hold of every mode and corner 5 to 13 ps below sign-off's (29 ps on the shift crossing path); wbus_out[287] +35.3 ps against +47.2; write bus input hold -8.1 ps at SS where sign-off reads +1.4
