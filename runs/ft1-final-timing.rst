@@ -160,7 +160,15 @@ shift    hold   ``u_wbus.stage1[441]``                               FF      +5.
 Register endpoints are the D pin unless marked SI, and the table leaves out
 the cell suffixes (``$_DFF_P_`` and the like) that the script prints.
 
-Over the endpoints that sign-off reads within 100 ps of its worst, the flow
+To check that nothing else is left, we ran the same six sessions with
+sign-off's own SPEF of each corner in place of both extractions, and the
+joint timing of a gate's inputs turned off. Every endpoint that
+sign-off reads within 100 ps of its worst then read within 0.9 ps of
+sign-off, in every mode and corner, with the worst of func at SS +46.3 ps
+against +47.2 (the two sessions chose different reference registers, 0.6 ps
+apart).
+
+With the final timing as committed, over the same endpoints the flow
 reads at most 10.0 ps more slack than sign-off in any mode and corner
 (setup in cmp_off at SS) and at most 4.9 ps more on hold. Setup reads up to
 44 ps less on long register paths, where the extra late capacitance adds up.
