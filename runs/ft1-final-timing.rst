@@ -176,20 +176,21 @@ reads at most 10.0 ps more slack than sign-off in any mode and corner
 What is open
 ------------
 
-The worst paths agree within about 10 ps in every mode and corner but two,
-and the flow reads lower in all of them. The shift mode's worst setup is
-29 ps below sign-off's, on the crossing into ``u_config.pending_config``,
-which has 440 ps of slack. Its 500 ps data path carries the whole of the
+The worst figures agree within 13 ps in every mode and corner but one, and
+the flow reads lower in all of them. The shift mode's worst setup is 29 ps
+below sign-off's, on the crossing into ``u_config.pending_config``, which
+has 440 ps of slack. Its 500 ps data path carries the whole of the
 extraction's extra capacitance, and the router's timer also counts the two
 inputs of an ``OA222x2`` that one signal drives as switching together
 (5.8 ps, which sign-off's timer does not count). With sign-off's SPEF and
 that setting off, the flow's session read this path at +440.6 ps, as
-sign-off does. We kept both, since they err on the safe side. The second is ``u_core.u_tables.g_bank[5].u_bank.count[2]``, 16.6 ps
-below.
+sign-off does. We kept both, since they err on the safe side. Among the
+five worst of func, ``u_core.u_tables.g_bank[5].u_bank.count[2]`` reads
+16.6 ps below.
 
 The flow now reads hold at the write bus inputs 8 ps short at SS (six
 endpoints) and 5 ps short at FF (four), where sign-off passes them by 1.4
-and 5.2 ps. A repair driven by this report would pad those ten inputs.
+and 5.2 ps. A repair driven by this report would pad those eight inputs.
 
 Not checked: the typical corner, which sign-off times and the flow has no
 libraries for; pulse width, minimum period and the clock checks; any layout
