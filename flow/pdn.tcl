@@ -106,21 +106,17 @@ foreach bump $bumps {
 }
 
 # North strip: from the bottom of the VDD pads to the top. The band above
-# it takes VDD and VSS on M7 and M8. Between the two VDD bumps, below the
-# band, the strip's power straps on M7 and M8 take turns between VDD_CMP
-# and VDD, so that VDD's current can run along the strip to the band's
-# middle while the switched logic under the strip keeps its own supply.
+# it takes VDD and VSS on M7 and M8. Below the band, the strip's power
+# straps on M7 and M8 take turns between VDD_CMP and VDD over the whole
+# width, so that VDD's current can run along the strip to the band's ends
+# while the switched logic under the strip keeps its own supply.
 # M9 is VDD over each VDD pad and 4 um either side, VDD_CMP elsewhere.
 set strip_y0 1e9
-set vdd_west 1e9
-set vdd_east 0
 set vdd_zones {}
 foreach bump $bumps {
     lassign $bump name x y net pad
     if {$net eq "VDD"} {
         set strip_y0 [expr {min($strip_y0, $y - $pad / 2.0)}]
-        set vdd_west [expr {min($vdd_west, $x)}]
-        set vdd_east [expr {max($vdd_east, $x)}]
         lappend vdd_zones [list [expr {$x - $pad / 2.0 - 4.0}] [expr {$x + $pad / 2.0 + 4.0}]]
     }
 }
@@ -170,17 +166,24 @@ set y1 $floorplan::core_y1
 set band_y0 $floorplan::band_y0
 
 # Upper straps: VSS and a power net take turns every 3 um, so each has half
-# of M7, M8 and M9. M8 and M9 straps are 2 um wide, their widest, and M7
-# straps 0.544 um, its widest, which leaves 80% of M7 to signals.
+# of M7, M8 and M9. M7 straps are 0.544 um, its widest, which leaves 80% of
+# M7 to signals.
 set strap_pitch 3.0
 
+# M8 and M9 straps are 1.92 um wide. At 2 um, their centers snapped to the
+# 0.08 um tracks of a 3 um pitch left 0.96 um between some of them, under
+# the 1 um that the technology LEF asks between wires over 1 um wide.
+set wide 1.92
+
 # M7: VDD_CMP over the floor, VDD over the band, and in the strip below
-# the band every other power strap VDD between the VDD bumps
+# the band every other power strap VDD over the whole width. The write bus's
+# input buffers at the band's west end drew VDD 83 um along the strip when
+# these straps stopped at the VDD bumps.
 set index 0
 for {set x [expr {$x0 + $strap_pitch / 2}]} {$x < $x1 - 0.3} {set x [expr {$x + $strap_pitch}]} {
     if {$index % 2} {
         draw_strap VSS M7 $x 0.544 $y0 $y1
-    } elseif {$index % 4 && $x > $vdd_west && $x < $vdd_east} {
+    } elseif {$index % 4} {
         draw_strap VDD_CMP M7 $x 0.544 $y0 [expr {$strip_y0 - 0.5}]
         draw_strap VDD M7 $x 0.544 $strip_y0 $y1
     } else {
@@ -191,40 +194,37 @@ for {set x [expr {$x0 + $strap_pitch / 2}]} {$x < $x1 - 0.3} {set x [expr {$x + 
 }
 
 # M8: VDD_CMP and VSS below the strip, VDD and VSS over the band, and in
-# the strip below the band every other power strap VDD between the VDD
-# bumps, with 1 um gaps where it changes
+# the strip below the band every other power strap VDD over the whole width
 set index 0
 for {set y [expr {$y0 + $strap_pitch / 2}]} {$y + 1.0 <= $strip_y0 - 1.7} {set y [expr {$y + $strap_pitch}]} {
-    draw_strap [expr {$index % 2 ? "VSS" : "VDD_CMP"}] M8 $y 2.0 $x0 $x1
+    draw_strap [expr {$index % 2 ? "VSS" : "VDD_CMP"}] M8 $y $wide $x0 $x1
     incr index
 }
 set index 0
 for {set y [expr {$strip_y0 + 0.3}]} {$y + 1.0 < $y1} {set y [expr {$y + $strap_pitch}]} {
     if {$index % 2} {
-        draw_strap VSS M8 $y 2.0 $x0 $x1
+        draw_strap VSS M8 $y $wide $x0 $x1
     } elseif {$y - 1.0 >= $band_y0} {
-        draw_strap VDD M8 $y 2.0 $x0 $x1
+        draw_strap VDD M8 $y $wide $x0 $x1
     } elseif {$index % 4} {
-        draw_strap VDD_CMP M8 $y 2.0 $x0 [expr {$vdd_west - 1.0}]
-        draw_strap VDD M8 $y 2.0 $vdd_west $vdd_east
-        draw_strap VDD_CMP M8 $y 2.0 [expr {$vdd_east + 1.0}] $x1
+        draw_strap VDD M8 $y $wide $x0 $x1
     } else {
-        draw_strap VDD_CMP M8 $y 2.0 $x0 $x1
+        draw_strap VDD_CMP M8 $y $wide $x0 $x1
     }
     incr index
 }
 
-# M9: VDD_CMP, but for VDD in the strip near the VDD bumps, with 1 um
+# M9: VDD_CMP, but for VDD in the strip near the VDD bumps, with 1.2 um
 # between the two where they change
 set index 0
 for {set x [expr {$x0 + $strap_pitch / 2}]} {$x + 1.0 < $x1} {set x [expr {$x + $strap_pitch}]} {
     if {$index % 2} {
-        draw_strap VSS M9 $x 2.0 $y0 $y1
+        draw_strap VSS M9 $x $wide $y0 $y1
     } elseif {[in_zone $x $vdd_zones]} {
-        draw_strap VDD_CMP M9 $x 2.0 $y0 [expr {$strip_y0 - 1.0}]
-        draw_strap VDD M9 $x 2.0 $strip_y0 $y1
+        draw_strap VDD_CMP M9 $x $wide $y0 [expr {$strip_y0 - 1.2}]
+        draw_strap VDD M9 $x $wide $strip_y0 $y1
     } else {
-        draw_strap VDD_CMP M9 $x 2.0 $y0 $y1
+        draw_strap VDD_CMP M9 $x $wide $y0 $y1
     }
     incr index
 }
