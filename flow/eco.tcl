@@ -1,0 +1,161 @@
+# ECO on the routed design: the endpoints that the timing sessions read
+# under their targets are mended, then only the touched nets routed again
+
+set ::env(MCG_TIMING_MODE) func
+set ::env(MCG_TIMING_DB) 5_3_fillcell.odb
+set ::env(MCG_TIMING_SPEF) 5_route.spef
+set ::env(MCG_TIMING_NAME) 5_eco_edit
+source $::env(MCG_FLOW)/timing_load.tcl
+source $::env(MCG_FLOW)/legalize.tcl
+
+set block [ord::get_db_block]
+set out [open $::env(REPORTS_DIR)/eco.txt w]
+proc report_line {out line} {
+    puts $line
+    puts $out $line
+}
+
+# Targets in ps, above sign-off's zero. The timing sessions read a little
+# under sign-off (run ft1-final-timing), so the margin at sign-off is larger.
+set hold_target $::env(MCG_ECO_HOLD_TARGET)
+set setup_target $::env(MCG_ECO_SETUP_TARGET)
+
+# Worst slack of each endpoint over the modes and corners of the sessions
+proc worst_slacks {side} {
+    set worst [dict create]
+    foreach mode {func cmp_off shift} {
+        foreach corner {slow fast} {
+            set name $::env(REPORTS_DIR)/5_eco_timing_${mode}_${corner}_$side.txt
+            if {![file exists $name]} {
+                utl::error FLW 995 "eco.tcl: no timing report $name"
+            }
+            set file [open $name]
+            set text [read $file]
+            close $file
+            foreach {line pin slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((?:VIOLATED|MET)\)} $text] {
+                if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+                    dict set worst $pin $slack
+                }
+            }
+        }
+    }
+    return $worst
+}
+set setup [worst_slacks max]
+set hold [worst_slacks min]
+report_line $out "endpoints read     [dict size $setup] setup, [dict size $hold] hold"
+
+proc under {slacks target} {
+    set found [dict create]
+    dict for {pin slack} $slacks {
+        if {$slack < $target} {
+            dict set found $pin $slack
+        }
+    }
+    return $found
+}
+set setup_ends [under $setup $setup_target]
+set hold_ends [under $hold $hold_target]
+report_line $out "setup under $setup_target ps   [dict size $setup_ends]"
+report_line $out "hold under $hold_target ps     [dict size $hold_ends]"
+dict for {pin slack} $setup_ends {
+    report_line $out "  setup $pin $slack"
+}
+dict for {pin slack} $hold_ends {
+    report_line $out "  hold $pin $slack"
+}
+
+# Cells as routed stay where they are; only new and resized cells move
+remove_fillers
+set fixed {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend fixed $inst
+    }
+}
+global_route -start_incremental
+
+# Setup: cells on the late paths sized or swapped to a faster threshold.
+# No buffers and no clock tree changes, so the routed wires keep their
+# topology. The session times the functional mode at the slow corner.
+if {[dict size $setup_ends]} {
+    repair_timing -setup -setup_margin $setup_target -sequence {size vt_swap} -skip_last_gasp
+}
+
+# Hold: buffers ahead of each register input under the target, one for
+# every 8 ps missing, the least that a BUFx2 adds at the fast corner. An
+# end whose setup can't spare 20 ps a buffer at the slow corner is left
+# as it is and named.
+set step 8.0
+set padded 0
+dict for {pin slack} $hold_ends {
+    if {[get_pins -quiet $pin] eq ""} {
+        report_line $out "  hold at port $pin left to the port budget"
+        continue
+    }
+    set count [expr {int(ceil(($hold_target - $slack) / $step))}]
+    set spare [expr {[dict exists $setup $pin] ? [dict get $setup $pin] : 1e9}]
+    if {$spare - 20.0 * $count < $setup_target} {
+        report_line $out "  hold at $pin left: setup slack $spare ps"
+        continue
+    }
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+            -buffer_name eco_hold_$padded -net_name eco_hold_net_$padded
+        incr padded
+    }
+}
+report_line $out "hold buffers       $padded"
+
+# Nets of new and resized cells lose their wires, then the new cells are
+# legalized with the rest held in place
+set touched [dict create]
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name]} {
+        if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+            continue
+        }
+        incr resized
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+report_line $out "cells resized      $resized"
+foreach inst $fixed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+report_line $out "nets routed again  [dict size $touched]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route of the open nets, fill, and supplies by domain
+if {[dict size $touched]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+filler_placement $::env(FILL_CELLS)
+domains::connect
+close $out
+
+# The final stage reads the routed database under its usual name, with the
+# route stage's constraints. The ECO starts from the fill stage's copy, so
+# it runs again from the router's result whenever it changes.
+write_db $::env(RESULTS_DIR)/5_route.odb
