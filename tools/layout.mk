@@ -24,10 +24,11 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LAYOUT_COMMON := $(FLOW_COMMON) tools/layout.mk flow/layout.mk flow/legalize.tcl flow/slack.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_repair.tcl
 ROUTE_INPUTS := flow/route_prepare.tcl flow/route_repair.tcl flow/route_report.tcl
-FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl flow/final_timing.tcl
+ECO_INPUTS := flow/eco.tcl flow/timing_load.tcl flow/final_timing.tcl
+FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl flow/timing_load.tcl flow/final_timing.tcl
 GDS_INPUTS := flow/picture.tcl
 
-.PHONY: cts route final gds views signoff
+.PHONY: cts route eco final gds views signoff
 
 # Clock tree with its repair
 CTS_COMMANDS = rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
@@ -45,24 +46,44 @@ ROUTE_COMMANDS = rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
 route: cts
 	$(call flow_stage,route,cts,$(LAYOUT_COMMON) $(ROUTE_INPUTS),$(ROUTE_COMMANDS))
 
-# Final database, DEF, netlist and parasitics, then the final timing of
-# each mode at each corner, each in a session of its own. The run target
+# Timing of each mode at each corner, each in a session of its own: $(1) the
+# database, $(2) its late parasitics, $(3) the reports' name. The run target
 # pipes through tee, so a session that failed shows by its missing report.
 TIMING_MODES := func cmp_off shift
-FINAL_COMMANDS = rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/6_timing_* && \
-  $(LAYOUT_ORFS) do-finish && \
+define timing_sessions
   for mode in $(TIMING_MODES); do \
     for corner in slow fast; do \
-      $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_timing_$${mode}_$$corner \
-        CORNERS=$$corner MCG_TIMING_MODE=$$mode && \
-      test -s $(FLOW_REPORTS)/6_timing_$${mode}_$$corner.txt || exit 1; \
+      $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=$(3)_$${mode}_$$corner \
+        CORNERS=$$corner MCG_TIMING_MODE=$$mode MCG_TIMING_DB=$(1) MCG_TIMING_SPEF=$(2) MCG_TIMING_NAME=$(3) && \
+      test -s $(FLOW_REPORTS)/$(3)_$${mode}_$$corner.txt || exit 1; \
     done; \
   done && \
-  cat $(foreach mode,$(TIMING_MODES),$(FLOW_REPORTS)/6_timing_$(mode)_slow.txt $(FLOW_REPORTS)/6_timing_$(mode)_fast.txt) \
-    > $(FLOW_REPORTS)/final_timing.txt
+  cat $(foreach mode,$(TIMING_MODES),$(FLOW_REPORTS)/$(3)_$(mode)_slow.txt $(FLOW_REPORTS)/$(3)_$(mode)_fast.txt) \
+    > $(FLOW_REPORTS)/$(3).txt
+endef
 
-final: route
-	$(call flow_stage,final,route,$(LAYOUT_COMMON) $(FINAL_INPUTS),$(FINAL_COMMANDS))
+# ECO on the routed database: the timing sessions on the router's result,
+# then setup and hold mended against their targets and the touched nets
+# routed again. It reads the fill stage's copy and writes 5_route.odb, which
+# the final stage takes.
+ECO_HOLD_TARGET ?= 5
+ECO_SETUP_TARGET ?= 20
+ECO_COMMANDS = rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/5_eco_* && \
+  $(call timing_sessions,5_3_fillcell.odb,5_route.spef,5_eco_timing) && \
+  MCG_ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) MCG_ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
+  $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNERS=slow
+
+eco: route
+	$(call flow_stage,eco,route,$(LAYOUT_COMMON) $(ECO_INPUTS),$(ECO_COMMANDS))
+
+# Final database, DEF, netlist and parasitics, then the final timing
+FINAL_COMMANDS = rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/6_timing_* && \
+  $(LAYOUT_ORFS) do-finish && \
+  $(call timing_sessions,6_final.odb,6_final.spef,6_timing) && \
+  cp $(FLOW_REPORTS)/6_timing.txt $(FLOW_REPORTS)/final_timing.txt
+
+final: eco
+	$(call flow_stage,final,eco,$(LAYOUT_COMMON) $(FINAL_INPUTS),$(FINAL_COMMANDS))
 
 # GDS merged by KLayout from the final DEF and the cells' GDS, and a picture.
 # The platform's layer map puts pin shapes on datatype 251 with their labels
