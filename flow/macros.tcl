@@ -79,3 +79,6 @@ foreach inst [$block getInsts] {
         utl::error FLW 913 "macros.tcl: [$inst getName] reaches into the band ($top > $floorplan::band_y0)"
     }
 }
+
+# Lane and table bank logic beside their macros
+source $::env(MCG_FLOW)/lanes.tcl
