@@ -24,7 +24,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs of each stage
 FLOW_COMMON := flow/config.mk tools/flow.mk flow/geometry.tcl flow/domains.tcl
 FLOOR_INPUTS := $(FLOW_NETLIST) constraints/mcg.sdc /opt/signoff/sdc.tcl \
-  flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/bumps.csv \
+  flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/lanes.tcl flow/pdn.tcl flow/bumps.csv \
   flow/scan_swap.tcl flow/floorplan_report.tcl
 PLACE_INPUTS := flow/place_first.tcl flow/fence.tcl flow/place_report.tcl \
   flow/scan_stitch.tcl flow/picture.tcl
