@@ -127,6 +127,12 @@ cycles, and clear with a core reset. A write to ``CONFIG`` reaches the core
 within a few cycles of both clocks and takes effect at the next block's first
 position.
 
+While the core is in reset or isolated, its clamps hold every level it sends
+at 0. ``STATUS`` bit 0 then reads 0, although the core itself needs a
+configuration after its reset, and the counters keep the values of their last
+copy, which are 0 once a core reset has acted. A ``CONFIG`` write in that time
+shows in ``STATUS`` bit 1 until the core is back and has taken it.
+
 Scan
 ----
 
