@@ -921,8 +921,18 @@ module mcg_tb;
     check_counters("after a core reset inside a ring reset");
   endtask
 
+  // Reads while VDD_CMP is off. The clamps hold the core's levels at 0, so
+  // STATUS bit 0 reads 0 although the core sets it in reset.
+  task automatic check_powered_down(string what, logic [31:0] status);
+    u_ring.read_expect(ADDRESS_STATUS, status, {"STATUS ", what});
+    for (int i = 0; i < COUNTERS; i++) begin
+      u_ring.read_expect(ADDRESS_POSITIONS + 8'(i), 32'd0, $sformatf("counter %0d %s", i, what));
+    end
+  endtask
+
   task automatic run_isolation();
     int block;
+    int plain;
     int sent;
     int early;
     int held;
@@ -934,7 +944,8 @@ module mcg_tb;
 
     need_case("config_change");
     block = changed_block();
-    if (block < 0) return;
+    plain = reset_value_block();
+    if (block < 0 || plain < 0) return;
     settings = block_config[block];
     bring_up(settings);
     ready_mode = READY_TOGGLE;
@@ -1019,13 +1030,21 @@ module mcg_tb;
     tick(2);
     cmp_iso_en = 1'b1;
     tick(int'(32.0 * ring_period_ns / period_ns));
-    u_ring.read_expect(ADDRESS_RECORDS, 32'd0, "RECORDS with the core powered down");
-    tick(100);
+    check_powered_down("with the core powered down", 32'd0);
+
+    // A CONFIG write while the core is down stays unacknowledged in STATUS
+    // bit 1, and the first block after power-up runs on it
+    write_config(CONFIG_RESET);
+    repeat (3) begin
+      tick(int'(16.0 * ring_period_ns / period_ns));
+      check_powered_down("after a CONFIG write with the core powered down", 32'd2);
+    end
     $display("power-up after %0d records", records_received);
     cmp_iso_en = 1'b0;
     tick(5);
     cmp_rst_n = 1'b1;
-    sent = send_block(block, settings);
+    settle_config();
+    sent = send_block(plain, CONFIG_RESET);
     drain();
     check_counters("after power-up");
   endtask
