@@ -73,10 +73,10 @@ else
 fi
 
 # VDD_CMP held unknown
-for case_name in cmp_off_unclamped cmp_off_snapshot_unclamped; do
+for case_name in cmp_off_unclamped cmp_off_snapshot_unclamped clamp_counter_open; do
   if patched $case_name; then
-    text="rec_valid unknown"
-    [ $case_name = cmp_off_snapshot_unclamped ] && text="unknown: .*u_snapshot"
+    text="unknown: .*u_snapshot.counters"
+    [ $case_name = cmp_off_unclamped ] && text="rec_valid unknown"
     reject $case_name fourstate-cmp-off "$text" \
       python3 checks/fourstate.py cmp_off --rtl "$work/$case_name/rtl" --out "$work/$case_name/run"
   else

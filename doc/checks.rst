@@ -193,6 +193,10 @@ Case                                  Check              Planted bug and how it 
 ``cmp_off_snapshot_unclamped.patch``  fourstate-cmp-off  the status snapshots load the counters ahead of
                                                          their clamps. The dump showed
                                                          ``u_snapshot.counters`` unknown.
+``clamp_counter_open.patch``          fourstate-cmp-off  pin B of the clamp cell on bit 210 of the
+                                                         counters is held high, as mutant 10 of sign-off's
+                                                         draw does. The dump showed bit 210 of
+                                                         ``u_snapshot.counters`` unknown, and no other.
 ``reset_clamps_open_early.patch``     fourstate-reset    the clamps open on isolation alone, before the
                                                          core's reset has acted. ``in_ready`` and
                                                          ``rec_valid`` were unknown at 5 ns.
