@@ -1,0 +1,55 @@
+# Stuck-at ATPG of the routed netlist, its own test, and a cross-check of
+# sampled detected faults in Icarus. The engine is built here, never with
+# -march=native, so that its results don't depend on the machine.
+
+ATPG_DIR := $(BUILD)/atpg
+ATPG_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+ATPG_TIME ?= 300
+ATPG_SAMPLES ?= 40
+ATPG_THREADS ?= 4
+ATPG_ENGINE := $(ATPG_DIR)/libengine.so
+ATPG_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ATPG_CELLS = $(foreach vt,R L SL,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+  $(wildcard $(ATPG_NLDM)/asap7sc7p5t_$(group)_$(vt)VT_TT_*)))
+ATPG_LIBERTY = $(ATPG_CELLS) $(ATPG_NLDM)/fakeram_256x64.lib $(ATPG_NLDM)/fakeram7_64x256.lib
+ATPG_CXX := g++ -O2 -std=c++17 -Wall -shared -fPIC -pthread
+
+.PHONY: atpg atpg-test
+
+$(ATPG_ENGINE): test/atpg/engine.cpp
+	@mkdir -p $(dir $@)
+	$(ATPG_CXX) -o $@ $<
+
+# The netlist is copied first, since a layout run may rewrite it
+atpg: $(ATPG_ENGINE)
+	@test -f $(ATPG_NETLIST) || { echo "atpg: FAIL: no netlist at $(ATPG_NETLIST)"; exit 1; }
+	cp $(ATPG_NETLIST) $(ATPG_DIR)/mcg.v
+	python3 test/atpg/netlist.py --top mcg --liberty $(ATPG_LIBERTY) --cache $(ATPG_DIR)/cells.json \
+	  --out $(ATPG_DIR)/model.txt $(ATPG_DIR)/mcg.v
+	python3 test/atpg/atpg.py --library $(ATPG_ENGINE) --model $(ATPG_DIR)/model.txt \
+	  --netlist $(ATPG_NETLIST) --out $(ATPG_DIR)/run --time-limit $(ATPG_TIME) --threads $(ATPG_THREADS) \
+	  --explain $(ATPG_SAMPLES)
+	FLOW_HOME=$(FLOW_HOME) python3 test/atpg/crosscheck.py --netlist $(ATPG_DIR)/mcg.v \
+	  --samples $(ATPG_DIR)/run/explain --macros $(MACRO_MODELS) --out $(ATPG_DIR)/crosscheck
+
+# The small netlist with known answers, then the same with a planted engine
+# bug and with wrong expected values, both of which must fail
+atpg-test: $(ATPG_ENGINE)
+	python3 test/atpg/selftest.py --library $(ATPG_ENGINE) --liberty $(ATPG_CELLS) \
+	  --case tests/cases/atpg/tiny.v --out $(ATPG_DIR)/selftest
+	python3 test/atpg/atpg.py --library $(ATPG_ENGINE) --model $(ATPG_DIR)/selftest/model.txt \
+	  --out $(ATPG_DIR)/selftest/explained --threads 1 --max-blocks 1 --explain 20 > /dev/null
+	FLOW_HOME=$(FLOW_HOME) python3 test/atpg/crosscheck.py --netlist tests/cases/atpg/tiny.v --top tiny \
+	  --samples $(ATPG_DIR)/selftest/explained/explain --out $(ATPG_DIR)/selftest/crosscheck
+	@mkdir -p $(ATPG_DIR)/planted
+	cp test/atpg/engine.cpp $(ATPG_DIR)/planted/engine.cpp
+	patch -s $(ATPG_DIR)/planted/engine.cpp tests/faults/atpg_and_unknown.patch
+	$(ATPG_CXX) -o $(ATPG_DIR)/planted/libengine.so $(ATPG_DIR)/planted/engine.cpp
+	@if python3 test/atpg/selftest.py --library $(ATPG_DIR)/planted/libengine.so --liberty $(ATPG_CELLS) \
+	  --case tests/cases/atpg/tiny.v --out $(ATPG_DIR)/planted/selftest > $(ATPG_DIR)/planted/selftest.log; then \
+	  echo "atpg-test: FAIL: the planted engine bug passed"; exit 1; fi
+	@if FLOW_HOME=$(FLOW_HOME) python3 test/atpg/crosscheck.py --netlist tests/cases/atpg/tiny.v --top tiny --corrupt \
+	  --samples $(ATPG_DIR)/selftest/explained/explain --out $(ATPG_DIR)/planted/crosscheck \
+	  > $(ATPG_DIR)/planted/crosscheck.log; then \
+	  echo "atpg-test: FAIL: the cross-check took wrong values"; exit 1; fi
+	@echo "atpg-test: PASS: known answers kept, planted engine bug and wrong values rejected"
