@@ -11,7 +11,7 @@ import time
 CAPTURE, SHIFT, IDEAL = 0, 1, 2
 
 UNDETECTED, DETECTED_RANDOM, DETECTED_DETERMINISTIC, DETECTED_SHIFT = 0, 1, 2, 3
-TIED, UNOBSERVABLE, REDUNDANT, BLOCKED, ABORTED = 4, 5, 6, 7, 8
+TIED, UNOBSERVABLE, REDUNDANT, BLOCKED, ABORTED, REDUNDANT_IN_CELL = 4, 5, 6, 7, 8, 9
 
 CLASS_NAMES = {
     DETECTED_RANDOM: "detected by random patterns",
@@ -20,12 +20,13 @@ CLASS_NAMES = {
     TIED: "untestable, tied",
     UNOBSERVABLE: "untestable, unobservable",
     REDUNDANT: "untestable, redundant",
+    REDUNDANT_IN_CELL: "untestable, redundant in its cell",
     BLOCKED: "undetected, needs the SRAMs",
     ABORTED: "aborted",
     UNDETECTED: "not tried",
 }
 DETECTED = (DETECTED_RANDOM, DETECTED_DETERMINISTIC, DETECTED_SHIFT)
-UNTESTABLE = (TIED, UNOBSERVABLE, REDUNDANT)
+UNTESTABLE = (TIED, UNOBSERVABLE, REDUNDANT, REDUNDANT_IN_CELL)
 
 
 class Engine:
@@ -302,8 +303,8 @@ def deterministic(engine, solver_name, budget, deadline, workers, log):
 def hierarchy(name, depth):
     parts = re.split(r"\.(?![^\[]*\])", name)
     if len(parts) <= 1:
-        return "(top level)"
-    return ".".join(parts[:min(depth, len(parts) - 1)])
+        return name if name != "-" else "(nothing)"
+    return re.sub(r"\[\d+\]", "[*]", ".".join(parts[:min(depth, len(parts) - 1)]))
 
 
 def report(engine, faults_path, figures, out_path, blocked_reach):
@@ -319,17 +320,10 @@ def report(engine, faults_path, figures, out_path, blocked_reach):
             if status in DETECTED:
                 continue
             if status == BLOCKED:
-                cause = "observed only at SRAM inputs" if not blocked_reach.get(index) else \
-                    "needs SRAM read data"
-            elif status == TIED:
-                cause = "tied"
-            elif status == UNOBSERVABLE:
-                cause = "unobservable"
-            elif status == REDUNDANT:
-                cause = "redundant"
+                cause = "seen only at SRAM inputs" if not blocked_reach.get(index) else "needs SRAM read data"
             else:
                 cause = CLASS_NAMES[status]
-            key = (cause, hierarchy(instance, 3))
+            key = (cause, hierarchy(seen, 3))
             groups.setdefault(key, set()).add(index)
     class_by_status = {}
     for status in by_class.values():
@@ -360,13 +354,13 @@ def report(engine, faults_path, figures, out_path, blocked_reach):
         out.write("patterns           %d (%d random, %d from SAT)\n"
                   % (figures["patterns"], figures["patterns_random"], figures["patterns_sat"]))
         out.write("run time           %.1f s\n\n" % figures["seconds"])
-        out.write("%-32s %10s %10s\n" % ("class", "collapsed", "pins"))
+        out.write("%-36s %10s %10s\n" % ("class", "collapsed", "pins"))
         for status in sorted(set(class_by_status) | set(pin_by_status)):
-            out.write("%-32s %10d %10d\n" % (CLASS_NAMES[status], class_by_status.get(status, 0),
+            out.write("%-36s %10d %10d\n" % (CLASS_NAMES[status], class_by_status.get(status, 0),
                                            pin_by_status.get(status, 0)))
-        out.write("\nLargest groups of faults not detected (collapsed)\n\n")
+        out.write("\nLargest groups of faults not detected (collapsed), by where they would be seen\n\n")
         for (cause, place), members in ranked[:40]:
-            out.write("%8d  %-30s %s\n" % (len(members), cause, place))
+            out.write("%8d  %-36s %s\n" % (len(members), cause, place))
     return figures
 
 

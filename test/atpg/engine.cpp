@@ -60,6 +60,7 @@ enum Status {
     REDUNDANT = 6,
     BLOCKED = 7,
     ABORTED = 8,
+    REDUNDANT_IN_CELL = 9,
 };
 
 struct Fault {
@@ -984,7 +985,7 @@ void Engine::static_classes() {
         const Pair& value = good[fault.site];
         if ((held && value.one) || (!held && value.zero)) fault.status = TIED;
         else if (!reach_ideal[fault.site]) fault.status = UNOBSERVABLE;
-        else if (locally_redundant(fault.site, held)) fault.status = REDUNDANT;
+        else if (locally_redundant(fault.site, held)) fault.status = REDUNDANT_IN_CELL;
     }
     find_dead();
 }

@@ -5,7 +5,7 @@ import os
 import subprocess
 import sys
 
-LETTERS = {"1": "D", "2": "D", "3": "S", "4": "T", "5": "U", "6": "R", "7": "B", "8": "A", "0": "-"}
+LETTERS = {"1": "D", "2": "D", "3": "S", "4": "T", "5": "U", "6": "R", "7": "B", "8": "A", "9": "R", "0": "-"}
 
 
 def run(command, log):
