@@ -174,6 +174,53 @@ bump pins are the net's M9 strap pieces under each pad. The check prints, for
 each net, the pins reached out of all, the pieces of the grid and the bumps
 that feed them, and names every pin that is not reached.
 
+Mutants the bench can't catch
+-----------------------------
+
+Sign-off draws 30 mutants over the whole RTL and 20 more in control logic,
+and counts one as caught when a bench run fails on it. In run so7-final the
+bench caught 28 of the 30 and all 20 of the others. The remaining two change
+nothing that the ports can show, so no bench run can catch them. They stay as
+survivors, since neither the design nor the draw may change. We planted each
+by hand in a copy of the RTL, and all twelve runs passed on it in Verilator
+and in the simulator (run mu1-survivors).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 42 24
+
+   * - Mutant
+     - Change
+     - Why no bench run sees it
+     - Caught by
+   * - 10
+     - Pin B of the clamp cell on bit 210 of the counters
+       (``u_clamp_counters.bit_gate[210].u_cell``) held at 1, so the bit
+       passes the core's value while the clamps are closed.
+     - The status snapshots load only while the clamps are open (DR-9 in the
+       design review), and their load enable is the same ``clamp_open`` that
+       drives pin B. A closed clamp's output is never sampled, so in two
+       states no register changes. With VDD_CMP off, though, the bit carries
+       an unknown up to the snapshot registers.
+     - fourstate-cmp-off, on ``clamp_counter_open.patch`` below.
+   * - 24
+     - Bit 7 of table 1's ``join_row`` set in the hold arm of the join
+       register, in a cycle where the table clock runs without a slot.
+     - Table 1 owns rows 128 to 191 (``{2'b10, hash[1][5:0]}`` in
+       ``mcg_hash``), so bit 7 is already 1 in every row that reaches
+       ``join_row``. The register is read only with ``join_active``, which
+       loads together with it, so the bit is never 0 where it is used.
+     - No run. The same change on bit 3 fails ``gaps`` and ``isolation``,
+       and so does either arm of the case taking the wrong staged row.
+
+Looking for a run that could catch mutant 10, we found that no run noticed
+the clamp on the configuration-needed level held open. The ``isolation`` run
+now reads ``STATUS`` and all seven counters three times while VDD_CMP is off,
+the last two after a ``CONFIG`` write that must wait in ``STATUS`` bit 1, and
+it fails on that fault. With that run, sign-off's bench, coverage and mutant
+checks drew the same mutants and gave the same verdicts as in so7-final,
+with lines covered at 100% and branches at 99.6% (run mu1-survivors).
+
 Deliberate test bugs
 --------------------
 
@@ -200,8 +247,9 @@ Case                                  Check              Planted bug and how it 
 ``reset_clamps_open_early.patch``     fourstate-reset    the clamps open on isolation alone, before the
                                                          core's reset has acted. ``in_ready`` and
                                                          ``rec_valid`` were unknown at 5 ns.
-``scan_enable_missing.py``            scan-shift         one flop of the placed netlist has ``SE`` tied low.
-                                                         Chain 6 gave X from its 775th cycle on.
+``scan_enable_missing.py``            scan-shift         one flop of the stitched netlist has ``SE`` tied
+                                                         low. On the routed netlist of run so7-final chain
+                                                         6 gave X from cycle 717 on.
 ``scan_clamps_open.py``               fourstate-reset    the scan output clamps of the stitched netlist have
                                                          their enable tied high. On the routed netlist
                                                          ``scan_out`` was unknown while clamped from 2 ns.
@@ -253,9 +301,9 @@ data cones were taken for always-on logic and moved into the band's first
 row. The flow now keeps every clamp untouched through the repairs (run
 rt3-clamps-kept), and both checks pass. ``make checks-faults`` rejected all
 eight deliberate test bugs on a copy of that design with the two clamps
-restored; it has not run on the so7-final design.
+restored.
 
 check-upf came after that run. On the so7-final DEF it passes with 305
-crossings in seven isolation strategies and all 305 clamp cells named, and
-the two UPF cases of ``make checks-faults`` were rejected with the synthesized
-netlist of the same run. The other cases were not run again then.
+crossings in seven isolation strategies and all 305 clamp cells named. On the
+so7-final design ``make checks-faults`` rejected all twelve cases above, each
+for its planted reason (run checks-faults-so7).

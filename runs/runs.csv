@@ -23,3 +23,5 @@ so7-final,2026-12-20,6f36b0a,signoff,0.047,0.000,0.001,,0,27371,76995,make signo
 ir1-band-straps,2026-12-20,2c9b4de,floorplan,,,,,,,,drop at the floorplan by the router's analysis (estimate) with the strip's alternate VDD straps on M7 and M8 run the whole width: VDD 1.69% to 1.23%, VDD_CMP 1.43% to 1.57%, VSS 1.14% unchanged; not committed to the flow, sign-off not run
 rt5-final-stages,2026-12-20,6f36b0a,route,-0.011,-0.012,0.004,6424 tracks over adjusted capacity on 6271 edges; all with free tracks,92,27371,84821,flow's reports of the so7-final layout: 1533 hold buffers (33 at SRAM inputs) and 379 port hold buffers; SRAM clocks 27 to 56 ps early; registers within 7.1 ps of the mean after the tree; SLVT 6.5%; router markers all M8 supply spacing
 ft1-final-timing,2026-12-20,48186d6,final,0.035,0.000,-0.008,,,,,flow's final timing of the so7-final layout per mode and corner in sessions of their own; worst setup and hold of every mode and corner 5 to 13 ps below sign-off's (29 ps on the shift crossing path); wbus_out[287] +35.3 ps against +47.2; write bus input hold -8.1 ps at SS where sign-off reads +1.4
+mu1-survivors,2026-12-20,5f9c32e,signoff,,,,,,,,sign-off's bench coverage and mutants only; same 50 mutants and verdicts as so7-final (28 of 30 and 20 of 20 caught); survivors 10 and 24 change no port and stay; 10 is caught by fourstate-cmp-off; isolation run now reads STATUS and every counter with VDD_CMP off
+checks-faults-so7,2026-12-20,5f9c32e,checks,,,,,,,,make checks-faults on the so7-final design of 6f36b0a: 12 of 12 deliberate test bugs rejected by their checks with none fixed; new case clamp_counter_open for mutant 10
