@@ -77,6 +77,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Slew and load: drivers of nets over the limits of the constraints, or
+# within 5% of them, sized or buffered. The slow corner's slews are the
+# longest, and sign-off read one hold buffer's input 18 ps over at SS.
+repair_design -slew_margin 5 -cap_margin 5
+
 # Setup: cells on the late paths sized or swapped to a faster threshold.
 # No buffers and no clock tree changes, so the routed wires keep their
 # topology. The session times the functional mode at the slow corner.
