@@ -81,10 +81,9 @@ from its site to an observation point.
 
 Step 5 runs in four forked workers, each on a quarter of the faults, with
 the budget of each SAT call at 1,000 conflicts and two million propagations.
-A call that runs out ends as
-aborted. The workers' patterns are simulated once more in the main process,
-which also checks that no pattern detects a fault that a worker proved
-untestable. When the time limit is reached, the faults not yet tried stay
+A call that runs out ends as aborted. The workers' patterns are simulated
+once more in the main process, which also checks that no pattern detects a
+fault that a worker proved untestable. When the time limit is reached, the faults not yet tried stay
 undetected.
 
 Fault classes
