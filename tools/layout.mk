@@ -28,7 +28,7 @@ ECO_INPUTS := flow/eco.tcl flow/timing_load.tcl flow/final_timing.tcl
 FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl flow/timing_load.tcl flow/final_timing.tcl
 GDS_INPUTS := flow/picture.tcl
 
-.PHONY: cts route eco final gds views signoff
+.PHONY: cts route eco final gds views views-update signoff
 
 # Clock tree with its repair
 CTS_COMMANDS = rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
@@ -94,20 +94,81 @@ GDS_COMMANDS = $(LAYOUT_ORFS) do-gds && \
 gds: final
 	$(call flow_stage,gds,final,$(LAYOUT_COMMON) $(GDS_INPUTS),$(GDS_COMMANDS))
 
-# Hand-off views: LEF abstract and a Liberty model for each corner, each
-# corner in a session of its own, from constraints without driving cells
+# Hand-off views from the routed layout: the flow's results, or the folder
+# given in VIEWS_LAYOUT, which then builds no layout stage first. Each view
+# comes from a session of its own. laypnr writes the layout's own views and
+# the timing models from the database. OpenROAD writes the standalone SDCs
+# from the DEF and reads them back, since sign-off's helper picks its
+# reference pins with OpenSTA's inner commands there, as sign-off does.
+VIEWS_LAYOUT ?=
+VIEWS_SOURCE := $(if $(VIEWS_LAYOUT),$(VIEWS_LAYOUT),$(FLOW_RESULTS))
 VIEWS_DIR := $(BUILD)/views
-VIEWS_COMMANDS = mkdir -p $(VIEWS_DIR) && \
-  grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_views.sdc && \
-  for corner in slow fast; do \
-    $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-      CORNERS=$$corner MCG_VIEW_CORNER=$$corner MCG_VIEWS_DIR=$(abspath $(VIEWS_DIR)) || exit 1; \
-  done && \
-  cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef \
-     $(FLOW_RESULTS)/6_views.sdc constraints/mcg.upf flow/bumps.csv $(VIEWS_DIR)/
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_THREADS ?= 4
+VIEWS_MODES := func cmp_off shift
+VIEWS_CORNERS := SS:ss_0p63v_100c TT:tt_0p70v_25c FF:ff_0p77v_0c
+VIEWS_SMALL := mcg.lef mcg_ss_0p63v_100c.lib mcg_tt_0p70v_25c.lib mcg_ff_0p77v_0c.lib \
+  mcg_func.sdc mcg_cmp_off.sdc mcg_shift.sdc mcg.upf mcg_pin_order.csv mcg_bumps.csv \
+  $(if $(wildcard flow/scan_chain_file.tcl),mcg_scan_chains.csv)
+VIEWS_LARGE := mcg.gds mcg.def mcg.v mcg_pg.v mcg_lvs.v \
+  mcg_ss_0p63v_100c.spef mcg_tt_0p70v_25c.spef mcg_ff_0p77v_0c.spef
 
-views: gds
-	$(call flow_stage,views,gds,$(LAYOUT_COMMON) flow/views.tcl,$(VIEWS_COMMANDS))
+VIEWS_INPUTS := flow/views_layout.tcl flow/views_sdc.tcl flow/views_model.tcl \
+  flow/views_liberty.py flow/check_lef.py flow/check_gds.py flow/scan_chain_file.tcl \
+  constraints/mcg.sdc constraints/mcg.upf flow/bumps.csv /opt/signoff/sdc.tcl \
+  $(if $(VIEWS_LAYOUT),$(addprefix $(VIEWS_LAYOUT)/6_final.,odb def gds v spef))
+
+# One session of the layout tool: $(1) script, $(2) log name, $(3) settings.
+# Its output goes to the log alone, and a failure prints the log's end.
+views_session = $(LAYOUT_ORFS) run NUM_CORES=$(VIEWS_THREADS) \
+  RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2) \
+  MCG_VIEWS_LAYOUT=$(abspath $(VIEWS_SOURCE)) MCG_VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+  MCG_VIEWS_WORK=$(abspath $(VIEWS_WORK)) MCG_VIEWS_CONSTRAINTS=$(CURDIR)/constraints/mcg.sdc \
+  $(3) > /dev/null || { tail -n 20 $(FLOW_LOGS)/$(2).log; exit 1; }
+
+VIEWS_COMMANDS = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK) && \
+  $(call views_session,views_layout.tcl,6_views_layout) && \
+  python3 flow/check_lef.py $(VIEWS_DIR)/mcg.lef $(VIEWS_SOURCE)/6_final.def \
+    $(VIEWS_DIR)/mcg_pin_order.csv flow/bumps.csv && \
+  for mode in model $(VIEWS_MODES); do \
+    dir=$$([ $$mode = model ] && echo $(abspath $(VIEWS_WORK)) || echo $(abspath $(VIEWS_DIR))); \
+    $(call views_session,views_sdc.tcl,6_views_sdc_$$mode,OPENROAD_EXE=$(OPENROAD) \
+      MCG_VIEWS_STEP=write MCG_VIEWS_MODE=$$mode MCG_VIEWS_SDC=$$dir/mcg_$$mode.sdc \
+      MCG_VIEWS_PATHS=$(abspath $(VIEWS_WORK))/paths_$$mode.txt); \
+  done && \
+  for mode in $(VIEWS_MODES); do \
+    $(call views_session,views_sdc.tcl,6_views_sdc_check_$$mode,OPENROAD_EXE=$(OPENROAD) \
+      MCG_VIEWS_STEP=check MCG_VIEWS_MODE=$$mode MCG_VIEWS_SDC=$(abspath $(VIEWS_DIR))/mcg_$$mode.sdc \
+      MCG_VIEWS_PATHS=$(abspath $(VIEWS_WORK))/paths_$$mode.txt); \
+    grep "reads back" $(FLOW_LOGS)/6_views_sdc_check_$$mode.log; \
+  done && \
+  for view in $(VIEWS_CORNERS); do \
+    corner=$$(echo $$view | cut -d: -f1); name=$$(echo $$view | cut -d: -f2); \
+    $(call views_session,views_model.tcl,6_views_model_$$corner,MCG_VIEWS_CORNER=$$corner); \
+    python3 flow/views_liberty.py $(VIEWS_WORK)/mcg_$$corner.lib $(VIEWS_WORK)/port_supply.tsv \
+      $(VIEWS_DIR)/mcg_$$name.lib --library mcg_$$name --corner "$$corner ($$name)" || exit 1; \
+  done && \
+  cp $(VIEWS_SOURCE)/6_final.gds $(VIEWS_DIR)/mcg.gds && \
+  cp $(VIEWS_SOURCE)/6_final.def $(VIEWS_DIR)/mcg.def && \
+  cp $(VIEWS_SOURCE)/6_final.v $(VIEWS_DIR)/mcg.v && \
+  cp $(VIEWS_SOURCE)/6_final.spef $(VIEWS_DIR)/mcg_ss_0p63v_100c.spef && \
+  ln $(VIEWS_DIR)/mcg_ss_0p63v_100c.spef $(VIEWS_DIR)/mcg_tt_0p70v_25c.spef && \
+  ln $(VIEWS_DIR)/mcg_ss_0p63v_100c.spef $(VIEWS_DIR)/mcg_ff_0p77v_0c.spef && \
+  python3 flow/check_gds.py $(VIEWS_DIR)/mcg.gds $(VIEWS_DIR)/mcg.def --empty 'fakeram*' && \
+  { echo "\# Generated by make views as a copy of constraints/mcg.upf. Do not edit."; cat constraints/mcg.upf; } > $(VIEWS_DIR)/mcg.upf && \
+  { echo "\# Generated by make views as a copy of flow/bumps.csv. Do not edit."; cat flow/bumps.csv; } > $(VIEWS_DIR)/mcg_bumps.csv && \
+  ( cd $(VIEWS_DIR) && for file in $(VIEWS_LARGE); do \
+      printf "%s  %s  %s\n" $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+    done > MANIFEST )
+
+views: $(if $(VIEWS_LAYOUT),,gds)
+	$(call flow_stage,views,gds,$(LAYOUT_COMMON) $(VIEWS_INPUTS),$(VIEWS_COMMANDS))
+	@echo "views: $(VIEWS_DIR)/MANIFEST" && cat $(VIEWS_DIR)/MANIFEST
+
+# The small views into views/, for commit after a layout changes
+views-update: views
+	mkdir -p views
+	cd $(VIEWS_DIR) && cp $(VIEWS_SMALL) $(CURDIR)/views/
 
 # Sign-off of every level, then the project's own checks. Both run even when
 # the first fails, and the target fails when either does. SIGNOFF_FLAGS adds
