@@ -262,10 +262,91 @@ Known limits
 * The block gives no indication that VDD_CMP has settled. The chip must time
   the power-up from its switch array.
 
-Hand-off views
---------------
+Views
+-----
 
-The hand-off holds the GDS, the LEF abstract, a Liberty timing model for each
-corner, the UPF, the bump map and the pin order. They are built by the
-Makefile from the routed database; see the README for the targets and for
-what is signed off.
+We build the views for the chip from the routed layout with ``make views``.
+The small ones are committed in ``views/`` and the large ones stay in
+``build/views``, where ``MANIFEST`` gives each file's size and SHA-256 for the
+release record. The committed views were built from run so7-final (commit
+6f36b0a). They will be built again from the final layout, and sign-off then
+holds the committed copies to the rebuilt ones.
+
+===============================  =================  ====================================================
+View                             Corner or mode     Holds
+===============================  =================  ====================================================
+``views/mcg.lef``                any                size, signal pins along each edge in pin order, VDD,
+                                                    VDD_CMP and VSS pins on M9 under their bumps,
+                                                    obstructions on M1 to M9
+``views/mcg_ss_0p63v_100c.lib``  SS, 0.63 V, 100 C  setup and hold of each input and clock to output of
+                                                    each output, against ``clk_core`` or ``clk_ring``,
+                                                    pin capacitance, each pin's related supply
+``views/mcg_tt_0p70v_25c.lib``   TT, 0.7 V, 25 C    as SS
+``views/mcg_ff_0p77v_0c.lib``    FF, 0.77 V, 0 C    as SS
+``views/mcg_func.sdc``           func               the block's constraints, numbers only
+``views/mcg_cmp_off.sdc``        cmp_off            as func, with VDD_CMP off
+``views/mcg_shift.sdc``          shift              as func, for scan shift at 10 ns
+``views/mcg.upf``                any                the power intent, a copy of the UPF
+``views/mcg_pin_order.csv``      any                signal pins along each edge, with layer and centre
+``views/mcg_bumps.csv``          any                bump sites, nets and pad size
+``build/views/mcg.gds``          any                the layout, merged with the cells' GDS
+``build/views/mcg.def``          any                the routed layout
+``build/views/mcg.v``            any                the logical netlist
+``build/views/mcg_pg.v``         any                the logical netlist with supply connections
+``build/views/mcg_lvs.v``        any                as ``mcg_pg.v``, with taps, fill and decap, for the
+                                                    chip's LVS
+``build/views/mcg_*.spef``       SS, TT, FF         parasitics of every signal net
+===============================  =================  ====================================================
+
+The abstract obstructs M1 to M7 over the whole block, because the block is
+routed throughout. On M8 and M9 it obstructs only the block's straps, so the
+chip's grid can pass between them, and the supply pins are the pieces of the
+M9 straps under each bump's pad, one port per bump. It has no antenna figures.
+Every input has a buffer at its pin and every output a driver, so the chip's
+router meets a cell of the kit at each pin.
+
+The three Liberty models come from the same constraints as the layout, the
+func mode with ``scan_en`` free, without the driving cells, since a model
+counts a clock port's driver into every arc. Each corner is written in a
+session of its own. The setup and hold checks include the block's own 5%
+derate on the paths inside it, while the delay arcs (clock to output, clock
+tree) have none, so the chip derates them as it does any cell's. Clock
+uncertainty is left to the chip. ``scan_en`` is timed at the functional
+clock in these models, which gives it a setup time of about 0.7 ns at SS.
+That is fine, because ``scan_en`` is held still in functional operation and
+shifts at 10 ns. The related
+supply is the supply of the cells at the pin. It is VDD for most pins, and
+VDD_CMP for ``in_data``, ``rec_ready`` and the scan inputs of the chains in
+VDD_CMP (78 inputs), which load switched logic directly. These inputs need no
+isolation, but the chip may not count on their load while VDD_CMP is off.
+
+ASAP7 has one set of extraction rules, so there is one extraction. The SPEF
+files of the three corners are the same file, and the TT model uses it too.
+
+The kit has LEF and Liberty views of the SRAMs but no layout. The GDS
+therefore holds the 14 SRAM instances as empty cells named ``fakeram_256x64``
+and ``fakeram7_64x256``, which the chip replaces with the memories' layout.
+
+The SDC files stand alone: every figure of the project's constraints is
+written out, with no sourced file and no variable. Port budgets count from a
+register inside the block that sits at the mean clock arrival
+(``-reference_pin``), so these files time the block itself, flat or alone,
+and are not the chip's constraints at the block's pins. The crossings between
+``clk_core`` and ``clk_ring`` list every register, which makes each file about
+4 MB.
+
+``make views`` checks what it writes, and fails on any miss:
+
+* the abstract against the layout's DEF, the pin order and the bump map: size,
+  every pin with its shapes and layer, order along each edge, supply pins under
+  bumps of their own net, and obstruction layers;
+* the GDS against the DEF: one top cell on the die, every instance of the DEF,
+  and a layout in every cell but the two SRAMs;
+* each SDC read back in a fresh timing session, with no message and the same
+  slack on the worst paths of each corner and on one path at each interface;
+* each Liberty pin against the layout's ports, with one supply and a timing
+  arc each.
+
+The scan chain file ``views/mcg_scan_chains.csv`` comes from
+``flow/scan_chain_file.tcl``, which ``make views`` runs on the routed database
+when the script is in the tree.
