@@ -409,12 +409,24 @@ and stage 2 at two thirds, so each of the three segments of the bus is about
 ``in_ready`` clamp to the west and the record clamps to the east.
 
 Data flows west to east below the band. The six table banks stand in two
-abutted columns of three (x 31 um and 87 um), pins facing each other across
-the arbiter and crossbar between them. The eight history macros form a 2 x 2
+columns of three (x 29 um and 83 um), pins facing each other across the
+arbiter and crossbar between them. The eight history macros form a 2 x 2
 array of lanes, each lane's even and odd macros facing each other across the
 lane's aligner. Rank and the output FIFO sit at the east edge under the
 record clamps. Macro pins are all on one edge (M4), so orientation sets the
 side they face.
+
+Each aligner channel is 32.3 um wide and the gap between the two lane rows
+36.5 um. A lane's muxes take 512 bits from its macros' pins and the 1,024
+bits of the window's line words, which reach all four lanes from the middle
+of the die. Left free, the placer put a third of the west lanes' muxes east
+of their odd macros, where their read data crossed the macros on M6, the only
+free horizontal layer over them. So each lane's logic, from its macros to its
+last register, is kept in a region over its channel, and the table banks'
+logic in the arbiter channel. A soft blockage in the middle of the gap keeps
+the first placement out of it, so that the line words find tracks there. The
+global route then overflowed by 562 tracks instead of 3,220 on a trial at
+six threads (the runs table gives the figures of each run).
 
 ========  ==============================================================
 Edge      Pins
@@ -431,9 +443,11 @@ Power grid and bumps
 
 Each supply has M1 and M2 rails in its own rows (VDD in the band, VDD_CMP
 below it) and M5 and M6 straps, over the macros too. Above that, VDD_CMP and
-VSS alternate every 3 um on M7 (0.544 um wide), M8 and M9 (2 um). VDD gets
-M7 and M8 over the band and M9 over its two pads, so its upper straps stay in
-the north strip. VSS is one net in metal across both domains.
+VSS alternate every 3 um on M7 (0.544 um wide), M8 and M9 (1.92 um, which
+keeps wide straps the technology's 1 um apart once they snap to the 0.08 um
+tracks). VDD gets M7 and M8 over the band, every other power strap of M7 and
+M8 in the north strip over the whole width, and M9 over its two pads, so its
+upper straps stay in the north strip. VSS is one net in metal across both domains.
 
 The bumps are a 50 um array centred on the die, 18 sites in three rows of
 six (flow/bumps.csv, written by flow/bumps.py). Every other site is VSS. VDD
