@@ -451,13 +451,14 @@ upper straps stay in the north strip. VSS is one net in metal across both domain
 
 The bumps are a 50 um array centred on the die, 18 sites in three rows of
 six (flow/bumps.csv, written by flow/bumps.py). Every other site is VSS. VDD
-takes the two outer power sites of the north row, at x 90 and 290 um over the
-band, and VDD_CMP the
-other seven, one of them in the north row. The drop analysis feeds each net
-on its M9 straps under its bumps' 16 um pads. On the placed trial the
-router's analysis read 1.51% on VDD, 1.08% on VDD_CMP and 0.91% on VSS at
-the estimated peak (run pl6), within the 2.4% that the specification's limit
-sets at the measured peak.
+takes the three power sites of the north row, at x 90, 190 and 290 um over
+the band, and VDD_CMP the other six in the two rows below. With VDD on the
+two outer sites alone, sign-off read 2.40% of drop on VDD in the band's
+middle (clock leaf buffers at x 221 um, 69 um from the nearer VDD bump), and
+with the middle site on VDD as well, 1.82% (VDD_CMP 1.73%, its worst in the
+west, unchanged by the site it lost). The drop analysis feeds each net on its
+M9 straps under its bumps' 16 um pads, within the 2.4% that the
+specification's limit sets at the measured peak.
 
 RTL freeze
 ----------
