@@ -134,7 +134,7 @@ Ports                                   Dir   Clock         Budget  In shift
 ======================================  ====  ============  ======  ========
 
 Here ``k`` is any chain but 2. In the shift mode both clocks run at 10 ns.
-The pins and their order along each edge are in ``doc/pin_order.csv``.
+The pins and their order along each edge are in ``views/mcg_pin_order.csv``.
 
 Write bus
 ---------

@@ -436,7 +436,7 @@ east      ``wbus_out`` at the heights of ``wbus_in``, then ``rec_*``
 north     ``scan_*``, ``cmp_*``, ``clk_*`` and ``ring_*`` on M5
 ========  ==============================================================
 
-The pin order is in doc/pin_order.csv.
+The pin order is in views/mcg_pin_order.csv, which the hand-off views write from the layout.
 
 Power grid and bumps
 --------------------
