@@ -20,4 +20,9 @@ set arguments {}
 foreach option $options {
     lappend arguments -display_option $option
 }
-save_image -resolution 0.25 {*}$arguments $::env(PICTURE_PNG)
+# Microns a pixel; the documents take a coarser one
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$arguments $::env(PICTURE_PNG)
