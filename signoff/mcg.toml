@@ -86,3 +86,24 @@ scheme = "qualified"
 from = ["u_snapshot.snapshot"]
 to = ["u_ring.u_status_refresher.counters"]
 reason = "the snapshot is held still while ack is high, and the ring copy loads when its synchronized ack rises"
+
+# Hand-off views: the committed ones equal those that make views rebuilds
+[[rebuilt]]
+committed = "views/mcg.lef"
+built = "build/views/mcg.lef"
+
+[[rebuilt]]
+committed = "views/mcg_*.lib"
+built = "build/views/mcg_*.lib"
+
+[[rebuilt]]
+committed = "views/mcg_*.sdc"
+built = "build/views/mcg_*.sdc"
+
+[[rebuilt]]
+committed = "views/mcg.upf"
+built = "build/views/mcg.upf"
+
+[[rebuilt]]
+committed = "views/mcg_*.csv"
+built = "build/views/mcg_*.csv"
