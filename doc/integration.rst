@@ -3,9 +3,9 @@ Integration notes
 
 Marocain-MCG sits in the slot between the block buffer (west) and the
 sequence encoder (east), under the chip's power switch array for VDD_CMP. It
-is delivered as a hard macro. Figures come from run so7-final (commit
-``6f36b0a``) unless a row says otherwise, and the final layout will change
-them. ``make integration`` measures them again from ``build/flow`` and
+is delivered as a hard macro. Figures come from run so8-closure (commit
+``a326fe4``), the layout of record, unless a row says otherwise. ``make
+integration`` measures them again from ``build/flow`` and
 ``build/signoff/mcg`` into ``build/integration``.
 
 Supplies
@@ -156,34 +156,56 @@ ports driven by ``BUFx2_ASAP7_75t_R`` and the constraints' 5% derates left
 out, so that the chip can add its own variation. The SRAM clock pins join the
 tree early on purpose, to cover the hold of their inputs, so they have rows
 of their own. ``flow/clock_report.tcl`` wrote these figures from run
-so7-final, one corner a session.
+so8-closure, one corner a session.
 
 ===========  ==================  =====  ===========  ===========  ===========
 Clock        Sinks               Count  Slow (ps)    Fast (ps)    Spread slow
                                         min to max   min to max   and fast
 ===========  ==================  =====  ===========  ===========  ===========
-clk_core     VDD flops           1,287  385 to 391   218 to 223   6 / 5 ps
-clk_core     VDD_CMP flops       9,330  359 to 391   203 to 223   32 / 19 ps
-clk_core     VDD_CMP SRAMs       14     289 to 329   168 to 190   40 / 22 ps
-clk_ring     VDD flops           303    143 to 147   80 to 83     4 / 4 ps
+clk_core     VDD flops           1,287  413 to 434   235 to 245   21 / 10 ps
+clk_core     VDD_CMP flops       9,330  380 to 473   209 to 289   93 / 80 ps
+clk_core     VDD_CMP SRAMs       14     336 to 398   205 to 237   62 / 32 ps
+clk_ring     VDD flops           303    164 to 170   91 to 97     6 / 6 ps
 ===========  ==================  =====  ===========  ===========  ===========
 
-The mean insertion delay of ``clk_core`` is 372 ps at the slow corner and
-212 ps at the fast one, and that of ``clk_ring`` 145 ps and 82 ps. Sign-off,
+The mean insertion delay of ``clk_core`` is 409 ps at the slow corner and
+240 ps at the fast one, and that of ``clk_ring`` 167 ps and 94 ps. Sign-off,
 with its derates and its own extraction, put the mean arrival at the port
-registers at 363 ps (slow) and 208 ps (fast) for ``clk_core``, and at 143 ps
-and 81 ps for ``clk_ring``. Its port-skew check read 18 ps over the 2,281
-port registers of ``clk_core`` and 2 ps over the 297 of ``clk_ring`` at the
-slow corner. ``clk_core`` reaches the VDD_CMP flops through the root clock
-gate in ``u_power``, so with VDD_CMP off only the VDD flops are clocked.
+registers at 401 ps (slow) and 237 ps (fast) for ``clk_core``, and at 165 ps
+and 93 ps for ``clk_ring``. ``clk_core`` reaches the VDD_CMP flops through
+the root clock gate in ``u_power``, so with VDD_CMP off only the VDD flops
+are clocked.
+
+The spread of the VDD_CMP flops grew from 32 ps in run so7-final to 93 ps.
+The late sinks are the table banks' registers, which the floorplan now holds
+in the arbiter channel. The tree reaches them at up to 473 ps, and bank 3's
+registers at 449 ps on average, against 408 ps for all VDD_CMP flops.
+This fails sign-off's clock check in run so8-closure, on port skew in the
+func mode and on clock slew in the func and shift modes:
+
+=====================  ======  ===========  ==========================================
+Item                   Corner  Measured     Where
+=====================  ======  ===========  ==========================================
+port skew, clk_core    SS      63.8 ps      1 of 2,286 port registers over 50 ps,
+                                            ``g_bank[5].u_bank.bucket[2][13]``
+port skew, clk_core    TT      54.3 ps      the same register
+port skew, clk_core    FF      49.3 ps      none over
+port skew, clk_ring    SS      3.4 ps       none of 298 over 200 ps
+clock slew             TT      75.2 ps      728 of 10,920 clock pins over 60 ps,
+                                            worst ``g_bank[5].u_bank.bucket[0][33]``
+=====================  ======  ===========  ==========================================
+
+The register over the skew limit is the last flop of scan chain 8, so it
+counts as the port register of ``scan_out[8]``. Both misses stand open.
 
 Bumps
 -----
 
 The bumps lie on a 50 um array, centred on the 330 x 165 um outline, each
 with a 16 um pad (``flow/bumps.csv``, with the die's lower left corner at 0,
-0). Alternate sites are VSS. VDD has the outer two power sites of the north
-row, over the always-on band, and VDD_CMP the other seven.
+0). Alternate sites are VSS. VDD has the three power sites of the north row,
+over the always-on band, and VDD_CMP the six power sites of the two rows
+below.
 
 The current of each bump is the one of sign-off's static drop analysis, at
 the power of the bench's workload, which is the specification's peak. The
@@ -196,27 +218,30 @@ net carry the analysis's total to 1%.
 =====  =====  =====  ========  ============
 Bump   x um   y um   Net       Current (mA)
 =====  =====  =====  ========  ============
-B00    40     32.5   VSS       13.74
-B01    90     32.5   VDD_CMP   19.48
-B02    140    32.5   VSS       18.15
-B03    190    32.5   VDD_CMP   18.19
-B04    240    32.5   VSS       18.80
-B05    290    32.5   VDD_CMP   18.37
-B10    40     82.5   VDD_CMP   22.91
-B11    90     82.5   VSS       17.26
-B12    140    82.5   VDD_CMP   21.23
-B13    190    82.5   VSS       17.55
-B14    240    82.5   VDD_CMP   20.97
-B15    290    82.5   VSS       18.65
-B20    40     132.5  VSS       13.31
-B21    90     132.5  VDD       8.44
-B22    140    132.5  VSS       15.00
-B23    190    132.5  VDD_CMP   11.40
-B24    240    132.5  VSS       13.83
-B25    290    132.5  VDD       5.31
+B00    40     32.5   VSS       17.52
+B01    90     32.5   VDD_CMP   20.89
+B02    140    32.5   VSS       16.25
+B03    190    32.5   VDD_CMP   17.91
+B04    240    32.5   VSS       17.98
+B05    290    32.5   VDD_CMP   18.86
+B10    40     82.5   VDD_CMP   28.69
+B11    90     82.5   VSS       17.41
+B12    140    82.5   VDD_CMP   23.09
+B13    190    82.5   VSS       13.74
+B14    240    82.5   VDD_CMP   24.22
+B15    290    82.5   VSS       17.50
+B20    40     132.5  VSS       16.06
+B21    90     132.5  VDD       6.15
+B22    140    132.5  VSS       15.16
+B23    190    132.5  VDD       4.89
+B24    240    132.5  VSS       16.36
+B25    290    132.5  VDD       2.97
 =====  =====  =====  ========  ============
 
-The nets carry 13.74 mA (VDD), 132.56 mA (VDD_CMP) and 146.30 mA (VSS).
+The nets carry 14.01 mA (VDD), 133.66 mA (VDD_CMP) and 147.98 mA (VSS).
+B10 carries the most, 28.69 mA, and B21 carries 44% of VDD's current, since
+the write bus enters at the west edge. With two VDD bumps in run so7-final,
+B21 carried 8.44 mA.
 
 Power
 -----
@@ -224,12 +249,12 @@ Power
 ==================================  =========  ==========  ======================
 Case                                VDD        VDD_CMP     Source
 ==================================  =========  ==========  ======================
-workload, func mode                 9.62 mW    92.8 mW     sign-off, so7-final
-VDD_CMP off, write bus as in the    9.85 mW    0           our own estimate,
-workload                                                   so7-final
+workload, func mode                 9.81 mW    93.6 mW     sign-off, so8-closure
+VDD_CMP off, write bus as in the    10.00 mW   0           our own estimate,
+workload                                                   so8-closure
 ==================================  =========  ==========  ======================
 
-At the workload sign-off's power check gives 102.4 mW in all at the typical
+At the workload sign-off's power check gives 103.4 mW in all at the typical
 corner, without a split by supply. The split comes from its static drop
 analysis, which gives each net's share of the same power. Both figures are
 estimates, because the SRAM views are typical only and their power is
@@ -242,8 +267,8 @@ power of the cells whose supply pin is on VDD. For the cmp_off case it keeps
 the workload's activity on the write bus, the ring node, their repeaters and
 the clock tree up to the root gate, and holds every other pin still, since
 the clamps, snapshots and power registers don't move with the core off. The
-same session gives 9.96 mW for VDD at the workload, against sign-off's 9.62
-mW. The write bus takes nearly all of it, so with the bus idle VDD would draw
+same session gives 10.12 mW for VDD at the workload, against sign-off's
+9.81 mW. The write bus takes nearly all of it, so with the bus idle VDD would draw
 far less, which we have not measured.
 
 Known limits
@@ -251,11 +276,13 @@ Known limits
 
 * The SRAM views are typical only, so power, static drop and every timing
   path through an SRAM are estimates.
-* Sign-off's DRC deck ran on 113 of the die's 561 windows in run so7-final,
+* Sign-off's DRC deck ran on 113 of the die's 561 windows in run so8-closure,
   as it does by default. The rest of the die was not checked by it.
-* The static drop on VDD was 2.64% in run so7-final, against the
-  specification's 2.4%, and stands in the pending list. VDD_CMP (1.14%) and
-  VSS (1.01%) were within it.
+* Sign-off's clock check failed in run so8-closure, on the port skew of
+  ``clk_core`` at the slow and typical corners and on clock slew at the
+  typical corner, both at the table banks' registers (see Clocks). Every
+  other check passed, the static drop included (VDD 1.80%, VDD_CMP 1.73%,
+  VSS 1.67%).
 * The UPF follows the RTL's hierarchy, and the layout's netlist is flat. The
   scan chains cross into the always-on domain only once they are stitched in
   the layout, so the UPF names the scan clamps' data pins as their crossing.
