@@ -16,7 +16,8 @@ Chains 0 and 1 hold the always-on ``clk_core`` flops (write bus, power
 control and status snapshots), chain 2 the ring node on ``clk_ring``, and
 chains 3 to 15 the flops on VDD_CMP. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, and chains 3 to 15 leave through their clamps. The table is
-run so7-final's (commit ``6f36b0a``).
+run so8-closure's (commit ``a326fe4``), from the scan chain file. The new
+floorplan left every length and inversion as it was in run so7-final.
 
 =====  ============  ========  ======  =========
 Chain  Clock         Domain    Length  Inverting
@@ -91,23 +92,33 @@ Shift timing
 ------------
 
 Sign-off times the shift mode with both clocks at 10 ns and 4.0 ns outside
-the block on every data port, at each corner. In run so7-final every item
-passed:
+the block on every data port, at each corner. In run so8-closure every
+setup and hold item passed:
 
 ======  ============  ===========
 Corner  Setup slack   Hold slack
 ======  ============  ===========
-SS      +440.6 ps     +1.4 ps
-TT      +642.2 ps     +5.3 ps
-FF      +750.6 ps     +5.2 ps
+SS      +461.8 ps     +25.4 ps
+TT      +625.6 ps     +18.9 ps
+FF      +716.9 ps     +5.2 ps
 ======  ============  ===========
 
-The worst setup path is the configuration's crossing from the ring node into
-the core (``u_ring.u_config_sender.data[10]`` to
-``u_core.u_config.pending_config[10]``), which keeps its 1.0 ns bound in every
-mode. The worst hold path is a write-bus input into its first stage. The
-scan shift simulation (Checks beyond sign-off, Scan shift) passed 256 random
-bits through every chain of the same layout.
+The worst setup path is a crossing from the isolation register into the ring
+node (``u_power.iso_register`` to
+``u_ring.u_config_sender.u_ack_sync.stage1``), which keeps its 1.0 ns bound
+in every mode. The worst hold paths are a write-bus input into its first
+stage at SS, a hash register into a window flop's scan input at TT, and the
+write data into lane 3's odd history macro at FF, which rests on the typical
+SRAM views and is an estimate.
+
+The shift mode's clock slew failed at the typical corner, 75.2 ps against
+60 ps on 728 of the 10,920 clock pins, nearly all of them registers of the
+table banks, most in banks 3 and 4. The tree is the same as in the func
+mode, which fails on the same pins (integration notes, Clocks). The port
+skew of ``clk_core``, 63.8 ps at SS, is within the shift mode's 500 ps.
+
+The scan shift simulation (Checks beyond sign-off, Scan shift) passed 256
+random bits through every chain of run so8-closure's routed netlist.
 
 ATPG
 ----
