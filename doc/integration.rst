@@ -192,7 +192,8 @@ port skew, clk_core    TT      54.3 ps      the same register
 port skew, clk_core    FF      49.3 ps      none over
 port skew, clk_ring    SS      3.4 ps       none of 298 over 200 ps
 clock slew             TT      75.2 ps      728 of 10,920 clock pins over 60 ps,
-                                            worst ``g_bank[5].u_bank.bucket[0][33]``
+                                            nearly all in the table banks, worst
+                                            ``g_bank[5].u_bank.bucket[0][33]``
 =====================  ======  ===========  ==========================================
 
 The register over the skew limit is the last flop of scan chain 8, so it
