@@ -236,12 +236,12 @@ macros of each lane row and in the gap between the rows, where horizontal
 wires over a macro have M6 alone. With the lane regions, the wider channels
 and the gap's blockage, the lanes now hold 59 tracks, along the pin edges of
 the inner macros. Of the 562 tracks left, 387 lie over the west bank column
-and along its pin edge (x 29 to 50 um), and 116 in the band beside the two write-bus register
-arrays (x 90 to 110 um and 200 to 240 um), where all 528 bus bits enter an
-array through the band's 10.3 um of height. The worst tile holds 30 tracks,
-at x 235 um, y 160 um, in the band. Nearly all of the overflow is horizontal
-(552 tracks). The detailed router finished with no violation, and so did
-the ECO stage's route of the nets it changed.
+and along its pin edge (x 29 to 50 um), and 116 in the band beside the two
+write-bus register arrays (x 90 to 110 um and 200 to 240 um), where all 528
+bus bits enter an array through the band's 10.3 um of height. The worst tile
+holds 30 tracks, at x 235 um, y 160 um, in the band. Nearly all of the
+overflow is horizontal (552 tracks). The detailed router finished with no
+violation, and so did the ECO stage's route of the nets it changed.
 
 **Worst paths.** The paths are listed at the slow corner in the func mode,
 on the routed database with sign-off's parasitics of the slow corner. The
@@ -264,22 +264,22 @@ aligner    751          11               +73.4 ps, ``u_verify.p9_window[18]`` to
 
 The arbiter's worst path runs from a staged insert's row (``join_row``)
 through the compare against the queue's rows and two full adders to the
-queue's entry count, as in run so7-final, now with three hold buffers and
-five repeaters on its way. The crossbar's worst path lost the most, from +55.1 ps in
-run so7-final. It runs from a queue row that bank 4 reads back, through a driver of
-28 loads, into a lookup's P3 base register. Its launch clock arrives at
-431.6 ps and its capture clock at 351.0 ps, so 81 ps of the cycle go to the
-clock tree, which reaches the table banks' registers late in this layout.
-The same lateness fails sign-off's clock check on bank 5's registers
-(integration notes, Clocks). Sign-off lists the same path at +34.6 ps as its
-second worst in the func mode, so the two analyses agree within 5 ps. The
-aligner's worst now carries the window's bytes (``p9_window``) to lane 2's
-compare through a chain of five repeaters. All three groups meet the clock
-by at least 29 ps, after the 30 ps of uncertainty and the 5% derate. Paths
-to and from the ports are left out here, because their budgets need
-sign-off's own setting of the port clocks, which this list doesn't load.
-Every path through an SRAM rests on the typical SRAM views and is an
-estimate.
+queue's entry count, as in run so7-final, now with three hold buffers and five
+repeaters on its way. The crossbar's worst path lost the most, from +55.1 ps
+in run so7-final. It runs from a queue row that bank 4 reads back, through a
+driver of 28 loads, into a lookup's P3 base register. Its launch clock arrives
+at 431.6 ps and its capture clock at 351.0 ps, so 81 ps of the cycle go to the
+clock tree, which reaches the table banks' registers late in this layout. The
+same lateness fails sign-off's clock check on bank 5's registers (integration
+notes, Clocks). Sign-off lists the same path at +34.6 ps as its second worst
+in the func mode, so the two analyses agree within 5 ps.
+
+The aligner's worst now carries the window's bytes (``p9_window``) to lane 2's
+compare through a chain of five repeaters. All three groups meet the clock by
+at least 29 ps, after the 30 ps of uncertainty and the 5% derate. Paths to and
+from the ports are left out here, because their budgets need sign-off's own
+setting of the port clocks, which this list doesn't load. Every path through
+an SRAM rests on the typical SRAM views and is an estimate.
 
 What was not checked
 --------------------
