@@ -296,9 +296,9 @@ Views
 We build the views for the chip from the routed layout with ``make views``.
 The small ones are committed in ``views/`` and the large ones stay in
 ``build/views``, where ``MANIFEST`` gives each file's size and SHA-256 for the
-release record. The committed views were built from run so7-final (commit
-6f36b0a). They will be built again from the final layout, and sign-off then
-holds the committed copies to the rebuilt ones.
+release record. The committed views were built from run so8-closure (commit
+a326fe4), and sign-off holds the committed copies to the ones that ``make
+views`` rebuilds.
 
 ===============================  =================  ====================================================
 View                             Corner or mode     Holds
