@@ -80,5 +80,5 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Lane and table bank logic beside their macros
+# Lane logic beside its macros
 source $::env(MCG_FLOW)/lanes.tcl
