@@ -422,11 +422,14 @@ bits of the window's line words, which reach all four lanes from the middle
 of the die. Left free, the placer put a third of the west lanes' muxes east
 of their odd macros, where their read data crossed the macros on M6, the only
 free horizontal layer over them. So each lane's logic, from its macros to its
-last register, is kept in a region over its channel, and the table banks'
-logic in the arbiter channel. A soft blockage in the middle of the gap keeps
-the first placement out of it, so that the line words find tracks there. The
-global route then overflowed by 562 tracks instead of 3,220 on a trial at
-six threads (the runs table gives the figures of each run).
+last register, is kept in a region over its channel. A soft blockage in the
+middle of the gap keeps the first placement out of it, so that the line words
+find tracks there. The global route then overflows by 2,211 tracks instead
+of 6,424, none of them in the lanes. Holding the table banks' logic in the
+arbiter channel as well took the overflow to 562 tracks, but filled 71% of
+the channel and left the clock tree's buffers outside it, and the bank
+registers saw 75 ps of clock slew against 60 (run so8-closure), so their
+logic stays free.
 
 ========  ==============================================================
 Edge      Pins
