@@ -25,3 +25,6 @@ rt5-final-stages,2026-12-20,6f36b0a,route,-0.011,-0.012,0.004,6424 tracks over a
 ft1-final-timing,2026-12-20,48186d6,final,0.035,0.000,-0.008,,,,,flow's final timing of the so7-final layout per mode and corner in sessions of their own; worst setup and hold of every mode and corner 5 to 13 ps below sign-off's (29 ps on the shift crossing path); wbus_out[287] +35.3 ps against +47.2; write bus input hold -8.1 ps at SS where sign-off reads +1.4
 mu1-survivors,2026-12-20,5f9c32e,signoff,,,,,,,,sign-off's bench coverage and mutants only; same 50 mutants and verdicts as so7-final (28 of 30 and 20 of 20 caught); survivors 10 and 24 change no port and stay; 10 is caught by fourstate-cmp-off; isolation run now reads STATUS and every counter with VDD_CMP off
 checks-faults-so7,2026-12-20,5f9c32e,checks,,,,,,,,make checks-faults on the so7-final design of 6f36b0a: 12 of 12 deliberate test bugs rejected by their checks with none fixed; new case clamp_counter_open for mutant 10
+fp2-lane-channels,2026-12-20,22c679a,route,,,,2211 tracks over adjusted capacity (so7-final 6424); 562 with the table bank region,0,,,trials to the global route of wider aligner channels; a taller gap between the lane rows with a soft blockage; lane regions; the table bank region cleared the bank column but failed the clock tree at sign-off; committed without it
+eco1-routed-repair,2026-12-20,1d9569e,eco,0.022,0.000,0.007,562,0,,,ECO on the routed layout took func setup at SS from -6 to +22 ps by the flow's timing (17 cells resized; 44 nets routed again); on a trial floorplan setup -17 to +23 ps and hold -2 to +7 ps
+so8-closure,2026-12-20,a326fe4,signoff,0.034,0.000,0.005,562,0,27554,78843,make signoff from a clean checkout; 27 checks pass; clocks fail (slew 75.2 ps at TT on 728 table bank registers against 60; port skew 63.8 ps at SS on one); drop VDD 1.80% VDD_CMP 1.73% VSS 1.67%; power 103.4 mW
