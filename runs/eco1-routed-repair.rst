@@ -21,8 +21,43 @@ ft1-final-timing). Then one session at the slow corner:
 The flow's timing reads within about 13 ps of sign-off's and below it, so
 the 20 ps and 5 ps targets leave more than that at sign-off.
 
-Run of the first layout of the new floorplan
--------------------------------------------
+Run of record
+-------------
+
+In run so9-release (commit a38c30b) the router's result read three setup
+misses and one hold miss, both in the functional mode at the slow corner.
+From ``reports/.../eco.txt`` and the timing before and after::
+
+    setup under 20 ps   9
+    hold under 5 ps     3
+      hold u_wbus.stage1[150]$_DFF_P_/D -1.61
+      hold u_wbus.stage1[253]$_DFF_P_/D 3.91
+      hold u_wbus.stage1[254]$_DFF_P_/D 4.77
+    hold buffers       3
+    cells resized      31
+    nets routed again  116
+
+    before  u_core.u_tables.g_bank[4].u_bank.bucket[2][28]$_DFFE_PP_/D  -10.16 (VIOLATED)
+    after   u_core.u_tables.g_bank[4].u_bank.bucket[2][28]$_DFFE_PP_/D   23.61 (MET)
+    before  u_wbus.stage1[150]$_DFF_P_/D                                  -1.61 (VIOLATED)
+    after   u_wbus.stage1[150]$_DFF_P_/D                                  27.49 (MET)
+
+==========================  ==========  ==========
+worst slack, flow timing    before ECO  after ECO
+==========================  ==========  ==========
+func setup, slow corner     -10 ps      +21 ps
+func hold, slow corner      -2 ps       +6 ps
+func hold, fast corner      0 ps        +7 ps
+cmp_off hold, slow corner   +14 ps      +24 ps
+shift hold, slow corner     -2 ps       +6 ps
+==========================  ==========  ==========
+
+The hold miss is a write-bus input, ``wbus_in[150]`` into stage 1, whose
+budget counts from a register on the core's branch of the tree. Sign-off's
+figures of this layout are in runs/so9-release.rst.
+
+First layout of the new floorplan
+---------------------------------
 
 On the layout of commit 1d9569e (the floorplan of run fp2-lane-channels,
 eight threads) the router's result read one real setup miss in the
@@ -72,6 +107,5 @@ buffers.
 What is open
 ------------
 
-The hold padding has not met a real miss on the final layout, only on the
-trial. The session repairs setup in the functional mode alone; a setup miss
+The session repairs setup in the functional mode alone; a setup miss
 only in ``cmp_off`` or ``shift`` would be named in ``eco.txt`` and left.
