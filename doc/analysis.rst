@@ -9,9 +9,9 @@ bits a cycle into its byte aligners, which loads both the routing and the
 timing of the verify array. This document shows how the routed design deals
 with each, from the layout, the sign-off analyses and the global route.
 
-Every figure and table here comes from run so8-closure (commit ``a326fe4``,
-the 330 x 165 um outline with the floorplan of run fp2-lane-channels and
-three VDD bumps), unless it says otherwise. Where a comparison helps, the
+Every figure and table here comes from run so9-release (commit ``a38c30b``,
+the 330 x 165 um outline with the lane regions of run fp2-lane-channels, no
+table bank region and three VDD bumps), unless it says otherwise. Where a comparison helps, the
 figures of run so7-final (commit ``6f36b0a``) stand beside them. The last
 section gives the commands that draw them again from another build, so that
 each number can be replaced by the next run's.
@@ -50,7 +50,7 @@ cuts where red meets blue.
    :width: 100%
 
    M9, M8 and M7 straps from y 118.5 um to the north edge by net, run
-   so8-closure, drawn by ``flow/strap_cuts.py``. The purple frame is the
+   so9-release, drawn by ``flow/strap_cuts.py``. The purple frame is the
    band, the squares are bump pads.
 
 **Connectivity.** We check that no island is left with our own grid check
@@ -61,9 +61,9 @@ pin of every cell and macro to a bump pin of its own net.
 =========  ===========================  ===========  ==========  ==============
 Net        Cell pins reached            Macro pins   Pieces      Bumps feeding
 =========  ===========================  ===========  ==========  ==============
-VDD        21,455 of 21,455             none         1           3
-VDD_CMP    206,996 of 206,996           14 of 14     1           6
-VSS        228,451 of 228,451           14 of 14     1           9
+VDD        21,488 of 21,488             none         1           3
+VDD_CMP    217,486 of 217,486           14 of 14     1           6
+VSS        238,974 of 238,974           14 of 14     1           9
 =========  ===========================  ===========  ==========  ==============
 
 Each net is one piece, so neither the band and the bus nor the loss of B23
@@ -79,49 +79,54 @@ that the specification's 3% at 1.25 times peak gives at the measured peak.
 =========  =======  =======  =======  ===========  ===========================================  =========
 Net        Worst    mV       Mean     Current      Worst cell, at um                            so7-final
 =========  =======  =======  =======  ===========  ===========================================  =========
-VDD        1.80%    12.62    0.80%    14.01 mA     ``input559`` (34.10, 154.71)                 2.64%
-VDD_CMP    1.73%    12.08    0.64%    133.66 mA    ``rebuffer22070`` (27.65, 99.09)             1.14%
-VSS        1.67%    11.72    0.38%    147.98 mA    ``rebuffer6502`` (28.03, 86.40)              1.01%
+VDD        2.49%    17.45    0.86%    14.16 mA     ``input486`` (1.32, 155.79)                  2.64%
+VDD_CMP    1.87%    13.07    0.63%    132.78 mA    ``clkbuf_4_4__f__013353_`` (322.49, 124.47)  1.14%
+VSS        1.29%    9.00     0.37%    147.24 mA    ``input919`` (1.43, 154.98)                  1.01%
 =========  =======  =======  =======  ===========  ===========================================  =========
 
-All three nets are within the limit, and sign-off's drop check passes on
-each. The last column gives the worst drop of run so7-final.
+VDD_CMP and VSS are within the limit, but VDD is not, and sign-off's drop
+check fails on VDD in this run. The last column gives the worst drop of run
+so7-final.
 
 .. figure:: drop_VDD.png
    :width: 100%
 
-   VDD drop, run so8-closure, drawn by ``flow/drop_map.py``. Only the band
+   VDD drop, run so9-release, drawn by ``flow/drop_map.py``. Only the band
    and the strip carry VDD.
 
-VDD was the open item of run so7-final, at 2.64%. With the strip's
-alternate VDD straps over the whole width and B23 on VDD it reads 1.80%.
-The worst cells are still the write bus's input buffers at the band's west
-end (``input559`` buffers ``wbus_in[242]``), 56 um west of B21. Along the
-band the worst drop per 20 um is 1.80% at x 20 to 40 um, falls to 0.89%
-beside B21, rises to 1.33% between B21 and B23 and to 1.30% between B23 and
-B25, and falls to 0.29% at the east end. Run so7-final had 2.42% between its
-two VDD bumps, where B23 now stands.
+VDD was the open item of run so7-final, at 2.64%, and it is open again at
+2.49%, 0.09% over the limit. The strip's alternate VDD straps and B23 still
+hold the middle of the band down, but the write bus's input buffers now sit
+at the very west edge of the band (``input486`` buffers ``wbus_in[177]``, at
+x 1.3 um), 89 um west of B21, and that end is what fails. Along the band the
+worst drop per 20 um is 2.49% at x 0 to 20 um, 1.69% at x 20 to 40 um,
+falls to 1.08% beside B21, rises to 1.30% between B21 and B23 and to 1.25%
+between B23 and B25, and falls to 0.18% at the east end. Run so7-final had
+2.42% between its two VDD bumps, where B23 now stands. Only the first 20 um
+of the band is over the limit, so the fix has to feed that corner or keep
+the buffers away from it.
 
 .. figure:: drop_VDD_CMP.png
    :width: 100%
 
-   VDD_CMP drop, run so8-closure, drawn by ``flow/drop_map.py``.
+   VDD_CMP drop, run so9-release, drawn by ``flow/drop_map.py``.
 
-The worst VDD_CMP cells lie along the west side of the west bank column
-(x 28 um, at y 48 and 99 um), where the window and hash logic meets the
-column, at 1.73%. The strip has lost its VDD_CMP bump, and its worst cell
-reads 1.66%, under B21 at x 86 um. Half of the 2 um tiles read 0.61% or less
-and 99% read 1.38% or less. VDD_CMP rose from 1.14% in run so7-final with
-the floorplan of run fp2-lane-channels. Moving B23 to VDD left it unchanged
-(specification, Power grid and bumps).
+The worst VDD_CMP cells now lie at the east edge just below the strip
+(x 320 to 322 um, y 124.5 um), east of lane 1's odd macro and far from any
+VDD_CMP bump, at 1.87%. The strip has no VDD_CMP bump of its own, and its
+worst cell reads 1.56%, at the same east edge. Half of the 2 um tiles read
+0.59% or less and 99% read 1.41% or less. VDD_CMP rose from 1.14% in run
+so7-final with the floorplan of run fp2-lane-channels, and stays within the
+limit. Moving B23 to VDD left it unchanged (specification, Power grid and
+bumps).
 
 .. figure:: drop_VSS.png
    :width: 100%
 
-   VSS drop, run so8-closure, drawn by ``flow/drop_map.py``.
+   VSS drop, run so9-release, drawn by ``flow/drop_map.py``.
 
-The worst VSS cell lies beside VDD_CMP's, west of the bank column at y 86 um,
-at 1.67%.
+The worst VSS cell lies beside VDD's, among the write bus's input buffers
+at the band's west edge (``input919``), at 1.29%.
 
 **Bump currents.** Each bump's current is the sum of the currents that
 leave its feed straps, along the straps and down the vias to M8. The bumps
@@ -130,30 +135,30 @@ of each net add up to the analysis's total for that net.
 ======  =========  ================  ==========
 Bump    Net        Site, um          Current
 ======  =========  ================  ==========
-B21     VDD        (90.0, 132.5)     6.15 mA
-B23     VDD        (190.0, 132.5)    4.89 mA
-B25     VDD        (290.0, 132.5)    2.97 mA
-B01     VDD_CMP    (90.0, 32.5)      20.89 mA
-B03     VDD_CMP    (190.0, 32.5)     17.91 mA
-B05     VDD_CMP    (290.0, 32.5)     18.86 mA
-B10     VDD_CMP    (40.0, 82.5)      28.69 mA
-B12     VDD_CMP    (140.0, 82.5)     23.09 mA
-B14     VDD_CMP    (240.0, 82.5)     24.22 mA
-B00     VSS        (40.0, 32.5)      17.52 mA
-B02     VSS        (140.0, 32.5)     16.25 mA
-B04     VSS        (240.0, 32.5)     17.98 mA
-B11     VSS        (90.0, 82.5)      17.41 mA
-B13     VSS        (190.0, 82.5)     13.74 mA
-B15     VSS        (290.0, 82.5)     17.50 mA
-B20     VSS        (40.0, 132.5)     16.06 mA
-B22     VSS        (140.0, 132.5)    15.16 mA
-B24     VSS        (240.0, 132.5)    16.36 mA
+B21     VDD        (90.0, 132.5)     6.72 mA
+B23     VDD        (190.0, 132.5)    4.80 mA
+B25     VDD        (290.0, 132.5)    2.63 mA
+B01     VDD_CMP    (90.0, 32.5)      20.68 mA
+B03     VDD_CMP    (190.0, 32.5)     18.19 mA
+B05     VDD_CMP    (290.0, 32.5)     20.10 mA
+B10     VDD_CMP    (40.0, 82.5)      24.84 mA
+B12     VDD_CMP    (140.0, 82.5)     23.94 mA
+B14     VDD_CMP    (240.0, 82.5)     25.03 mA
+B00     VSS        (40.0, 32.5)      15.17 mA
+B02     VSS        (140.0, 32.5)     16.94 mA
+B04     VSS        (240.0, 32.5)     18.46 mA
+B11     VSS        (90.0, 82.5)      17.12 mA
+B13     VSS        (190.0, 82.5)     14.01 mA
+B15     VSS        (290.0, 82.5)     18.47 mA
+B20     VSS        (40.0, 132.5)     14.52 mA
+B22     VSS        (140.0, 132.5)    15.92 mA
+B24     VSS        (240.0, 132.5)    16.63 mA
 ======  =========  ================  ==========
 
-The west VDD bump still carries the most of VDD's current, 44% against 61%
-in run so7-final, since the bus enters at the west edge. B10, the VDD_CMP
-bump nearest the west bank column, carries 28.7 mA, the most of any bump.
-The other VDD_CMP bumps carry 18 to 24 mA.
+The west VDD bump still carries the most of VDD's current, 47% against 61%
+in run so7-final, since the bus enters at the west edge. The VDD_CMP bumps
+are more even than before. B14 carries the most of any bump, 25.0 mA, and
+the other VDD_CMP bumps carry 18.2 to 24.8 mA.
 
 The SRAM views are typical only, so the power behind these maps, and every
 drop and current here, is an estimate.
@@ -167,7 +172,7 @@ the data flow, and shares the width that the macros leave (161.4 um of the
 switched floor:
 
 =======================================  ============  ======================
-Part                                     Share         Width on so8-closure
+Part                                     Share         Width on so9-release
 =======================================  ============  ======================
 window and hash, west of the banks       0.175         28.2 um
 bank column, banks 0 to 2, facing east   macro         16.7 um
@@ -196,8 +201,11 @@ the banks.
 Run so7-final had 24.5 um aligner channels and 21.4 um between the lane
 rows, and its global route overflowed over the lanes (run
 fp2-lane-channels). Since then each lane's logic, from its macros to its
-last register, is held in a region over its own channel, and the six table
-banks' logic in the arbiter channel. A soft blockage over the middle of the
+last register, is held in a region over its own channel. The table banks'
+logic is free. We tried holding it in the arbiter channel too, which cleared
+most of the overflow, but then the clock tree's buffers for the bank
+registers stood outside the crowded region and sign-off failed on their clock
+slew (run so8-closure). A soft blockage over the middle of the
 gap between the lane rows keeps the first placement out of it, so that the
 line words and write data that cross from one lane column to the other find
 free tracks there.
@@ -215,33 +223,37 @@ since the floorplan above was changed for it.
 .. figure:: congestion.png
    :width: 100%
 
-   Global route overflow, run so8-closure, drawn by
+   Global route overflow, run so9-release, drawn by
    ``flow/congestion_map.py``.
 
 ======  ===========  ==========  =========  ===========  ===========
 Layer   Resource     Demand      Usage      Overflow     Overflow
-                                            so8-closure  so7-final
+                                            so9-release  so7-final
 ======  ===========  ==========  =========  ===========  ===========
-M2      946,010      357,672     37.81%     89           915
-M3      1,305,653    516,851     39.59%     5            26
-M4      975,257      503,305     51.61%     53           1,180
-M5      1,345,506    383,942     28.54%     2            15
-M6      851,309      463,493     54.44%     410          4,279
-M7      774,000      226,847     29.31%     3            9
-Total   6,197,735    2,452,110   39.56%     562          6,424
+M2      946,194      376,462     39.79%     247          915
+M3      1,305,653    577,049     44.20%     7            26
+M4      975,257      512,393     52.54%     131          1,180
+M5      1,345,506    418,416     31.10%     1            15
+M6      851,309      459,112     53.93%     1,824        4,279
+M7      774,000      243,027     31.40%     1            9
+Total   6,197,919    2,586,459   41.73%     2,211        6,424
 ======  ===========  ==========  =========  ===========  ===========
 
 In run so7-final nearly all of the 6,424 tracks lay over the inner history
 macros of each lane row and in the gap between the rows, where horizontal
 wires over a macro have M6 alone. With the lane regions, the wider channels
-and the gap's blockage, the lanes now hold 59 tracks, along the pin edges of
-the inner macros. Of the 562 tracks left, 387 lie over the west bank column
-and along its pin edge (x 29 to 50 um), and 116 in the band beside the two
-write-bus register arrays (x 90 to 110 um and 200 to 240 um), where all 528
-bus bits enter an array through the band's 10.3 um of height. The worst tile
-holds 30 tracks, at x 235 um, y 160 um, in the band. Nearly all of the
-overflow is horizontal (552 tracks). The detailed router finished with no
-violation, and so did the ECO stage's route of the nets it changed.
+and the gap's blockage, the lanes now hold 170 tracks. The overflow has moved
+west instead. Of the 2,211 tracks, 1,762 lie over the west bank column and
+just west of it (x 20 to 50 um), 1,679 of them over the column itself. With
+the banks' logic free, bucket registers sit west of the column and their
+logic east of it, so their wires cross the banks on M6 (run
+fp2-lane-channels). Another 236 tracks lie in the band beside the two
+write-bus register arrays, 215 at x 200 to 240 um and 21 at x 90 to 110 um,
+where all 528 bus bits enter an array through the band's 10.3 um of height.
+The worst tile holds 45 tracks, at x 35 um, y 10 um, over bank 0, and the
+worst in the band holds 40, at x 235 um, y 160 um. Nearly all of the
+overflow is horizontal (2,202 tracks). The detailed router still finished
+with no violation, and so did the ECO stage's route of the nets it changed.
 
 **Worst paths.** The paths are listed at the slow corner in the func mode,
 on the routed database with sign-off's parasitics of the slow corner. The
@@ -254,29 +266,29 @@ aligners (the lanes' P9 and P10 registers).
 =========  ===========  ===============  ===========================================================
 Group      Path ends    Within 100 ps    Worst path and slack
 =========  ===========  ===============  ===========================================================
-arbiter    357          10               +60.6 ps, ``g_table[1].u_lookup.join_row[2]`` to
-                                         ``g_bank[5].u_bank.count[2]``
-crossbar   4,179        500              +29.4 ps, ``g_bank[4].u_bank.read_row[4]`` to
-                                         ``g_table[1].u_lookup.p3_base[44]``
-aligner    751          11               +73.4 ps, ``u_verify.p9_window[18]`` to
-                                         ``g_lane[2].u_lane.p10_length[1]``
+arbiter    357          12               +50.9 ps, ``g_table[2].u_lookup.join_row[7]`` to
+                                         ``g_bank[1].u_bank.count[2]``
+crossbar   4,179        962              +30.8 ps, ``g_bank[4].u_bank.read_row[4]`` to
+                                         ``g_bank[4].u_bank.bucket[1][38]``
+aligner    751          15               +56.0 ps, ``u_verify.p9_info[13]`` to
+                                         ``g_lane[3].u_lane.p10_length[2]``
 =========  ===========  ===============  ===========================================================
 
 The arbiter's worst path runs from a staged insert's row (``join_row``)
-through the compare against the queue's rows and two full adders to the
-queue's entry count, as in run so7-final, now with three hold buffers and five
-repeaters on its way. The crossbar's worst path lost the most, from +55.1 ps
-in run so7-final. It runs from a queue row that bank 4 reads back, through a
-driver of 28 loads, into a lookup's P3 base register. Its launch clock arrives
-at 431.6 ps and its capture clock at 351.0 ps, so 81 ps of the cycle go to the
-clock tree, which reaches the table banks' registers late in this layout. The
-same lateness fails sign-off's clock check on bank 5's registers (integration
-notes, Clocks). Sign-off lists the same path at +34.6 ps as its second worst
-in the func mode, so the two analyses agree within 5 ps.
+through the compare against the queue's rows to the queue's entry count, as
+in run so7-final. Here the row fans out through four repeaters before the
+compare. The crossbar's worst path lost the most, from +55.1 ps in run
+so7-final. It runs from a queue row that bank 4 reads back, through a long
+stretch of logic with a chain of seven inverting repeaters in its middle,
+into one of bank 4's own bucket registers. Its launch clock arrives at 358.1 ps and its capture clock
+at 309.4 ps, so 49 ps of the cycle go to the clock tree. The crossbar group
+also has the most paths within 100 ps of the clock, 962 of its 4,179 ends.
+Sign-off's worst path in the func mode, +39.1 ps from ``join_row[0]`` of
+table 2 into a bucket register of bank 2, is third in our crossbar list at
++38.0 ps, so the two analyses agree within 2 ps.
 
-The aligner's worst now carries the window's bytes (``p9_window``) to lane 2's
-compare through a chain of five repeaters. All three groups meet the clock by
-at least 29 ps, after the 30 ps of uncertainty and the 5% derate. Paths to and
+The aligner's worst carries a position's info (``p9_info``) into lane 3's
+length register. All three groups meet the clock by at least 30 ps, after the 30 ps of uncertainty and the 5% derate. Paths to and
 from the ports are left out here, because their budgets need sign-off's own
 setting of the port clocks, which this list doesn't load. Every path through
 an SRAM rests on the typical SRAM views and is an estimate.
@@ -284,7 +296,7 @@ an SRAM rests on the typical SRAM views and is an estimate.
 What was not checked
 --------------------
 
-The maps, the grid check and the paths ran on run so8-closure only, and the
+The maps, the grid check and the paths ran on run so9-release only, and the
 congestion map on run so7-final as well. The paths
 were listed at the slow corner in the func mode; the other modes and the
 fast corner are left to sign-off. The grid check proves connection, not
@@ -302,7 +314,7 @@ copies the pictures over those in ``doc/``. The run's name goes on every
 picture. The grid check reads the same build and keeps its log in our own
 ``build/checks``::
 
-    make analysis-doc ANALYSIS_BUILD=/path/to/build ANALYSIS_RUN=so8-closure
+    make analysis-doc ANALYSIS_BUILD=/path/to/build ANALYSIS_RUN=so9-release
     make check-grid BUILD=/path/to/build CHECKS_DIR=build/checks
 
 The tables above are typed from those files. ``congestion_before.png`` is
