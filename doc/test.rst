@@ -16,8 +16,9 @@ Chains 0 and 1 hold the always-on ``clk_core`` flops (write bus, power
 control and status snapshots), chain 2 the ring node on ``clk_ring``, and
 chains 3 to 15 the flops on VDD_CMP. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, and chains 3 to 15 leave through their clamps. The table is
-run so8-closure's (commit ``a326fe4``), from the scan chain file. The new
-floorplan left every length and inversion as it was in run so7-final.
+run so9-release's (commit ``a38c30b``), from the scan chain file. The
+floorplans since run so7-final have left every length and inversion as they
+were.
 
 =====  ============  ========  ======  =========
 Chain  Clock         Domain    Length  Inverting
@@ -92,33 +93,32 @@ Shift timing
 ------------
 
 Sign-off times the shift mode with both clocks at 10 ns and 4.0 ns outside
-the block on every data port, at each corner. In run so8-closure every
+the block on every data port, at each corner. In run so9-release every
 setup and hold item passed:
 
 ======  ============  ===========
 Corner  Setup slack   Hold slack
 ======  ============  ===========
-SS      +461.8 ps     +25.4 ps
-TT      +625.6 ps     +18.9 ps
-FF      +716.9 ps     +5.2 ps
+SS      +577.0 ps     +14.0 ps
+TT      +722.6 ps     +15.1 ps
+FF      +802.9 ps     +11.4 ps
 ======  ============  ===========
 
-The worst setup path is a crossing from the isolation register into the ring
-node (``u_power.iso_register`` to
-``u_ring.u_config_sender.u_ack_sync.stage1``), which keeps its 1.0 ns bound
+The worst setup path is a crossing from a status snapshot into the ring
+node's copy of the counters (``u_snapshot.snapshot[185]`` to
+``u_ring.u_status_refresher.counters[185]``), which keeps its 1.0 ns bound
 in every mode. The worst hold paths are a write-bus input into its first
-stage at SS, a hash register into a window flop's scan input at TT, and the
-write data into lane 3's odd history macro at FF, which rests on the typical
-SRAM views and is an estimate.
+stage (``wbus_in[137]``) at SS and TT, and a hash register into the scan
+input of one of bank 0's valid bits (``u_hash.p1_lookup[28]`` to
+``g_bank[0].u_bank.word_valid[208]``) at FF.
 
-The shift mode's clock slew failed at the typical corner, 75.2 ps against
-60 ps on 728 of the 10,920 clock pins, nearly all of them registers of the
-table banks, most in banks 3 and 4. The tree is the same as in the func
-mode, which fails on the same pins (integration notes, Clocks). The port
-skew of ``clk_core``, 63.8 ps at SS, is within the shift mode's 500 ps.
+The shift mode's clock checks pass as well. Its clock slew reads 46.9 ps at
+the typical corner against 60 ps, on the same tree as the func mode
+(integration notes, Clocks), and the port skew of ``clk_core``, 24.9 ps at
+SS, is far within the shift mode's 500 ps.
 
 The scan shift simulation (Checks beyond sign-off, Scan shift) passed 256
-random bits through every chain of run so8-closure's routed netlist.
+random bits through every chain of run so9-release's routed netlist.
 
 ATPG
 ----
