@@ -75,3 +75,20 @@ has the four-state run on a netlist with domains from the layout. The suite
 shows that each check fails, not that it passes. The clean passes on this
 design are those of ``make checks`` in run so7-final and the later single
 runs of check-upf and check-grid, which were not repeated here.
+
+Rerun on run so9-release
+------------------------
+
+``make checks-faults`` ran again on the routed design of run so9-release
+(commit a38c30b), right after that run's ``make checks`` had passed all seven
+checks on the clean design. All twelve bad inputs were rejected, each by its
+check and for its planted reason::
+
+    clamp_bypass: check-clamps: FAIL: 1 unclamped loads outside VDD_CMP; ...
+    upf_group_missing: check-upf: FAIL: 1 faults; ...
+    upf_clamp_value: check-upf: FAIL: 292 faults; ...
+    clamp_counter_open: fourstate-cmp-off: FAIL: RTL: 1 of 92 always-on signals were unknown after the resets
+    scan_enable_missing: scan-shift: FAIL: ...
+    grid_macro_cut: check-grid: FAIL: 1 supply pins or nets do not reach a bump of their own net
+    latency_late: check-latency: FAIL: max_latency_cycles 29 (at most 24), positions_per_cycle 0.8890 (at least 1.0), ...
+    checks-faults: PASS: 12 deliberate test bugs, each rejected by its check
