@@ -199,3 +199,34 @@ SDC that the flow writes (``6_final.sdc``, and ``6_views.sdc`` for the
 hand-off views) and the route report still carry the tree stage's reference
 register, so the views' output budgets and the route report's port slack
 read as before. No sign-off was run; its figures are run so7-final's.
+
+On run so9-release
+------------------
+
+The same comparison on the layout of run so9-release (commit a38c30b), with
+the flow's final timing and sign-off both from that run. Worst slack per mode
+and corner, in ps, from ``python3 flow/compare_timing.py``:
+
+=======  ======  =====  ========  ======  ==================
+mode     corner  check  sign-off  flow    flow less sign-off
+=======  ======  =====  ========  ======  ==================
+func     SS      setup  +39.1     +20.6   -18.5
+func     SS      hold   +14.0     +5.7    -8.3
+func     FF      setup  +233.1    +232.2  -0.9
+func     FF      hold   +11.4     +6.8    -4.6
+cmp_off  SS      setup  +59.1     +51.0   -8.1
+cmp_off  SS      hold   +31.4     +24.1   -7.3
+cmp_off  FF      setup  +238.9    +237.9  -1.1
+cmp_off  FF      hold   +15.2     +15.3   +0.1
+shift    SS      setup  +577.0    +556.6  -20.4
+shift    SS      hold   +14.0     +5.7    -8.3
+shift    FF      setup  +802.9    +793.9  -9.0
+shift    FF      hold   +11.4     +6.8    -4.6
+=======  ======  =====  ========  ======  ==================
+
+The flow reads below sign-off in every row but one, which agrees within
+0.1 ps. The worst setup of the func and shift modes at SS reads 18.5 and
+20.4 ps low, more than the 10 ps we aimed for: those are the table bank
+registers' long paths, where the flow's extraction counts 7% more
+capacitance than sign-off's. Hold agrees within 8.3 ps. The full table of
+endpoints prints with the same command.
