@@ -9,9 +9,10 @@ bits a cycle into its byte aligners, which loads both the routing and the
 timing of the verify array. This document shows how the routed design deals
 with each, from the layout, the sign-off analyses and the global route.
 
-Every figure and table here comes from run so9-release (commit ``a38c30b``,
+Every figure and table here comes from run so10-release (commit ``26d0013``,
 the 330 x 165 um outline with the lane regions of run fp2-lane-channels, no
-table bank region and three VDD bumps), unless it says otherwise. Where a comparison helps, the
+table bank region, three VDD bumps and VDD on the strip's M8 straps west of
+the west VDD pad), unless it says otherwise. Where a comparison helps, the
 figures of run so7-final (commit ``6f36b0a``) stand beside them. The last
 section gives the commands that draw them again from another build, so that
 each number can be replaced by the next run's.
@@ -50,7 +51,7 @@ cuts where red meets blue.
    :width: 100%
 
    M9, M8 and M7 straps from y 118.5 um to the north edge by net, run
-   so9-release, drawn by ``flow/strap_cuts.py``. The purple frame is the
+   so10-release, drawn by ``flow/strap_cuts.py``. The purple frame is the
    band, the squares are bump pads.
 
 **Connectivity.** We check that no island is left with our own grid check
@@ -61,9 +62,9 @@ pin of every cell and macro to a bump pin of its own net.
 =========  ===========================  ===========  ==========  ==============
 Net        Cell pins reached            Macro pins   Pieces      Bumps feeding
 =========  ===========================  ===========  ==========  ==============
-VDD        21,488 of 21,488             none         1           3
-VDD_CMP    217,486 of 217,486           14 of 14     1           6
-VSS        238,974 of 238,974           14 of 14     1           9
+VDD        21,568 of 21,568             none         1           3
+VDD_CMP    216,090 of 216,090           14 of 14     1           6
+VSS        237,658 of 237,658           14 of 14     1           9
 =========  ===========================  ===========  ==========  ==============
 
 Each net is one piece, so neither the band and the bus nor the loss of B23
@@ -79,54 +80,49 @@ that the specification's 3% at 1.25 times peak gives at the measured peak.
 =========  =======  =======  =======  ===========  ===========================================  =========
 Net        Worst    mV       Mean     Current      Worst cell, at um                            so7-final
 =========  =======  =======  =======  ===========  ===========================================  =========
-VDD        2.49%    17.45    0.86%    14.16 mA     ``input486`` (1.32, 155.79)                  2.64%
-VDD_CMP    1.87%    13.07    0.63%    132.78 mA    ``clkbuf_4_4__f__013353_`` (322.49, 124.47)  1.14%
-VSS        1.29%    9.00     0.37%    147.24 mA    ``input919`` (1.43, 154.98)                  1.01%
+VDD        2.19%    15.32    0.81%    14.19 mA     ``input643`` (1.38, 155.25)                  2.64%
+VDD_CMP    1.73%    12.13    0.68%    133.87 mA    ``FILLER_466_1460`` (80.51, 127.17)          1.14%
+VSS        1.14%    7.96     0.38%    148.38 mA    ``input643`` (1.38, 154.98)                  1.01%
 =========  =======  =======  =======  ===========  ===========================================  =========
 
-VDD_CMP and VSS are within the limit, but VDD is not, and sign-off's drop
-check fails on VDD in this run. The last column gives the worst drop of run
-so7-final.
+All three nets are within the limit in run so10-release. The last column
+gives the worst drop of run so7-final.
 
 .. figure:: drop_VDD.png
    :width: 100%
 
-   VDD drop, run so9-release, drawn by ``flow/drop_map.py``. Only the band
+   VDD drop, run so10-release, drawn by ``flow/drop_map.py``. Only the band
    and the strip carry VDD.
 
-VDD was the open item of run so7-final, at 2.64%, and it is open again at
-2.49%, 0.09% over the limit. The strip's alternate VDD straps and B23 still
-hold the middle of the band down, but the write bus's input buffers now sit
-at the very west edge of the band (``input486`` buffers ``wbus_in[177]``, at
-x 1.3 um), 89 um west of B21, and that end is what fails. Along the band the
-worst drop per 20 um is 2.49% at x 0 to 20 um, 1.69% at x 20 to 40 um,
-falls to 1.08% beside B21, rises to 1.30% between B21 and B23 and to 1.25%
-between B23 and B25, and falls to 0.18% at the east end. Run so7-final had
-2.42% between its two VDD bumps, where B23 now stands. Only the first 20 um
-of the band is over the limit, so the fix has to feed that corner or keep
-the buffers away from it.
+VDD was the open item of run so7-final, at 2.64%. The strip's alternate VDD
+straps over the whole width and the third VDD bump (B23) held the middle of
+the band down, but in run so9-release the write bus's input buffers sat at
+the very west edge of the band, 89 um west of B21, and read 2.49%. West of
+B21's pad the strip's other power straps on M8 now carry VDD too, and the
+same corner reads 2.19%, 0.21% under the limit. Along the band the worst
+drop per 20 um is 2.19% at x 0 to 20 um, 1.34% at x 20 to 40 um, about 1.0%
+beside B21, 1.34% between B21 and B23, 1.22% between B23 and B25, and 0.18%
+at the east end. The west corner is still the worst place, and the input
+buffers' placement moves it by tenths of a percent from one run to the next.
 
 .. figure:: drop_VDD_CMP.png
    :width: 100%
 
-   VDD_CMP drop, run so9-release, drawn by ``flow/drop_map.py``.
+   VDD_CMP drop, run so10-release, drawn by ``flow/drop_map.py``.
 
-The worst VDD_CMP cells now lie at the east edge just below the strip
-(x 320 to 322 um, y 124.5 um), east of lane 1's odd macro and far from any
-VDD_CMP bump, at 1.87%. The strip has no VDD_CMP bump of its own, and its
-worst cell reads 1.56%, at the same east edge. Half of the 2 um tiles read
-0.59% or less and 99% read 1.41% or less. VDD_CMP rose from 1.14% in run
-so7-final with the floorplan of run fp2-lane-channels, and stays within the
-limit. Moving B23 to VDD left it unchanged (specification, Power grid and
-bumps).
+The worst VDD_CMP cells lie in the strip at x 80.5 um, just east of where its
+M8 straps now end, at 1.73%. The strip has no VDD_CMP bump of its own, and
+west of x 81 um it keeps VDD_CMP on M7 and on the straps below it. VDD_CMP
+rose from 1.14% in run so7-final with the floorplan of run fp2-lane-channels,
+and stays within the limit.
 
 .. figure:: drop_VSS.png
    :width: 100%
 
-   VSS drop, run so9-release, drawn by ``flow/drop_map.py``.
+   VSS drop, run so10-release, drawn by ``flow/drop_map.py``.
 
-The worst VSS cell lies beside VDD's, among the write bus's input buffers
-at the band's west edge (``input919``), at 1.29%.
+The worst VSS cell is VDD's worst, ``input643`` among the write bus's input
+buffers at the band's west edge, at 1.14%.
 
 **Bump currents.** Each bump's current is the sum of the currents that
 leave its feed straps, along the straps and down the vias to M8. The bumps
@@ -135,30 +131,29 @@ of each net add up to the analysis's total for that net.
 ======  =========  ================  ==========
 Bump    Net        Site, um          Current
 ======  =========  ================  ==========
-B21     VDD        (90.0, 132.5)     6.72 mA
-B23     VDD        (190.0, 132.5)    4.80 mA
-B25     VDD        (290.0, 132.5)    2.63 mA
-B01     VDD_CMP    (90.0, 32.5)      20.68 mA
-B03     VDD_CMP    (190.0, 32.5)     18.19 mA
-B05     VDD_CMP    (290.0, 32.5)     20.10 mA
-B10     VDD_CMP    (40.0, 82.5)      24.84 mA
-B12     VDD_CMP    (140.0, 82.5)     23.94 mA
-B14     VDD_CMP    (240.0, 82.5)     25.03 mA
-B00     VSS        (40.0, 32.5)      15.17 mA
-B02     VSS        (140.0, 32.5)     16.94 mA
-B04     VSS        (240.0, 32.5)     18.46 mA
-B11     VSS        (90.0, 82.5)      17.12 mA
-B13     VSS        (190.0, 82.5)     14.01 mA
-B15     VSS        (290.0, 82.5)     18.47 mA
-B20     VSS        (40.0, 132.5)     14.52 mA
-B22     VSS        (140.0, 132.5)    15.92 mA
-B24     VSS        (240.0, 132.5)    16.63 mA
+B21     VDD        (90.0, 132.5)     6.74 mA
+B23     VDD        (190.0, 132.5)    4.82 mA
+B25     VDD        (290.0, 132.5)    2.64 mA
+B01     VDD_CMP    (90.0, 32.5)      20.91 mA
+B03     VDD_CMP    (190.0, 32.5)     18.28 mA
+B05     VDD_CMP    (290.0, 32.5)     20.22 mA
+B10     VDD_CMP    (40.0, 82.5)      24.65 mA
+B12     VDD_CMP    (140.0, 82.5)     24.52 mA
+B14     VDD_CMP    (240.0, 82.5)     25.29 mA
+B00     VSS        (40.0, 32.5)      15.38 mA
+B02     VSS        (140.0, 32.5)     17.01 mA
+B04     VSS        (240.0, 32.5)     18.51 mA
+B11     VSS        (90.0, 82.5)      17.25 mA
+B13     VSS        (190.0, 82.5)     14.06 mA
+B15     VSS        (290.0, 82.5)     18.64 mA
+B20     VSS        (40.0, 132.5)     14.65 mA
+B22     VSS        (140.0, 132.5)    16.15 mA
+B24     VSS        (240.0, 132.5)    16.74 mA
 ======  =========  ================  ==========
 
-The west VDD bump still carries the most of VDD's current, 47% against 61%
-in run so7-final, since the bus enters at the west edge. The VDD_CMP bumps
-are more even than before. B14 carries the most of any bump, 25.0 mA, and
-the other VDD_CMP bumps carry 18.2 to 24.8 mA.
+The west VDD bump carries 47% of VDD's current in run so10-release, against
+61% in run so7-final, since the bus enters at the west edge. B14 carries
+the most of any bump, 25.3 mA, and the other VDD_CMP bumps 18.3 to 24.7 mA.
 
 The SRAM views are typical only, so the power behind these maps, and every
 drop and current here, is an estimate.
@@ -172,7 +167,7 @@ the data flow, and shares the width that the macros leave (161.4 um of the
 switched floor:
 
 =======================================  ============  ======================
-Part                                     Share         Width on so9-release
+Part                                     Share         Width on so10-release
 =======================================  ============  ======================
 window and hash, west of the banks       0.175         28.2 um
 bank column, banks 0 to 2, facing east   macro         16.7 um
@@ -223,37 +218,37 @@ since the floorplan above was changed for it.
 .. figure:: congestion.png
    :width: 100%
 
-   Global route overflow, run so9-release, drawn by
+   Global route overflow, run so10-release, drawn by
    ``flow/congestion_map.py``.
 
-======  ===========  ==========  =========  ===========  ===========
-Layer   Resource     Demand      Usage      Overflow     Overflow
-                                            so9-release  so7-final
-======  ===========  ==========  =========  ===========  ===========
-M2      946,194      376,462     39.79%     247          915
-M3      1,305,653    577,049     44.20%     7            26
-M4      975,257      512,393     52.54%     131          1,180
-M5      1,345,506    418,416     31.10%     1            15
-M6      851,309      459,112     53.93%     1,824        4,279
-M7      774,000      243,027     31.40%     1            9
-Total   6,197,919    2,586,459   41.73%     2,211        6,424
-======  ===========  ==========  =========  ===========  ===========
+======  ===========  ==========  =========  ============  ===========
+Layer   Resource     Demand      Usage      Overflow      Overflow
+                                            so10-release  so7-final
+======  ===========  ==========  =========  ============  ===========
+M2      946,029      375,405     39.68%     196           915
+M3      1,305,653    576,265     44.14%     6             26
+M4      975,257      511,095     52.41%     203           1,180
+M5      1,345,506    419,540     31.18%     2             15
+M6      851,309      459,072     53.93%     1,989         4,279
+M7      774,000      244,120     31.54%     1             9
+Total   6,197,754    2,585,497   41.72%     2,397         6,424
+======  ===========  ==========  =========  ============  ===========
 
 In run so7-final nearly all of the 6,424 tracks lay over the inner history
 macros of each lane row and in the gap between the rows, where horizontal
 wires over a macro have M6 alone. With the lane regions, the wider channels
-and the gap's blockage, the lanes now hold 170 tracks. The overflow has moved
-west instead. Of the 2,211 tracks, 1,762 lie over the west bank column and
-just west of it (x 20 to 50 um), 1,679 of them over the column itself. With
+and the gap's blockage, the lanes now hold 225 tracks. The overflow has moved
+west instead. Of the 2,397 tracks, 1,942 lie over the west bank column and
+just west of it (x 20 to 50 um), 1,762 of them over the column itself. With
 the banks' logic free, bucket registers sit west of the column and their
 logic east of it, so their wires cross the banks on M6 (run
-fp2-lane-channels). Another 236 tracks lie in the band beside the two
-write-bus register arrays, 215 at x 200 to 240 um and 21 at x 90 to 110 um,
+fp2-lane-channels). Another 227 tracks lie in the band beside the two
+write-bus register arrays, 199 at x 200 to 240 um and 28 at x 90 to 110 um,
 where all 528 bus bits enter an array through the band's 10.3 um of height.
-The worst tile holds 45 tracks, at x 35 um, y 10 um, over bank 0, and the
-worst in the band holds 40, at x 235 um, y 160 um. Nearly all of the
-overflow is horizontal (2,202 tracks). The detailed router still finished
-with no violation, and so did the ECO stage's route of the nets it changed.
+The worst tile holds 74 tracks, at x 35 um, y 0 um, over bank 0. Nearly all
+of the overflow is horizontal (2,388 tracks). The detailed router still
+finished with no violation, and so did the ECO stage's route of the nets it
+changed.
 
 **Worst paths.** The paths are listed at the slow corner in the func mode,
 on the routed database with sign-off's parasitics of the slow corner. The
@@ -266,38 +261,29 @@ aligners (the lanes' P9 and P10 registers).
 =========  ===========  ===============  ===========================================================
 Group      Path ends    Within 100 ps    Worst path and slack
 =========  ===========  ===============  ===========================================================
-arbiter    357          12               +50.9 ps, ``g_table[2].u_lookup.join_row[7]`` to
-                                         ``g_bank[1].u_bank.count[2]``
-crossbar   4,179        962              +30.8 ps, ``g_bank[4].u_bank.read_row[4]`` to
-                                         ``g_bank[4].u_bank.bucket[1][38]``
-aligner    751          15               +56.0 ps, ``u_verify.p9_info[13]`` to
-                                         ``g_lane[3].u_lane.p10_length[2]``
+arbiter    357          5                +85.1 ps, ``g_table[2].u_lookup.join_row[6]`` to
+                                         ``g_bank[0].u_bank.count[2]``
+crossbar   4,179        293              +51.6 ps, ``g_table[2].u_lookup.join_row[6]`` to
+                                         ``g_bank[0].u_bank.bucket[0][47]``
+aligner    751          0                +103.0 ps, ``u_verify.p9_window[47]`` to
+                                         ``g_lane[0].u_lane.p10_length[4]``
 =========  ===========  ===============  ===========================================================
 
 The arbiter's worst path runs from a staged insert's row (``join_row``)
 through the compare against the queue's rows to the queue's entry count, as
-in run so7-final. Here the row fans out through four repeaters before the
-compare. The crossbar's worst path lost the most, from +55.1 ps in run
-so7-final. It runs from a queue row that bank 4 reads back, through a long
-stretch of logic with a chain of seven inverting repeaters in its middle,
-into one of bank 4's own bucket registers. Its launch clock arrives at 358.1 ps and its capture clock
-at 309.4 ps, so 49 ps of the cycle go to the clock tree. The crossbar group
-also has the most paths within 100 ps of the clock, 962 of its 4,179 ends.
-Sign-off's worst path in the func mode, +39.1 ps from ``join_row[0]`` of
-table 2 into a bucket register of bank 2, is third in our crossbar list at
-+38.0 ps, so the two analyses agree within 2 ps.
-
-The aligner's worst carries a position's info (``p9_info``) into lane 3's
-length register. All three groups meet the clock by at least 30 ps, after the 30 ps of uncertainty and the 5% derate. Paths to and
-from the ports are left out here, because their budgets need sign-off's own
-setting of the port clocks, which this list doesn't load. Every path through
-an SRAM rests on the typical SRAM views and is an estimate.
+in run so7-final. The crossbar's worst path starts from the same row and ends
+in one of bank 0's bucket registers. Sign-off's worst path in the func mode,
++44.1 ps, is a port path (``rec_ready`` into the output FIFO), which this
+list leaves out. The aligners keep more than 100 ps. Every path through an
+SRAM rests on the typical SRAM views and is an estimate. Paths to and from
+the ports are left out here, because their budgets need sign-off's own
+setting of the port clocks, which this list doesn't load.
 
 What was not checked
 --------------------
 
-The maps, the grid check and the paths ran on run so9-release only, and the
-congestion map on run so7-final as well. The paths
+The maps, the grid check and the paths ran on run so10-release only, and
+the congestion map on run so7-final as well. The paths
 were listed at the slow corner in the func mode; the other modes and the
 fast corner are left to sign-off. The grid check proves connection, not
 width or current density, which the drop analysis and sign-off's
@@ -314,7 +300,7 @@ copies the pictures over those in ``doc/``. The run's name goes on every
 picture. The grid check reads the same build and keeps its log in our own
 ``build/checks``::
 
-    make analysis-doc ANALYSIS_BUILD=/path/to/build ANALYSIS_RUN=so9-release
+    make analysis-doc ANALYSIS_BUILD=/path/to/build ANALYSIS_RUN=so10-release
     make check-grid BUILD=/path/to/build CHECKS_DIR=build/checks
 
 The tables above are typed from those files. ``congestion_before.png`` is

@@ -1,5 +1,5 @@
 fp2-lane-channels: the global route's overflow at its cause
-=========================================================
+==========================================================
 
 The global route of run so7-final ended 6,424 tracks over the derated
 capacity on 5,318 gcell edges, two thirds of it on M6. The detailed router
