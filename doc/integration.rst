@@ -3,8 +3,8 @@ Integration notes
 
 Marocain-MCG sits in the slot between the block buffer (west) and the
 sequence encoder (east), under the chip's power switch array for VDD_CMP. It
-is delivered as a hard macro. Figures come from run so9-release (commit
-``a38c30b``), the layout of record, unless a row says otherwise. ``make
+is delivered as a hard macro. Figures come from run so10-release (commit
+``26d0013``), the layout of release 1.0, unless a row says otherwise. ``make
 integration`` measures them again from ``build/flow`` and
 ``build/signoff/mcg`` into ``build/integration``.
 
@@ -156,48 +156,47 @@ ports driven by ``BUFx2_ASAP7_75t_R`` and the constraints' 5% derates left
 out, so that the chip can add its own variation. The SRAM clock pins join the
 tree early on purpose, to cover the hold of their inputs, so they have rows
 of their own. ``flow/clock_report.tcl`` wrote these figures from run
-so9-release, one corner a session.
+so10-release, one corner a session.
 
 ===========  ==================  =====  ===========  ===========  ===========
 Clock        Sinks               Count  Slow (ps)    Fast (ps)    Spread slow
                                         min to max   min to max   and fast
 ===========  ==================  =====  ===========  ===========  ===========
-clk_core     VDD flops           1,287  356 to 369   202 to 214   13 / 12 ps
-clk_core     VDD_CMP flops       9,330  327 to 387   185 to 228   60 / 43 ps
-clk_core     VDD_CMP SRAMs       14     256 to 298   150 to 173   42 / 24 ps
-clk_ring     VDD flops           303    144 to 155   78 to 90     12 / 12 ps
+clk_core     VDD flops           1,287  389 to 395   224 to 232   6 / 7 ps
+clk_core     VDD_CMP flops       9,330  369 to 410   202 to 235   41 / 33 ps
+clk_core     VDD_CMP SRAMs       14     306 to 327   171 to 196   21 / 25 ps
+clk_ring     VDD flops           303    137 to 146   77 to 84     9 / 7 ps
 ===========  ==================  =====  ===========  ===========  ===========
 
-The mean insertion delay of ``clk_core`` is 351 ps at the slow corner and
-202 ps at the fast one, and that of ``clk_ring`` 149 ps and 83 ps. Sign-off,
+The mean insertion delay of ``clk_core`` is 384 ps at the slow corner and
+219 ps at the fast one, and that of ``clk_ring`` 141 ps and 80 ps. Sign-off,
 with its derates and its own extraction, put the mean arrival at the port
-registers at 340 ps (slow) and 197 ps (fast) for ``clk_core``, and at 147 ps
-and 83 ps for ``clk_ring``. ``clk_core`` reaches the VDD_CMP flops through
+registers at 376 ps (slow) and 216 ps (fast) for ``clk_core``, and at 138 ps
+and 79 ps for ``clk_ring``. ``clk_core`` reaches the VDD_CMP flops through
 the root clock gate in ``u_power``, so with VDD_CMP off only the VDD flops
 are clocked.
 
-The spread of the VDD_CMP flops is 60 ps at the slow corner, against 32 ps
-in run so7-final. With the table banks' logic free again, the banks' registers
-are no longer late (340 to 347 ps on average, bank by bank). The latest
-sinks are now the registers of lanes 1 and 3, 368 ps on average and up to
-387 ps, against 351 ps for all VDD_CMP flops. Sign-off's clock check passes
-all 24 of its items in this run. Its worst readings in the func mode are:
+The spread of the VDD_CMP flops is 41 ps at the slow corner, against 32 ps
+in run so7-final and 93 ps in run so8-closure, whose table bank region kept
+the tree's buffers away from the bank registers. Sign-off's clock check
+passes all 24 of its items in this run. Its worst readings in the func mode
+are:
 
 =====================  ======  ===========  ==========================================
 Item                   Corner  Measured     Where
 =====================  ======  ===========  ==========================================
-port skew, clk_core    SS      24.9 ps      none of 2,287 port registers over 50 ps,
-                                            worst ``u_verify.p9_window[116]``
-port skew, clk_core    TT      18.0 ps      worst ``u_wbus.stage2[519]``
-port skew, clk_core    FF      15.1 ps      the same register
-port skew, clk_ring    SS      5.8 ps       none of 297 over 200 ps
-clock slew             TT      46.9 ps      none of 10,920 clock pins over 60 ps,
-                                            worst ``g_lane[3].u_lane.p9_coarse[139]``
+port skew, clk_core    SS      17.8 ps      none of 2,287 port registers over 50 ps,
+                                            worst ``u_window.line_words[14][37]``
+port skew, clk_core    TT      14.6 ps      worst ``g_table[0].u_lookup.p3_base[51]``
+port skew, clk_core    FF      16.5 ps      the same register
+port skew, clk_ring    SS      5.3 ps       none of 297 over 200 ps
+clock slew             TT      53.2 ps      none of 10,920 clock pins over 60 ps,
+                                            worst ``g_bank[2].u_bank.bucket[3][50]``
 =====================  ======  ===========  ==========================================
 
 The shift mode reads the same figures against its wider skew limit of
 500 ps, and the cmp_off mode, with only the VDD flops clocked, reads at most
-7.5 ps of port skew and 33.5 ps of slew.
+4.4 ps of port skew and 25.2 ps of slew.
 
 Bumps
 -----
@@ -219,28 +218,28 @@ net carry the analysis's total to 1%.
 =====  =====  =====  ========  ============
 Bump   x um   y um   Net       Current (mA)
 =====  =====  =====  ========  ============
-B00    40     32.5   VSS       15.17
-B01    90     32.5   VDD_CMP   20.68
-B02    140    32.5   VSS       16.94
-B03    190    32.5   VDD_CMP   18.19
-B04    240    32.5   VSS       18.46
-B05    290    32.5   VDD_CMP   20.10
-B10    40     82.5   VDD_CMP   24.84
-B11    90     82.5   VSS       17.12
-B12    140    82.5   VDD_CMP   23.94
-B13    190    82.5   VSS       14.01
-B14    240    82.5   VDD_CMP   25.03
-B15    290    82.5   VSS       18.47
-B20    40     132.5  VSS       14.52
-B21    90     132.5  VDD       6.72
-B22    140    132.5  VSS       15.92
-B23    190    132.5  VDD       4.80
-B24    240    132.5  VSS       16.63
-B25    290    132.5  VDD       2.63
+B00    40     32.5   VSS       15.38
+B01    90     32.5   VDD_CMP   20.91
+B02    140    32.5   VSS       17.01
+B03    190    32.5   VDD_CMP   18.28
+B04    240    32.5   VSS       18.51
+B05    290    32.5   VDD_CMP   20.22
+B10    40     82.5   VDD_CMP   24.65
+B11    90     82.5   VSS       17.25
+B12    140    82.5   VDD_CMP   24.52
+B13    190    82.5   VSS       14.06
+B14    240    82.5   VDD_CMP   25.29
+B15    290    82.5   VSS       18.64
+B20    40     132.5  VSS       14.65
+B21    90     132.5  VDD       6.74
+B22    140    132.5  VSS       16.15
+B23    190    132.5  VDD       4.82
+B24    240    132.5  VSS       16.74
+B25    290    132.5  VDD       2.64
 =====  =====  =====  ========  ============
 
-The nets carry 14.16 mA (VDD), 132.78 mA (VDD_CMP) and 147.24 mA (VSS).
-B14 carries the most, 25.03 mA, and B21 carries 47% of VDD's current, since
+The nets carry 14.19 mA (VDD), 133.87 mA (VDD_CMP) and 148.38 mA (VSS).
+B14 carries the most, 25.29 mA, and B21 carries 47% of VDD's current, since
 the write bus enters at the west edge. With two VDD bumps in run so7-final,
 B21 carried 8.44 mA.
 
@@ -250,12 +249,12 @@ Power
 ==================================  =========  ==========  ======================
 Case                                VDD        VDD_CMP     Source
 ==================================  =========  ==========  ======================
-workload, func mode                 9.91 mW    92.9 mW     sign-off, so9-release
-VDD_CMP off, write bus as in the    10.13 mW   0           our own estimate,
-workload                                                   so9-release
+workload, func mode                 9.94 mW    93.7 mW     sign-off, so10-release
+VDD_CMP off, write bus as in the    10.21 mW   0           our own estimate,
+workload                                                   so10-release
 ==================================  =========  ==========  ======================
 
-At the workload sign-off's power check gives 102.9 mW in all at the typical
+At the workload sign-off's power check gives 103.6 mW in all at the typical
 corner, without a split by supply. The split comes from its static drop
 analysis, which gives each net's share of the same power. Both figures are
 estimates, because the SRAM views are typical only and their power is
@@ -277,15 +276,14 @@ Known limits
 
 * The SRAM views are typical only, so power, static drop and every timing
   path through an SRAM are estimates.
-* Sign-off's DRC deck ran on 113 of the die's 561 windows in run so9-release,
-  as it does by default. The rest of the die was not checked by it.
-* Sign-off failed run so9-release on the static drop of VDD, 2.49% against
-  the 2.4% limit, at the write bus's input buffers on the band's west edge
-  (``input486``, at 1.32, 155.79 um). VDD_CMP (1.87%) and VSS (1.29%) are
-  within it. The analysis document gives the maps (Known risks, The VDD_CMP
-  grid under the band). Every other check passed, the clock check included
-  (see Clocks), so the block is not signed off until that corner of VDD is
-  mended.
+* Sign-off's DRC deck ran on 113 of the die's 561 windows in run
+  so10-release, as it does by default. The rest of the die was not checked
+  by it.
+* The static drop on VDD reads 2.19% against the 2.4% limit, at the write
+  bus's input buffers on the band's west edge (``input643``, at 1.38,
+  155.25 um). That corner moves with the input buffers' placement, and read
+  2.49% in run so9-release before the strip's M8 straps west of the west VDD
+  pad carried VDD. VDD_CMP (1.73%) and VSS (1.14%) keep more room.
 * The UPF follows the RTL's hierarchy, and the layout's netlist is flat. The
   scan chains cross into the always-on domain only once they are stitched in
   the layout, so the UPF names the scan clamps' data pins as their crossing.
@@ -299,8 +297,8 @@ We build the views for the chip from the routed layout with ``make views``.
 The small ones are committed in ``views/`` and the large ones stay in
 ``build/views``, where ``MANIFEST`` gives each file's size and SHA-256 for the
 release record. The committed views were built from the layout of commit
-a38c30b, and sign-off holds the committed copies to the ones that ``make
-views`` rebuilds. In run so9-release all 11 of them were equal.
+26d0013, and sign-off holds the committed copies to the ones that ``make
+views`` rebuilds. In run so10-release all 11 of them were equal.
 
 ===============================  =================  ====================================================
 View                             Corner or mode     Holds
