@@ -424,8 +424,8 @@ of their odd macros, where their read data crossed the macros on M6, the only
 free horizontal layer over them. So each lane's logic, from its macros to its
 last register, is kept in a region over its channel. A soft blockage in the
 middle of the gap keeps the first placement out of it, so that the line words
-find tracks there. The global route then overflows by 2,211 tracks instead
-of 6,424, none of them in the lanes. Holding the table banks' logic in the
+find tracks there. The global route then overflows by 2,397 tracks instead
+of 6,424 (run so10-release), 225 of them in the lanes. Holding the table banks' logic in the
 arbiter channel as well took the overflow to 562 tracks, but filled 71% of
 the channel and left the clock tree's buffers outside it, and the bank
 registers saw 75 ps of clock slew against 60 (run so8-closure), so their
@@ -449,8 +449,9 @@ below it) and M5 and M6 straps, over the macros too. Above that, VDD_CMP and
 VSS alternate every 3 um on M7 (0.544 um wide), M8 and M9 (1.92 um, which
 keeps wide straps the technology's 1 um apart once they snap to the 0.08 um
 tracks). VDD gets M7 and M8 over the band, every other power strap of M7 and
-M8 in the north strip over the whole width, and M9 over its two pads, so its
-upper straps stay in the north strip. VSS is one net in metal across both domains.
+M8 in the north strip over the whole width, the strip's other M8 power
+straps west of the west VDD pad, and M9 over its three pads, so its upper
+straps stay in the north strip. VSS is one net in metal across both domains.
 
 The bumps are a 50 um array centred on the die, 18 sites in three rows of
 six (flow/bumps.csv, written by flow/bumps.py). Every other site is VSS. VDD
@@ -459,7 +460,10 @@ the band, and VDD_CMP the other six in the two rows below. With VDD on the
 two outer sites alone, sign-off read 2.40% of drop on VDD in the band's
 middle (clock leaf buffers at x 221 um, 69 um from the nearer VDD bump), and
 with the middle site on VDD as well, 1.82% (VDD_CMP 1.73%, its worst in the
-west, unchanged by the site it lost). The drop analysis feeds each net on its
+west, unchanged by the site it lost). When the placement put the write bus's
+input buffers at the west edge, 89 um from the west VDD bump, VDD read 2.49%
+(run so9-release), and with the strip's other M8 straps on VDD west of that
+bump's pad, 2.19% (run so10-release). The drop analysis feeds each net on its
 M9 straps under its bumps' 16 um pads, within the 2.4% that the
 specification's limit sets at the measured peak.
 
