@@ -31,3 +31,4 @@ so8-closure,2026-12-20,a326fe4,signoff,0.034,0.000,0.005,562,0,27554,78843,make 
 so9-release,2026-12-21,a38c30b,signoff,0.039,0.000,0.011,2211,0,27576,79469,make signoff from a clean checkout; 28 checks pass including rebuilt views and clocks; ir fails on VDD 2.49% at the write bus input buffers on the west edge (VDD_CMP 1.87% VSS 1.29%); ECO mended 3 setup and 1 hold miss; all own checks pass; power 102.9 mW
 checks-faults-so9,2026-12-21,a38c30b,checks,,,,,,,,make checks-faults on the so9-release design after its make checks passed all seven checks: 12 of 12 deliberate test bugs rejected by their checks
 so10-release,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 2.19% VDD_CMP 1.73% VSS 1.14%; clock slew 53.2 ps at TT; power 103.6 mW; layout built by make gds views at ac41e67 and its views committed as 26d0013
+so10-release-bars,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,signoff run --release on the so10-release build: SIGNOFF PASS with 30 checks passed including record; release 1.0

@@ -73,3 +73,20 @@ Every mode and corner keeps at least 44 ps of setup and 9 ps of hold, above
 the 20 ps and 5 ps we aimed for. runs/signoff.csv holds this run's record.
 The SRAM views are typical only, so power, drop and the SRAM paths are
 estimates, and the DRC deck ran on 113 of the die's 561 windows.
+
+Release bars
+------------
+
+``signoff run signoff/mcg.toml --release --out build/signoff/release`` on the
+same build, at commit 26d0013 with the record that this run had just written
+to runs/signoff.csv::
+
+    PASS  rebuilt      11 of 11 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS mcg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report gives ``"release": true`` and no check left out. That makes commit
+26d0013 release 1.0 (tag ``release-1.0``).
+
