@@ -13,6 +13,9 @@ set_wire_rc -clock -layer M5
 # Synthesis marks the clamps, but the mark does not reach the layout.
 set_dont_touch [get_cells u_clamp_*]
 
+# Regions off while the tree is built (regions.tcl)
+regions::lift
+
 # Clock cells. LVT keeps the insertion delay, and with it the on-chip
 # variation between the branches, shorter than the RVT that the platform
 # names first.

@@ -1,15 +1,13 @@
-# Lane logic kept beside the history macros whose pins it uses
+# Lane and table bank logic kept beside the macros whose pins it uses
 #
 # A lane's muxes take the history macros' read data from the channel's pins
 # and the window's line words from the middle of the die. Left free, the
 # placer put a third of the west lanes' muxes east of their odd macros, and
 # the read data crossed those macros on M6, the one free horizontal layer
-# over them, which overflowed the global route.
-#
-# The table banks' logic is left free. Held in the arbiter channel it took
-# the route's overflow from 2,211 to 562 tracks, but it filled 71% of the
-# channel, the clock tree's buffers stood outside, and sign-off read 75 ps
-# of clock slew at the bank registers against 60.
+# over them, which overflowed the global route. The table banks' bucket
+# registers likewise drifted west of the west bank column, away from their
+# logic in the arbiter channel, and their wires took 1,762 of the 2,397
+# overflowing tracks of run so10-release over that column.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -111,6 +109,18 @@ foreach lane {0 1 2 3} {
     dict set groups lane_$lane box [list $x0 $y0 $x1 $y1]
     dict set groups lane_$lane cones [list "u_verify.g_lane\[$lane\]." {*.p10_*}]
 }
+
+# Table banks: the arbiter channel between the two bank columns, where the
+# banks' pins face, over the floor below the band. The clock tree's buffers
+# for these registers join the group too (regions.tcl).
+set x0 [expr {$floorplan::bank_west_x + $floorplan::bank_width}]
+set x1 $floorplan::bank_east_x
+dict set groups tables box [list $x0 $floorplan::core_y0 $x1 $floorplan::band_y0]
+set cones {}
+foreach bank {0 1 2 3 4 5} {
+    lappend cones "u_tables.g_bank\[$bank\]." ""
+}
+dict set groups tables cones $cones
 
 keep_in_regions $groups
 
