@@ -82,11 +82,13 @@ global_route -start_incremental
 # longest, and sign-off read one hold buffer's input 18 ps over at SS.
 repair_design -slew_margin 5 -cap_margin 5
 
-# Setup: cells on the late paths sized or swapped to a faster threshold.
-# No buffers and no clock tree changes, so the routed wires keep their
-# topology. The session times the functional mode at the slow corner.
+# Setup: cells on the late paths sized or swapped to a faster threshold, and
+# buffers where a register drives a long wire. Scan flops are barred from
+# sizing, and a window register whose output ran 142 um to a lane's buffer
+# took 259 ps from its clock. No clock tree changes. The session times the
+# functional mode at the slow corner.
 if {[dict size $setup_ends]} {
-    repair_timing -setup -setup_margin $setup_target -sequence {size vt_swap} -skip_last_gasp
+    repair_timing -setup -setup_margin $setup_target -sequence {size vt_swap buffer} -skip_last_gasp
 }
 
 # Hold: buffers ahead of each register input under the target, one for
