@@ -13,10 +13,10 @@ SIDES = {"max": "setup", "min": "hold"}
 END_LINE = re.compile(r"^(\S+) \(\S+\)\s+\S+\s+\S+\s+(\S+) \((?:MET|VIOLATED)\)")
 
 
-def flow_slacks(reports, mode, corner, side):
+def flow_slacks(reports, mode, corner, side, prefix="6_timing"):
     """Worst slack of each endpoint in ps, from the flow's endpoint report."""
     slacks = {}
-    path = reports / f"6_timing_{mode}_{corner}_{side}.txt"
+    path = reports / f"{prefix}_{mode}_{corner}_{side}.txt"
     for line in path.read_text().splitlines():
         match = END_LINE.match(line)
         if match:
@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--flow-run", required=True, help="run name of the flow's reports")
     parser.add_argument("--signoff-run", required=True, help="run name of the sign-off")
     parser.add_argument("--count", type=int, default=5, help="endpoints per mode and side")
+    parser.add_argument("--prefix", default="6_timing", help="name of the flow's timing reports")
     args = parser.parse_args()
 
     report = json.loads((args.signoff / "report.json").read_text())
@@ -76,7 +77,7 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             for side in SIDES:
-                flow = min(flow_slacks(args.flow, mode, corner, side).values())
+                flow = min(flow_slacks(args.flow, mode, corner, side, args.prefix).values())
                 signoff = signoff_worst(report, mode, corner, side)
                 rows.append([mode, CORNERS[corner], SIDES[side], ps(signoff), ps(flow), ps(flow - signoff)])
     print(table(["mode", "corner", "check", "sign-off", "flow", "flow less sign-off"], rows))
@@ -90,7 +91,7 @@ def main():
             for corner, check in checks:
                 if check != side:
                     continue
-                flow = flow_slacks(args.flow, mode, corner, side)
+                flow = flow_slacks(args.flow, mode, corner, side, args.prefix)
                 signoff = signoff_slacks(timing, mode, corner, side)
                 for name, slack in signoff.items():
                     found.append((slack, name, corner, flow.get(name)))
@@ -111,7 +112,7 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             for side in SIDES:
-                flow = flow_slacks(args.flow, mode, corner, side)
+                flow = flow_slacks(args.flow, mode, corner, side, args.prefix)
                 signoff = signoff_slacks(timing, mode, corner, side)
                 worst = min(signoff.values())
                 near = [name for name, slack in signoff.items() if slack < worst + 100.0]
