@@ -24,5 +24,3 @@ report_checks -path_delay max -scenes $corner -group_path_count 5 \
     -format full_clock_expanded -digits 1 > $::env(REPORTS_DIR)/${name}_paths.txt
 report_checks -path_delay min -scenes $corner -group_path_count 5 \
     -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/${name}_paths.txt
-
-file delete $::env(OBJECTS_DIR)/${name}_early.spef

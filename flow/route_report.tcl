@@ -40,9 +40,6 @@ report_line $out "router drc        $violations"
 # repair, which times scan_en to every scan flop within a clk_core cycle.
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
 read_spef $::env(RESULTS_DIR)/5_route.spef
 foreach corner {slow fast} {
     foreach side {max min} {

@@ -14,23 +14,19 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(MCG_TIMING_DB)
 set corner $::env(CORNERS)
 set name $::env(MCG_TIMING_NAME)_${mode}_$corner
-set ::late_spef $::env(RESULTS_DIR)/$::env(MCG_TIMING_SPEF)
+set ::spef $::env(RESULTS_DIR)/$::env(MCG_TIMING_SPEF)
 
-# Early parasitics
-# From the same rules, our extraction read 7% more capacitance than
-# sign-off's on the layout of run so7-final, and sign-off has one set for
-# ASAP7. Late paths take the final extraction as it is, early paths a
-# second one that counts only the adjacent layers, which read 1.4% more
-# than sign-off's there. Setup and hold then both read a little pessimistic.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES) -context_depth 1
-write_spef $::env(OBJECTS_DIR)/${name}_early.spef
-
-proc read_parasitics {name} {
-    read_spef -max $::late_spef
-    read_spef -min $::env(OBJECTS_DIR)/${name}_early.spef
+# Parasitics
+# The routed layout is extracted as sign-off extracts it, so both sides get
+# a small margin: late paths read the couplings 5% larger and early paths 5%
+# smaller, about 3% of the wire capacitance either way. With no margin the
+# flow read within 0.5 ps of sign-off, above and below, on the layout of run
+# so10-release (run ft2-parasitics).
+proc read_parasitics {} {
+    read_spef -max -coupling_reduction_factor 1.05 $::spef
+    read_spef -min -coupling_reduction_factor 0.95 $::spef
 }
-read_parasitics $name
+read_parasitics
 
 # Constraints of the mode, read afresh. The SDC that the flow wrote keeps the
 # port budgets' reference register chosen at the clock tree stage, before
@@ -43,7 +39,7 @@ set_operating_conditions -analysis_type on_chip_variation
 
 # The loads that the constraints set reach the nets only once the
 # parasitics are read again.
-read_parasitics $name
+read_parasitics
 
 # Output budgets as sign-off reads them. Each counts from a reference
 # register's clock arrival, which sign-off's timer takes on the data's own
