@@ -23,9 +23,9 @@ LAYOUT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Inputs of each stage
 LAYOUT_COMMON := $(FLOW_COMMON) tools/layout.mk flow/layout.mk flow/legalize.tcl flow/slack.tcl
 CTS_INPUTS := flow/cts_prepare.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := flow/route_prepare.tcl flow/route_repair.tcl flow/route_report.tcl
+ROUTE_INPUTS := flow/route_prepare.tcl flow/route_repair.tcl flow/route_report.tcl flow/extract.tcl
 ECO_INPUTS := flow/eco.tcl flow/timing_load.tcl flow/final_timing.tcl
-FINAL_INPUTS := flow/final_prepare.tcl flow/layer_rc.tcl flow/timing_load.tcl flow/final_timing.tcl
+FINAL_INPUTS := flow/final_prepare.tcl flow/extract.tcl flow/timing_load.tcl flow/final_timing.tcl
 GDS_INPUTS := flow/picture.tcl
 
 .PHONY: cts route eco final gds views views-update signoff
@@ -37,10 +37,25 @@ CTS_COMMANDS = rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 cts: place
 	$(call flow_stage,cts,place,$(LAYOUT_COMMON) $(CTS_INPUTS),$(CTS_COMMANDS))
 
-# Global route with repair, detailed route and fill cells, then the stage
-# report from the routed database
+# Extraction of a routed DEF by OpenROAD, whose extractor sign-off runs:
+# $(1) the DEF, $(2) the SPEF, $(3) the log's name. laypnr's own read 7% more
+# capacitance than sign-off's from the same rules (run ft2-parasitics). The
+# run target pipes through tee, so a failed session shows by a SPEF that is
+# missing or cut short.
+define extract_session
+  rm -f $(FLOW_RESULTS)/$(2) && \
+  $(LAYOUT_ORFS) run OPENROAD_EXE=$(OPENROAD) RUN_SCRIPT=$(CURDIR)/flow/extract.tcl \
+    RUN_LOG_NAME_STEM=$(3) CORNERS=slow MCG_EXTRACT_DEF=$(1) MCG_EXTRACT_SPEF=$(2) && \
+  tail -n 1 $(FLOW_RESULTS)/$(2) | grep -q '^\*END'
+endef
+
+# Global route with repair, detailed route and fill cells, the routed DEF
+# and its extraction, then the stage report from the routed database
 ROUTE_COMMANDS = rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* && \
   $(LAYOUT_ORFS) do-route && \
+  $(LAYOUT_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=5_route_def \
+    ODB_FILE=$(abspath $(FLOW_RESULTS))/5_route.odb DEF_FILE=$(abspath $(FLOW_RESULTS))/5_route.def && \
+  $(call extract_session,5_route.def,5_route.spef,5_extract) && \
   $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_report.tcl RUN_LOG_NAME_STEM=5_report
 
 route: cts
@@ -76,9 +91,11 @@ ECO_COMMANDS = rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/5_eco_* && \
 eco: route
 	$(call flow_stage,eco,route,$(LAYOUT_COMMON) $(ECO_INPUTS),$(ECO_COMMANDS))
 
-# Final database, DEF, netlist and parasitics, then the final timing
+# Final database, DEF and netlist, the DEF's extraction in place of the
+# final report's, then the final timing
 FINAL_COMMANDS = rm -f $(FLOW_RESULTS)/6_* $(FLOW_REPORTS)/6_timing_* && \
   $(LAYOUT_ORFS) do-finish && \
+  $(call extract_session,6_final.def,6_final.spef,6_extract) && \
   $(call timing_sessions,6_final.odb,6_final.spef,6_timing) && \
   cp $(FLOW_REPORTS)/6_timing.txt $(FLOW_REPORTS)/final_timing.txt
 
