@@ -69,6 +69,11 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+# Wire values of the estimates, from placement on. They replace the
+# platform's, which read this design's global routes 10% too resistive and
+# its placed nets 17% too light against sign-off's extraction.
+export LAYER_PARASITICS_FILE = $(MCG_FLOW)/layer_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.40
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MCG_FLOW)/place_first.tcl

@@ -1,7 +1,6 @@
-# Before the final report: supplies by domain and grid layer values
+# Before the final report: supplies by domain
 
 source $::env(MCG_FLOW)/domains.tcl
-source $::env(MCG_FLOW)/layer_rc.tcl
 
 # The final report runs global_connect, whose rules from the grid stage put
 # the band's cells on VDD_CMP again. We keep only the ground rule and connect

@@ -9,6 +9,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(IR_STAGE).odb 2_floorplan.sdc
 
+# The grid keeps the platform's metal values, since the flow's own are
+# fitted to signal wires for the estimates.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
 set supply_volts 0.7
 set prefix $::env(REPORTS_DIR)/$::env(IR_STAGE)_ir
 
