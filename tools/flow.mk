@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(FLOW_THREADS)
 
 # Inputs of each stage
-FLOW_COMMON := flow/config.mk tools/flow.mk flow/geometry.tcl flow/domains.tcl
+FLOW_COMMON := flow/config.mk tools/flow.mk flow/geometry.tcl flow/domains.tcl flow/layer_rc.tcl
 FLOOR_INPUTS := $(FLOW_NETLIST) constraints/mcg.sdc /opt/signoff/sdc.tcl \
   flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/lanes.tcl flow/pdn.tcl flow/bumps.csv \
   flow/scan_swap.tcl flow/floorplan_report.tcl
