@@ -20,8 +20,8 @@ set ::spef $::env(RESULTS_DIR)/$::env(MCG_TIMING_SPEF)
 # The routed layout is extracted as sign-off extracts it, so both sides get
 # a small margin: late paths read the couplings 5% larger and early paths 5%
 # smaller, about 3% of the wire capacitance either way. With no margin the
-# flow read within 0.5 ps of sign-off, above and below, on the layout of run
-# so10-release (run ft2-parasitics).
+# worst slacks read within 0.5 ps of sign-off's, and some endpoints up to
+# 0.5 ps above it, on the layout of run so10-release (run ft2-parasitics).
 proc read_parasitics {} {
     read_spef -max -coupling_reduction_factor 1.05 $::spef
     read_spef -min -coupling_reduction_factor 0.95 $::spef
