@@ -32,3 +32,4 @@ so9-release,2026-12-21,a38c30b,signoff,0.039,0.000,0.011,2211,0,27576,79469,make
 checks-faults-so9,2026-12-21,a38c30b,checks,,,,,,,,make checks-faults on the so9-release design after its make checks passed all seven checks: 12 of 12 deliberate test bugs rejected by their checks
 so10-release,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 2.19% VDD_CMP 1.73% VSS 1.14%; clock slew 53.2 ps at TT; power 103.6 mW; layout built by make gds views at ac41e67 and its views committed as 26d0013
 so10-release-bars,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,signoff run --release on the so10-release build: SIGNOFF PASS with 30 checks passed including record; release 1.0
+ft2-parasitics,2026-12-21,2b779cd,final,0.040,0.000,0.007,2397,0,,,route extraction and report then ECO and final stage rerun on the so10-release routed database with OpenROAD's extraction (equal to sign-off's SPEF) and a 5% coupling margin; five worst endpoints of every mode 0.0 to 11.4 ps below sign-off (up to 29.9 before) and none above; ECO 1 hold buffer (5 before); sign-off slack on the result setup +44.1 ps hold +9.2 ps; estimates fitted to the extraction but placement not rerun
