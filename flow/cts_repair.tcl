@@ -186,6 +186,11 @@ foreach corner {slow fast} {
 # there and no 1 ns path from the pin to 11,000 scan flops can be met. Hold
 # is repaired with it free, so that the shift paths get their hold buffers.
 repair_design_helper
+
+# Wires over 100 um get buffers while they are still unrouted. Left whole, a
+# window register drove a lane's buffer 142 um away and took 259 ps from its
+# clock, and no repair after routing could mend the slew there.
+repair_design -max_wire_length 100
 set before_hold [llength [$block getInsts]]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
