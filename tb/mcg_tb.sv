@@ -303,6 +303,8 @@ module mcg_tb;
   int latency_misses = 0;
   logic reset_sampled = 1'b0;
   logic isolation_sampled = 1'b1;
+  bit clamped_before = 1;
+  logic [63:0] rec_data_before;
 
   // Driver settings
   int in_gap_percent = 0;
@@ -445,7 +447,15 @@ module mcg_tb;
         fail($sformatf("unknown on the ports: in_ready %b rec_valid %b rec_data %h", in_ready, rec_valid,
                        rec_data));
       end
+
+      // rec_data leaves the head register, which loads only with a record,
+      // so it holds while rec_valid is low
+      if (!clamped && !clamped_before && rec_valid === 1'b0 && rec_data !== rec_data_before) begin
+        fail($sformatf("rec_data moved from %h to %h with rec_valid low", rec_data_before, rec_data));
+      end
     end
+    clamped_before = clamped;
+    rec_data_before = rec_data;
 
     if (beat_moves) begin
       if (feed.size() == 0) begin
@@ -785,6 +795,27 @@ module mcg_tb;
     end
   endtask
 
+  // The conflict case, then its blocks again until LOOKUP_DROPS has carried
+  // into its upper half, which no single case reaches. Each block restarts
+  // the tables, so its records and drops repeat.
+  task automatic run_conflict();
+    run_straight("conflict");
+    while (expected_counts[COUNT_LOOKUP_DROPS] <= 32'h0001_0000) begin
+      for (int k = 0; k < block_count; k++) begin
+        if (block_config[k] != ring_config) begin
+          fail($sformatf("case %s: block %0d has its own configuration", case_name, k));
+          return;
+        end
+        void'(send_block(k, block_config[k]));
+      end
+      expected_counts[COUNT_INSERT_DROPS] += case_counts[COUNT_INSERT_DROPS];
+      insert_drops_known = 1;
+    end
+    drain();
+    check_counters("conflict repeated");
+    $display("LOOKUP_DROPS at %0d after %0d blocks", expected_counts[COUNT_LOOKUP_DROPS], core_blocks);
+  endtask
+
   // Two cases with input gaps and record stalls, a clean stop and a core
   // reset between them
   task automatic run_gaps();
@@ -936,6 +967,7 @@ module mcg_tb;
     int sent;
     int early;
     int held;
+    int mark;
     int refresh;
     logic [10:0] settings;
     logic [31:0] values [$];
@@ -993,8 +1025,21 @@ module mcg_tb;
     cmp_iso_en = 1'b0;
 
     // With the port still for a while, the counters read the same before
-    // and during isolation, and RECORDS is exact
+    // and during isolation, and RECORDS is exact. The port stops at a count
+    // ending in binary 11, since the counts read at block ends leave the low
+    // bits at 0.
     wait_beat(sent, 350);
+    mark = records_received;
+    while (records_received % 4 != 3) begin
+      tick();
+      if (records_received - mark > 8) begin
+        fail($sformatf("RECORDS went from %0d to %0d without ending in binary 11", mark, records_received));
+        break;
+      end
+      if (cycle - last_progress > 5000) begin
+        stalled("waiting for a record count ending in binary 11");
+      end
+    end
     ready_hold_low = 1;
     tick(2 * refresh);
     read_counters(first_read);
@@ -1168,7 +1213,8 @@ module mcg_tb;
              period_ns, ring_period_ns, ring_phase_ns);
     case (test_name)
       "workload": run_workload();
-      "random", "conflict", "periods", "long_offset", "config_change", "framing": run_straight(test_name);
+      "random", "periods", "long_offset", "config_change", "framing": run_straight(test_name);
+      "conflict": run_conflict();
       "gaps": run_gaps();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
