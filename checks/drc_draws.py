@@ -138,9 +138,41 @@ def read_windows(folder, stated):
     return set(windows), markers, die_shape["die"]
 
 
+def placed_cells(path, columns, rows, width, height):
+    """Cells other than fill, taps and decaps, by the window of their origin."""
+    counts = {}
+    units = None
+    inside = False
+    statement = ""
+    placed = re.compile(r"^\s*-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    for line in open(path):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            units = int(line.split()[3])
+        elif line.startswith("COMPONENTS"):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            statement += " " + line.strip()
+            if ";" not in line:
+                continue
+            found = placed.search(statement)
+            statement = ""
+            if not found or re.search(r"FILL|TAP|DECAP", found.group(1), re.I):
+                continue
+            x = int(found.group(2)) / units
+            y = int(found.group(3)) / units
+            window = (min(int(x // width), columns - 1), min(int(y // height), rows - 1))
+            counts[window] = counts.get(window, 0) + 1
+    if units is None or not counts:
+        raise Missing("%s: no units or no placed cells" % path)
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", nargs="+", help="sign-off output folders of DRC runs (--out)")
+    parser.add_argument("--def", dest="def_file", help="the layout's DEF, to give the share of placed cells read")
     arguments = parser.parse_args()
 
     union = set()
@@ -182,6 +214,15 @@ def main():
     share = 100.0 * len(union) / total
     print("windows read by the %d draws together: %d of %d (%.1f%%), a grid of %d x %d on the %.1f x %.1f um die" % (
         len(arguments.folders), len(union), total, share, columns, rows, width, height))
+    if arguments.def_file:
+        try:
+            counts = placed_cells(arguments.def_file, columns, rows, width / columns, height / rows)
+        except (Missing, OSError) as error:
+            print("%s: FAIL: %s" % (NAME, error))
+            return 1
+        read = sum(counts.get(window, 0) for window in union)
+        print("placed cells other than fill, taps and decaps in those windows: %d of %d (%.1f%%)" % (
+            read, sum(counts.values()), 100.0 * read / sum(counts.values())))
     if failed:
         print("%s: FAIL: %s" % (NAME, "; ".join(failed)))
         return 1
