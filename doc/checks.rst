@@ -221,6 +221,57 @@ it fails on that fault. With that run, sign-off's bench, coverage and mutant
 checks drew the same mutants and gave the same verdicts as in so7-final,
 with lines covered at 100% and branches at 99.6% (run mu1-survivors).
 
+Two other draws, with seeds 2 and 3, left seven survivors between them (run
+dr1-sampled-draws). Three got a stronger bench: ``rec_data`` must hold while
+``rec_valid`` is low, the ``isolation`` run stops its port at a ``RECORDS``
+count ending in binary 11, and the ``conflict`` run repeats its case until
+``LOOKUP_DROPS`` has passed 65,536. The other four stay. Their numbers are
+those of their own draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 42 22
+
+   * - Mutant
+     - Change
+     - Why no bench run sees it
+     - Caught by
+   * - seed 2, 3
+     - Bit 3 of ``beats`` held at 0 where ``beat_in_low`` compares it with
+       the word of X (``mcg_window``).
+     - The window admits X only after the beat that completes it, so the
+       beat holding byte X is always in before X is current, and the buffer
+       limit keeps ``beats`` no more than six words ahead of X. The two are equal only
+       while position 0 waits for a block's first beat, where both words are
+       0. A probe in a copy saw ``beat_in_low`` on word 0 alone in every run.
+     - No run. No register changes.
+   * - seed 2, 10
+     - Pin B of the clamp on bit 209 of the counters held at 0, so bit 17 of
+       ``BLOCKS`` always reads 0.
+     - ``BLOCKS`` reaches bit 17 after 131,072 blocks, about 537 million
+       cycles, where a bench run holds at most 16 blocks.
+     - No run.
+   * - seed 2, 97
+     - One table and entry of bank 1's ``merge_if`` lets an insert merge
+       into the head entry in the slot that writes the head, so the insert
+       is lost with the head.
+     - Planted in a copy for each of the twelve table and entry pairs, the
+       change is caught by most runs for tables 1 and 2 and by none for
+       table 0, so the mutant is one of table 0's. The twelve runs reach it
+       33 times without changing a record. How often depends on the cases'
+       bytes alone (gaps and seeds leave it the same), so only a new case
+       from the reference model could show it. Not shown to be harmless.
+     - No run. Open.
+   * - seed 3, 98
+     - ``capture`` in ``mcg_config_receiver`` taken with ``ack`` high
+       instead of low, so the core takes a configuration one ``clk_core``
+       cycle later.
+     - The ring side holds the word still while its request is high, so the
+       same value is taken. A ``CONFIG`` write reaches the core within a few
+       cycles of both clocks (interface document, Register ring), and one
+       cycle more on an asynchronous handshake is inside that.
+     - No run.
+
 Deliberate test bugs
 --------------------
 

@@ -111,3 +111,13 @@ Mutant 24 was not proved equivalent by a tool. The argument rests on the
 hash stage's constant row bits, and on the planted copies above. The snapshot
 registers' need for the counters clamp, which is electrical, is covered only
 by the four-state run and the clamp check on the layout.
+
+Other draws
+-----------
+
+The draws with seeds 2 and 3 had survivors of their own (run
+dr1-sampled-draws). After the bench changes of that run, four stay, listed
+with their reasons in the checks document (Mutants the bench can't catch):
+mutants 3, 10 and 97 of seed 2 and mutant 98 of seed 3. The draw without a
+seed still catches 28 of 30 and 20 of 20 on the new bench, with 10 and 24 the
+survivors.
