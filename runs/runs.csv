@@ -32,3 +32,8 @@ so9-release,2026-12-21,a38c30b,signoff,0.039,0.000,0.011,2211,0,27576,79469,make
 checks-faults-so9,2026-12-21,a38c30b,checks,,,,,,,,make checks-faults on the so9-release design after its make checks passed all seven checks: 12 of 12 deliberate test bugs rejected by their checks
 so10-release,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 2.19% VDD_CMP 1.73% VSS 1.14%; clock slew 53.2 ps at TT; power 103.6 mW; layout built by make gds views at ac41e67 and its views committed as 26d0013
 so10-release-bars,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,signoff run --release on the so10-release build: SIGNOFF PASS with 30 checks passed including record; release 1.0
+dr1-mutants-seed2,2026-12-21,b0f1917,signoff,,,,,,,,sign-off's mutants only with --seed 2 on the release 1.0 bench: 26 of 30 and 19 of 20 caught; survivors 3 4 10 19 and 97 (control)
+dr1-mutants-seed3,2026-12-21,b0f1917,signoff,,,,,,,,sign-off's mutants only with --seed 3 on the release 1.0 bench: 29 of 30 and 19 of 20 caught; survivors 15 and 98 (control)
+dr1-mutants-bench,2026-12-21,6e4930f,signoff,,,,,,,,new bench checks (rec_data held with rec_valid low; RECORDS read at a count ending in binary 11; conflict run to 73392 lookup drops): seed 2 28 of 30 and 19 of 20; seed 3 30 of 30 and 19 of 20; no seed 28 of 30 and 20 of 20 as before; bench and gatesim (24 of 24) pass; coverage lines 776 of 776 and branches 282 of 282
+dr1-drc-seed2,2026-12-21,b0f1917,signoff,,,,,0,,,sign-off's drc only with --seed 2 on the so10-release layout: no marker judged; 166103 stock markers; 113 of 561 windows; with so10-release's draw 195 windows (34.8%) holding 51.4% of the placed cells; 24 min and 83 CPU min at -j 4
+dr1-drc-seed3,2026-12-21,dda5073,signoff,,,,,0,,,make drc-draws DRC_SEEDS=3 on the so10-release layout: no marker judged; 163199 stock markers in 15 rules; with the draws of so10-release and seed 2 250 of 561 windows (44.6%) holding 64.6% of the placed cells; 22 min and 74 CPU min at -j 4
