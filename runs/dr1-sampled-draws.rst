@@ -5,9 +5,9 @@ Sign-off samples two of its checks. The mutant check draws 30 mutants over
 the RTL and 20 more in control logic, and on ASAP7 the DRC deck runs on 113
 of the die's 561 windows. Run so10-release saw one draw of each. We ran
 ``signoff run signoff/mcg.toml --only mutants`` with seeds 2 and 3 and
-``--only drc`` with seeds 2 and 3, each niced on four cores with its own ``--out``
-under build/signoff, on a copy of the so10-release build (release 1.0's
-layout, RTL and bench at ``b0f1917``). Neither the sign-off help nor
+``--only drc`` with seeds 2 and 3, each niced on four cores with its own
+``--out`` under build/signoff, on a copy of the so10-release build (release
+1.0's layout, RTL and bench at ``b0f1917``). Neither the sign-off help nor
 report.json names the seed of a run without ``--seed``, but seeds 2 and 3
 drew other mutants and windows than so10-release did.
 
@@ -21,9 +21,9 @@ Both draws passed their bars, seed 2 only just::
     seed 3  all      96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
             control  95 % (at least 70), 19 of 20 caught
 
-Seven survived. To see what each changes we reran sign-off's own mutated
-bench (``mutants/runs/NUMBER.log.cmd``) on every test with seeds 1 to 20, and
-planted some of them by hand in a copy of the RTL with a probe.
+Seven survived. To see what seed 2's survivors change we reran sign-off's
+own mutated bench (``mutants/runs/NUMBER.log.cmd``) on every test with seeds
+1 to 20, and planted some of them by hand in a copy of the RTL with a probe.
 
 Three are caught by a stronger bench (commit ``6e4930f``):
 
@@ -35,9 +35,9 @@ Three are caught by a stronger bench (commit ``6e4930f``):
   is low and the port is open. The head register loads only with a record,
   so the design holds it.
 * Seed 2, mutant 19 holds snapshot bit 33 at 0, which is bit 1 of
-  ``RECORDS``. The counters were read exactly only at block ends, where every
-  case leaves ``RECORDS`` a multiple of four, and in ``isolation`` at a count
-  that the random ready pattern chose. Seeds 1, 2, 10, 16, 17 and 18 of
+  ``RECORDS``. The counters were read exactly only at block ends, where bit 1
+  of ``RECORDS`` is 0 in every case, and in ``isolation`` at a count that the
+  random ready pattern chose. Seeds 1, 2, 10, 16, 17 and 18 of
   ``isolation`` caught it, seed 11 did not. The run now stops the port at a
   count ending in binary 11 before it reads the counters, so bits 0 and 1 are
   read as 1 too.
@@ -123,8 +123,8 @@ window, so long wires run far out of it, but its vias stay within about
 favours dense windows. The windows drawn hold 216 and 207 placed cells on
 average (seed 2 and so10-release), against 140 over the whole die, the 129
 windows with no logic cell (over the SRAMs) gave 4 and 5 where an even draw
-would give 26, and the clips are numbered roughly from the densest down. The two
-draws shared 31 windows, where two even draws would share 23.
+would give 26, and the clips are numbered roughly from the densest down.
+The two draws shared 31 windows, where two even draws would share 23.
 
 ``checks/drc_draws.py`` (``make drc-draws``) reports this for any set of
 draws. On so10-release's draw and seed 2 it printed::
@@ -152,8 +152,8 @@ draws read. It lies inside the AO211x2 cell ``_064259_``, 0.1 um from the
 decap that abuts it. The rule is one that stock blocks break, so sign-off
 does not judge it, and we did not look further.
 
-We saw the script fail on a missing folder, on a copy of the seed 2 report that
-claims 114 windows, and on one that claims 5 judged markers::
+We saw the script fail on a missing folder, on a copy of the seed 2 report
+that claims 114 windows, and on one that claims 5 judged markers::
 
     drc-draws: FAIL: build/signoff/drc-seed9: no such folder
     drc-draws: FAIL: build/scratch/doctored-seed2: 113 window clips, numbered 0 to 112, where the report says 114
@@ -183,11 +183,11 @@ Draws   windows read    cells in them     time on four cores
 
 Reading every window takes about 170 draws (115 to 210 over the offsets),
 some 70 hours. A draw took 22 to 24 minutes here with the machine's load
-between 8 and 30. The draws stop short of the die because the windows over the
-SRAMs, which hold only the routing and the grid above the black boxes, come
-up about once in 30 draws each. We propose 10 draws on the 1.1 layout, which
-read about 95% of the cells in about four hours, with the share of windows
-left unread stated as it stands.
+between 8 and 30. The draws stop short of the die because the windows over
+the SRAMs, which hold only the routing and the grid above the black boxes,
+come up about once in 30 draws each. We propose 10 draws on the 1.1
+layout, which read about 95% of the cells in about four hours, with the
+share of windows left unread stated as it stands.
 
 What was not checked
 --------------------
@@ -195,12 +195,12 @@ What was not checked
 The estimate rests on a weight fitted to two draws of the 1.0 layout, not on
 sign-off's rule, which we did not read, and the 1.1 layout's density will
 move it, so it should be fitted again to the first draws there. The short
-simulation behind the table was run by hand and is not
-kept in the repository. Its cell counts are those that
-``checks/drc_draws.py --def`` counts. Report.json does not keep the seed, so the script takes it from the
+simulation behind the table was run by hand and is not kept in the
+repository. Its cell counts are those that ``checks/drc_draws.py --def``
+counts. Report.json does not keep the seed, so the script takes it from the
 folder's name, as ``make drc-draws`` writes it. A clip without vias would
-stop the script, and none of 339 was without. Two DRC draws beyond
-so10-release's ran on the 1.0 layout.
+stop the script, and none of the 339 read here lacked them. Two DRC draws
+beyond so10-release's ran on the 1.0 layout.
 
 The interface document does not yet say that ``rec_data`` holds while
 ``rec_valid`` is low, which the bench now requires. Mutant 97 of seed 2 is
