@@ -4,6 +4,8 @@
 // is a known 0, so SRAM read data can stay unknown.
 
 #include <algorithm>
+#include <atomic>
+#include <chrono>
 #include <cstdint>
 #include <cstdio>
 #include <cstring>
@@ -12,6 +14,8 @@
 #include <string>
 #include <thread>
 #include <vector>
+
+#include <cadical.hpp>
 
 namespace {
 
@@ -61,6 +65,7 @@ enum Status {
     BLOCKED = 7,
     ABORTED = 8,
     REDUNDANT_IN_CELL = 9,
+    ABORTED_CONE = 10,
 };
 
 struct Fault {
@@ -130,6 +135,41 @@ struct Worker {
     std::vector<char> queued;
 };
 
+// Scratch space of one SAT thread: the CNF of its last cone and the marks
+// used to find that cone
+struct Cone {
+    std::vector<int> clauses;
+    std::vector<int> control_vars;
+    int variables = 0;
+    bool restricted = false;
+    std::vector<int> stamp;
+    std::vector<int> cone_stamp;
+    std::vector<int> useful_stamp;
+    std::vector<int> reached_inputs;
+    int epoch = 0;
+    std::vector<int> good_one, good_zero, bad_one, bad_zero;
+    std::vector<signed char> site_known;
+    std::vector<char> model;
+};
+
+enum Answer { NO_ANSWER = 0, SATISFIABLE = 10, UNSATISFIABLE = 20 };
+
+// What one SAT thread found for one fault
+struct Verdict {
+    int status;
+    std::vector<std::pair<int, int>> cube;
+};
+
+struct SatCounts {
+    long calls = 0;
+    long known_calls = 0;
+    long unknown_sites = 0;
+    long variables = 0;
+    long clauses = 0;
+    double build_seconds = 0;
+    double solve_seconds = 0;
+};
+
 struct Engine {
     std::vector<std::string> net_names;
     std::vector<Program> programs;
@@ -147,7 +187,6 @@ struct Engine {
     std::vector<char> dead;
     std::vector<int> passable_first;
     std::vector<char> passable;
-    std::vector<int> reached_inputs;
     std::vector<char> ideal_testable;
     std::vector<char> clock;
     std::vector<int> fanout_first;
@@ -174,18 +213,6 @@ struct Engine {
     std::vector<char> reach_capture;
     std::vector<char> reach_ideal;
 
-    // CNF of the last cone
-    std::vector<int> clauses;
-    std::vector<int> control_vars;
-    int variables = 0;
-    int support_limit = 20000;
-    int restricted_points = 16;
-    bool restricted = false;
-    std::vector<int> stamp;
-    std::vector<int> cone_stamp;
-    std::vector<int> useful_stamp;
-    int epoch = 0;
-    std::vector<int> good_one, good_zero, bad_one, bad_zero;
     std::string error;
 
     uint64_t random_state = 1;
@@ -206,9 +233,11 @@ struct Engine {
     int origin(int net) const;
     bool locally_redundant(int site, int held);
     void find_dead();
-    bool blocked_by_unknown(int index);
+    void size_cone(Cone& cone) const;
+    void open_points(Cone& cone, int site, std::vector<int>& points) const;
     void simulate_good(int mode);
-    Word propagate(int index, int mode, Worker& worker);
+    Word propagate(int index, int mode, Worker& worker, Word wanted = ALL);
+    std::vector<char> confirm(const std::vector<int>& tests);
     void set_threads(int count);
     std::vector<Word> propagate_all(int mode, const std::vector<char>& skip);
     int run_block(int mode, int status);
@@ -261,8 +290,13 @@ struct Engine {
 
     void static_classes();
     int ideal_phase(int blocks);
-    int build_cnf(int index, int mode);
-    void build_known_cnf(int net);
+    int build_cnf(Cone& cone, int index, int mode, int support_limit, int points, bool only_open = false) const;
+    void build_known_cnf(Cone& cone, int net) const;
+    int solve(Cone& cone, int budget, SatCounts& counts) const;
+    bool site_unknown(Cone& cone, int site, int budget, SatCounts& counts) const;
+    int ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) const;
+    Verdict try_fault(Cone& cone, int index, int budget, bool only_open, SatCounts& counts) const;
+    int deterministic(int budget, int batch, double seconds, const char* log_path, long* out);
 };
 
 // Model file
@@ -419,14 +453,20 @@ bool Engine::load(const char* path) {
     good.resize(nets);
     block.resize(controls.size());
     set_threads(1);
-    stamp.assign(nets, 0);
-    cone_stamp.assign(nodes.size(), 0);
-    useful_stamp.assign(nodes.size(), 0);
-    good_one.resize(nets);
-    good_zero.resize(nets);
-    bad_one.resize(nets);
-    bad_zero.resize(nets);
     return true;
+}
+
+void Engine::size_cone(Cone& cone) const {
+    int nets = net_names.size();
+    cone.stamp.assign(nets, 0);
+    cone.cone_stamp.assign(nodes.size(), 0);
+    cone.useful_stamp.assign(nodes.size(), 0);
+    cone.reached_inputs.assign(nodes.size(), 0);
+    cone.good_one.resize(nets);
+    cone.good_zero.resize(nets);
+    cone.bad_one.resize(nets);
+    cone.bad_zero.resize(nets);
+    cone.site_known.assign(nets, -1);
 }
 
 void Engine::levelize() {
@@ -625,8 +665,10 @@ void Engine::simulate_good(int mode) {
             if (good[net].one | good[net].zero) known_ever[net] = 1;
 }
 
-// Effect of one fault on this block, as the patterns that see it
-Word Engine::propagate(int index, int mode, Worker& worker) {
+// Effect of one fault on this block, as the patterns that see it. The
+// search stops once a wanted pattern sees it, so the other bits may be
+// missing.
+Word Engine::propagate(int index, int mode, Worker& worker, Word wanted) {
     auto& faulty = worker.faulty;
     auto& dirty = worker.dirty;
     auto& buckets = worker.buckets;
@@ -654,12 +696,12 @@ Word Engine::propagate(int index, int mode, Worker& worker) {
             high = std::max(high, level);
         }
     }
-    for (int level = low; level <= high && !seen; ++level) {
+    for (int level = low; level <= high && !(seen & wanted); ++level) {
         auto& bucket = buckets[level];
         for (size_t q = 0; q < bucket.size(); ++q) {
             int i = bucket[q];
             queued[i] = 0;
-            if (seen) continue;
+            if (seen & wanted) continue;
             const Node& node = nodes[i];
             Pair out = evaluate(node, faulty);
             if (!(out != faulty[node.output])) continue;
@@ -711,6 +753,23 @@ std::vector<Word> Engine::propagate_all(int mode, const std::vector<char>& skip)
     slice(0);
     for (auto& thread : pool) thread.join();
     return seen;
+}
+
+// Whether test k of the block in simulation detects fault tests[k], in
+// capture
+std::vector<char> Engine::confirm(const std::vector<int>& tests) {
+    std::vector<char> detected(tests.size());
+    auto slice = [&](int t) {
+        for (size_t k = t; k < tests.size(); k += threads) {
+            Word bit = Word(1) << k;
+            detected[k] = (propagate(tests[k], CAPTURE, workers[t], bit) & bit) != 0;
+        }
+    };
+    std::vector<std::thread> pool;
+    for (int t = 1; t < threads; ++t) pool.emplace_back(slice, t);
+    slice(0);
+    for (auto& thread : pool) thread.join();
+    return detected;
 }
 
 int Engine::run_block(int mode, int status) {
@@ -845,7 +904,6 @@ void Engine::find_dead() {
     passable_first.assign(nodes.size() + 1, 0);
     for (size_t i = 0; i < nodes.size(); ++i) passable_first[i + 1] = passable_first[i] + nodes[i].count;
     passable.assign(passable_first.back(), 1);
-    reached_inputs.assign(nodes.size(), 0);
 
     for (int i : order) {
         const Node& node = nodes[i];
@@ -910,17 +968,18 @@ void Engine::find_dead() {
     }
 }
 
-// True when no known change can get from the fault's site to a capture
-// observation point: on every path some node takes the change through one
-// input that does not pass it. Where two inputs of a node carry the change,
-// the node counts as passing.
-bool Engine::blocked_by_unknown(int index) {
-    int site = faults[index].site;
+// Capture observation points that a known change at a site can reach. A
+// point is left out when on every path to it some node takes the change
+// through one input that does not pass it. Where two inputs of a node carry
+// the change, the node counts as passing.
+void Engine::open_points(Cone& cone, int site, std::vector<int>& points) const {
     int bit = 1 << CAPTURE;
-    if (observe[site] & bit) return false;
+    points.clear();
+    if (observe[site] & bit) points.push_back(site);
     std::vector<int> touched;
-    std::vector<int> frontier;
-    ++epoch;
+    auto& stamp = cone.stamp;
+    auto& reached_inputs = cone.reached_inputs;
+    int epoch = ++cone.epoch;
     stamp[site] = epoch;
     std::vector<std::vector<int>> by_level(max_level + 1);
     auto reach = [&](int net) {
@@ -933,8 +992,7 @@ bool Engine::blocked_by_unknown(int index) {
         }
     };
     reach(site);
-    bool open = false;
-    for (int level = 0; level <= max_level && !open; ++level) {
+    for (int level = 0; level <= max_level; ++level) {
         for (int i : by_level[level]) {
             const Node& node = nodes[i];
             bool passes = reached_inputs[i] > 1;
@@ -942,15 +1000,11 @@ bool Engine::blocked_by_unknown(int index) {
                 if (stamp[node_inputs[node.first + k]] == epoch && passable[passable_first[i] + k]) passes = true;
             if (!passes) continue;
             stamp[node.output] = epoch;
-            if (observe[node.output] & bit) {
-                open = true;
-                break;
-            }
+            if (observe[node.output] & bit) points.push_back(node.output);
             reach(node.output);
         }
     }
     for (int i : touched) reached_inputs[i] = 0;
-    return !open;
 }
 
 void Engine::static_classes() {
@@ -993,7 +1047,20 @@ void Engine::static_classes() {
 // CNF of a fault's cone: the good circuit behind every observation point
 // that the fault reaches, a faulty copy of its fanout cone and the miter
 
-int Engine::build_cnf(int index, int mode) {
+int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int restricted_points,
+                      bool only_open) const {
+    auto& clauses = cone.clauses;
+    auto& control_vars = cone.control_vars;
+    int& variables = cone.variables;
+    auto& stamp = cone.stamp;
+    int& epoch = cone.epoch;
+    auto& good_one = cone.good_one;
+    auto& good_zero = cone.good_zero;
+    auto& cone_stamp = cone.cone_stamp;
+    auto& useful_stamp = cone.useful_stamp;
+    auto& bad_one = cone.bad_one;
+    auto& bad_zero = cone.bad_zero;
+    bool& restricted = cone.restricted;
     clauses.clear();
     control_vars.clear();
     variables = 1;
@@ -1007,7 +1074,7 @@ int Engine::build_cnf(int index, int mode) {
     ++epoch;
 
     // Fanout cone and the observation points in it
-    std::vector<int> cone;
+    std::vector<int> fanout;
     std::vector<int> observed;
     std::vector<int> work;
     if (observe[site] & bit) observed.push_back(site);
@@ -1017,11 +1084,17 @@ int Engine::build_cnf(int index, int mode) {
         work.pop_back();
         if (cone_stamp[i] == epoch) continue;
         cone_stamp[i] = epoch;
-        cone.push_back(i);
+        fanout.push_back(i);
         int out = nodes[i].output;
         if (observe[out] & bit) observed.push_back(out);
         for (int f = fanout_first[out]; f < fanout_first[out + 1]; ++f) work.push_back(fanout_nodes[f]);
     }
+
+    if (observed.empty()) return 1;
+
+    // Only the points that a known change can reach, since the SRAMs'
+    // unknown data blocks the rest
+    if (only_open) open_points(cone, site, observed);
     if (observed.empty()) return 1;
 
     // A cone too large to solve whole keeps its nearest observation points
@@ -1055,7 +1128,7 @@ int Engine::build_cnf(int index, int mode) {
     }
     // cone_stamp must stay on this fault's epoch for the steps below
     ++epoch;
-    for (int i : cone) cone_stamp[i] = epoch;
+    for (int i : fanout) cone_stamp[i] = epoch;
 
     // Cone nodes that lead to an observation point, and the good circuit
     // behind those points
@@ -1174,7 +1247,14 @@ int Engine::build_cnf(int index, int mode) {
 
 // CNF that holds when a net of the capture model has a known value, over
 // its fanin cone alone
-void Engine::build_known_cnf(int target) {
+void Engine::build_known_cnf(Cone& cone, int target) const {
+    auto& clauses = cone.clauses;
+    auto& control_vars = cone.control_vars;
+    int& variables = cone.variables;
+    auto& stamp = cone.stamp;
+    int& epoch = cone.epoch;
+    auto& good_one = cone.good_one;
+    auto& good_zero = cone.good_zero;
     clauses.clear();
     control_vars.clear();
     variables = 1;
@@ -1228,6 +1308,238 @@ void Engine::build_known_cnf(int target) {
     clauses.push_back(0);
 }
 
+// SAT
+
+// SATISFIABLE with the controls' values in cone.model, UNSATISFIABLE, or
+// NO_ANSWER when the conflict budget ran out. A fresh solver for every call
+// keeps each answer independent of the order the faults come in.
+int Engine::solve(Cone& cone, int budget, SatCounts& counts) const {
+    auto start = std::chrono::steady_clock::now();
+    CaDiCaL::Solver solver;
+    solver.set("quiet", 1);
+    solver.reserve(cone.variables);
+    for (int lit : cone.clauses) solver.add(lit);
+    solver.limit("conflicts", budget);
+    int answer = solver.solve();
+    cone.model.clear();
+    if (answer == SATISFIABLE)
+        for (size_t k = 1; k < cone.control_vars.size(); k += 2) cone.model.push_back(solver.val(cone.control_vars[k]) > 0);
+    counts.calls++;
+    counts.variables += cone.variables;
+    counts.clauses += std::count(cone.clauses.begin(), cone.clauses.end(), 0);
+    counts.solve_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    return answer;
+}
+
+// A site that no pattern can make known hides both its faults
+bool Engine::site_unknown(Cone& cone, int site, int budget, SatCounts& counts) const {
+    if (known_ever[site]) return false;
+    if (cone.site_known[site] < 0) {
+        auto start = std::chrono::steady_clock::now();
+        build_known_cnf(cone, site);
+        counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+        counts.known_calls++;
+        cone.site_known[site] = solve(cone, budget, counts) != UNSATISFIABLE;
+    }
+    return !cone.site_known[site];
+}
+
+// With the SRAMs open to view: redundant, or blocked by them
+int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) const {
+    if (ideal_testable[index]) return BLOCKED;
+    auto start = std::chrono::steady_clock::now();
+    int empty = build_cnf(cone, index, IDEAL, 20000, 16);
+    counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    if (empty) return UNOBSERVABLE;
+    int answer = solve(cone, budget, counts);
+    if (answer == SATISFIABLE) return BLOCKED;
+    if (answer == UNSATISFIABLE) return cone.restricted ? ABORTED_CONE : REDUNDANT;
+    return ABORTED;
+}
+
+Verdict Engine::try_fault(Cone& cone, int index, int budget, bool only_open, SatCounts& counts) const {
+    std::vector<int> points;
+    open_points(cone, faults[index].site, points);
+    if (points.empty() || site_unknown(cone, faults[index].site, budget, counts)) {
+        counts.unknown_sites++;
+        return {ideal_verdict(cone, index, budget, counts), {}};
+    }
+
+    // A small cone with the nearest observation points first, which finds
+    // most tests, then the whole cone
+    auto start = std::chrono::steady_clock::now();
+    int empty = build_cnf(cone, index, CAPTURE, 1500, 4, only_open);
+    counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    if (empty) return {ideal_verdict(cone, index, budget, counts), {}};
+    int answer = solve(cone, budget, counts);
+    if (cone.restricted && answer != SATISFIABLE) {
+        start = std::chrono::steady_clock::now();
+        build_cnf(cone, index, CAPTURE, 20000, 16, only_open);
+        counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+        answer = solve(cone, budget, counts);
+    }
+
+    if (answer == SATISFIABLE) {
+        Verdict verdict{DETECTED_DETERMINISTIC, {}};
+        for (size_t k = 0; k < cone.model.size(); ++k) verdict.cube.push_back({cone.control_vars[2 * k], cone.model[k]});
+        return verdict;
+    }
+    if (cone.restricted) return {answer == NO_ANSWER ? ABORTED : ABORTED_CONE, {}};
+    int status = ideal_verdict(cone, index, budget, counts);
+    if (answer == NO_ANSWER && status != REDUNDANT) status = ABORTED;
+    return {status, {}};
+}
+
+// SAT for every fault left after the random patterns. The faults go in
+// batches of a fixed size, solved side by side in the threads, and the tests
+// of each batch are then simulated in blocks of 64, which drops the faults
+// they find before the next batch is chosen. Each batch depends only on the
+// ones before it, so the result is the same at any thread count. A fault
+// whose own test does not detect it, or that a pattern detects after SAT
+// found no test for it, fails the run.
+int Engine::deterministic(int budget, int batch, double seconds, const char* log_path, long* out) {
+    using Clock = std::chrono::steady_clock;
+    auto since = [](Clock::time_point from) { return std::chrono::duration<double>(Clock::now() - from).count(); };
+    auto start = Clock::now();
+    FILE* log = fopen(log_path, "w");
+    if (!log) return 1;
+
+    std::vector<Cone> cones(threads);
+    for (auto& cone : cones) size_cone(cone);
+    std::vector<SatCounts> counts(threads);
+    long tried = 0, blocks = 0, unconfirmed = 0, contradicted = 0;
+    double sat_wall = 0, simulate_wall = 0, last_note = 0;
+    uint64_t saved_state = random_state;
+
+    auto pass = [&](const std::vector<int>& left, bool only_open) {
+        size_t next = 0;
+        while (next < left.size() && since(start) < seconds) {
+            std::vector<int> chosen;
+            while (next < left.size() && (int)chosen.size() < batch) {
+                int index = left[next++];
+                if (faults[index].status == UNDETECTED) chosen.push_back(index);
+            }
+            tried += chosen.size();
+
+            // SAT side by side
+            auto step = Clock::now();
+            std::vector<Verdict> verdicts(chosen.size());
+            std::atomic<size_t> taken{0};
+            auto work = [&](int t) {
+                for (size_t k = taken++; k < chosen.size(); k = taken++)
+                    verdicts[k] = try_fault(cones[t], chosen[k], budget, only_open, counts[t]);
+            };
+            std::vector<std::thread> pool;
+            for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
+            work(0);
+            for (auto& thread : pool) thread.join();
+            sat_wall += since(step);
+
+            // Tests in blocks of 64, random bits elsewhere
+            step = Clock::now();
+            std::vector<int> waiting;
+            auto flush = [&]() {
+                run_block(CAPTURE, DETECTED_DETERMINISTIC);
+                blocks++;
+                std::vector<char> detected = confirm(waiting);
+                for (size_t bit = 0; bit < waiting.size(); ++bit) {
+                    if (detected[bit]) continue;
+                    unconfirmed++;
+                    fprintf(log, "unconfirmed %d: its own test does not detect it\n", waiting[bit]);
+                    faults[waiting[bit]].status = ABORTED;
+                }
+                waiting.clear();
+            };
+            for (size_t k = 0; k < chosen.size(); ++k) {
+                // a test of an earlier block may have found it already
+                if (verdicts[k].status != DETECTED_DETERMINISTIC || faults[chosen[k]].status != UNDETECTED) continue;
+                int bit = waiting.size();
+                if (bit == 0) {
+                    random_state = (uint64_t(1) << 40) + blocks;
+                    for (auto& word : block) word = random_word();
+                }
+                Word mask = Word(1) << bit;
+                for (const auto& [control, value] : verdicts[k].cube) {
+                    if (value) block[control] |= mask;
+                    else block[control] &= ~mask;
+                }
+                waiting.push_back(chosen[k]);
+                if (waiting.size() == 64) flush();
+            }
+            if (!waiting.empty()) flush();
+
+            // Verdicts of the faults without a test of their own
+            for (size_t k = 0; k < chosen.size(); ++k) {
+                int status = verdicts[k].status;
+                Fault& fault = faults[chosen[k]];
+                if (status == DETECTED_DETERMINISTIC) continue;
+                bool detected = fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC;
+                if (!detected) {
+                    fault.status = status;
+                    continue;
+                }
+                if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED) {
+                    contradicted++;
+                    fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
+                }
+            }
+            simulate_wall += since(step);
+
+            if (since(start) - last_note > 30 || next == left.size()) {
+                last_note = since(start);
+                fprintf(log, "%.0f s: %zu of %zu faults looked at, %ld tried, %ld blocks\n", last_note, next,
+                        left.size(), tried, blocks);
+                fflush(log);
+            }
+        }
+    };
+
+    // Every fault left, with the nearest observation points first
+    std::vector<int> left;
+    for (size_t index = 0; index < faults.size(); ++index)
+        if (faults[index].status == UNDETECTED) left.push_back(index);
+    pass(left, false);
+    long not_tried = 0;
+    for (int index : left) not_tried += faults[index].status == UNDETECTED;
+    double first_seconds = since(start);
+
+    // A cone that was cut once more on the points that a known change can
+    // reach, which leaves more room for the ones that matter
+    std::vector<int> cut;
+    for (int index : left)
+        if (faults[index].status == ABORTED_CONE) cut.push_back(index);
+    for (int index : cut) faults[index].status = UNDETECTED;
+    fprintf(log, "retry of %zu cut cones on their open points\n", cut.size());
+    pass(cut, true);
+    long resolved = 0;
+    for (int index : cut) {
+        if (faults[index].status == UNDETECTED) faults[index].status = ABORTED_CONE;
+        resolved += faults[index].status != ABORTED_CONE && faults[index].status != ABORTED;
+    }
+    random_state = saved_state;
+
+    SatCounts total;
+    for (const auto& c : counts) {
+        total.calls += c.calls;
+        total.known_calls += c.known_calls;
+        total.unknown_sites += c.unknown_sites;
+        total.variables += c.variables;
+        total.clauses += c.clauses;
+        total.build_seconds += c.build_seconds;
+        total.solve_seconds += c.solve_seconds;
+    }
+    long figures[] = {(long)left.size(), tried, total.calls, total.known_calls, total.unknown_sites, blocks,
+                      unconfirmed, contradicted, not_tried, total.variables, total.clauses,
+                      long(1000 * total.build_seconds), long(1000 * total.solve_seconds), long(1000 * sat_wall),
+                      long(1000 * simulate_wall), long(1000 * since(start)), long(1000 * first_seconds),
+                      (long)cut.size(), resolved};
+    std::copy(std::begin(figures), std::end(figures), out);
+    fprintf(log, "done in %.1f s (first pass %.1f s): SAT %.1f s (threads: %.1f s building, %.1f s solving), "
+            "simulation %.1f s; retry resolved %ld of %zu cut cones\n", since(start), first_seconds, sat_wall,
+            total.build_seconds, total.solve_seconds, simulate_wall, resolved, cut.size());
+    return fclose(log) != 0;
+}
+
 }  // namespace
 
 // C interface for the driver
@@ -1267,28 +1579,6 @@ int atpg_random(void* handle, int mode, int max_blocks, int stall_blocks, int st
 
 void atpg_static(void* handle) { static_cast<Engine*>(handle)->static_classes(); }
 
-// A block of random patterns that the caller then fills in bit by bit
-void atpg_block_random(void* handle, unsigned long long seed) {
-    Engine* e = static_cast<Engine*>(handle);
-    uint64_t saved = e->random_state;
-    e->random_state = seed;
-    for (auto& word : e->block) word = e->random_word();
-    e->random_state = saved;
-}
-
-void atpg_block_set(void* handle, int bit, int control, int value) {
-    Engine* e = static_cast<Engine*>(handle);
-    Word mask = Word(1) << bit;
-    if (value) e->block[control] |= mask;
-    else e->block[control] &= ~mask;
-}
-
-int atpg_block_run(void* handle, int mode, int status) { return static_cast<Engine*>(handle)->run_block(mode, status); }
-
-int atpg_status(void* handle, int index) { return static_cast<Engine*>(handle)->faults[index].status; }
-
-void atpg_set_status(void* handle, int index, int status) { static_cast<Engine*>(handle)->faults[index].status = status; }
-
 void atpg_statuses(void* handle, int* out) {
     Engine* e = static_cast<Engine*>(handle);
     for (size_t i = 0; i < e->faults.size(); ++i) out[i] = e->faults[i].status;
@@ -1299,41 +1589,17 @@ int atpg_reach_capture(void* handle, int index) {
     return e->reach_capture[e->faults[index].site];
 }
 
-int atpg_cnf(void* handle, int index, int mode, int support_limit, int points, const int** clauses, int* length, const int** controls, int* pairs,
-             int* variables) {
-    Engine* e = static_cast<Engine*>(handle);
-    e->support_limit = support_limit;
-    e->restricted_points = points;
-    int result = e->build_cnf(index, mode);
-    *clauses = e->clauses.data();
-    *length = e->clauses.size();
-    *controls = e->control_vars.data();
-    *pairs = e->control_vars.size() / 2;
-    *variables = e->variables;
-    return result ? result : (e->restricted ? 2 : 0);
+// Figures in the order that atpg.py reads them
+int atpg_deterministic(void* handle, int budget, int batch, double seconds, const char* log, long* out) {
+    return static_cast<Engine*>(handle)->deterministic(budget, batch, seconds, log, out);
 }
 
 int atpg_ideal(void* handle, int blocks) { return static_cast<Engine*>(handle)->ideal_phase(blocks); }
 
-int atpg_ideal_testable(void* handle, int index) { return static_cast<Engine*>(handle)->ideal_testable[index]; }
 
-int atpg_fault_site(void* handle, int index) { return static_cast<Engine*>(handle)->faults[index].site; }
 
-int atpg_blocked(void* handle, int index) { return static_cast<Engine*>(handle)->blocked_by_unknown(index); }
 
-int atpg_known_ever(void* handle, int net) { return static_cast<Engine*>(handle)->known_ever[net]; }
 
-int atpg_cnf_known(void* handle, int net, const int** clauses, int* length, const int** controls, int* pairs,
-                   int* variables) {
-    Engine* e = static_cast<Engine*>(handle);
-    e->build_known_cnf(net);
-    *clauses = e->clauses.data();
-    *length = e->clauses.size();
-    *controls = e->control_vars.data();
-    *pairs = e->control_vars.size() / 2;
-    *variables = e->variables;
-    return 0;
-}
 
 int atpg_pattern_count(void* handle, int source) {
     Engine* e = static_cast<Engine*>(handle);

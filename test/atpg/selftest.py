@@ -40,8 +40,10 @@ def main():
             print("atpg-test: FAIL: the model was not built: %s" % text.strip().splitlines()[-1])
             return 1
 
-        # Once as usual, and once with every fault left to SAT
-        runs = {"random": [], "sat-only": ["--max-blocks", "0", "--ideal-blocks", "0"]}
+        # Once as usual, once with every fault left to SAT, and once more so
+        # with four threads on small batches
+        runs = {"random": [], "sat-only": ["--max-blocks", "0", "--ideal-blocks", "0"],
+                "sat-threads": ["--max-blocks", "0", "--ideal-blocks", "0", "--threads", "4", "--batch", "8"]}
         for name, options in runs.items():
             out = os.path.join(args.out, name)
             status, text = run([sys.executable, os.path.join(here, "atpg.py"), "--library", args.library,
@@ -63,7 +65,7 @@ def main():
 
     if failures:
         print("\n".join("  " + failure for failure in failures[:20]))
-        print("atpg-test: FAIL: %d of %d answers differ" % (len(failures), 2 * len(expected)))
+        print("atpg-test: FAIL: %d of %d answers differ" % (len(failures), len(runs) * len(expected)))
         return 1
     print("atpg-test: PASS: %d pin faults of %s, each in its class with and without random patterns"
           % (len(expected), os.path.basename(args.case)))
