@@ -98,7 +98,7 @@ class Engine:
 # What the engine's SAT step gives back, in its order
 SAT_FIGURES = ("left", "tried", "sat_calls", "known_calls", "unknown_sites", "blocks", "unconfirmed", "contradicted",
                "not_tried", "variables", "clauses", "build_ms", "solve_ms", "sat_wall_ms", "simulate_wall_ms",
-               "deterministic_ms", "first_pass_ms", "cut_retried", "cut_resolved")
+               "deterministic_ms")
 
 
 def hierarchy(name, depth):

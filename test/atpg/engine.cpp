@@ -234,7 +234,7 @@ struct Engine {
     bool locally_redundant(int site, int held);
     void find_dead();
     void size_cone(Cone& cone) const;
-    void open_points(Cone& cone, int site, std::vector<int>& points) const;
+    bool blocked_by_unknown(Cone& cone, int index) const;
     void simulate_good(int mode);
     Word propagate(int index, int mode, Worker& worker, Word wanted = ALL);
     std::vector<char> confirm(const std::vector<int>& tests);
@@ -290,12 +290,12 @@ struct Engine {
 
     void static_classes();
     int ideal_phase(int blocks);
-    int build_cnf(Cone& cone, int index, int mode, int support_limit, int points, bool only_open = false) const;
+    int build_cnf(Cone& cone, int index, int mode, int support_limit, int points) const;
     void build_known_cnf(Cone& cone, int net) const;
     int solve(Cone& cone, int budget, SatCounts& counts) const;
     bool site_unknown(Cone& cone, int site, int budget, SatCounts& counts) const;
     int ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) const;
-    Verdict try_fault(Cone& cone, int index, int budget, bool only_open, SatCounts& counts) const;
+    Verdict try_fault(Cone& cone, int index, int budget, SatCounts& counts) const;
     int deterministic(int budget, int batch, double seconds, const char* log_path, long* out);
 };
 
@@ -968,14 +968,14 @@ void Engine::find_dead() {
     }
 }
 
-// Capture observation points that a known change at a site can reach. A
-// point is left out when on every path to it some node takes the change
-// through one input that does not pass it. Where two inputs of a node carry
-// the change, the node counts as passing.
-void Engine::open_points(Cone& cone, int site, std::vector<int>& points) const {
+// True when no known change can get from the fault's site to a capture
+// observation point: on every path some node takes the change through one
+// input that does not pass it. Where two inputs of a node carry the change,
+// the node counts as passing.
+bool Engine::blocked_by_unknown(Cone& cone, int index) const {
+    int site = faults[index].site;
     int bit = 1 << CAPTURE;
-    points.clear();
-    if (observe[site] & bit) points.push_back(site);
+    if (observe[site] & bit) return false;
     std::vector<int> touched;
     auto& stamp = cone.stamp;
     auto& reached_inputs = cone.reached_inputs;
@@ -992,7 +992,8 @@ void Engine::open_points(Cone& cone, int site, std::vector<int>& points) const {
         }
     };
     reach(site);
-    for (int level = 0; level <= max_level; ++level) {
+    bool open = false;
+    for (int level = 0; level <= max_level && !open; ++level) {
         for (int i : by_level[level]) {
             const Node& node = nodes[i];
             bool passes = reached_inputs[i] > 1;
@@ -1000,11 +1001,15 @@ void Engine::open_points(Cone& cone, int site, std::vector<int>& points) const {
                 if (stamp[node_inputs[node.first + k]] == epoch && passable[passable_first[i] + k]) passes = true;
             if (!passes) continue;
             stamp[node.output] = epoch;
-            if (observe[node.output] & bit) points.push_back(node.output);
+            if (observe[node.output] & bit) {
+                open = true;
+                break;
+            }
             reach(node.output);
         }
     }
     for (int i : touched) reached_inputs[i] = 0;
+    return !open;
 }
 
 void Engine::static_classes() {
@@ -1047,8 +1052,7 @@ void Engine::static_classes() {
 // CNF of a fault's cone: the good circuit behind every observation point
 // that the fault reaches, a faulty copy of its fanout cone and the miter
 
-int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int restricted_points,
-                      bool only_open) const {
+int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int restricted_points) const {
     auto& clauses = cone.clauses;
     auto& control_vars = cone.control_vars;
     int& variables = cone.variables;
@@ -1089,12 +1093,6 @@ int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int re
         if (observe[out] & bit) observed.push_back(out);
         for (int f = fanout_first[out]; f < fanout_first[out + 1]; ++f) work.push_back(fanout_nodes[f]);
     }
-
-    if (observed.empty()) return 1;
-
-    // Only the points that a known change can reach, since the SRAMs'
-    // unknown data blocks the rest
-    if (only_open) open_points(cone, site, observed);
     if (observed.empty()) return 1;
 
     // A cone too large to solve whole keeps its nearest observation points
@@ -1357,10 +1355,8 @@ int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) 
     return ABORTED;
 }
 
-Verdict Engine::try_fault(Cone& cone, int index, int budget, bool only_open, SatCounts& counts) const {
-    std::vector<int> points;
-    open_points(cone, faults[index].site, points);
-    if (points.empty() || site_unknown(cone, faults[index].site, budget, counts)) {
+Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) const {
+    if (blocked_by_unknown(cone, index) || site_unknown(cone, faults[index].site, budget, counts)) {
         counts.unknown_sites++;
         return {ideal_verdict(cone, index, budget, counts), {}};
     }
@@ -1368,13 +1364,13 @@ Verdict Engine::try_fault(Cone& cone, int index, int budget, bool only_open, Sat
     // A small cone with the nearest observation points first, which finds
     // most tests, then the whole cone
     auto start = std::chrono::steady_clock::now();
-    int empty = build_cnf(cone, index, CAPTURE, 1500, 4, only_open);
+    int empty = build_cnf(cone, index, CAPTURE, 1500, 4);
     counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     if (empty) return {ideal_verdict(cone, index, budget, counts), {}};
     int answer = solve(cone, budget, counts);
     if (cone.restricted && answer != SATISFIABLE) {
         start = std::chrono::steady_clock::now();
-        build_cnf(cone, index, CAPTURE, 20000, 16, only_open);
+        build_cnf(cone, index, CAPTURE, 20000, 16);
         counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
         answer = solve(cone, budget, counts);
     }
@@ -1404,6 +1400,9 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
     FILE* log = fopen(log_path, "w");
     if (!log) return 1;
 
+    std::vector<int> left;
+    for (size_t index = 0; index < faults.size(); ++index)
+        if (faults[index].status == UNDETECTED) left.push_back(index);
     std::vector<Cone> cones(threads);
     for (auto& cone : cones) size_cone(cone);
     std::vector<SatCounts> counts(threads);
@@ -1411,113 +1410,90 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
     double sat_wall = 0, simulate_wall = 0, last_note = 0;
     uint64_t saved_state = random_state;
 
-    auto pass = [&](const std::vector<int>& left, bool only_open) {
-        size_t next = 0;
-        while (next < left.size() && since(start) < seconds) {
-            std::vector<int> chosen;
-            while (next < left.size() && (int)chosen.size() < batch) {
-                int index = left[next++];
-                if (faults[index].status == UNDETECTED) chosen.push_back(index);
+    size_t next = 0;
+    while (next < left.size() && since(start) < seconds) {
+        std::vector<int> chosen;
+        while (next < left.size() && (int)chosen.size() < batch) {
+            int index = left[next++];
+            if (faults[index].status == UNDETECTED) chosen.push_back(index);
+        }
+        tried += chosen.size();
+
+        // SAT side by side
+        auto step = Clock::now();
+        std::vector<Verdict> verdicts(chosen.size());
+        std::atomic<size_t> taken{0};
+        auto work = [&](int t) {
+            for (size_t k = taken++; k < chosen.size(); k = taken++)
+                verdicts[k] = try_fault(cones[t], chosen[k], budget, counts[t]);
+        };
+        std::vector<std::thread> pool;
+        for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
+        work(0);
+        for (auto& thread : pool) thread.join();
+        sat_wall += since(step);
+
+        // Tests in blocks of 64, random bits elsewhere
+        step = Clock::now();
+        std::vector<int> waiting;
+        auto flush = [&]() {
+            run_block(CAPTURE, DETECTED_DETERMINISTIC);
+            blocks++;
+            std::vector<char> detected = confirm(waiting);
+            for (size_t bit = 0; bit < waiting.size(); ++bit) {
+                if (detected[bit]) continue;
+                unconfirmed++;
+                fprintf(log, "unconfirmed %d: its own test does not detect it\n", waiting[bit]);
+                faults[waiting[bit]].status = ABORTED;
             }
-            tried += chosen.size();
-
-            // SAT side by side
-            auto step = Clock::now();
-            std::vector<Verdict> verdicts(chosen.size());
-            std::atomic<size_t> taken{0};
-            auto work = [&](int t) {
-                for (size_t k = taken++; k < chosen.size(); k = taken++)
-                    verdicts[k] = try_fault(cones[t], chosen[k], budget, only_open, counts[t]);
-            };
-            std::vector<std::thread> pool;
-            for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
-            work(0);
-            for (auto& thread : pool) thread.join();
-            sat_wall += since(step);
-
-            // Tests in blocks of 64, random bits elsewhere
-            step = Clock::now();
-            std::vector<int> waiting;
-            auto flush = [&]() {
-                run_block(CAPTURE, DETECTED_DETERMINISTIC);
-                blocks++;
-                std::vector<char> detected = confirm(waiting);
-                for (size_t bit = 0; bit < waiting.size(); ++bit) {
-                    if (detected[bit]) continue;
-                    unconfirmed++;
-                    fprintf(log, "unconfirmed %d: its own test does not detect it\n", waiting[bit]);
-                    faults[waiting[bit]].status = ABORTED;
-                }
-                waiting.clear();
-            };
-            for (size_t k = 0; k < chosen.size(); ++k) {
-                // a test of an earlier block may have found it already
-                if (verdicts[k].status != DETECTED_DETERMINISTIC || faults[chosen[k]].status != UNDETECTED) continue;
-                int bit = waiting.size();
-                if (bit == 0) {
-                    random_state = (uint64_t(1) << 40) + blocks;
-                    for (auto& word : block) word = random_word();
-                }
-                Word mask = Word(1) << bit;
-                for (const auto& [control, value] : verdicts[k].cube) {
-                    if (value) block[control] |= mask;
-                    else block[control] &= ~mask;
-                }
-                waiting.push_back(chosen[k]);
-                if (waiting.size() == 64) flush();
+            waiting.clear();
+        };
+        for (size_t k = 0; k < chosen.size(); ++k) {
+            // a test of an earlier block may have found it already
+            if (verdicts[k].status != DETECTED_DETERMINISTIC || faults[chosen[k]].status != UNDETECTED) continue;
+            int bit = waiting.size();
+            if (bit == 0) {
+                random_state = (uint64_t(1) << 40) + blocks;
+                for (auto& word : block) word = random_word();
             }
-            if (!waiting.empty()) flush();
-
-            // Verdicts of the faults without a test of their own
-            for (size_t k = 0; k < chosen.size(); ++k) {
-                int status = verdicts[k].status;
-                Fault& fault = faults[chosen[k]];
-                if (status == DETECTED_DETERMINISTIC) continue;
-                bool detected = fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC;
-                if (!detected) {
-                    fault.status = status;
-                    continue;
-                }
-                if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED) {
-                    contradicted++;
-                    fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
-                }
+            Word mask = Word(1) << bit;
+            for (const auto& [control, value] : verdicts[k].cube) {
+                if (value) block[control] |= mask;
+                else block[control] &= ~mask;
             }
-            simulate_wall += since(step);
+            waiting.push_back(chosen[k]);
+            if (waiting.size() == 64) flush();
+        }
+        if (!waiting.empty()) flush();
 
-            if (since(start) - last_note > 30 || next == left.size()) {
-                last_note = since(start);
-                fprintf(log, "%.0f s: %zu of %zu faults looked at, %ld tried, %ld blocks\n", last_note, next,
-                        left.size(), tried, blocks);
-                fflush(log);
+        // Verdicts of the faults without a test of their own
+        for (size_t k = 0; k < chosen.size(); ++k) {
+            int status = verdicts[k].status;
+            Fault& fault = faults[chosen[k]];
+            if (status == DETECTED_DETERMINISTIC) continue;
+            bool detected = fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC;
+            if (!detected) {
+                fault.status = status;
+                continue;
+            }
+            if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED) {
+                contradicted++;
+                fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
             }
         }
-    };
+        simulate_wall += since(step);
 
-    // Every fault left, with the nearest observation points first
-    std::vector<int> left;
-    for (size_t index = 0; index < faults.size(); ++index)
-        if (faults[index].status == UNDETECTED) left.push_back(index);
-    pass(left, false);
-    long not_tried = 0;
-    for (int index : left) not_tried += faults[index].status == UNDETECTED;
-    double first_seconds = since(start);
-
-    // A cone that was cut once more on the points that a known change can
-    // reach, which leaves more room for the ones that matter
-    std::vector<int> cut;
-    for (int index : left)
-        if (faults[index].status == ABORTED_CONE) cut.push_back(index);
-    for (int index : cut) faults[index].status = UNDETECTED;
-    fprintf(log, "retry of %zu cut cones on their open points\n", cut.size());
-    pass(cut, true);
-    long resolved = 0;
-    for (int index : cut) {
-        if (faults[index].status == UNDETECTED) faults[index].status = ABORTED_CONE;
-        resolved += faults[index].status != ABORTED_CONE && faults[index].status != ABORTED;
+        if (since(start) - last_note > 30 || next == left.size()) {
+            last_note = since(start);
+            fprintf(log, "%.0f s: %zu of %zu faults looked at, %ld tried, %ld blocks\n", last_note, next, left.size(),
+                    tried, blocks);
+            fflush(log);
+        }
     }
     random_state = saved_state;
 
+    long not_tried = 0;
+    for (int index : left) not_tried += faults[index].status == UNDETECTED;
     SatCounts total;
     for (const auto& c : counts) {
         total.calls += c.calls;
@@ -1531,12 +1507,10 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
     long figures[] = {(long)left.size(), tried, total.calls, total.known_calls, total.unknown_sites, blocks,
                       unconfirmed, contradicted, not_tried, total.variables, total.clauses,
                       long(1000 * total.build_seconds), long(1000 * total.solve_seconds), long(1000 * sat_wall),
-                      long(1000 * simulate_wall), long(1000 * since(start)), long(1000 * first_seconds),
-                      (long)cut.size(), resolved};
+                      long(1000 * simulate_wall), long(1000 * since(start))};
     std::copy(std::begin(figures), std::end(figures), out);
-    fprintf(log, "done in %.1f s (first pass %.1f s): SAT %.1f s (threads: %.1f s building, %.1f s solving), "
-            "simulation %.1f s; retry resolved %ld of %zu cut cones\n", since(start), first_seconds, sat_wall,
-            total.build_seconds, total.solve_seconds, simulate_wall, resolved, cut.size());
+    fprintf(log, "done in %.1f s: SAT %.1f s (threads: %.1f s building, %.1f s solving), simulation %.1f s\n",
+            since(start), sat_wall, total.build_seconds, total.solve_seconds, simulate_wall);
     return fclose(log) != 0;
 }
 
