@@ -1,5 +1,5 @@
 // Stuck-at fault simulation of the capture-cycle model, 64 patterns at a
-// time, and the CNF of one fault's cone for the deterministic step. Every net
+// time, and SAT on each fault's cone for the deterministic step. Every net
 // carries two words, one bit set where the value is a known 1 and one where it
 // is a known 0, so SRAM read data can stay unknown.
 
