@@ -7,7 +7,8 @@ one capture cycle with ``scan_en`` low, and shifts the captured values out.
 We wrote a small ATPG of our own in ``test/atpg`` to find out which stuck-at
 faults such a test can find. It reads the routed netlist and the kit's
 Liberty, builds a model of the capture cycle, simulates 64 patterns at a time
-in C++, and gives every fault that random patterns miss to a SAT solver.
+in C++, and gives every fault that random patterns miss to a SAT solver,
+which the same C++ engine calls.
 
 Test model
 ----------
@@ -69,9 +70,9 @@ Steps
    known 0, so the SRAMs' unknown data blocks a test exactly as it does in
    the simulator. A test that SAT finds is filled with random bits and
    simulated with the other tests of its block of 64, which drops further
-   faults and must detect the fault it was made for. A fault with no test is
-   solved again with the SRAMs open to view: without a test there it is
-   redundant, with one it is undetected because of the SRAMs.
+   faults and must detect the fault it was made for on its own bit. A fault
+   with no test is solved again with the SRAMs open to view: without a test
+   there it is redundant, with one it is undetected because of the SRAMs.
 
 Before step 5 a fault is also dropped when the SRAMs' unknown data stops it
 on every path. For each cell input we work out whether a change there can
@@ -79,12 +80,22 @@ reach the output as a known change while the cell's inputs from always-unknown
 nets stay unknown, and the fault is blocked when no chain of such inputs leads
 from its site to an observation point.
 
-Step 5 runs in four forked workers, each on a quarter of the faults, with
-the budget of each SAT call at 1,000 conflicts and two million propagations.
-A call that runs out ends as aborted. The workers' patterns are simulated
-once more in the main process, which also checks that no pattern detects a
-fault that a worker proved untestable. When the time limit is reached, the faults not yet tried stay
-undetected.
+The engine builds each fault's clauses and hands them straight to the CaDiCaL
+library, a fresh solver for every call, with a budget of 1,000 conflicts. A
+call that runs out ends as aborted. A cone is first tried with its four
+nearest observation points within 1,500 cells of logic, which finds most
+tests, and then with up to 16 points within 20,000 cells. When even that
+cone had to be cut and has no solution, nothing is proven, and the fault is
+aborted as well.
+
+The faults go to SAT in batches of 256, in their order in the model. The
+threads (``ATPG_THREADS``) take the faults of a batch one at a time, and the
+tests of the batch are then simulated in blocks of 64 before the next batch
+is chosen. Which faults a batch holds depends only on the batches before it,
+so a run gives the same classes and patterns at any thread count. A fault
+that a pattern detects after SAT found it redundant, unobservable or blocked,
+and a test that misses its own fault, fail the run. So does a fault that the
+time limit leaves untried.
 
 Fault classes
 -------------
@@ -100,107 +111,126 @@ untestable, unobservable            step 1
 untestable, redundant in its cell   step 1
 untestable, redundant               step 5, no test even with the SRAMs open
 undetected, needs the SRAMs         a test exists only with the SRAMs open
-aborted                             SAT ran out of its budget
-not tried                           the time limit came first
+aborted, conflict limit             SAT ran out of its 1,000 conflicts
+aborted, cone cut                   no test in the cone cut to 16 points
+not tried                           the time limit came first (fails the run)
 ==================================  ==============================================
 
 Fault coverage is detected over all collapsed faults. Test coverage leaves
 out the untestable classes, which no test of any kind can find. The faults
-that need the SRAMs stay in both, since a memory test or a bypass could
-reach them.
+that need the SRAMs and the aborted ones stay in both, since a memory test,
+a bypass or a longer search could reach them.
 
 Results
 -------
 
-The figures come from ``make atpg`` at commit cfeaf21, on the routed netlist
-of run so7-final (commit 6f36b0a), with the time limit at 300 s and four
-threads.
+The figures come from ``make atpg`` at commit a47a5f2 on the routed netlist
+of run so10-release (release 1.0, commit 26d0013), with four threads (run
+at2-so10-complete). Every fault was tried. The netlist of release 1.1 will
+replace these figures.
 
 ==============================  ==================================================
 Figure                          Value
 ==============================  ==================================================
-pin faults                      660,860
-collapsed faults                483,149
-fault coverage                  82.90% (400,508 detected)
-test coverage                   90.18% (39,006 untestable left out)
-patterns                        7,818 (4,013 random, 3,805 from SAT)
-run time                        322 s (74 s random patterns, 242 s SAT), with 15 s
-                                for the model and 50 s for the cross-check
+pin faults                      667,868
+collapsed faults                484,908
+fault coverage                  84.26% (408,592 detected)
+test coverage                   91.73% (39,483 untestable left out)
+patterns                        10,979 (4,018 random, 6,961 from SAT)
+not tried                       0
+run time                        406 s in the ATPG (71 s random patterns, 329 s SAT),
+                                467 s with the model and the cross-check
 ==============================  ==================================================
 
 ==================================  =========  =======
 Class                               Collapsed  Pins
 ==================================  =========  =======
-detected by random patterns           298,166  429,364
-detected by SAT patterns               33,195   42,172
-detected by the chain test             69,147   96,865
-untestable, redundant in its cell      38,269   38,269
-untestable, redundant                     632      662
-untestable, unobservable                   86       86
+detected by random patterns           299,523  432,995
+detected by SAT patterns               39,834   50,167
+detected by the chain test             69,235   99,207
+untestable, redundant in its cell      38,229   38,229
+untestable, redundant                   1,151    1,240
+untestable, unobservable                   84       84
 untestable, tied                           19       38
-undetected, needs the SRAMs            12,243   14,088
-aborted                                 2,648    3,519
-not tried                              28,744   35,797
+undetected, needs the SRAMs            25,819   30,302
+aborted, cone cut                      10,773   15,217
+aborted, conflict limit                   241      389
 ==================================  =========  =======
 
-The time limit came before SAT had tried 28,744 faults, and they count as
-undetected. Had every one of them a test, the fault coverage would be 88.8%,
-so the figure for this netlist lies between 82.9% and 88.8%. Most of the SAT
-step's time goes on handing each cone's clauses to the solver through Python
-(about 170 s of each worker's 240 s), not on solving.
-
-The faults left, grouped by the observation point that they would be seen
-at:
+The faults not detected, grouped by the observation point that they would
+be seen at:
 
 ================================  ========================  =========  ===================================
 Where                             Class                     Collapsed  Cause
 ================================  ========================  =========  ===================================
-``u_core.u_tables.g_bank[*]``,    redundant in its cell        35,668  one net on two pins of an
+``u_core.u_tables.g_bank[*]``,    redundant in its cell        38,229  one net on two pins of an
 ``g_table[*]``, ``u_verify``,                                          ``AO32x1``, ``OA332x1`` or
-``u_window``, ``u_fifo``                                                ``AO332x1`` (17,569 cells)
-``u_core.u_verify.g_lane[*]``     not tried                    11,217  time limit, byte aligners behind
-                                                                       the history SRAMs
-``u_core.u_tables.g_table[*]``    needs SRAM read data          6,327  tag compare of each lookup reads
+``u_window``, ``u_fifo`` and                                           ``AO332x1``
+others
+``u_core.u_verify.g_lane[*]``     needs SRAM read data         12,996  aligners and compare of each lane
+``u_core.u_tables.g_table[*]``    aborted, cone cut             8,987  hash logic into ``p3_base`` of
+                                                                       each lookup, cut cones
+``u_core.u_tables.g_table[*]``    needs SRAM read data          7,165  tag compare of each lookup reads
                                                                        the table banks
-``u_core.u_tables.g_bank[*]``     not tried                     6,996  time limit
-``u_core.u_verify.g_lane[*]``     needs SRAM read data          3,595  aligners and compare of each lane
-``u_core.u_tables.g_bank[*]``     needs SRAM read data          1,995  bank read data into the buckets
-``u_core.u_tables.g_bank[*]``,    aborted                       2,613  cones of up to 20,000 cells
-``g_table[*]``
-``u_core.u_verify.g_lane[*]``     seen only at SRAM inputs        304  write data and addresses of the
-                                                                       history SRAMs
-``u_core.u_tables.g_bank[*]``     redundant                       549  logic redundancy that SAT proved
+``u_core.u_tables.g_bank[*]``     needs SRAM read data          2,790  bank read data into the buckets
+``u_core.u_verify.g_lane[*]``,    seen only at SRAM inputs      2,868  write data and addresses of the
+``u_core.u_tables.g_bank[*]``                                          SRAMs
+``u_core.u_tables.g_bank[*]``     aborted, cone cut             1,786  logic into the bucket registers,
+                                                                       cut cones
+``u_core.u_tables.g_bank[*]``,    redundant                     1,151  logic redundancy that SAT proved
+``u_snapshot`` and others
+``u_core.u_tables.g_bank[*]``,    aborted, conflict limit         241  1,000 conflicts ran out
+``u_core.u_verify.g_lane[*]``,
+and others
 ================================  ========================  =========  ===================================
 
 The largest untestable group is not a test problem. Synthesis maps many
 two-term AND-OR functions onto three-input cells with one net on two pins,
-and one stuck-at fault of each such pair can never show. The largest
-undetected group is the logic around the SRAMs. With their read data unknown
-and their inputs unobserved, 12,243 faults can't be reached. A bypass of
-each macro in test mode, or patterns that write an SRAM and then read it,
-would reach them.
+and one stuck-at fault of each such pair can never show.
+
+The faults behind the SRAMs are a known limit of the design's test. With
+the read data unknown and the inputs unobserved in the capture cycle,
+25,819 collapsed faults (5.3% of all faults, 5.8% of the testable ones) can't
+be reached by scan. The block has no memory test and no bypass of the
+macros in test mode. Either would reach them, since every one of these
+faults has a test once the SRAMs are open to view.
+
+The 11,014 aborted faults count as undetected. Had every one of them a
+test, the fault coverage would be 86.5% and the test coverage 94.2%. Most of
+them sit in each lookup's hash logic, whose cones are larger than 20,000
+cells with more than 16 observation points. A second try of the cut cones
+on only the points that a known change can reach resolved 37 of 10,773 and
+took 550 s, so the engine does not make it (run at2-so10-complete).
 
 Running it
 ----------
 
 ``make atpg`` runs everything on ``build/flow/results/asap7/mcg/base/6_final.v``,
-and ``make atpg ATPG_NETLIST=FILE`` on another netlist. It needs python-sat
-(``pip install python-sat``) and ends with one PASS or FAIL line from the
-ATPG and one from the cross-check. ``ATPG_TIME`` sets the time limit in
-seconds (300 by default) and ``ATPG_THREADS`` the threads and workers (4).
-The report is ``build/atpg/run/report.txt``, with every pin fault and its
-class in ``faults.txt`` beside it.
+and ``make atpg ATPG_NETLIST=FILE`` on another netlist. The engine links
+the CaDiCaL library (Debian's ``libcadical-dev``). The run ends with one
+PASS or FAIL line from the ATPG and one from the cross-check. ``ATPG_THREADS``
+sets the threads (4 by default) and ``ATPG_TIME`` the time limit of the
+ATPG in seconds (3,600). The limit is a bound, not a setting. On the
+so10-release netlist the ATPG took 406 s at four threads and the whole
+target 7 minutes 47 seconds, on a machine shared with other jobs. A run that
+reaches the limit fails with the count of faults not tried. Building the
+model and the cross-check add about a minute outside the limit. The report
+is ``build/atpg/run/report.txt``, with every pin fault and its class in
+``faults.txt`` beside it and the SAT step's progress in ``sat.log``.
 
 ``make atpg-test`` runs the ATPG on ``tests/cases/atpg/tiny.v``, a netlist of
 17 cells with two scan flops, a clock gate, a tie cell, a cell with one net
 on two pins, a consensus term and an input held unknown. Its 106 pin faults
-each have a class worked out by hand in ``tiny.expected``, and the test runs
-once as usual and once with every fault left to SAT. The target then builds
-the engine with a planted bug (an ``AND``'s known-0 output taken as the AND
-of its inputs' known-0s, ``tests/faults/atpg_and_unknown.patch``), which
-must fail the test, and gives the cross-check wrong expected values, which
-must fail too. Both failed as they should: the planted bug put 174 of 212
-answers in the wrong class.
+each have a class worked out by hand in ``tiny.expected``. The test runs
+three times, once as usual, once with every fault left to SAT, and once so
+with four threads on batches of 8. The target then builds the engine with
+each of two planted bugs, which must fail the test. One takes an ``AND``'s
+known-0 output as the AND of its inputs' known-0s in the simulation
+(``tests/faults/atpg_and_unknown.patch``). The other reads every control's
+value in the solver's test inverted (``tests/faults/atpg_sat_model.patch``).
+Last, the cross-check gets wrong expected values, which must fail too. All
+three failed as they should: the planted bugs put 261 and 84 of 318 answers
+in the wrong class.
 
 Cross-check
 -----------
@@ -216,10 +246,9 @@ testbench sets directly. Every value that the engine calls known must come
 out the same, and where the engine sees the fault the value must be known.
 
 In the run above, all 40 sampled faults (20 from random patterns and 20
-from SAT) matched Icarus at all 11,577 observation points, good and faulty,
-and the kit's models left no value unknown that the engine calls known. The
-same samples with one expected faulty value flipped each (``--corrupt``)
-failed 40 of 40.
+from SAT) matched Icarus at all 11,577 observation points, good and
+faulty, and the kit's models left no value unknown that the engine calls
+known.
 
 What is not covered
 -------------------
@@ -236,3 +265,7 @@ What is not covered
   seen at ``scan_out`` in that run.
 * The patterns are not compacted beyond keeping those that detect a new
   fault, so the pattern count is an upper bound.
+* A cone cut to its 16 nearest observation points proves nothing when it
+  has no test, and 10,773 faults end there. The known-answer netlist is too
+  small to cut a cone, so that path is checked only by the run's own
+  confirmation of every test.

@@ -122,11 +122,26 @@ random bits through every chain of run so10-release's routed netlist.
 ATPG
 ----
 
-We ran our own stuck-at ATPG (``make atpg``, see Stuck-at ATPG) on the
-routed netlist of run so7-final. In a 300-second run it reached 82.9% fault
-coverage and 90.2% test coverage with 7,818 uncompacted patterns. Three groups make up most of what is left. About 35,700 faults sit
-on cells that synthesis wired with one net on two pins, where one fault of
-each pair can never show. 12,243 faults need the SRAMs, which have no bypass
-in test mode. 28,744 faults were not tried when the time ran out, so the
-true fault coverage lies between 82.9% and 88.8%. Transition faults were not
-modelled, and the figures have not been taken on the final netlist.
+We ran our own stuck-at ATPG (``make atpg``, see Stuck-at ATPG) to
+completion on the routed netlist of run so10-release, at four threads (run
+at2-so10-complete). Every fault was tried, and the figures below will be
+replaced by those of release 1.1's netlist.
+
+=======================  ============================================
+Figure                   so10-release netlist
+=======================  ============================================
+fault coverage           84.26% (408,592 of 484,908 collapsed faults)
+test coverage            91.73% (39,483 untestable left out)
+patterns                 10,979, not compacted
+run time                 406 s at four threads, 7.8 minutes with the model
+                         and the cross-check
+=======================  ============================================
+
+Three groups make up most of what is left. 38,229 faults sit on cells that
+synthesis wired with one net on two pins, where one fault of each pair can
+never show. 25,819 faults (5.3% of all) lie behind the SRAMs, whose read data
+is unknown and whose inputs are not observed in the capture cycle. The block
+has no memory test, so this share is a known limit of its test. 11,014 faults
+were aborted, 10,773 of them because their cone had to be cut to its nearest
+observation points and 241 on the conflict limit, and they count as
+undetected. Transition faults were not modelled.
