@@ -32,3 +32,4 @@ so9-release,2026-12-21,a38c30b,signoff,0.039,0.000,0.011,2211,0,27576,79469,make
 checks-faults-so9,2026-12-21,a38c30b,checks,,,,,,,,make checks-faults on the so9-release design after its make checks passed all seven checks: 12 of 12 deliberate test bugs rejected by their checks
 so10-release,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 2.19% VDD_CMP 1.73% VSS 1.14%; clock slew 53.2 ps at TT; power 103.6 mW; layout built by make gds views at ac41e67 and its views committed as 26d0013
 so10-release-bars,2026-12-21,26d0013,signoff,0.044,0.000,0.009,2397,0,27528,78731,signoff run --release on the so10-release build: SIGNOFF PASS with 30 checks passed including record; release 1.0
+at2-so10-complete,2026-12-21,a47a5f2,atpg,,,,,,,,make atpg on the so10-release routed netlist at four threads to the last fault: fault coverage 84.26% test coverage 91.73%; 10979 patterns; 25819 faults (5.3%) behind the SRAMs; 11014 aborted (10773 cone cut and 241 conflict limit); 0 not tried; ATPG 406 s with SAT in the engine against 1281 s before; cross-check 40 of 40
