@@ -38,3 +38,4 @@ dr1-mutants-seed3,2026-12-21,b0f1917,signoff,,,,,,,,sign-off's mutants only with
 dr1-mutants-bench,2026-12-21,6e4930f,signoff,,,,,,,,new bench checks (rec_data held with rec_valid low; RECORDS read at a count ending in binary 11; conflict run to 73392 lookup drops): seed 2 28 of 30 and 19 of 20; seed 3 30 of 30 and 19 of 20; no seed 28 of 30 and 20 of 20 as before; bench and gatesim (24 of 24) pass; coverage lines 776 of 776 and branches 282 of 282
 dr1-drc-seed2,2026-12-21,b0f1917,signoff,,,,,0,,,sign-off's drc only with --seed 2 on the so10-release layout: no marker judged; 166103 stock markers; 113 of 561 windows; with so10-release's draw 195 windows (34.8%) holding 51.4% of the placed cells; 24 min and 83 CPU min at -j 4
 dr1-drc-seed3,2026-12-21,dda5073,signoff,,,,,0,,,make drc-draws DRC_SEEDS=3 on the so10-release layout: no marker judged; 163199 stock markers in 15 rules; with the draws of so10-release and seed 2 250 of 561 windows (44.6%) holding 64.6% of the placed cells; 22 min and 74 CPU min at -j 4
+at2-so10-complete,2026-12-21,a47a5f2,atpg,,,,,,,,make atpg on the so10-release routed netlist at four threads to the last fault: fault coverage 84.26% test coverage 91.73%; 10979 patterns; 25819 faults (5.3%) behind the SRAMs; 11014 aborted (10773 cone cut and 241 conflict limit); 0 not tried; ATPG 406 s with SAT in the engine against 1281 s before; cross-check 40 of 40
