@@ -50,7 +50,8 @@ Records
 -------
 
 A record moves when ``rec_valid`` and ``rec_ready`` are both high. There is
-one record for every position of every block, in order.
+one record for every position of every block, in order. While ``rec_valid``
+is low, ``rec_data`` holds its last value, and the bench checks that it does.
 
 ===========  ==================  ===============================================
 Bits         Field               Meaning
