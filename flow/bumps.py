@@ -8,29 +8,28 @@ PAD = 16.0
 
 
 def bump_map(die_width, die_height):
-    # The array is centred on the die
-    columns = int(die_width // PITCH)
-    rows = int(die_height // PITCH)
-    x0 = (die_width - columns * PITCH + PITCH) / 2
-    y0 = (die_height - rows * PITCH + PITCH) / 2
+    # As many sites as fit with every pad on the die, centred
+    columns = int((die_width - PAD) // PITCH) + 1
+    rows = int((die_height - PAD) // PITCH) + 1
+    x0 = (die_width - (columns - 1) * PITCH) / 2
+    y0 = (die_height - (rows - 1) * PITCH) / 2
     north = rows - 1
-    sites = {}
+
+    # Alternate sites are VSS, with the north row's west site on power, so
+    # that with seven columns the band gets VDD bumps at x 15 and 315 um,
+    # where the write bus enters and leaves it. The north row's power sites
+    # are VDD and the rest VDD_CMP.
     for row in range(rows):
         for column in range(columns):
             x = x0 + column * PITCH
             y = y0 + row * PITCH
-            net = "VSS" if (row + column) % 2 == 0 else "VDD_CMP"
-            sites[(column, row)] = [x, y, net]
-
-    # Alternate sites are VSS and the rest VDD_CMP, but for the power sites
-    # of the north row, which feed the band. With its two outer sites alone,
-    # the band's middle, 100 um from either, read 2.40% of drop at sign-off.
-    for column in range(columns):
-        if sites[(column, north)][2] != "VSS":
-            sites[(column, north)][2] = "VDD"
-
-    for (column, row), (x, y, net) in sorted(sites.items(), key=lambda s: (s[0][1], s[0][0])):
-        yield f"B{row}{column}", x, y, net
+            if (north - row + column) % 2:
+                net = "VSS"
+            elif row == north:
+                net = "VDD"
+            else:
+                net = "VDD_CMP"
+            yield f"B{row}{column}", x, y, net
 
 
 def main():

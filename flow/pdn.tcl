@@ -194,17 +194,7 @@ for {set x [expr {$x0 + $strap_pitch / 2}]} {$x < $x1 - 0.3} {set x [expr {$x + 
 }
 
 # M8: VDD_CMP and VSS below the strip, VDD and VSS over the band, and in
-# the strip below the band every other power strap VDD over the whole width.
-# West of the west VDD pad the strip's other power straps are VDD too: the
-# write bus's input buffers stand at the west edge, 89 um from that bump,
-# and read 2.49% of drop with four VDD straps along the way.
-set vdd_west_end 1e9
-foreach bump $bumps {
-    lassign $bump name x y net pad
-    if {$net eq "VDD"} {
-        set vdd_west_end [expr {min($vdd_west_end, $x - $pad / 2.0 - 1.2)}]
-    }
-}
+# the strip below the band every other power strap VDD over the whole width
 set index 0
 for {set y [expr {$y0 + $strap_pitch / 2}]} {$y + 1.0 <= $strip_y0 - 1.7} {set y [expr {$y + $strap_pitch}]} {
     draw_strap [expr {$index % 2 ? "VSS" : "VDD_CMP"}] M8 $y $wide $x0 $x1
@@ -214,13 +204,10 @@ set index 0
 for {set y [expr {$strip_y0 + 0.3}]} {$y + 1.0 < $y1} {set y [expr {$y + $strap_pitch}]} {
     if {$index % 2} {
         draw_strap VSS M8 $y $wide $x0 $x1
-    } elseif {$y - 1.0 >= $band_y0} {
-        draw_strap VDD M8 $y $wide $x0 $x1
-    } elseif {$index % 4} {
+    } elseif {$y - 1.0 >= $band_y0 || $index % 4} {
         draw_strap VDD M8 $y $wide $x0 $x1
     } else {
-        draw_strap VDD M8 $y $wide $x0 $vdd_west_end
-        draw_strap VDD_CMP M8 $y $wide [expr {$vdd_west_end + 1.2}] $x1
+        draw_strap VDD_CMP M8 $y $wide $x0 $x1
     }
     incr index
 }

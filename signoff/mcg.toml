@@ -26,9 +26,9 @@ macro_mw.fakeram7_64x256 = 3.19
 # Each net is fed over its bumps' pads: a point every 2 um along each of its
 # M9 straps under a pad of flow/bumps.csv, as flow/ir_sources.py prints them
 # from the floorplan's DEF. Run it again when the grid or the bumps move.
-sources.VDD = [["M9", 86.596, 125.5], ["M9", 86.596, 127.5], ["M9", 86.596, 129.5], ["M9", 86.596, 131.5], ["M9", 86.596, 133.5], ["M9", 86.596, 135.5], ["M9", 86.596, 137.5], ["M9", 86.596, 139.5], ["M9", 92.596, 125.5], ["M9", 92.596, 127.5], ["M9", 92.596, 129.5], ["M9", 92.596, 131.5], ["M9", 92.596, 133.5], ["M9", 92.596, 135.5], ["M9", 92.596, 137.5], ["M9", 92.596, 139.5], ["M9", 98.596, 125.5], ["M9", 98.596, 127.5], ["M9", 98.596, 129.5], ["M9", 98.596, 131.5], ["M9", 98.596, 133.5], ["M9", 98.596, 135.5], ["M9", 98.596, 137.5], ["M9", 98.596, 139.5], ["M9", 182.596, 125.5], ["M9", 182.596, 127.5], ["M9", 182.596, 129.5], ["M9", 182.596, 131.5], ["M9", 182.596, 133.5], ["M9", 182.596, 135.5], ["M9", 182.596, 137.5], ["M9", 182.596, 139.5], ["M9", 188.596, 125.5], ["M9", 188.596, 127.5], ["M9", 188.596, 129.5], ["M9", 188.596, 131.5], ["M9", 188.596, 133.5], ["M9", 188.596, 135.5], ["M9", 188.596, 137.5], ["M9", 188.596, 139.5], ["M9", 194.596, 125.5], ["M9", 194.596, 127.5], ["M9", 194.596, 129.5], ["M9", 194.596, 131.5], ["M9", 194.596, 133.5], ["M9", 194.596, 135.5], ["M9", 194.596, 137.5], ["M9", 194.596, 139.5], ["M9", 284.596, 125.5], ["M9", 284.596, 127.5], ["M9", 284.596, 129.5], ["M9", 284.596, 131.5], ["M9", 284.596, 133.5], ["M9", 284.596, 135.5], ["M9", 284.596, 137.5], ["M9", 284.596, 139.5], ["M9", 290.596, 125.5], ["M9", 290.596, 127.5], ["M9", 290.596, 129.5], ["M9", 290.596, 131.5], ["M9", 290.596, 133.5], ["M9", 290.596, 135.5], ["M9", 290.596, 137.5], ["M9", 290.596, 139.5], ["M9", 296.596, 125.5], ["M9", 296.596, 127.5], ["M9", 296.596, 129.5], ["M9", 296.596, 131.5], ["M9", 296.596, 133.5], ["M9", 296.596, 135.5], ["M9", 296.596, 137.5], ["M9", 296.596, 139.5]]
-sources.VDD_CMP = [["M9", 86.596, 25.5], ["M9", 86.596, 27.5], ["M9", 86.596, 29.5], ["M9", 86.596, 31.5], ["M9", 86.596, 33.5], ["M9", 86.596, 35.5], ["M9", 86.596, 37.5], ["M9", 86.596, 39.5], ["M9", 92.596, 25.5], ["M9", 92.596, 27.5], ["M9", 92.596, 29.5], ["M9", 92.596, 31.5], ["M9", 92.596, 33.5], ["M9", 92.596, 35.5], ["M9", 92.596, 37.5], ["M9", 92.596, 39.5], ["M9", 98.596, 25.5], ["M9", 98.596, 27.5], ["M9", 98.596, 29.5], ["M9", 98.596, 31.5], ["M9", 98.596, 33.5], ["M9", 98.596, 35.5], ["M9", 98.596, 37.5], ["M9", 98.596, 39.5], ["M9", 182.596, 25.5], ["M9", 182.596, 27.5], ["M9", 182.596, 29.5], ["M9", 182.596, 31.5], ["M9", 182.596, 33.5], ["M9", 182.596, 35.5], ["M9", 182.596, 37.5], ["M9", 182.596, 39.5], ["M9", 188.596, 25.5], ["M9", 188.596, 27.5], ["M9", 188.596, 29.5], ["M9", 188.596, 31.5], ["M9", 188.596, 33.5], ["M9", 188.596, 35.5], ["M9", 188.596, 37.5], ["M9", 188.596, 39.5], ["M9", 194.596, 25.5], ["M9", 194.596, 27.5], ["M9", 194.596, 29.5], ["M9", 194.596, 31.5], ["M9", 194.596, 33.5], ["M9", 194.596, 35.5], ["M9", 194.596, 37.5], ["M9", 194.596, 39.5], ["M9", 284.596, 25.5], ["M9", 284.596, 27.5], ["M9", 284.596, 29.5], ["M9", 284.596, 31.5], ["M9", 284.596, 33.5], ["M9", 284.596, 35.5], ["M9", 284.596, 37.5], ["M9", 284.596, 39.5], ["M9", 290.596, 25.5], ["M9", 290.596, 27.5], ["M9", 290.596, 29.5], ["M9", 290.596, 31.5], ["M9", 290.596, 33.5], ["M9", 290.596, 35.5], ["M9", 290.596, 37.5], ["M9", 290.596, 39.5], ["M9", 296.596, 25.5], ["M9", 296.596, 27.5], ["M9", 296.596, 29.5], ["M9", 296.596, 31.5], ["M9", 296.596, 33.5], ["M9", 296.596, 35.5], ["M9", 296.596, 37.5], ["M9", 296.596, 39.5], ["M9", 32.596, 75.5], ["M9", 32.596, 77.5], ["M9", 32.596, 79.5], ["M9", 32.596, 81.5], ["M9", 32.596, 83.5], ["M9", 32.596, 85.5], ["M9", 32.596, 87.5], ["M9", 32.596, 89.5], ["M9", 38.596, 75.5], ["M9", 38.596, 77.5], ["M9", 38.596, 79.5], ["M9", 38.596, 81.5], ["M9", 38.596, 83.5], ["M9", 38.596, 85.5], ["M9", 38.596, 87.5], ["M9", 38.596, 89.5], ["M9", 44.596, 75.5], ["M9", 44.596, 77.5], ["M9", 44.596, 79.5], ["M9", 44.596, 81.5], ["M9", 44.596, 83.5], ["M9", 44.596, 85.5], ["M9", 44.596, 87.5], ["M9", 44.596, 89.5], ["M9", 134.596, 75.5], ["M9", 134.596, 77.5], ["M9", 134.596, 79.5], ["M9", 134.596, 81.5], ["M9", 134.596, 83.5], ["M9", 134.596, 85.5], ["M9", 134.596, 87.5], ["M9", 134.596, 89.5], ["M9", 140.596, 75.5], ["M9", 140.596, 77.5], ["M9", 140.596, 79.5], ["M9", 140.596, 81.5], ["M9", 140.596, 83.5], ["M9", 140.596, 85.5], ["M9", 140.596, 87.5], ["M9", 140.596, 89.5], ["M9", 146.596, 75.5], ["M9", 146.596, 77.5], ["M9", 146.596, 79.5], ["M9", 146.596, 81.5], ["M9", 146.596, 83.5], ["M9", 146.596, 85.5], ["M9", 146.596, 87.5], ["M9", 146.596, 89.5], ["M9", 236.596, 75.5], ["M9", 236.596, 77.5], ["M9", 236.596, 79.5], ["M9", 236.596, 81.5], ["M9", 236.596, 83.5], ["M9", 236.596, 85.5], ["M9", 236.596, 87.5], ["M9", 236.596, 89.5], ["M9", 242.596, 75.5], ["M9", 242.596, 77.5], ["M9", 242.596, 79.5], ["M9", 242.596, 81.5], ["M9", 242.596, 83.5], ["M9", 242.596, 85.5], ["M9", 242.596, 87.5], ["M9", 242.596, 89.5], ["M9", 248.596, 75.5], ["M9", 248.596, 77.5], ["M9", 248.596, 79.5], ["M9", 248.596, 81.5], ["M9", 248.596, 83.5], ["M9", 248.596, 85.5], ["M9", 248.596, 87.5], ["M9", 248.596, 89.5]]
-sources.VSS = [["M9", 35.556, 25.5], ["M9", 35.556, 27.5], ["M9", 35.556, 29.5], ["M9", 35.556, 31.5], ["M9", 35.556, 33.5], ["M9", 35.556, 35.5], ["M9", 35.556, 37.5], ["M9", 35.556, 39.5], ["M9", 41.556, 25.5], ["M9", 41.556, 27.5], ["M9", 41.556, 29.5], ["M9", 41.556, 31.5], ["M9", 41.556, 33.5], ["M9", 41.556, 35.5], ["M9", 41.556, 37.5], ["M9", 41.556, 39.5], ["M9", 47.556, 25.5], ["M9", 47.556, 27.5], ["M9", 47.556, 29.5], ["M9", 47.556, 31.5], ["M9", 47.556, 33.5], ["M9", 47.556, 35.5], ["M9", 47.556, 37.5], ["M9", 47.556, 39.5], ["M9", 131.556, 25.5], ["M9", 131.556, 27.5], ["M9", 131.556, 29.5], ["M9", 131.556, 31.5], ["M9", 131.556, 33.5], ["M9", 131.556, 35.5], ["M9", 131.556, 37.5], ["M9", 131.556, 39.5], ["M9", 137.556, 25.5], ["M9", 137.556, 27.5], ["M9", 137.556, 29.5], ["M9", 137.556, 31.5], ["M9", 137.556, 33.5], ["M9", 137.556, 35.5], ["M9", 137.556, 37.5], ["M9", 137.556, 39.5], ["M9", 143.556, 25.5], ["M9", 143.556, 27.5], ["M9", 143.556, 29.5], ["M9", 143.556, 31.5], ["M9", 143.556, 33.5], ["M9", 143.556, 35.5], ["M9", 143.556, 37.5], ["M9", 143.556, 39.5], ["M9", 233.556, 25.5], ["M9", 233.556, 27.5], ["M9", 233.556, 29.5], ["M9", 233.556, 31.5], ["M9", 233.556, 33.5], ["M9", 233.556, 35.5], ["M9", 233.556, 37.5], ["M9", 233.556, 39.5], ["M9", 239.556, 25.5], ["M9", 239.556, 27.5], ["M9", 239.556, 29.5], ["M9", 239.556, 31.5], ["M9", 239.556, 33.5], ["M9", 239.556, 35.5], ["M9", 239.556, 37.5], ["M9", 239.556, 39.5], ["M9", 245.556, 25.5], ["M9", 245.556, 27.5], ["M9", 245.556, 29.5], ["M9", 245.556, 31.5], ["M9", 245.556, 33.5], ["M9", 245.556, 35.5], ["M9", 245.556, 37.5], ["M9", 245.556, 39.5], ["M9", 83.556, 75.5], ["M9", 83.556, 77.5], ["M9", 83.556, 79.5], ["M9", 83.556, 81.5], ["M9", 83.556, 83.5], ["M9", 83.556, 85.5], ["M9", 83.556, 87.5], ["M9", 83.556, 89.5], ["M9", 89.556, 75.5], ["M9", 89.556, 77.5], ["M9", 89.556, 79.5], ["M9", 89.556, 81.5], ["M9", 89.556, 83.5], ["M9", 89.556, 85.5], ["M9", 89.556, 87.5], ["M9", 89.556, 89.5], ["M9", 95.556, 75.5], ["M9", 95.556, 77.5], ["M9", 95.556, 79.5], ["M9", 95.556, 81.5], ["M9", 95.556, 83.5], ["M9", 95.556, 85.5], ["M9", 95.556, 87.5], ["M9", 95.556, 89.5], ["M9", 185.556, 75.5], ["M9", 185.556, 77.5], ["M9", 185.556, 79.5], ["M9", 185.556, 81.5], ["M9", 185.556, 83.5], ["M9", 185.556, 85.5], ["M9", 185.556, 87.5], ["M9", 185.556, 89.5], ["M9", 191.556, 75.5], ["M9", 191.556, 77.5], ["M9", 191.556, 79.5], ["M9", 191.556, 81.5], ["M9", 191.556, 83.5], ["M9", 191.556, 85.5], ["M9", 191.556, 87.5], ["M9", 191.556, 89.5], ["M9", 197.556, 75.5], ["M9", 197.556, 77.5], ["M9", 197.556, 79.5], ["M9", 197.556, 81.5], ["M9", 197.556, 83.5], ["M9", 197.556, 85.5], ["M9", 197.556, 87.5], ["M9", 197.556, 89.5], ["M9", 281.556, 75.5], ["M9", 281.556, 77.5], ["M9", 281.556, 79.5], ["M9", 281.556, 81.5], ["M9", 281.556, 83.5], ["M9", 281.556, 85.5], ["M9", 281.556, 87.5], ["M9", 281.556, 89.5], ["M9", 287.556, 75.5], ["M9", 287.556, 77.5], ["M9", 287.556, 79.5], ["M9", 287.556, 81.5], ["M9", 287.556, 83.5], ["M9", 287.556, 85.5], ["M9", 287.556, 87.5], ["M9", 287.556, 89.5], ["M9", 293.556, 75.5], ["M9", 293.556, 77.5], ["M9", 293.556, 79.5], ["M9", 293.556, 81.5], ["M9", 293.556, 83.5], ["M9", 293.556, 85.5], ["M9", 293.556, 87.5], ["M9", 293.556, 89.5], ["M9", 35.556, 125.5], ["M9", 35.556, 127.5], ["M9", 35.556, 129.5], ["M9", 35.556, 131.5], ["M9", 35.556, 133.5], ["M9", 35.556, 135.5], ["M9", 35.556, 137.5], ["M9", 35.556, 139.5], ["M9", 41.556, 125.5], ["M9", 41.556, 127.5], ["M9", 41.556, 129.5], ["M9", 41.556, 131.5], ["M9", 41.556, 133.5], ["M9", 41.556, 135.5], ["M9", 41.556, 137.5], ["M9", 41.556, 139.5], ["M9", 47.556, 125.5], ["M9", 47.556, 127.5], ["M9", 47.556, 129.5], ["M9", 47.556, 131.5], ["M9", 47.556, 133.5], ["M9", 47.556, 135.5], ["M9", 47.556, 137.5], ["M9", 47.556, 139.5], ["M9", 131.556, 125.5], ["M9", 131.556, 127.5], ["M9", 131.556, 129.5], ["M9", 131.556, 131.5], ["M9", 131.556, 133.5], ["M9", 131.556, 135.5], ["M9", 131.556, 137.5], ["M9", 131.556, 139.5], ["M9", 137.556, 125.5], ["M9", 137.556, 127.5], ["M9", 137.556, 129.5], ["M9", 137.556, 131.5], ["M9", 137.556, 133.5], ["M9", 137.556, 135.5], ["M9", 137.556, 137.5], ["M9", 137.556, 139.5], ["M9", 143.556, 125.5], ["M9", 143.556, 127.5], ["M9", 143.556, 129.5], ["M9", 143.556, 131.5], ["M9", 143.556, 133.5], ["M9", 143.556, 135.5], ["M9", 143.556, 137.5], ["M9", 143.556, 139.5], ["M9", 233.556, 125.5], ["M9", 233.556, 127.5], ["M9", 233.556, 129.5], ["M9", 233.556, 131.5], ["M9", 233.556, 133.5], ["M9", 233.556, 135.5], ["M9", 233.556, 137.5], ["M9", 233.556, 139.5], ["M9", 239.556, 125.5], ["M9", 239.556, 127.5], ["M9", 239.556, 129.5], ["M9", 239.556, 131.5], ["M9", 239.556, 133.5], ["M9", 239.556, 135.5], ["M9", 239.556, 137.5], ["M9", 239.556, 139.5], ["M9", 245.556, 125.5], ["M9", 245.556, 127.5], ["M9", 245.556, 129.5], ["M9", 245.556, 131.5], ["M9", 245.556, 133.5], ["M9", 245.556, 135.5], ["M9", 245.556, 137.5], ["M9", 245.556, 139.5]]
+sources.VDD = [["M9", 8.596, 125.5], ["M9", 8.596, 127.5], ["M9", 8.596, 129.5], ["M9", 8.596, 131.5], ["M9", 8.596, 133.5], ["M9", 8.596, 135.5], ["M9", 8.596, 137.5], ["M9", 8.596, 139.5], ["M9", 14.596, 125.5], ["M9", 14.596, 127.5], ["M9", 14.596, 129.5], ["M9", 14.596, 131.5], ["M9", 14.596, 133.5], ["M9", 14.596, 135.5], ["M9", 14.596, 137.5], ["M9", 14.596, 139.5], ["M9", 20.596, 125.5], ["M9", 20.596, 127.5], ["M9", 20.596, 129.5], ["M9", 20.596, 131.5], ["M9", 20.596, 133.5], ["M9", 20.596, 135.5], ["M9", 20.596, 137.5], ["M9", 20.596, 139.5], ["M9", 110.596, 125.5], ["M9", 110.596, 127.5], ["M9", 110.596, 129.5], ["M9", 110.596, 131.5], ["M9", 110.596, 133.5], ["M9", 110.596, 135.5], ["M9", 110.596, 137.5], ["M9", 110.596, 139.5], ["M9", 116.596, 125.5], ["M9", 116.596, 127.5], ["M9", 116.596, 129.5], ["M9", 116.596, 131.5], ["M9", 116.596, 133.5], ["M9", 116.596, 135.5], ["M9", 116.596, 137.5], ["M9", 116.596, 139.5], ["M9", 122.596, 125.5], ["M9", 122.596, 127.5], ["M9", 122.596, 129.5], ["M9", 122.596, 131.5], ["M9", 122.596, 133.5], ["M9", 122.596, 135.5], ["M9", 122.596, 137.5], ["M9", 122.596, 139.5], ["M9", 206.596, 125.5], ["M9", 206.596, 127.5], ["M9", 206.596, 129.5], ["M9", 206.596, 131.5], ["M9", 206.596, 133.5], ["M9", 206.596, 135.5], ["M9", 206.596, 137.5], ["M9", 206.596, 139.5], ["M9", 212.596, 125.5], ["M9", 212.596, 127.5], ["M9", 212.596, 129.5], ["M9", 212.596, 131.5], ["M9", 212.596, 133.5], ["M9", 212.596, 135.5], ["M9", 212.596, 137.5], ["M9", 212.596, 139.5], ["M9", 218.596, 125.5], ["M9", 218.596, 127.5], ["M9", 218.596, 129.5], ["M9", 218.596, 131.5], ["M9", 218.596, 133.5], ["M9", 218.596, 135.5], ["M9", 218.596, 137.5], ["M9", 218.596, 139.5], ["M9", 308.596, 125.5], ["M9", 308.596, 127.5], ["M9", 308.596, 129.5], ["M9", 308.596, 131.5], ["M9", 308.596, 133.5], ["M9", 308.596, 135.5], ["M9", 308.596, 137.5], ["M9", 308.596, 139.5], ["M9", 314.596, 125.5], ["M9", 314.596, 127.5], ["M9", 314.596, 129.5], ["M9", 314.596, 131.5], ["M9", 314.596, 133.5], ["M9", 314.596, 135.5], ["M9", 314.596, 137.5], ["M9", 314.596, 139.5], ["M9", 320.596, 125.5], ["M9", 320.596, 127.5], ["M9", 320.596, 129.5], ["M9", 320.596, 131.5], ["M9", 320.596, 133.5], ["M9", 320.596, 135.5], ["M9", 320.596, 137.5], ["M9", 320.596, 139.5]]
+sources.VDD_CMP = [["M9", 8.596, 25.5], ["M9", 8.596, 27.5], ["M9", 8.596, 29.5], ["M9", 8.596, 31.5], ["M9", 8.596, 33.5], ["M9", 8.596, 35.5], ["M9", 8.596, 37.5], ["M9", 8.596, 39.5], ["M9", 14.596, 25.5], ["M9", 14.596, 27.5], ["M9", 14.596, 29.5], ["M9", 14.596, 31.5], ["M9", 14.596, 33.5], ["M9", 14.596, 35.5], ["M9", 14.596, 37.5], ["M9", 14.596, 39.5], ["M9", 20.596, 25.5], ["M9", 20.596, 27.5], ["M9", 20.596, 29.5], ["M9", 20.596, 31.5], ["M9", 20.596, 33.5], ["M9", 20.596, 35.5], ["M9", 20.596, 37.5], ["M9", 20.596, 39.5], ["M9", 110.596, 25.5], ["M9", 110.596, 27.5], ["M9", 110.596, 29.5], ["M9", 110.596, 31.5], ["M9", 110.596, 33.5], ["M9", 110.596, 35.5], ["M9", 110.596, 37.5], ["M9", 110.596, 39.5], ["M9", 116.596, 25.5], ["M9", 116.596, 27.5], ["M9", 116.596, 29.5], ["M9", 116.596, 31.5], ["M9", 116.596, 33.5], ["M9", 116.596, 35.5], ["M9", 116.596, 37.5], ["M9", 116.596, 39.5], ["M9", 122.596, 25.5], ["M9", 122.596, 27.5], ["M9", 122.596, 29.5], ["M9", 122.596, 31.5], ["M9", 122.596, 33.5], ["M9", 122.596, 35.5], ["M9", 122.596, 37.5], ["M9", 122.596, 39.5], ["M9", 206.596, 25.5], ["M9", 206.596, 27.5], ["M9", 206.596, 29.5], ["M9", 206.596, 31.5], ["M9", 206.596, 33.5], ["M9", 206.596, 35.5], ["M9", 206.596, 37.5], ["M9", 206.596, 39.5], ["M9", 212.596, 25.5], ["M9", 212.596, 27.5], ["M9", 212.596, 29.5], ["M9", 212.596, 31.5], ["M9", 212.596, 33.5], ["M9", 212.596, 35.5], ["M9", 212.596, 37.5], ["M9", 212.596, 39.5], ["M9", 218.596, 25.5], ["M9", 218.596, 27.5], ["M9", 218.596, 29.5], ["M9", 218.596, 31.5], ["M9", 218.596, 33.5], ["M9", 218.596, 35.5], ["M9", 218.596, 37.5], ["M9", 218.596, 39.5], ["M9", 308.596, 25.5], ["M9", 308.596, 27.5], ["M9", 308.596, 29.5], ["M9", 308.596, 31.5], ["M9", 308.596, 33.5], ["M9", 308.596, 35.5], ["M9", 308.596, 37.5], ["M9", 308.596, 39.5], ["M9", 314.596, 25.5], ["M9", 314.596, 27.5], ["M9", 314.596, 29.5], ["M9", 314.596, 31.5], ["M9", 314.596, 33.5], ["M9", 314.596, 35.5], ["M9", 314.596, 37.5], ["M9", 314.596, 39.5], ["M9", 320.596, 25.5], ["M9", 320.596, 27.5], ["M9", 320.596, 29.5], ["M9", 320.596, 31.5], ["M9", 320.596, 33.5], ["M9", 320.596, 35.5], ["M9", 320.596, 37.5], ["M9", 320.596, 39.5], ["M9", 56.596, 75.5], ["M9", 56.596, 77.5], ["M9", 56.596, 79.5], ["M9", 56.596, 81.5], ["M9", 56.596, 83.5], ["M9", 56.596, 85.5], ["M9", 56.596, 87.5], ["M9", 56.596, 89.5], ["M9", 62.596, 75.5], ["M9", 62.596, 77.5], ["M9", 62.596, 79.5], ["M9", 62.596, 81.5], ["M9", 62.596, 83.5], ["M9", 62.596, 85.5], ["M9", 62.596, 87.5], ["M9", 62.596, 89.5], ["M9", 68.596, 75.5], ["M9", 68.596, 77.5], ["M9", 68.596, 79.5], ["M9", 68.596, 81.5], ["M9", 68.596, 83.5], ["M9", 68.596, 85.5], ["M9", 68.596, 87.5], ["M9", 68.596, 89.5], ["M9", 158.596, 75.5], ["M9", 158.596, 77.5], ["M9", 158.596, 79.5], ["M9", 158.596, 81.5], ["M9", 158.596, 83.5], ["M9", 158.596, 85.5], ["M9", 158.596, 87.5], ["M9", 158.596, 89.5], ["M9", 164.596, 75.5], ["M9", 164.596, 77.5], ["M9", 164.596, 79.5], ["M9", 164.596, 81.5], ["M9", 164.596, 83.5], ["M9", 164.596, 85.5], ["M9", 164.596, 87.5], ["M9", 164.596, 89.5], ["M9", 170.596, 75.5], ["M9", 170.596, 77.5], ["M9", 170.596, 79.5], ["M9", 170.596, 81.5], ["M9", 170.596, 83.5], ["M9", 170.596, 85.5], ["M9", 170.596, 87.5], ["M9", 170.596, 89.5], ["M9", 260.596, 75.5], ["M9", 260.596, 77.5], ["M9", 260.596, 79.5], ["M9", 260.596, 81.5], ["M9", 260.596, 83.5], ["M9", 260.596, 85.5], ["M9", 260.596, 87.5], ["M9", 260.596, 89.5], ["M9", 266.596, 75.5], ["M9", 266.596, 77.5], ["M9", 266.596, 79.5], ["M9", 266.596, 81.5], ["M9", 266.596, 83.5], ["M9", 266.596, 85.5], ["M9", 266.596, 87.5], ["M9", 266.596, 89.5], ["M9", 272.596, 75.5], ["M9", 272.596, 77.5], ["M9", 272.596, 79.5], ["M9", 272.596, 81.5], ["M9", 272.596, 83.5], ["M9", 272.596, 85.5], ["M9", 272.596, 87.5], ["M9", 272.596, 89.5]]
+sources.VSS = [["M9", 59.556, 25.5], ["M9", 59.556, 27.5], ["M9", 59.556, 29.5], ["M9", 59.556, 31.5], ["M9", 59.556, 33.5], ["M9", 59.556, 35.5], ["M9", 59.556, 37.5], ["M9", 59.556, 39.5], ["M9", 65.556, 25.5], ["M9", 65.556, 27.5], ["M9", 65.556, 29.5], ["M9", 65.556, 31.5], ["M9", 65.556, 33.5], ["M9", 65.556, 35.5], ["M9", 65.556, 37.5], ["M9", 65.556, 39.5], ["M9", 71.556, 25.5], ["M9", 71.556, 27.5], ["M9", 71.556, 29.5], ["M9", 71.556, 31.5], ["M9", 71.556, 33.5], ["M9", 71.556, 35.5], ["M9", 71.556, 37.5], ["M9", 71.556, 39.5], ["M9", 161.556, 25.5], ["M9", 161.556, 27.5], ["M9", 161.556, 29.5], ["M9", 161.556, 31.5], ["M9", 161.556, 33.5], ["M9", 161.556, 35.5], ["M9", 161.556, 37.5], ["M9", 161.556, 39.5], ["M9", 167.556, 25.5], ["M9", 167.556, 27.5], ["M9", 167.556, 29.5], ["M9", 167.556, 31.5], ["M9", 167.556, 33.5], ["M9", 167.556, 35.5], ["M9", 167.556, 37.5], ["M9", 167.556, 39.5], ["M9", 173.556, 25.5], ["M9", 173.556, 27.5], ["M9", 173.556, 29.5], ["M9", 173.556, 31.5], ["M9", 173.556, 33.5], ["M9", 173.556, 35.5], ["M9", 173.556, 37.5], ["M9", 173.556, 39.5], ["M9", 257.556, 25.5], ["M9", 257.556, 27.5], ["M9", 257.556, 29.5], ["M9", 257.556, 31.5], ["M9", 257.556, 33.5], ["M9", 257.556, 35.5], ["M9", 257.556, 37.5], ["M9", 257.556, 39.5], ["M9", 263.556, 25.5], ["M9", 263.556, 27.5], ["M9", 263.556, 29.5], ["M9", 263.556, 31.5], ["M9", 263.556, 33.5], ["M9", 263.556, 35.5], ["M9", 263.556, 37.5], ["M9", 263.556, 39.5], ["M9", 269.556, 25.5], ["M9", 269.556, 27.5], ["M9", 269.556, 29.5], ["M9", 269.556, 31.5], ["M9", 269.556, 33.5], ["M9", 269.556, 35.5], ["M9", 269.556, 37.5], ["M9", 269.556, 39.5], ["M9", 11.556, 75.5], ["M9", 11.556, 77.5], ["M9", 11.556, 79.5], ["M9", 11.556, 81.5], ["M9", 11.556, 83.5], ["M9", 11.556, 85.5], ["M9", 11.556, 87.5], ["M9", 11.556, 89.5], ["M9", 17.556, 75.5], ["M9", 17.556, 77.5], ["M9", 17.556, 79.5], ["M9", 17.556, 81.5], ["M9", 17.556, 83.5], ["M9", 17.556, 85.5], ["M9", 17.556, 87.5], ["M9", 17.556, 89.5], ["M9", 23.556, 75.5], ["M9", 23.556, 77.5], ["M9", 23.556, 79.5], ["M9", 23.556, 81.5], ["M9", 23.556, 83.5], ["M9", 23.556, 85.5], ["M9", 23.556, 87.5], ["M9", 23.556, 89.5], ["M9", 107.556, 75.5], ["M9", 107.556, 77.5], ["M9", 107.556, 79.5], ["M9", 107.556, 81.5], ["M9", 107.556, 83.5], ["M9", 107.556, 85.5], ["M9", 107.556, 87.5], ["M9", 107.556, 89.5], ["M9", 113.556, 75.5], ["M9", 113.556, 77.5], ["M9", 113.556, 79.5], ["M9", 113.556, 81.5], ["M9", 113.556, 83.5], ["M9", 113.556, 85.5], ["M9", 113.556, 87.5], ["M9", 113.556, 89.5], ["M9", 119.556, 75.5], ["M9", 119.556, 77.5], ["M9", 119.556, 79.5], ["M9", 119.556, 81.5], ["M9", 119.556, 83.5], ["M9", 119.556, 85.5], ["M9", 119.556, 87.5], ["M9", 119.556, 89.5], ["M9", 209.556, 75.5], ["M9", 209.556, 77.5], ["M9", 209.556, 79.5], ["M9", 209.556, 81.5], ["M9", 209.556, 83.5], ["M9", 209.556, 85.5], ["M9", 209.556, 87.5], ["M9", 209.556, 89.5], ["M9", 215.556, 75.5], ["M9", 215.556, 77.5], ["M9", 215.556, 79.5], ["M9", 215.556, 81.5], ["M9", 215.556, 83.5], ["M9", 215.556, 85.5], ["M9", 215.556, 87.5], ["M9", 215.556, 89.5], ["M9", 221.556, 75.5], ["M9", 221.556, 77.5], ["M9", 221.556, 79.5], ["M9", 221.556, 81.5], ["M9", 221.556, 83.5], ["M9", 221.556, 85.5], ["M9", 221.556, 87.5], ["M9", 221.556, 89.5], ["M9", 311.556, 75.5], ["M9", 311.556, 77.5], ["M9", 311.556, 79.5], ["M9", 311.556, 81.5], ["M9", 311.556, 83.5], ["M9", 311.556, 85.5], ["M9", 311.556, 87.5], ["M9", 311.556, 89.5], ["M9", 317.556, 75.5], ["M9", 317.556, 77.5], ["M9", 317.556, 79.5], ["M9", 317.556, 81.5], ["M9", 317.556, 83.5], ["M9", 317.556, 85.5], ["M9", 317.556, 87.5], ["M9", 317.556, 89.5], ["M9", 323.556, 75.5], ["M9", 323.556, 77.5], ["M9", 323.556, 79.5], ["M9", 323.556, 81.5], ["M9", 323.556, 83.5], ["M9", 323.556, 85.5], ["M9", 323.556, 87.5], ["M9", 323.556, 89.5], ["M9", 59.556, 125.5], ["M9", 59.556, 127.5], ["M9", 59.556, 129.5], ["M9", 59.556, 131.5], ["M9", 59.556, 133.5], ["M9", 59.556, 135.5], ["M9", 59.556, 137.5], ["M9", 59.556, 139.5], ["M9", 65.556, 125.5], ["M9", 65.556, 127.5], ["M9", 65.556, 129.5], ["M9", 65.556, 131.5], ["M9", 65.556, 133.5], ["M9", 65.556, 135.5], ["M9", 65.556, 137.5], ["M9", 65.556, 139.5], ["M9", 71.556, 125.5], ["M9", 71.556, 127.5], ["M9", 71.556, 129.5], ["M9", 71.556, 131.5], ["M9", 71.556, 133.5], ["M9", 71.556, 135.5], ["M9", 71.556, 137.5], ["M9", 71.556, 139.5], ["M9", 161.556, 125.5], ["M9", 161.556, 127.5], ["M9", 161.556, 129.5], ["M9", 161.556, 131.5], ["M9", 161.556, 133.5], ["M9", 161.556, 135.5], ["M9", 161.556, 137.5], ["M9", 161.556, 139.5], ["M9", 167.556, 125.5], ["M9", 167.556, 127.5], ["M9", 167.556, 129.5], ["M9", 167.556, 131.5], ["M9", 167.556, 133.5], ["M9", 167.556, 135.5], ["M9", 167.556, 137.5], ["M9", 167.556, 139.5], ["M9", 173.556, 125.5], ["M9", 173.556, 127.5], ["M9", 173.556, 129.5], ["M9", 173.556, 131.5], ["M9", 173.556, 133.5], ["M9", 173.556, 135.5], ["M9", 173.556, 137.5], ["M9", 173.556, 139.5], ["M9", 257.556, 125.5], ["M9", 257.556, 127.5], ["M9", 257.556, 129.5], ["M9", 257.556, 131.5], ["M9", 257.556, 133.5], ["M9", 257.556, 135.5], ["M9", 257.556, 137.5], ["M9", 257.556, 139.5], ["M9", 263.556, 125.5], ["M9", 263.556, 127.5], ["M9", 263.556, 129.5], ["M9", 263.556, 131.5], ["M9", 263.556, 133.5], ["M9", 263.556, 135.5], ["M9", 263.556, 137.5], ["M9", 263.556, 139.5], ["M9", 269.556, 125.5], ["M9", 269.556, 127.5], ["M9", 269.556, 129.5], ["M9", 269.556, 131.5], ["M9", 269.556, 133.5], ["M9", 269.556, 135.5], ["M9", 269.556, 137.5], ["M9", 269.556, 139.5]]
 
 [[mode]]
 name = "func"
