@@ -187,6 +187,35 @@ foreach corner {slow fast} {
 # is repaired with it free, so that the shift paths get their hold buffers.
 repair_design_helper
 
+# Input ports far from their loads get a buffer beside the pin, so that the
+# long wire hangs on a cell that the repair below can cut. On a trial a scan
+# input's pin drove a buffer 228 um away, 329 ps of slew at SS against 320,
+# and no repair cuts a port's own net.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [string match clk_* [$bterm getName]]} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set farthest 0
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$farthest > 50 * $dbu} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+            -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+            -buffer_name port_buffer -net_name port_buffer_net
+        incr port_buffers
+    }
+}
+utl::info FLW 976 "cts_repair.tcl: $port_buffers input ports far from their loads got a buffer at the pin"
+
 # Wires over 100 um get buffers while they are still unrouted. Left whole, a
 # window register drove a lane's buffer 142 um away and took 259 ps from its
 # clock, and no repair after routing could mend the slew there.
