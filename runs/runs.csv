@@ -39,3 +39,7 @@ dr1-mutants-bench,2026-12-21,6e4930f,signoff,,,,,,,,new bench checks (rec_data h
 dr1-drc-seed2,2026-12-21,b0f1917,signoff,,,,,0,,,sign-off's drc only with --seed 2 on the so10-release layout: no marker judged; 166103 stock markers; 113 of 561 windows; with so10-release's draw 195 windows (34.8%) holding 51.4% of the placed cells; 24 min and 83 CPU min at -j 4
 dr1-drc-seed3,2026-12-21,dda5073,signoff,,,,,0,,,make drc-draws DRC_SEEDS=3 on the so10-release layout: no marker judged; 163199 stock markers in 15 rules; with the draws of so10-release and seed 2 250 of 561 windows (44.6%) holding 64.6% of the placed cells; 22 min and 74 CPU min at -j 4
 at2-so10-complete,2026-12-21,a47a5f2,atpg,,,,,,,,make atpg on the so10-release routed netlist at four threads to the last fault: fault coverage 84.26% test coverage 91.73%; 10979 patterns; 25819 faults (5.3%) behind the SRAMs; 11014 aborted (10773 cone cut and 241 conflict limit); 0 not tried; ATPG 406 s with SAT in the engine against 1281 s before; cross-check 40 of 40
+ir2-columns,2026-12-21,f008174,gds,0.021,0.000,0.006,2211,0,27576,79469,seven bump columns at x 15 to 315 with four VDD sites and centred rows; sign-off ir alone: drop VDD 1.21% VDD_CMP 1.62% VSS 1.47%; routing 0 markers; DRC passes; flow's own timing; same placement as so9-release
+ir3-rows-trial,2026-12-21,f008174,floorplan,,,,,,,,rows moved to y 45 95 145 (uncommitted trial); floorplan grid spliced into the ir2-columns routed DEF; sign-off ir alone: drop VDD 1.01% VDD_CMP 1.35% VSS 1.37% (estimate on ir2-columns' placement)
+ir4-rows-north,2026-12-21,24c1b8c,gds,0.022,0.000,0.007,2783,,27703,79843,rows at y 50 100 150; sign-off ir alone: drop VDD 1.23% at the band's lowest row where one M8 strap over the band stayed VDD_CMP; VDD_CMP 1.33% VSS 1.44%; routing check stopped; flow's own timing
+ir5-band-strap,2026-12-21,22bea1c,gds,0.020,0.000,0.005,2853,0,27717,78864,rows at y 50 100 150 with the band's two M8 VDD straps; sign-off ir alone: drop VDD 1.29% VDD_CMP 1.30% VSS 1.58%; routing 0 markers; DRC passes; grid check passes; flow's own timing; same grid on ir2-columns' placement 0.96% 1.29% 1.35%
