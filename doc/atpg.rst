@@ -124,37 +124,38 @@ a bypass or a longer search could reach them.
 Results
 -------
 
-The figures come from ``make atpg`` at commit a47a5f2 on the routed netlist
-of run so10-release (release 1.0, commit 26d0013), with four threads (run
-at2-so10-complete). Every fault was tried. The netlist of release 1.1 will
-replace these figures.
+The figures come from ``make atpg`` on the routed netlist of run
+so11-release (release 1.1, layout built at commit 26f9fd9), with four
+threads (run at3-so11-complete). Every fault was tried. Run
+at2-so10-complete gave the figures of release 1.0's netlist, within half a
+point of these.
 
 ==============================  ==================================================
 Figure                          Value
 ==============================  ==================================================
-pin faults                      667,868
-collapsed faults                484,908
-fault coverage                  84.26% (408,592 detected)
-test coverage                   91.73% (39,483 untestable left out)
-patterns                        10,979 (4,018 random, 6,961 from SAT)
+pin faults                      676,948
+collapsed faults                484,774
+fault coverage                  83.91% (406,761 detected)
+test coverage                   91.34% (39,424 untestable left out)
+patterns                        11,008 (4,023 random, 6,985 from SAT)
 not tried                       0
-run time                        406 s in the ATPG (71 s random patterns, 329 s SAT),
-                                467 s with the model and the cross-check
+run time                        706 s in the ATPG (182 s random patterns, 504 s SAT),
+                                on a machine shared with the sign-off run
 ==============================  ==================================================
 
 ==================================  =========  =======
 Class                               Collapsed  Pins
 ==================================  =========  =======
-detected by random patterns           299,523  432,995
-detected by SAT patterns               39,834   50,167
-detected by the chain test             69,235   99,207
-untestable, redundant in its cell      38,229   38,229
-untestable, redundant                   1,151    1,240
-untestable, unobservable                   84       84
+detected by random patterns           298,256  436,022
+detected by SAT patterns               39,906   50,755
+detected by the chain test             68,599   99,763
+untestable, redundant in its cell      38,103   38,103
+untestable, redundant                   1,220    1,296
+untestable, unobservable                   82       82
 untestable, tied                           19       38
-undetected, needs the SRAMs            25,819   30,302
-aborted, cone cut                      10,773   15,217
-aborted, conflict limit                   241      389
+undetected, needs the SRAMs            27,603   35,380
+aborted, cone cut                      10,762   15,162
+aborted, conflict limit                   224      347
 ==================================  =========  =======
 
 The faults not detected, grouped by the observation point that they would
@@ -163,23 +164,23 @@ be seen at:
 ================================  ========================  =========  ===================================
 Where                             Class                     Collapsed  Cause
 ================================  ========================  =========  ===================================
-``u_core.u_tables.g_bank[*]``,    redundant in its cell        38,229  one net on two pins of an
+``u_core.u_tables.g_bank[*]``,    redundant in its cell        38,103  one net on two pins of an
 ``g_table[*]``, ``u_verify``,                                          ``AO32x1``, ``OA332x1`` or
 ``u_window``, ``u_fifo`` and                                           ``AO332x1``
 others
-``u_core.u_verify.g_lane[*]``     needs SRAM read data         12,996  aligners and compare of each lane
-``u_core.u_tables.g_table[*]``    aborted, cone cut             8,987  hash logic into ``p3_base`` of
-                                                                       each lookup, cut cones
-``u_core.u_tables.g_table[*]``    needs SRAM read data          7,165  tag compare of each lookup reads
+``u_core.u_verify.g_lane[*]``     needs SRAM read data         12,972  aligners and compare of each lane
+``u_core.u_tables.g_table[*]``    needs SRAM read data          7,137  tag compare of each lookup reads
                                                                        the table banks
-``u_core.u_tables.g_bank[*]``     needs SRAM read data          2,790  bank read data into the buckets
-``u_core.u_verify.g_lane[*]``,    seen only at SRAM inputs      2,868  write data and addresses of the
+``u_core.u_tables.g_table[*]``    aborted, cone cut             7,112  hash logic into ``p3_base`` of
+                                                                       each lookup, cut cones
+``u_core.u_verify.g_lane[*]``,    seen only at SRAM inputs      4,711  write data and addresses of the
 ``u_core.u_tables.g_bank[*]``                                          SRAMs
-``u_core.u_tables.g_bank[*]``     aborted, cone cut             1,786  logic into the bucket registers,
+``u_core.u_tables.g_bank[*]``     aborted, cone cut             3,649  logic into the bucket registers,
                                                                        cut cones
-``u_core.u_tables.g_bank[*]``,    redundant                     1,151  logic redundancy that SAT proved
+``u_core.u_tables.g_bank[*]``     needs SRAM read data          2,783  bank read data into the buckets
+``u_core.u_tables.g_bank[*]``,    redundant                     1,220  logic redundancy that SAT proved
 ``u_snapshot`` and others
-``u_core.u_tables.g_bank[*]``,    aborted, conflict limit         241  1,000 conflicts ran out
+``u_core.u_tables.g_bank[*]``,    aborted, conflict limit         224  1,000 conflicts ran out
 ``u_core.u_verify.g_lane[*]``,
 and others
 ================================  ========================  =========  ===================================
@@ -190,17 +191,18 @@ and one stuck-at fault of each such pair can never show.
 
 The faults behind the SRAMs are a known limit of the design's test. With
 the read data unknown and the inputs unobserved in the capture cycle,
-25,819 collapsed faults (5.3% of all faults, 5.8% of the testable ones) can't
+27,603 collapsed faults (5.7% of all faults, 6.2% of the testable ones) can't
 be reached by scan. The block has no memory test and no bypass of the
 macros in test mode. Either would reach them, since every one of these
 faults has a test once the SRAMs are open to view.
 
-The 11,014 aborted faults count as undetected. Had every one of them a
-test, the fault coverage would be 86.5% and the test coverage 94.2%. Most of
+The 10,986 aborted faults count as undetected. Had every one of them a
+test, the fault coverage would be 86.2% and the test coverage 93.8%. Most of
 them sit in each lookup's hash logic, whose cones are larger than 20,000
 cells with more than 16 observation points. A second try of the cut cones
-on only the points that a known change can reach resolved 37 of 10,773 and
-took 550 s, so the engine does not make it (run at2-so10-complete).
+on only the points that a known change can reach resolved 37 of 10,773 on
+release 1.0's netlist and took 550 s, so the engine does not make it (run
+at2-so10-complete).
 
 Running it
 ----------
@@ -212,7 +214,8 @@ PASS or FAIL line from the ATPG and one from the cross-check. ``ATPG_THREADS``
 sets the threads (4 by default) and ``ATPG_TIME`` the time limit of the
 ATPG in seconds (3,600). The limit is a bound, not a setting. On the
 so10-release netlist the ATPG took 406 s at four threads and the whole
-target 7 minutes 47 seconds, on a machine shared with other jobs. A run that
+target 7 minutes 47 seconds, and on the so11-release netlist 706 s, on a
+machine shared with the sign-off run. A run that
 reaches the limit fails with the count of faults not tried. Building the
 model and the cross-check add about a minute outside the limit. The report
 is ``build/atpg/run/report.txt``, with every pin fault and its class in

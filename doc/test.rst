@@ -123,25 +123,24 @@ ATPG
 ----
 
 We ran our own stuck-at ATPG (``make atpg``, see Stuck-at ATPG) to
-completion on the routed netlist of run so10-release, at four threads (run
-at2-so10-complete). Every fault was tried, and the figures below will be
-replaced by those of release 1.1's netlist.
+completion on the routed netlist of run so11-release, release 1.1, at four
+threads (run at3-so11-complete). Every fault was tried.
 
 =======================  ============================================
-Figure                   so10-release netlist
+Figure                   so11-release netlist
 =======================  ============================================
-fault coverage           84.26% (408,592 of 484,908 collapsed faults)
-test coverage            91.73% (39,483 untestable left out)
-patterns                 10,979, not compacted
-run time                 406 s at four threads, 7.8 minutes with the model
-                         and the cross-check
+fault coverage           83.91% (406,761 of 484,774 collapsed faults)
+test coverage            91.34% (39,424 untestable left out)
+patterns                 11,008, not compacted
+run time                 706 s at four threads, on a machine shared
+                         with the sign-off run
 =======================  ============================================
 
-Three groups make up most of what is left. 38,229 faults sit on cells that
+Three groups make up most of what is left. 38,103 faults sit on cells that
 synthesis wired with one net on two pins, where one fault of each pair can
-never show. 25,819 faults (5.3% of all) lie behind the SRAMs, whose read data
+never show. 27,603 faults (5.7% of all) lie behind the SRAMs, whose read data
 is unknown and whose inputs are not observed in the capture cycle. The block
-has no memory test, so this share is a known limit of its test. 11,014 faults
-were aborted, 10,773 of them because their cone had to be cut to its nearest
-observation points and 241 on the conflict limit, and they count as
+has no memory test, so this share is a known limit of its test. 10,986 faults
+were aborted, 10,762 of them because their cone had to be cut to its nearest
+observation points and 224 on the conflict limit, and they count as
 undetected. Transition faults were not modelled.
