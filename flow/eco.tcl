@@ -77,6 +77,39 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Input ports whose routed net runs over 100 um get a strong buffer beside
+# the pin, ahead of the slew repair, which keeps a port's own net whole and
+# removes its wires. In run so11-release a scan input's pin drove a buffer
+# 235 um away, 340 ps of slew at SS against 320. The buffer joins a group
+# without a region, so that it is not moved into the region of the logic
+# it drives.
+set port_group [odb::dbGroup_create $block port_buffers]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+        || [$net getWire] eq "NULL" || [string match clk_* [$bterm getName]]} {
+        continue
+    }
+    if {[ord::dbu_to_microns [[$net getWire] getLength]] <= 100.0} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R \
+        -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -buffer_name eco_port -net_name eco_port_net
+    report_line $out "  port [$bterm getName] buffered at its pin"
+    incr port_buffers
+}
+foreach inst [$block getInsts] {
+    if {[string match eco_port* [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $port_group addInst $inst
+    }
+}
+report_line $out "port buffers       $port_buffers"
+
 # Slew and load: drivers of nets over the limits of the constraints, or
 # within 5% of them, sized or buffered. The slow corner's slews are the
 # longest, and sign-off read one hold buffer's input 18 ps over at SS.
@@ -116,37 +149,6 @@ dict for {pin slack} $hold_ends {
 }
 report_line $out "hold buffers       $padded"
 
-# Input ports whose routed net runs over 100 um get a strong buffer beside
-# the pin. The repairs keep a port's own net whole, and in run so11-release
-# a scan input's pin drove a buffer 235 um away, 340 ps of slew at SS
-# against 320. The buffer joins a group without a region, so that it is
-# not moved into the region of the logic it drives.
-set port_group [odb::dbGroup_create $block port_buffers]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
-        || [$net getWire] eq "NULL" || [string match clk_* [$bterm getName]]} {
-        continue
-    }
-    if {[ord::dbu_to_microns [[$net getWire] getLength]] <= 100.0} {
-        continue
-    }
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R \
-        -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
-        -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
-        -buffer_name eco_port -net_name eco_port_net
-    report_line $out "  port [$bterm getName] buffered at its pin"
-    incr port_buffers
-}
-foreach inst [$block getInsts] {
-    if {[string match eco_port* [$inst getName]] && [$inst getGroup] eq "NULL"} {
-        $port_group addInst $inst
-    }
-}
-report_line $out "port buffers       $port_buffers"
 
 # Nets of new and resized cells lose their wires, then the new cells are
 # legalized with the rest held in place
