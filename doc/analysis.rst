@@ -9,13 +9,16 @@ bits a cycle into its byte aligners, which loads both the routing and the
 timing of the verify array. This document shows how the routed design deals
 with each, from the layout, the sign-off analyses and the global route.
 
-Every figure and table here comes from run so10-release (commit ``26d0013``,
-the 330 x 165 um outline with the lane regions of run fp2-lane-channels, no
-table bank region, three VDD bumps and VDD on the strip's M8 straps west of
-the west VDD pad), unless it says otherwise. Where a comparison helps, the
-figures of run so7-final (commit ``6f36b0a``) stand beside them. The last
-section gives the commands that draw them again from another build, so that
-each number can be replaced by the next run's.
+The section on the grid under the band gives the figures of run
+ir5-band-strap (commit ``22bea1c``, the bump map of 21 sites with four VDD
+bumps over the band), and the rest of the document those of run
+so10-release (commit ``26d0013``, the 330 x 165 um outline with the lane
+regions of run fp2-lane-channels and no table bank region), unless it says
+otherwise. Both use the same floorplan but for the bumps and the grid above
+M6. Where a comparison helps, the figures of run so10-release, or of run
+so7-final (commit ``6f36b0a``), stand beside them. The last section gives the
+commands that draw them again from another build, so that each number can be
+replaced by the next run's.
 
 The VDD_CMP grid under the band
 -------------------------------
@@ -25,33 +28,35 @@ and the write bus, its repeaters and its clock buffers are among them. Below
 the band every row is VDD_CMP. The M1 and M2 rails and the M5 and M6 straps
 of each supply stay within their own rows, so the band's rails never touch
 the floor's. The cut that matters is higher up, in the north strip between
-the VDD bumps' pads and the north edge (y 124.5 um up), where both supplies
+the VDD bumps' pads and the north edge (y 142 um up), where both supplies
 need the upper layers:
 
 * on M7, the VDD_CMP straps of the floor stop 0.5 um below the band, and
   over the band the same tracks carry VDD. Every other power strap is VDD
   from the strip's bottom edge up, over the whole width;
-* on M8, the band's power straps are VDD, and in the strip below the band
-  the power straps take turns between VDD and VDD_CMP over the whole width;
+* on M8, the power straps whose center lies over the band are VDD, and in
+  the strip below the band the power straps take turns between VDD and
+  VDD_CMP over the whole width;
 * on M9, the straps over each VDD pad and 4 um either side are VDD from the
   strip's bottom edge up and VDD_CMP below it, with 1.2 um between the two.
   All other power straps on M9 are VDD_CMP over the full height, band
   included.
 
-Since run so7-final the strip's VDD straps on M7 and M8 run the whole width
-instead of stopping at the VDD bumps, and the north row's middle power site
-(B23 at x 190 um) is VDD. So all three power sites of the north row are VDD,
+All four power sites of the north row (x 15, 115, 215 and 315 um) are VDD,
 and the VDD_CMP floor under the strip has no bump of its own there. It is
 fed from below through its M7 and M8 straps, and through the full-height M9
-straps, which reach down to the six VDD_CMP bumps of the two lower rows. The
-picture shows the three layers of the strip one above the other, with the
-cuts where red meets blue.
+straps, which reach down to the seven VDD_CMP bumps of the two lower rows.
+In run so10-release the array had six columns, from x 40 to 290 um, with
+rows 17.5 um further south, and the strip's other M8 power straps also
+carried VDD west of the west VDD pad at x 90 um. With a VDD pad at x 15 um
+those straps are gone. The picture shows the three layers of the strip one
+above the other, with the cuts where red meets blue.
 
 .. figure:: strap_cuts.png
    :width: 100%
 
-   M9, M8 and M7 straps from y 118.5 um to the north edge by net, run
-   so10-release, drawn by ``flow/strap_cuts.py``. The purple frame is the
+   M9, M8 and M7 straps from y 136 um to the north edge by net, run
+   ir5-band-strap, drawn by ``flow/strap_cuts.py``. The purple frame is the
    band, the squares are bump pads.
 
 **Connectivity.** We check that no island is left with our own grid check
@@ -62,67 +67,71 @@ pin of every cell and macro to a bump pin of its own net.
 =========  ===========================  ===========  ==========  ==============
 Net        Cell pins reached            Macro pins   Pieces      Bumps feeding
 =========  ===========================  ===========  ==========  ==============
-VDD        21,568 of 21,568             none         1           3
-VDD_CMP    216,090 of 216,090           14 of 14     1           6
-VSS        237,658 of 237,658           14 of 14     1           9
+VDD        21,432 of 21,432             none         1           4
+VDD_CMP    219,227 of 219,227           14 of 14     1           7
+VSS        240,659 of 240,659           14 of 14     1           10
 =========  ===========================  ===========  ==========  ==============
 
-Each net is one piece, so neither the band and the bus nor the loss of B23
-leaves a VDD_CMP island. The check fails as it should when the VDD_CMP vias
-on M4 over one history macro are left out of the DEF, and names that macro's
-``VDD`` pin.
+Each net is one piece, so neither the band and the bus nor the VDD sites of
+the north row leave a VDD_CMP island. The check fails as it should when the
+VDD_CMP vias on M4 over one history macro are left out of the DEF, and names
+that macro's ``VDD`` pin.
 
 **Drop.** Sign-off's static analysis at the peak workload feeds each net on
 the M9 straps under its pads. The maps below show the worst drop of the cells
 in each 2 um tile, on one scale from 0 to 3% of 0.7 V, with the 2.4% limit
 that the specification's 3% at 1.25 times peak gives at the measured peak.
 
-=========  =======  =======  =======  ===========  ===========================================  =========
-Net        Worst    mV       Mean     Current      Worst cell, at um                            so7-final
-=========  =======  =======  =======  ===========  ===========================================  =========
-VDD        2.19%    15.32    0.81%    14.19 mA     ``input643`` (1.38, 155.25)                  2.64%
-VDD_CMP    1.73%    12.13    0.68%    133.87 mA    ``FILLER_466_1460`` (80.51, 127.17)          1.14%
-VSS        1.14%    7.96     0.38%    148.38 mA    ``input643`` (1.38, 154.98)                  1.01%
-=========  =======  =======  =======  ===========  ===========================================  =========
+=========  =======  =======  =======  ===========  ===============================================  ============
+Net        Worst    mV       Mean     Current      Worst cell, at um                                so10-release
+=========  =======  =======  =======  ===========  ===============================================  ============
+VDD        1.29%    9.05     0.35%    14.15 mA     ``input447`` (1.40, 155.25)                      2.19%
+VDD_CMP    1.30%    9.07     0.50%    133.40 mA    ``clkbuf_leaf_5__013353_`` (211.09, 153.09)      1.73%
+VSS        1.58%    11.08    0.39%    147.55 mA    ``input919`` (1.32, 154.98)                      1.14%
+=========  =======  =======  =======  ===========  ===============================================  ============
 
-All three nets are within the limit in run so10-release. The last column
-gives the worst drop of run so7-final.
+All three nets keep at least 0.82% under the limit in run ir5-band-strap.
+The last column gives the worst drop of run so10-release.
 
 .. figure:: drop_VDD.png
    :width: 100%
 
-   VDD drop, run so10-release, drawn by ``flow/drop_map.py``. Only the band
-   and the strip carry VDD.
+   VDD drop, run ir5-band-strap, drawn by ``flow/drop_map.py``. Only the
+   band and the strip carry VDD.
 
-VDD was the open item of run so7-final, at 2.64%. The strip's alternate VDD
-straps over the whole width and the third VDD bump (B23) held the middle of
-the band down, but in run so9-release the write bus's input buffers sat at
-the very west edge of the band, 89 um west of B21, and read 2.49%. West of
-B21's pad the strip's other power straps on M8 now carry VDD too, and the
-same corner reads 2.19%, 0.21% under the limit. Along the band the worst
-drop per 20 um is 2.19% at x 0 to 20 um, 1.34% at x 20 to 40 um, about 1.0%
-beside B21, 1.34% between B21 and B23, 1.22% between B23 and B25, and 0.18%
-at the east end. The west corner is still the worst place, and the input
-buffers' placement moves it by tenths of a percent from one run to the next.
+VDD was the open item of run so7-final, at 2.64%, and in run so10-release
+still read 2.19% at the write bus's input buffers on the band's west edge,
+89 um west of the nearest VDD bump. The bump B20 now stands 14 um from those
+buffers, and they read 1.29%. Along the band the worst drop per 20 um is
+1.29% at x 0 to 20 um, 0.34 to 0.76% at x 20 to 100 um, 0.33 to 0.72%
+between B22 and B24, 0.87 to 1.00% at x 220 to 280 um east of B24, and
+0.05 to 0.52% at the east end. The west corner is still VDD's worst place,
+but the drop there builds up within the 10 um of densely packed input
+buffers, in the rails and the straps below M7, and no longer along the band.
+It moves with their placement: the same grid read 0.96% there on the
+placement of run ir2-columns.
 
 .. figure:: drop_VDD_CMP.png
    :width: 100%
 
-   VDD_CMP drop, run so10-release, drawn by ``flow/drop_map.py``.
+   VDD_CMP drop, run ir5-band-strap, drawn by ``flow/drop_map.py``.
 
-The worst VDD_CMP cells lie in the strip at x 80.5 um, just east of where its
-M8 straps now end, at 1.73%. The strip has no VDD_CMP bump of its own, and
-west of x 81 um it keeps VDD_CMP on M7 and on the straps below it. VDD_CMP
-rose from 1.14% in run so7-final with the floorplan of run fp2-lane-channels,
-and stays within the limit.
+The worst VDD_CMP cell is a clock leaf buffer just below the band at
+x 211 um, in the strip under B24, where the M9 straps turn to VDD. The worst
+per 20 um column is 0.81 to 1.16% everywhere else. Run so10-release had its
+worst VDD_CMP cells at 1.73% at x 81 um, beside the strip's VDD straps on M8
+that are now gone.
 
 .. figure:: drop_VSS.png
    :width: 100%
 
-   VSS drop, run so10-release, drawn by ``flow/drop_map.py``.
+   VSS drop, run ir5-band-strap, drawn by ``flow/drop_map.py``.
 
-The worst VSS cell is VDD's worst, ``input643`` among the write bus's input
-buffers at the band's west edge, at 1.14%.
+The worst VSS cell sits among the input buffers at the band's west edge, as
+VDD's does, at 1.58%. It rose from 1.14% in run so10-release, since the
+nearest VSS bumps of the new map, B10 at (15, 100) and B21 at (65, 150),
+lie 57 to 64 um from that corner, where the old map's VSS bump at
+(40, 132.5) stood 45 um from it. The rest of the band reads at most 1.19%.
 
 **Bump currents.** Each bump's current is the sum of the currents that
 leave its feed straps, along the straps and down the vias to M8. The bumps
@@ -131,29 +140,34 @@ of each net add up to the analysis's total for that net.
 ======  =========  ================  ==========
 Bump    Net        Site, um          Current
 ======  =========  ================  ==========
-B21     VDD        (90.0, 132.5)     6.74 mA
-B23     VDD        (190.0, 132.5)    4.82 mA
-B25     VDD        (290.0, 132.5)    2.64 mA
-B01     VDD_CMP    (90.0, 32.5)      20.91 mA
-B03     VDD_CMP    (190.0, 32.5)     18.28 mA
-B05     VDD_CMP    (290.0, 32.5)     20.22 mA
-B10     VDD_CMP    (40.0, 82.5)      24.65 mA
-B12     VDD_CMP    (140.0, 82.5)     24.52 mA
-B14     VDD_CMP    (240.0, 82.5)     25.29 mA
-B00     VSS        (40.0, 32.5)      15.38 mA
-B02     VSS        (140.0, 32.5)     17.01 mA
-B04     VSS        (240.0, 32.5)     18.51 mA
-B11     VSS        (90.0, 82.5)      17.25 mA
-B13     VSS        (190.0, 82.5)     14.06 mA
-B15     VSS        (290.0, 82.5)     18.64 mA
-B20     VSS        (40.0, 132.5)     14.65 mA
-B22     VSS        (140.0, 132.5)    16.15 mA
-B24     VSS        (240.0, 132.5)    16.74 mA
+B20     VDD        (15.0, 150.0)     2.67 mA
+B22     VDD        (115.0, 150.0)    5.28 mA
+B24     VDD        (215.0, 150.0)    4.91 mA
+B26     VDD        (315.0, 150.0)    1.29 mA
+B00     VDD_CMP    (15.0, 50.0)      13.67 mA
+B02     VDD_CMP    (115.0, 50.0)     23.11 mA
+B04     VDD_CMP    (215.0, 50.0)     19.94 mA
+B06     VDD_CMP    (315.0, 50.0)     15.86 mA
+B11     VDD_CMP    (65.0, 100.0)     21.34 mA
+B13     VDD_CMP    (165.0, 100.0)    19.83 mA
+B15     VDD_CMP    (265.0, 100.0)    19.65 mA
+B01     VSS        (65.0, 50.0)      20.63 mA
+B03     VSS        (165.0, 50.0)     18.88 mA
+B05     VSS        (265.0, 50.0)     19.31 mA
+B10     VSS        (15.0, 100.0)     11.90 mA
+B12     VSS        (115.0, 100.0)    18.99 mA
+B14     VSS        (215.0, 100.0)    15.74 mA
+B16     VSS        (315.0, 100.0)    11.96 mA
+B21     VSS        (65.0, 150.0)     10.29 mA
+B23     VSS        (165.0, 150.0)    10.07 mA
+B25     VSS        (265.0, 150.0)    9.79 mA
 ======  =========  ================  ==========
 
-The west VDD bump carries 47% of VDD's current in run so10-release, against
-61% in run so7-final, since the bus enters at the west edge. B14 carries
-the most of any bump, 25.3 mA, and the other VDD_CMP bumps 18.3 to 24.7 mA.
+The west VDD bump carries 19% of VDD's current, against 47% in run
+so10-release, and the two near the write bus's register arrays (B22 and
+B24) 72% between them. B02 carries the most of any bump, 23.1 mA. The bumps
+of the outer columns carry 11.9 to 15.9 mA on VDD_CMP and VSS, less than the
+inner ones, since half of what lies around them is outside the die.
 
 The SRAM views are typical only, so the power behind these maps, and every
 drop and current here, is an estimate.
@@ -282,12 +296,14 @@ setting of the port clocks, which this list doesn't load.
 What was not checked
 --------------------
 
-The maps, the grid check and the paths ran on run so10-release only, and
-the congestion map on run so7-final as well. The paths
-were listed at the slow corner in the func mode; the other modes and the
-fast corner are left to sign-off. The grid check proves connection, not
-width or current density, which the drop analysis and sign-off's
-electromigration limits cover.
+The drop maps, the bump currents, the strap picture and the grid check ran
+on run ir5-band-strap, and the paths and the congestion map on run
+so10-release (the congestion map on run so7-final as well). Run
+ir5-band-strap ran sign-off's drop, routing and DRC checks alone, not a whole
+sign-off. The paths were listed at the slow corner in the func mode; the
+other modes and the fast corner are left to sign-off. The grid check proves
+connection, not width or current density, and sign-off's drop check does
+not judge current density either.
 
 Drawing the figures again
 -------------------------
@@ -303,6 +319,9 @@ picture. The grid check reads the same build and keeps its log in our own
     make analysis-doc ANALYSIS_BUILD=/path/to/build ANALYSIS_RUN=so10-release
     make check-grid BUILD=/path/to/build CHECKS_DIR=build/checks
 
-The tables above are typed from those files. ``congestion_before.png`` is
+For run ir5-band-strap the drop check wrote its output to a folder of its
+own, so the drop maps and bump currents were drawn from a folder that links
+``flow`` to the build's and ``signoff/mcg`` to that output. The tables above
+are typed from those files. ``congestion_before.png`` is
 run so7-final's congestion map, kept when the new one was copied over it,
 and ``make analysis-doc`` doesn't write it.

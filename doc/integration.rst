@@ -201,11 +201,17 @@ The shift mode reads the same figures against its wider skew limit of
 Bumps
 -----
 
-The bumps lie on a 50 um array, centred on the 330 x 165 um outline, each
-with a 16 um pad (``flow/bumps.csv``, with the die's lower left corner at 0,
-0). Alternate sites are VSS. VDD has the three power sites of the north row,
-over the always-on band, and VDD_CMP the six power sites of the two rows
-below.
+The bumps lie on a 50 um array of 21 sites, seven columns at x 15 to 315 um
+and three rows at y 50, 100 and 150 um, each with a 16 um pad
+(``flow/bumps.csv``, with the die's lower left corner at 0, 0). The pads of
+the outer columns and of the north row keep 7 um from the die's edges, and
+the south row's pads 42 um. Alternate sites are VSS, ten in all, and the
+north row's west site is a power site. VDD has the four power sites of the
+north row, over the always-on band at x 15, 115, 215 and 315 um, and VDD_CMP
+the seven power sites of the two rows below. Release 1.0 had a centred array
+of six columns (x 40 to 290 um, y 32.5 to 132.5 um) with three VDD, six
+VDD_CMP and nine VSS sites. The committed views still hold that map until
+``make views`` is run on a layout built with this one.
 
 The current of each bump is the one of sign-off's static drop analysis, at
 the power of the bench's workload, which is the specification's peak. The
@@ -213,35 +219,41 @@ specification's drop limit is set at 1.25 times this peak, so the chip's
 bump and package sizing should take the same factor.
 ``flow/bump_currents.py`` adds up, for each bump, the current that leaves its
 feed points on the M9 straps under its pad, and checks that the bumps of each
-net carry the analysis's total to 1%.
+net carry the analysis's total to 1%. The currents below are those of run
+ir5-band-strap, the layout with this map.
 
 =====  =====  =====  ========  ============
 Bump   x um   y um   Net       Current (mA)
 =====  =====  =====  ========  ============
-B00    40     32.5   VSS       15.38
-B01    90     32.5   VDD_CMP   20.91
-B02    140    32.5   VSS       17.01
-B03    190    32.5   VDD_CMP   18.28
-B04    240    32.5   VSS       18.51
-B05    290    32.5   VDD_CMP   20.22
-B10    40     82.5   VDD_CMP   24.65
-B11    90     82.5   VSS       17.25
-B12    140    82.5   VDD_CMP   24.52
-B13    190    82.5   VSS       14.06
-B14    240    82.5   VDD_CMP   25.29
-B15    290    82.5   VSS       18.64
-B20    40     132.5  VSS       14.65
-B21    90     132.5  VDD       6.74
-B22    140    132.5  VSS       16.15
-B23    190    132.5  VDD       4.82
-B24    240    132.5  VSS       16.74
-B25    290    132.5  VDD       2.64
+B00    15     50     VDD_CMP   13.67
+B01    65     50     VSS       20.63
+B02    115    50     VDD_CMP   23.11
+B03    165    50     VSS       18.88
+B04    215    50     VDD_CMP   19.94
+B05    265    50     VSS       19.31
+B06    315    50     VDD_CMP   15.86
+B10    15     100    VSS       11.90
+B11    65     100    VDD_CMP   21.34
+B12    115    100    VSS       18.99
+B13    165    100    VDD_CMP   19.83
+B14    215    100    VSS       15.74
+B15    265    100    VDD_CMP   19.65
+B16    315    100    VSS       11.96
+B20    15     150    VDD       2.67
+B21    65     150    VSS       10.29
+B22    115    150    VDD       5.28
+B23    165    150    VSS       10.07
+B24    215    150    VDD       4.91
+B25    265    150    VSS       9.79
+B26    315    150    VDD       1.29
 =====  =====  =====  ========  ============
 
-The nets carry 14.19 mA (VDD), 133.87 mA (VDD_CMP) and 148.38 mA (VSS).
-B14 carries the most, 25.29 mA, and B21 carries 47% of VDD's current, since
-the write bus enters at the west edge. With two VDD bumps in run so7-final,
-B21 carried 8.44 mA.
+The nets carry 14.15 mA (VDD), 133.40 mA (VDD_CMP) and 147.55 mA (VSS).
+B02 carries the most, 23.11 mA. The VDD bumps near the two write-bus
+register arrays (B22 and B24) carry 5.28 and 4.91 mA, and the one at the
+bus's west entry (B20) 2.67 mA. The bumps of the outer columns carry less
+than the inner ones, 11.9 to 15.9 mA on VDD_CMP and VSS, since half of what
+lies around them is outside the die.
 
 Power
 -----
@@ -279,11 +291,13 @@ Known limits
 * Sign-off's DRC deck ran on 113 of the die's 561 windows in run
   so10-release, as it does by default. The rest of the die was not checked
   by it.
-* The static drop on VDD reads 2.19% against the 2.4% limit, at the write
-  bus's input buffers on the band's west edge (``input643``, at 1.38,
-  155.25 um). That corner moves with the input buffers' placement, and read
-  2.49% in run so9-release before the strip's M8 straps west of the west VDD
-  pad carried VDD. VDD_CMP (1.73%) and VSS (1.14%) keep more room.
+* With the bump map above, the static drop reads 1.29% on VDD, 1.30% on
+  VDD_CMP and 1.58% on VSS against the 2.4% limit (run ir5-band-strap, by
+  sign-off's drop check alone). Release 1.0's map read 2.19% on VDD at the
+  write bus's input buffers on the band's west edge. Those buffers are still
+  VDD's and VSS's worst cells, 14 um from the nearest VDD bump, and the drop
+  there builds up in the rails and lower straps under them. It moves by
+  about 0.3% from one placement to the next.
 * The UPF follows the RTL's hierarchy, and the layout's netlist is flat. The
   scan chains cross into the always-on domain only once they are stitched in
   the layout, so the UPF names the scan clamps' data pins as their crossing.

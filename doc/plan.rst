@@ -384,10 +384,11 @@ above, 3.0 - 2.852 = 0.15 mW to each 256x64 and 6.0 - 2.811 = 3.19 mW to each
 are typical only, so these numbers, and the drop that rests on them, are
 estimates.
 
-**Bumps.** The 50 um array over a 300 x 150 um outline has 18 sites. Every
-other site is VSS, nine in all. VDD takes two sites in the north row, over
-the always-on band, and VDD_CMP the other seven, one of them in the north
-row.
+**Bumps.** The 50 um array over the 330 x 165 um outline has 21 sites with
+every 16 um pad on the die, seven columns at x 15 to 315 um and three rows
+at y 50 to 150 um. Every other site is VSS, ten in all. VDD takes the four
+power sites of the north row, over the always-on band, and VDD_CMP the other
+seven.
 
 Floorplan
 ---------
@@ -449,22 +450,34 @@ below it) and M5 and M6 straps, over the macros too. Above that, VDD_CMP and
 VSS alternate every 3 um on M7 (0.544 um wide), M8 and M9 (1.92 um, which
 keeps wide straps the technology's 1 um apart once they snap to the 0.08 um
 tracks). VDD gets M7 and M8 over the band, every other power strap of M7 and
-M8 in the north strip over the whole width, the strip's other M8 power
-straps west of the west VDD pad, and M9 over its three pads, so its upper
-straps stay in the north strip. VSS is one net in metal across both domains.
+M8 in the north strip over the whole width, and M9 over its four pads, so its
+upper straps stay in the north strip. VSS is one net in metal across both
+domains.
 
-The bumps are a 50 um array centred on the die, 18 sites in three rows of
-six (flow/bumps.csv, written by flow/bumps.py). Every other site is VSS. VDD
-takes the three power sites of the north row, at x 90, 190 and 290 um over
-the band, and VDD_CMP the other six in the two rows below. With VDD on the
-two outer sites alone, sign-off read 2.40% of drop on VDD in the band's
-middle (clock leaf buffers at x 221 um, 69 um from the nearer VDD bump), and
-with the middle site on VDD as well, 1.82% (VDD_CMP 1.73%, its worst in the
-west, unchanged by the site it lost). When the placement put the write bus's
-input buffers at the west edge, 89 um from the west VDD bump, VDD read 2.49%
-(run so9-release), and with the strip's other M8 straps on VDD west of that
-bump's pad, 2.19% (run so10-release). The drop analysis feeds each net on its
-M9 straps under its bumps' 16 um pads, within the 2.4% that the
+The bumps are a 50 um array of 21 sites in three rows of seven, at x 15 to
+315 um and y 50, 100 and 150 um (flow/bumps.csv, written by flow/bumps.py).
+The north row's pads keep 7 um from the north edge, as the outer columns do
+from the west and east edges. Every other site is VSS, and the north row's
+west site is a power site. VDD takes the four power sites of the north row,
+at x 15, 115, 215 and 315 um over the band, and VDD_CMP the seven power
+sites of the two rows below. Along the band the VDD bumps then sit where the
+write bus draws its current: at its west entry, near its two register
+arrays at a third and two thirds of the width, and at its east exit.
+
+Release 1.0 had six columns centred at x 40 to 290 um, which left no site
+within 40 um of either edge and three VDD sites at x 90, 190 and 290 um. The
+write bus's input buffers at the west edge, 89 um from the west VDD bump,
+read 2.49% of drop on VDD (run so9-release), and 2.19% once the strip's
+other M8 straps carried VDD west of that bump's pad (run so10-release). With
+seven columns the west VDD bump is 14 um from those buffers, and the strip's
+M8 straps alternate between VDD and VDD_CMP over the whole width again. The
+rows stand north of centre because the band and the dense logic under it
+are the hardest places to feed, and on one placement moving them 17.5 um
+north took VDD from 1.21% to 0.96%, VDD_CMP from 1.62% to 1.29% and VSS from
+1.47% to 1.35%. The layout with this map reads 1.29% on VDD, 1.30% on
+VDD_CMP and 1.58% on VSS (run ir5-band-strap), its worst VDD and VSS cells
+among the west input buffers. The drop analysis feeds each net on its M9
+straps under its bumps' 16 um pads, within the 2.4% that the
 specification's limit sets at the measured peak.
 
 RTL freeze
