@@ -125,37 +125,37 @@ Results
 -------
 
 The figures come from ``make atpg`` on the routed netlist of run
-so11-release (release 1.1, layout built at commit 26f9fd9), with four
-threads (run at3-so11-complete). Every fault was tried. Run
+so12-release (release 1.1, layout built at commit 44f4c4e), with four
+threads (run at3-so12-complete). Every fault was tried. Run
 at2-so10-complete gave the figures of release 1.0's netlist, within half a
 point of these.
 
 ==============================  ==================================================
 Figure                          Value
 ==============================  ==================================================
-pin faults                      676,948
+pin faults                      676,968
 collapsed faults                484,774
-fault coverage                  83.91% (406,761 detected)
-test coverage                   91.34% (39,424 untestable left out)
-patterns                        11,008 (4,023 random, 6,985 from SAT)
+fault coverage                  83.91% (406,760 detected)
+test coverage                   91.33% (39,424 untestable left out)
+patterns                        11,011 (4,023 random, 6,988 from SAT)
 not tried                       0
-run time                        706 s in the ATPG (182 s random patterns, 504 s SAT),
-                                on a machine shared with the sign-off run
+run time                        325 s in the ATPG (254 s of it SAT), on a machine
+                                shared with the views
 ==============================  ==================================================
 
 ==================================  =========  =======
 Class                               Collapsed  Pins
 ==================================  =========  =======
 detected by random patterns           298,256  436,022
-detected by SAT patterns               39,906   50,755
-detected by the chain test             68,599   99,763
+detected by SAT patterns               39,905   50,754
+detected by the chain test             68,599   99,783
 untestable, redundant in its cell      38,103   38,103
 untestable, redundant                   1,220    1,296
 untestable, unobservable                   82       82
 untestable, tied                           19       38
-undetected, needs the SRAMs            27,603   35,380
+undetected, needs the SRAMs            27,602   35,379
 aborted, cone cut                      10,762   15,162
-aborted, conflict limit                   224      347
+aborted, conflict limit                   226      349
 ==================================  =========  =======
 
 The faults not detected, grouped by the observation point that they would
@@ -177,10 +177,10 @@ others
 ``u_core.u_tables.g_bank[*]``                                          SRAMs
 ``u_core.u_tables.g_bank[*]``     aborted, cone cut             3,649  logic into the bucket registers,
                                                                        cut cones
-``u_core.u_tables.g_bank[*]``     needs SRAM read data          2,783  bank read data into the buckets
+``u_core.u_tables.g_bank[*]``     needs SRAM read data          2,782  bank read data into the buckets
 ``u_core.u_tables.g_bank[*]``,    redundant                     1,220  logic redundancy that SAT proved
 ``u_snapshot`` and others
-``u_core.u_tables.g_bank[*]``,    aborted, conflict limit         224  1,000 conflicts ran out
+``u_core.u_tables.g_bank[*]``,    aborted, conflict limit         226  1,000 conflicts ran out
 ``u_core.u_verify.g_lane[*]``,
 and others
 ================================  ========================  =========  ===================================
@@ -191,12 +191,12 @@ and one stuck-at fault of each such pair can never show.
 
 The faults behind the SRAMs are a known limit of the design's test. With
 the read data unknown and the inputs unobserved in the capture cycle,
-27,603 collapsed faults (5.7% of all faults, 6.2% of the testable ones) can't
+27,602 collapsed faults (5.7% of all faults, 6.2% of the testable ones) can't
 be reached by scan. The block has no memory test and no bypass of the
 macros in test mode. Either would reach them, since every one of these
 faults has a test once the SRAMs are open to view.
 
-The 10,986 aborted faults count as undetected. Had every one of them a
+The 10,988 aborted faults count as undetected. Had every one of them a
 test, the fault coverage would be 86.2% and the test coverage 93.8%. Most of
 them sit in each lookup's hash logic, whose cones are larger than 20,000
 cells with more than 16 observation points. A second try of the cut cones
@@ -214,8 +214,8 @@ PASS or FAIL line from the ATPG and one from the cross-check. ``ATPG_THREADS``
 sets the threads (4 by default) and ``ATPG_TIME`` the time limit of the
 ATPG in seconds (3,600). The limit is a bound, not a setting. On the
 so10-release netlist the ATPG took 406 s at four threads and the whole
-target 7 minutes 47 seconds, and on the so11-release netlist 706 s, on a
-machine shared with the sign-off run. A run that
+target 7 minutes 47 seconds, and on the so12-release netlist 325 s, on a
+machine shared with other jobs. A run that
 reaches the limit fails with the count of faults not tried. Building the
 model and the cross-check add about a minute outside the limit. The report
 is ``build/atpg/run/report.txt``, with every pin fault and its class in

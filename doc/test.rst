@@ -123,24 +123,24 @@ ATPG
 ----
 
 We ran our own stuck-at ATPG (``make atpg``, see Stuck-at ATPG) to
-completion on the routed netlist of run so11-release, release 1.1, at four
-threads (run at3-so11-complete). Every fault was tried.
+completion on the routed netlist of run so12-release, release 1.1, at four
+threads (run at3-so12-complete). Every fault was tried.
 
 =======================  ============================================
-Figure                   so11-release netlist
+Figure                   so12-release netlist
 =======================  ============================================
-fault coverage           83.91% (406,761 of 484,774 collapsed faults)
-test coverage            91.34% (39,424 untestable left out)
-patterns                 11,008, not compacted
-run time                 706 s at four threads, on a machine shared
-                         with the sign-off run
+fault coverage           83.91% (406,760 of 484,774 collapsed faults)
+test coverage            91.33% (39,424 untestable left out)
+patterns                 11,011, not compacted
+run time                 325 s at four threads, on a machine shared
+                         with other jobs
 =======================  ============================================
 
 Three groups make up most of what is left. 38,103 faults sit on cells that
 synthesis wired with one net on two pins, where one fault of each pair can
-never show. 27,603 faults (5.7% of all) lie behind the SRAMs, whose read data
+never show. 27,602 faults (5.7% of all) lie behind the SRAMs, whose read data
 is unknown and whose inputs are not observed in the capture cycle. The block
-has no memory test, so this share is a known limit of its test. 10,986 faults
+has no memory test, so this share is a known limit of its test. 10,988 faults
 were aborted, 10,762 of them because their cone had to be cut to its nearest
-observation points and 224 on the conflict limit, and they count as
+observation points and 226 on the conflict limit, and they count as
 undetected. Transition faults were not modelled.

@@ -43,4 +43,4 @@ ir2-columns,2026-12-21,f008174,gds,0.021,0.000,0.006,2211,0,27576,79469,seven bu
 ir3-rows-trial,2026-12-21,f008174,floorplan,,,,,,,,rows moved to y 45 95 145 (uncommitted trial); floorplan grid spliced into the ir2-columns routed DEF; sign-off ir alone: drop VDD 1.01% VDD_CMP 1.35% VSS 1.37% (estimate on ir2-columns' placement)
 ir4-rows-north,2026-12-21,24c1b8c,gds,0.022,0.000,0.007,2783,,27703,79843,rows at y 50 100 150; sign-off ir alone: drop VDD 1.23% at the band's lowest row where one M8 strap over the band stayed VDD_CMP; VDD_CMP 1.33% VSS 1.44%; routing check stopped; flow's own timing
 ir5-band-strap,2026-12-21,22bea1c,gds,0.020,0.000,0.005,2853,0,27717,78864,rows at y 50 100 150 with the band's two M8 VDD straps; sign-off ir alone: drop VDD 1.29% VDD_CMP 1.30% VSS 1.58%; routing 0 markers; DRC passes; grid check passes; flow's own timing; same grid on ir2-columns' placement 0.96% 1.29% 1.35%
-at3-so11-complete,2026-12-21,26f9fd9,atpg,,,,,,,,make atpg on the so11-release routed netlist at four threads: fault coverage 83.91% test coverage 91.34% 11008 patterns none untried 706 s on a shared machine; 27603 faults behind the SRAMs (5.7%)
+at3-so12-complete,2026-12-21,44f4c4e,atpg,,,,,,,,make atpg on the so12-release routed netlist at four threads: fault coverage 83.91% test coverage 91.33% 11011 patterns none untried 325 s; 27602 faults behind the SRAMs (5.7%); the so11-release netlist gave 83.91% and 91.34%
