@@ -44,3 +44,10 @@ ir3-rows-trial,2026-12-21,f008174,floorplan,,,,,,,,rows moved to y 45 95 145 (un
 ir4-rows-north,2026-12-21,24c1b8c,gds,0.022,0.000,0.007,2783,,27703,79843,rows at y 50 100 150; sign-off ir alone: drop VDD 1.23% at the band's lowest row where one M8 strap over the band stayed VDD_CMP; VDD_CMP 1.33% VSS 1.44%; routing check stopped; flow's own timing
 ir5-band-strap,2026-12-21,22bea1c,gds,0.020,0.000,0.005,2853,0,27717,78864,rows at y 50 100 150 with the band's two M8 VDD straps; sign-off ir alone: drop VDD 1.29% VDD_CMP 1.30% VSS 1.58%; routing 0 markers; DRC passes; grid check passes; flow's own timing; same grid on ir2-columns' placement 0.96% 1.29% 1.35%
 at3-so12-complete,2026-12-21,44f4c4e,atpg,,,,,,,,make atpg on the so12-release routed netlist at four threads: fault coverage 83.91% test coverage 91.33% 11011 patterns none untried 325 s; 27602 faults behind the SRAMs (5.7%); the so11-release netlist gave 83.91% and 91.34%
+fp3-v1,2026-12-21,b0f1917,route,,,,473,,,,table bank region with new cells joining it and tree flags -max_sink_slew 55 -distance_between_buffers 60: leaves of 39 loads; CTS skew 65.7 ps latency +90 ps; routed clock slew at TT 55.7 ps (own reading)
+fp3-v1b,2026-12-21,b0f1917,route,-0.056,-0.577,0.009,427,0,,,table bank region with new cells joining it and stock tree flags: tree leaves of 48 to 53 loads built outside the region; setup -56 ps at route
+fp3-v1d,2026-12-21,117a65a,final,-0.019,-0.059,0.008,480,0,,,regions lifted for the tree and joined cells moved to their loads: CTS skew 11.6 ps; routed clock slew at TT 35.6 ps; sign-off slack and clocks pass (setup +12.1 ps hold +11.4 ps clock slew 34.6 ps) but electrical fails on a window register's 142 um output wire (434 ps at SS)
+fp3-v1e,2026-12-21,436755c,final,0.012,0.000,0.009,630,0,,,V1d with unrouted wires over 80 um buffered at the tree stage: 5062 buffers; routed clock slew at TT 36.5 ps
+so11-release,2026-12-21,f1347d2,signoff,,,,465,0,,,SIGNOFF FAIL electrical: scan_in[14] drives a buffer 235 um away (340 ps at SS against 320); stopped before clocks; drop VDD 1.24% VDD_CMP 1.43% VSS 1.43%
+so12-release,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 1.24% VDD_CMP 1.43% VSS 1.43%; clock slew 31.8 ps at TT; port skew 33.2 ps; power 104.4 mW; ECO buffered six scan inputs at their pins
+so12-release-bars,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,signoff run --release on the so12-release build: SIGNOFF PASS with 30 checks passed including record; release 1.1
