@@ -85,11 +85,38 @@ still a placement estimate: ``repair_design -max_wire_length`` after the
 clock tree (V1e, 80 um; 100 um in the whole run that follows, since 80 um
 added 5,062 buffers).
 
+In the whole run
+----------------
+
+Run so12-release, with these changes, the calibrated parasitics and the new
+bump map, read at sign-off:
+
+==================================  ==============  ==============
+Figure                              so10-release    so12-release
+==================================  ==============  ==============
+global route overflow               2,397 tracks    465 tracks
+of it on cells over a macro         1,801 tracks    110 tracks
+clock slew at TT, worst register    53.2 ps         31.8 ps
+clock slew at TT, cmp_off mode      25.2 ps         24.4 ps
+port skew, clk_core at SS           17.8 ps         33.2 ps
+port skew, clk_ring at SS           5.3 ps          3.4 ps
+mean arrival, clk_core at SS        376 ps          377 ps
+mean arrival, clk_ring at SS        138 ps          161 ps
+==================================  ==============  ==============
+
+Both clocks keep at least 28 ps of slew under the 60 ps limit. The
+overflow over macros, counted on routing cells whose centre lies over one,
+is all at the edges where the lanes' and banks' pins are reached, and the
+aim of none there is missed. The port skew of ``clk_core`` nearly doubled,
+still 17 ps under its limit: its worst register, a window line word, is
+clocked 33 ps early.
+
 What stays open
 ---------------
 
-The lane 0 clock gate's input, fed by a 113 um leaf from the top of the
-tree, reads 48 ps at TT. Sign-off's slew check does not count clock gate
-pins, and the gate's output tree meets its aim, so we left it. The overflow
+On V1d the lane 0 clock gate's input, fed by a 113 um leaf from the top of
+the tree, read 48 ps at TT. Sign-off's slew check does not count clock gate
+pins, and the gate's output tree meets its aim, so we left it; on
+so12-release's layout the worst clock gate input reads 35.3 ps. The overflow
 that remains lies in the band by the write-bus arrays and along a few macro
 edges, not over the bank column.

@@ -257,3 +257,40 @@ hand-off views will carry OpenROAD's SPEF (195 MB, against the router's
 times and the flow has no libraries for, is not compared. The error path of
 ``flow/extract.tcl`` for a platform file without via values was not
 exercised. CI (placement with the new estimates) was not run.
+
+On the release 1.1 layout
+-------------------------
+
+Run so12-release is the first whole run with these settings, placement and
+tree included. ``python3 flow/compare_timing.py`` on its build gives the
+flow's final timing against sign-off's. The five worst endpoints of every
+mode read 0.1 to 7.8 ps below sign-off, and none above::
+
+    mode     corner  check  sign-off  flow    flow less sign-off
+    func     SS      setup  +34.0     +27.9   -6.2
+    func     FF      hold   +11.6     +11.5   -0.1
+    cmp_off  SS      setup  +50.0     +43.0   -7.0
+    cmp_off  FF      hold   +14.2     +13.7   -0.5
+    shift    SS      setup  +629.0    +623.6  -5.4
+    shift    FF      hold   +11.6     +11.5   -0.1
+
+The ECO stage spends less than on release 1.0, where it padded write-bus
+inputs that sign-off read as met:
+
+==============================  ==============  ==============
+ECO stage                       so10-release    so12-release
+==============================  ==============  ==============
+setup endpoints under 20 ps     0               2
+hold endpoints under 5 ps       5               0
+hold buffers                    5               0
+cells resized                   0               5
+input pins buffered             none            6
+nets routed again               10              24
+==============================  ==============  ==============
+
+The six pin buffers are the fix of run so11-release, not timing repair.
+The SLVT share by the flow's count went from 11.2% to 11.7%, and the
+layout held 2,206 hold buffers after the route stage against 1,740 in
+so10-release, so the repairs before routing did not get cheaper. The same
+run also brought the bank region and the cut long wires, so this part is
+not the estimates' alone.

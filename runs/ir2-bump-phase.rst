@@ -81,7 +81,7 @@ an estimate on ir2-columns' placement, not a layout: VDD 1.01%, VDD_CMP
 three nets went down. The south edge's worst rose to 1.01% (VDD_CMP) and
 1.22% (VSS), still under the north's.
 
-**ir4-rows-north** (commit ``24c1b8c``). The rows as far north as the outer columns
+**ir4-rows-north** (commit ``24c1b8c``, on branch ``bumps-rows-north``). The rows as far north as the outer columns
 are from the west and east edges, so the north pads keep 7 um from the north
 edge (y 50, 100 and 150 um). VDD 1.23%, VDD_CMP 1.33%, VSS 1.44%. VDD_CMP
 improved as in the trial, but VDD's worst cell moved to ``output1270`` at
@@ -94,7 +94,7 @@ belongs to the band when its center lies over it, which changes nothing for
 the centred rows. We stopped this run's routing check once the fault was
 found.
 
-**ir5-band-strap** (commit ``22bea1c``, the plan we keep).
+**ir5-band-strap** (commit ``22bea1c``).
 The rows of ir4 with the band's two VDD straps on M8. The same grid on
 ir2-columns' placement, spliced as in the trial, read VDD 0.96%, VDD_CMP
 1.29% and VSS 1.35%. The layout itself::
@@ -119,7 +119,8 @@ buffers and some hold buffers differently within the first 10 um. That
 corner swings by about 0.3% between placements with the same grid, and it
 stays the worst place of VDD and VSS. VDD_CMP's worst is a clock leaf
 buffer just below the band at x 211 um, under B24's VDD straps on M9. Every
-net keeps at least 0.82% under the limit, against 0.21% in so10-release. We
+net keeps at least 0.82% under the limit there, against 0.21% in
+so10-release. We
 did not widen the band's straps: the drop left at the corner lies under the
 buffers, below M7, where wider upper straps would not reach it.
 
@@ -145,6 +146,19 @@ differ, as between ir4 and ir5, the worst cells move too, so a tenth of a
 percent between two layouts says little. The trend over the same placement
 (ir2, ir3 and the spliced ir5 grid) is the firmer evidence for moving the
 rows north.
+
+Which plan the release takes
+----------------------------
+
+Release 1.1 keeps ir2-columns' plan, the seven centred columns with the rows
+at y 32.5, 82.5 and 132.5 um (commit ``f008174``). Its whole run was started
+while ir4 and ir5 were still being routed, and on the release layout it
+already meets the aim on every net: run so12-release read VDD 1.24%,
+VDD_CMP 1.43% and VSS 1.43%, so the least margin is 0.97%. The
+rows moved north (commits ``24c1b8c`` and ``22bea1c``, kept on branch
+``bumps-rows-north``) took VDD_CMP to 1.30% on their own layout but VSS up
+to 1.58%, so its least margin, 0.82%, is no better. We left them out rather
+than run the whole layout a second time.
 
 What failed or went unchecked
 -----------------------------
