@@ -9,14 +9,11 @@ bits a cycle into its byte aligners, which loads both the routing and the
 timing of the verify array. This document shows how the routed design deals
 with each, from the layout, the sign-off analyses and the global route.
 
-The section on the grid under the band gives the figures of run
-ir5-band-strap (commit ``22bea1c``, the bump map of 21 sites with four VDD
-bumps over the band), and the rest of the document those of run
-so10-release (commit ``26d0013``, the 330 x 165 um outline with the lane
-regions of run fp2-lane-channels and no table bank region), unless it says
-otherwise. Both use the same floorplan but for the bumps and the grid above
-M6. Where a comparison helps, the figures of run so10-release, or of run
-so7-final (commit ``6f36b0a``), stand beside them. The last section gives the
+The figures are those of run so12-release (release 1.1, commit
+``dc77e82``: the bump map of 21 sites with four VDD bumps over the band, and
+the lane and table bank regions), unless a section says otherwise. Where a
+comparison helps, the figures of run so10-release (release 1.0, commit
+``26d0013``), or of run so7-final (commit ``6f36b0a``), stand beside them. The last section gives the
 commands that draw them again from another build, so that each number can be
 replaced by the next run's.
 
@@ -46,17 +43,17 @@ All four power sites of the north row (x 15, 115, 215 and 315 um) are VDD,
 and the VDD_CMP floor under the strip has no bump of its own there. It is
 fed from below through its M7 and M8 straps, and through the full-height M9
 straps, which reach down to the seven VDD_CMP bumps of the two lower rows.
-In run so10-release the array had six columns, from x 40 to 290 um, with
-rows 17.5 um further south, and the strip's other M8 power straps also
-carried VDD west of the west VDD pad at x 90 um. With a VDD pad at x 15 um
+In run so10-release the array had six columns, from x 40 to 290 um, and the
+strip's other M8 power straps also carried VDD west of the west VDD pad at
+x 90 um. With a VDD pad at x 15 um
 those straps are gone. The picture shows the three layers of the strip one
 above the other, with the cuts where red meets blue.
 
 .. figure:: strap_cuts.png
    :width: 100%
 
-   M9, M8 and M7 straps from y 136 um to the north edge by net, run
-   ir5-band-strap, drawn by ``flow/strap_cuts.py``. The purple frame is the
+   M9, M8 and M7 straps from the VDD pads' lower edge to the north edge by
+   net, run so12-release, drawn by ``flow/strap_cuts.py``. The purple frame is the
    band, the squares are bump pads.
 
 **Connectivity.** We check that no island is left with our own grid check
@@ -67,9 +64,9 @@ pin of every cell and macro to a bump pin of its own net.
 =========  ===========================  ===========  ==========  ==============
 Net        Cell pins reached            Macro pins   Pieces      Bumps feeding
 =========  ===========================  ===========  ==========  ==============
-VDD        21,432 of 21,432             none         1           4
-VDD_CMP    219,227 of 219,227           14 of 14     1           7
-VSS        240,659 of 240,659           14 of 14     1           10
+VDD        22,420 of 22,420             none         1           4
+VDD_CMP    211,922 of 211,922           14 of 14     1           7
+VSS        234,342 of 234,342           14 of 14     1           10
 =========  ===========================  ===========  ==========  ==============
 
 Each net is one piece, so neither the band and the bus nor the VDD sites of
@@ -85,53 +82,48 @@ that the specification's 3% at 1.25 times peak gives at the measured peak.
 =========  =======  =======  =======  ===========  ===============================================  ============
 Net        Worst    mV       Mean     Current      Worst cell, at um                                so10-release
 =========  =======  =======  =======  ===========  ===============================================  ============
-VDD        1.29%    9.05     0.35%    14.15 mA     ``input447`` (1.40, 155.25)                      2.19%
-VDD_CMP    1.30%    9.07     0.50%    133.40 mA    ``clkbuf_leaf_5__013353_`` (211.09, 153.09)      1.73%
-VSS        1.58%    11.08    0.39%    147.55 mA    ``input919`` (1.32, 154.98)                      1.14%
+VDD        1.24%    8.66     0.62%    15.04 mA     ``max_length22131`` (114.56, 163.35)             2.19%
+VDD_CMP    1.43%    10.02    0.61%    134.07 mA    ``clkbuf_0__013355_`` (27.70, 83.43)             1.73%
+VSS        1.43%    10.04    0.36%    149.71 mA    ``max_length21889`` (120.47, 162.54)             1.14%
 =========  =======  =======  =======  ===========  ===============================================  ============
 
-All three nets keep at least 0.82% under the limit in run ir5-band-strap.
+All three nets keep at least 0.97% under the limit in run so12-release.
 The last column gives the worst drop of run so10-release.
 
 .. figure:: drop_VDD.png
    :width: 100%
 
-   VDD drop, run ir5-band-strap, drawn by ``flow/drop_map.py``. Only the
+   VDD drop, run so12-release, drawn by ``flow/drop_map.py``. Only the
    band and the strip carry VDD.
 
 VDD was the open item of run so7-final, at 2.64%, and in run so10-release
 still read 2.19% at the write bus's input buffers on the band's west edge,
 89 um west of the nearest VDD bump. The bump B20 now stands 14 um from those
-buffers, and they read 1.29%. Along the band the worst drop per 20 um is
-1.29% at x 0 to 20 um, 0.34 to 0.76% at x 20 to 100 um, 0.33 to 0.72%
-between B22 and B24, 0.87 to 1.00% at x 220 to 280 um east of B24, and
-0.05 to 0.52% at the east end. The west corner is still VDD's worst place,
-but the drop there builds up within the 10 um of densely packed input
-buffers, in the rails and the straps below M7, and no longer along the band.
-It moves with their placement: the same grid read 0.96% there on the
-placement of run ir2-columns.
+buffers, and the band's first 20 um read 0.72%. Along the band the worst
+drop per 20 um column is 0.54 to 1.10% everywhere but x 100 to 140 um,
+beside B22, where strong buffers that the clock tree stage put on wires of
+over 100 um (``max_length*``, each driving 100 to 143 um) stand in the
+band's top row and read 1.20 to 1.24%. The west corner, which moves with the buffers' placement, is no longer
+VDD's worst place.
 
 .. figure:: drop_VDD_CMP.png
    :width: 100%
 
-   VDD_CMP drop, run ir5-band-strap, drawn by ``flow/drop_map.py``.
+   VDD_CMP drop, run so12-release, drawn by ``flow/drop_map.py``.
 
-The worst VDD_CMP cell is a clock leaf buffer just below the band at
-x 211 um, in the strip under B24, where the M9 straps turn to VDD. The worst
-per 20 um column is 0.81 to 1.16% everywhere else. Run so10-release had its
-worst VDD_CMP cells at 1.73% at x 81 um, beside the strip's VDD straps on M8
-that are now gone.
+The worst VDD_CMP cell is a clock buffer at x 28 um, beside the west bank
+column, between B00 and B11 and 32 um from the nearer. The worst per 20 um
+column is 1.08 to 1.43% everywhere. Run so10-release had its worst VDD_CMP
+cells at 1.73% at x 81 um, beside the strip's VDD straps on M8 that are now
+gone.
 
 .. figure:: drop_VSS.png
    :width: 100%
 
-   VSS drop, run ir5-band-strap, drawn by ``flow/drop_map.py``.
+   VSS drop, run so12-release, drawn by ``flow/drop_map.py``.
 
-The worst VSS cell sits among the input buffers at the band's west edge, as
-VDD's does, at 1.58%. It rose from 1.14% in run so10-release, since the
-nearest VSS bumps of the new map, B10 at (15, 100) and B21 at (65, 150),
-lie 57 to 64 um from that corner, where the old map's VSS bump at
-(40, 132.5) stood 45 um from it. The rest of the band reads at most 1.19%.
+The worst VSS cells are the same buffers at x 100 to 140 um, at 1.43%. VSS rose from 1.14% in run so10-release, whose VSS bumps of the north
+row stood at x 40, 140 and 240 um. The band's west corner reads 0.91%.
 
 **Bump currents.** Each bump's current is the sum of the currents that
 leave its feed straps, along the straps and down the vias to M8. The bumps
@@ -140,33 +132,33 @@ of each net add up to the analysis's total for that net.
 ======  =========  ================  ==========
 Bump    Net        Site, um          Current
 ======  =========  ================  ==========
-B20     VDD        (15.0, 150.0)     2.67 mA
-B22     VDD        (115.0, 150.0)    5.28 mA
-B24     VDD        (215.0, 150.0)    4.91 mA
-B26     VDD        (315.0, 150.0)    1.29 mA
-B00     VDD_CMP    (15.0, 50.0)      13.67 mA
-B02     VDD_CMP    (115.0, 50.0)     23.11 mA
-B04     VDD_CMP    (215.0, 50.0)     19.94 mA
-B06     VDD_CMP    (315.0, 50.0)     15.86 mA
-B11     VDD_CMP    (65.0, 100.0)     21.34 mA
-B13     VDD_CMP    (165.0, 100.0)    19.83 mA
-B15     VDD_CMP    (265.0, 100.0)    19.65 mA
-B01     VSS        (65.0, 50.0)      20.63 mA
-B03     VSS        (165.0, 50.0)     18.88 mA
-B05     VSS        (265.0, 50.0)     19.31 mA
-B10     VSS        (15.0, 100.0)     11.90 mA
-B12     VSS        (115.0, 100.0)    18.99 mA
-B14     VSS        (215.0, 100.0)    15.74 mA
-B16     VSS        (315.0, 100.0)    11.96 mA
-B21     VSS        (65.0, 150.0)     10.29 mA
-B23     VSS        (165.0, 150.0)    10.07 mA
-B25     VSS        (265.0, 150.0)    9.79 mA
+B20     VDD        (15.0, 132.5)     2.76 mA
+B22     VDD        (115.0, 132.5)    5.55 mA
+B24     VDD        (215.0, 132.5)    4.58 mA
+B26     VDD        (315.0, 132.5)    2.15 mA
+B00     VDD_CMP    (15.0, 32.5)      13.07 mA
+B02     VDD_CMP    (115.0, 32.5)     20.05 mA
+B04     VDD_CMP    (215.0, 32.5)     18.12 mA
+B06     VDD_CMP    (315.0, 32.5)     13.10 mA
+B11     VDD_CMP    (65.0, 82.5)      27.09 mA
+B13     VDD_CMP    (165.0, 82.5)     21.50 mA
+B15     VDD_CMP    (265.0, 82.5)     21.13 mA
+B01     VSS        (65.0, 32.5)      17.83 mA
+B03     VSS        (165.0, 32.5)     15.29 mA
+B05     VSS        (265.0, 32.5)     15.31 mA
+B10     VSS        (15.0, 82.5)      13.05 mA
+B12     VSS        (115.0, 82.5)     18.37 mA
+B14     VSS        (215.0, 82.5)     14.30 mA
+B16     VSS        (315.0, 82.5)     11.18 mA
+B21     VSS        (65.0, 132.5)     16.67 mA
+B23     VSS        (165.0, 132.5)    13.90 mA
+B25     VSS        (265.0, 132.5)    13.83 mA
 ======  =========  ================  ==========
 
-The west VDD bump carries 19% of VDD's current, against 47% in run
+The west VDD bump carries 18% of VDD's current, against 47% in run
 so10-release, and the two near the write bus's register arrays (B22 and
-B24) 72% between them. B02 carries the most of any bump, 23.1 mA. The bumps
-of the outer columns carry 11.9 to 15.9 mA on VDD_CMP and VSS, less than the
+B24) 67% between them. B11 carries the most of any bump, 27.1 mA. The bumps
+of the outer columns carry 11.2 to 13.1 mA on VDD_CMP and VSS, less than the
 inner ones, since half of what lies around them is outside the die.
 
 The SRAM views are typical only, so the power behind these maps, and every
@@ -232,37 +224,39 @@ since the floorplan above was changed for it.
 .. figure:: congestion.png
    :width: 100%
 
-   Global route overflow, run so10-release, drawn by
+   Global route overflow, run so12-release, drawn by
    ``flow/congestion_map.py``.
 
-======  ===========  ==========  =========  ============  ===========
-Layer   Resource     Demand      Usage      Overflow      Overflow
-                                            so10-release  so7-final
-======  ===========  ==========  =========  ============  ===========
-M2      946,029      375,405     39.68%     196           915
-M3      1,305,653    576,265     44.14%     6             26
-M4      975,257      511,095     52.41%     203           1,180
-M5      1,345,506    419,540     31.18%     2             15
-M6      851,309      459,072     53.93%     1,989         4,279
-M7      774,000      244,120     31.54%     1             9
-Total   6,197,754    2,585,497   41.72%     2,397         6,424
-======  ===========  ==========  =========  ============  ===========
+======  ===========  ==========  =========  ============  ============  ===========
+Layer   Resource     Demand      Usage      Overflow      Overflow      Overflow
+                                            so12-release  so10-release  so7-final
+======  ===========  ==========  =========  ============  ============  ===========
+M2      946,173      379,197     40.08%     162           196           915
+M3      1,305,653    529,696     40.57%     5             6             26
+M4      975,257      501,647     51.44%     137           203           1,180
+M5      1,345,506    389,728     28.97%     1             2             15
+M6      851,309      419,157     49.24%     160           1,989         4,279
+M7      774,000      215,524     27.85%     0             1             9
+Total   6,197,898    2,434,949   39.29%     465           2,397         6,424
+======  ===========  ==========  =========  ============  ============  ===========
 
 In run so7-final nearly all of the 6,424 tracks lay over the inner history
 macros of each lane row and in the gap between the rows, where horizontal
 wires over a macro have M6 alone. With the lane regions, the wider channels
-and the gap's blockage, the lanes now hold 225 tracks. The overflow has moved
-west instead. Of the 2,397 tracks, 1,942 lie over the west bank column and
-just west of it (x 20 to 50 um), 1,762 of them over the column itself. With
-the banks' logic free, bucket registers sit west of the column and their
-logic east of it, so their wires cross the banks on M6 (run
-fp2-lane-channels). Another 227 tracks lie in the band beside the two
-write-bus register arrays, 199 at x 200 to 240 um and 28 at x 90 to 110 um,
-where all 528 bus bits enter an array through the band's 10.3 um of height.
-The worst tile holds 74 tracks, at x 35 um, y 0 um, over bank 0. Nearly all
-of the overflow is horizontal (2,388 tracks). The detailed router still
-finished with no violation, and so did the ECO stage's route of the nets it
-changed.
+and the gap's blockage, the lanes held 225 tracks in run so10-release, and
+the overflow had moved west: 1,762 of its 2,397 tracks lay over the west
+bank column, since with the banks' logic free the bucket registers sat west
+of the column and their logic east of it (run fp2-lane-channels). With the
+banks' logic held in the arbiter channel and the clock tree built inside the
+regions (run fp3-bank-region-tree), run so12-release overflows by 465
+tracks. Most lie in the band beside the two write-bus register arrays, where
+all 528 bus bits enter an array through the band's 10.3 um of height (the
+worst tile holds 45 tracks at x 235 um), and along the pin edges of the
+macros. 110 tracks are on routing cells whose centre lies over a macro, all
+at the edge where a lane's or bank's pins are reached (1,801 in run
+so10-release). Nearly all of the overflow is horizontal (459 tracks). The
+detailed router finished with no violation, and so did the ECO stage's
+route of the nets it changed.
 
 **Worst paths.** The paths are listed at the slow corner in the func mode,
 on the routed database with sign-off's parasitics of the slow corner. The
@@ -275,32 +269,32 @@ aligners (the lanes' P9 and P10 registers).
 =========  ===========  ===============  ===========================================================
 Group      Path ends    Within 100 ps    Worst path and slack
 =========  ===========  ===============  ===========================================================
-arbiter    357          5                +85.1 ps, ``g_table[2].u_lookup.join_row[6]`` to
-                                         ``g_bank[0].u_bank.count[2]``
-crossbar   4,179        293              +51.6 ps, ``g_table[2].u_lookup.join_row[6]`` to
-                                         ``g_bank[0].u_bank.bucket[0][47]``
-aligner    751          0                +103.0 ps, ``u_verify.p9_window[47]`` to
-                                         ``g_lane[0].u_lane.p10_length[4]``
+arbiter    357          0                +111.1 ps, ``g_table[1].u_lookup.join_row[0]`` to
+                                         ``g_bank[1].u_bank.count[2]``
+crossbar   4,179        122              +48.9 ps, ``g_table[2].u_lookup.join_full`` to
+                                         ``g_bank[2].u_bank.bucket[3][38]``
+aligner    751          11               +56.5 ps, ``u_window.line_words[15][54]`` to
+                                         ``g_lane[0].u_lane.p9_coarse[54]``
 =========  ===========  ===============  ===========================================================
 
 The arbiter's worst path runs from a staged insert's row (``join_row``)
 through the compare against the queue's rows to the queue's entry count, as
-in run so7-final. The crossbar's worst path starts from the same row and ends
-in one of bank 0's bucket registers. Sign-off's worst path in the func mode,
-+44.1 ps, is a port path (``rec_ready`` into the output FIFO), which this
-list leaves out. The aligners keep more than 100 ps. Every path through an
-SRAM rests on the typical SRAM views and is an estimate. Paths to and from
-the ports are left out here, because their budgets need sign-off's own
+in run so10-release (+85.1 ps then). The crossbar's worst path now starts
+from a lookup's ``join_full`` and ends in one of bank 2's bucket registers
+(+51.6 ps in so10-release). The aligners' worst path comes from a window
+line word, whose register drives all four lanes from the middle of the die,
+and has 56.5 ps, where so10-release kept over 100 ps. Sign-off's worst path
+in the func mode, +34.0 ps, is a port path (``in_data`` into the window),
+which this list leaves out. Every path through
+an SRAM rests on the typical SRAM views and is an estimate. Paths to and
+from the ports are left out here, because their budgets need sign-off's own
 setting of the port clocks, which this list doesn't load.
 
 What was not checked
 --------------------
 
-The drop maps, the bump currents, the strap picture and the grid check ran
-on run ir5-band-strap, and the paths and the congestion map on run
-so10-release (the congestion map on run so7-final as well). Run
-ir5-band-strap ran sign-off's drop, routing and DRC checks alone, not a whole
-sign-off. The paths were listed at the slow corner in the func mode; the
+Everything here ran on run so12-release, but for the earlier runs named
+beside its figures and run so7-final's congestion map. The paths were listed at the slow corner in the func mode; the
 other modes and the fast corner are left to sign-off. The grid check proves
 connection, not width or current density, and sign-off's drop check does
 not judge current density either.
@@ -316,12 +310,9 @@ copies the pictures over those in ``doc/``. The run's name goes on every
 picture. The grid check reads the same build and keeps its log in our own
 ``build/checks``::
 
-    make analysis-doc ANALYSIS_BUILD=/path/to/build ANALYSIS_RUN=so10-release
+    make analysis-doc ANALYSIS_BUILD=/path/to/build ANALYSIS_RUN=so12-release
     make check-grid BUILD=/path/to/build CHECKS_DIR=build/checks
 
-For run ir5-band-strap the drop check wrote its output to a folder of its
-own, so the drop maps and bump currents were drawn from a folder that links
-``flow`` to the build's and ``signoff/mcg`` to that output. The tables above
-are typed from those files. ``congestion_before.png`` is
+The tables above are typed from those files. ``congestion_before.png`` is
 run so7-final's congestion map, kept when the new one was copied over it,
 and ``make analysis-doc`` doesn't write it.
