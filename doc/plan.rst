@@ -386,7 +386,7 @@ estimates.
 
 **Bumps.** The 50 um array over the 330 x 165 um outline has 21 sites with
 every 16 um pad on the die, seven columns at x 15 to 315 um and three rows
-at y 50 to 150 um. Every other site is VSS, ten in all. VDD takes the four
+at y 32.5 to 132.5 um. Every other site is VSS, ten in all. VDD takes the four
 power sites of the north row, over the always-on band, and VDD_CMP the other
 seven.
 
@@ -425,12 +425,20 @@ of their odd macros, where their read data crossed the macros on M6, the only
 free horizontal layer over them. So each lane's logic, from its macros to its
 last register, is kept in a region over its channel. A soft blockage in the
 middle of the gap keeps the first placement out of it, so that the line words
-find tracks there. The global route then overflows by 2,397 tracks instead
-of 6,424 (run so10-release), 225 of them in the lanes. Holding the table banks' logic in the
-arbiter channel as well took the overflow to 562 tracks, but filled 71% of
-the channel and left the clock tree's buffers outside it, and the bank
-registers saw 75 ps of clock slew against 60 (run so8-closure), so their
-logic stays free.
+find tracks there. The table banks' logic, from the bank macros and
+registers up to the next registers, is likewise kept in the arbiter channel
+between the two bank columns. Left free, the bucket registers sat west of
+the west column and their logic east of it, and 1,762 of the 2,397
+overflowing tracks of run so10-release crossed that column. With the bank
+region the global route overflows by 465 tracks (run so12-release).
+
+The detailed placer keeps cells without a group out of a group's region,
+so the clock tree and the repairs need two things from the flow
+(``flow/regions.tcl``). The groups are lifted while the tree is built, so
+that its leaves stand among their registers, and each cell the flow adds
+joins the region of the logic it drives. Without that, the tree drove the
+bank registers from outside with leaves of 50 loads (run
+fp3-bank-region-tree).
 
 ========  ==============================================================
 Edge      Pins
@@ -455,14 +463,14 @@ upper straps stay in the north strip. VSS is one net in metal across both
 domains.
 
 The bumps are a 50 um array of 21 sites in three rows of seven, at x 15 to
-315 um and y 50, 100 and 150 um (flow/bumps.csv, written by flow/bumps.py).
-The north row's pads keep 7 um from the north edge, as the outer columns do
-from the west and east edges. Every other site is VSS, and the north row's
-west site is a power site. VDD takes the four power sites of the north row,
-at x 15, 115, 215 and 315 um over the band, and VDD_CMP the seven power
-sites of the two rows below. Along the band the VDD bumps then sit where the
-write bus draws its current: at its west entry, near its two register
-arrays at a third and two thirds of the width, and at its east exit.
+315 um and y 32.5, 82.5 and 132.5 um (flow/bumps.csv, written by
+flow/bumps.py). The outer columns' pads keep 7 um from the west and east
+edges. Every other site is VSS, and the north row's west site is a power
+site. VDD takes the four power sites of the north row, at x 15, 115, 215 and
+315 um over the band, and VDD_CMP the seven power sites of the two rows
+below. Along the band the VDD bumps then sit where the write bus draws its
+current: at its west entry, near its two register arrays at a third and two
+thirds of the width, and at its east exit.
 
 Release 1.0 had six columns centred at x 40 to 290 um, which left no site
 within 40 um of either edge and three VDD sites at x 90, 190 and 290 um. The
@@ -471,12 +479,12 @@ read 2.49% of drop on VDD (run so9-release), and 2.19% once the strip's
 other M8 straps carried VDD west of that bump's pad (run so10-release). With
 seven columns the west VDD bump is 14 um from those buffers, and the strip's
 M8 straps alternate between VDD and VDD_CMP over the whole width again. The
-rows stand north of centre because the band and the dense logic under it
-are the hardest places to feed, and on one placement moving them 17.5 um
-north took VDD from 1.21% to 0.96%, VDD_CMP from 1.62% to 1.29% and VSS from
-1.47% to 1.35%. The layout with this map reads 1.29% on VDD, 1.30% on
-VDD_CMP and 1.58% on VSS (run ir5-band-strap), its worst VDD and VSS cells
-among the west input buffers. The drop analysis feeds each net on its M9
+release 1.1 layout reads 1.24% on VDD, 1.43% on VDD_CMP and 1.43% on VSS
+(run so12-release), and the west input buffers now read 0.72% on VDD.
+Moving the rows
+17.5 um north took VDD_CMP lower on its own layout (1.30%) but VSS higher
+(1.58%), for no better least margin, so the rows stay centred (run
+ir2-bump-phase). The drop analysis feeds each net on its M9
 straps under its bumps' 16 um pads, within the 2.4% that the
 specification's limit sets at the measured peak.
 

@@ -16,7 +16,7 @@ Chains 0 and 1 hold the always-on ``clk_core`` flops (write bus, power
 control and status snapshots), chain 2 the ring node on ``clk_ring``, and
 chains 3 to 15 the flops on VDD_CMP. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, and chains 3 to 15 leave through their clamps. The table is
-run so10-release's (commit ``26d0013``), from the scan chain file. The
+run so12-release's (commit ``dc77e82``), from the scan chain file. The
 floorplans since run so7-final have left every length and inversion as they
 were.
 
@@ -93,31 +93,31 @@ Shift timing
 ------------
 
 Sign-off times the shift mode with both clocks at 10 ns and 4.0 ns outside
-the block on every data port, at each corner. In run so10-release every
+the block on every data port, at each corner. In run so12-release every
 setup and hold item passed:
 
 ======  ============  ===========
 Corner  Setup slack   Hold slack
 ======  ============  ===========
-SS      +572.5 ps     +14.9 ps
-TT      +719.6 ps     +13.1 ps
-FF      +801.2 ps     +9.2 ps
+SS      +629.0 ps     +32.3 ps
+TT      +762.3 ps     +21.4 ps
+FF      +834.1 ps     +11.6 ps
 ======  ============  ===========
 
 The worst setup path is a crossing from a status snapshot into the ring
-node's copy of the counters (``u_snapshot.snapshot[185]`` to
-``u_ring.u_status_refresher.counters[185]``), which keeps its 1.0 ns bound
-in every mode. The worst hold path at FF runs from a line word of the window
-into the verify array's write data (``u_window.line_words[6][14]`` to
-``u_verify.write_data[134]``).
+node's copy of the counters (``u_snapshot.snapshot[114]`` to
+``u_ring.u_status_refresher.counters[114]``), which keeps its 1.0 ns bound
+in every mode. The worst hold path at FF is a scan path, from the verify
+array into rank (``u_verify.p10_info[21]`` to ``u_rank.p12_record[59]``,
+its scan input).
 
-The shift mode's clock checks pass as well. Its clock slew reads 53.2 ps at
+The shift mode's clock checks pass as well. Its clock slew reads 31.8 ps at
 the typical corner against 60 ps, on the same tree as the func mode
-(integration notes, Clocks), and the port skew of ``clk_core``, 17.8 ps at
+(integration notes, Clocks), and the port skew of ``clk_core``, 33.2 ps at
 SS, is far within the shift mode's 500 ps.
 
 The scan shift simulation (Checks beyond sign-off, Scan shift) passed 256
-random bits through every chain of run so10-release's routed netlist.
+random bits through every chain of run so12-release's routed netlist.
 
 ATPG
 ----
