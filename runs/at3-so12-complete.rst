@@ -21,8 +21,8 @@ which moved one detected fault and two aborted ones.
 Figure                          at2 (so10-release)   at3 (so12-release)
 ==============================  ===================  ===================
 collapsed faults                484,908              484,774
-fault coverage                  84.26%              83.91%
-test coverage                   91.73%              91.33%
+fault coverage                  84.26%               83.91%
+test coverage                   91.73%               91.33%
 patterns                        10,979               11,011
 behind the SRAMs                25,819 (5.3%)        27,602 (5.7%)
 aborted                         11,014               10,988

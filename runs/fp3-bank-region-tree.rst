@@ -49,8 +49,8 @@ Trial  Change                                             Overflow   Tree at CTS
 so10   release 1.0, no bank region                        2,397      skew 35 ps,   51.4 ps        +3 ps
                                                                      slew 82 ps
 V1     bank region, new cells join it, tree flags         473        skew 66 ps,   55.7 ps        not read
-       ``-max_sink_slew 55 -distance_between_buffers 60``            slew 99 ps,
-                                                                     latency +90
+       ``-max_sink_slew 55`` and                                     slew 99 ps,
+       ``-distance_between_buffers 60``                              latency +90
 V1b    bank region, new cells join it, stock flags        427        skew 73 ps,   91 ps at CTS   -56 ps
                                                                      slew 149 ps   (estimate)
 V1d    regions lifted for the tree, joined cells moved    480        skew 12 ps,   35.6 ps        -14 ps
