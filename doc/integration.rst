@@ -3,8 +3,8 @@ Integration notes
 
 Marocain-MCG sits in the slot between the block buffer (west) and the
 sequence encoder (east), under the chip's power switch array for VDD_CMP. It
-is delivered as a hard macro. Figures come from run so10-release (commit
-``26d0013``), the layout of release 1.0, unless a row says otherwise. ``make
+is delivered as a hard macro. Figures come from run so12-release (commit
+``dc77e82``), the layout of release 1.1, unless a row says otherwise. ``make
 integration`` measures them again from ``build/flow`` and
 ``build/signoff/mcg`` into ``build/integration``.
 
@@ -156,62 +156,62 @@ ports driven by ``BUFx2_ASAP7_75t_R`` and the constraints' 5% derates left
 out, so that the chip can add its own variation. The SRAM clock pins join the
 tree early on purpose, to cover the hold of their inputs, so they have rows
 of their own. ``flow/clock_report.tcl`` wrote these figures from run
-so10-release, one corner a session.
+so12-release, one corner a session.
 
 ===========  ==================  =====  ===========  ===========  ===========
 Clock        Sinks               Count  Slow (ps)    Fast (ps)    Spread slow
                                         min to max   min to max   and fast
 ===========  ==================  =====  ===========  ===========  ===========
-clk_core     VDD flops           1,287  389 to 395   224 to 232   6 / 7 ps
-clk_core     VDD_CMP flops       9,330  369 to 410   202 to 235   41 / 33 ps
-clk_core     VDD_CMP SRAMs       14     306 to 327   171 to 196   21 / 25 ps
-clk_ring     VDD flops           303    137 to 146   77 to 84     9 / 7 ps
+clk_core     VDD flops           1,287  394 to 404   227 to 234   10 / 8 ps
+clk_core     VDD_CMP flops       9,330  351 to 412   201 to 241   61 / 40 ps
+clk_core     VDD_CMP SRAMs       14     313 to 359   185 to 210   46 / 26 ps
+clk_ring     VDD flops           303    160 to 167   91 to 99     7 / 8 ps
 ===========  ==================  =====  ===========  ===========  ===========
 
-The mean insertion delay of ``clk_core`` is 384 ps at the slow corner and
-219 ps at the fast one, and that of ``clk_ring`` 141 ps and 80 ps. Sign-off,
+The mean insertion delay of ``clk_core`` is 386 ps at the slow corner and
+223 ps at the fast one, and that of ``clk_ring`` 164 ps and 94 ps. Sign-off,
 with its derates and its own extraction, put the mean arrival at the port
-registers at 376 ps (slow) and 216 ps (fast) for ``clk_core``, and at 138 ps
-and 79 ps for ``clk_ring``. ``clk_core`` reaches the VDD_CMP flops through
-the root clock gate in ``u_power``, so with VDD_CMP off only the VDD flops
-are clocked.
+registers at 377 ps (slow) and 219 ps (fast) for
+``clk_core``, and at 161 ps and 93 ps for
+``clk_ring``. ``clk_core`` reaches the VDD_CMP flops through the root clock
+gate in ``u_power``, so with VDD_CMP off only the VDD flops are clocked.
 
-The spread of the VDD_CMP flops is 41 ps at the slow corner, against 32 ps
-in run so7-final and 93 ps in run so8-closure, whose table bank region kept
-the tree's buffers away from the bank registers. Sign-off's clock check
-passes all 24 of its items in this run. Its worst readings in the func mode
-are:
+The spread of the VDD_CMP flops is 61 ps at the slow corner, against 41 ps
+in run so10-release. The tree came out of the clock tree stage with 12 ps
+of skew on the placement's estimate (run fp3-bank-region-tree), and we have
+not traced which later step widened it; the port registers, which the
+chip's timing sees, stay within 33.2 ps of their mean. Sign-off's
+clock check passes all 24 of its items in this run. Its worst readings in
+the func mode are:
 
 =====================  ======  ===========  ==========================================
 Item                   Corner  Measured     Where
 =====================  ======  ===========  ==========================================
-port skew, clk_core    SS      17.8 ps      none of 2,287 port registers over 50 ps,
-                                            worst ``u_window.line_words[14][37]``
-port skew, clk_core    TT      14.6 ps      worst ``g_table[0].u_lookup.p3_base[51]``
-port skew, clk_core    FF      16.5 ps      the same register
-port skew, clk_ring    SS      5.3 ps       none of 297 over 200 ps
-clock slew             TT      53.2 ps      none of 10,920 clock pins over 60 ps,
-                                            worst ``g_bank[2].u_bank.bucket[3][50]``
+port skew, clk_core    SS      33.2 ps      none of 2,286 port registers over 50 ps,
+                                            worst ``u_window.line_words[12][37]``
+port skew, clk_core    TT      26.3 ps      the same register
+port skew, clk_core    FF      22.2 ps      the same register
+port skew, clk_ring    SS      3.4 ps       none of 298 over 200 ps
+clock slew             TT      31.8 ps      none of 10,920 clock pins over 60 ps,
+                                            worst ``g_bank[5].u_bank.bucket[0][48]``
 =====================  ======  ===========  ==========================================
 
 The shift mode reads the same figures against its wider skew limit of
 500 ps, and the cmp_off mode, with only the VDD flops clocked, reads at most
-4.4 ps of port skew and 25.2 ps of slew.
+4.6 ps of port skew and 24.4 ps of slew.
 
 Bumps
 -----
 
 The bumps lie on a 50 um array of 21 sites, seven columns at x 15 to 315 um
-and three rows at y 50, 100 and 150 um, each with a 16 um pad
+and three rows at y 32.5, 82.5 and 132.5 um, each with a 16 um pad
 (``flow/bumps.csv``, with the die's lower left corner at 0, 0). The pads of
-the outer columns and of the north row keep 7 um from the die's edges, and
-the south row's pads 42 um. Alternate sites are VSS, ten in all, and the
-north row's west site is a power site. VDD has the four power sites of the
-north row, over the always-on band at x 15, 115, 215 and 315 um, and VDD_CMP
-the seven power sites of the two rows below. Release 1.0 had a centred array
-of six columns (x 40 to 290 um, y 32.5 to 132.5 um) with three VDD, six
-VDD_CMP and nine VSS sites. The committed views still hold that map until
-``make views`` is run on a layout built with this one.
+the outer columns keep 7 um from the die's west and east edges. Alternate
+sites are VSS, ten in all, and the north row's west site is a power site.
+VDD has the four power sites of the north row, over the always-on band at
+x 15, 115, 215 and 315 um, and VDD_CMP the seven power sites of the two rows
+below. Release 1.0 had a centred array of six columns (x 40 to 290 um) with
+three VDD, six VDD_CMP and nine VSS sites.
 
 The current of each bump is the one of sign-off's static drop analysis, at
 the power of the bench's workload, which is the specification's peak. The
@@ -220,39 +220,39 @@ bump and package sizing should take the same factor.
 ``flow/bump_currents.py`` adds up, for each bump, the current that leaves its
 feed points on the M9 straps under its pad, and checks that the bumps of each
 net carry the analysis's total to 1%. The currents below are those of run
-ir5-band-strap, the layout with this map.
+so12-release.
 
 =====  =====  =====  ========  ============
 Bump   x um   y um   Net       Current (mA)
 =====  =====  =====  ========  ============
-B00    15     50     VDD_CMP   13.67
-B01    65     50     VSS       20.63
-B02    115    50     VDD_CMP   23.11
-B03    165    50     VSS       18.88
-B04    215    50     VDD_CMP   19.94
-B05    265    50     VSS       19.31
-B06    315    50     VDD_CMP   15.86
-B10    15     100    VSS       11.90
-B11    65     100    VDD_CMP   21.34
-B12    115    100    VSS       18.99
-B13    165    100    VDD_CMP   19.83
-B14    215    100    VSS       15.74
-B15    265    100    VDD_CMP   19.65
-B16    315    100    VSS       11.96
-B20    15     150    VDD       2.67
-B21    65     150    VSS       10.29
-B22    115    150    VDD       5.28
-B23    165    150    VSS       10.07
-B24    215    150    VDD       4.91
-B25    265    150    VSS       9.79
-B26    315    150    VDD       1.29
+B00    15     32.5   VDD_CMP   13.07
+B01    65     32.5   VSS       17.83
+B02    115    32.5   VDD_CMP   20.05
+B03    165    32.5   VSS       15.29
+B04    215    32.5   VDD_CMP   18.12
+B05    265    32.5   VSS       15.31
+B06    315    32.5   VDD_CMP   13.10
+B10    15     82.5   VSS       13.05
+B11    65     82.5   VDD_CMP   27.09
+B12    115    82.5   VSS       18.37
+B13    165    82.5   VDD_CMP   21.50
+B14    215    82.5   VSS       14.30
+B15    265    82.5   VDD_CMP   21.13
+B16    315    82.5   VSS       11.18
+B20    15     132.5  VDD       2.76
+B21    65     132.5  VSS       16.67
+B22    115    132.5  VDD       5.55
+B23    165    132.5  VSS       13.90
+B24    215    132.5  VDD       4.58
+B25    265    132.5  VSS       13.83
+B26    315    132.5  VDD       2.15
 =====  =====  =====  ========  ============
 
-The nets carry 14.15 mA (VDD), 133.40 mA (VDD_CMP) and 147.55 mA (VSS).
-B02 carries the most, 23.11 mA. The VDD bumps near the two write-bus
-register arrays (B22 and B24) carry 5.28 and 4.91 mA, and the one at the
-bus's west entry (B20) 2.67 mA. The bumps of the outer columns carry less
-than the inner ones, 11.9 to 15.9 mA on VDD_CMP and VSS, since half of what
+The nets carry 15.04 mA (VDD), 134.07 mA (VDD_CMP) and 149.71 mA (VSS).
+B11 carries the most, 27.09 mA. The VDD bumps near the two write-bus
+register arrays (B22 and B24) carry 5.55 and 4.58 mA, and the one at the
+bus's west entry (B20) 2.76 mA. The bumps of the outer columns carry less
+than the inner ones, 11.2 to 13.1 mA on VDD_CMP and VSS, since half of what
 lies around them is outside the die.
 
 Power
@@ -261,12 +261,12 @@ Power
 ==================================  =========  ==========  ======================
 Case                                VDD        VDD_CMP     Source
 ==================================  =========  ==========  ======================
-workload, func mode                 9.94 mW    93.7 mW     sign-off, so10-release
-VDD_CMP off, write bus as in the    10.21 mW   0           our own estimate,
-workload                                                   so10-release
+workload, func mode                 10.53 mW   93.8 mW     sign-off, so12-release
+VDD_CMP off, write bus as in the    10.40 mW   0           our own estimate,
+workload                                                   so12-release
 ==================================  =========  ==========  ======================
 
-At the workload sign-off's power check gives 103.6 mW in all at the typical
+At the workload sign-off's power check gives 104.4 mW in all at the typical
 corner, without a split by supply. The split comes from its static drop
 analysis, which gives each net's share of the same power. Both figures are
 estimates, because the SRAM views are typical only and their power is
@@ -279,8 +279,8 @@ power of the cells whose supply pin is on VDD. For the cmp_off case it keeps
 the workload's activity on the write bus, the ring node, their repeaters and
 the clock tree up to the root gate, and holds every other pin still, since
 the clamps, snapshots and power registers don't move with the core off. The
-same session gives 10.25 mW for VDD at the workload, against sign-off's
-9.91 mW. The write bus takes nearly all of it, so with the bus idle VDD would draw
+same session gives 10.52 mW for VDD at the workload, against sign-off's
+10.53 mW. The write bus takes nearly all of it, so with the bus idle VDD would draw
 far less, which we have not measured.
 
 Known limits
@@ -288,16 +288,15 @@ Known limits
 
 * The SRAM views are typical only, so power, static drop and every timing
   path through an SRAM are estimates.
-* Sign-off's DRC deck ran on 113 of the die's 561 windows in run
-  so10-release, as it does by default. The rest of the die was not checked
-  by it.
-* With the bump map above, the static drop reads 1.29% on VDD, 1.30% on
-  VDD_CMP and 1.58% on VSS against the 2.4% limit (run ir5-band-strap, by
-  sign-off's drop check alone). Release 1.0's map read 2.19% on VDD at the
-  write bus's input buffers on the band's west edge. Those buffers are still
-  VDD's and VSS's worst cells, 14 um from the nearest VDD bump, and the drop
-  there builds up in the rails and lower straps under them. It moves by
-  about 0.3% from one placement to the next.
+* Sign-off's DRC deck read 352 (62.7%) of the die's 561 windows over
+  seven draws (run dr2-release-draws). The rest of the die was not
+  checked by it.
+* With the bump map above, the static drop reads 1.24% on VDD, 1.43% on
+  VDD_CMP and 1.43% on VSS against the 2.4% limit (run so12-release).
+  Release 1.0's map read 2.19% on VDD at the write bus's input buffers on
+  the band's west edge, which now read 0.72%. The worst cells are strong
+  buffers in the band's top row at x 115 to 120 um, beside B22. The worst
+  place moves with the placement, by about 0.3% between layouts.
 * The UPF follows the RTL's hierarchy, and the layout's netlist is flat. The
   scan chains cross into the always-on domain only once they are stitched in
   the layout, so the UPF names the scan clamps' data pins as their crossing.
@@ -311,8 +310,9 @@ We build the views for the chip from the routed layout with ``make views``.
 The small ones are committed in ``views/`` and the large ones stay in
 ``build/views``, where ``MANIFEST`` gives each file's size and SHA-256 for the
 release record. The committed views were built from the layout of commit
-26d0013, and sign-off holds the committed copies to the ones that ``make
-views`` rebuilds. In run so10-release all 11 of them were equal.
+44f4c4e and committed as dc77e82, and sign-off holds the committed copies
+to the ones that ``make views`` rebuilds. In run so12-release all 11 of
+them were equal.
 
 ===============================  =================  ====================================================
 View                             Corner or mode     Holds
