@@ -92,3 +92,7 @@ to runs/signoff.csv::
 
 Its report gives ``"release": true`` and no check left out. That makes commit
 dc77e82 release 1.1 (tag ``release-1.1``).
+
+CI (``.ci/run``) passed from a clean clone with an empty HOME at commit
+8bfe8c1, which differs from dc77e82 in documents and records alone, in
+10.2 minutes.
