@@ -31,6 +31,7 @@ Port                   Dir    Bits   Edge      Clock and budget outside
 ``cmp_iso_en``         in     1      north     ``clk_core``, 500 ps
 ``cmp_rst_n``          in     1      north     ``clk_core``, 500 ps
 ``scan_en``            in     1      north     500 ps; 4.0 ns in shift
+``scan_mode``          in     1      north     500 ps; 4.0 ns in shift
 ``scan_in``            in     16     north     500 ps; 4.0 ns in shift
 ``scan_out``           out    16     north     500 ps; 4.0 ns in shift
 =====================  =====  =====  ========  ==================================
@@ -120,6 +121,9 @@ Address  Register          Kind  Reset      Contents
 0x07     ``VERIFY_DROPS``  RO    0          candidates lost to forced line writes
 0x08     ``FRAMING``       RO    0          blocks ended early by ``in_last``
 0x09     ``BLOCKS``        RO    0          blocks started
+0x0A     ``MBIST_CONTROL`` RW    0          write: bit 0 set starts a memory test
+                                            run; read: bits 3:0 the run tag
+0x0B     ``MBIST_STATUS``  RO    0          the core's memory test result, below
 =======  ================  ====  =========  =======================================
 
 Unmapped addresses read as 0 and ignore writes; their response is sent as
@@ -134,11 +138,89 @@ configuration after its reset, and the counters keep the values of their last
 copy, which are 0 once a core reset has acted. A ``CONFIG`` write in that time
 shows in ``STATUS`` bit 1 until the core is back and has taken it.
 
+Memory test
+-----------
+
+The memory test runs March C- on all 14 SRAMs at once, in about 5,200
+cycles of ``clk_core`` (specification, Memory test and bypass). The host
+starts it through the ring and polls ``MBIST_STATUS`` until busy reads 0.
+
+A run needs the engine disabled: write ``CONFIG`` with bit 0 clear, wait for
+the current block to end, then write 1 to ``MBIST_CONTROL``. Each such write
+steps the run tag (1 to 15, then 1 again), which the core receives with the
+configuration. Write ``CONFIG`` first: the two writes cross to the core in
+later sends, so a start written before the disable can meet the old
+configuration and be refused.
+
+=======  ===========  ==========================================================
+Bits     Field        Meaning
+=======  ===========  ==========================================================
+5:0      ``fail``     banks 0 to 5 (set: that macro failed)
+13:6     ``fail``     lane macros: bit ``6 + 2l`` lane ``l`` even lines, bit
+                      ``7 + 2l`` lane ``l`` odd lines
+16       ``busy``     a run is going on, or the core has not yet returned the
+                      ring's tag
+17       ``done``     the run of ``tag`` ended
+18       ``refused``  the start of ``tag`` was refused
+23:20    ``tag``      the tag that the core last acted on
+=======  ===========  ==========================================================
+
+The other bits read 0. A pass is: ``tag`` equal to ``MBIST_CONTROL`` bits 3:0,
+busy 0, done 1, refused 0 and no fail bit. For example, after a reset of both
+sides the host disables the engine, writes ``MBIST_CONTROL``, which then reads
+tag 1, and polls. For a few ``clk_ring`` cycles ``MBIST_STATUS`` reads busy with
+tag 0; once the core has started the run it reads busy with tag 1, and about
+5.2 us later ``0x0002_0000`` plus tag 1 in bits 23:20, which is ``0x0012_0000``,
+a pass.
+
+Here is what a read returns in the other cases.
+
+========================================  =======================================
+Case                                      ``MBIST_STATUS`` once busy reads 0
+========================================  =======================================
+start with the engine enabled or a block  tag equal, refused 1, done 0, no fail
+in flight                                 bit; no run
+ring reset                                the ring's tag is 0; the core adopts
+                                          it without a run, so tag 0 with done,
+                                          refused and fail bits 0
+ring reset during a run                   the run goes on to its end, then the
+                                          core adopts tag 0 and clears the result
+core reset before or during a run         no run; the status copy clears, and
+                                          the core adopts the ring's tag without
+                                          a run: tag equal, done 0, refused 0
+start written while the core is in        usually run as written; it reads tag
+reset                                     equal, done 0, refused 0 if the first
+                                          configuration after the reset already
+                                          carried the new tag. Start again then
+isolation during a run                    the run pauses with the core clock and
+                                          ends normally after isolation ends
+========================================  =======================================
+
+So tag equal with done 0 and refused 0 means that the start was not acted
+on, and the host starts again. While the core is isolated ``MBIST_STATUS``
+keeps its last copy, as the counters do, and a start written then reads busy
+until the core is back and has answered it. While a run is busy the core
+takes no beat 0, so ``in_ready`` stays low at a block's start until the run
+ends, whatever ``CONFIG`` holds. A ``CONFIG`` value written during a run
+acts on the first block after it. After a run the macros hold test patterns,
+and no record shows them.
+
+Tags wrap after 15 starts. A host that writes 15 starts while the core is
+isolated or in reset brings the ring's tag back to the value that the status
+copy holds and reads a stale result, so the test program writes one start a
+run and waits for it.
+
 Scan
 ----
 
-In shift mode (``scan_en`` high, ``cmp_iso_en`` low, ``cmp_rst_n`` high) the
-16 chains shift from ``scan_in[k]`` to ``scan_out[k]`` at 10 ns. Chains 0 and 1
+In shift mode (``scan_en`` high, ``scan_mode`` high, ``cmp_iso_en`` low,
+``cmp_rst_n`` high) the 16 chains shift from ``scan_in[k]`` to ``scan_out[k]`` at 10 ns. Chains 0 and 1
 hold the always-on ``clk_core`` flops (write bus, power control, snapshots),
 chain 2 the ring node, and chains 3 to 15 the VDD_CMP flops. In functional
 mode ``scan_en`` must be low, and it must be low whenever VDD_CMP is off.
+
+``scan_mode`` is held high through scan shift and capture, and low in every
+functional mode and through a memory test run. While it is high the SRAMs'
+read data comes from the collars' bypass registers, so the logic behind the
+read data can be set from the chains and the logic in front of the macros
+seen in them.

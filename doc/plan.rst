@@ -283,6 +283,121 @@ reset. The ring node keeps its own copy, refreshed by a second four-phase
 handshake that it runs continuously. A ring read is answered from that copy
 and never waits on the core.
 
+Memory test and bypass
+----------------------
+
+Release 1.2 adds a memory test for the 14 SRAMs and a bypass that lets scan
+reach the logic around them. Neither changes what the matcher does with a
+block. The controller, ``mcg_mbist``, sits in the core on VDD_CMP and
+``clk_core``, and each SRAM wrapper (``mcg_sram_256x64``, ``mcg_sram_64x256``)
+holds a small collar beside its macro. The wrappers stay the only modules
+that hold a macro.
+
+**March C-.** A run writes and reads every word of every macro in the order
+of March C-, one access per cycle and all 14 macros at once::
+
+    up w0;  up r0 w1;  up r1 w0;  down r0 w1;  down r1 w0;  up r0
+
+That is ten accesses per address. The controller steps one address counter
+over the banks' 256 words, and the lanes' macros take part while the address
+is below 64, so each element visits the lanes' words in the same order. The
+whole sequence runs twice, with a solid background and then a checkerboard.
+Bit ``i`` of the word at address ``a`` is written and expected as
+``inverse ^ (background & (i[0] ^ a[0]))``, where ``inverse`` is the element's
+data value (0 for ``w0`` and ``r0``) and ``background`` is 1 for the
+checkerboard.
+
+=======================  ==========================================
+Count                    Cycles
+=======================  ==========================================
+accesses per bank        2 x 10 x 256 = 5,120
+accesses per lane macro  2 x 10 x 64 = 1,280, inside the 5,120
+run, start to done       5,120 plus a few cycles of lead-in and drain,
+                         about 5.2 us at 1.0 GHz
+=======================  ==========================================
+
+**Collar.** The controller broadcasts one command a cycle: active, an access
+for the banks, an access for the lanes, write or read, the address and the
+two pattern bits. Each collar registers the command once, so the broadcast
+has a full cycle to cross the die, and muxes the command's enable, write
+enable, address and pattern data in front of its macro while ``active`` is
+set. Write data and expected data are made in the collar from the two pattern
+bits, so no 64- or 256-bit test bus crosses the die. The expected word has
+only two distinct bit values (even and odd bits), so the collar pipelines
+two bits beside the read. In the cycle after a read it compares the read data
+that the function sees, after the bypass mux, and sets a sticky fail bit on a
+mismatch. The fail bits clear at a run's start and in a core reset.
+
+The macros' clock pins hang on the root gate's ungated branch, so a run needs
+no clock gate opened. Isolation stops the core clock and so pauses a run
+where it is; it goes on when isolation is released. A core reset ends it.
+
+**Start, tag and result.** A start is a command and not configuration. Each
+write of 1 to ``MBIST_CONTROL`` steps a 4-bit run tag in the ring node
+through 1 to 15 and back to 1. A ring reset sets it to 0, a value that no
+start gives. The tag travels to the core with the configuration, in the same
+handshake that sends the configuration again and again (Configuration and
+status). The core holds the tag it last acted on and decides, once it holds a
+configuration received since its own reset and no run is busy:
+
+===========================================  ==================================
+Tag received                                 The core
+===========================================  ==================================
+first one since the core's reset             adopts it without a run
+equal to the held tag                        does nothing
+0 (a ring reset)                             adopts it without a run
+any other value (a host start)               starts a run if the configuration
+                                             it holds has the engine disabled
+                                             and no block is in flight, and
+                                             refuses the start otherwise
+===========================================  ==================================
+
+Adopting a tag clears done, refused and the fail bits. A tag that changes
+during a run waits until the run has ended and is decided then. The core
+returns the held tag with busy, done, refused and the 14 fail bits through a
+clamp into the status snapshot, beside the counters, and the ring node
+answers ``MBIST_STATUS`` from its copy. The ring node reads busy until the
+returned tag equals its own, so a read never takes an earlier run's result
+for the new one. A pass is: tag equal, done 1, refused 0, no fail bit.
+
+A block in flight is an open block at the west port or any position still
+between P0 and P12, since those are what reach the macros. While a run is
+busy the window takes no beat 0, whatever its configuration, so neither a
+ring reset (which brings back ``CONFIG`` with the engine on) nor a ``CONFIG``
+write can start a block on macros that the collars hold. A configuration that
+arrives during a run is held and acts on the next block after it.
+
+After a run the macros hold test patterns. No record can show them: a table
+bank's word valid bits clear at each block's first position, and a lane
+reads a history line only after writing it in the same block.
+
+**Bypass.** ``scan_mode`` is high through scan shift and capture and low
+otherwise. While it is high each collar's read data comes from a bypass
+register instead of the macro. The register captures the macro's write data,
+folded with its address and write enable, on every access that the macro
+sees, so it has the macro's one-cycle read latency. A bank collar has 64
+bypass registers, bit ``j`` the write data bit ``j``, with address bit ``j``
+folded in for ``j < 8`` and the write enable at bit 8. A lane collar folds
+its 256 bits onto 64 registers within byte groups: register ``8g + b`` takes
+the XOR of bit ``(b + k/8) mod 8`` of bytes ``k = g, g+8, g+16, g+24``, and
+byte ``k`` of the read data reads register group ``k mod 8`` rotated by
+``k/8``. Bytes eight apart are then rotations of each other rather than
+copies, so the aligners' shift selects and the byte compares can be set from
+the chains. The bypass registers are scan flops on VDD_CMP chains, clocked
+through a gate that only ``scan_mode`` or ``scan_en`` opens.
+
+The macro side of each read-data mux is what the memory test reads, so a
+stuck-at fault there is found by the memory test and not by ATPG (Stuck-at
+ATPG has its own class for it).
+
+**Added sizes.** The collars add 2,432 write-data muxes (6 x 64 + 8 x 256),
+2,432 read-data muxes, 896 bypass registers (14 x 64), about 3,000 compare
+cells (one XOR a bit and the OR trees), about 1,600 fold gates in the lanes,
+and about 200 command registers. With the controller that is about 11,000
+placed instances more, about 92,000 in all against the ceiling of 100,000,
+and about 55% utilization within the same outline, most of it beside the
+macro pins. The status adds 21 clamps to the 305.
+
 Clocks, resets and isolation
 ----------------------------
 

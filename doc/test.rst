@@ -65,6 +65,7 @@ after it.
 Pin                          Shift      Capture          VDD_CMP off
 ===========================  =========  ===============  ================
 ``scan_en``                  1          0                0, always
+``scan_mode``                1          1                0, always
 ``cmp_iso_en``               0          0                1
 ``cmp_rst_n``                1          1                0
 ``clk_core``, ``clk_ring``   10 ns      one pulse        as in operation
@@ -84,10 +85,50 @@ clamps. Patterns should load them as the pins hold them (isolation 0, reset
 1). In the shift neither can stop the clock or close the scan clamps, since
 ``scan_en`` holds both open.
 
+``scan_mode`` stays high through the whole scan test, shift and capture. It
+puts the collars' bypass registers in place of the SRAMs' read data, so a
+capture sees the bypass values, which the chains load, and the bypass
+registers capture what the logic in front of each macro sends it. It must be
+low in every functional mode and through a memory test run, since the memory
+test compares the read data after the bypass mux.
+
 With VDD_CMP off there is no scan test. ``scan_en`` must stay low, because it
 would open the scan output clamps and run the clock past the root gate into
 the unpowered core. The clamps hold ``scan_out[15:3]`` at 0, and
 ``scan_out[2:0]`` show the last flop of the always-on chains.
+
+Memory test
+-----------
+
+The chip's test program runs the memory test after power-up and before the
+scan test, in functional mode (``scan_en`` and ``scan_mode`` low, both clocks
+running, VDD_CMP on). Here is the order we expect, from both supplies on:
+
+#. Release ``cmp_iso_en`` and, four ``clk_core`` cycles later, ``cmp_rst_n``,
+   as in the power-up sequence (Integration). Release ``ring_rst_n``.
+#. Write ``CONFIG`` with bit 0 clear, so that the engine takes no block.
+#. Write 1 to ``MBIST_CONTROL`` and read it back: bits 3:0 are the run tag.
+#. Poll ``MBIST_STATUS`` until busy reads 0 and its tag equals the run tag.
+#. A pass reads done 1, refused 0 and no fail bit. A set fail bit names the
+   failing macro: bits 5:0 are table banks 0 to 5 (``g_bank[0]`` to
+   ``g_bank[5]``), and bits 13:6 the lanes' history macros, lane ``l``'s
+   even-line macro at bit ``6 + 2l`` and its odd-line macro at ``7 + 2l``.
+#. Write ``CONFIG`` with the engine enabled before the first block.
+
+The run itself takes 5,120 access cycles and a few more, about 5.2 us at
+1.0 GHz. The start and the result each cross between the clocks in a few
+``clk_ring`` cycles, so the first poll that can see the pass comes some 5.3
+us after the start. A refused start (engine enabled or a block in flight)
+reads refused 1 at once; disable the engine, wait for the block to end and
+start again. The interface notes (Memory test) give what a read returns after
+each reset and during isolation.
+
+The test finds a stuck bit in a cell, a stuck bit on a macro's read data on
+its way to the bypass mux, an address fault and a coupling fault between two
+cells, and the bench shows each flagged on its own macro's fail bit
+(Verification). It reads the macros at 1.0 GHz through the same read-data mux
+as the function, so it also checks the read path at speed, at whichever corner
+the tester holds.
 
 Shift timing
 ------------
