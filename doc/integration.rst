@@ -73,6 +73,12 @@ must be low whenever VDD_CMP is off, and through both sequences, because it
 opens the clamps of the scan outputs and runs the core clock past its root
 gate.
 
+``scan_mode`` is held low in all of this and in every functional mode. It
+is high only through a scan test, and the memory test needs it low, since it
+reads the SRAMs through the read-data mux that ``scan_mode`` switches. The
+chip's test program runs the memory test after power-up, with the engine
+disabled, before the first block (Test, Memory test).
+
 A core reset alone, in mid-traffic, is allowed. The records in flight are
 lost, and the core drops the rest of the current block up to its ``in_last``
 before it starts on the next block. Isolation alone, in mid-traffic, loses
@@ -128,7 +134,8 @@ Ports                                   Dir   Clock         Budget  In shift
 ``ring_in_*``, ``ring_rst_n``           in    ``clk_ring``  1.6 ns  4.0 ns
 ``ring_out_*``                          out   ``clk_ring``  1.6 ns  4.0 ns
 ``cmp_iso_en``, ``cmp_rst_n``           in    ``clk_core``  500 ps  4.0 ns
-``scan_en``, ``scan_in[k]``             in    ``clk_core``  500 ps  4.0 ns
+``scan_en``, ``scan_mode``,             in    ``clk_core``  500 ps  4.0 ns
+``scan_in[k]``
 ``scan_out[k]``                         out   ``clk_core``  500 ps  4.0 ns
 ``scan_in[2]``, ``scan_out[2]``         both  ``clk_ring``  500 ps  4.0 ns
 ======================================  ====  ============  ======  ========
