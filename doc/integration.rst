@@ -134,8 +134,8 @@ Ports                                   Dir   Clock         Budget  In shift
 ``ring_in_*``, ``ring_rst_n``           in    ``clk_ring``  1.6 ns  4.0 ns
 ``ring_out_*``                          out   ``clk_ring``  1.6 ns  4.0 ns
 ``cmp_iso_en``, ``cmp_rst_n``           in    ``clk_core``  500 ps  4.0 ns
-``scan_en``, ``scan_mode``,             in    ``clk_core``  500 ps  4.0 ns
-``scan_in[k]``
+``scan_en``, ``scan_in[k]``             in    ``clk_core``  500 ps  4.0 ns
+``scan_mode``                           in    ``clk_core``  500 ps  4.0 ns
 ``scan_out[k]``                         out   ``clk_core``  500 ps  4.0 ns
 ``scan_in[2]``, ``scan_out[2]``         both  ``clk_ring``  500 ps  4.0 ns
 ======================================  ====  ============  ======  ========
