@@ -104,27 +104,27 @@ one less. Responses pass unchanged. While ``ring_rst_n`` is low the node
 passes no flit and every flit that arrives is lost, so the ring master needs a
 timeout.
 
-=======  ================  ====  =========  =======================================
-Address  Register          Kind  Reset      Contents
-=======  ================  ====  =========  =======================================
-0x00     ``ID``            RO    —          ``32'h4D434701``
-0x01     ``CONFIG``        RW    ``0x209``  bit 0 engine enable (1), bits 6:1
-                                            ``min_match`` (4), bits 10:7
-                                            ``offset_cost`` (4)
-0x02     ``STATUS``        RO    0          bit 0 the core needs a configuration,
-                                            bit 1 a ``CONFIG`` value that the
-                                            core has not acknowledged yet
-0x03     ``POSITIONS``     RO    0          positions admitted
-0x04     ``RECORDS``       RO    0          records sent
-0x05     ``LOOKUP_DROPS``  RO    0          lookups that lost their bank
-0x06     ``INSERT_DROPS``  RO    0          inserts that found their queue full
-0x07     ``VERIFY_DROPS``  RO    0          candidates lost to forced line writes
-0x08     ``FRAMING``       RO    0          blocks ended early by ``in_last``
-0x09     ``BLOCKS``        RO    0          blocks started
-0x0A     ``MBIST_CONTROL`` RW    0          write: bit 0 set starts a memory test
-                                            run; read: bits 3:0 the run tag
-0x0B     ``MBIST_STATUS``  RO    0          the core's memory test result, below
-=======  ================  ====  =========  =======================================
+=======  ==================  ====  =========  =======================================
+Address  Register            Kind  Reset      Contents
+=======  ==================  ====  =========  =======================================
+0x00     ``ID``              RO    —          ``32'h4D434701``
+0x01     ``CONFIG``          RW    ``0x209``  bit 0 engine enable (1), bits 6:1
+                                              ``min_match`` (4), bits 10:7
+                                              ``offset_cost`` (4)
+0x02     ``STATUS``          RO    0          bit 0 the core needs a configuration,
+                                              bit 1 a ``CONFIG`` value that the
+                                              core has not acknowledged yet
+0x03     ``POSITIONS``       RO    0          positions admitted
+0x04     ``RECORDS``         RO    0          records sent
+0x05     ``LOOKUP_DROPS``    RO    0          lookups that lost their bank
+0x06     ``INSERT_DROPS``    RO    0          inserts that found their queue full
+0x07     ``VERIFY_DROPS``    RO    0          candidates lost to forced line writes
+0x08     ``FRAMING``         RO    0          blocks ended early by ``in_last``
+0x09     ``BLOCKS``          RO    0          blocks started
+0x0A     ``MBIST_CONTROL``   RW    0          write: bit 0 set starts a memory test
+                                              run; read: bits 3:0 the run tag
+0x0B     ``MBIST_STATUS``    RO    0          the core's memory test result, below
+=======  ==================  ====  =========  =======================================
 
 Unmapped addresses read as 0 and ignore writes; their response is sent as
 usual. Counters are the ring node's copy, refreshed every few ``clk_ring``
