@@ -12,6 +12,7 @@
     "rtl/mcg_config_sender.sv",
     "rtl/mcg_counters.sv",
     "rtl/mcg_hash.sv",
+    "rtl/mcg_mbist.sv",
     "rtl/mcg_merge.sv",
     "rtl/mcg_output_fifo.sv",
     "rtl/mcg_power_control.sv",

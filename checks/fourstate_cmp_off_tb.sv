@@ -34,6 +34,7 @@ module fourstate_cmp_off_tb;
   logic         cmp_iso_en = 1'b1;
   logic         cmp_rst_n = 1'b0;
   logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 

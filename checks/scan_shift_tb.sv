@@ -32,6 +32,7 @@ module scan_shift_tb;
   logic         cmp_iso_en = 1'b0;
   logic         cmp_rst_n = 1'b1;
   logic         scan_en = 1'b1;
+  logic         scan_mode = 1'b1;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
@@ -43,7 +44,7 @@ module scan_shift_tb;
     .ring_in_valid(ring_in_valid), .ring_in_flit(ring_in_flit),
     .ring_out_valid(ring_out_valid), .ring_out_flit(ring_out_flit), .ring_rst_n(ring_rst_n),
     .cmp_iso_en(cmp_iso_en), .cmp_rst_n(cmp_rst_n),
-    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+    .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in), .scan_out(scan_out)
   );
 
   // Chain lengths and inversions, traced from the netlist

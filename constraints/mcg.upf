@@ -68,6 +68,7 @@ foreach {group port width} {
     config_ack    config_ack    1
     config_needed config_needed 1
     counters      counters      224
+    mbist         mbist_status  21
 } {
     set cells {}
     for {set i 0} {$i < $width} {incr i} {

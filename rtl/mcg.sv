@@ -1,6 +1,7 @@
 // Marocain-MCG top. The matcher (mcg_core) sits on the switched supply
-// VDD_CMP behind the root clock gate; the write bus, ring node, power control,
-// status snapshots and every clamp stay on the always-on supply VDD.
+// VDD_CMP behind the root clock gate, with the memory test and the collars of
+// its 14 macros; the write bus, ring node, power control, status snapshots
+// and every clamp stay on the always-on supply VDD.
 module mcg
   import mcg_pkg::*;
 (
@@ -35,6 +36,7 @@ module mcg
 
   // North: scan
   input  logic                  scan_en,
+  input  logic                  scan_mode,
   input  logic [SCAN_CHAINS-1:0] scan_in,
   output logic [SCAN_CHAINS-1:0] scan_out
 );
@@ -51,16 +53,19 @@ module mcg
   logic core_config_ack;
   logic core_config_needed;
   logic [COUNTERS*32-1:0] core_counters;
+  logic [MBIST_STATUS_BITS-1:0] core_mbist_status;
 
   logic config_ack;
   logic config_needed;
   logic [COUNTERS*32-1:0] counters;
+  logic [MBIST_STATUS_BITS-1:0] mbist_status;
 
   logic config_request;
   config_t config_data;
+  logic [3:0] config_tag;
   logic status_request;
   logic status_ack;
-  logic [COUNTERS*32-1:0] status_data;
+  logic [SNAPSHOT_BITS-1:0] status_data;
 
   // Power control on VDD
   mcg_power_control u_power (
@@ -90,6 +95,7 @@ module mcg
     .clock          (clk_cmp),
     .reset          (cmp_reset),
     .scan_enable    (scan_en),
+    .scan_mode      (scan_mode),
     .mid_block      (mid_block),
     .in_valid       (in_valid),
     .in_ready       (core_in_ready),
@@ -100,9 +106,11 @@ module mcg
     .rec_data       (core_rec_data),
     .config_request (config_request),
     .config_data    (config_data),
+    .config_tag     (config_tag),
     .config_ack     (core_config_ack),
     .config_needed  (core_config_needed),
-    .counters       (core_counters)
+    .counters       (core_counters),
+    .mbist_status   (core_mbist_status)
   );
 
   // Clamps on every signal leaving VDD_CMP
@@ -142,12 +150,18 @@ module mcg
     .data_out(counters)
   );
 
+  mcg_clamp #(.WIDTH(MBIST_STATUS_BITS)) u_clamp_mbist (
+    .data_in (core_mbist_status),
+    .open    (clamp_open),
+    .data_out(mbist_status)
+  );
+
   // Status snapshots on VDD, clk_core
   mcg_status_snapshot u_snapshot (
     .clock      (clk_core),
     .clear      (cmp_reset),
     .load_open  (clamp_open),
-    .counters   (counters),
+    .counters   ({mbist_status, counters}),
     .request    (status_request),
     .ack        (status_ack),
     .snapshot   (status_data)
@@ -163,6 +177,7 @@ module mcg
     .out_flit       (ring_out_flit),
     .config_request (config_request),
     .config_data    (config_data),
+    .config_tag     (config_tag),
     .config_ack     (config_ack),
     .config_needed  (config_needed),
     .status_request (status_request),

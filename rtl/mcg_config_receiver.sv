@@ -2,14 +2,16 @@
 module mcg_config_receiver
   import mcg_pkg::*;
 (
-  input  logic    clock,
-  input  logic    reset,
-  input  logic    request,
-  input  config_t data,
-  output logic    ack,
-  output logic    needed,
-  output logic    configured,
-  output config_t pending_config
+  input  logic       clock,
+  input  logic       reset,
+  input  logic       request,
+  input  config_t    data,
+  input  logic [3:0] tag,
+  output logic       ack,
+  output logic       needed,
+  output logic       configured,
+  output config_t    pending_config,
+  output logic [3:0] pending_tag
 );
 
   // Request synchronizer
@@ -44,6 +46,7 @@ module mcg_config_receiver
   always_ff @(posedge clock) begin
     if (capture) begin
       pending_config <= data;
+      pending_tag <= tag;
     end
   end
 

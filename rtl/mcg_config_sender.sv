@@ -1,20 +1,22 @@
 // Ring side of the configuration crossing. A four-phase handshake carries the
-// whole configuration to the core, with the data held still while the request
-// is high. One send follows another, so a CONFIG write, a ring reset or the
-// core's needed level is served by the next send.
+// whole configuration and the run tag to the core, with both held still while
+// the request is high. One send follows another, so a CONFIG write, a start,
+// a ring reset or the core's needed level is served by the next send.
 module mcg_config_sender
   import mcg_pkg::*;
 (
-  input  logic    clock,
-  input  logic    reset_n,
-  input  logic    written,
-  input  config_t settings,
-  input  logic    ack,
-  input  logic    needed,
-  output logic    request,
-  output config_t data,
-  output logic    needed_synced,
-  output logic    busy
+  input  logic       clock,
+  input  logic       reset_n,
+  input  logic       written,
+  input  config_t    settings,
+  input  logic [3:0] run_tag,
+  input  logic       ack,
+  input  logic       needed,
+  output logic       request,
+  output config_t    data,
+  output logic [3:0] tag,
+  output logic       needed_synced,
+  output logic       busy
 );
 
   // Core signals into the ring domain
@@ -51,6 +53,7 @@ module mcg_config_sender
   always_ff @(posedge clock) begin
     if (reset_n && start) begin
       data <= settings;
+      tag <= run_tag;
     end
   end
 

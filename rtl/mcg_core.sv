@@ -1,49 +1,76 @@
 // Matcher on VDD_CMP: window (P0), hash (P1), tables (P2-P4), merge (P5-P6),
 // verify lanes (P7-P10), rank (P11-P12) and the output FIFO. Positions move
 // one stage a cycle and never stall; P0 admits only against a FIFO credit.
+// The memory test controller drives the collars of all 14 macros.
 module mcg_core
   import mcg_pkg::*;
 (
-  input  logic                   clock,
-  input  logic                   reset,
-  input  logic                   scan_enable,
-  input  logic                   mid_block,
+  input  logic                         clock,
+  input  logic                         reset,
+  input  logic                         scan_enable,
+  input  logic                         scan_mode,
+  input  logic                         mid_block,
 
-  input  logic                   in_valid,
-  output logic                   in_ready,
-  input  logic [63:0]            in_data,
-  input  logic                   in_last,
+  input  logic                         in_valid,
+  output logic                         in_ready,
+  input  logic [63:0]                  in_data,
+  input  logic                         in_last,
 
-  output logic                   rec_valid,
-  input  logic                   rec_ready,
-  output logic [63:0]            rec_data,
+  output logic                         rec_valid,
+  input  logic                         rec_ready,
+  output logic [63:0]                  rec_data,
 
-  input  logic                   config_request,
-  input  config_t                config_data,
-  output logic                   config_ack,
-  output logic                   config_needed,
+  input  logic                         config_request,
+  input  config_t                      config_data,
+  input  logic [3:0]                   config_tag,
+  output logic                         config_ack,
+  output logic                         config_needed,
 
-  output logic [COUNTERS*32-1:0] counters
+  output logic [COUNTERS*32-1:0]       counters,
+  output logic [MBIST_STATUS_BITS-1:0] mbist_status
 );
 
   // Configuration
-  logic    configured;
-  config_t pending_config;
+  logic       configured;
+  config_t    pending_config;
+  logic [3:0] pending_tag;
 
   mcg_config_receiver u_config (
     .clock         (clock),
     .reset         (reset),
     .request       (config_request),
     .data          (config_data),
+    .tag           (config_tag),
     .ack           (config_ack),
     .needed        (config_needed),
     .configured    (configured),
-    .pending_config(pending_config)
+    .pending_config(pending_config),
+    .pending_tag   (pending_tag)
+  );
+
+  // Memory test
+  logic              test_busy;
+  test_command_t     test_command;
+  logic [MACROS-1:0] test_fail;
+  logic              block_open;
+  logic              admit;
+
+  mcg_mbist u_mbist (
+    .clock         (clock),
+    .reset         (reset),
+    .configured    (configured),
+    .engine_enable (pending_config.enable),
+    .pending_tag   (pending_tag),
+    .block_open    (block_open),
+    .admit         (admit),
+    .fail          (test_fail),
+    .busy          (test_busy),
+    .command       (test_command),
+    .status        (mbist_status)
   );
 
   // P0: window and input
   logic            credit;
-  logic            admit;
   position_t       p0_info;
   logic [63:0]     p0_bytes;
   logic [1023:0]   line_data;
@@ -58,6 +85,7 @@ module mcg_core
     .configured    (configured),
     .pending_config(pending_config),
     .credit        (credit),
+    .test_busy     (test_busy),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
@@ -68,6 +96,7 @@ module mcg_core
     .line_data     (line_data),
     .block_config  (block_config),
     .block_start   (block_start),
+    .block_open    (block_open),
     .framing_error (framing_error)
   );
 
@@ -102,6 +131,9 @@ module mcg_core
     .clock          (clock),
     .reset          (reset),
     .scan_enable    (scan_enable),
+    .scan_mode      (scan_mode),
+    .test           (test_command),
+    .test_fail      (test_fail[BANKS-1:0]),
     .p1_valid       (p1_valid),
     .p1_info        (p1_info),
     .p1_lookup      (p1_lookup),
@@ -155,6 +187,9 @@ module mcg_core
     .clock               (clock),
     .reset               (reset),
     .scan_enable         (scan_enable),
+    .scan_mode           (scan_mode),
+    .test                (test_command),
+    .test_fail           (test_fail[MACROS-1:BANKS]),
     .line_data           (line_data),
     .p6_valid            (p6_valid),
     .p6_info             (p6_info),

@@ -16,6 +16,14 @@ package mcg_pkg;
   parameter int SCAN_CHAINS = 16;
   parameter int COUNTERS = 7;
 
+  // Memory test: fail bits of banks 0 to 5, then lane l even at 6+2l and odd
+  // at 7+2l. Status is {tag, refused, done, busy, fail}.
+  parameter int MACROS = 14;
+  parameter int MBIST_STATUS_BITS = 21;
+
+  // Status crossing to the ring node: counters, then the memory test status
+  parameter int SNAPSHOT_BITS = COUNTERS * 32 + MBIST_STATUS_BITS;
+
   // Table entry: {tag, position}; all ones is the empty entry
   parameter logic [15:0] EMPTY_ENTRY = 16'hFFFF;
 
@@ -43,6 +51,20 @@ package mcg_pkg;
     logic [5:0] min_match;
     logic       enable;
   } config_t;
+
+  // Memory test command, broadcast by mcg_mbist to every collar. Bit i of
+  // the test word at address a is inverse ^ (background & (i[0] ^ a[0])).
+  // Lanes take address[5:0] and are enabled only below address 64.
+  typedef struct packed {
+    logic       active;
+    logic       bank_enable;
+    logic       lane_enable;
+    logic       write;
+    logic [7:0] address;
+    logic       background;
+    logic       inverse;
+    logic       clear;
+  } test_command_t;
 
   // Counter order in the status crossing and the register map
   typedef enum int {

@@ -1,15 +1,16 @@
-// Ring-side copy of the status counters, refreshed by a four-phase handshake
-// with the snapshot registers that runs without pause. The copy loads from the
-// snapshot when the synchronized ack rises, and the request then falls.
+// Ring-side copy of the status counters and memory test status, refreshed by
+// a four-phase handshake with the snapshot registers that runs without pause.
+// The copy loads from the snapshot when the synchronized ack rises, and the
+// request then falls.
 module mcg_status_refresher
   import mcg_pkg::*;
 (
-  input  logic                   clock,
-  input  logic                   reset_n,
-  input  logic                   ack,
-  input  logic [COUNTERS*32-1:0] snapshot,
-  output logic                   request,
-  output logic [COUNTERS*32-1:0] counters
+  input  logic                     clock,
+  input  logic                     reset_n,
+  input  logic                     ack,
+  input  logic [SNAPSHOT_BITS-1:0] snapshot,
+  output logic                     request,
+  output logic [SNAPSHOT_BITS-1:0] counters
 );
 
   // Ack into the ring domain

@@ -1,17 +1,18 @@
 // Status snapshots on the always-on supply, clocked by the ungated clk_core.
 // The ring node runs a four-phase handshake with this module: a synchronized
-// request with ack low loads the clamped counters and raises ack, and ack
-// falls after the request. The snapshot holds still while ack is high.
+// request with ack low loads the clamped counters and memory test status and
+// raises ack, and ack falls after the request. The snapshot holds still while
+// ack is high.
 module mcg_status_snapshot
   import mcg_pkg::*;
 (
-  input  logic                   clock,
-  input  logic                   clear,
-  input  logic                   load_open,
-  input  logic [COUNTERS*32-1:0] counters,
-  input  logic                   request,
-  output logic                   ack,
-  output logic [COUNTERS*32-1:0] snapshot
+  input  logic                     clock,
+  input  logic                     clear,
+  input  logic                     load_open,
+  input  logic [SNAPSHOT_BITS-1:0] counters,
+  input  logic                     request,
+  output logic                     ack,
+  output logic [SNAPSHOT_BITS-1:0] snapshot
 );
 
   // Request from the ring domain

@@ -6,28 +6,32 @@
 module mcg_table_bank
   import mcg_pkg::*;
 (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic        slot,
-  input  logic        block_first,
+  input  logic          clock,
+  input  logic          reset,
+  input  logic          scan_mode,
+  input  logic          scan_enable,
+  input  test_command_t test,
+  output logic          test_fail,
+  input  logic          slot,
+  input  logic          block_first,
 
-  input  logic        lookup_request [TABLES],
-  input  logic [7:0]  lookup_row     [TABLES],
-  output logic        lookup_won     [TABLES],
+  input  logic          lookup_request [TABLES],
+  input  logic [7:0]    lookup_row     [TABLES],
+  output logic          lookup_won     [TABLES],
 
-  input  logic        insert_valid  [TABLES],
-  input  logic [7:0]  insert_row    [TABLES],
-  input  logic        insert_full   [TABLES],
-  input  logic [63:0] insert_bucket [TABLES],
-  output logic        insert_dropped [TABLES],
+  input  logic          insert_valid  [TABLES],
+  input  logic [7:0]    insert_row    [TABLES],
+  input  logic          insert_full   [TABLES],
+  input  logic [63:0]   insert_bucket [TABLES],
+  output logic          insert_dropped [TABLES],
 
-  output logic [63:0] read_data,
-  output logic        read_valid,
-  output logic        entry_valid  [QUEUE_DEPTH],
-  output logic [7:0]  entry_row    [QUEUE_DEPTH],
-  output logic        entry_full   [QUEUE_DEPTH],
-  output logic [1:0]  entry_last   [QUEUE_DEPTH],
-  output logic [63:0] entry_bucket [QUEUE_DEPTH]
+  output logic [63:0]   read_data,
+  output logic          read_valid,
+  output logic          entry_valid  [QUEUE_DEPTH],
+  output logic [7:0]    entry_row    [QUEUE_DEPTH],
+  output logic          entry_full   [QUEUE_DEPTH],
+  output logic [1:0]    entry_last   [QUEUE_DEPTH],
+  output logic [63:0]   entry_bucket [QUEUE_DEPTH]
 );
 
   // A list entry keeps the index of its oldest entry in entry_last, so a fill
@@ -88,6 +92,11 @@ module mcg_table_bank
 
   mcg_sram_256x64 u_sram (
     .clock       (clock),
+    .reset       (reset),
+    .scan_mode   (scan_mode),
+    .scan_enable (scan_enable),
+    .test        (test),
+    .test_fail   (test_fail),
     .enable      (read | head_write),
     .write_enable(head_write),
     .address     (address),

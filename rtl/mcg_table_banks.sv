@@ -6,21 +6,24 @@
 module mcg_table_banks
   import mcg_pkg::*;
 (
-  input  logic        clock,
-  input  logic        reset,
-  input  logic        scan_enable,
-  input  logic        p1_valid,
-  input  position_t   p1_info,
-  input  lookup_t     p1_lookup [TABLES],
-  output logic        p4_valid,
-  output position_t   p4_info,
-  output logic [11:0] p4_hit_position [TABLES*4],
-  output logic        p4_hit_valid    [TABLES*4],
-  output logic [2:0]  p4_table_hit,
-  output logic [2:0]  p4_lookup_drop,
-  output logic [2:0]  p4_table_active,
-  output logic [1:0]  lookup_drops,
-  output logic [1:0]  insert_drops
+  input  logic             clock,
+  input  logic             reset,
+  input  logic             scan_enable,
+  input  logic             scan_mode,
+  input  test_command_t    test,
+  output logic [BANKS-1:0] test_fail,
+  input  logic             p1_valid,
+  input  position_t        p1_info,
+  input  lookup_t          p1_lookup [TABLES],
+  output logic             p4_valid,
+  output position_t        p4_info,
+  output logic [11:0]      p4_hit_position [TABLES*4],
+  output logic             p4_hit_valid    [TABLES*4],
+  output logic [2:0]       p4_table_hit,
+  output logic [2:0]       p4_lookup_drop,
+  output logic [2:0]       p4_table_active,
+  output logic [1:0]       lookup_drops,
+  output logic [1:0]       insert_drops
 );
 
   // Table slot
@@ -71,6 +74,10 @@ module mcg_table_banks
     mcg_table_bank u_bank (
       .clock         (clock),
       .reset         (reset),
+      .scan_mode     (scan_mode),
+      .scan_enable   (scan_enable),
+      .test          (test),
+      .test_fail     (test_fail[b]),
       .slot          (p1_valid),
       .block_first   (block_first),
       .lookup_request(lookup_request[b]),

@@ -10,6 +10,9 @@ module mcg_verify_lane
   input  logic                       clock,
   input  logic                       reset,
   input  logic                       scan_enable,
+  input  logic                       scan_mode,
+  input  test_command_t              test,
+  output logic [1:0]                 test_fail,
   input  logic [1023:0]              line_data,
   input  logic [255:0]               write_data,
   input  logic [11:0]                p6_position,
@@ -145,6 +148,11 @@ module mcg_verify_lane
 
   mcg_sram_64x256 u_even (
     .clock       (clock),
+    .reset       (reset),
+    .scan_mode   (scan_mode),
+    .scan_enable (scan_enable),
+    .test        (test),
+    .test_fail   (test_fail[0]),
     .enable      (even_enable),
     .write_enable(even_write),
     .address     (even_address),
@@ -154,6 +162,11 @@ module mcg_verify_lane
 
   mcg_sram_64x256 u_odd (
     .clock       (clock),
+    .reset       (reset),
+    .scan_mode   (scan_mode),
+    .scan_enable (scan_enable),
+    .test        (test),
+    .test_fail   (test_fail[1]),
     .enable      (odd_enable),
     .write_enable(odd_write),
     .address     (odd_address),

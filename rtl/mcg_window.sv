@@ -13,6 +13,7 @@ module mcg_window
   input  logic          configured,
   input  config_t       pending_config,
   input  logic          credit,
+  input  logic          test_busy,
   input  logic          in_valid,
   output logic          in_ready,
   input  logic [63:0]   in_data,
@@ -23,6 +24,7 @@ module mcg_window
   output logic [1023:0] line_data,
   output config_t       block_config [2],
   output logic          block_start,
+  output logic          block_open,
   output logic          framing_error
 );
 
@@ -81,7 +83,7 @@ module mcg_window
   logic drain_done;
   logic restart;
 
-  assign in_ready = configured & (discard | (beat_ready & ~draining & (pending_config.enable | ~beat_zero)));
+  assign in_ready = configured & (discard | (beat_ready & ~draining & ((pending_config.enable & ~test_busy) | ~beat_zero)));
   assign beat_taken = in_valid & in_ready;
   assign take = beat_taken & ~discard;
   assign slot_open = in_ready & ~discard;
@@ -352,6 +354,10 @@ module mcg_window
   // Blocks are counted as they start, at beat 0, so that a block ended by
   // in_last before its first position is counted too.
   assign block_start = take & beat_zero;
+
+  // Block open for the memory test. Between blocks X and the beat count are
+  // both 0, and a block being drained or dropped counts as open.
+  assign block_open = (position != 12'd0) | (beats != 10'd0) | draining | discard;
 
   // Configuration of each block, taken at its first position
   always_ff @(posedge clock) begin

@@ -77,15 +77,15 @@ reason = "the isolation and domain reset registers close the clamps of the ack a
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_config_sender.data"]
-to = ["u_core.u_config.pending_config"]
-reason = "the configuration is held still while the request is high, and the core loads it in the first cycle that its synchronized request shows"
+from = ["u_ring.u_config_sender.data", "u_ring.u_config_sender.tag"]
+to = ["u_core.u_config.pending_config", "u_core.u_config.pending_tag"]
+reason = "the configuration and the run tag are held still while the request is high, and the core loads both in the first cycle that its synchronized request shows"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_snapshot.snapshot"]
 to = ["u_ring.u_status_refresher.counters"]
-reason = "the snapshot is held still while ack is high, and the ring copy loads when its synchronized ack rises"
+reason = "the snapshot of the counters and the memory test status is held still while ack is high, and the ring copy loads when its synchronized ack rises"
 
 # Hand-off views: the committed ones equal those that make views rebuilds
 [[rebuilt]]
