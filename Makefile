@@ -14,7 +14,7 @@ RTL_FILES := \
   rtl/mcg_core.sv \
   rtl/mcg.sv
 
-MACRO_MODELS := rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv
+MACRO_MODELS := rtl/macros/macro_faults.sv rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_64x256.sv
 
 .PHONY: all help
 all: help

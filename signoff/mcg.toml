@@ -45,13 +45,14 @@ name = "shift"
 sdc = ["constraints/mcg.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# Both models read the bench's fault settings from the package macro_faults
 [[macro]]
 name = "fakeram_256x64"
-model = ["rtl/macros/fakeram_256x64.sv"]
+model = ["rtl/macros/macro_faults.sv", "rtl/macros/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["rtl/macros/fakeram7_64x256.sv"]
+model = ["rtl/macros/macro_faults.sv", "rtl/macros/fakeram7_64x256.sv"]
 
 # Scan is stitched after placement
 [[inserted]]

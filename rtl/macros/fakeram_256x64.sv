@@ -1,4 +1,5 @@
-// Simulation model of the kit's 256x64 macro: plain writes, read data held
+// Simulation model of the kit's 256x64 macro: plain writes, read data held.
+// The testbench can give one instance a fault through macro_faults.
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -10,12 +11,31 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
+  // Fail bit of this instance, for the fault hooks
+  int number = macro_faults::macro_of($sformatf("%m"));
+
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
-      memory[addr_in] <= wd_in;
+      if (macro_faults::redirected(number, addr_in)) begin
+        memory[macro_faults::other_address] <= wd_in;
+      end else begin
+        memory[addr_in] <= wd_in;
+      end
+      if (macro_faults::couples(number, addr_in, wd_in[macro_faults::bit_number],
+                                memory[addr_in][macro_faults::bit_number])) begin
+        memory[macro_faults::other_address][macro_faults::other_bit] <=
+          !memory[macro_faults::other_address][macro_faults::other_bit];
+      end
     end
     if (ce_in && !we_in) begin
-      rd_out <= memory[addr_in];
+      if (macro_faults::redirected(number, addr_in)) begin
+        rd_out <= memory[macro_faults::other_address];
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+      if (macro_faults::stuck(number, addr_in)) begin
+        rd_out[macro_faults::bit_number] <= macro_faults::value;
+      end
     end
   end
 
