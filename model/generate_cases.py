@@ -9,8 +9,9 @@ import time
 from pathlib import Path
 
 from mcg_model import (
-    BLOCK_BYTES, COUNTER_NAMES, TABLE_BYTES, Config, Model, blocks_to_beats,
-    byte_word, rotate_left24, table_address, table_hash, unpack_record,
+    BANKS, BLOCK_BYTES, COUNTER_NAMES, FAULT_KINDS, MACROS, TABLE_BYTES, Config,
+    Fault, MemoryTest, Model, blocks_to_beats, byte_word, macro_name, macro_shape,
+    rotate_left24, table_address, table_hash, unpack_record,
 )
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -176,6 +177,56 @@ CASES = {
 }
 
 
+# Memory test runs, one after another from a ring reset
+
+def memory_test_runs():
+    """(engine enable at the start, fault or None) for each run of the memory test case."""
+    generator = random.Random(14)
+    runs = [(0, None), (1, None), (0, None)]
+
+    # each kind in one bank and one history macro
+    for macro in (2, BANKS + 5):
+        words, bits = macro_shape(macro)
+        for kind in FAULT_KINDS:
+            if kind == "stuck_output":
+                continue
+            address = generator.randrange(words)
+            other = (address + 1 + generator.randrange(words - 1)) % words
+            fault = Fault(macro, kind, address, generator.randrange(bits), generator.randrange(2),
+                          other, generator.randrange(bits))
+            runs.append((0, fault))
+
+    # a stuck read data bit in every macro
+    for macro in range(MACROS):
+        bits = macro_shape(macro)[1]
+        runs.append((0, Fault(macro, "stuck_output", bit=generator.randrange(bits), value=macro & 1)))
+    runs.append((0, None))
+    return runs
+
+
+def memory_test_lines(runs):
+    """One line a run: {4'b0, enable, kind, macro, address, bit, value, other address, other bit, MBIST_STATUS}."""
+    test = MemoryTest()
+    lines = []
+    for enable, fault in runs:
+        test.start()
+        if test.decide(enable):
+            test.finish([fault] if fault else [])
+        kind = FAULT_KINDS.index(fault.kind) + 1 if fault else 0
+        fault = fault or Fault(0xFF, "none")
+        lines.append(f"0{enable:x}{kind:x}{fault.macro:02x}{fault.address:02x}{fault.bit:02x}{fault.value:x}"
+                     f"{fault.other_address:02x}{fault.other_bit:02x}{test.status:08x}")
+    return lines
+
+
+def memory_test_summary(runs, lines):
+    for (enable, fault), line in zip(runs, lines):
+        status = int(line[-8:], 16)
+        what = "engine enabled" if enable else "clean" if fault is None else \
+            f"{fault.kind} in {macro_name(fault.macro)}"
+        print(f"  {what:34s} MBIST_STATUS {status:08x}")
+
+
 # Files
 
 def case_files(beats, configs, records, counters):
@@ -247,6 +298,18 @@ def main():
             elif not path.exists() or path.read_text() != text:
                 print(f"{path} differs from the model")
                 failures += 1
+
+    # memory test runs
+    runs = memory_test_runs()
+    lines = memory_test_lines(runs)
+    memory_test_summary(runs, lines)
+    path = args.out / "memory_test.runs.hex"
+    text = "\n".join(lines) + "\n"
+    if not args.check:
+        path.write_text(text)
+    elif not path.exists() or path.read_text() != text:
+        print(f"{path} differs from the model")
+        failures += 1
 
     print(f"{time.time() - start:.1f} s")
     return 1 if failures else 0

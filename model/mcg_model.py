@@ -465,3 +465,174 @@ class Model:
         for block, config in zip(blocks, configs):
             records += self.run_block(block, config)
         return records, [self.counters[name] for name in COUNTER_NAMES]
+
+
+# Memory test
+
+MACROS = 14
+BANK_WORDS = 256
+BANK_BITS = 64
+LINE_WORDS = 64
+LINE_BITS = 256
+TAG_LIMIT = 15
+FAULT_KINDS = ("stuck_cell", "stuck_output", "address", "coupling")
+
+# March C-: (direction, operations), with 0 and 1 the pattern and its inverse
+MARCH = (
+    ("up", "w0"),
+    ("up", "r0", "w1"),
+    ("up", "r1", "w0"),
+    ("down", "r0", "w1"),
+    ("down", "r1", "w0"),
+    ("up", "r0"),
+)
+
+
+def macro_shape(macro):
+    """(words, bits) of a macro by its fail bit: banks 0 to 5, then the lanes' even and odd macros."""
+    assert 0 <= macro < MACROS
+    return (BANK_WORDS, BANK_BITS) if macro < BANKS else (LINE_WORDS, LINE_BITS)
+
+
+def macro_name(macro):
+    if macro < BANKS:
+        return f"bank {macro}"
+    lane, odd = divmod(macro - BANKS, 2)
+    return f"lane {lane} {'odd' if odd else 'even'}"
+
+
+def test_word(address, bits, background, inverse):
+    """Bit i of the word at address a is inverse ^ (background & (i[0] ^ a[0]))."""
+    odd_bits = int("10" * (bits // 2), 2)
+    word = odd_bits if background else 0
+    if background and address & 1:
+        word ^= (1 << bits) - 1
+    return word ^ ((1 << bits) - 1 if inverse else 0)
+
+
+@dataclass(frozen=True)
+class Fault:
+    macro: int
+    kind: str
+    address: int = 0
+    bit: int = 0
+    value: int = 0
+    other_address: int = 0
+    other_bit: int = 0
+
+
+class FaultyMacro:
+    """A macro's words with at most one fault, as the bench's macro models give it."""
+
+    def __init__(self, words, bits, fault=None):
+        self.words = [0] * words
+        self.bits = bits
+        self.fault = fault
+
+    def reached(self, address):
+        fault = self.fault
+        if fault and fault.kind == "address" and address == fault.address:
+            return fault.other_address
+        return address
+
+    def write(self, address, word):
+        fault = self.fault
+        if fault and fault.kind == "coupling" and address == fault.address:
+            if (word ^ self.words[address]) >> fault.bit & 1:
+                self.words[fault.other_address] ^= 1 << fault.other_bit
+        self.words[self.reached(address)] = word
+
+    def read(self, address):
+        word = self.words[self.reached(address)]
+        fault = self.fault
+        if fault and (fault.kind == "stuck_output" or fault.kind == "stuck_cell" and address == fault.address):
+            word = word & ~(1 << fault.bit) | fault.value << fault.bit
+        return word
+
+
+def march_fails(fault=None, macro=None):
+    """True when March C- over both backgrounds finds a read that differs from its pattern."""
+    macro = fault.macro if fault else macro
+    words, bits = macro_shape(macro)
+    memory = FaultyMacro(words, bits, fault)
+    for background in (0, 1):
+        for direction, *operations in MARCH:
+            order = range(words) if direction == "up" else range(words - 1, -1, -1)
+            for address in order:
+                for operation in operations:
+                    expected = test_word(address, bits, background, operation[1] == "1")
+                    if operation[0] == "w":
+                        memory.write(address, expected)
+                    elif memory.read(address) != expected:
+                        return True
+    return False
+
+
+def march_cycles():
+    """Access cycles of a run: the bank sweep, which holds the lanes' accesses."""
+    return 2 * sum(len(operations) for _, *operations in MARCH) * BANK_WORDS
+
+
+@dataclass
+class MemoryTest:
+    """Run tag, start decision and MBIST_STATUS, with no cycle timing.
+
+    held is the tag the core last acted on, None from a core reset until its
+    first configuration. The ring node's tag is what MBIST_CONTROL reads.
+    """
+    ring_tag: int = 0
+    held: int = None
+    busy: bool = False
+    done: bool = False
+    refused: bool = False
+    fails: int = 0
+
+    def start(self):
+        self.ring_tag = self.ring_tag % TAG_LIMIT + 1
+
+    def ring_reset(self):
+        self.ring_tag = 0
+
+    def core_reset(self):
+        self.held = None
+        self.busy = self.done = self.refused = False
+        self.fails = 0
+
+    def decide(self, enable, in_flight=False):
+        """The core takes a configuration carrying the ring's tag. True when a run starts."""
+        tag = self.ring_tag
+        if self.busy or tag == self.held:
+            return False
+        if self.held is None or tag == 0:
+            self.held = tag
+            self.done = self.refused = False
+            self.fails = 0
+            return False
+        self.held = tag
+        self.fails = 0
+        self.done = False
+        if enable or in_flight:
+            self.refused = True
+            return False
+        self.busy = True
+        self.refused = False
+        return True
+
+    def finish(self, faults=()):
+        assert self.busy
+        self.busy = False
+        self.done = True
+        for fault in faults:
+            if march_fails(fault):
+                self.fails |= 1 << fault.macro
+
+    @property
+    def status(self):
+        """MBIST_STATUS as the ring node shows it once the core's copy has come back."""
+        tag = self.held or 0
+        busy = self.busy or tag != self.ring_tag
+        return tag << 20 | self.refused << 18 | self.done << 17 | busy << 16 | self.fails
+
+    @property
+    def passed(self):
+        return self.held == self.ring_tag != 0 and self.done and not self.refused and not self.fails

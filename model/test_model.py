@@ -4,9 +4,9 @@ import unittest
 from collections import Counter
 
 from mcg_model import (
-    EMPTY, Config, HistoryLanes, Lookup, Model, TableBanks, blocks_to_beats,
-    completing_beat, pack_record, table_address, table_hash, unpack_record,
-    window_bytes,
+    EMPTY, MACROS, Config, Fault, HistoryLanes, Lookup, MemoryTest, Model, TableBanks,
+    blocks_to_beats, completing_beat, macro_shape, march_cycles, march_fails, pack_record,
+    table_address, table_hash, test_word, unpack_record, window_bytes,
 )
 
 
@@ -180,6 +180,72 @@ class Records(unittest.TestCase):
         self.assertEqual(counters[5:], [1, 3])
         self.assertEqual(unpack_record(records[4096 + 1576])["position"], 1576)
         self.assertEqual(unpack_record(records[4096 + 1577])["block"], 2)
+
+
+class MemoryTestRuns(unittest.TestCase):
+    def test_pattern(self):
+        self.assertEqual(test_word(0, 64, 0, 0), 0)
+        self.assertEqual(test_word(0, 64, 0, 1), (1 << 64) - 1)
+        # checkerboard: odd bits set at even addresses, even bits at odd ones
+        self.assertEqual(test_word(4, 64, 1, 0), 0xAAAA_AAAA_AAAA_AAAA)
+        self.assertEqual(test_word(5, 64, 1, 0), 0x5555_5555_5555_5555)
+        self.assertEqual(test_word(5, 64, 1, 1), 0xAAAA_AAAA_AAAA_AAAA)
+
+    def test_length(self):
+        self.assertEqual(march_cycles(), 5120)
+        self.assertEqual(macro_shape(5), (256, 64))
+        self.assertEqual(macro_shape(6), (64, 256))
+
+    def test_clean_macros_pass(self):
+        for macro in (0, 13):
+            self.assertFalse(march_fails(macro=macro))
+
+    def test_every_kind_found(self):
+        faults = [
+            Fault(1, "stuck_cell", address=200, bit=17, value=1),
+            Fault(1, "stuck_output", bit=63, value=0),
+            Fault(9, "address", address=3, other_address=40),
+            Fault(9, "address", address=40, other_address=3),
+            Fault(12, "coupling", address=10, bit=2, other_address=11, other_bit=200),
+            Fault(12, "coupling", address=11, bit=2, other_address=10, other_bit=200),
+        ]
+        for fault in faults:
+            self.assertTrue(march_fails(fault), fault)
+
+    def test_tags(self):
+        test = MemoryTest()
+
+        # the core adopts the ring's tag 0 without a run
+        self.assertFalse(test.decide(0))
+        self.assertEqual(test.status, 0)
+
+        # a start with the engine enabled is refused, the next one runs
+        test.start()
+        self.assertFalse(test.decide(1))
+        self.assertEqual(test.status, 0x0014_0000)
+        test.start()
+        self.assertEqual(test.status >> 16 & 1, 1)
+        self.assertTrue(test.decide(0))
+        test.finish([Fault(7, "stuck_output", bit=3, value=1)])
+        self.assertEqual(test.status, 0x0022_0080)
+        self.assertFalse(test.passed)
+
+        # a core reset adopts the tag without a run, and clears the result
+        test.core_reset()
+        self.assertEqual(test.status, 0x0001_0000)
+        self.assertFalse(test.decide(0))
+        self.assertEqual(test.status, 0x0020_0000)
+
+        # the tag steps 1 to 15, then 1 again
+        for _ in range(13):
+            test.start()
+        self.assertEqual(test.ring_tag, 15)
+        test.start()
+        self.assertEqual(test.ring_tag, 1)
+        self.assertTrue(test.decide(0))
+        test.finish()
+        self.assertTrue(test.passed)
+        self.assertEqual(test.status, 0x0012_0000)
 
 
 if __name__ == "__main__":
