@@ -47,7 +47,8 @@ Running it
 
 The self-test works small examples by hand (the window rule at the block end,
 a list insert seen by the next position, the view order, a queue-full drop, a
-fill read followed by an idle slot, a forced write, a framing error)::
+fill read followed by an idle slot, a forced write, a framing error, the
+memory test's patterns, its tags and one fault of each kind)::
 
     cd model
     python3 -m unittest test_model
@@ -107,6 +108,65 @@ framing         9785     5380     4491          5594          26
 
 The framing case also counts one framing error, and every case counts its
 blocks as started.
+
+Memory test
+-----------
+
+The model also predicts ``MBIST_STATUS`` after each run of the memory test.
+Like the rest of the model it has no clock. ``MemoryTest`` holds the ring
+node's tag (what ``MBIST_CONTROL`` reads), the tag that the core last acted
+on, and the core's busy, done, refused and fail bits. Each host start steps
+the ring's tag from 1 to 15 and round to 1 again, and a ring reset sets it to
+0. When a configuration carrying the ring's tag reaches the core, the model
+applies the specification's start decision:
+
+==========================================  ==========================================
+The core holds                              The model's result
+==========================================  ==========================================
+no tag since its reset, or tag 0 arrives    tag adopted, done, refused and fails clear
+the same tag                                nothing
+a new tag, engine disabled, no block        a run: busy, then done with the fail bits
+a new tag, engine enabled or a block        refused, done and fails clear
+any tag while a run is busy                 decided as above once the run has ended
+==========================================  ==========================================
+
+A core reset clears everything, and the core then holds no tag, so its
+status reads tag 0. The ring node shows busy whenever the core is busy or the
+core's tag differs from its own, and a pass is a status with the ring's tag,
+done set, refused clear and no fail bit.
+
+The fail bits come from running March C- (w0, r0 w1, r1 w0 upward, r0 w1 and
+r1 w0 downward, then r0) over both backgrounds on the words of one macro,
+with the fault that the bench gives the macro models. Bit ``i`` of the word
+at address ``a`` is the inverse bit XOR (background AND ``i[0]`` XOR
+``a[0]``), so the checkerboard flips between neighbouring bits and words. A
+run is 5,120 access cycles, 10 accesses at each of the banks' 256 addresses
+for each background, and no run can end sooner.
+
+===========  ===================================================================
+Fault        What the faulty macro does
+===========  ===================================================================
+stuck cell   bit ``b`` of address ``a`` reads a fixed value
+stuck bit    read data bit ``b`` reads a fixed value at every address, as a
+             stuck-at on the macro side of the collar's read data mux would
+address      every access to address ``a`` reaches address ``a2`` instead
+coupling     a write that changes bit ``b`` of address ``a`` inverts bit
+             ``b2`` of address ``a2``
+===========  ===================================================================
+
+The fail bits follow the macros: banks 0 to 5 are bits 0 to 5, and lane
+``l``'s even and odd history macros are bits ``6 + 2l`` and ``7 + 2l``. For
+example, a stuck read data bit in lane 2's odd macro sets bit 11 only. If it
+is the tenth run since a ring reset, ``MBIST_STATUS`` reads ``0x00A2_0800``
+(tag 10, done, fail bit 11).
+
+``generate_cases.py`` writes these predictions into
+``tests/cases/memory_test.runs.hex``, 24 runs in the order that the bench
+starts them after a ring reset. It holds a clean run, a start refused with
+the engine enabled, a clean run after it, the stuck cell, address and
+coupling faults in bank 2 and in lane 2's odd macro, a stuck read data bit in
+every one of the 14 macros, and a last clean run. The model finds every one
+of these faults, and flags it on its own macro alone.
 
 What the figures show
 ---------------------

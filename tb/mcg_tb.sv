@@ -21,6 +21,12 @@ module mcg_tb;
   localparam logic [7:0] ADDRESS_STATUS = 8'h02;
   localparam logic [7:0] ADDRESS_POSITIONS = 8'h03;
   localparam logic [7:0] ADDRESS_RECORDS = 8'h04;
+  localparam logic [7:0] ADDRESS_MBIST_CONTROL = 8'h0A;
+  localparam logic [7:0] ADDRESS_MBIST_STATUS = 8'h0B;
+
+  // Access cycles of one memory test run, which ends no earlier
+  localparam int MARCH_CYCLES = 5120;
+  localparam int MAX_MEMORY_RUNS = 64;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_STALLS = 1;
@@ -46,6 +52,7 @@ module mcg_tb;
   logic                   cmp_iso_en;
   logic                   cmp_rst_n;
   logic                   scan_en;
+  logic                   scan_mode;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
 
@@ -69,6 +76,7 @@ module mcg_tb;
     .cmp_iso_en    (cmp_iso_en),
     .cmp_rst_n     (cmp_rst_n),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -306,6 +314,9 @@ module mcg_tb;
   bit clamped_before = 1;
   logic [63:0] rec_data_before;
 
+  // No beat may move before this cycle, set while a memory test runs
+  longint beats_barred_until = 0;
+
   // Driver settings
   int in_gap_percent = 0;
   int in_gap_left = 0;
@@ -458,6 +469,9 @@ module mcg_tb;
     rec_data_before = rec_data;
 
     if (beat_moves) begin
+      if (cycle < beats_barred_until) begin
+        fail($sformatf("beat taken %0d cycles before a memory test run can have ended", beats_barred_until - cycle));
+      end
       if (feed.size() == 0) begin
         fail("beat taken with none offered");
       end else begin
@@ -772,6 +786,108 @@ module mcg_tb;
     fail("config_change has no block with the reset configuration");
     return -1;
   endfunction
+
+  // Memory test
+  // ring_tag is what MBIST_CONTROL holds: stepped by each start, 0 after a
+  // ring reset. start_cycle keeps each tag's latest start, and no run can end
+  // sooner than MARCH_CYCLES after it.
+  logic [3:0] ring_tag = 4'd0;
+  longint start_cycle [16];
+  int memory_starts = 0;
+  logic [87:0] memory_test_runs [MAX_MEMORY_RUNS];
+
+  always @(posedge clk_ring) begin
+    if (ring_rst_n !== 1'b1) begin
+      ring_tag = 4'd0;
+    end
+  end
+
+  function automatic logic [31:0] memory_status(logic [3:0] tag, bit done, bit refused = 0, logic [13:0] fails = '0);
+    return {8'd0, tag, 1'b0, refused, done, 1'b0, 2'b0, fails};
+  endfunction
+
+  function automatic string status_text(logic [31:0] status);
+    return $sformatf("%h (tag %0d, busy %b, done %b, refused %b, fails %h)", status, status[23:20], status[16],
+                     status[17], status[18], status[13:0]);
+  endfunction
+
+  // Rules that every MBIST_STATUS read keeps
+  function automatic void check_memory_status(logic [31:0] status, string what);
+    if ($isunknown(status) || (status & 32'hFF08_C000) != 0) begin
+      fail($sformatf("%s: MBIST_STATUS %h has unknown or reserved bits set", what, status));
+      return;
+    end
+    if (status[23:20] != ring_tag && !status[16]) begin
+      fail($sformatf("%s: MBIST_STATUS %s not busy while MBIST_CONTROL holds tag %0d", what, status_text(status),
+                     ring_tag));
+    end
+    if (status[17] && (status[18] || status[23:20] == 4'd0)) begin
+      fail($sformatf("%s: MBIST_STATUS %s", what, status_text(status)));
+    end
+
+    // A pass shows only for the run that made it
+    if (status[23:20] == ring_tag && status[17] && cycle < start_cycle[ring_tag] + MARCH_CYCLES) begin
+      fail($sformatf("%s: tag %0d shows done %0d cycles after its start", what, ring_tag,
+                     cycle - start_cycle[ring_tag]));
+    end
+  endfunction
+
+  task automatic read_memory_status(output logic [31:0] status, input string what);
+    u_ring.read(ADDRESS_MBIST_STATUS, status);
+    check_memory_status(status, what);
+  endtask
+
+  task automatic expect_memory_status(logic [31:0] status, logic [31:0] expected, string what);
+    if (status !== expected) begin
+      fail($sformatf("%s: MBIST_STATUS %s, expected %s", what, status_text(status), status_text(expected)));
+    end
+  endtask
+
+  task automatic start_memory_test();
+    start_cycle[ring_tag % 15 + 1] = cycle;
+    u_ring.write(ADDRESS_MBIST_CONTROL, 32'd1);
+    ring_tag = ring_tag % 15 + 1;
+    memory_starts++;
+  endtask
+
+  // Polls until MBIST_STATUS shows no run
+  task automatic wait_memory_test(output logic [31:0] status, input string what, input int limit = 3 * MARCH_CYCLES);
+    longint begun;
+    begun = cycle;
+    read_memory_status(status, what);
+    while (status[16] === 1'b1) begin
+      if (cycle - begun > limit) begin
+        fail($sformatf("%s: MBIST_STATUS still busy after %0d cycles", what, limit));
+        break;
+      end
+      tick(100);
+      read_memory_status(status, what);
+    end
+    last_progress = cycle;
+  endtask
+
+  task automatic set_engine(bit enable);
+    if (ring_config[0] != enable) begin
+      write_config({ring_config[10:1], enable});
+      settle_config();
+    end
+  endtask
+
+  task automatic memory_test_pass(string what);
+    logic [31:0] status;
+    set_engine(0);
+    start_memory_test();
+    wait_memory_test(status, what);
+    expect_memory_status(status, memory_status(ring_tag, 1), what);
+  endtask
+
+  // Status that must hold for a run's length, so that no run started
+  task automatic memory_test_still(logic [31:0] expected, string what);
+    logic [31:0] status;
+    tick(MARCH_CYCLES + 500);
+    read_memory_status(status, what);
+    expect_memory_status(status, expected, what);
+  endtask
 
   // Runs
   task automatic run_straight(string name);
@@ -1099,7 +1215,7 @@ module mcg_tb;
     logic [10:0] disabled;
     logic [10:0] pattern;
     logic [31:0] data;
-    logic [7:0] unmapped [5] = '{8'h0A, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    logic [7:0] unmapped [5] = '{8'h0C, 8'h0F, 8'h10, 8'h80, 8'hFF};
     int sent;
 
     need_case("random");
@@ -1152,11 +1268,316 @@ module mcg_tb;
     check_counters("random");
   endtask
 
+  // The model's memory test runs, each with its fault, from a ring reset
+  task automatic run_memory_faults();
+    logic [87:0] line;
+    logic [31:0] status;
+    logic [31:0] expected;
+    string file;
+    string what;
+    int count;
+    int flagged;
+
+    file = {case_folder, "/memory_test.runs.hex"};
+    foreach (memory_test_runs[i]) memory_test_runs[i] = {4'hF, 84'd0};
+    if (!file_exists(file)) begin
+      fail($sformatf("%s missing", file));
+      return;
+    end
+    $readmemh(file, memory_test_runs);
+    count = 0;
+    while (count < MAX_MEMORY_RUNS && memory_test_runs[count][87:84] === 4'd0) begin
+      count++;
+    end
+    if (count == 0 || ring_tag != 4'd0) begin
+      fail($sformatf("%0d memory test runs, from tag %0d", count, ring_tag));
+      return;
+    end
+
+    flagged = 0;
+    for (int i = 0; i < count; i++) begin
+      line = memory_test_runs[i];
+      expected = line[31:0];
+      what = $sformatf("memory test run %0d, fault %0d in macro %0d", i, line[79:76], line[75:68]);
+      set_engine(line[80]);
+      if (line[79:76] != 4'd0) begin
+        macro_faults::inject(int'(line[75:68]), int'(line[79:76]), int'(line[67:60]), int'(line[59:52]), line[48],
+                             int'(line[47:40]), int'(line[39:32]));
+      end
+      start_memory_test();
+      if (expected[23:20] != ring_tag) begin
+        fail($sformatf("%s: the model expects tag %0d, MBIST_CONTROL holds %0d", what, expected[23:20], ring_tag));
+      end
+      wait_memory_test(status, what);
+      macro_faults::clear();
+      expect_memory_status(status, expected, what);
+      if (status === expected && expected[13:0] != 0) begin
+        flagged++;
+      end
+    end
+    $display("memory test: %0d runs as the model gives them, %0d faults each flagged on its own macro", count,
+             flagged);
+  endtask
+
+  // MBIST_CONTROL and MBIST_STATUS, and reads at once after a start
+  task automatic test_memory_registers();
+    logic [31:0] status;
+    logic [31:0] earlier;
+
+    u_ring.read_expect(ADDRESS_MBIST_CONTROL, 32'(ring_tag), "MBIST_CONTROL");
+    u_ring.write(ADDRESS_MBIST_CONTROL, 32'hFFFF_FFFE);
+    u_ring.read_expect(ADDRESS_MBIST_CONTROL, 32'(ring_tag), "MBIST_CONTROL after a write with bit 0 clear");
+    read_memory_status(earlier, "MBIST_STATUS");
+    u_ring.write(ADDRESS_MBIST_STATUS, 32'hFFFF_FFFF);
+    tick(200);
+    read_memory_status(status, "MBIST_STATUS after a write");
+    expect_memory_status(status, earlier, "MBIST_STATUS after writes to both registers");
+
+    // After a pass
+    memory_test_pass("run before a start read at once");
+    start_memory_test();
+    read_memory_status(status, "read at once after a pass");
+    if (status[16] !== 1'b1) begin
+      fail($sformatf("read at once after a pass: MBIST_STATUS %s", status_text(status)));
+    end
+    wait_memory_test(status, "start after a pass");
+    expect_memory_status(status, memory_status(ring_tag, 1), "start after a pass");
+
+    // A refusal, and after it
+    set_engine(1);
+    start_memory_test();
+    read_memory_status(status, "read at once after a refused start");
+    if (status[16] !== 1'b1) begin
+      fail($sformatf("read at once after a refused start: MBIST_STATUS %s", status_text(status)));
+    end
+    wait_memory_test(status, "start with the engine enabled");
+    expect_memory_status(status, memory_status(ring_tag, 0, 1), "start with the engine enabled");
+    set_engine(0);
+    start_memory_test();
+    read_memory_status(status, "read at once after a refusal");
+    if (status[16] !== 1'b1) begin
+      fail($sformatf("read at once after a refusal: MBIST_STATUS %s", status_text(status)));
+    end
+    wait_memory_test(status, "start after a refusal");
+    expect_memory_status(status, memory_status(ring_tag, 1), "start after a refusal");
+  endtask
+
+  // A block offered during runs, with CONFIG written in them. The second
+  // start of each pair follows the run in progress, on the configuration
+  // that the core holds when it ends.
+  task automatic test_memory_configuration();
+    int block;
+    int sent;
+    longint begun;
+    logic [10:0] settings;
+    logic [31:0] status;
+    string what;
+
+    block = changed_block();
+    if (block < 0) return;
+    settings = block_config[block];
+
+    set_engine(0);
+    start_memory_test();
+    beats_barred_until = start_cycle[ring_tag] + MARCH_CYCLES;
+    sent = send_block(block, settings);
+    tick(1000);
+    write_config(settings);
+    wait_memory_test(status, "CONFIG written during a run");
+    expect_memory_status(status, memory_status(ring_tag, 1), "CONFIG written during a run");
+    drain();
+    check_counters("after a run with a CONFIG write in it");
+
+    for (int order = 0; order < 2; order++) begin
+      what = order == 0 ? "disable, then start during a run" : "start, then disable during a run";
+      set_engine(0);
+      start_memory_test();
+      begun = start_cycle[ring_tag];
+      beats_barred_until = begun + 2 * MARCH_CYCLES;
+      sent = send_block(block, settings);
+      tick(1000);
+      write_config(settings);
+      if (order == 0) begin
+        write_config({settings[10:1], 1'b0});
+        start_memory_test();
+      end else begin
+        start_memory_test();
+        write_config({settings[10:1], 1'b0});
+      end
+      wait_memory_test(status, what, 4 * MARCH_CYCLES);
+      expect_memory_status(status, memory_status(ring_tag, 1), what);
+      if (cycle < begun + 2 * MARCH_CYCLES) begin
+        fail($sformatf("%s: both runs over %0d cycles after the first start", what, cycle - begun));
+      end
+      set_engine(1);
+      drain();
+      check_counters({"after ", what});
+    end
+  endtask
+
+  // Ring resets after and during a run. The node's tag goes back to 0, which
+  // the core adopts once no run is in progress.
+  task automatic test_memory_ring_reset();
+    int plain;
+    int sent;
+    longint begun;
+    logic [31:0] status;
+
+    plain = reset_value_block();
+    if (plain < 0) return;
+
+    memory_test_pass("run before a ring reset");
+    u_ring.reset_node(5, ADDRESS_MBIST_CONTROL, 32'd0);
+    ring_config = CONFIG_RESET;
+    wait_memory_test(status, "ring reset after a run");
+    expect_memory_status(status, memory_status(4'd0, 0), "ring reset after a run");
+    memory_test_still(memory_status(4'd0, 0), "ring reset after a run, later");
+
+    // The block offered meanwhile runs on CONFIG's reset value after the run
+    set_engine(0);
+    start_memory_test();
+    begun = start_cycle[ring_tag];
+    beats_barred_until = begun + MARCH_CYCLES;
+    sent = send_block(plain, CONFIG_RESET);
+    tick(1500);
+    u_ring.reset_node(5, ADDRESS_MBIST_CONTROL, 32'd0);
+    ring_config = CONFIG_RESET;
+    wait_memory_test(status, "ring reset during a run");
+    expect_memory_status(status, memory_status(4'd0, 0), "ring reset during a run");
+    if (cycle < begun + MARCH_CYCLES) begin
+      fail($sformatf("ring reset during a run: no run shown %0d cycles after its start", cycle - begun));
+    end
+    drain();
+    check_counters("after a ring reset during a memory test run");
+
+    // Tags start again at 1
+    memory_test_pass("run after a ring reset");
+    if (ring_tag != 4'd1) begin
+      fail($sformatf("tag %0d in the first run after a ring reset", ring_tag));
+    end
+  endtask
+
+  // Core resets after and during a run, and a start written during one. The
+  // core adopts the node's tag without a run, with done and refused clear.
+  task automatic test_memory_core_reset();
+    int block;
+    int sent;
+    logic [10:0] settings;
+    logic [31:0] status;
+
+    block = changed_block();
+    if (block < 0) return;
+    settings = block_config[block];
+
+    memory_test_pass("run before a core reset");
+    core_reset(6);
+    wait_memory_test(status, "core reset after a run", 2000);
+    expect_memory_status(status, memory_status(ring_tag, 0), "core reset after a run");
+    memory_test_still(memory_status(ring_tag, 0), "core reset after a run, later");
+
+    start_memory_test();
+    tick(2000);
+    core_reset(4);
+    wait_memory_test(status, "core reset during a run", 2000);
+    expect_memory_status(status, memory_status(ring_tag, 0), "core reset during a run");
+    memory_test_still(memory_status(ring_tag, 0), "core reset during a run, later");
+
+    // Either outcome is allowed, and a host tells them apart by done
+    cmp_rst_n = 1'b0;
+    tick();
+    clear_expected_counts();
+    start_memory_test();
+    tick(20);
+    cmp_rst_n = 1'b1;
+    wait_memory_test(status, "start written during a core reset");
+    if (status === memory_status(ring_tag, 1)) begin
+      $display("start written during a core reset: run");
+    end else if (status === memory_status(ring_tag, 0)) begin
+      $display("start written during a core reset: adopted without a run, started again");
+      memory_test_still(memory_status(ring_tag, 0), "start written during a core reset, later");
+      memory_test_pass("start again after a core reset");
+    end else begin
+      fail($sformatf("start written during a core reset: MBIST_STATUS %s", status_text(status)));
+    end
+
+    write_config(settings);
+    settle_config();
+    sent = send_block(block, settings);
+    drain();
+    check_counters("after memory test runs and core resets");
+  endtask
+
+  // Isolation after, before and during a run. The status keeps its last copy
+  // while isolated, and a run waits or pauses with the core's clock.
+  task automatic test_memory_isolation();
+    int plain;
+    int sent;
+    longint begun;
+    longint released;
+    logic [31:0] status;
+    logic [31:0] passed;
+
+    plain = reset_value_block();
+    if (plain < 0) return;
+
+    memory_test_pass("run before isolation");
+    passed = memory_status(ring_tag, 1);
+    cmp_iso_en = 1'b1;
+    tick(200);
+    read_memory_status(status, "isolated after a run");
+    expect_memory_status(status, passed, "isolated after a run");
+
+    start_memory_test();
+    read_memory_status(status, "read at once after a start while isolated");
+    expect_memory_status(status, passed | 32'h0001_0000, "read at once after a start while isolated");
+    memory_test_still(passed | 32'h0001_0000, "start while isolated, later");
+    cmp_iso_en = 1'b0;
+    released = cycle;
+    wait_memory_test(status, "start while isolated");
+    expect_memory_status(status, memory_status(ring_tag, 1), "start while isolated");
+    if (cycle < released + MARCH_CYCLES) begin
+      fail($sformatf("start while isolated: done %0d cycles after the release", cycle - released));
+    end
+
+    start_memory_test();
+    begun = start_cycle[ring_tag];
+    tick(2000);
+    cmp_iso_en = 1'b1;
+    tick(3000);
+    read_memory_status(status, "isolated during a run");
+    expect_memory_status(status, memory_status(ring_tag, 0) | 32'h0001_0000, "isolated during a run");
+    cmp_iso_en = 1'b0;
+    wait_memory_test(status, "isolation during a run");
+    expect_memory_status(status, memory_status(ring_tag, 1), "isolation during a run");
+    if (cycle < begun + MARCH_CYCLES + 3000) begin
+      fail($sformatf("isolation during a run: done %0d cycles after the start, with 3000 isolated",
+                     cycle - begun));
+    end
+
+    set_engine(1);
+    sent = send_block(plain, CONFIG_RESET);
+    drain();
+    check_counters("after memory test runs and isolation");
+  endtask
+
+  // Records from a case's first block after memory test runs
+  task automatic memory_test_records(string what);
+    int sent;
+    write_config(block_config[0]);
+    settle_config();
+    sent = send_block(0, block_config[0]);
+    drain();
+    check_counters(what);
+  endtask
+
   function automatic void finish_run();
     int total;
     total = errors + u_ring.errors + u_wbus.errors;
     $display("run %s: %0d beats, %0d records, %0d ring accesses, %0d write bus cycles checked, max latency %0d",
              test_name, beats_taken, records_received, u_ring.accesses, u_wbus.checked, max_latency);
+    if (memory_starts > 0) begin
+      $display("run %s: %0d memory test starts", test_name, memory_starts);
+    end
     if (total == 0 && expect_record.size() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1192,6 +1613,7 @@ module mcg_tb;
     cmp_iso_en = 1'b1;
     cmp_rst_n = 1'b0;
     scan_en = 1'b0;
+    scan_mode = 1'b0;
     scan_in = '0;
     clear_expected_counts();
 
@@ -1211,18 +1633,105 @@ module mcg_tb;
 
     $display("run %s, seed %0d, clk_core %0.3f ns, clk_ring %0.3f ns from %0.3f ns", test_name, seed,
              period_ns, ring_period_ns, ring_phase_ns);
+    settings_done = 1'b1;
+  end
+
+  // One process per run
+  // The bench build inlines every task that a process calls into one coroutine, and a
+  // single process for all runs made a function that took the C++ compiler
+  // twenty minutes. Separate processes keep each one small.
+  bit settings_done = 1'b0;
+
+  initial begin
+    wait (settings_done);
     case (test_name)
-      "workload": run_workload();
-      "random", "periods", "long_offset", "config_change", "framing": run_straight(test_name);
-      "conflict": run_conflict();
-      "gaps": run_gaps();
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      "isolation": run_isolation();
-      "registers": run_registers();
-      default: fail($sformatf("no run named %s", test_name));
+      "workload", "random", "periods", "long_offset", "framing", "conflict", "gaps", "config_change",
+      "core_reset", "ring_reset", "isolation", "registers": ;
+      default: begin
+        fail($sformatf("no run named %s", test_name));
+        finish_run();
+      end
     endcase
-    finish_run();
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name inside {"random", "periods", "long_offset", "framing"}) begin
+      run_straight(test_name);
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "conflict") begin
+      run_conflict();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "gaps") begin
+      run_gaps();
+      finish_run();
+    end
+  end
+
+  // Runs that go on with the memory test
+  initial begin
+    wait (settings_done);
+    if (test_name == "config_change") begin
+      run_straight(test_name);
+      test_memory_configuration();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      test_memory_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      test_memory_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "isolation") begin
+      run_isolation();
+      test_memory_isolation();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "registers") begin
+      run_registers();
+      run_memory_faults();
+      test_memory_registers();
+      memory_test_records("after memory test runs with faults");
+      finish_run();
+    end
   end
 
 endmodule
