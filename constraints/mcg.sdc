@@ -1,7 +1,8 @@
 # mcg constraints for the modes func, cmp_off and shift (ps, fF)
 
 # Sign-off names the mode in SIGNOFF_MODE. The layout flow leaves it unset and
-# gets func without case analysis, so that scan_en paths are timed and repaired.
+# gets func with scan_en free, so that scan_en paths are timed and repaired,
+# but with scan_mode held low as in every functional mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mcg_mode $::env(SIGNOFF_MODE)
     set mcg_hold_modes 1
@@ -82,6 +83,13 @@ proc mcg_hold_register_output {port value} {
 }
 
 # Case analysis by mode
+# scan_mode is low in every functional mode and in the layout flow too.
+# Left free it would put the scan_ group's budget on the 2,432 read-data
+# muxes, and repair would size them for a pin that never toggles in use.
+if {$mcg_mode ne "shift"} {
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
 if {$mcg_hold_modes && $mcg_mode eq "func"} {
     # Functional operation runs with scan_en low
     set_case_analysis 0 [get_ports scan_en]
@@ -103,8 +111,9 @@ if {$mcg_hold_modes && $mcg_mode eq "shift"} {
     set_case_analysis 0 [get_ports cmp_iso_en]
     set_case_analysis 1 [get_ports cmp_rst_n]
 
-    # Every chain shifts
+    # Every chain shifts, and the bypass registers stand in for the macros
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
 }
 
 # Port budgets, counted from the mean clock arrival at the registers
@@ -155,7 +164,7 @@ foreach chain {0 1 3 4 5 6 7 8 9 10 11 12 13 14 15} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-mcg_input_budget $core_reference $budget(scan) [concat scan_en $core_scan_in]
+mcg_input_budget $core_reference $budget(scan) [concat scan_en scan_mode $core_scan_in]
 mcg_output_budget $core_reference $budget(scan) $core_scan_out
 mcg_input_budget $ring_reference $budget(scan) {scan_in[2]}
 mcg_output_budget $ring_reference $budget(scan) {scan_out[2]}
