@@ -8,6 +8,7 @@ BENCH_TOP := mcg_tb
 BENCH_FILES := tb/mcg_ring_master.sv tb/mcg_wbus_checker.sv tb/mcg_tb.sv
 BENCH_ARGS ?=
 BENCH_SEED ?= 1
+BENCH_JOBS ?= 4
 KIT_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
 # One word per run, plusargs joined by commas
@@ -25,7 +26,7 @@ $(BENCH_DIR)/bench.f: $(RTL_FILES) $(MACRO_MODELS) $(BENCH_FILES) tools/sim.mk
 	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(foreach cell,$(KIT_CELLS),-v $(cell)) $(BENCH_FILES) > $@
 
 $(BENCH_VERILATOR): $(BENCH_DIR)/bench.f
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing -j $(BENCH_JOBS) -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top $(BENCH_TOP) -f $< -Mdir $(BENCH_DIR)/verilator -o V$(BENCH_TOP) \
 	  > $(BENCH_DIR)/verilator.log 2>&1 || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
 
