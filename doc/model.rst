@@ -162,7 +162,9 @@ is the tenth run since a ring reset, ``MBIST_STATUS`` reads ``0x00A2_0800``
 
 ``generate_cases.py`` writes these predictions into
 ``tests/cases/memory_test.runs.hex``, 24 runs in the order that the bench
-starts them after a ring reset. It holds a clean run, a start refused with
+starts them after bring-up. The model starts where the bench does, with both
+resets released and the core's first configuration received, so the core
+already holds the ring's tag 0 and the first start runs. The file holds a clean run, a start refused with
 the engine enabled, a clean run after it, the stuck cell, address and
 coupling faults in bank 2 and in lane 2's odd macro, a stuck read data bit in
 every one of the 14 macros, and a last clean run. The model finds every one

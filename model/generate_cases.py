@@ -177,7 +177,7 @@ CASES = {
 }
 
 
-# Memory test runs, one after another from a ring reset
+# Memory test runs, one after another from bring-up
 
 def memory_test_runs():
     """(engine enable at the start, fault or None) for each run of the memory test case."""
@@ -208,6 +208,9 @@ def memory_test_lines(runs):
     """One line a run: {4'b0, enable, kind, macro, address, bit, value, other address, other bit, MBIST_STATUS}."""
     test = MemoryTest()
     lines = []
+
+    # bring-up: the core's first configuration carries the ring's tag 0
+    test.decide(0)
     for enable, fault in runs:
         test.start()
         if test.decide(enable):
