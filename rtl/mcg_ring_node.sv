@@ -96,6 +96,7 @@ module mcg_ring_node
 
   // Counters and memory test status from the core
   logic [SNAPSHOT_BITS-1:0] counters;
+  logic                     status_loaded;
 
   mcg_status_refresher u_status_refresher (
     .clock   (clock),
@@ -103,11 +104,15 @@ module mcg_ring_node
     .ack     (status_ack),
     .snapshot(status_data),
     .request (status_request),
-    .counters(counters)
+    .counters(counters),
+    .loaded  (status_loaded)
   );
 
   // Memory test status. The core's copy counts as busy until it answers
-  // the newest start, so a read never shows an older run's result.
+  // the newest start, so a read never shows an older run's result. The copy
+  // reads 0 from a ring reset until its first refresh, which would look like
+  // the core's answer to tag 0 while a run may still be going, so it counts
+  // as busy until then too.
   logic [MBIST_STATUS_BITS-1:0] test_status;
   logic [3:0]                   returned_tag;
   logic                         test_busy;
@@ -115,7 +120,7 @@ module mcg_ring_node
 
   assign test_status = counters[COUNTERS*32 +: MBIST_STATUS_BITS];
   assign returned_tag = test_status[20:17];
-  assign test_busy = test_status[14] || (returned_tag != run_tag);
+  assign test_busy = !status_loaded || test_status[14] || (returned_tag != run_tag);
   assign test_read = {8'd0, returned_tag, 1'b0, test_status[16], test_status[15], test_busy, 2'd0, test_status[13:0]};
 
   // Register read

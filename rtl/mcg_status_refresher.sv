@@ -10,7 +10,8 @@ module mcg_status_refresher
   input  logic                     ack,
   input  logic [SNAPSHOT_BITS-1:0] snapshot,
   output logic                     request,
-  output logic [SNAPSHOT_BITS-1:0] counters
+  output logic [SNAPSHOT_BITS-1:0] counters,
+  output logic                     loaded
 );
 
   // Ack into the ring domain
@@ -41,6 +42,15 @@ module mcg_status_refresher
       counters <= '0;
     end else if (copy) begin
       counters <= snapshot;
+    end
+  end
+
+  // Copy taken since the reset
+  always_ff @(posedge clock) begin
+    if (!reset_n) begin
+      loaded <= 1'b0;
+    end else if (copy) begin
+      loaded <= 1'b1;
     end
   end
 
