@@ -1469,8 +1469,11 @@ module mcg_tb;
     if (block < 0) return;
     settings = block_config[block];
 
+    // The ring's copy of the status follows a core reset at its next
+    // refresh, and shows the earlier pass until then, as the counters do.
     memory_test_pass("run before a core reset");
     core_reset(6);
+    tick(int'(16.0 * ring_period_ns / period_ns));
     wait_memory_test(status, "core reset after a run", 2000);
     expect_memory_status(status, memory_status(ring_tag, 0), "core reset after a run");
     memory_test_still(memory_status(ring_tag, 0), "core reset after a run, later");
