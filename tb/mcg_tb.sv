@@ -812,6 +812,8 @@ module mcg_tb;
   endfunction
 
   // Rules that every MBIST_STATUS read keeps
+  int early_passes = 0;
+
   function automatic void check_memory_status(logic [31:0] status, string what);
     if ($isunknown(status) || (status & 32'hFF08_C000) != 0) begin
       fail($sformatf("%s: MBIST_STATUS %h has unknown or reserved bits set", what, status));
@@ -827,15 +829,40 @@ module mcg_tb;
 
     // A pass shows only for the run that made it
     if (status[23:20] == ring_tag && status[17] && cycle < start_cycle[ring_tag] + MARCH_CYCLES) begin
+      early_passes++;
       fail($sformatf("%s: tag %0d shows done %0d cycles after its start", what, ring_tag,
                      cycle - start_cycle[ring_tag]));
     end
   endfunction
 
+  int status_reads = 0;
+
   task automatic read_memory_status(output logic [31:0] status, input string what);
     u_ring.read(ADDRESS_MBIST_STATUS, status);
     check_memory_status(status, what);
+    status_reads++;
   endtask
+
+  // One line for each case group of the design review's findings
+  int group_errors = 0;
+
+  function automatic int error_total();
+    return errors + u_ring.errors + u_wbus.errors;
+  endfunction
+
+  function automatic void group_begin();
+    group_errors = error_total();
+  endfunction
+
+  function automatic void group_end(string finding, string what);
+    int found;
+    found = error_total() - group_errors;
+    if (found == 0) begin
+      $display("%s %s: pass", finding, what);
+    end else begin
+      $display("%s %s: %0d errors", finding, what, found);
+    end
+  endfunction
 
   task automatic expect_memory_status(logic [31:0] status, logic [31:0] expected, string what);
     if (status !== expected) begin
@@ -881,12 +908,18 @@ module mcg_tb;
     expect_memory_status(status, memory_status(ring_tag, 1), what);
   endtask
 
-  // Status that must hold for a run's length, so that no run started
+  // Status that must hold for a run's length, so that no run started. A run
+  // would read busy for 5,120 cycles, so a read every 500 or so finds it.
   task automatic memory_test_still(logic [31:0] expected, string what);
     logic [31:0] status;
-    tick(MARCH_CYCLES + 500);
-    read_memory_status(status, what);
-    expect_memory_status(status, expected, what);
+    repeat (11) begin
+      tick(500);
+      read_memory_status(status, what);
+      if (status !== expected) begin
+        expect_memory_status(status, expected, what);
+        break;
+      end
+    end
   endtask
 
   // Runs
@@ -1268,7 +1301,78 @@ module mcg_tb;
     check_counters("random");
   endtask
 
-  // The model's memory test runs, each with its fault, from a ring reset
+  // Macro names as the fail bits order them
+  function automatic string macro_text(int macro);
+    string side;
+    if (macro < 6) begin
+      return $sformatf("bank %0d", macro);
+    end
+    side = "even";
+    if (macro % 2) begin
+      side = "odd";
+    end
+    return $sformatf("lane %0d %s", (macro - 6) / 2, side);
+  endfunction
+
+  function automatic string fault_text(int kind);
+    case (kind)
+      macro_faults::STUCK_CELL: return "stuck cell";
+      macro_faults::STUCK_OUTPUT: return "MT-4 stuck read data bit at the bypass mux";
+      macro_faults::ADDRESS: return "address fault";
+      macro_faults::COUPLING: return "coupling fault";
+      default: return "no fault";
+    endcase
+  endfunction
+
+  function automatic string verdict(bit good);
+    if (good) begin
+      return "pass";
+    end
+    return "fail";
+  endfunction
+
+  // Power window of a clean run, wholly inside the checkerboard half of the
+  // march, its second 2,560 access cycles. The run starts in the core no
+  // sooner than the start write, and the poll below shows it started within
+  // 64 clk_ring cycles of it. Its first access reaches the macros three
+  // cycles after that, and we allow eight.
+  task automatic start_window_run(string what);
+    realtime written;
+    realtime limit;
+    realtime seen_at;
+    realtime from_ns;
+    realtime to_ns;
+    logic [31:0] status;
+    bit seen;
+
+    written = $realtime;
+    start_memory_test();
+    limit = written + 64.0 * ring_period_ns;
+    seen = 0;
+    seen_at = 0.0;
+    while (!seen && $realtime <= limit) begin
+      read_memory_status(status, what);
+      if (status[23:20] == ring_tag && status[16] && $realtime <= limit) begin
+        seen = 1;
+        seen_at = $realtime;
+      end
+    end
+    if (!seen) begin
+      fail($sformatf("%s: run not seen busy with tag %0d within 64 clk_ring cycles of its start", what, ring_tag));
+      return;
+    end
+
+    from_ns = limit + real'(MARCH_CYCLES / 2 + 8) * period_ns;
+    to_ns = from_ns + 2000.0;
+    if (to_ns > written + real'(MARCH_CYCLES) * period_ns) begin
+      fail($sformatf("%s: power window ends at %0.1f ns, after the checkerboard half can have ended", what, to_ns));
+    end
+    $display("memory test run seen busy %0.1f ns after its start write at %0.1f ns", seen_at - written, written);
+    $display("FIGURE checkerboard_from_ns %0.1f", from_ns);
+    $display("FIGURE checkerboard_to_ns %0.1f", to_ns);
+  endtask
+
+  // The model's memory test runs, each with its fault, from bring-up
   task automatic run_memory_faults();
     logic [87:0] line;
     logic [31:0] status;
@@ -1277,6 +1381,12 @@ module mcg_tb;
     string what;
     int count;
     int flagged;
+    int kind;
+    int macro;
+    bit windowed;
+    bit [13:0] kind_macros [5];
+    int kind_misses [5];
+    string names;
 
     file = {case_folder, "/memory_test.runs.hex"};
     foreach (memory_test_runs[i]) memory_test_runs[i] = {4'hF, 84'd0};
@@ -1295,16 +1405,28 @@ module mcg_tb;
     end
 
     flagged = 0;
+    windowed = 0;
+    foreach (kind_macros[k]) begin
+      kind_macros[k] = '0;
+      kind_misses[k] = 0;
+    end
     for (int i = 0; i < count; i++) begin
       line = memory_test_runs[i];
       expected = line[31:0];
-      what = $sformatf("memory test run %0d, fault %0d in macro %0d", i, line[79:76], line[75:68]);
+      kind = int'(line[79:76]);
+      macro = int'(line[75:68]);
+      what = $sformatf("memory test run %0d, fault %0d in macro %0d", i, kind, macro);
       set_engine(line[80]);
-      if (line[79:76] != 4'd0) begin
-        macro_faults::inject(int'(line[75:68]), int'(line[79:76]), int'(line[67:60]), int'(line[59:52]), line[48],
-                             int'(line[47:40]), int'(line[39:32]));
+      if (kind != 0) begin
+        macro_faults::inject(macro, kind, int'(line[67:60]), int'(line[59:52]), line[48], int'(line[47:40]),
+                             int'(line[39:32]));
       end
-      start_memory_test();
+      if (kind == 0 && expected[17] && !windowed) begin
+        start_window_run(what);
+        windowed = 1;
+      end else begin
+        start_memory_test();
+      end
       if (expected[23:20] != ring_tag) begin
         fail($sformatf("%s: the model expects tag %0d, MBIST_CONTROL holds %0d", what, expected[23:20], ring_tag));
       end
@@ -1314,9 +1436,35 @@ module mcg_tb;
       if (status === expected && expected[13:0] != 0) begin
         flagged++;
       end
+
+      // Tally by fault kind; a clean run must pass on all 14 macros
+      if (kind < 5) begin
+        if (kind != 0) begin
+          kind_macros[kind][macro] = 1'b1;
+        end
+        if (status !== expected || kind != 0 && expected[13:0] != 14'd1 << macro
+            || kind == 0 && expected[17] && expected[13:0] != 0) begin
+          kind_misses[kind]++;
+        end
+      end
     end
     $display("memory test: %0d runs as the model gives them, %0d faults each flagged on its own macro", count,
              flagged);
+
+    $display("memory test clean runs, no fail bit on any of the 14 macros: %s", verdict(kind_misses[0] == 0));
+    for (int k = 1; k < 5; k++) begin
+      names = "";
+      for (int m = 0; m < 14; m++) begin
+        if (kind_macros[k][m]) begin
+          if (names != "") begin
+            names = {names, ", "};
+          end
+          names = {names, macro_text(m)};
+        end
+      end
+      $display("%s in %s, each flagged on that macro alone: %s", fault_text(k), names,
+               verdict(kind_misses[k] == 0 && names != ""));
+    end
   endtask
 
   // MBIST_CONTROL and MBIST_STATUS, and reads at once after a start
@@ -1334,6 +1482,7 @@ module mcg_tb;
     expect_memory_status(status, earlier, "MBIST_STATUS after writes to both registers");
 
     // After a pass
+    group_begin();
     memory_test_pass("run before a start read at once");
     start_memory_test();
     read_memory_status(status, "read at once after a pass");
@@ -1342,8 +1491,10 @@ module mcg_tb;
     end
     wait_memory_test(status, "start after a pass");
     expect_memory_status(status, memory_status(ring_tag, 1), "start after a pass");
+    group_end("MT-1", "start after a pass, read at once: busy, then its own pass");
 
     // A refusal, and after it
+    group_begin();
     set_engine(1);
     start_memory_test();
     read_memory_status(status, "read at once after a refused start");
@@ -1360,6 +1511,7 @@ module mcg_tb;
     end
     wait_memory_test(status, "start after a refusal");
     expect_memory_status(status, memory_status(ring_tag, 1), "start after a refusal");
+    group_end("MT-1", "refused start and a start after the refusal, each read at once: busy, then refused, then a pass");
   endtask
 
   // A block offered during runs, with CONFIG written in them. The second
@@ -1377,6 +1529,7 @@ module mcg_tb;
     if (block < 0) return;
     settings = block_config[block];
 
+    group_begin();
     set_engine(0);
     start_memory_test();
     beats_barred_until = start_cycle[ring_tag] + MARCH_CYCLES;
@@ -1387,9 +1540,11 @@ module mcg_tb;
     expect_memory_status(status, memory_status(ring_tag, 1), "CONFIG written during a run");
     drain();
     check_counters("after a run with a CONFIG write in it");
+    group_end("MT-2", "CONFIG written during a run: no beat until the run ends, records as the model's");
 
     for (int order = 0; order < 2; order++) begin
       what = order == 0 ? "disable, then start during a run" : "start, then disable during a run";
+      group_begin();
       set_engine(0);
       start_memory_test();
       begun = start_cycle[ring_tag];
@@ -1412,6 +1567,7 @@ module mcg_tb;
       set_engine(1);
       drain();
       check_counters({"after ", what});
+      group_end("MT-2", {what, ", CONFIG enabled in between: both runs, no beat until they end, records as the model's"});
     end
   endtask
 
@@ -1426,14 +1582,17 @@ module mcg_tb;
     plain = reset_value_block();
     if (plain < 0) return;
 
+    group_begin();
     memory_test_pass("run before a ring reset");
     u_ring.reset_node(5, ADDRESS_MBIST_CONTROL, 32'd0);
     ring_config = CONFIG_RESET;
     wait_memory_test(status, "ring reset after a run");
     expect_memory_status(status, memory_status(4'd0, 0), "ring reset after a run");
     memory_test_still(memory_status(4'd0, 0), "ring reset after a run, later");
+    group_end("MT-3", "ring reset after a run: tag 0 adopted without a run, result cleared, no run unasked");
 
     // The block offered meanwhile runs on CONFIG's reset value after the run
+    group_begin();
     set_engine(0);
     start_memory_test();
     begun = start_cycle[ring_tag];
@@ -1449,12 +1608,15 @@ module mcg_tb;
     end
     drain();
     check_counters("after a ring reset during a memory test run");
+    group_end("MT-2 MT-3", "ring reset during a run: busy until it ends, then tag 0; no beat until then, records as the model's");
 
     // Tags start again at 1
+    group_begin();
     memory_test_pass("run after a ring reset");
     if (ring_tag != 4'd1) begin
       fail($sformatf("tag %0d in the first run after a ring reset", ring_tag));
     end
+    group_end("MT-3", "start after a ring reset: tag 1, its own pass");
   endtask
 
   // Core resets after and during a run, and a start written during one. The
@@ -1471,21 +1633,30 @@ module mcg_tb;
 
     // The ring's copy of the status follows a core reset at its next
     // refresh, and shows the earlier pass until then, as the counters do.
+    group_begin();
     memory_test_pass("run before a core reset");
     core_reset(6);
     tick(int'(16.0 * ring_period_ns / period_ns));
     wait_memory_test(status, "core reset after a run", 2000);
     expect_memory_status(status, memory_status(ring_tag, 0), "core reset after a run");
     memory_test_still(memory_status(ring_tag, 0), "core reset after a run, later");
+    group_end("MT-3", "core reset after a run: tag adopted without a run, result cleared, no run unasked");
 
+    group_begin();
     start_memory_test();
     tick(2000);
     core_reset(4);
     wait_memory_test(status, "core reset during a run", 2000);
     expect_memory_status(status, memory_status(ring_tag, 0), "core reset during a run");
     memory_test_still(memory_status(ring_tag, 0), "core reset during a run, later");
+    group_end("MT-3", "core reset during a run: ended with neither done nor refused, not run again");
+
+    group_begin();
+    memory_test_pass("run after a core reset");
+    group_end("MT-3", "start after a core reset: its own pass");
 
     // Either outcome is allowed, and a host tells them apart by done
+    group_begin();
     cmp_rst_n = 1'b0;
     tick();
     clear_expected_counts();
@@ -1508,6 +1679,7 @@ module mcg_tb;
     sent = send_block(block, settings);
     drain();
     check_counters("after memory test runs and core resets");
+    group_end("MT-3", "start written while the core is in reset: run, or adopted with done 0 and run when started again; records after it as the model's");
   endtask
 
   // Isolation after, before and during a run. The status keeps its last copy
@@ -1523,13 +1695,16 @@ module mcg_tb;
     plain = reset_value_block();
     if (plain < 0) return;
 
+    group_begin();
     memory_test_pass("run before isolation");
     passed = memory_status(ring_tag, 1);
     cmp_iso_en = 1'b1;
     tick(200);
     read_memory_status(status, "isolated after a run");
     expect_memory_status(status, passed, "isolated after a run");
+    group_end("MT-3", "isolation after a run: the status copy kept");
 
+    group_begin();
     start_memory_test();
     read_memory_status(status, "read at once after a start while isolated");
     expect_memory_status(status, passed | 32'h0001_0000, "read at once after a start while isolated");
@@ -1541,7 +1716,23 @@ module mcg_tb;
     if (cycle < released + MARCH_CYCLES) begin
       fail($sformatf("start while isolated: done %0d cycles after the release", cycle - released));
     end
+    group_end("MT-1 MT-3", "start while isolated, read at once: busy with the last copy, run after the release, its own pass");
 
+    // Isolation a few cycles after the start write, so that it closes the
+    // clamps while the tag is on its way to the core
+    group_begin();
+    for (int delay = 0; delay < 40; delay += 10) begin
+      start_memory_test();
+      tick(delay);
+      cmp_iso_en = 1'b1;
+      tick(300);
+      cmp_iso_en = 1'b0;
+      wait_memory_test(status, $sformatf("isolation %0d cycles after a start", delay));
+      expect_memory_status(status, memory_status(ring_tag, 1), $sformatf("isolation %0d cycles after a start", delay));
+    end
+    group_end("MT-3", "isolation 0, 10, 20 and 30 cycles after a start write: no start lost, each its own pass");
+
+    group_begin();
     start_memory_test();
     begun = start_cycle[ring_tag];
     tick(2000);
@@ -1556,6 +1747,17 @@ module mcg_tb;
       fail($sformatf("isolation during a run: done %0d cycles after the start, with 3000 isolated",
                      cycle - begun));
     end
+    group_end("MT-3", "isolation during a run: paused, then its own pass");
+
+    group_begin();
+    passed = memory_status(ring_tag, 1);
+    cmp_iso_en = 1'b1;
+    tick(200);
+    cmp_iso_en = 1'b0;
+    tick(4);
+    memory_test_still(passed, "isolation before a run, later");
+    memory_test_pass("run after isolation");
+    group_end("MT-3", "isolation before a run: no run unasked, then a start and its own pass");
 
     set_engine(1);
     sent = send_block(plain, CONFIG_RESET);
@@ -1566,12 +1768,19 @@ module mcg_tb;
   // Records from a case's first block after memory test runs
   task automatic memory_test_records(string what);
     int sent;
+    group_begin();
     write_config(block_config[0]);
     settle_config();
     sent = send_block(0, block_config[0]);
     drain();
     check_counters(what);
+    group_end("MT-2", {"records ", what, " as the model's"});
   endtask
+
+  // Counts at the end of the part that release 1.1's bench also runs
+  function automatic void release_part_done();
+    $display("run %s, release 1.1 part: %0d beats, %0d records", test_name, beats_taken, records_received);
+  endfunction
 
   function automatic void finish_run();
     int total;
@@ -1580,6 +1789,8 @@ module mcg_tb;
              test_name, beats_taken, records_received, u_ring.accesses, u_wbus.checked, max_latency);
     if (memory_starts > 0) begin
       $display("run %s: %0d memory test starts", test_name, memory_starts);
+      $display("MT-1 a pass shown only for the run that made it: %0d MBIST_STATUS reads, %0d too early: %s",
+               status_reads, early_passes, verdict(early_passes == 0));
     end
     if (total == 0 && expect_record.size() == 0) begin
       $display("BENCH PASS");
@@ -1593,6 +1804,8 @@ module mcg_tb;
   endfunction
 
   // Settings and clocks
+  bit settings_done = 1'b0;
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
@@ -1643,8 +1856,6 @@ module mcg_tb;
   // The bench build inlines every task that a process calls into one coroutine, and a
   // single process for all runs made a function that took the C++ compiler
   // twenty minutes. Separate processes keep each one small.
-  bit settings_done = 1'b0;
-
   initial begin
     wait (settings_done);
     case (test_name)
@@ -1661,6 +1872,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "workload") begin
       run_workload();
+      release_part_done();
       finish_run();
     end
   end
@@ -1669,6 +1881,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name inside {"random", "periods", "long_offset", "framing"}) begin
       run_straight(test_name);
+      release_part_done();
       finish_run();
     end
   end
@@ -1677,6 +1890,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "conflict") begin
       run_conflict();
+      release_part_done();
       finish_run();
     end
   end
@@ -1685,6 +1899,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "gaps") begin
       run_gaps();
+      release_part_done();
       finish_run();
     end
   end
@@ -1694,6 +1909,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "config_change") begin
       run_straight(test_name);
+      release_part_done();
       test_memory_configuration();
       finish_run();
     end
@@ -1703,6 +1919,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "core_reset") begin
       run_core_reset();
+      release_part_done();
       test_memory_core_reset();
       finish_run();
     end
@@ -1712,6 +1929,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "ring_reset") begin
       run_ring_reset();
+      release_part_done();
       test_memory_ring_reset();
       finish_run();
     end
@@ -1721,6 +1939,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "isolation") begin
       run_isolation();
+      release_part_done();
       test_memory_isolation();
       finish_run();
     end
@@ -1730,6 +1949,7 @@ module mcg_tb;
     wait (settings_done);
     if (test_name == "registers") begin
       run_registers();
+      release_part_done();
       run_memory_faults();
       test_memory_registers();
       memory_test_records("after memory test runs with faults");
