@@ -166,6 +166,15 @@ def case_framing():
     return blocks, [Config()] * 3
 
 
+# Over two letters every 4-byte string comes back within a few dozen bytes
+# with another byte after it, so table 0 often holds a candidate alone. Its
+# rows then meet the head write of their bank in the same slot, and the
+# record shows whether that slot's insert was kept.
+def case_two_letters():
+    generator = random.Random(0)
+    return [bytes(generator.choice(b"ab") for _ in range(BLOCK_BYTES))], [Config()]
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -174,6 +183,7 @@ CASES = {
     "long_offset": case_long_offset,
     "config_change": case_config_change,
     "framing": case_framing,
+    "two_letters": case_two_letters,
 }
 
 
