@@ -74,7 +74,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=random +seed=2",
+      "+test=random +seed=2 +then=two_letters",
       "+test=conflict +seed=3",
       "+test=periods +seed=4",
       "+test=long_offset +seed=5",

@@ -1777,6 +1777,22 @@ module mcg_tb;
     group_end("MT-2", {"records ", what, " as the model's"});
   endtask
 
+  // A case named by +then=NAME after the run's own, from a core reset. Sign-off
+  // allows twelve runs, so a short case rides on a run that has room.
+  string then_case = "";
+
+  task automatic run_then();
+    if (then_case == "") begin
+      return;
+    end
+    need_case(then_case);
+    write_config(block_config[0]);
+    settle_config();
+    core_reset(6);
+    play_case();
+    $display("run %s: case %s after it, %0d records in all", test_name, then_case, records_received);
+  endtask
+
   // Counts at the end of the part that release 1.1's bench also runs
   function automatic void release_part_done();
     $display("run %s, release 1.1 part: %0d beats, %0d records", test_name, beats_taken, records_received);
@@ -1813,6 +1829,7 @@ module mcg_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) ring_period_ns = 3.97 * period_ns;
     if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 200000.0 * period_ns;
+    if (!$value$plusargs("then=%s", then_case)) then_case = "";
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101) | 1;
     ring_phase_ns = real'(random_below(1000)) / 1000.0 * ring_period_ns;
     u_ring.period_ns = ring_period_ns;
@@ -1866,6 +1883,10 @@ module mcg_tb;
         finish_run();
       end
     endcase
+    if (then_case != "" && !(test_name inside {"random", "periods", "long_offset", "framing"})) begin
+      fail($sformatf("+then follows only random, periods, long_offset or framing, not %s", test_name));
+      finish_run();
+    end
   end
 
   initial begin
@@ -1882,6 +1903,7 @@ module mcg_tb;
     if (test_name inside {"random", "periods", "long_offset", "framing"}) begin
       run_straight(test_name);
       release_part_done();
+      run_then();
       finish_run();
     end
   end
