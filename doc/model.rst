@@ -80,6 +80,7 @@ long_offset     2       1 KB of random bytes repeated four times per block
 config_change   3       mixed text; block 1 uses ``min_match`` 6 and ``offset_cost`` 9,
                         block 2 ``min_match`` 3 and ``offset_cost`` 0
 framing         3       mixed text; the second block ends with ``in_last`` on beat 200
+two_letters     1       random choices between ``a`` and ``b``
 ==============  ======  ===============================================================
 
 The workload phrase was picked with the model. Most phrases of ten bytes or
@@ -90,7 +91,12 @@ block starts at. The periods case picks, for each period, the first seeded
 pattern in which two tables of some position share a bank, so that a lookup
 is lost at every repeat.
 The framing case keeps the 1593 positions of its short block whose last
-window beat (beat 200) was received.
+window beat (beat 200) was received. In two_letters every 4-byte string comes
+back within a few dozen bytes with another byte after it, so table 0 often
+holds a candidate that no other table has, and its row meets the head write
+of its bank in the same slot. The record then shows whether the insert of
+that slot was kept, which no other case does. The bench plays it after the
+random run.
 
 With ``COMPARE_BYTES`` 16 the model gives:
 
@@ -104,6 +110,7 @@ periods         16384    16354    9876          551           0
 long_offset     8192     5812     3876          4640          95
 config_change   12288    6119     5586          6930          25
 framing         9785     5380     4491          5594          26
+two_letters     4096     3966     1655          1473          0
 ==============  =======  =======  ============  ============  ============
 
 The framing case also counts one framing error, and every case counts its
@@ -133,7 +140,11 @@ any tag while a run is busy                 decided as above once the run has en
 A core reset clears everything, and the core then holds no tag, so its
 status reads tag 0. The ring node shows busy whenever the core is busy or the
 core's tag differs from its own, and a pass is a status with the ring's tag,
-done set, refused clear and no fail bit.
+done set, refused clear and no fail bit. The node also reads busy from a ring
+reset until its first copy of the core's status comes back. The model has no
+clock, so it gives the status only once that copy has come back, and leaves
+out the few ``clk_ring`` cycles in which a read can still show the copy from
+before a core reset.
 
 The fail bits come from running March C- (w0, r0 w1, r1 w0 upward, r0 w1 and
 r1 w0 downward, then r0) over both backgrounds on the words of one macro,
