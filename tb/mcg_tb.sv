@@ -1674,12 +1674,26 @@ module mcg_tb;
       fail($sformatf("start written during a core reset: MBIST_STATUS %s", status_text(status)));
     end
 
+    // A long reset with the start written well inside it. The ring side
+    // holds its send still from before the start until the reset ends, so
+    // the first configuration after the reset carries the old tag and the
+    // start runs as written.
+    cmp_rst_n = 1'b0;
+    tick();
+    clear_expected_counts();
+    tick(int'(20.0 * ring_period_ns / period_ns));
+    start_memory_test();
+    tick(int'(20.0 * ring_period_ns / period_ns));
+    cmp_rst_n = 1'b1;
+    wait_memory_test(status, "start written inside a long core reset");
+    expect_memory_status(status, memory_status(ring_tag, 1), "start written inside a long core reset");
+
     write_config(settings);
     settle_config();
     sent = send_block(block, settings);
     drain();
     check_counters("after memory test runs and core resets");
-    group_end("MT-3", "start written while the core is in reset: run, or adopted with done 0 and run when started again; records after it as the model's");
+    group_end("MT-3", "start written while the core is in reset: run, or adopted with done 0 and run when started again, and run as written inside a long reset; records after it as the model's");
   endtask
 
   // Isolation after, before and during a run. The status keeps its last copy
