@@ -197,7 +197,10 @@ isolation during a run                    the run pauses with the core clock and
 ========================================  =======================================
 
 So tag equal with done 0 and refused 0 means that the start was not acted
-on, and the host starts again. While the core is isolated ``MBIST_STATUS``
+on, and the host starts again. The ring node's copy follows a core reset at
+its next refresh, a few ``clk_ring`` cycles later, and until then a read can
+still show the result from before the reset. After a ring reset the node
+reads busy until its first copy has come back. While the core is isolated ``MBIST_STATUS``
 keeps its last copy, as the counters do, and a start written then reads busy
 until the core is back and has answered it. While a run is busy the core
 takes no beat 0, so ``in_ready`` stays low at a block's start until the run

@@ -119,8 +119,8 @@ The run itself takes 5,120 access cycles and a few more, about 5.2 us at
 1.0 GHz. The start and the result each cross between the clocks in a few
 ``clk_ring`` cycles, so the first poll that can see the pass comes some 5.3
 us after the start. A refused start (engine enabled or a block in flight)
-reads refused 1 at once; disable the engine, wait for the block to end and
-start again. The interface notes (Memory test) give what a read returns after
+reads refused 1 as soon as busy clears, a few ``clk_ring`` cycles later.
+Disable the engine, wait for the block to end and start again. The interface notes (Memory test) give what a read returns after
 each reset and during isolation.
 
 The test finds a stuck bit in a cell, a stuck bit on a macro's read data on
@@ -129,6 +129,148 @@ cells, and the bench shows each flagged on its own macro's fail bit
 (Verification). It reads the macros at 1.0 GHz through the same read-data mux
 as the function, so it also checks the read path at speed, at whichever corner
 the tester holds.
+
+Bench cases
+~~~~~~~~~~~
+
+The memory test cases ride in six of the bench's twelve runs, after each
+run's release 1.1 part. Each group prints one line that starts with its
+finding in the design review (MT-1 to MT-4) and ends in pass or the count of
+errors, so a log shows which groups held. The fault runs come from the
+reference model (``memory_test.runs.hex``), and the bench compares every
+``MBIST_STATUS`` with the model's prediction.
+
+==========================================================  ==============  ==========================================
+Case                                                        Run             Line starts with
+==========================================================  ==============  ==========================================
+clean runs, no fail bit on any of the 14 macros             registers       ``memory test clean runs``
+stuck cell, address and coupling fault in bank 2 and        registers       ``stuck cell in``, ``address fault in``,
+lane 2's odd macro, each on that macro's fail bit alone                     ``coupling fault in``
+stuck read data bit at the bypass mux, once in each of      registers       ``MT-4 stuck read data bit``
+the 14 macros, each on its own fail bit alone
+start after a pass, read at once                            registers       ``MT-1 start after a pass``
+refused start, then a start, each read at once              registers       ``MT-1 refused start``
+start while isolated, read at once                          isolation       ``MT-1 MT-3 start while isolated``
+no pass shown before its run can have ended, on every       every run with  ``MT-1 a pass shown only``
+``MBIST_STATUS`` read                                       a memory test
+``CONFIG`` written during a run                             config_change   ``MT-2 CONFIG written``
+disable then start, and start then disable, during a run    config_change   ``MT-2 disable, then start``,
+                                                                            ``MT-2 start, then disable``
+ring reset during a run, with a block waiting               ring_reset      ``MT-2 MT-3 ring reset during``
+records after 24 runs with faults                           registers       ``MT-2 records after``
+ring reset after a run, and a start after it                ring_reset      ``MT-3 ring reset after``,
+                                                                            ``MT-3 start after a ring reset``
+core reset after and during a run, a start after it, and    core_reset      ``MT-3 core reset after``,
+a start written in a short and inside a long core reset                     ``MT-3 core reset during``,
+                                                                            ``MT-3 start after a core reset``,
+                                                                            ``MT-3 start written while``
+isolation after a run, 0 to 30 cycles after a start         isolation       ``MT-3 isolation after``,
+write, during a run and before one                                          ``MT-3 isolation 0, 10``,
+                                                                            ``MT-3 isolation during``,
+                                                                            ``MT-3 isolation before``
+==========================================================  ==============  ==========================================
+
+Wherever a block waits during a run, the bench fails on any beat taken
+before the start write plus 5,120 cycles, the earliest a run can end, and
+then checks every record after it against the model. Where no run may start,
+it reads ``MBIST_STATUS`` about every 500 cycles for 5,500 cycles, so a run
+started unasked would show busy. A start written while the core is in reset
+may be run or adopted (interface notes, Memory test). In a reset of 20
+cycles the log says which, and at commit ``6132c54`` it was adopted and the
+started-again run passed. Inside a reset of 40 ``clk_ring`` cycles, with the
+start written 20 cycles in, the send that the ring side holds through the
+reset began before the start, so the first configuration after the reset
+carries the old tag and the bench requires the start to run as written.
+
+Each check was seen to fail on a bad design (run mt1-bench-draws). In a
+copy of the RTL, a ring
+node that ignores the returned tag failed both MT-1 lines in registers, a
+window that takes beat 0 during a run failed config_change and ring_reset
+with beats taken about 4,000 cycles early, a controller that starts a run on
+the tag of a core reset failed the MT-3 core reset lines (busy in a poll 500
+cycles after the reset), and a ring node that echoes its own tag as the
+returned one made the early pass check fire in the fault runs. Before the
+ring node counted busy from a ring reset to its first status copy, the
+ring_reset run failed with a run's status read as tag 0 adopted 1,592
+cycles after its start.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over the RTL and 20 more in control logic
+(``signoff run signoff/mcg.toml --only mutants``, each draw with its own
+``--out``, at four jobs), in run mt1-bench-draws. We ran seed 2 on commit
+``7f8fe3f`` and again on ``6132c54``, and seeds 3 and 4 and the default draw
+on ``6132c54``. Numbers are those of each draw's ``mutants.csv``.
+
+=======  ============  ============  ==============================================
+Draw     All           Control       Survivors
+=======  ============  ============  ==============================================
+seed 2   26 of 30      19 of 20      3, 5, 8, 13, 109 (``7f8fe3f``)
+seed 2   26 of 30      20 of 20      3, 5, 8, 13 (``6132c54``)
+seed 3   30 of 30      19 of 20      102
+seed 4   28 of 30      20 of 20      16, 18
+default  27 of 30      20 of 20      8, 12, 25
+=======  ============  ============  ==============================================
+
+Seed 2's mutant 97 lets an insert merge into bank 1's head entry in the slot
+that writes the head, so the insert is lost. It survived release 1.1's bench
+and is now caught by the random run, which plays the two_letters case after
+its own (reference model, Cases).
+
+Seed 2's survivors 3 and 13 are release 1.1's (``beat_in_low`` on a word it
+never meets, and bit 17 of ``BLOCKS``), as are the default draw's 12 and 25
+(the clamp on counter bit 210 and bit 7 of table 1's ``join_row``) and seed
+3's 102, which takes a configuration one ``clk_core`` cycle later (Checks
+beyond sign-off, Mutants the bench can't catch). Seed 4's 16 is in release
+1.1's logic too. It copies
+the status snapshot into the ring node in every cycle of the request phase
+instead of once after the ack. The last copy before the ack arrives holds
+the loaded snapshot, as in the design, and the early ones differ only in the
+few ``clk_ring`` cycles after a ring reset, before any read that the bench
+can time. Five are in the logic of release 1.2.
+
+* Seed 2, 5 inverts ``even_value`` in bank 5's collar. It feeds both the
+  written pattern and the expected word, so March C- still writes and reads
+  both values in every cell. The backgrounds change (the solid one becomes
+  column stripes and the checkerboard row stripes), but between them
+  neighbouring bits are still written both equal and opposite, and the fail
+  bits are sticky over the run, so every fault kind of the bench is flagged
+  as before. Only the patterns left in the macros differ, and no
+  record may show them. No bench run can see it.
+* Seed 2, 8 holds one write data bit at 0 in lane 2 odd's bypass fold, seed
+  4, 18 holds the enable of lane 3 even's bypass clock gate at 1, and the
+  default draw's 8 holds bit 53 of lane 1 even's bypass register at 0. The
+  bypass acts only with ``scan_mode`` high, which no functional run sets,
+  so the read data never comes from it in the bench. The bypass registers
+  are scan flops for the stuck-at ATPG with ``scan_mode`` high, which has
+  not been run on release 1.2 here.
+* Seed 2, 109 inverts the condition under which the ring side takes the tag
+  for a send, so the tag follows ``MBIST_CONTROL`` while the request is up
+  instead of being held. The bench then had only the short reset case,
+  which accepts either outcome. The long reset case (commit ``6132c54``)
+  requires the start to run as written, which this mutant turns into an
+  adopted tag, and the core_reset run now catches it.
+
+Power window
+~~~~~~~~~~~~
+
+A run's power is measured against the workload's (specification, Memory test
+and bypass). The registers run prints a window for it from its first clean
+run, ``FIGURE checkerboard_from_ns`` and ``FIGURE checkerboard_to_ns``,
+2,000 ns wholly inside the checkerboard half of the march, its second 2,560
+access cycles. The bench bounds the run's start from its own time alone. The
+run can't start before the start write, and the bench polls
+``MBIST_STATUS`` until it reads busy with the new tag, which must happen
+within 64 ``clk_ring`` cycles (254 ns) of the write, else the run fails. The
+window then opens 64 ``clk_ring`` cycles plus 2,568 ``clk_core`` cycles after
+the write, which allows eight cycles where the first access reaches the
+macros three cycles after the start, and it closes 2,000 ns later, which the
+bench checks is before the write plus 5,120 cycles. At the default clocks
+the write was at 11,842.5 ns, the run read busy 71.5 ns later, and the
+window is 14,664.5 to 16,664.5 ns in both simulators (run
+mt1-bench-draws, commits ``8f5ddf6`` to ``6132c54``). A slower ring clock of 12 ns makes the bound too wide for the
+window, and the run then fails.
 
 Shift timing
 ------------

@@ -52,3 +52,4 @@ so11-release,2026-12-21,f1347d2,signoff,,,,465,0,,,SIGNOFF FAIL electrical: scan
 so12-release,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 1.24% VDD_CMP 1.43% VSS 1.43%; clock slew 31.8 ps at TT; port skew 33.2 ps; power 104.4 mW; ECO buffered six scan inputs at their pins
 so12-release-bars,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,signoff run --release on the so12-release build: SIGNOFF PASS with 30 checks passed including record; release 1.1
 dr2-release-draws,2026-12-21,dc77e82,signoff,,,,,0,,,make drc-draws with seeds 2 to 7 on the so12-release layout: every draw passes with no marker; with the release run's own draw 352 of 561 windows read (62.7%) holding 91.1% of the placed cells
+mt1-bench-draws,2026-12-21,6132c54,bench,,,,,,,,"bench 12 of 12 in Verilator (11.2 s) and four-state; fourstate-cmp-off and fourstate-reset pass on RTL and synthesized netlist; mutants seed 2 26/30 and 20/20, seed 3 30/30 and 19/20, seed 4 28/30 and 20/20, default 27/30 and 20/20"
