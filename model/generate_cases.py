@@ -166,6 +166,15 @@ def case_framing():
     return blocks, [Config()] * 3
 
 
+# Over two letters every 4-byte string comes back within a few dozen bytes
+# with another byte after it, so table 0 often holds a candidate alone. Its
+# rows then meet the head write of their bank in the same slot, and the
+# record shows whether that slot's insert was kept.
+def case_two_letters():
+    generator = random.Random(0)
+    return [bytes(generator.choice(b"ab") for _ in range(BLOCK_BYTES))], [Config()]
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -174,10 +183,11 @@ CASES = {
     "long_offset": case_long_offset,
     "config_change": case_config_change,
     "framing": case_framing,
+    "two_letters": case_two_letters,
 }
 
 
-# Memory test runs, one after another from a ring reset
+# Memory test runs, one after another from bring-up
 
 def memory_test_runs():
     """(engine enable at the start, fault or None) for each run of the memory test case."""
@@ -208,6 +218,9 @@ def memory_test_lines(runs):
     """One line a run: {4'b0, enable, kind, macro, address, bit, value, other address, other bit, MBIST_STATUS}."""
     test = MemoryTest()
     lines = []
+
+    # bring-up: the core's first configuration carries the ring's tag 0
+    test.decide(0)
     for enable, fault in runs:
         test.start()
         if test.decide(enable):
