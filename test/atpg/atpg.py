@@ -12,6 +12,7 @@ CAPTURE, SHIFT, IDEAL = 0, 1, 2
 
 UNDETECTED, DETECTED_RANDOM, DETECTED_DETERMINISTIC, DETECTED_SHIFT = 0, 1, 2, 3
 TIED, UNOBSERVABLE, REDUNDANT, BLOCKED, ABORTED, REDUNDANT_IN_CELL, ABORTED_CONE = 4, 5, 6, 7, 8, 9, 10
+MEMORY_TEST, HELD = 11, 12
 
 CLASS_NAMES = {
     DETECTED_RANDOM: "detected by random patterns",
@@ -24,6 +25,8 @@ CLASS_NAMES = {
     BLOCKED: "undetected, needs the SRAMs",
     ABORTED: "aborted, conflict limit",
     ABORTED_CONE: "aborted, cone cut",
+    MEMORY_TEST: "detected by memory test",
+    HELD: "undetected, blocked by a held input",
     UNDETECTED: "not tried",
 }
 DETECTED = (DETECTED_RANDOM, DETECTED_DETERMINISTIC, DETECTED_SHIFT)
@@ -118,7 +121,7 @@ def report(engine, faults_path, figures, out_path, blocked_reach):
             index, status = int(index), int(status)
             by_class[index] = status
             pin_by_status[status] = pin_by_status.get(status, 0) + 1
-            if status in DETECTED:
+            if status in DETECTED or status == MEMORY_TEST:
                 continue
             if status == BLOCKED:
                 cause = "seen only at SRAM inputs" if not blocked_reach.get(index) else "needs SRAM read data"
@@ -131,20 +134,30 @@ def report(engine, faults_path, figures, out_path, blocked_reach):
         class_by_status[status] = class_by_status.get(status, 0) + 1
 
     total = len(by_class)
-    detected = sum(class_by_status.get(s, 0) for s in DETECTED)
+    # The memory test's faults count as detected in both coverages; the scan
+    # figure leaves them undetected
+    scan = sum(class_by_status.get(s, 0) for s in DETECTED)
+    memory = class_by_status.get(MEMORY_TEST, 0)
+    detected = scan + memory
     untestable = sum(class_by_status.get(s, 0) for s in UNTESTABLE)
     figures.update({
         "faults_collapsed": total,
         "faults_uncollapsed": sum(pin_by_status.values()),
         "detected": detected,
+        "detected_scan": scan,
+        "detected_memory_test": memory,
         "untestable": untestable,
         "fault_coverage": 100.0 * detected / total,
         "test_coverage": 100.0 * detected / (total - untestable),
+        "test_coverage_scan": 100.0 * scan / (total - untestable),
         "classes": {CLASS_NAMES[s]: n for s, n in sorted(class_by_status.items())},
         "pin_faults": {CLASS_NAMES[s]: n for s, n in sorted(pin_by_status.items())},
     })
     figures["behind_srams"] = class_by_status.get(BLOCKED, 0)
     figures["behind_srams_share"] = 100.0 * figures["behind_srams"] / total
+    aborted = class_by_status.get(ABORTED, 0) + class_by_status.get(ABORTED_CONE, 0)
+    figures["aborted"] = aborted
+    figures["aborted_share"] = 100.0 * aborted / total
     ranked = sorted(groups.items(), key=lambda item: -len(item[1]))
     figures["undetected_groups"] = [[cause, place, len(members)] for (cause, place), members in ranked[:25]]
 
@@ -152,12 +165,16 @@ def report(engine, faults_path, figures, out_path, blocked_reach):
         out.write("Stuck-at ATPG, capture cycle of full scan\n\n")
         out.write("netlist            %s\n" % figures["netlist"])
         out.write("faults             %d collapsed, %d on pins\n" % (total, figures["faults_uncollapsed"]))
-        out.write("fault coverage     %.2f%% (%d of %d)\n" % (figures["fault_coverage"], detected, total))
+        out.write("held inputs        %s\n" % (" ".join(figures["held"]) or "none"))
+        out.write("fault coverage     %.2f%% (%d of %d, %d of them by the memory test)\n"
+                  % (figures["fault_coverage"], detected, total, memory))
         out.write("test coverage      %.2f%% (untestable %d left out)\n" % (figures["test_coverage"], untestable))
+        out.write("by scan alone      %.2f%% test coverage\n" % figures["test_coverage_scan"])
         out.write("patterns           %d (%d random, %d from SAT)\n"
                   % (figures["patterns"], figures["patterns_random"], figures["patterns_sat"]))
         out.write("behind the SRAMs   %d (%.2f%% of all faults)\n"
                   % (figures["behind_srams"], figures["behind_srams_share"]))
+        out.write("aborted            %d (%.2f%% of all faults)\n" % (aborted, figures["aborted_share"]))
         out.write("run time           %.1f s\n" % figures["seconds"])
         out.write("SAT step           %.1f s, %d faults tried, %d calls (%.1f s building, %.1f s solving "
                   "over all threads)\n\n" % (figures["times"]["sat"], figures["tried"], figures["sat_calls"],
@@ -206,6 +223,7 @@ def main():
     parser.add_argument("--model", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--netlist", default="")
+    parser.add_argument("--held", nargs="*", default=[], help="inputs that the model holds, for the report")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-blocks", type=int, default=512)
     parser.add_argument("--stall-blocks", type=int, default=4)
@@ -223,8 +241,8 @@ def main():
     engine = Engine(args.library, args.model)
     engine.seed(args.seed)
     engine.threads(args.threads)
-    figures = {"netlist": args.netlist or args.model, "controls": engine.controls, "nodes": engine.nodes,
-               "levels": engine.levels}
+    figures = {"netlist": args.netlist or args.model, "held": args.held, "controls": engine.controls,
+               "nodes": engine.nodes, "levels": engine.levels}
     times = {}
 
     # Tied and unobservable faults need no patterns

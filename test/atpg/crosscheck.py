@@ -116,7 +116,7 @@ def read_sample(path):
     return sample
 
 
-def testbench(module, samples, folder, scan_enable):
+def testbench(module, samples, folder, scan_enable, held):
     controls = [name for name, _ in samples[0]["controls"]]
     observed = [name for name, _, _ in samples[0]["observed"]]
     for sample in samples:
@@ -160,6 +160,8 @@ def testbench(module, samples, folder, scan_enable):
     # Controls: input ports and flop states
     lines.append("  task load;")
     lines.append("    begin")
+    for name, value in held.items():
+        lines.append("      %s = 1'b%s;" % (escape_bit(name), value))
     for position, name in enumerate(controls):
         if name.endswith(":IQN"):
             lines.append("      dut.%s.QN = bits[%d];" % (escape(name[:-4]), position))
@@ -240,6 +242,7 @@ def main():
     parser.add_argument("--samples", required=True, help="folder of the ATPG's explained faults")
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--hold", nargs="*", default=[], help="inputs held through the test, as NAME=0 or NAME=1")
     parser.add_argument("--out", required=True)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip the expected faulty value where each fault shows, which must fail")
@@ -263,11 +266,16 @@ def main():
     faults = [(s["fault"][0], s["fault"][2], s["fault"][3], s["fault"][4]) for s in samples]
     changed = inject(text, faults)
     changed = re.sub(r"module\s+%s\b" % args.top, "module mcg_under_test", changed, count=1)
+
+    # Taps and fillers have no pins, and the kit's models have no module for
+    # some of them; the model reader passes over them too
+    changed = re.sub(r"^[ \t]*[\w$\\]\S*[ \t]+\S+[ \t]*\([ \t]*\);[ \t]*\n", "", changed, flags=re.M)
     netlist = os.path.join(folder, "netlist.v")
     with open(netlist, "w") as out:
         out.write("`timescale 1ns / 1ps\n" + changed)
     models = cell_models(text, os.environ.get("FLOW_HOME", "/opt/orfs/flow"), folder)
-    bench = testbench(module, samples, folder, args.scan_enable)
+    held = dict(item.split("=", 1) for item in args.hold)
+    bench = testbench(module, samples, folder, args.scan_enable, held)
 
     binary = os.path.join(folder, "crosscheck.vvp")
     command = ["iverilog", "-g2012", "-o", binary, "-s", "atpg_tb", bench, netlist] + \

@@ -51,8 +51,10 @@ struct Node {
     int level;
 };
 
-enum Source { NONE = -1, FREE, STATE, SCAN_ENABLE, CLOCK, UNKNOWN, TIE0, TIE1 };
-enum Mode { CAPTURE = 0, SHIFT = 1, IDEAL = 2 };
+enum Source { NONE = -1, FREE, STATE, SCAN_ENABLE, CLOCK, UNKNOWN, TIE0, TIE1, HOLD0, HOLD1 };
+
+// RELEASED is IDEAL with the held inputs free as well, for SAT only
+enum Mode { CAPTURE = 0, SHIFT = 1, IDEAL = 2, RELEASED = 3 };
 
 enum Status {
     UNDETECTED = 0,
@@ -66,6 +68,8 @@ enum Status {
     ABORTED = 8,
     REDUNDANT_IN_CELL = 9,
     ABORTED_CONE = 10,
+    MEMORY_TEST = 11,
+    HELD = 12,
 };
 
 struct Fault {
@@ -189,6 +193,8 @@ struct Engine {
     std::vector<char> passable;
     std::vector<char> ideal_testable;
     std::vector<char> clock;
+    std::vector<char> memory_side;
+    bool has_holds = false;
     std::vector<int> fanout_first;
     std::vector<int> fanout_nodes;
     std::vector<int> controls;
@@ -196,6 +202,7 @@ struct Engine {
     std::vector<PinFault> pins;
     std::vector<Fault> faults;
     std::vector<int> pin_fault;  // two per pin: class of stuck-at-0 and stuck-at-1
+    std::vector<char> memory_fault;
     int max_level = 0;
 
     // Simulation state
@@ -373,12 +380,12 @@ bool Engine::load(const char* path) {
     }
 
     in >> word >> count;
-    const char* kinds[] = {"free", "state", "scan_enable", "clock", "unknown", "tie0", "tie1"};
+    const char* kinds[] = {"free", "state", "scan_enable", "clock", "unknown", "tie0", "tie1", "hold0", "hold1"};
     for (int i = 0; i < count; ++i) {
         int net;
         in >> word >> net;
         int kind = -1;
-        for (int k = 0; k < 7; ++k)
+        for (int k = 0; k < 9; ++k)
             if (word == kinds[k]) kind = k;
         if (kind < 0 || driver[net] != -1 || source_kind[net] != NONE) {
             error = "bad source " + word + " on " + net_names[net];
@@ -386,6 +393,7 @@ bool Engine::load(const char* path) {
         }
         source_kind[net] = kind;
         if (kind == FREE || kind == STATE) controls.push_back(net);
+        if (kind == HOLD0 || kind == HOLD1) has_holds = true;
     }
 
     in >> word >> count;
@@ -411,6 +419,20 @@ bool Engine::load(const char* path) {
         return false;
     }
 
+    // Macro outputs, which older models don't list
+    memory_side.assign(nets, 0);
+    if (in >> word >> count) {
+        for (int i = 0; i < count; ++i) {
+            int net;
+            in >> net;
+            if (!in || net < 0 || net >= nets || source_kind[net] != UNKNOWN) {
+                error = "bad macro output in the model";
+                return false;
+            }
+            memory_side[net] = 1;
+        }
+    }
+
     for (int net = 0; net < nets; ++net) {
         if (driver[net] == -1 && source_kind[net] == NONE) {
             error = "net " + net_names[net] + " has no driver";
@@ -434,6 +456,19 @@ bool Engine::load(const char* path) {
     levelize();
     if (!error.empty()) return false;
     collapse();
+
+    // The macro side of each read-data mux: nets that only macro outputs
+    // drive, through buffers, inverters and branches
+    for (int i : order) {
+        const Node& node = nodes[i];
+        bool all = node.count > 0;
+        for (int k = 0; k < node.count && all; ++k) all = memory_side[node_inputs[node.first + k]];
+        if (all) memory_side[node.output] = 1;
+    }
+    memory_fault.assign(faults.size(), 0);
+    for (size_t p = 0; p < pins.size(); ++p)
+        if (memory_side[pins[p].site])
+            for (int value = 0; value < 2; ++value) memory_fault[pin_fault[2 * p + value]] = 1;
 
     // Where a net is seen: the cell or port of an observation point that it
     // reaches, for grouping the faults left
@@ -641,9 +676,11 @@ void Engine::simulate_good(int mode) {
             break;
         case CLOCK:
         case TIE1:
+        case HOLD1:
             good[net] = {ALL, 0};
             break;
         case TIE0:
+        case HOLD0:
             good[net] = {0, ALL};
             break;
         case UNKNOWN:
@@ -1014,15 +1051,22 @@ bool Engine::blocked_by_unknown(Cone& cone, int index) const {
 
 void Engine::static_classes() {
     int nets = net_names.size();
+
+    // Constants with the held inputs at their values, and with them free
+    std::vector<Pair> loose(nets);
     for (int net = 0; net < nets; ++net) {
         switch (source_kind[net]) {
         case FREE: case STATE: case SCAN_ENABLE: case UNKNOWN: good[net] = {0, 0}; break;
-        case CLOCK: case TIE1: good[net] = {ALL, 0}; break;
-        case TIE0: good[net] = {0, ALL}; break;
+        case CLOCK: case TIE1: case HOLD1: good[net] = {ALL, 0}; break;
+        case TIE0: case HOLD0: good[net] = {0, ALL}; break;
         default: break;
         }
+        loose[net] = source_kind[net] == HOLD0 || source_kind[net] == HOLD1 ? Pair{0, 0} : good[net];
     }
-    for (int i : order) good[nodes[i].output] = evaluate(nodes[i], good);
+    for (int i : order) {
+        good[nodes[i].output] = evaluate(nodes[i], good);
+        loose[nodes[i].output] = evaluate(nodes[i], loose);
+    }
 
     reach_capture.assign(nets, 0);
     reach_ideal.assign(nets, 0);
@@ -1042,7 +1086,14 @@ void Engine::static_classes() {
         if (fault.status != UNDETECTED) continue;
         int held = clock[fault.site] ? 0 : fault.value;
         const Pair& value = good[fault.site];
-        if ((held && value.one) || (!held && value.zero)) fault.status = TIED;
+        size_t index = &fault - &faults[0];
+        const Pair& free_value = loose[fault.site];
+        bool tied = (held && value.one) || (!held && value.zero);
+        bool tied_free = (held && free_value.one) || (!held && free_value.zero);
+        if (memory_fault[index] && reach_ideal[fault.site] && !locally_redundant(fault.site, held))
+            fault.status = MEMORY_TEST;
+        else if (tied && !tied_free) fault.status = HELD;
+        else if (tied) fault.status = TIED;
         else if (!reach_ideal[fault.site]) fault.status = UNOBSERVABLE;
         else if (locally_redundant(fault.site, held)) fault.status = REDUNDANT_IN_CELL;
     }
@@ -1071,7 +1122,8 @@ int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int re
     Encoder encoder{clauses, variables};
     encoder.clause({1});
     const int T = 1, F = -1;
-    int bit = 1 << mode;
+    int bit = 1 << (mode == RELEASED ? IDEAL : mode);
+    bool open_view = mode == IDEAL || mode == RELEASED;
 
     const Fault& fault = faults[index];
     int site = fault.site;
@@ -1161,7 +1213,7 @@ int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int re
             break;
         }
         case SCAN_ENABLE:
-            if (mode == IDEAL) {
+            if (open_view) {
                 int v = encoder.fresh();
                 pair = {v, -v};
             } else {
@@ -1170,8 +1222,17 @@ int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int re
             break;
         case CLOCK: case TIE1: pair = {T, F}; break;
         case TIE0: pair = {F, T}; break;
+        case HOLD0:
+        case HOLD1:
+            if (mode == RELEASED) {
+                int v = encoder.fresh();
+                pair = {v, -v};
+            } else {
+                pair = source_kind[net] == HOLD1 ? LitPair{T, F} : LitPair{F, T};
+            }
+            break;
         case UNKNOWN:
-            if (mode == IDEAL) {
+            if (open_view) {
                 int v = encoder.fresh();
                 pair = {v, -v};
             } else {
@@ -1289,8 +1350,8 @@ void Engine::build_known_cnf(Cone& cone, int target) const {
             break;
         }
         case SCAN_ENABLE: pair = {F, T}; break;
-        case CLOCK: case TIE1: pair = {T, F}; break;
-        case TIE0: pair = {F, T}; break;
+        case CLOCK: case TIE1: case HOLD1: pair = {T, F}; break;
+        case TIE0: case HOLD0: pair = {F, T}; break;
         default: break;
         }
         good_one[net] = pair.one;
@@ -1351,8 +1412,18 @@ int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) 
     if (empty) return UNOBSERVABLE;
     int answer = solve(cone, budget, counts);
     if (answer == SATISFIABLE) return BLOCKED;
-    if (answer == UNSATISFIABLE) return cone.restricted ? ABORTED_CONE : REDUNDANT;
-    return ABORTED;
+    if (answer == NO_ANSWER) return ABORTED;
+    if (cone.restricted) return ABORTED_CONE;
+
+    // No test even with the SRAMs open: once more with the held inputs free
+    if (!has_holds) return REDUNDANT;
+    start = std::chrono::steady_clock::now();
+    build_cnf(cone, index, RELEASED, 20000, 16);
+    counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    answer = solve(cone, budget, counts);
+    if (answer == SATISFIABLE) return HELD;
+    if (answer == NO_ANSWER) return ABORTED;
+    return cone.restricted ? ABORTED_CONE : REDUNDANT;
 }
 
 Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) const {
@@ -1382,7 +1453,7 @@ Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) 
     }
     if (cone.restricted) return {answer == NO_ANSWER ? ABORTED : ABORTED_CONE, {}};
     int status = ideal_verdict(cone, index, budget, counts);
-    if (answer == NO_ANSWER && status != REDUNDANT) status = ABORTED;
+    if (answer == NO_ANSWER && status != REDUNDANT && status != HELD) status = ABORTED;
     return {status, {}};
 }
 
@@ -1476,7 +1547,7 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
                 fault.status = status;
                 continue;
             }
-            if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED) {
+            if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED || status == HELD) {
                 contradicted++;
                 fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
             }

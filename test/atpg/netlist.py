@@ -386,6 +386,7 @@ class Model:
         self.instances = []
         self.pins = []
         self.clock_nets = set()
+        self.macro_outputs = []
 
     def net(self, name):
         if name not in self.net_ids:
@@ -424,6 +425,9 @@ class Model:
             out.write("pins %d\n" % len(self.pins))
             for instance, pin, site, output in self.pins:
                 out.write("%d %s %d %d\n" % (instance, pin, site, output))
+            out.write("macro_outputs %d\n" % len(self.macro_outputs))
+            for net in self.macro_outputs:
+                out.write("%d\n" % net)
 
 
 def cell_kind(cell):
@@ -451,7 +455,8 @@ def cell_pin_bits(cell, pin, count):
     return [pin]
 
 
-def build(netlist, top, cells, scan_enable, uncontrolled=()):
+def build(netlist, top, cells, scan_enable, uncontrolled=(), held=None):
+    held = held or {}
     module = read_verilog(netlist, top)
     model = Model()
     ports = {}
@@ -460,6 +465,9 @@ def build(netlist, top, cells, scan_enable, uncontrolled=()):
             ports[bit] = direction
     if scan_enable not in ports:
         raise ModelError("the netlist has no port %s" % scan_enable)
+    for name in held:
+        if ports.get(name) != "input":
+            raise ModelError("the netlist has no input %s to hold" % name)
 
     # Pins by net
     drivers = {}
@@ -571,6 +579,8 @@ def build(netlist, top, cells, scan_enable, uncontrolled=()):
                 model.sources.append(("clock", net))
             elif name == scan_enable:
                 model.sources.append(("scan_enable", net))
+            elif name in held:
+                model.sources.append(("hold" + held[name], net))
             elif name in uncontrolled:
                 model.sources.append(("unknown", net))
             else:
@@ -599,6 +609,7 @@ def build(netlist, top, cells, scan_enable, uncontrolled=()):
         if kind == "blackbox":
             for pin in outputs:
                 model.sources.append(("unknown", output_net(pin)))
+                model.macro_outputs.append(output_net(pin))
             for pin in inputs:
                 model.observed.append((sites[pin], OBSERVE_IDEAL, index))
             continue
@@ -676,11 +687,18 @@ def main():
     parser.add_argument("--cache")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--unknown", nargs="*", default=[], help="inputs that patterns can't set")
+    parser.add_argument("--hold", nargs="*", default=[], help="inputs held through the test, as NAME=0 or NAME=1")
     parser.add_argument("--out", required=True)
     parser.add_argument("netlist")
     args = parser.parse_args()
+    held = {}
+    for item in args.hold:
+        name, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            raise ModelError("a held input needs =0 or =1: %s" % item)
+        held[name] = value
     cells = read_libraries(args.liberty, args.cache)
-    model = build(args.netlist, args.top, cells, args.scan_enable, args.unknown)
+    model = build(args.netlist, args.top, cells, args.scan_enable, args.unknown, held)
     model.write(args.out)
     print("model: %d nets, %d nodes, %d sources, %d observed, %d fault pins"
           % (len(model.net_names), len(model.nodes), len(model.sources), len(model.observed), len(model.pins)))

@@ -5,7 +5,7 @@ import os
 import subprocess
 import sys
 
-LETTERS = {"1": "D", "2": "D", "3": "S", "4": "T", "5": "U", "6": "R", "7": "B", "8": "A", "9": "R", "0": "-"}
+LETTERS = {"1": "D", "2": "D", "3": "S", "4": "T", "5": "U", "6": "R", "7": "B", "8": "A", "9": "R", "11": "M", "12": "H", "0": "-"}
 
 
 def run(command, log):
@@ -34,7 +34,7 @@ def main():
     failures = []
     with open(os.path.join(args.out, "selftest.log"), "w") as log:
         model = os.path.join(args.out, "model.txt")
-        status, text = run([sys.executable, os.path.join(here, "netlist.py"), "--top", "tiny", "--unknown", "x",
+        status, text = run([sys.executable, os.path.join(here, "netlist.py"), "--top", "tiny", "--unknown", "x", "--hold", "mode=1",
                             "--liberty", *args.liberty, "--out", model, args.case], log)
         if status:
             print("atpg-test: FAIL: the model was not built: %s" % text.strip().splitlines()[-1])

@@ -1,7 +1,9 @@
-// Small scan netlist for the ATPG's own test, with every fault class
-module tiny (clk, scan_en, a, b, c, x, scan_in, y, z, w, scan_out);
+// Small scan netlist for the ATPG's own test, with every fault class and an
+// SRAM behind a read-data mux whose select, mode, is held at 1
+module tiny (clk, scan_en, mode, a, b, c, x, scan_in, y, z, w, v, u, scan_out);
  input clk;
  input scan_en;
+ input mode;
  input a;
  input b;
  input c;
@@ -10,9 +12,12 @@ module tiny (clk, scan_en, a, b, c, x, scan_in, y, z, w, scan_out);
  output y;
  output z;
  output w;
+ output v;
+ output u;
  output [0:0] scan_out;
 
- wire n1, n2, n3, n4, n5, q1, gclk, t1, nd, na, p1, p2, p3;
+ wire n1, n2, n3, n4, n5, q1, gclk, t1, nd, na, p1, p2, p3, rb, nm, h1;
+ wire [63:0] rd;
 
  AND2x2_ASAP7_75t_R u_and (.A(a), .B(b), .Y(n1));
  INVx1_ASAP7_75t_R u_inv (.A(n1), .Y(n2));
@@ -31,4 +36,10 @@ module tiny (clk, scan_en, a, b, c, x, scan_in, y, z, w, scan_out);
  AND2x2_ASAP7_75t_R u_p2 (.A(na), .B(c), .Y(p2));
  AND2x2_ASAP7_75t_R u_p3 (.A(b), .B(c), .Y(p3));
  OR3x1_ASAP7_75t_R u_f (.A(p1), .B(p2), .C(p3), .Y(w));
+ fakeram_256x64 u_ram (.clk(clk), .ce_in(1'b1), .we_in(1'b0), .addr_in(8'b0), .wd_in(64'b0), .rd_out(rd));
+ INVx1_ASAP7_75t_R u_rinv (.A(rd[0]), .Y(rb));
+ INVx1_ASAP7_75t_R u_nmode (.A(mode), .Y(nm));
+ AO22x1_ASAP7_75t_R u_rmux (.A1(rb), .A2(nm), .B1(mode), .B2(q1), .Y(v));
+ AND2x2_ASAP7_75t_R u_hc (.A(nm), .B(c), .Y(h1));
+ OR2x2_ASAP7_75t_R u_ho (.A(h1), .B(b), .Y(u));
 endmodule
