@@ -37,9 +37,10 @@ atpg: $(ATPG_ENGINE)
 	  --samples $(ATPG_DIR)/run/explain --macros $(MACRO_MODELS) --hold $(ATPG_HOLD) --out $(ATPG_DIR)/crosscheck
 
 # The small netlist with known answers, then the same with each planted
-# engine bug (one in the simulation, one in reading the solver's tests) and
+# engine bug (one in the simulation, one in reading the solver's tests, one
+# in finding the macro side of the read-data muxes) and
 # with wrong expected values, all of which must fail
-ATPG_PLANTED := atpg_and_unknown atpg_sat_model
+ATPG_PLANTED := atpg_and_unknown atpg_sat_model atpg_memory_side
 
 atpg-test: $(ATPG_ENGINE)
 	python3 test/atpg/selftest.py --library $(ATPG_ENGINE) --liberty $(ATPG_LIBERTY) \

@@ -40,12 +40,12 @@ class Engine:
         self.lib.atpg_load.argtypes = [ctypes.c_char_p, ctypes.c_char_p, ctypes.c_int]
         for name in ("atpg_free", "atpg_sizes", "atpg_seed", "atpg_random", "atpg_static", "atpg_statuses",
                      "atpg_reach_capture", "atpg_pattern_count", "atpg_write_faults", "atpg_explain", "atpg_ideal",
-                     "atpg_threads", "atpg_deterministic"):
+                     "atpg_threads", "atpg_deterministic", "atpg_compact"):
             function = getattr(self.lib, name)
             function.argtypes = None
         self.lib.atpg_seed.argtypes = [ctypes.c_void_p, ctypes.c_ulonglong]
-        self.lib.atpg_deterministic.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.c_int, ctypes.c_double,
-                                                ctypes.c_char_p, ctypes.POINTER(ctypes.c_long)]
+        self.lib.atpg_deterministic.argtypes = [ctypes.c_void_p, ctypes.c_int, ctypes.c_int, ctypes.c_int,
+                                                ctypes.c_double, ctypes.c_char_p, ctypes.POINTER(ctypes.c_long)]
         message = ctypes.create_string_buffer(1000)
         self.handle = self.lib.atpg_load(model.encode(), message, 1000)
         if not self.handle:
@@ -78,14 +78,17 @@ class Engine:
     def ideal(self, blocks):
         return self.lib.atpg_ideal(self.handle, blocks)
 
-    def deterministic(self, budget, batch, seconds, log):
+    def deterministic(self, budget, retry_budget, batch, seconds, log):
         out = (ctypes.c_long * len(SAT_FIGURES))()
-        if self.lib.atpg_deterministic(self.handle, budget, batch, seconds, log.encode(), out):
+        if self.lib.atpg_deterministic(self.handle, budget, retry_budget, batch, seconds, log.encode(), out):
             raise RuntimeError("can't write " + log)
         figures = dict(zip(SAT_FIGURES, out))
         for name in [name for name in figures if name.endswith("_ms")]:
             figures[name[:-3] + "_s"] = round(figures.pop(name) / 1000.0, 2)
         return figures
+
+    def compact(self):
+        return self.lib.atpg_compact(self.handle)
 
     def pattern_count(self, status):
         return self.lib.atpg_pattern_count(self.handle, status)
@@ -101,7 +104,7 @@ class Engine:
 # What the engine's SAT step gives back, in its order
 SAT_FIGURES = ("left", "tried", "sat_calls", "known_calls", "unknown_sites", "blocks", "unconfirmed", "contradicted",
                "not_tried", "variables", "clauses", "build_ms", "solve_ms", "sat_wall_ms", "simulate_wall_ms",
-               "deterministic_ms")
+               "deterministic_ms", "retried", "retry_resolved")
 
 
 def hierarchy(name, depth):
@@ -170,15 +173,18 @@ def report(engine, faults_path, figures, out_path, blocked_reach):
                   % (figures["fault_coverage"], detected, total, memory))
         out.write("test coverage      %.2f%% (untestable %d left out)\n" % (figures["test_coverage"], untestable))
         out.write("by scan alone      %.2f%% test coverage\n" % figures["test_coverage_scan"])
-        out.write("patterns           %d (%d random, %d from SAT)\n"
-                  % (figures["patterns"], figures["patterns_random"], figures["patterns_sat"]))
+        out.write("patterns           %d (%d random, %d from SAT), %d before compaction\n"
+                  % (figures["patterns"], figures["patterns_random"], figures["patterns_sat"],
+                     figures["patterns_found"]))
         out.write("behind the SRAMs   %d (%.2f%% of all faults)\n"
                   % (figures["behind_srams"], figures["behind_srams_share"]))
         out.write("aborted            %d (%.2f%% of all faults)\n" % (aborted, figures["aborted_share"]))
         out.write("run time           %.1f s\n" % figures["seconds"])
         out.write("SAT step           %.1f s, %d faults tried, %d calls (%.1f s building, %.1f s solving "
-                  "over all threads)\n\n" % (figures["times"]["sat"], figures["tried"], figures["sat_calls"],
-                                               figures["build_s"], figures["solve_s"]))
+                  "over all threads)\n" % (figures["times"]["sat"], figures["tried"], figures["sat_calls"],
+                                           figures["build_s"], figures["solve_s"]))
+        out.write("second pass        %d aborted faults tried again on their whole cones, %d resolved\n\n"
+                  % (figures["retried"], figures["retry_resolved"]))
         out.write("%-36s %10s %10s\n" % ("class", "collapsed", "pins"))
         for status in sorted(set(class_by_status) | set(pin_by_status)):
             out.write("%-36s %10d %10d\n" % (CLASS_NAMES[status], class_by_status.get(status, 0),
@@ -229,10 +235,14 @@ def main():
     parser.add_argument("--stall-blocks", type=int, default=4)
     parser.add_argument("--min-gain", type=int, default=16, help="faults a random block must find to go on")
     parser.add_argument("--budget", type=int, default=1000, help="conflicts per SAT call")
+    parser.add_argument("--retry-budget", type=int, default=20000,
+                        help="conflicts per call when the aborted faults are tried again on their whole cones")
     parser.add_argument("--batch", type=int, default=256, help="faults given to SAT before their tests are simulated")
     parser.add_argument("--time-limit", type=float, default=600.0)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--ideal-blocks", type=int, default=64)
+    parser.add_argument("--no-compact", dest="compact", action="store_false",
+                        help="keep every pattern that detected a new fault")
     parser.add_argument("--explain", type=int, default=0, help="detected pin faults to write out for a cross-check")
     args = parser.parse_args()
 
@@ -276,7 +286,7 @@ def main():
     times["ideal"] = time.time() - step
 
     step = time.time()
-    counts = engine.deterministic(args.budget, args.batch, start + args.time_limit - time.time(),
+    counts = engine.deterministic(args.budget, args.retry_budget, args.batch, start + args.time_limit - time.time(),
                                   os.path.join(args.out, "sat.log"))
     times["sat"] = time.time() - step
     figures.update(counts)
@@ -285,6 +295,11 @@ def main():
     statuses = engine.statuses()
     blocked_reach = {index: engine.reach_capture(index) for index, s in enumerate(statuses) if s == BLOCKED}
 
+    # Patterns before and after the static compaction
+    figures["patterns_found"] = engine.pattern_count(DETECTED_RANDOM) + engine.pattern_count(DETECTED_DETERMINISTIC)
+    step = time.time()
+    figures["compaction_lost"] = engine.compact() if args.compact else 0
+    times["compaction"] = time.time() - step
     figures["patterns_random"] = engine.pattern_count(DETECTED_RANDOM)
     figures["patterns_sat"] = engine.pattern_count(DETECTED_DETERMINISTIC)
     figures["patterns"] = figures["patterns_random"] + figures["patterns_sat"]
@@ -301,6 +316,8 @@ def main():
     if counts["unconfirmed"] or counts["contradicted"]:
         problems.append("%d faults unconfirmed by their own test, %d contradicted (sat.log)"
                         % (counts["unconfirmed"], counts["contradicted"]))
+    if figures["compaction_lost"]:
+        problems.append("%d detected faults lost by the compaction" % figures["compaction_lost"])
     if counts["not_tried"]:
         problems.append("%d faults not tried in the time limit" % counts["not_tried"])
     for problem in problems:

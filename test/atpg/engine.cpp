@@ -158,6 +158,9 @@ struct Cone {
 
 enum Answer { NO_ANSWER = 0, SATISFIABLE = 10, UNSATISFIABLE = 20 };
 
+// A cone limit that no design reaches
+const int WHOLE = 1 << 30;
+
 // What one SAT thread found for one fault
 struct Verdict {
     int status;
@@ -244,11 +247,12 @@ struct Engine {
     bool blocked_by_unknown(Cone& cone, int index) const;
     void simulate_good(int mode);
     Word propagate(int index, int mode, Worker& worker, Word wanted = ALL);
-    std::vector<char> confirm(const std::vector<int>& tests);
+    std::vector<char> confirm(const std::vector<std::pair<int, int>>& tests);
     void set_threads(int count);
     std::vector<Word> propagate_all(int mode, const std::vector<char>& skip);
     int run_block(int mode, int status);
     int random_phase(int mode, int max_blocks, int stall_blocks, int status);
+    int compact();
     template <typename LitOf>
     LitPair encode_node(Encoder& encoder, const Node& node, LitOf lit_of) const {
         const int T = 1, F = -1;
@@ -301,9 +305,9 @@ struct Engine {
     void build_known_cnf(Cone& cone, int net) const;
     int solve(Cone& cone, int budget, SatCounts& counts) const;
     bool site_unknown(Cone& cone, int site, int budget, SatCounts& counts) const;
-    int ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) const;
-    Verdict try_fault(Cone& cone, int index, int budget, SatCounts& counts) const;
-    int deterministic(int budget, int batch, double seconds, const char* log_path, long* out);
+    int ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const;
+    Verdict try_fault(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const;
+    int deterministic(int budget, int retry_budget, int batch, double seconds, const char* log_path, long* out);
 };
 
 // Model file
@@ -792,14 +796,14 @@ std::vector<Word> Engine::propagate_all(int mode, const std::vector<char>& skip)
     return seen;
 }
 
-// Whether test k of the block in simulation detects fault tests[k], in
-// capture
-std::vector<char> Engine::confirm(const std::vector<int>& tests) {
+// Whether each fault is detected, in capture, by the pattern of the block
+// that holds its test
+std::vector<char> Engine::confirm(const std::vector<std::pair<int, int>>& tests) {
     std::vector<char> detected(tests.size());
     auto slice = [&](int t) {
         for (size_t k = t; k < tests.size(); k += threads) {
-            Word bit = Word(1) << k;
-            detected[k] = (propagate(tests[k], CAPTURE, workers[t], bit) & bit) != 0;
+            Word bit = Word(1) << tests[k].second;
+            detected[k] = (propagate(tests[k].first, CAPTURE, workers[t], bit) & bit) != 0;
         }
     };
     std::vector<std::thread> pool;
@@ -842,6 +846,72 @@ int Engine::run_block(int mode, int status) {
         faults[detected[d]].pattern = pattern_of_bit[first_bit[d]];
     }
     return detected.size();
+}
+
+// Static compaction: the capture patterns are simulated again, newest
+// first, and a pattern stays only if it is the first in that order to detect
+// some fault. SAT's tests come last and target the hard faults, so they go
+// first and the random patterns that only repeat them drop out. Returns the
+// count of detected faults that no pattern detects any more, which must be 0.
+int Engine::compact() {
+    std::vector<int> capture;
+    for (size_t p = 0; p < patterns.size(); ++p)
+        if (pattern_mode[p] == CAPTURE) capture.push_back(p);
+    std::reverse(capture.begin(), capture.end());
+
+    std::vector<char> skip(faults.size(), 1);
+    for (size_t index = 0; index < faults.size(); ++index)
+        skip[index] = faults[index].status != DETECTED_RANDOM && faults[index].status != DETECTED_DETERMINISTIC;
+    std::vector<int> covered_by(faults.size(), -1);
+    std::vector<char> needed(patterns.size(), 0);
+    for (size_t p = 0; p < patterns.size(); ++p) needed[p] = pattern_mode[p] != CAPTURE;
+
+    for (size_t first = 0; first < capture.size(); first += 64) {
+        size_t count = std::min<size_t>(64, capture.size() - first);
+        for (size_t c = 0; c < controls.size(); ++c) {
+            Word w = 0;
+            for (size_t k = 0; k < count; ++k)
+                if ((patterns[capture[first + k]][c / 64] >> (c % 64)) & 1) w |= Word(1) << k;
+            block[c] = w;
+        }
+        simulate_good(CAPTURE);
+        std::vector<Word> seen = propagate_all(CAPTURE, skip);
+        Word valid = count == 64 ? ALL : (Word(1) << count) - 1;
+        for (size_t index = 0; index < faults.size(); ++index) {
+            Word bits = seen[index] & valid;
+            if (!bits) continue;
+            int pattern = capture[first + __builtin_ctzll(bits)];
+            covered_by[index] = pattern;
+            needed[pattern] = 1;
+            skip[index] = 1;
+        }
+    }
+
+    // Kept patterns in their old order, and each fault on its new pattern
+    std::vector<int> renumber(patterns.size(), -1);
+    std::vector<std::vector<Word>> kept;
+    std::vector<int> kept_mode, kept_source;
+    for (size_t p = 0; p < patterns.size(); ++p) {
+        if (!needed[p]) continue;
+        renumber[p] = kept.size();
+        kept.push_back(std::move(patterns[p]));
+        kept_mode.push_back(pattern_mode[p]);
+        kept_source.push_back(pattern_source[p]);
+    }
+    int lost = 0;
+    for (size_t index = 0; index < faults.size(); ++index) {
+        Fault& fault = faults[index];
+        if (fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC) {
+            if (covered_by[index] < 0) lost++;
+            else fault.pattern = renumber[covered_by[index]];
+        } else if (fault.pattern >= 0) {
+            fault.pattern = renumber[fault.pattern];
+        }
+    }
+    patterns = std::move(kept);
+    pattern_mode = std::move(kept_mode);
+    pattern_source = std::move(kept_source);
+    return lost;
 }
 
 // Faults that random patterns find once the SRAMs are open to view: their
@@ -1404,10 +1474,11 @@ bool Engine::site_unknown(Cone& cone, int site, int budget, SatCounts& counts) c
 }
 
 // With the SRAMs open to view: redundant, or blocked by them
-int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) const {
+int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const {
     if (ideal_testable[index]) return BLOCKED;
+    int support = whole ? WHOLE : 20000, points = whole ? WHOLE : 16;
     auto start = std::chrono::steady_clock::now();
-    int empty = build_cnf(cone, index, IDEAL, 20000, 16);
+    int empty = build_cnf(cone, index, IDEAL, support, points);
     counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     if (empty) return UNOBSERVABLE;
     int answer = solve(cone, budget, counts);
@@ -1418,7 +1489,7 @@ int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) 
     // No test even with the SRAMs open: once more with the held inputs free
     if (!has_holds) return REDUNDANT;
     start = std::chrono::steady_clock::now();
-    build_cnf(cone, index, RELEASED, 20000, 16);
+    build_cnf(cone, index, RELEASED, support, points);
     counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     answer = solve(cone, budget, counts);
     if (answer == SATISFIABLE) return HELD;
@@ -1426,18 +1497,19 @@ int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) 
     return cone.restricted ? ABORTED_CONE : REDUNDANT;
 }
 
-Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) const {
+Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const {
     if (blocked_by_unknown(cone, index) || site_unknown(cone, faults[index].site, budget, counts)) {
         counts.unknown_sites++;
-        return {ideal_verdict(cone, index, budget, counts), {}};
+        return {ideal_verdict(cone, index, budget, counts, whole), {}};
     }
 
     // A small cone with the nearest observation points first, which finds
-    // most tests, then the whole cone
+    // most tests, then the whole cone, cut where it is large unless the
+    // second pass asks for all of it
     auto start = std::chrono::steady_clock::now();
-    int empty = build_cnf(cone, index, CAPTURE, 1500, 4);
+    int empty = build_cnf(cone, index, CAPTURE, whole ? WHOLE : 1500, whole ? WHOLE : 4);
     counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
-    if (empty) return {ideal_verdict(cone, index, budget, counts), {}};
+    if (empty) return {ideal_verdict(cone, index, budget, counts, whole), {}};
     int answer = solve(cone, budget, counts);
     if (cone.restricted && answer != SATISFIABLE) {
         start = std::chrono::steady_clock::now();
@@ -1452,7 +1524,7 @@ Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) 
         return verdict;
     }
     if (cone.restricted) return {answer == NO_ANSWER ? ABORTED : ABORTED_CONE, {}};
-    int status = ideal_verdict(cone, index, budget, counts);
+    int status = ideal_verdict(cone, index, budget, counts, whole);
     if (answer == NO_ANSWER && status != REDUNDANT && status != HELD) status = ABORTED;
     return {status, {}};
 }
@@ -1464,7 +1536,7 @@ Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) 
 // ones before it, so the result is the same at any thread count. A fault
 // whose own test does not detect it, or that a pattern detects after SAT
 // found no test for it, fails the run.
-int Engine::deterministic(int budget, int batch, double seconds, const char* log_path, long* out) {
+int Engine::deterministic(int budget, int retry_budget, int batch, double seconds, const char* log_path, long* out) {
     using Clock = std::chrono::steady_clock;
     auto since = [](Clock::time_point from) { return std::chrono::duration<double>(Clock::now() - from).count(); };
     auto start = Clock::now();
@@ -1477,90 +1549,126 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
     std::vector<Cone> cones(threads);
     for (auto& cone : cones) size_cone(cone);
     std::vector<SatCounts> counts(threads);
-    long tried = 0, blocks = 0, unconfirmed = 0, contradicted = 0;
+    long tried = 0, blocks = 0, unconfirmed = 0, contradicted = 0, retried = 0, resolved = 0;
     double sat_wall = 0, simulate_wall = 0, last_note = 0;
     uint64_t saved_state = random_state;
 
-    size_t next = 0;
-    while (next < left.size() && since(start) < seconds) {
-        std::vector<int> chosen;
-        while (next < left.size() && (int)chosen.size() < batch) {
-            int index = left[next++];
-            if (faults[index].status == UNDETECTED) chosen.push_back(index);
-        }
-        tried += chosen.size();
+    // One pass over a list of faults: batches side by side in the threads,
+    // then their tests packed into blocks of 64 patterns and simulated
+    auto pass = [&](const std::vector<int>& list, int pass_budget, bool whole, bool retry) {
+        size_t next = 0;
+        while (next < list.size() && since(start) < seconds) {
+            std::vector<int> chosen;
+            while (next < list.size() && (int)chosen.size() < batch) {
+                int index = list[next++];
+                int status = faults[index].status;
+                if (retry && (status == ABORTED || status == ABORTED_CONE)) faults[index].status = status = UNDETECTED;
+                if (status == UNDETECTED) chosen.push_back(index);
+            }
+            tried += chosen.size();
+            if (retry) retried += chosen.size();
 
-        // SAT side by side
-        auto step = Clock::now();
-        std::vector<Verdict> verdicts(chosen.size());
-        std::atomic<size_t> taken{0};
-        auto work = [&](int t) {
-            for (size_t k = taken++; k < chosen.size(); k = taken++)
-                verdicts[k] = try_fault(cones[t], chosen[k], budget, counts[t]);
-        };
-        std::vector<std::thread> pool;
-        for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
-        work(0);
-        for (auto& thread : pool) thread.join();
-        sat_wall += since(step);
+            // SAT side by side
+            auto step = Clock::now();
+            std::vector<Verdict> verdicts(chosen.size());
+            std::atomic<size_t> taken{0};
+            auto work = [&](int t) {
+                for (size_t k = taken++; k < chosen.size(); k = taken++)
+                    verdicts[k] = try_fault(cones[t], chosen[k], pass_budget, counts[t], whole);
+            };
+            std::vector<std::thread> pool;
+            for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
+            work(0);
+            for (auto& thread : pool) thread.join();
+            sat_wall += since(step);
 
-        // Tests in blocks of 64, random bits elsewhere
-        step = Clock::now();
-        std::vector<int> waiting;
-        auto flush = [&]() {
-            run_block(CAPTURE, DETECTED_DETERMINISTIC);
-            blocks++;
-            std::vector<char> detected = confirm(waiting);
-            for (size_t bit = 0; bit < waiting.size(); ++bit) {
-                if (detected[bit]) continue;
-                unconfirmed++;
-                fprintf(log, "unconfirmed %d: its own test does not detect it\n", waiting[bit]);
-                faults[waiting[bit]].status = ABORTED;
+            // Each test goes into the first pattern of the block whose bits
+            // so far agree with it, so one pattern carries several tests.
+            // Bits that no test sets stay random.
+            step = Clock::now();
+            std::vector<std::pair<int, int>> waiting;
+            std::vector<Word> assigned(controls.size(), 0);
+            int used = 0;
+            auto flush = [&]() {
+                run_block(CAPTURE, DETECTED_DETERMINISTIC);
+                blocks++;
+                std::vector<char> detected = confirm(waiting);
+                for (size_t k = 0; k < waiting.size(); ++k) {
+                    if (detected[k]) continue;
+                    unconfirmed++;
+                    fprintf(log, "unconfirmed %d: its own test does not detect it\n", waiting[k].first);
+                    faults[waiting[k].first].status = ABORTED;
+                }
+                waiting.clear();
+                std::fill(assigned.begin(), assigned.end(), 0);
+                used = 0;
+            };
+            for (size_t k = 0; k < chosen.size(); ++k) {
+                // a test of an earlier block may have found it already
+                if (verdicts[k].status != DETECTED_DETERMINISTIC || faults[chosen[k]].status != UNDETECTED) continue;
+                if (used == 0) {
+                    random_state = (uint64_t(1) << 40) + blocks;
+                    for (auto& word : block) word = random_word();
+                }
+                Word clash = 0;
+                for (const auto& [control, value] : verdicts[k].cube)
+                    clash |= assigned[control] & (value ? ~block[control] : block[control]);
+                Word open = used == 64 ? 0 : ~clash & ((Word(1) << used) - 1);
+                int bit;
+                if (open) {
+                    bit = __builtin_ctzll(open);
+                } else {
+                    if (used == 64) {
+                        flush();
+                        random_state = (uint64_t(1) << 40) + blocks;
+                        for (auto& word : block) word = random_word();
+                    }
+                    bit = used++;
+                }
+                Word mask = Word(1) << bit;
+                for (const auto& [control, value] : verdicts[k].cube) {
+                    if (value) block[control] |= mask;
+                    else block[control] &= ~mask;
+                    assigned[control] |= mask;
+                }
+                waiting.push_back({chosen[k], bit});
             }
-            waiting.clear();
-        };
-        for (size_t k = 0; k < chosen.size(); ++k) {
-            // a test of an earlier block may have found it already
-            if (verdicts[k].status != DETECTED_DETERMINISTIC || faults[chosen[k]].status != UNDETECTED) continue;
-            int bit = waiting.size();
-            if (bit == 0) {
-                random_state = (uint64_t(1) << 40) + blocks;
-                for (auto& word : block) word = random_word();
-            }
-            Word mask = Word(1) << bit;
-            for (const auto& [control, value] : verdicts[k].cube) {
-                if (value) block[control] |= mask;
-                else block[control] &= ~mask;
-            }
-            waiting.push_back(chosen[k]);
-            if (waiting.size() == 64) flush();
-        }
-        if (!waiting.empty()) flush();
+            if (!waiting.empty()) flush();
 
-        // Verdicts of the faults without a test of their own
-        for (size_t k = 0; k < chosen.size(); ++k) {
-            int status = verdicts[k].status;
-            Fault& fault = faults[chosen[k]];
-            if (status == DETECTED_DETERMINISTIC) continue;
-            bool detected = fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC;
-            if (!detected) {
-                fault.status = status;
-                continue;
+            // Verdicts of the faults without a test of their own
+            for (size_t k = 0; k < chosen.size(); ++k) {
+                int status = verdicts[k].status;
+                Fault& fault = faults[chosen[k]];
+                if (status == DETECTED_DETERMINISTIC) continue;
+                bool detected = fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC;
+                if (!detected) {
+                    fault.status = status;
+                    continue;
+                }
+                if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED || status == HELD) {
+                    contradicted++;
+                    fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
+                }
             }
-            if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED || status == HELD) {
-                contradicted++;
-                fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
-            }
-        }
-        simulate_wall += since(step);
+            simulate_wall += since(step);
 
-        if (since(start) - last_note > 30 || next == left.size()) {
-            last_note = since(start);
-            fprintf(log, "%.0f s: %zu of %zu faults looked at, %ld tried, %ld blocks\n", last_note, next, left.size(),
-                    tried, blocks);
-            fflush(log);
+            if (since(start) - last_note > 30 || next == list.size()) {
+                last_note = since(start);
+                fprintf(log, "%.0f s: %s%zu of %zu faults looked at, %ld tried, %ld blocks\n", last_note,
+                        retry ? "second pass, " : "", next, list.size(), tried, blocks);
+                fflush(log);
+            }
         }
-    }
+    };
+
+    // The first pass with the given budget and cut cones, then the aborted
+    // faults again with the larger budget on their whole cones
+    pass(left, budget, false, false);
+    std::vector<int> aborted;
+    for (int index : left)
+        if (faults[index].status == ABORTED || faults[index].status == ABORTED_CONE) aborted.push_back(index);
+    if (retry_budget > 0) pass(aborted, retry_budget, true, true);
+    for (int index : aborted) resolved += faults[index].status != ABORTED && faults[index].status != ABORTED_CONE;
     random_state = saved_state;
 
     long not_tried = 0;
@@ -1578,7 +1686,7 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
     long figures[] = {(long)left.size(), tried, total.calls, total.known_calls, total.unknown_sites, blocks,
                       unconfirmed, contradicted, not_tried, total.variables, total.clauses,
                       long(1000 * total.build_seconds), long(1000 * total.solve_seconds), long(1000 * sat_wall),
-                      long(1000 * simulate_wall), long(1000 * since(start))};
+                      long(1000 * simulate_wall), long(1000 * since(start)), retried, resolved};
     std::copy(std::begin(figures), std::end(figures), out);
     fprintf(log, "done in %.1f s: SAT %.1f s (threads: %.1f s building, %.1f s solving), simulation %.1f s\n",
             since(start), sat_wall, total.build_seconds, total.solve_seconds, simulate_wall);
@@ -1635,11 +1743,14 @@ int atpg_reach_capture(void* handle, int index) {
 }
 
 // Figures in the order that atpg.py reads them
-int atpg_deterministic(void* handle, int budget, int batch, double seconds, const char* log, long* out) {
-    return static_cast<Engine*>(handle)->deterministic(budget, batch, seconds, log, out);
+int atpg_deterministic(void* handle, int budget, int retry_budget, int batch, double seconds, const char* log,
+                       long* out) {
+    return static_cast<Engine*>(handle)->deterministic(budget, retry_budget, batch, seconds, log, out);
 }
 
 int atpg_ideal(void* handle, int blocks) { return static_cast<Engine*>(handle)->ideal_phase(blocks); }
+
+int atpg_compact(void* handle) { return static_cast<Engine*>(handle)->compact(); }
 
 
 

@@ -40,10 +40,12 @@ def main():
             print("atpg-test: FAIL: the model was not built: %s" % text.strip().splitlines()[-1])
             return 1
 
-        # Once as usual, once with every fault left to SAT, and once more so
-        # with four threads on small batches
+        # Once as usual, once with every fault left to SAT, once more so with
+        # four threads on small batches, and once with no conflicts allowed in
+        # the first pass, so that the second pass decides
         runs = {"random": [], "sat-only": ["--max-blocks", "0", "--ideal-blocks", "0"],
-                "sat-threads": ["--max-blocks", "0", "--ideal-blocks", "0", "--threads", "4", "--batch", "8"]}
+                "sat-threads": ["--max-blocks", "0", "--ideal-blocks", "0", "--threads", "4", "--batch", "8"],
+                "second-pass": ["--max-blocks", "0", "--ideal-blocks", "0", "--budget", "0"]}
         for name, options in runs.items():
             out = os.path.join(args.out, name)
             status, text = run([sys.executable, os.path.join(here, "atpg.py"), "--library", args.library,

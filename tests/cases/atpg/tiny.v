@@ -1,6 +1,6 @@
 // Small scan netlist for the ATPG's own test, with every fault class and an
 // SRAM behind a read-data mux whose select, mode, is held at 1
-module tiny (clk, scan_en, mode, a, b, c, x, scan_in, y, z, w, v, u, scan_out);
+module tiny (clk, scan_en, mode, a, b, c, x, scan_in, y, z, w, v, v2, u, scan_out);
  input clk;
  input scan_en;
  input mode;
@@ -13,6 +13,7 @@ module tiny (clk, scan_en, mode, a, b, c, x, scan_in, y, z, w, v, u, scan_out);
  output z;
  output w;
  output v;
+ output v2;
  output u;
  output [0:0] scan_out;
 
@@ -40,6 +41,7 @@ module tiny (clk, scan_en, mode, a, b, c, x, scan_in, y, z, w, v, u, scan_out);
  INVx1_ASAP7_75t_R u_rinv (.A(rd[0]), .Y(rb));
  INVx1_ASAP7_75t_R u_nmode (.A(mode), .Y(nm));
  AO22x1_ASAP7_75t_R u_rmux (.A1(rb), .A2(nm), .B1(mode), .B2(q1), .Y(v));
+ AO22x1_ASAP7_75t_R u_rmux2 (.A1(rb), .A2(nm), .B1(mode), .B2(b), .Y(v2));
  AND2x2_ASAP7_75t_R u_hc (.A(nm), .B(c), .Y(h1));
  OR2x2_ASAP7_75t_R u_ho (.A(h1), .B(b), .Y(u));
 endmodule
