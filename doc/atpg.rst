@@ -2,13 +2,15 @@ Stuck-at ATPG
 =============
 
 The block is tested by full scan. Every register is an ``SDFH`` flop on one
-of the 16 chains, so a test loads all 10,920 flops through ``scan_in``, runs
-one capture cycle with ``scan_en`` low, and shifts the captured values out.
-We wrote a small ATPG of our own in ``test/atpg`` to find out which stuck-at
-faults such a test can find. It reads the routed netlist and the kit's
-Liberty, builds a model of the capture cycle, simulates 64 patterns at a time
-in C++, and gives every fault that random patterns miss to a SAT solver,
-which the same C++ engine calls.
+of the 16 chains, so a test loads every flop through ``scan_in``, runs one
+capture cycle with ``scan_en`` low, and shifts the captured values out.
+``scan_mode`` stays high through the whole test, so each SRAM wrapper's read
+data comes from its bypass register and not from the macro (Specification,
+Memory test and bypass). We wrote a small ATPG of our own in ``test/atpg`` to
+find out which stuck-at faults such a test can find. It reads the routed
+netlist and the kit's Liberty, builds a model of the capture cycle, simulates
+64 patterns at a time in C++, and gives every fault that random patterns miss
+to a SAT solver, which the same C++ engine calls.
 
 Test model
 ----------
@@ -20,8 +22,10 @@ observation points:
 Part of the design      In the model
 ======================= ==========================================================
 flop state              control, loaded by the chains
-input ports             controls, except the two clocks and ``scan_en``
+input ports             controls, except the two clocks, ``scan_en`` and
+                        ``scan_mode``
 ``scan_en``             0 in the capture cycle, 1 in a shift cycle
+``scan_mode``           held at 1 in shift and capture (``ATPG_HOLD``)
 ``clk_core``,           one pulse each in the capture cycle; either stuck value on
 ``clk_ring``            a clock net stops the pulse
 clock gates (``ICGx1``) pass the pulse when ``ENA`` or ``SE`` is high. ``SE`` is on
@@ -29,8 +33,10 @@ clock gates (``ICGx1``) pass the pulse when ``ENA`` or ``SE`` is high. ``SE`` is
                         enable in capture, where a closed gate makes its flops hold
 flop capture            observed: ``SE ? SI : D`` on a pulse, else the old state
 output ports            observed in capture; only ``scan_out`` in shift
-SRAM read data          unknown (X) in every pattern
-SRAM inputs             not observed, since the design has no bypass around them
+SRAM read data          unknown (X) in every pattern. With ``scan_mode`` high the
+                        read-data muxes pass the bypass registers instead
+SRAM inputs             not observed. The bypass registers capture what the
+                        logic in front of each macro sends it
 clamps, isolation       ordinary gates. VDD_CMP stays on, so ``u_power``'s
                         isolation and reset registers are scan flops like the
                         others and ``cmp_iso_en`` is a free input
@@ -49,13 +55,12 @@ both known and differ. An unknown value from an SRAM never counts.
 Steps
 -----
 
-1. Faults that need no patterns: a site that is constant whatever the
-   inputs (tied), a site that reaches no observation point even with the SRAM
-   inputs observed (unobservable), and a fault that its own cell hides for
-   every value of its inputs (redundant in its cell). The last mostly comes
-   from synthesis driving two pins of an ``AO32x1`` or ``OA332x1`` with one
-   net, where one of the pair stuck at the non-controlling value changes
-   nothing. 17,569 cells of the so7-final netlist have such a pair.
+1. Faults that need no patterns. The macro side of the read-data muxes goes
+   to the memory test (see below). Then a site that is constant whatever the
+   inputs is tied, or blocked by a held input where only ``scan_mode`` makes
+   it constant. A site that reaches no observation point even with the SRAM
+   inputs observed is unobservable, and a fault that its own cell hides for
+   every value of its inputs is redundant in its cell.
 2. The chain test. A shift cycle from random states, simulated like a
    capture, finds every fault on the shift path (``SI``, ``QN``, ``SE`` stuck
    at 0, clock tree and clock gate pins). The scan-shift check applies this
@@ -63,16 +68,20 @@ Steps
 3. Random capture patterns, 64 a block, until four blocks in a row each find
    fewer than 16 faults.
 4. Random patterns once more with the SRAMs open to view (read data random,
-   inputs observed). These patterns can't be applied, but a fault they find
-   is not redundant.
+   inputs observed, ``scan_mode`` still held). These patterns can't be
+   applied, but a fault they find is not redundant.
 5. SAT on each fault left, on its fanout cone and the logic behind every
    observation point that it reaches. Every net has two literals, known 1 and
    known 0, so the SRAMs' unknown data blocks a test exactly as it does in
-   the simulator. A test that SAT finds is filled with random bits and
-   simulated with the other tests of its block of 64, which drops further
-   faults and must detect the fault it was made for on its own bit. A fault
-   with no test is solved again with the SRAMs open to view: without a test
-   there it is redundant, with one it is undetected because of the SRAMs.
+   the simulator. A fault with no test is solved again with the SRAMs open
+   to view. With a test there it is undetected because of the SRAMs.
+   Without one it is solved a third time with ``scan_mode`` free as well,
+   and it is blocked by the held input if that finds a test, else redundant.
+6. A second SAT pass on the faults that the first one aborted, with a larger
+   budget and on their whole cones.
+7. Static compaction. The capture patterns are simulated again, newest
+   first, and a pattern stays only where it is the first in that order to
+   detect some fault.
 
 Before step 5 a fault is also dropped when the SRAMs' unknown data stops it
 on every path. For each cell input we work out whether a change there can
@@ -81,128 +90,194 @@ nets stay unknown, and the fault is blocked when no chain of such inputs leads
 from its site to an observation point.
 
 The engine builds each fault's clauses and hands them straight to the CaDiCaL
-library, a fresh solver for every call, with a budget of 1,000 conflicts. A
-call that runs out ends as aborted. A cone is first tried with its four
-nearest observation points within 1,500 cells of logic, which finds most
-tests, and then with up to 16 points within 20,000 cells. When even that
-cone had to be cut and has no solution, nothing is proven, and the fault is
-aborted as well.
+library, a fresh solver for every call. The first pass gives each call 1,000
+conflicts. A cone is first tried with its four nearest observation points
+within 1,500 cells of logic, which finds most tests, and then with up to 16
+points within 20,000 cells. A call that runs out of conflicts, or a cut cone
+with no solution, leaves the fault aborted for now. The second pass gives the
+aborted faults 20,000 conflicts a call (``--retry-budget``) and never cuts a
+cone, so its answers are proofs. In run at4-r12-placed it took about a
+minute (54 s) for 181 faults.
 
 The faults go to SAT in batches of 256, in their order in the model. The
-threads (``ATPG_THREADS``) take the faults of a batch one at a time, and the
-tests of the batch are then simulated in blocks of 64 before the next batch
-is chosen. Which faults a batch holds depends only on the batches before it,
-so a run gives the same classes and patterns at any thread count. A fault
-that a pattern detects after SAT found it redundant, unobservable or blocked,
-and a test that misses its own fault, fail the run. So does a fault that the
-time limit leaves untried.
+threads (``ATPG_THREADS``) take the faults of a batch one at a time. The
+tests of the batch are then packed into blocks of 64 patterns and simulated
+before the next batch is chosen. Each test goes into the first pattern of its
+block whose bits so far agree with it, so one pattern can carry several
+tests, and the bits that no test sets stay random. Which faults a batch holds
+depends only on the batches before it, so a run gives the same classes and
+patterns at any thread count. A fault that a pattern detects after SAT found
+it redundant, unobservable, blocked or behind the SRAMs, a test that misses
+its own fault, and a detected fault that the compaction loses all fail the
+run. So does a fault that the time limit leaves untried.
+
+Memory test faults
+------------------
+
+The memory test reads every macro through the read-data mux, as the
+function does, and compares after it. So a stuck-at fault on the macro side
+of a mux is found by the memory test, while scan, with ``scan_mode`` high,
+can never see it. We mark these faults from the netlist's structure: every
+net that only macro outputs drive, through buffers, inverters and branches,
+and the mux input pins on those nets. A collapsed fault that holds any such
+pin fault is one fault to both tests, so all of it goes to the memory test.
+The class comes before tied and blocked, and after unobservable and redundant
+in its cell, since the memory test can't find those either.
+
+The evidence is the bench and the design review. The bench's run
+``registers`` runs the memory test with faults in the macro models, among
+them a stuck read-data bit in each of the 14 macros, and expects each on its
+own macro's fail bit (Verification). The design review's finding MT-4
+(Release 1.2) asks for this class, counted as detected and never as
+untestable.
 
 Fault classes
 -------------
 
-==================================  ==============================================
-Class                               Meaning
-==================================  ==============================================
-detected by random patterns         step 3
-detected by SAT patterns            step 5, by the fault's own test or another's
-detected by the chain test          step 2
-untestable, tied                    step 1
-untestable, unobservable            step 1
-untestable, redundant in its cell   step 1
-untestable, redundant               step 5, no test even with the SRAMs open
-undetected, needs the SRAMs         a test exists only with the SRAMs open
-aborted, conflict limit             SAT ran out of its 1,000 conflicts
-aborted, cone cut                   no test in the cone cut to 16 points
-not tried                           the time limit came first (fails the run)
-==================================  ==============================================
+===================================  ==============================================
+Class                                Meaning
+===================================  ==============================================
+detected by random patterns          step 3
+detected by SAT patterns             step 5 or 6, by the fault's own test or another's
+detected by the chain test           step 2
+detected by memory test              step 1, the macro side of a read-data mux
+untestable, tied                     step 1
+untestable, unobservable             step 1
+untestable, redundant in its cell    step 1
+untestable, redundant                step 5, no test even with the SRAMs open and
+                                     ``scan_mode`` free
+undetected, blocked by a held input  a test exists only with ``scan_mode`` free
+undetected, needs the SRAMs          a test exists only with the SRAMs open
+aborted, conflict limit              SAT ran out of conflicts in the second pass
+aborted, cone cut                    kept from the first pass where the time
+                                     limit stopped the second
+not tried                            the time limit came first (fails the run)
+===================================  ==============================================
 
-Fault coverage is detected over all collapsed faults. Test coverage leaves
-out the untestable classes, which no test of any kind can find. The faults
-that need the SRAMs and the aborted ones stay in both, since a memory test,
-a bypass or a longer search could reach them.
+The coverages count the memory test's faults as detected. With N collapsed
+faults, D detected by scan (random, SAT and chain test), M detected by the
+memory test and U untestable (the four untestable classes):
+
+* fault coverage = (D + M) / N
+* test coverage = (D + M) / (N - U)
+* test coverage by scan alone = D / (N - U)
+
+The faults blocked by ``scan_mode``, those behind the SRAMs and the aborted
+ones stay in both denominators and count as undetected. A test could find
+each of them in some other mode, so none is left out as untestable.
 
 Results
 -------
 
-The figures come from ``make atpg`` on the routed netlist of run
-so12-release (release 1.1, layout built at commit 44f4c4e), with four
-threads (run at3-so12-complete). Every fault was tried. Run
-at2-so10-complete gave the figures of release 1.0's netlist, within half a
-point of these.
+The figures below come from ``make atpg ATPG_NETLIST=...`` with four
+threads on a placed netlist of the release 1.2 RTL (run at4-r12-placed: RTL
+and flow of commit fdfedeb, engine of commit 19b0f0a). The netlist has its
+scan chains but no clock tree or routing repair, so the release's routed
+netlist will give somewhat more faults. Every fault was tried.
 
 ==============================  ==================================================
 Figure                          Value
 ==============================  ==================================================
-pin faults                      676,968
-collapsed faults                484,774
-fault coverage                  83.91% (406,760 detected)
-test coverage                   91.33% (39,424 untestable left out)
-patterns                        11,011 (4,023 random, 6,988 from SAT)
+pin faults                      759,610
+collapsed faults                563,084
+fault coverage                  89.97% (506,613 detected, 4,874 of them by the
+                                memory test)
+test coverage                   97.72% (44,653 untestable left out)
+test coverage by scan alone     96.78%
+behind the SRAMs                2,177 (0.39% of all faults)
+aborted                         2 (0.00%)
+patterns                        7,557 (1,538 random, 6,019 from SAT), 12,282
+                                before compaction
 not tried                       0
-run time                        325 s in the ATPG (254 s of it SAT), on a machine
-                                shared with the views
+run time                        207 s in the ATPG at four threads (140 s of it
+                                SAT, 12 s compaction)
 ==============================  ==================================================
 
 ==================================  =========  =======
 Class                               Collapsed  Pins
 ==================================  =========  =======
-detected by random patterns           298,256  436,022
-detected by SAT patterns               39,905   50,754
-detected by the chain test             68,599   99,783
-untestable, redundant in its cell      38,103   38,103
-untestable, redundant                   1,220    1,296
-untestable, unobservable                   82       82
+detected by random patterns           378,249  528,265
+detected by SAT patterns               47,222   65,502
+detected by the chain test             76,268   99,681
+detected by memory test                 4,874    5,348
+untestable, redundant in its cell      42,261   42,261
+untestable, redundant                   1,151    1,222
+untestable, unobservable                1,222    1,222
 untestable, tied                           19       38
-undetected, needs the SRAMs            27,602   35,379
-aborted, cone cut                      10,762   15,162
-aborted, conflict limit                   226      349
+undetected, blocked by a held input     9,639   13,811
+undetected, needs the SRAMs             2,177    2,256
+aborted, conflict limit                     2        4
 ==================================  =========  =======
 
-The faults not detected, grouped by the observation point that they would
-be seen at:
+The faults not detected by scan, by cause:
 
-================================  ========================  =========  ===================================
-Where                             Class                     Collapsed  Cause
-================================  ========================  =========  ===================================
-``u_core.u_tables.g_bank[*]``,    redundant in its cell        38,103  one net on two pins of an
-``g_table[*]``, ``u_verify``,                                          ``AO32x1``, ``OA332x1`` or
-``u_window``, ``u_fifo`` and                                           ``AO332x1``
-others
-``u_core.u_verify.g_lane[*]``     needs SRAM read data         12,972  aligners and compare of each lane
-``u_core.u_tables.g_table[*]``    needs SRAM read data          7,137  tag compare of each lookup reads
-                                                                       the table banks
-``u_core.u_tables.g_table[*]``    aborted, cone cut             7,112  hash logic into ``p3_base`` of
-                                                                       each lookup, cut cones
-``u_core.u_verify.g_lane[*]``,    seen only at SRAM inputs      4,711  write data and addresses of the
-``u_core.u_tables.g_bank[*]``                                          SRAMs
-``u_core.u_tables.g_bank[*]``     aborted, cone cut             3,649  logic into the bucket registers,
-                                                                       cut cones
-``u_core.u_tables.g_bank[*]``     needs SRAM read data          2,782  bank read data into the buckets
-``u_core.u_tables.g_bank[*]``,    redundant                     1,220  logic redundancy that SAT proved
-``u_snapshot`` and others
-``u_core.u_tables.g_bank[*]``,    aborted, conflict limit         226  1,000 conflicts ran out
-``u_core.u_verify.g_lane[*]``,
-and others
-================================  ========================  =========  ===================================
+=============================  =========  ============================================
+Class                          Collapsed  Cause
+=============================  =========  ============================================
+redundant in its cell             42,261  one net on two pins of an ``AO32x1``,
+                                          ``OA332x1`` or ``AO332x1`` (below), all
+                                          over the core
+blocked by a held input            5,789  the collars' compare logic into
+                                          ``test_fail``. With the bypass in place it
+                                          compares copies of the same bypass
+                                          registers against the two expected bits,
+                                          so most single-bit differences can't be
+                                          made
+blocked by a held input            3,712  the read-data muxes, bypass clock gates and
+                                          other ``scan_mode`` pins, stuck at the held
+                                          value
+detected by memory test            4,874  the macro side of the 2,432 read-data muxes
+needs the SRAMs                    2,177  mostly the read-data muxes' select side
+                                          stuck at the value that lets the macro's
+                                          unknown data through
+unobservable                       1,222  the unused carry outputs (``CON``) of full
+                                          adders
+redundant                          1,151  logic redundancy that SAT proved, most in
+                                          the table banks and ``u_snapshot``
+blocked by a held input              140  the buffer tree of ``scan_mode``
+=============================  =========  ============================================
 
-The largest untestable group is not a test problem. Synthesis maps many
-two-term AND-OR functions onto three-input cells with one net on two pins,
-and one stuck-at fault of each such pair can never show.
+The bypass did what it was for. Release 1.1's netlist left 27,602 faults
+(5.7%) behind the SRAMs and 10,988 aborted, most of the aborted in each
+lookup's hash logic, whose cones ran into the banks' unknown read data. With
+the read data set from the chains, those cones solve, and what stays behind
+the SRAMs is the select side of the muxes themselves. The fold of the lane
+collars still shows in the compare logic, which only matters to the memory
+test's own check, and the aligners' shift selects were all detected.
 
-The faults behind the SRAMs are a known limit of the design's test. With
-the read data unknown and the inputs unobserved in the capture cycle,
-27,602 collapsed faults (5.7% of all faults, 6.2% of the testable ones) can't
-be reached by scan. The block has no memory test and no bypass of the
-macros in test mode. Either would reach them, since every one of these
-faults has a test once the SRAMs are open to view.
+Cells with one net on two pins
+------------------------------
 
-The 10,988 aborted faults count as undetected. Had every one of them a
-test, the fault coverage would be 86.2% and the test coverage 93.8%. Most of
-them sit in each lookup's hash logic, whose cones are larger than 20,000
-cells with more than 16 observation points. A second try of the cut cones
-on only the points that a known change can reach resolved 37 of 10,773 on
-release 1.0's netlist and took 550 s, so the engine does not make it (run
-at2-so10-complete).
+The largest untestable group is not a test problem. Synthesis writes every
+stage before its technology mapping as generic gates, and none of those
+stages has a gate with one net on two inputs. The mapper then covers a
+two-input AND term with an ``AO32x1`` whose ``A2`` and ``A3`` take one net,
+because in the kit an ``AO32x1`` (0.117 um2) is smaller than an ``AO22x1``
+(0.131 um2). In the same way an ``OA332x1`` with two pairs joined stands in
+for an ``OA222x2`` (0.160 against 0.175 um2), and an ``AO332x1`` for an
+``AO222x2``. In such a pair one input stuck at the non-controlling value
+(``A3`` stuck at 1 where ``A2`` carries the same net) changes nothing. The
+synthesized netlist of the release 1.2 RTL has 19,519 cells with a net on two
+pins, 17,916 of them of these three kinds.
+
+We tried barring the three cells from synthesis (run sy1-repeated-pins). The
+mapper then used the ``x2`` sizes of the same cells with the same joined
+pins, and barring the three families moved the joined pins onto
+``OA331x1``, ``AO33x2`` and ``AO221x1``. Both cost area and timing, so
+synthesis keeps the cells, and the faults stay classed redundant in their
+cell:
+
+==========================  ===========  ==============  =========  ============
+Synthesis                   Area (um2)   Worst slack     TNS        Cells with a
+                                         (ps)            (ns)       net on two pins
+==========================  ===========  ==============  =========  ============
+as released                 26,239       -249.8          -124.6     19,519
+``x1`` of the three barred  26,528       -362.5          -379.4     4,255
+all sizes barred            26,541       -291.6          -413.0     2,615
+==========================  ===========  ==============  =========  ============
+
+The slacks are synthesis's own estimates with ideal clocks, before any
+repair, so only their difference counts.
 
 Running it
 ----------
@@ -211,29 +286,31 @@ Running it
 and ``make atpg ATPG_NETLIST=FILE`` on another netlist. The engine links
 the CaDiCaL library (Debian's ``libcadical-dev``). The run ends with one
 PASS or FAIL line from the ATPG and one from the cross-check. ``ATPG_THREADS``
-sets the threads (4 by default) and ``ATPG_TIME`` the time limit of the
-ATPG in seconds (3,600). The limit is a bound, not a setting. On the
-so10-release netlist the ATPG took 406 s at four threads and the whole
-target 7 minutes 47 seconds, and on the so12-release netlist 325 s, on a
-machine shared with other jobs. A run that
-reaches the limit fails with the count of faults not tried. Building the
-model and the cross-check add about a minute outside the limit. The report
-is ``build/atpg/run/report.txt``, with every pin fault and its class in
+sets the threads (4 by default), ``ATPG_TIME`` the time limit of the ATPG in
+seconds (3,600) and ``ATPG_HOLD`` the held inputs (``scan_mode=1``). The
+limit is a bound, not a setting. A run that reaches it fails with the count
+of faults not tried. Building the model adds about half a minute and the
+cross-check a minute and a half, outside the limit; the whole target took
+5 minutes 8 seconds in run at4-r12-placed. The report is
+``build/atpg/run/report.txt``, with every pin fault and its class in
 ``faults.txt`` beside it and the SAT step's progress in ``sat.log``.
 
 ``make atpg-test`` runs the ATPG on ``tests/cases/atpg/tiny.v``, a netlist of
-17 cells with two scan flops, a clock gate, a tie cell, a cell with one net
-on two pins, a consensus term and an input held unknown. Its 106 pin faults
+23 cells with two scan flops, a clock gate, a tie cell, a cell with one net
+on two pins, a consensus term, an input held unknown, and an SRAM behind two
+read-data muxes whose select, ``mode``, is held at 1. Its 146 pin faults
 each have a class worked out by hand in ``tiny.expected``. The test runs
-three times, once as usual, once with every fault left to SAT, and once so
-with four threads on batches of 8. The target then builds the engine with
-each of two planted bugs, which must fail the test. One takes an ``AND``'s
+four times: once as usual, once with every fault left to SAT, once so with
+four threads on batches of 8, and once with no conflicts allowed in the first
+pass, so that the second pass decides. The target then builds the engine with
+each of three planted bugs, which must fail the test. One takes an ``AND``'s
 known-0 output as the AND of its inputs' known-0s in the simulation
-(``tests/faults/atpg_and_unknown.patch``). The other reads every control's
-value in the solver's test inverted (``tests/faults/atpg_sat_model.patch``).
-Last, the cross-check gets wrong expected values, which must fail too. All
-three failed as they should: the planted bugs put 261 and 84 of 318 answers
-in the wrong class.
+(``tests/faults/atpg_and_unknown.patch``). One reads every control's value
+in the solver's test inverted (``tests/faults/atpg_sat_model.patch``). The
+third stops the macro side at the macro's own output pins
+(``tests/faults/atpg_memory_side.patch``). Last, the cross-check gets wrong
+expected values, which must fail too. All of them failed as they should:
+the planted bugs put 428, 190 and 16 of 584 answers in the wrong class.
 
 Cross-check
 -----------
@@ -241,34 +318,40 @@ Cross-check
 The ATPG writes out a sample of detected pin faults, half from random
 patterns and half from SAT, each with its pattern and the good and faulty
 values that the engine expects at every observation point. The cross-check
-copies the netlist, routes each sampled pin through an assignment that can hold it
-at its stuck value, and runs every pattern twice in Icarus, without and with
-the fault. Icarus uses the kit's Verilog models for the gates, so it shares
-nothing with our Liberty reader, and flop models of our own whose state the
-testbench sets directly. Every value that the engine calls known must come
+copies the netlist, routes each sampled pin through an assignment that can
+hold it at its stuck value, and runs every pattern twice in Icarus, without
+and with the fault, with the held inputs at their values. Icarus uses the
+kit's Verilog models for the gates, so it shares nothing with our Liberty
+reader, flop models of our own whose state the testbench sets directly, and
+the project's macro models. Cells without pins (taps) are left out, as the
+model reader leaves them. Every value that the engine calls known must come
 out the same, and where the engine sees the fault the value must be known.
 
-In the run above, all 40 sampled faults (20 from random patterns and 20
-from SAT) matched Icarus at all 11,577 observation points, good and
-faulty, and the kit's models left no value unknown that the engine calls
-known.
+In run at4-r12-placed, all 40 sampled faults (20 from random patterns and 20
+from SAT, on the compacted patterns) matched Icarus at all 12,821
+observation points, good and faulty, and the kit's models left no value
+unknown that the engine calls known. The same samples with ``scan_mode``
+left unset in Icarus failed on 4 of 40, as they should.
 
 What is not covered
 -------------------
 
 * Only stuck-at faults. Transition faults, and the launch-on-shift or
   launch-on-capture patterns they need, are not modelled.
-* The SRAMs themselves, and the logic that only they could control or
-  observe, need a memory test, which the design does not have.
+* The SRAMs themselves, and the macro side of their read-data muxes, are
+  left to the memory test. The ATPG takes the bench's word for those 4,874
+  faults and simulates none of them.
+* The collars' compare logic is mostly blocked by ``scan_mode``. A fault
+  there that masks a mismatch would let a bad macro pass the memory test.
+  Neither test covers that.
 * Both clocks pulse in the one capture cycle. The two domains meet only at
   synchronizers, so this gives no stuck-at test that a tester can't apply, but
   no tester timing was worked out.
 * The chain test is modelled as one shift cycle from random states. The
   scan-shift check shows that the chains shift, not that every such fault is
   seen at ``scan_out`` in that run.
-* The patterns are not compacted beyond keeping those that detect a new
-  fault, so the pattern count is an upper bound.
-* A cone cut to its 16 nearest observation points proves nothing when it
-  has no test, and 10,773 faults end there. The known-answer netlist is too
-  small to cut a cone, so that path is checked only by the run's own
-  confirmation of every test.
+* The compaction is static and keeps the order of the patterns. The
+  packing of SAT tests takes every control of a test's cone as set, so it
+  packs few tests of neighbouring cones into one pattern.
+* The figures above are from a placed netlist, not the routed one that the
+  release builds.

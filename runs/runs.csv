@@ -52,3 +52,5 @@ so11-release,2026-12-21,f1347d2,signoff,,,,465,0,,,SIGNOFF FAIL electrical: scan
 so12-release,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 1.24% VDD_CMP 1.43% VSS 1.43%; clock slew 31.8 ps at TT; port skew 33.2 ps; power 104.4 mW; ECO buffered six scan inputs at their pins
 so12-release-bars,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,signoff run --release on the so12-release build: SIGNOFF PASS with 30 checks passed including record; release 1.1
 dr2-release-draws,2026-12-21,dc77e82,signoff,,,,,0,,,make drc-draws with seeds 2 to 7 on the so12-release layout: every draw passes with no marker; with the release run's own draw 352 of 561 windows read (62.7%) holding 91.1% of the placed cells
+sy1-repeated-pins,2026-12-21,fdfedeb,synth,,,,,,26239,72104,synthesis of the release 1.2 RTL as released and with AO32x1/OA332x1/AO332x1 barred (26528 um2 and WNS -362.5 ps against 26239 and -249.8 by ideal clocks) and their whole families barred (26541 and -291.6); the joined pins move to other cells (4255 and 2615 cells left of 19519); the cells stay
+at4-r12-placed,2026-12-21,fdfedeb,atpg,,,,,,,,make atpg with scan_mode held at 1 on a placed release 1.2 netlist (engine 19b0f0a) at four threads: fault coverage 89.97% test coverage 97.72% (96.78% by scan alone) 7557 patterns none untried 207 s; 4874 faults detected by the memory test; 2177 behind the SRAMs (0.39%); 2 aborted; cross-check 40 of 40
