@@ -127,7 +127,7 @@ in its cell, since the memory test can't find those either.
 The evidence is the bench and the design review. The bench's run
 ``registers`` runs the memory test with faults in the macro models, among
 them a stuck read-data bit in each of the 14 macros, and expects each on its
-own macro's fail bit (Verification). The design review's finding MT-4
+own macro's fail bit (Reference model, Memory test). The design review's finding MT-4
 (Release 1.2) asks for this class, counted as detected and never as
 untestable.
 
@@ -148,9 +148,11 @@ untestable, redundant                step 5, no test even with the SRAMs open an
                                      ``scan_mode`` free
 undetected, blocked by a held input  a test exists only with ``scan_mode`` free
 undetected, needs the SRAMs          a test exists only with the SRAMs open
-aborted, conflict limit              SAT ran out of conflicts in the second pass
-aborted, cone cut                    kept from the first pass where the time
-                                     limit stopped the second
+aborted, conflict limit              SAT ran out of conflicts in the second pass,
+                                     or in the first where the time limit
+                                     stopped the second
+aborted, cone cut                    no test in a cut cone of the first pass, where
+                                     the time limit stopped the second
 not tried                            the time limit came first (fails the run)
 ===================================  ==============================================
 
@@ -171,9 +173,10 @@ Results
 
 The figures below come from ``make atpg ATPG_NETLIST=...`` with four
 threads on a placed netlist of the release 1.2 RTL (run at4-r12-placed: RTL
-and flow of commit fdfedeb, engine of commit 19b0f0a). The netlist has its
-scan chains but no clock tree or routing repair, so the release's routed
-netlist will give somewhat more faults. Every fault was tried.
+and flow of commit fdfedeb with a pin added for ``scan_mode``, engine of
+commit 19b0f0a). The netlist has its scan chains but no clock tree or
+routing repair, so the release's routed netlist will give somewhat more
+faults. Every fault was tried.
 
 ==============================  ==================================================
 Figure                          Value
@@ -193,21 +196,21 @@ run time                        207 s in the ATPG at four threads (140 s of it
                                 SAT, 12 s compaction)
 ==============================  ==================================================
 
-==================================  =========  =======
-Class                               Collapsed  Pins
-==================================  =========  =======
-detected by random patterns           378,249  528,265
-detected by SAT patterns               47,222   65,502
-detected by the chain test             76,268   99,681
-detected by memory test                 4,874    5,348
-untestable, redundant in its cell      42,261   42,261
-untestable, redundant                   1,151    1,222
-untestable, unobservable                1,222    1,222
-untestable, tied                           19       38
-undetected, blocked by a held input     9,639   13,811
-undetected, needs the SRAMs             2,177    2,256
-aborted, conflict limit                     2        4
-==================================  =========  =======
+=====================================  =========  =======
+Class                                  Collapsed  Pins
+=====================================  =========  =======
+detected by random patterns              378,249  528,265
+detected by SAT patterns                  47,222   65,502
+detected by the chain test                76,268   99,681
+detected by memory test                    4,874    5,348
+untestable, redundant in its cell         42,261   42,261
+untestable, redundant                      1,151    1,222
+untestable, unobservable                   1,222    1,222
+untestable, tied                              19       38
+undetected, blocked by a held input        9,639   13,811
+undetected, needs the SRAMs                2,177    2,256
+aborted, conflict limit                        2        4
+=====================================  =========  =======
 
 The faults not detected by scan, by cause:
 
@@ -227,9 +230,12 @@ blocked by a held input            3,712  the read-data muxes, bypass clock gate
                                           other ``scan_mode`` pins, stuck at the held
                                           value
 detected by memory test            4,874  the macro side of the 2,432 read-data muxes
-needs the SRAMs                    2,177  mostly the read-data muxes' select side
-                                          stuck at the value that lets the macro's
-                                          unknown data through
+needs the SRAMs                    2,177  the read-data muxes' select side stuck at
+                                          the value that lets the macro's unknown
+                                          data through (2,099 with the buffer tree
+                                          of ``scan_mode``), 44 seen only at the
+                                          macros' inputs and 34 at the lanes'
+                                          bypass registers
 unobservable                       1,222  the unused carry outputs (``CON``) of full
                                           adders
 redundant                          1,151  logic redundancy that SAT proved, most in
@@ -239,11 +245,13 @@ blocked by a held input              140  the buffer tree of ``scan_mode``
 
 The bypass did what it was for. Release 1.1's netlist left 27,602 faults
 (5.7%) behind the SRAMs and 10,988 aborted, most of the aborted in each
-lookup's hash logic, whose cones ran into the banks' unknown read data. With
-the read data set from the chains, those cones solve, and what stays behind
-the SRAMs is the select side of the muxes themselves. The fold of the lane
+lookup's hash logic. With the read data set from the chains, those faults
+find their tests in the first pass, and what stays behind the SRAMs is the
+select side of the muxes themselves. The fold of the lane
 collars still shows in the compare logic, which only matters to the memory
-test's own check, and the aligners' shift selects were all detected.
+test's own check. Outside the collars and the muxes' selects no fault is
+left blocked by ``scan_mode`` or behind the SRAMs, the lanes' aligners and
+byte compares included.
 
 Cells with one net on two pins
 ------------------------------
@@ -290,7 +298,7 @@ sets the threads (4 by default), ``ATPG_TIME`` the time limit of the ATPG in
 seconds (3,600) and ``ATPG_HOLD`` the held inputs (``scan_mode=1``). The
 limit is a bound, not a setting. A run that reaches it fails with the count
 of faults not tried. Building the model adds about half a minute and the
-cross-check a minute and a half, outside the limit; the whole target took
+cross-check a minute and a half, outside the limit. The whole target took
 5 minutes 8 seconds in run at4-r12-placed. The report is
 ``build/atpg/run/report.txt``, with every pin fault and its class in
 ``faults.txt`` beside it and the SAT step's progress in ``sat.log``.
