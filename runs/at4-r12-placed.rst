@@ -46,6 +46,15 @@ to need the SRAMs and left 2 on its 20,000 conflicts. The packing of tests took 
 SAT patterns from 7,485 to 6,690 and the compaction all patterns from 12,282
 to 7,557.
 
-What was not run: the routed netlist, which the release build will give,
-and transition faults. The samples of the cross-check run again with
+The memory test class rests on the bench's run ``registers``. We ran it in
+Verilator at commit fdfedeb. It printed ``memory test: 24 runs as the model
+gives them, 20 faults each flagged on its own macro``, the 14 stuck
+read-data bits among them, but the run failed as a whole on the status of
+its first run, which has no fault::
+
+    BENCH ERROR cycle 17091: memory test run 0, fault 0 in macro 255: MBIST_STATUS 00120000 (tag 1, busy 0, done 1, refused 0, fails 0000), expected 00100000 (tag 1, busy 0, done 0, refused 0, fails 0000)
+
+So the evidence for the class waits on that run passing. What was not run:
+the routed netlist, which the release build will give, and transition
+faults. The samples of the cross-check run again with
 ``scan_mode`` left unset in Icarus failed on 4 of 40.
