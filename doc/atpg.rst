@@ -348,7 +348,9 @@ What is not covered
   launch-on-capture patterns they need, are not modelled.
 * The SRAMs themselves, and the macro side of their read-data muxes, are
   left to the memory test. The ATPG takes the bench's word for those 4,874
-  faults and simulates none of them.
+  faults and simulates none of them. At commit fdfedeb the bench's run
+  ``registers`` flagged every macro fault on its own macro but failed on the
+  status of its first run (run at4-r12-placed).
 * The collars' compare logic is mostly blocked by ``scan_mode``. A fault
   there that masks a mismatch would let a bad macro pass the memory test.
   Neither test covers that.
