@@ -5,7 +5,7 @@ import os
 import subprocess
 import sys
 
-LETTERS = {"1": "D", "2": "D", "3": "S", "4": "T", "5": "U", "6": "R", "7": "B", "8": "A", "9": "R", "0": "-"}
+LETTERS = {"1": "D", "2": "D", "3": "S", "4": "T", "5": "U", "6": "R", "7": "B", "8": "A", "9": "R", "11": "M", "12": "H", "0": "-"}
 
 
 def run(command, log):
@@ -34,16 +34,18 @@ def main():
     failures = []
     with open(os.path.join(args.out, "selftest.log"), "w") as log:
         model = os.path.join(args.out, "model.txt")
-        status, text = run([sys.executable, os.path.join(here, "netlist.py"), "--top", "tiny", "--unknown", "x",
+        status, text = run([sys.executable, os.path.join(here, "netlist.py"), "--top", "tiny", "--unknown", "x", "--hold", "mode=1",
                             "--liberty", *args.liberty, "--out", model, args.case], log)
         if status:
             print("atpg-test: FAIL: the model was not built: %s" % text.strip().splitlines()[-1])
             return 1
 
-        # Once as usual, once with every fault left to SAT, and once more so
-        # with four threads on small batches
+        # Once as usual, once with every fault left to SAT, once more so with
+        # four threads on small batches, and once with no conflicts allowed in
+        # the first pass, so that the second pass decides
         runs = {"random": [], "sat-only": ["--max-blocks", "0", "--ideal-blocks", "0"],
-                "sat-threads": ["--max-blocks", "0", "--ideal-blocks", "0", "--threads", "4", "--batch", "8"]}
+                "sat-threads": ["--max-blocks", "0", "--ideal-blocks", "0", "--threads", "4", "--batch", "8"],
+                "second-pass": ["--max-blocks", "0", "--ideal-blocks", "0", "--budget", "0"]}
         for name, options in runs.items():
             out = os.path.join(args.out, name)
             status, text = run([sys.executable, os.path.join(here, "atpg.py"), "--library", args.library,
