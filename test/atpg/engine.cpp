@@ -51,8 +51,10 @@ struct Node {
     int level;
 };
 
-enum Source { NONE = -1, FREE, STATE, SCAN_ENABLE, CLOCK, UNKNOWN, TIE0, TIE1 };
-enum Mode { CAPTURE = 0, SHIFT = 1, IDEAL = 2 };
+enum Source { NONE = -1, FREE, STATE, SCAN_ENABLE, CLOCK, UNKNOWN, TIE0, TIE1, HOLD0, HOLD1 };
+
+// RELEASED is IDEAL with the held inputs free as well, for SAT only
+enum Mode { CAPTURE = 0, SHIFT = 1, IDEAL = 2, RELEASED = 3 };
 
 enum Status {
     UNDETECTED = 0,
@@ -66,6 +68,8 @@ enum Status {
     ABORTED = 8,
     REDUNDANT_IN_CELL = 9,
     ABORTED_CONE = 10,
+    MEMORY_TEST = 11,
+    HELD = 12,
 };
 
 struct Fault {
@@ -154,6 +158,9 @@ struct Cone {
 
 enum Answer { NO_ANSWER = 0, SATISFIABLE = 10, UNSATISFIABLE = 20 };
 
+// A cone limit that no design reaches
+const int WHOLE = 1 << 30;
+
 // What one SAT thread found for one fault
 struct Verdict {
     int status;
@@ -189,6 +196,8 @@ struct Engine {
     std::vector<char> passable;
     std::vector<char> ideal_testable;
     std::vector<char> clock;
+    std::vector<char> memory_side;
+    bool has_holds = false;
     std::vector<int> fanout_first;
     std::vector<int> fanout_nodes;
     std::vector<int> controls;
@@ -196,6 +205,7 @@ struct Engine {
     std::vector<PinFault> pins;
     std::vector<Fault> faults;
     std::vector<int> pin_fault;  // two per pin: class of stuck-at-0 and stuck-at-1
+    std::vector<char> memory_fault;
     int max_level = 0;
 
     // Simulation state
@@ -237,11 +247,12 @@ struct Engine {
     bool blocked_by_unknown(Cone& cone, int index) const;
     void simulate_good(int mode);
     Word propagate(int index, int mode, Worker& worker, Word wanted = ALL);
-    std::vector<char> confirm(const std::vector<int>& tests);
+    std::vector<char> confirm(const std::vector<std::pair<int, int>>& tests);
     void set_threads(int count);
     std::vector<Word> propagate_all(int mode, const std::vector<char>& skip);
     int run_block(int mode, int status);
     int random_phase(int mode, int max_blocks, int stall_blocks, int status);
+    int compact();
     template <typename LitOf>
     LitPair encode_node(Encoder& encoder, const Node& node, LitOf lit_of) const {
         const int T = 1, F = -1;
@@ -294,9 +305,9 @@ struct Engine {
     void build_known_cnf(Cone& cone, int net) const;
     int solve(Cone& cone, int budget, SatCounts& counts) const;
     bool site_unknown(Cone& cone, int site, int budget, SatCounts& counts) const;
-    int ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) const;
-    Verdict try_fault(Cone& cone, int index, int budget, SatCounts& counts) const;
-    int deterministic(int budget, int batch, double seconds, const char* log_path, long* out);
+    int ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const;
+    Verdict try_fault(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const;
+    int deterministic(int budget, int retry_budget, int batch, double seconds, const char* log_path, long* out);
 };
 
 // Model file
@@ -373,12 +384,12 @@ bool Engine::load(const char* path) {
     }
 
     in >> word >> count;
-    const char* kinds[] = {"free", "state", "scan_enable", "clock", "unknown", "tie0", "tie1"};
+    const char* kinds[] = {"free", "state", "scan_enable", "clock", "unknown", "tie0", "tie1", "hold0", "hold1"};
     for (int i = 0; i < count; ++i) {
         int net;
         in >> word >> net;
         int kind = -1;
-        for (int k = 0; k < 7; ++k)
+        for (int k = 0; k < 9; ++k)
             if (word == kinds[k]) kind = k;
         if (kind < 0 || driver[net] != -1 || source_kind[net] != NONE) {
             error = "bad source " + word + " on " + net_names[net];
@@ -386,6 +397,7 @@ bool Engine::load(const char* path) {
         }
         source_kind[net] = kind;
         if (kind == FREE || kind == STATE) controls.push_back(net);
+        if (kind == HOLD0 || kind == HOLD1) has_holds = true;
     }
 
     in >> word >> count;
@@ -411,6 +423,20 @@ bool Engine::load(const char* path) {
         return false;
     }
 
+    // Macro outputs, which older models don't list
+    memory_side.assign(nets, 0);
+    if (in >> word >> count) {
+        for (int i = 0; i < count; ++i) {
+            int net;
+            in >> net;
+            if (!in || net < 0 || net >= nets || source_kind[net] != UNKNOWN) {
+                error = "bad macro output in the model";
+                return false;
+            }
+            memory_side[net] = 1;
+        }
+    }
+
     for (int net = 0; net < nets; ++net) {
         if (driver[net] == -1 && source_kind[net] == NONE) {
             error = "net " + net_names[net] + " has no driver";
@@ -434,6 +460,19 @@ bool Engine::load(const char* path) {
     levelize();
     if (!error.empty()) return false;
     collapse();
+
+    // The macro side of each read-data mux: nets that only macro outputs
+    // drive, through buffers, inverters and branches
+    for (int i : order) {
+        const Node& node = nodes[i];
+        bool all = node.count > 0;
+        for (int k = 0; k < node.count && all; ++k) all = memory_side[node_inputs[node.first + k]];
+        if (all) memory_side[node.output] = 1;
+    }
+    memory_fault.assign(faults.size(), 0);
+    for (size_t p = 0; p < pins.size(); ++p)
+        if (memory_side[pins[p].site])
+            for (int value = 0; value < 2; ++value) memory_fault[pin_fault[2 * p + value]] = 1;
 
     // Where a net is seen: the cell or port of an observation point that it
     // reaches, for grouping the faults left
@@ -641,9 +680,11 @@ void Engine::simulate_good(int mode) {
             break;
         case CLOCK:
         case TIE1:
+        case HOLD1:
             good[net] = {ALL, 0};
             break;
         case TIE0:
+        case HOLD0:
             good[net] = {0, ALL};
             break;
         case UNKNOWN:
@@ -755,14 +796,14 @@ std::vector<Word> Engine::propagate_all(int mode, const std::vector<char>& skip)
     return seen;
 }
 
-// Whether test k of the block in simulation detects fault tests[k], in
-// capture
-std::vector<char> Engine::confirm(const std::vector<int>& tests) {
+// Whether each fault is detected, in capture, by the pattern of the block
+// that holds its test
+std::vector<char> Engine::confirm(const std::vector<std::pair<int, int>>& tests) {
     std::vector<char> detected(tests.size());
     auto slice = [&](int t) {
         for (size_t k = t; k < tests.size(); k += threads) {
-            Word bit = Word(1) << k;
-            detected[k] = (propagate(tests[k], CAPTURE, workers[t], bit) & bit) != 0;
+            Word bit = Word(1) << tests[k].second;
+            detected[k] = (propagate(tests[k].first, CAPTURE, workers[t], bit) & bit) != 0;
         }
     };
     std::vector<std::thread> pool;
@@ -805,6 +846,72 @@ int Engine::run_block(int mode, int status) {
         faults[detected[d]].pattern = pattern_of_bit[first_bit[d]];
     }
     return detected.size();
+}
+
+// Static compaction: the capture patterns are simulated again, newest
+// first, and a pattern stays only if it is the first in that order to detect
+// some fault. SAT's tests come last and target the hard faults, so they go
+// first and the random patterns that only repeat them drop out. Returns the
+// count of detected faults that no pattern detects any more, which must be 0.
+int Engine::compact() {
+    std::vector<int> capture;
+    for (size_t p = 0; p < patterns.size(); ++p)
+        if (pattern_mode[p] == CAPTURE) capture.push_back(p);
+    std::reverse(capture.begin(), capture.end());
+
+    std::vector<char> skip(faults.size(), 1);
+    for (size_t index = 0; index < faults.size(); ++index)
+        skip[index] = faults[index].status != DETECTED_RANDOM && faults[index].status != DETECTED_DETERMINISTIC;
+    std::vector<int> covered_by(faults.size(), -1);
+    std::vector<char> needed(patterns.size(), 0);
+    for (size_t p = 0; p < patterns.size(); ++p) needed[p] = pattern_mode[p] != CAPTURE;
+
+    for (size_t first = 0; first < capture.size(); first += 64) {
+        size_t count = std::min<size_t>(64, capture.size() - first);
+        for (size_t c = 0; c < controls.size(); ++c) {
+            Word w = 0;
+            for (size_t k = 0; k < count; ++k)
+                if ((patterns[capture[first + k]][c / 64] >> (c % 64)) & 1) w |= Word(1) << k;
+            block[c] = w;
+        }
+        simulate_good(CAPTURE);
+        std::vector<Word> seen = propagate_all(CAPTURE, skip);
+        Word valid = count == 64 ? ALL : (Word(1) << count) - 1;
+        for (size_t index = 0; index < faults.size(); ++index) {
+            Word bits = seen[index] & valid;
+            if (!bits) continue;
+            int pattern = capture[first + __builtin_ctzll(bits)];
+            covered_by[index] = pattern;
+            needed[pattern] = 1;
+            skip[index] = 1;
+        }
+    }
+
+    // Kept patterns in their old order, and each fault on its new pattern
+    std::vector<int> renumber(patterns.size(), -1);
+    std::vector<std::vector<Word>> kept;
+    std::vector<int> kept_mode, kept_source;
+    for (size_t p = 0; p < patterns.size(); ++p) {
+        if (!needed[p]) continue;
+        renumber[p] = kept.size();
+        kept.push_back(std::move(patterns[p]));
+        kept_mode.push_back(pattern_mode[p]);
+        kept_source.push_back(pattern_source[p]);
+    }
+    int lost = 0;
+    for (size_t index = 0; index < faults.size(); ++index) {
+        Fault& fault = faults[index];
+        if (fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC) {
+            if (covered_by[index] < 0) lost++;
+            else fault.pattern = renumber[covered_by[index]];
+        } else if (fault.pattern >= 0) {
+            fault.pattern = renumber[fault.pattern];
+        }
+    }
+    patterns = std::move(kept);
+    pattern_mode = std::move(kept_mode);
+    pattern_source = std::move(kept_source);
+    return lost;
 }
 
 // Faults that random patterns find once the SRAMs are open to view: their
@@ -1014,15 +1121,22 @@ bool Engine::blocked_by_unknown(Cone& cone, int index) const {
 
 void Engine::static_classes() {
     int nets = net_names.size();
+
+    // Constants with the held inputs at their values, and with them free
+    std::vector<Pair> loose(nets);
     for (int net = 0; net < nets; ++net) {
         switch (source_kind[net]) {
         case FREE: case STATE: case SCAN_ENABLE: case UNKNOWN: good[net] = {0, 0}; break;
-        case CLOCK: case TIE1: good[net] = {ALL, 0}; break;
-        case TIE0: good[net] = {0, ALL}; break;
+        case CLOCK: case TIE1: case HOLD1: good[net] = {ALL, 0}; break;
+        case TIE0: case HOLD0: good[net] = {0, ALL}; break;
         default: break;
         }
+        loose[net] = source_kind[net] == HOLD0 || source_kind[net] == HOLD1 ? Pair{0, 0} : good[net];
     }
-    for (int i : order) good[nodes[i].output] = evaluate(nodes[i], good);
+    for (int i : order) {
+        good[nodes[i].output] = evaluate(nodes[i], good);
+        loose[nodes[i].output] = evaluate(nodes[i], loose);
+    }
 
     reach_capture.assign(nets, 0);
     reach_ideal.assign(nets, 0);
@@ -1042,7 +1156,14 @@ void Engine::static_classes() {
         if (fault.status != UNDETECTED) continue;
         int held = clock[fault.site] ? 0 : fault.value;
         const Pair& value = good[fault.site];
-        if ((held && value.one) || (!held && value.zero)) fault.status = TIED;
+        size_t index = &fault - &faults[0];
+        const Pair& free_value = loose[fault.site];
+        bool tied = (held && value.one) || (!held && value.zero);
+        bool tied_free = (held && free_value.one) || (!held && free_value.zero);
+        if (memory_fault[index] && reach_ideal[fault.site] && !locally_redundant(fault.site, held))
+            fault.status = MEMORY_TEST;
+        else if (tied && !tied_free) fault.status = HELD;
+        else if (tied) fault.status = TIED;
         else if (!reach_ideal[fault.site]) fault.status = UNOBSERVABLE;
         else if (locally_redundant(fault.site, held)) fault.status = REDUNDANT_IN_CELL;
     }
@@ -1071,7 +1192,8 @@ int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int re
     Encoder encoder{clauses, variables};
     encoder.clause({1});
     const int T = 1, F = -1;
-    int bit = 1 << mode;
+    int bit = 1 << (mode == RELEASED ? IDEAL : mode);
+    bool open_view = mode == IDEAL || mode == RELEASED;
 
     const Fault& fault = faults[index];
     int site = fault.site;
@@ -1161,7 +1283,7 @@ int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int re
             break;
         }
         case SCAN_ENABLE:
-            if (mode == IDEAL) {
+            if (open_view) {
                 int v = encoder.fresh();
                 pair = {v, -v};
             } else {
@@ -1170,8 +1292,17 @@ int Engine::build_cnf(Cone& cone, int index, int mode, int support_limit, int re
             break;
         case CLOCK: case TIE1: pair = {T, F}; break;
         case TIE0: pair = {F, T}; break;
+        case HOLD0:
+        case HOLD1:
+            if (mode == RELEASED) {
+                int v = encoder.fresh();
+                pair = {v, -v};
+            } else {
+                pair = source_kind[net] == HOLD1 ? LitPair{T, F} : LitPair{F, T};
+            }
+            break;
         case UNKNOWN:
-            if (mode == IDEAL) {
+            if (open_view) {
                 int v = encoder.fresh();
                 pair = {v, -v};
             } else {
@@ -1289,8 +1420,8 @@ void Engine::build_known_cnf(Cone& cone, int target) const {
             break;
         }
         case SCAN_ENABLE: pair = {F, T}; break;
-        case CLOCK: case TIE1: pair = {T, F}; break;
-        case TIE0: pair = {F, T}; break;
+        case CLOCK: case TIE1: case HOLD1: pair = {T, F}; break;
+        case TIE0: case HOLD0: pair = {F, T}; break;
         default: break;
         }
         good_one[net] = pair.one;
@@ -1343,30 +1474,42 @@ bool Engine::site_unknown(Cone& cone, int site, int budget, SatCounts& counts) c
 }
 
 // With the SRAMs open to view: redundant, or blocked by them
-int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts) const {
+int Engine::ideal_verdict(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const {
     if (ideal_testable[index]) return BLOCKED;
+    int support = whole ? WHOLE : 20000, points = whole ? WHOLE : 16;
     auto start = std::chrono::steady_clock::now();
-    int empty = build_cnf(cone, index, IDEAL, 20000, 16);
+    int empty = build_cnf(cone, index, IDEAL, support, points);
     counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     if (empty) return UNOBSERVABLE;
     int answer = solve(cone, budget, counts);
     if (answer == SATISFIABLE) return BLOCKED;
-    if (answer == UNSATISFIABLE) return cone.restricted ? ABORTED_CONE : REDUNDANT;
-    return ABORTED;
+    if (answer == NO_ANSWER) return ABORTED;
+    if (cone.restricted) return ABORTED_CONE;
+
+    // No test even with the SRAMs open: once more with the held inputs free
+    if (!has_holds) return REDUNDANT;
+    start = std::chrono::steady_clock::now();
+    build_cnf(cone, index, RELEASED, support, points);
+    counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+    answer = solve(cone, budget, counts);
+    if (answer == SATISFIABLE) return HELD;
+    if (answer == NO_ANSWER) return ABORTED;
+    return cone.restricted ? ABORTED_CONE : REDUNDANT;
 }
 
-Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) const {
+Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts, bool whole) const {
     if (blocked_by_unknown(cone, index) || site_unknown(cone, faults[index].site, budget, counts)) {
         counts.unknown_sites++;
-        return {ideal_verdict(cone, index, budget, counts), {}};
+        return {ideal_verdict(cone, index, budget, counts, whole), {}};
     }
 
     // A small cone with the nearest observation points first, which finds
-    // most tests, then the whole cone
+    // most tests, then the whole cone, cut where it is large unless the
+    // second pass asks for all of it
     auto start = std::chrono::steady_clock::now();
-    int empty = build_cnf(cone, index, CAPTURE, 1500, 4);
+    int empty = build_cnf(cone, index, CAPTURE, whole ? WHOLE : 1500, whole ? WHOLE : 4);
     counts.build_seconds += std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
-    if (empty) return {ideal_verdict(cone, index, budget, counts), {}};
+    if (empty) return {ideal_verdict(cone, index, budget, counts, whole), {}};
     int answer = solve(cone, budget, counts);
     if (cone.restricted && answer != SATISFIABLE) {
         start = std::chrono::steady_clock::now();
@@ -1381,8 +1524,8 @@ Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) 
         return verdict;
     }
     if (cone.restricted) return {answer == NO_ANSWER ? ABORTED : ABORTED_CONE, {}};
-    int status = ideal_verdict(cone, index, budget, counts);
-    if (answer == NO_ANSWER && status != REDUNDANT) status = ABORTED;
+    int status = ideal_verdict(cone, index, budget, counts, whole);
+    if (answer == NO_ANSWER && status != REDUNDANT && status != HELD) status = ABORTED;
     return {status, {}};
 }
 
@@ -1393,7 +1536,7 @@ Verdict Engine::try_fault(Cone& cone, int index, int budget, SatCounts& counts) 
 // ones before it, so the result is the same at any thread count. A fault
 // whose own test does not detect it, or that a pattern detects after SAT
 // found no test for it, fails the run.
-int Engine::deterministic(int budget, int batch, double seconds, const char* log_path, long* out) {
+int Engine::deterministic(int budget, int retry_budget, int batch, double seconds, const char* log_path, long* out) {
     using Clock = std::chrono::steady_clock;
     auto since = [](Clock::time_point from) { return std::chrono::duration<double>(Clock::now() - from).count(); };
     auto start = Clock::now();
@@ -1406,90 +1549,126 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
     std::vector<Cone> cones(threads);
     for (auto& cone : cones) size_cone(cone);
     std::vector<SatCounts> counts(threads);
-    long tried = 0, blocks = 0, unconfirmed = 0, contradicted = 0;
+    long tried = 0, blocks = 0, unconfirmed = 0, contradicted = 0, retried = 0, resolved = 0;
     double sat_wall = 0, simulate_wall = 0, last_note = 0;
     uint64_t saved_state = random_state;
 
-    size_t next = 0;
-    while (next < left.size() && since(start) < seconds) {
-        std::vector<int> chosen;
-        while (next < left.size() && (int)chosen.size() < batch) {
-            int index = left[next++];
-            if (faults[index].status == UNDETECTED) chosen.push_back(index);
-        }
-        tried += chosen.size();
+    // One pass over a list of faults: batches side by side in the threads,
+    // then their tests packed into blocks of 64 patterns and simulated
+    auto pass = [&](const std::vector<int>& list, int pass_budget, bool whole, bool retry) {
+        size_t next = 0;
+        while (next < list.size() && since(start) < seconds) {
+            std::vector<int> chosen;
+            while (next < list.size() && (int)chosen.size() < batch) {
+                int index = list[next++];
+                int status = faults[index].status;
+                if (retry && (status == ABORTED || status == ABORTED_CONE)) faults[index].status = status = UNDETECTED;
+                if (status == UNDETECTED) chosen.push_back(index);
+            }
+            tried += chosen.size();
+            if (retry) retried += chosen.size();
 
-        // SAT side by side
-        auto step = Clock::now();
-        std::vector<Verdict> verdicts(chosen.size());
-        std::atomic<size_t> taken{0};
-        auto work = [&](int t) {
-            for (size_t k = taken++; k < chosen.size(); k = taken++)
-                verdicts[k] = try_fault(cones[t], chosen[k], budget, counts[t]);
-        };
-        std::vector<std::thread> pool;
-        for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
-        work(0);
-        for (auto& thread : pool) thread.join();
-        sat_wall += since(step);
+            // SAT side by side
+            auto step = Clock::now();
+            std::vector<Verdict> verdicts(chosen.size());
+            std::atomic<size_t> taken{0};
+            auto work = [&](int t) {
+                for (size_t k = taken++; k < chosen.size(); k = taken++)
+                    verdicts[k] = try_fault(cones[t], chosen[k], pass_budget, counts[t], whole);
+            };
+            std::vector<std::thread> pool;
+            for (int t = 1; t < threads; ++t) pool.emplace_back(work, t);
+            work(0);
+            for (auto& thread : pool) thread.join();
+            sat_wall += since(step);
 
-        // Tests in blocks of 64, random bits elsewhere
-        step = Clock::now();
-        std::vector<int> waiting;
-        auto flush = [&]() {
-            run_block(CAPTURE, DETECTED_DETERMINISTIC);
-            blocks++;
-            std::vector<char> detected = confirm(waiting);
-            for (size_t bit = 0; bit < waiting.size(); ++bit) {
-                if (detected[bit]) continue;
-                unconfirmed++;
-                fprintf(log, "unconfirmed %d: its own test does not detect it\n", waiting[bit]);
-                faults[waiting[bit]].status = ABORTED;
+            // Each test goes into the first pattern of the block whose bits
+            // so far agree with it, so one pattern carries several tests.
+            // Bits that no test sets stay random.
+            step = Clock::now();
+            std::vector<std::pair<int, int>> waiting;
+            std::vector<Word> assigned(controls.size(), 0);
+            int used = 0;
+            auto flush = [&]() {
+                run_block(CAPTURE, DETECTED_DETERMINISTIC);
+                blocks++;
+                std::vector<char> detected = confirm(waiting);
+                for (size_t k = 0; k < waiting.size(); ++k) {
+                    if (detected[k]) continue;
+                    unconfirmed++;
+                    fprintf(log, "unconfirmed %d: its own test does not detect it\n", waiting[k].first);
+                    faults[waiting[k].first].status = ABORTED;
+                }
+                waiting.clear();
+                std::fill(assigned.begin(), assigned.end(), 0);
+                used = 0;
+            };
+            for (size_t k = 0; k < chosen.size(); ++k) {
+                // a test of an earlier block may have found it already
+                if (verdicts[k].status != DETECTED_DETERMINISTIC || faults[chosen[k]].status != UNDETECTED) continue;
+                if (used == 0) {
+                    random_state = (uint64_t(1) << 40) + blocks;
+                    for (auto& word : block) word = random_word();
+                }
+                Word clash = 0;
+                for (const auto& [control, value] : verdicts[k].cube)
+                    clash |= assigned[control] & (value ? ~block[control] : block[control]);
+                Word open = used == 64 ? 0 : ~clash & ((Word(1) << used) - 1);
+                int bit;
+                if (open) {
+                    bit = __builtin_ctzll(open);
+                } else {
+                    if (used == 64) {
+                        flush();
+                        random_state = (uint64_t(1) << 40) + blocks;
+                        for (auto& word : block) word = random_word();
+                    }
+                    bit = used++;
+                }
+                Word mask = Word(1) << bit;
+                for (const auto& [control, value] : verdicts[k].cube) {
+                    if (value) block[control] |= mask;
+                    else block[control] &= ~mask;
+                    assigned[control] |= mask;
+                }
+                waiting.push_back({chosen[k], bit});
             }
-            waiting.clear();
-        };
-        for (size_t k = 0; k < chosen.size(); ++k) {
-            // a test of an earlier block may have found it already
-            if (verdicts[k].status != DETECTED_DETERMINISTIC || faults[chosen[k]].status != UNDETECTED) continue;
-            int bit = waiting.size();
-            if (bit == 0) {
-                random_state = (uint64_t(1) << 40) + blocks;
-                for (auto& word : block) word = random_word();
-            }
-            Word mask = Word(1) << bit;
-            for (const auto& [control, value] : verdicts[k].cube) {
-                if (value) block[control] |= mask;
-                else block[control] &= ~mask;
-            }
-            waiting.push_back(chosen[k]);
-            if (waiting.size() == 64) flush();
-        }
-        if (!waiting.empty()) flush();
+            if (!waiting.empty()) flush();
 
-        // Verdicts of the faults without a test of their own
-        for (size_t k = 0; k < chosen.size(); ++k) {
-            int status = verdicts[k].status;
-            Fault& fault = faults[chosen[k]];
-            if (status == DETECTED_DETERMINISTIC) continue;
-            bool detected = fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC;
-            if (!detected) {
-                fault.status = status;
-                continue;
+            // Verdicts of the faults without a test of their own
+            for (size_t k = 0; k < chosen.size(); ++k) {
+                int status = verdicts[k].status;
+                Fault& fault = faults[chosen[k]];
+                if (status == DETECTED_DETERMINISTIC) continue;
+                bool detected = fault.status == DETECTED_RANDOM || fault.status == DETECTED_DETERMINISTIC;
+                if (!detected) {
+                    fault.status = status;
+                    continue;
+                }
+                if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED || status == HELD) {
+                    contradicted++;
+                    fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
+                }
             }
-            if (status == REDUNDANT || status == UNOBSERVABLE || status == BLOCKED) {
-                contradicted++;
-                fprintf(log, "contradicted %d: SAT found it %d, a pattern detects it\n", chosen[k], status);
-            }
-        }
-        simulate_wall += since(step);
+            simulate_wall += since(step);
 
-        if (since(start) - last_note > 30 || next == left.size()) {
-            last_note = since(start);
-            fprintf(log, "%.0f s: %zu of %zu faults looked at, %ld tried, %ld blocks\n", last_note, next, left.size(),
-                    tried, blocks);
-            fflush(log);
+            if (since(start) - last_note > 30 || next == list.size()) {
+                last_note = since(start);
+                fprintf(log, "%.0f s: %s%zu of %zu faults looked at, %ld tried, %ld blocks\n", last_note,
+                        retry ? "second pass, " : "", next, list.size(), tried, blocks);
+                fflush(log);
+            }
         }
-    }
+    };
+
+    // The first pass with the given budget and cut cones, then the aborted
+    // faults again with the larger budget on their whole cones
+    pass(left, budget, false, false);
+    std::vector<int> aborted;
+    for (int index : left)
+        if (faults[index].status == ABORTED || faults[index].status == ABORTED_CONE) aborted.push_back(index);
+    if (retry_budget > 0) pass(aborted, retry_budget, true, true);
+    for (int index : aborted) resolved += faults[index].status != ABORTED && faults[index].status != ABORTED_CONE;
     random_state = saved_state;
 
     long not_tried = 0;
@@ -1507,7 +1686,7 @@ int Engine::deterministic(int budget, int batch, double seconds, const char* log
     long figures[] = {(long)left.size(), tried, total.calls, total.known_calls, total.unknown_sites, blocks,
                       unconfirmed, contradicted, not_tried, total.variables, total.clauses,
                       long(1000 * total.build_seconds), long(1000 * total.solve_seconds), long(1000 * sat_wall),
-                      long(1000 * simulate_wall), long(1000 * since(start))};
+                      long(1000 * simulate_wall), long(1000 * since(start)), retried, resolved};
     std::copy(std::begin(figures), std::end(figures), out);
     fprintf(log, "done in %.1f s: SAT %.1f s (threads: %.1f s building, %.1f s solving), simulation %.1f s\n",
             since(start), sat_wall, total.build_seconds, total.solve_seconds, simulate_wall);
@@ -1564,11 +1743,14 @@ int atpg_reach_capture(void* handle, int index) {
 }
 
 // Figures in the order that atpg.py reads them
-int atpg_deterministic(void* handle, int budget, int batch, double seconds, const char* log, long* out) {
-    return static_cast<Engine*>(handle)->deterministic(budget, batch, seconds, log, out);
+int atpg_deterministic(void* handle, int budget, int retry_budget, int batch, double seconds, const char* log,
+                       long* out) {
+    return static_cast<Engine*>(handle)->deterministic(budget, retry_budget, batch, seconds, log, out);
 }
 
 int atpg_ideal(void* handle, int blocks) { return static_cast<Engine*>(handle)->ideal_phase(blocks); }
+
+int atpg_compact(void* handle) { return static_cast<Engine*>(handle)->compact(); }
 
 
 
