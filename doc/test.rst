@@ -2,12 +2,14 @@ Test
 ====
 
 Marocain-MCG is tested through full scan. Every flop is a muxed-D scan flop
-(``SDFH*``), swapped in after the floorplan and stitched by location after
-the first placement into 16 chains, each within one clock and one supply.
-``scan_en`` selects the scan input of every flop and enables every clock
-gate, the root gate of VDD_CMP included. The 14 SRAMs are on no chain. A scan
-flop has only ``QN``, so each stage inverts, and a chain inverts overall when
-its flops and the inverters on its way add up to an odd count.
+(``SDFH*``), swapped in after the floorplan and stitched by location after the
+first placement into 16 chains, each within one clock and one supply.
+``scan_en`` selects the scan input of every flop and enables every clock gate,
+the root gate of VDD_CMP included. The 14 SRAMs are on no chain, but with
+``scan_mode`` high each one's read data comes from its collar's bypass
+registers, which are. A scan flop has only ``QN``, so each stage inverts, and
+a chain inverts overall when its flops and the inverters on its way add up to
+an odd count.
 
 Chains
 ------
