@@ -62,7 +62,7 @@ place_edge_pins [ports_of {rec_valid rec_ready rec_data[*]}] east {M4} $stream_t
 # North: scan, power control, clocks and ring in one group around the
 # middle, where the ring node and power control sit in the band.
 set north_names [ports_of {
-    scan_in[*] scan_en cmp_iso_en cmp_rst_n clk_core
+    scan_in[*] scan_en scan_mode cmp_iso_en cmp_rst_n clk_core
     ring_rst_n ring_in_valid ring_in_flit[*] clk_ring
     ring_out_valid ring_out_flit[*] scan_out[*]
 }]
