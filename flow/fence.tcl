@@ -1,6 +1,8 @@
-# Cells the flow has added since the last step join their supply domain and
-# the region of what they drive, ahead of a detailed placement
+# Collar muxes beside their macros' pins, then the cells the flow has added
+# since the last step join their supply domain and the region of what they
+# drive, ahead of a detailed placement
 
+source $::env(MCG_FLOW)/collars.tcl
 source $::env(MCG_FLOW)/domains.tcl
 source $::env(MCG_FLOW)/regions.tcl
 domains::fence
