@@ -47,6 +47,7 @@ namespace eval regions {
     # to 50 loads. The lane and bank groups are lifted while it works, and
     # put back at the first legalization after it.
     variable lifted {}
+    variable tree_cells_join 1
 
     proc lift {} {
         variable lifted
@@ -161,6 +162,33 @@ namespace eval regions {
             }
             set free $waiting
         }
-        utl::info FLW 925 "regions.tcl: $joined new cells joined the region of the logic they drive, $moved moved into it"
+
+        # Tree cells that stand inside a region join it where they stand.
+        # The tree builder places its buffers with the regions lifted, and a
+        # buffer whose loads span two groups was otherwise pushed out of the
+        # region by the next legalization, up to 34 um, which widened the
+        # arrival spread of the VDD_CMP flops from 41 to 61 ps in run
+        # so12-release.
+        variable tree_cells_join
+        set stayed 0
+        if {$tree_cells_join} {
+            foreach inst $free {
+                if {![string match clkbuf_* [$inst getName]]} {
+                    continue
+                }
+                foreach group [$block getGroups] {
+                    set region [$group getRegion]
+                    if {$group eq $band || $region eq "NULL"} {
+                        continue
+                    }
+                    if {[inside $inst [lindex [$region getBoundaries] 0]]} {
+                        $group addInst $inst
+                        incr stayed
+                        break
+                    }
+                }
+            }
+        }
+        utl::info FLW 925 "regions.tcl: $joined new cells joined the region of the logic they drive, $moved moved into it, $stayed tree cells stayed in the region they stand in"
     }
 }
