@@ -185,6 +185,12 @@ foreach corner {slow fast} {
 # low as in sign-off's functional mode, since its shift paths have 10 ns
 # there and no 1 ns path from the pin to 11,000 scan flops can be met. Hold
 # is repaired with it free, so that the shift paths get their hold buffers.
+#
+# scan_mode is held low by the constraints, and the repair leaves the nets
+# of a held pin alone. Its net reaches 2,432 read data muxes and the 14
+# bypass gates, and sign-off read its tree at up to 399 ps of slew at SS
+# against 320, so it is freed while slew and load are repaired.
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
 
 # Input ports far from their loads get a buffer beside the pin, so that the
@@ -220,6 +226,7 @@ utl::info FLW 976 "cts_repair.tcl: $port_buffers input ports far from their load
 # window register drove a lane's buffer 142 um away and took 259 ps from its
 # clock, and no repair after routing could mend the slew there.
 repair_design -max_wire_length 100
+set_case_analysis 0 [get_ports scan_mode]
 set before_hold [llength [$block getInsts]]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup

@@ -8,8 +8,15 @@ set ::env(MCG_TIMING_NAME) 5_eco_edit
 source $::env(MCG_FLOW)/timing_load.tcl
 source $::env(MCG_FLOW)/legalize.tcl
 
+# Barred cells
+# The session loads the design outside the flow's stage scripts, which bar
+# these. Without the bar the slew repair chose HB1xp67 delay cells, one of
+# which took 224 ps on a lane's write data path.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set out [open $::env(REPORTS_DIR)/eco.txt w]
+
 proc report_line {out line} {
     puts $line
     puts $out $line
@@ -111,18 +118,20 @@ foreach inst [$block getInsts] {
 report_line $out "port buffers       $port_buffers"
 
 # Slew and load: drivers of nets over the limits of the constraints, or
-# within 5% of them, sized or buffered. The slow corner's slews are the
-# longest, and sign-off read one hold buffer's input 18 ps over at SS.
-repair_design -slew_margin 5 -cap_margin 5
+# within 10% of their slew and 5% of their load, sized or buffered. The slow
+# corner's slews are the longest, and sign-off read one hold buffer's input
+# 18 ps over at SS. scan_mode is freed for it, as at the clock tree stage.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 5
+set_case_analysis 0 [get_ports scan_mode]
 
 # Setup: cells on the late paths sized or swapped to a faster threshold, and
 # buffers where a register drives a long wire. Scan flops are barred from
 # sizing, and a window register whose output ran 142 um to a lane's buffer
 # took 259 ps from its clock. No clock tree changes. The session times the
-# functional mode at the slow corner.
-if {[dict size $setup_ends]} {
-    repair_timing -setup -setup_margin $setup_target -sequence {size vt_swap buffer} -skip_last_gasp
-}
+# functional mode at the slow corner. It runs even when the sessions found
+# no end under the target, since the slew repair above can slow a path.
+repair_timing -setup -setup_margin $setup_target -sequence {size vt_swap buffer} -skip_last_gasp
 
 # Hold: buffers ahead of each register input under the target, one for
 # every 8 ps missing, the least that a BUFx2 adds at the fast corner. An

@@ -9,6 +9,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL  = $(MCG_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(MCG_FLOW)/cts_repair.tcl
 
+# Slew repair aims 10% under the limits, so at most 288 ps against the
+# 320 ps of the constraints. Run so12-release left a window register's
+# 148 um output at 310 ps at SS, which the routed wire had made worse than
+# the estimate that the repair saw.
+export SLEW_MARGIN = 10
+
 # Setup repair aims 20 ps past zero, at the tree and on the global routes.
 # Sign-off read the window's input port paths 9 ps short where the repair had
 # left them at zero.

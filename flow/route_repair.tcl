@@ -7,7 +7,11 @@
 # endpoints left at -34 ps after routing).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# scan_mode is freed for the slew repair, as at the clock tree stage
+unset_case_analysis [get_ports scan_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
 
 set_case_analysis 0 [get_ports scan_en]
 repair_timing_helper -setup
