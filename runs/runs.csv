@@ -52,3 +52,6 @@ so11-release,2026-12-21,f1347d2,signoff,,,,465,0,,,SIGNOFF FAIL electrical: scan
 so12-release,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,SIGNOFF PASS with pending empty: 29 checks pass including rebuilt views; drop VDD 1.24% VDD_CMP 1.43% VSS 1.43%; clock slew 31.8 ps at TT; port skew 33.2 ps; power 104.4 mW; ECO buffered six scan inputs at their pins
 so12-release-bars,2026-12-21,dc77e82,signoff,0.034,0.000,0.012,465,0,27802,80984,signoff run --release on the so12-release build: SIGNOFF PASS with 30 checks passed including record; release 1.1
 dr2-release-draws,2026-12-21,dc77e82,signoff,,,,,0,,,make drc-draws with seeds 2 to 7 on the so12-release layout: every draw passes with no marker; with the release run's own draw 352 of 561 windows read (62.7%) holding 91.1% of the placed cells
+fl1-base,2026-12-21,025d6fc,final,0.023,0.000,0.010,881,0,,,release 1.2 RTL on release 1.1's flow with the scan_mode pin; sign-off slack 51 of 51; electrical FAIL 23 pins over 320 ps at SS on the scan_mode tree (399 ps); hold buffers 2084 (33 at SRAM inputs)
+fl1-memory-test,2026-12-21,2410950,final,0.046,0.000,0.009,637,0,30026,93727,collars beside their pins; tree cells kept in their regions; scan_mode freed for slew repair; ECO bars the flow's cells; sign-off slack 51 of 51 (setup +61.7 ps; hold +10.8 ps); electrical FAIL 37 pins over at SS (471 ps); VDD_CMP flops spread 42.7 ps at SS; clocks group stopped unread
+fl1-feeder,2026-12-21,2410950,route,0.027,0.000,,955,0,,,trial not committed: feeder margin 15% and repair buffers stepping inside region edges from the tree stage on; 15 pins over 320 ps at SS before the ECO (378 ps) but overflow 955
