@@ -55,3 +55,6 @@ dr2-release-draws,2026-12-21,dc77e82,signoff,,,,,0,,,make drc-draws with seeds 2
 sy1-repeated-pins,2026-12-21,fdfedeb,synth,,,,,,26239,72104,synthesis of the release 1.2 RTL as released and with AO32x1/OA332x1/AO332x1 barred (26528 um2 and WNS -362.5 ps against 26239 and -249.8 by ideal clocks) and their whole families barred (26541 and -291.6); the joined pins move to other cells (4255 and 2615 cells left of 19519); the cells stay
 at4-r12-placed,2026-12-21,fdfedeb,atpg,,,,,,,,make atpg with scan_mode held at 1 on a placed release 1.2 netlist (engine 19b0f0a) at four threads: fault coverage 89.97% test coverage 97.72% (96.78% by scan alone) 7557 patterns none untried 207 s; 4874 faults detected by the memory test; 2177 behind the SRAMs (0.39%); 2 aborted; cross-check 40 of 40
 mt1-bench-draws,2026-12-21,6132c54,bench,,,,,,,,"bench 12 of 12 in Verilator (11.2 s) and four-state; fourstate-cmp-off and fourstate-reset pass on RTL and synthesized netlist; mutants seed 2 26/30 and 20/20, seed 3 30/30 and 19/20, seed 4 28/30 and 20/20, default 27/30 and 20/20"
+fl1-base,2026-12-21,025d6fc,final,0.023,0.000,0.010,881,0,,,release 1.2 RTL on release 1.1's flow with the scan_mode pin; sign-off slack 51 of 51; electrical FAIL 23 pins over 320 ps at SS on the scan_mode tree (399 ps); hold buffers 2084 (33 at SRAM inputs)
+fl1-memory-test,2026-12-21,2410950,final,0.046,0.000,0.009,637,0,30026,93727,collars beside their pins; tree cells kept in their regions; scan_mode freed for slew repair; ECO bars the flow's cells; sign-off slack 51 of 51 (setup +61.7 ps; hold +10.8 ps); electrical FAIL 37 pins over at SS (471 ps); VDD_CMP flops spread 42.7 ps at SS; clocks group stopped unread
+fl1-feeder,2026-12-21,2410950,route,0.027,0.000,,955,0,,,trial not committed: feeder margin 15% and repair buffers stepping inside region edges from the tree stage on; 15 pins over 320 ps at SS before the ECO (378 ps) but overflow 955
