@@ -179,6 +179,20 @@ foreach inst [$block getInsts] {
     }
 }
 report_line $out "cells resized      $resized"
+
+# New cells stay where the repair put them
+# The legalization would move each new buffer into the region of the logic
+# it drives. In run fl1-memory-test that took 22 slew buffers up to 130 um
+# from their drivers and left 37 pins over the slew limit at SS. A group
+# without a region keeps them out of that step, as for the port buffers.
+set eco_group [odb::dbGroup_create $block eco_cells]
+foreach inst [$block getInsts] {
+    if {![dict exists $masters [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        $eco_group addInst $inst
+    }
+}
+report_line $out "new cells kept     [llength [$eco_group getInsts]]"
+
 foreach inst $fixed {
     $inst setPlacementStatus LOCKED
 }
