@@ -45,3 +45,25 @@ power-by-supply:
 	  CORNERS= CORNER=TC MCG_ACTIVITY=$(abspath $(INTEGRATION_SIGNOFF))/activity/activity.tcl \
 	  MCG_POWER_REPORT=$(abspath $(INTEGRATION_DIR))/power.csv > $(INTEGRATION_DIR)/power.log 2>&1
 	@test -s $(INTEGRATION_DIR)/power.csv && cat $(INTEGRATION_DIR)/power.csv
+
+# Power during a memory test run: sign-off's power and drop checks on a copy
+# of the configuration whose workload is the checkerboard half of a clean run
+# in the registers run, between the two FIGURE lines that the bench prints.
+# The copy lives in the build folder, since it differs only in [power].
+MEMORY_TEST_POWER_DIR := $(BUILD)/signoff/memory-test-power
+MEMORY_TEST_POWER_RUN ?= test=registers,seed=12
+
+.PHONY: memory-test-power
+
+memory-test-power:
+	@mkdir -p $(INTEGRATION_DIR) $(BUILD)/signoff && rm -f $(INTEGRATION_DIR)/power_memory_test.csv
+	sed -e 's/^workload = .*/workload = "$(MEMORY_TEST_POWER_RUN)"\nfrom_ns = "checkerboard_from_ns"\nto_ns = "checkerboard_to_ns"/' \
+	  signoff/mcg.toml > $(BUILD)/signoff/memory_test_power.toml
+	@grep -q '^to_ns = "checkerboard_to_ns"' $(BUILD)/signoff/memory_test_power.toml
+	signoff run $(BUILD)/signoff/memory_test_power.toml --only power,ir --out $(MEMORY_TEST_POWER_DIR) \
+	  > $(INTEGRATION_DIR)/memory_test_power.log 2>&1; tail -3 $(INTEGRATION_DIR)/memory_test_power.log
+	grep -v set_driving_cell $(FLOW_RESULTS)/6_final.sdc > $(FLOW_RESULTS)/6_clock.sdc
+	$(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/power_by_supply.tcl RUN_LOG_NAME_STEM=6_power_memory_test \
+	  CORNERS= CORNER=TC MCG_ACTIVITY=$(abspath $(MEMORY_TEST_POWER_DIR))/activity/activity.tcl \
+	  MCG_POWER_REPORT=$(abspath $(INTEGRATION_DIR))/power_memory_test.csv > $(INTEGRATION_DIR)/power_memory_test.log 2>&1
+	@test -s $(INTEGRATION_DIR)/power_memory_test.csv && cat $(INTEGRATION_DIR)/power_memory_test.csv
