@@ -194,3 +194,93 @@ Second reading
      - ``scan_en`` holds the scan-output clamps open. ``scan_en`` must be low
        whenever VDD_CMP is off.
      - scan shift simulation through every chain
+
+Release 1.2 review
+------------------
+
+The plan for the memory test and the SRAM bypass was read against the
+requirements and the released design by a reviewer who had no part in it.
+Each serious finding has a bench run or a flow run that shows it fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - MT-1
+     - serious
+     - Run A passes. The host starts run B and reads ``MBIST_STATUS`` before
+       the start has crossed and a new copy has come back, and takes A's
+       done for B's pass. The same after a refused start, and while the core
+       is isolated, when the status copy keeps its last value.
+     - A run tag. Each start steps it, the core returns the tag it last
+       acted on with busy, done, refused and the fail bits, and the ring
+       node reads busy until the two tags match. The status keeps its last
+       copy while the core is isolated.
+     - bench runs ``test=registers,seed=12`` (start after a pass and
+       after a refusal, each read at once) and ``test=isolation,seed=11``
+       (start while isolated, read at once), and in every run that starts
+       the memory test the line ``MT-1 a pass shown only for the run that
+       made it``, which checks each ``MBIST_STATUS`` read against the
+       earliest time that its run can end
+   * - MT-2
+     - serious
+     - During a run a ring reset brings back ``CONFIG`` with the engine on,
+       or the host writes it, or writes it off and starts, with the two
+       crossings in either order. ``in_ready`` rises on beat 0, a block
+       starts on macros that the collars hold, and records with false
+       matches reach the encoder.
+     - While a run is busy the core takes no beat 0 whatever its
+       configuration. The start is decided on the configuration that the
+       core holds, and a configuration that arrives during a run acts after
+       it.
+     - bench run ``test=config_change,seed=7`` (``CONFIG`` written
+       during a run, and both orders of disable and start) and
+       ``test=ring_reset,seed=10`` (ring reset during a run). Each fails on
+       a beat taken before the run can have ended and checks the records
+       after it against the model
+   * - MT-3
+     - serious
+     - A one-shot start is lost when isolation closes the acknowledge clamp
+       in mid-handshake, or replayed after a core reset before any
+       configuration has arrived. Isolation can't end a run, since it stops
+       the core's clock.
+     - The tag travels with the configuration, which is sent again and
+       again. A run starts only on a tag change made by a host start. A tag
+       given by a reset is adopted without a run and clears the result, and
+       the core decides only once it holds a configuration received since
+       its reset. Isolation pauses a run, and a core reset ends it with
+       neither done nor refused.
+     - bench runs ``test=core_reset,seed=9`` (core reset after and
+       during a run, and a start written during a core reset),
+       ``test=ring_reset,seed=10`` (ring reset after and during a run) and
+       ``test=isolation,seed=11`` (isolation before, during and after a run,
+       and 0 to 30 cycles after a start write), and the four-state reset
+       run (Checks beyond sign-off)
+   * - MT-4
+     - serious
+     - With ``scan_mode`` high ATPG can't reach the macro side of the 2,432
+       read-data muxes, and a collar comparing at the macro pins would miss
+       a stuck bit there that corrupts every functional read.
+     - The collar compares the read data after the bypass mux, as the
+       function sees it. The faults on the macro side keep a class of their
+       own in the ATPG report, found by the memory test.
+     - bench run ``test=registers,seed=12``, line ``MT-4 stuck read
+       data bit at the bypass mux``, one macro after another, each flagged
+       on its own fail bit, and the class table of Stuck-at ATPG
+   * - MT-5
+     - serious
+     - The layout flow timed func without case analysis, so ``scan_mode``,
+       with the scan ports' 500 ps budget, would reach 2,432 muxes and the
+       logic behind them, and repair would size those paths for a pin that
+       never toggles in use.
+     - The layout flow holds ``scan_mode`` at 0 as sign-off's func mode
+       does, and the bypass is timed in shift at 10 ns.
+     - flow run fl1-memory-test, section MT-5 (placed timing and
+       setup repair with ``scan_mode`` held and free, and the instances that
+       each repair added), and sign-off's timing of the release run
+       so13-release with the muxes in
