@@ -6,7 +6,8 @@ import os
 import re
 import sys
 
-# The specification's 52% holds after the clock tree and repair. A placed
+# The specification's 55% with the memory test (Memory test and bypass,
+# Added sizes) holds after the clock tree and repair. A placed
 # design before the tree must stay under it, but by no more than the tree,
 # scan flops, hold buffers and repair are expected to add (8 points).
 UTILIZATION_TARGET = 55.0
