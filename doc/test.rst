@@ -117,18 +117,18 @@ running, VDD_CMP on). Here is the order we expect, from both supplies on:
    even-line macro at bit ``6 + 2l`` and its odd-line macro at ``7 + 2l``.
 #. Write ``CONFIG`` with the engine enabled before the first block.
 
-The run itself takes 5,120 access cycles and a few more, about 5.2 us at
-1.0 GHz. The start and the result each cross between the clocks in a few
-``clk_ring`` cycles, so the first poll that can see the pass comes some 5.3
-us after the start. A refused start (engine enabled or a block in flight)
-reads refused 1 as soon as busy clears, a few ``clk_ring`` cycles later.
-Disable the engine, wait for the block to end and start again. The interface notes (Memory test) give what a read returns after
-each reset and during isolation.
+The run itself takes 5,120 access cycles and a few more, about 5.2 us at 1.0
+GHz. The start and the result each cross between the clocks in a few
+``clk_ring`` cycles, so the first poll that can see the pass comes some 5.3 us
+after the start. A refused start (engine enabled or a block in flight) reads
+refused 1 as soon as busy clears, a few ``clk_ring`` cycles later. Disable the
+engine, wait for the block to end and start again. The interface notes (Memory
+test) give what a read returns after each reset and during isolation.
 
 The test finds a stuck bit in a cell, a stuck bit on a macro's read data on
 its way to the bypass mux, an address fault and a coupling fault between two
-cells, and the bench shows each flagged on its own macro's fail bit
-(Verification). It reads the macros at 1.0 GHz through the same read-data mux
+cells, and the bench shows each flagged on its own macro's fail bit (Bench
+cases, below). It reads the macros at 1.0 GHz through the same read-data mux
 as the function, so it also checks the read path at speed, at whichever corner
 the tester holds.
 
