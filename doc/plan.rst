@@ -355,12 +355,13 @@ any other value (a host start)               starts a run if the configuration
 Adopting a tag clears done, refused and the fail bits. A tag that changes
 during a run waits until the run has ended and is decided then. The core
 returns the held tag with busy, done, refused and the 14 fail bits through a
-clamp into the status snapshot, beside the counters, and the ring node
-answers ``MBIST_STATUS`` from its copy. The ring node reads busy until the
-returned tag equals its own, so a read never takes an earlier run's result
-for the new one. From a ring reset until its first copy of the core's status
-has come back it reads busy as well, since the copy's reset value of 0 would
-otherwise pass for the core's answer to tag 0 while a run goes on. A pass is: tag equal, done 1, refused 0, no fail bit.
+clamp into the status snapshot, beside the counters, and the ring node answers
+``MBIST_STATUS`` from its copy. The ring node reads busy until the returned
+tag equals its own, so a read never takes an earlier run's result for the new
+one. From a ring reset until its first copy of the core's status has come back
+it reads busy as well, since the copy's reset value of 0 would otherwise pass
+for the core's answer to tag 0 while a run goes on. A pass is: tag equal, done
+1, refused 0, no fail bit.
 
 A block in flight is an open block at the west port or any position still
 between P0 and P12, since those are what reach the macros. While a run is
