@@ -171,48 +171,49 @@ each of them in some other mode, so none is left out as untestable.
 Results
 -------
 
-The figures below come from ``make atpg ATPG_NETLIST=...`` with four
-threads on a placed netlist of the release 1.2 RTL (run at4-r12-placed: RTL
-and flow of commit fdfedeb with a pin added for ``scan_mode``, engine of
-commit 19b0f0a). The netlist has its scan chains but no clock tree or
-routing repair, so the release's routed netlist will give somewhat more
-faults. Every fault was tried.
+The figures below come from ``make atpg`` with four threads on the routed
+netlist of the release 1.2 build (run at5-so13-release, commit 465e66c, the
+netlist that run so13-release signed off). Every fault was tried. The
+development run at4-r12-placed, on a placed netlist of commit fdfedeb, gave
+97.72% test coverage and 2,177 faults behind the SRAMs.
 
 ==============================  ==================================================
 Figure                          Value
 ==============================  ==================================================
-pin faults                      759,610
-collapsed faults                563,084
-fault coverage                  89.97% (506,613 detected, 4,874 of them by the
+pin faults                      787,922
+collapsed faults                567,348
+fault coverage                  90.13% (511,333 detected, 4,864 of them by the
                                 memory test)
-test coverage                   97.72% (44,653 untestable left out)
-test coverage by scan alone     96.78%
-behind the SRAMs                2,177 (0.39% of all faults)
+test coverage                   97.74% (44,168 untestable left out)
+test coverage by scan alone     96.81%
+behind the SRAMs                2,218 (0.39% of all faults)
 aborted                         2 (0.00%)
-patterns                        7,557 (1,538 random, 6,019 from SAT), 12,282
+patterns                        7,233 (1,846 random, 5,387 from SAT), 11,812
                                 before compaction
 not tried                       0
-run time                        207 s in the ATPG at four threads (140 s of it
-                                SAT, 12 s compaction)
+run time                        182 s in the ATPG at four threads (116 s of it
+                                SAT), on a machine shared with other jobs
 ==============================  ==================================================
 
 =====================================  =========  =======
 Class                                  Collapsed  Pins
 =====================================  =========  =======
-detected by random patterns              378,249  528,265
-detected by SAT patterns                  47,222   65,502
-detected by the chain test                76,268   99,681
-detected by memory test                    4,874    5,348
-untestable, redundant in its cell         42,261   42,261
-untestable, redundant                      1,151    1,222
-untestable, unobservable                   1,222    1,222
+detected by random patterns              382,597  546,695
+detected by SAT patterns                  46,906   65,413
+detected by the chain test                76,966  110,150
+detected by memory test                    4,864    5,088
+untestable, redundant in its cell         41,729   41,731
+untestable, redundant                      1,208    1,260
+untestable, unobservable                   1,212    1,212
 untestable, tied                              19       38
-undetected, blocked by a held input        9,639   13,811
-undetected, needs the SRAMs                2,177    2,256
-aborted, conflict limit                        2        4
+undetected, blocked by a held input        9,627   13,998
+undetected, needs the SRAMs                2,218    2,335
+aborted, conflict limit                        2        2
 =====================================  =========  =======
 
-The faults not detected by scan, by cause:
+The faults not detected by scan, by cause. The split is the development
+run's (at4-r12-placed), whose totals lie within 5% of the release netlist's
+in every class above:
 
 =============================  =========  ============================================
 Class                          Collapsed  Cause

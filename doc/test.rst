@@ -308,24 +308,28 @@ ATPG
 ----
 
 We ran our own stuck-at ATPG (``make atpg``, see Stuck-at ATPG) to
-completion on the routed netlist of run so12-release, release 1.1, at four
-threads (run at3-so12-complete). Every fault was tried.
+completion on the routed netlist of release 1.2 (run at5-so13-release, commit
+465e66c), with ``scan_mode`` held at 1 and four threads. Every fault was
+tried. Release 1.1's netlist, which had no bypass, is beside it (run
+at3-so12-complete).
 
-=======================  ============================================
-Figure                   so12-release netlist
-=======================  ============================================
-fault coverage           83.91% (406,760 of 484,774 collapsed faults)
-test coverage            91.33% (39,424 untestable left out)
-patterns                 11,011, not compacted
-run time                 325 s at four threads, on a machine shared
-                         with other jobs
-=======================  ============================================
+=======================  ==================  ==================
+Figure                   so12-release        so13-release
+=======================  ==================  ==================
+collapsed faults         484,774             567,348
+fault coverage           83.91%              90.13%
+test coverage            91.33%              97.74%
+behind the SRAMs         27,602 (5.7%)       2,218 (0.39%)
+aborted                  10,988 (2.3%)       2 (0.00%)
+detected by memory test  none                4,864
+patterns                 11,011              7,233, compacted
+=======================  ==================  ==================
 
-Three groups make up most of what is left. 38,103 faults sit on cells that
-synthesis wired with one net on two pins, where one fault of each pair can
-never show. 27,602 faults (5.7% of all) lie behind the SRAMs, whose read data
-is unknown and whose inputs are not observed in the capture cycle. The block
-has no memory test, so this share is a known limit of its test. 10,988 faults
-were aborted, 10,762 of them because their cone had to be cut to its nearest
-observation points and 226 on the conflict limit, and they count as
-undetected. Transition faults were not modelled.
+The faults on the macro side of the read-data muxes count as detected by the
+memory test, and the bench shows a stuck bit there flagged on its own macro
+in each of the 14 macros (Bench cases). What scan leaves is mostly the
+41,729 faults on cells that synthesis wired with one net on two pins, where
+one fault of each pair can never show, and 9,627 faults that only the held
+``scan_mode`` blocks, most of them in the collars' compare logic, which the
+memory test uses and scan does not need. Stuck-at ATPG gives every class
+with its cause. Transition faults were not modelled.
