@@ -66,6 +66,14 @@ if {$step eq "write"} {
     }
     set ::clock_tree_built 1
     source $::env(MCG_VIEWS_CONSTRAINTS)
+
+    # The model times scan_mode too
+    # The layout's mode holds it at 0, which would leave its pin in the
+    # timing model without an arc. Chip timing needs its setup and hold for
+    # the shift, as it gets those of scan_en.
+    if {$mode eq "model"} {
+        unset_case_analysis [get_ports scan_mode]
+    }
     write_sdc -no_timestamp -digits 6 $sdc.raw
 
     # Our own header; the model's copy goes without driving cells, because
