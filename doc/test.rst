@@ -244,9 +244,11 @@ can time. Five are in the logic of release 1.2.
   4, 18 holds the enable of lane 3 even's bypass clock gate at 1, and the
   default draw's 8 holds bit 53 of lane 1 even's bypass register at 0. The
   bypass acts only with ``scan_mode`` high, which no functional run sets,
-  so the read data never comes from it in the bench. The bypass registers
-  are scan flops for the stuck-at ATPG with ``scan_mode`` high, which has
-  not been run on release 1.2 here.
+  so the read data never comes from it in the bench. The stuck-at ATPG
+  with ``scan_mode`` high targets the same logic in the routed netlist (run
+  at5-so13-release), but we did not look up these three faults there, and
+  no bench run reaches them, so they stay survivors. A bench case with ``scan_mode`` high would need the model to
+  predict the bypass fold in the records, which we have not built.
 * Seed 2, 109 inverts the condition under which the ring side takes the tag
   for a send, so the tag follows ``MBIST_CONTROL`` while the request is up
   instead of being held. The bench then had only the short reset case,
