@@ -1,6 +1,164 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Marocain-MCG 1.2 is the layout of commit fc292bc. It adds a memory test and
+a scan-mode bypass for the 14 SRAMs, on the same 330 x 165 um outline, the
+same level ``mcg`` and the same three modes. The matcher's function is
+unchanged: the twelve bench runs give release 1.1's records for its
+stimuli, and the memory test's cases ride on five of them. The build folder
+started empty at commit 465e66c and ``make gds views`` built it. After one
+fix to the timing model's constraints (commit 2cfd4fa) ``make views``
+rebuilt the views alone, they were committed as fc292bc, and ``make signoff
+SIGNOFF_FLAGS=--record`` at that commit, in the same folder, found every
+stage up to date and ran the whole sign-off and the project's own checks
+(run so13-release). That run was still in its timing audit when these
+notes were written, and the release bars have not run, so 1.2 is a release
+candidate without a tag until both pass.
+
+Verdicts
+~~~~~~~~
+
+======================================  ==============================
+Run                                     Verdict
+======================================  ==============================
+``make signoff`` (so13-release)         running, 24 passed, 0 failed
+``signoff run ... --release``           not run yet
+project's own checks                    6 of 7 pass, latency waits
+======================================  ==============================
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: the controller ``mcg_mbist``, a collar and a 64-register bypass in
+  each SRAM wrapper, the run tag in the ring node, ``MBIST_CONTROL`` and
+  ``MBIST_STATUS``, the new input ``scan_mode`` and 21 more clamps
+  (specification, Memory test and bypass).
+* Constraints: ``scan_mode`` held at 0 in func and cmp_off and in the
+  layout flow's own timing, at 1 in shift.
+* Flow: each collar's input drivers beside their macro's pins, clock tree
+  cells kept in the region they stand in, ``scan_mode`` freed for the slew
+  repair, and the ECO's new cells kept where the repair put them (runs
+  fl1-memory-test and so13-release).
+* ATPG: ``scan_mode`` held at 1, a class of its own for the faults that the
+  memory test finds, a second pass for aborted faults and compaction.
+
+Figures
+~~~~~~~
+
+From run so13-release, with release 1.1's beside them (run so12-release).
+The SRAM views are typical only, so power, drop and the paths through an
+SRAM are estimates.
+
+====================================  ===================  ============  ============
+Target                                Specification        so12-release  so13-release
+====================================  ===================  ============  ============
+setup at SS, worst of every mode      slack >= 0           +34.0 ps      +8.7 ps
+hold, worst of every mode and corner  slack >= 0           +11.6 ps      +9.3 ps
+clock slew at TT                      at most 60 ps        31.8 ps       not read yet
+port skew of ``clk_core`` at SS       at most 50 ps        33.2 ps       not read yet
+VDD_CMP flops' clock spread at SS     not set              61 ps         27.3 ps
+worst pin slew at SS                  at most 320 ps       310 ps        289.2 ps
+utilization (cells, taps, macros)     55%, planned         52.6%         55.7%
+placed instances                      at most 100,000      80,984        95,528
+SLVT share (flow count)               at most 32%          11.7%         10.3%
+static drop VDD                       2.4%                 1.24%         1.27%
+static drop VDD_CMP / VSS             2.4% each            1.43 / 1.43%  1.62 / 1.46%
+power at the peak workload            estimate             104.4 mW      105.8 mW
+router markers, DRC markers           none                 0, 0          0, 0
+global route overflow                 465 or fewer         465           1,024
+stuck-at fault / test coverage        95% test coverage    83.91 /       90.13 /
+                                                           91.33%        97.74%
+====================================  ===================  ============  ============
+
+Power during a memory test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make memory-test-power`` runs sign-off's power and drop checks on the
+checkerboard half of a clean memory test run in the bench run
+``test=registers,seed=12``, between the two FIGURE lines that the bench
+prints (Test, Power window), and splits the power by supply as ``make
+power-by-supply`` does for the workload. Both at the typical corner, on the
+release layout:
+
+============================  ==================  ==================
+Figure                        workload            memory test
+============================  ==================  ==================
+VDD, cells                    11.22 mW            11.20 mW
+VDD_CMP, cells                68.18 mW            63.57 mW
+SRAM adders (on VDD_CMP)      26.41 mW            26.41 mW
+static drop VDD               1.27%               1.27%
+static drop VDD_CMP           1.62%               1.43%
+static drop VSS               1.46%               1.45%
+============================  ==================  ==================
+
+The cells' figures are ``flow/power_by_supply.tcl``'s, and the SRAM adders
+are the configuration's ``macro_mw`` for the 14 macros, which come on top on
+VDD_CMP. The checkerboard run draws no more than the workload on either
+supply: the banks are accessed every cycle as in the workload, but the
+lanes only a quarter of the time, and the matcher's logic is idle. Its drop
+is lower on every net, so the workload's stays the one to design for. The
+drop figures are sign-off's, over the 2,000 ns window and over the whole
+workload run.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The small views in views/ are those that ``make views`` rebuilt from the
+release layout, and sign-off holds them to it. The pin order has
+``scan_mode`` at north position 17, after ``scan_en``, the UPF names the 21
+new clamps, and the scan chain file lists chains of 332 to 810 flops. Small
+views, with size in bytes and SHA-256::
+
+    mcg.lef                       216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
+    mcg.upf                         4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
+    mcg_bumps.csv                    627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
+    mcg_cmp_off.sdc              4233979  b0267ceab527abed359dde2e473812a1a27c89daef26adb92b5d4ab8a69d2a94
+    mcg_ff_0p77v_0c.lib          3521361  7a84c458bcf381cf2401b4df67ef2526f2929ebdc5cf2f82978b9062e530214a
+    mcg_func.sdc                 4265640  e2e3c2bcfc4a64ca200f9890652c4a008cb1e7ab3b50d57fb16c0be754a79166
+    mcg_pin_order.csv              53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
+    mcg_scan_chains.csv             2602  c44b051d85d791db23cf692328b5317a44571d46bd231e037d1f2078dfc707b5
+    mcg_shift.sdc                4235159  67e6da31c576c219f8cb1a61d4994197824d04dd09fc2f1fc35ffaf0d443c2c9
+    mcg_ss_0p63v_100c.lib        3534990  0d24184d82de2b843d1cd6b86fc91dc3a785179d9105459c16f9493b90429bde
+    mcg_tt_0p70v_25c.lib         3509631  b0a0b79723eb309a3291ef87427c4c7568828aef94474ffbaffa65d1a460935c
+
+The large views stay in build/views. Their manifest from run so13-release::
+
+    mcg.gds                    166192848  d9551d7260acfc44761f1aa4bf04e03339f1cc662c04b18edb73800bf644bdb2
+    mcg.def                    150410130  d81f596058feb7b18975186522331f75e4271ee95e346663b3381cd20f15460f
+    mcg.v                       12372081  f148d09d8e581c1775eb7b23e1ddc4fa68aa4acc7715168feabece50828651da
+    mcg_pg.v                    15586185  02154bea8fcd31381c3453f087343392bd93eb4764dafe61a61f109e08e3c8ba
+    mcg_lvs.v                   26136721  54b3307f4b2de0cb69aa9bfddec12b3727e23a5a064933fb0a5f89d881c722b0
+    mcg_ss_0p63v_100c.spef     225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
+    mcg_tt_0p70v_25c.spef      225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
+    mcg_ff_0p77v_0c.spef       225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
+
+Known limits
+~~~~~~~~~~~~
+
+* The SRAMs' timing views are typical only, so every path through an SRAM,
+  the power and the drop are estimates, and the kit has no SRAM layout, so
+  the GDS holds their cells empty for the chip to fill.
+* The three SPEF files come from the one set of extraction rules that the kit
+  has, so the TT model and the SS and FF models see the same wires.
+* No DRC draws beyond sign-off's own were run on this layout.
+* The global route overflows by 1,024 tracks. The detailed route has no
+  marker.
+* Transition faults were not modelled.
+
+Listed misses
+~~~~~~~~~~~~~
+
+* Global route overflow 1,024 tracks against the aim of 465 or fewer, after
+  three attempts (README, Open).
+* Worst pin slew at SS 289.2 ps against the aim of 288 ps.
+* Four mutants of the release 1.2 logic survive the bench: three in the
+  bypass, which no bench run enables, and one in bank 5's collar (Test,
+  Mutants).
+
+
 Release 1.1
 -----------
 
