@@ -14,9 +14,9 @@ fix to the timing model's constraints (commit 2cfd4fa) ``make views``
 rebuilt the views alone, they were committed as fc292bc, and ``make signoff
 SIGNOFF_FLAGS=--record`` at that commit, in the same folder, found every
 stage up to date and ran the whole sign-off and the project's own checks
-(run so13-release). That run was still in its timing audit when these
-notes were written, and the release bars have not run, so 1.2 is a release
-candidate without a tag until both pass.
+(run so13-release). The release bars have not yet run on it, so 1.2 is a
+release candidate without a tag until ``signoff run signoff/mcg.toml
+--release`` passes on it.
 
 Verdicts
 ~~~~~~~~
@@ -24,9 +24,9 @@ Verdicts
 ======================================  ==============================
 Run                                     Verdict
 ======================================  ==============================
-``make signoff`` (so13-release)         running, 24 passed, 0 failed
+``make signoff`` (so13-release)         SIGNOFF PASS, 29 checks
 ``signoff run ... --release``           not run yet
-project's own checks                    6 of 7 pass, latency waits
+project's own checks                    7 of 7 pass
 ======================================  ==============================
 
 What changed
@@ -57,12 +57,12 @@ Target                                Specification        so12-release  so13-re
 ====================================  ===================  ============  ============
 setup at SS, worst of every mode      slack >= 0           +34.0 ps      +8.7 ps
 hold, worst of every mode and corner  slack >= 0           +11.6 ps      +9.3 ps
-clock slew at TT                      at most 60 ps        31.8 ps       not read yet
-port skew of ``clk_core`` at SS       at most 50 ps        33.2 ps       not read yet
+clock slew at TT                      at most 60 ps        31.8 ps       26.9 ps
+port skew of ``clk_core`` at SS       at most 50 ps        33.2 ps       26.0 ps
 VDD_CMP flops' clock spread at SS     not set              61 ps         27.3 ps
 worst pin slew at SS                  at most 320 ps       310 ps        289.2 ps
 utilization (cells, taps, macros)     55%, planned         52.6%         55.7%
-placed instances                      at most 100,000      80,984        95,528
+placed instances                      at most 100,000      80,984        95,514
 SLVT share (flow count)               at most 32%          11.7%         10.3%
 static drop VDD                       2.4%                 1.24%         1.27%
 static drop VDD_CMP / VSS             2.4% each            1.43 / 1.43%  1.62 / 1.46%

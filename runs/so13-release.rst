@@ -51,6 +51,20 @@ stage, 1.2 ps above the aim of 10% under the limit::
     PASS  drc          3 of 3 items passed, 1888 s
     PASS  ir           3 of 3 items passed, 1912 s
     PASS  routing      5 of 5 items passed, 2008 s
+    PASS  exceptions   3 of 3 items passed, 4196 s
+    PASS  clocks       24 of 24 items passed, 4196 s
+    PASS  constrained  26 of 26 items passed, 4197 s
+    PASS  sdc          33 of 33 items passed, 4200 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+          port_skew/func/SS/clk_core 0.025996 ns (at most 0.05), u_wbus.stage2[13]$_DFF_P_/CLK at 0.3988, mean 0.3728
+          slew/func/TT 26.93 ps (at most 60), u_core.u_tables.g_bank[2].u_bank.word_valid[173]$_SDFFE_PP0P_/CLK
+          drop/VDD 1.2683 % (at most 2.4), 8.88 mV at max_length23552 (114.561, 163.35)
+          drop/VDD_CMP 1.618 % (at most 2.4), 11.3 mV at clkbuf_5_0_0__014598_ (80.622, 129.87)
+          drop/VSS 1.4621 % (at most 2.4), 10.2 mV at max_length23779 (120.15, 163.08)
+    SIGNOFF PASS mcg: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
     max_slew func SS: load_slew28601/A  0.289204 ns (limit 0.320000, slack 0.030796)
 
@@ -71,10 +85,10 @@ setup margin in the ECO's target there.
 ==================================  ================  ================  ================
 Figure                              so12-release      fl1-memory-test   this run
 ==================================  ================  ================  ================
-verdict                             PASS              electrical        running
+verdict                             PASS              electrical        PASS
                                                       FAIL
 synthesized cells                   60,617            72,104            73,300
-placed instances (no fill or taps)  80,984            93,727            95,528
+placed instances (no fill or taps)  80,984            93,727            95,514
 utilization (cells, taps, macros)   52.6%             55.4%             55.7%
 SLVT share (flow count)             11.7%             9.4%              10.3%
 global route overflow               465 tracks        637 tracks        1,024 tracks
@@ -82,8 +96,8 @@ router markers                      0                 0                 0
 setup slack, worst (SS)             +34.0 ps          +61.7 ps          +8.7 ps
 hold slack, worst (FF)              +11.6 ps          +10.8 ps          +9.3 ps
 worst pin slew at SS                310 ps            471 ps            289.2 ps
-clock slew at TT, worst             31.8 ps           not read          not read yet
-port skew of clk_core at SS         33.2 ps           not read          not read yet
+clock slew at TT, worst             31.8 ps           not read          26.9 ps
+port skew of clk_core at SS         33.2 ps           not read          26.0 ps
 VDD_CMP flops' clock spread at SS   61 ps             42.7 ps           27.3 ps
 drop VDD / VDD_CMP / VSS            1.24 / 1.43 /     not run           1.27 / 1.62 /
                                     1.43%                               1.46%
@@ -106,13 +120,15 @@ with the target that ``make checks`` calls::
     scan-shift: PASS: 6_final.v, 12165 flops on 16 chains of 333 to 810, 256 bits through each
     check-grid: PASS: every cell and macro supply pin of VDD, VDD_CMP and VSS reaches a bump of its net
 
-The latency check reads the finished sign-off report and waits for it.
+The latency check read the finished report::
 
-The sign-off run was still in its timing audit when this record was
-written. In func at SS the audit had listed the paths of 576 of the 1,316
-ports after the exceptions 45 minutes into its pass, about 18 ports a
-minute, against a whole sign-off of 36 minutes in run so12-release. The
-clocks, sdc, constrained and exceptions checks and the record wait for it.
+    check-latency: PASS: max_latency_cycles 23 (at most 24), positions_per_cycle 1.0000 (at least 1.0)
+
+All seven passed again inside ``make signoff``, which exited 0.
+
+The sign-off took 70 minutes, against 36 in run so12-release. Most of the
+difference is its timing audit, which lists the paths of every port before
+and after the exceptions, at about 18 ports a minute in func at SS.
 
 Not run here: further DRC draws, and the release 1.1 SRAM path slacks,
 which were not kept (run fl1-memory-test compares with the release 1.2 RTL
