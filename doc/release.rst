@@ -4,8 +4,9 @@ Releases
 Release 1.2
 -----------
 
-Marocain-MCG 1.2 is the layout of commit fc292bc. It adds a memory test and
-a scan-mode bypass for the 14 SRAMs, on the same 330 x 165 um outline, the
+Marocain-MCG 1.2 is the layout of commit fc292bc (tag ``release-1.2``). It
+adds a memory test and a scan-mode bypass for the 14 SRAMs, on the same 330
+x 165 um outline, the
 same level ``mcg`` and the same three modes. The matcher's function is
 unchanged: the twelve bench runs give release 1.1's records for its
 stimuli, and the memory test's cases ride on five of them. The build folder
@@ -14,9 +15,10 @@ fix to the timing model's constraints (commit 2cfd4fa) ``make views``
 rebuilt the views alone, they were committed as fc292bc, and ``make signoff
 SIGNOFF_FLAGS=--record`` at that commit, in the same folder, found every
 stage up to date and ran the whole sign-off and the project's own checks
-(run so13-release). The release bars have not yet run on it, so 1.2 is a
-release candidate without a tag until ``signoff run signoff/mcg.toml
---release`` passes on it.
+(run so13-release). ``signoff run signoff/mcg.toml --release`` then judged
+the same build under the release bars, from a checkout of commit 370ba18,
+whose only changes after fc292bc are documents and the recorded figures
+(run so13-release-bars).
 
 Verdicts
 ~~~~~~~~
@@ -25,7 +27,7 @@ Verdicts
 Run                                     Verdict
 ======================================  ==============================
 ``make signoff`` (so13-release)         SIGNOFF PASS, 29 checks
-``signoff run ... --release``           not run yet
+``signoff run ... --release``           SIGNOFF PASS, 30 checks
 project's own checks                    7 of 7 pass
 ======================================  ==============================
 

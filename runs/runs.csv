@@ -60,3 +60,4 @@ fl1-memory-test,2026-12-21,2410950,final,0.046,0.000,0.009,637,0,30026,93727,col
 fl1-feeder,2026-12-21,2410950,route,0.027,0.000,,955,0,,,trial not committed: feeder margin 15% and repair buffers stepping inside region edges from the tree stage on; 15 pins over 320 ps at SS before the ECO (378 ps) but overflow 955
 at5-so13-release,2026-12-21,465e66c,atpg,,,,,,,,"make atpg with scan_mode held at 1 on the routed netlist of the release 1.2 build at four threads: fault coverage 90.13% test coverage 97.74% (96.81% by scan alone) 7233 patterns none untried 182 s; 4864 faults detected by the memory test; 2218 behind the SRAMs (0.39%); 2 aborted; cross-check 40 of 40"
 so13-release,2026-12-21,fc292bc,signoff,0.0087,0.000,0.0093,1024,0,,95514,"make signoff --record from an empty build folder: SIGNOFF PASS with pending empty, 29 checks pass including rebuilt views; worst pin slew 289.2 ps at SS; clock slew 26.9 ps at TT; port skew 26.0 ps; drop VDD 1.27% VDD_CMP 1.62% VSS 1.46%; power 105.8 mW; release bars not run"
+so13-release-bars,2026-12-21,370ba18,signoff,0.0087,0.000,0.0093,1024,0,,95514,"signoff run --release on the so13-release build (layout of fc292bc): SIGNOFF PASS with 30 checks passed including record; release 1.2"

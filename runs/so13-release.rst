@@ -130,6 +130,26 @@ The sign-off took 70 minutes, against 36 in run so12-release. Most of the
 difference is its timing audit, which lists the paths of every port before
 and after the exceptions, at about 18 ports a minute in func at SS.
 
+Release bars
+------------
+
+``signoff run signoff/mcg.toml --release`` judged the same build folder from
+a checkout of commit ``370ba18``, whose changes after ``fc292bc`` are
+documents and the recorded figures (run so13-release-bars). It found every
+stage up to date, ran every check again and compared the figures with those
+recorded in runs/signoff.csv::
+
+    PASS  rebuilt      11 of 11 items passed, 9 s
+    PASS  mutants      2 of 2 items passed, 1717 s
+    PASS  power        4 of 4 items passed, 1869 s
+    PASS  routing      5 of 5 items passed, 2308 s
+    PASS  sdc          33 of 33 items passed, 4765 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mcg: 30 passed; not applicable: frozen, antenna, levels, faults
+
+It took 80 minutes on the otherwise idle machine, again mostly in the timing
+audit. Its slacks equal the recorded ones (setup +8.742 ps, hold +9.333 ps).
+
 Not run here: further DRC draws, and the release 1.1 SRAM path slacks,
 which were not kept (run fl1-memory-test compares with the release 1.2 RTL
 on release 1.1's flow instead).
