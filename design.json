@@ -65,6 +65,7 @@
     "files": [
       "tb/mcg_ring_master.sv",
       "tb/mcg_wbus_checker.sv",
+      "tb/mcg_bypass_tally.sv",
       "tb/mcg_tb.sv"
     ],
     "inc": [],
@@ -80,7 +81,7 @@
       "+test=long_offset +seed=5",
       "+test=gaps +seed=6",
       "+test=config_change +seed=7",
-      "+test=framing +seed=8",
+      "+test=framing +seed=8 +then=bypass",
       "+test=core_reset +seed=9",
       "+test=ring_reset +seed=10",
       "+test=isolation +seed=11",

@@ -317,6 +317,11 @@ module mcg_tb;
   // No beat may move before this cycle, set while a memory test runs
   longint beats_barred_until = 0;
 
+  // With scan_mode high the lanes and tables read the bypass registers, so
+  // a record keeps only the fields that no macro read decides
+  localparam logic [63:0] RECORD_FIXED = 64'hFFFF_F000_01F0_003F;
+  bit bypass_records = 0;
+
   // Driver settings
   int in_gap_percent = 0;
   int in_gap_left = 0;
@@ -349,7 +354,12 @@ module mcg_tb;
     sent = expect_sent.pop_front();
     block = sent_block[sent];
 
-    if (got !== expected) begin
+    if (bypass_records) begin
+      if ((got & RECORD_FIXED) !== (expected & RECORD_FIXED)) begin
+        fail($sformatf("block %0d position %0d in scan mode: expected %h, got %h in the fields that no read decides",
+                       sent, int'(expected[63:52]), expected & RECORD_FIXED, got & RECORD_FIXED));
+      end
+    end else if (got !== expected) begin
       fail($sformatf("block %0d position %0d: expected %h, got %h", sent, int'(expected[63:52]),
                      expected, got));
     end
@@ -402,11 +412,14 @@ module mcg_tb;
         fail($sformatf("position %0d: match from lane %b with %0d candidates, verify drops %b",
                        position, lane, got[19:17], got[12:9]));
       end
-      if (offset < 1 || offset > position) begin
-        fail($sformatf("position %0d: offset %0d points outside the block", position, offset));
-      end else if (length != match_length) begin
-        fail($sformatf("position %0d: length %0d at offset %0d, the bytes match for %0d", position,
-                       length, offset, match_length));
+      // In scan mode the offset and length come from bypass values
+      if (!bypass_records) begin
+        if (offset < 1 || offset > position) begin
+          fail($sformatf("position %0d: offset %0d points outside the block", position, offset));
+        end else if (length != match_length) begin
+          fail($sformatf("position %0d: length %0d at offset %0d, the bytes match for %0d", position,
+                         length, offset, match_length));
+        end
       end
       if (length < 1 || length < min_match) begin
         fail($sformatf("position %0d: length %0d below min_match %0d", position, length, min_match));
@@ -637,7 +650,7 @@ module mcg_tb;
     // The ring's copy follows within a few clk_ring cycles
     tick(int'(64.0 * ring_period_ns / period_ns));
     for (int i = 0; i < COUNTERS; i++) begin
-      if (i == COUNT_INSERT_DROPS && !insert_drops_known) begin
+      if (i == COUNT_INSERT_DROPS && !insert_drops_known || i == COUNT_VERIFY_DROPS && bypass_records) begin
         continue;
       end
       u_ring.read(ADDRESS_POSITIONS + 8'(i), value);
@@ -1792,11 +1805,17 @@ module mcg_tb;
   endtask
 
   // A case named by +then=NAME after the run's own, from a core reset. Sign-off
-  // allows twelve runs, so a short case rides on a run that has room.
+  // allows twelve runs, so a short case rides on a run that has room, and so
+  // does the scan bypass part with +then=bypass.
   string then_case = "";
 
   task automatic run_then();
     if (then_case == "") begin
+      return;
+    end
+    if (then_case == "bypass") begin
+      run_bypass();
+      $display("run %s: bypass part after it, %0d records in all", test_name, records_received);
       return;
     end
     need_case(then_case);
@@ -1805,6 +1824,92 @@ module mcg_tb;
     core_reset(6);
     play_case();
     $display("run %s: case %s after it, %0d records in all", test_name, then_case, records_received);
+  endtask
+
+  // Scan bypass
+  // With scan_mode high every collar's read data comes from its bypass
+  // registers. The checkers that make bench binds into the wrappers keep a
+  // model of each, and here we make traffic and judge their tallies.
+  // Sign-off's bench takes no bind into the design, and its netlists have
+  // no wrappers, so there the part runs with the port checks alone.
+  localparam int BYPASS_COLLARS = 14;
+  localparam int BYPASS_MIN_READS = 1000;
+  localparam int BYPASS_MIN_WRITES = 200;
+  localparam int BYPASS_MIN_CHECKS = 10000;
+  localparam int BYPASS_MIN_IDLE_CHANGES = 500;
+
+  function automatic bit judge_bypass();
+    int short_collars;
+    longint reads;
+
+    if (mcg_bypass_tally::cores == 0 && mcg_bypass_tally::collars == 0) begin
+      return 0;
+    end
+    if (mcg_bypass_tally::collars != BYPASS_COLLARS) begin
+      fail($sformatf("bypass model bound to %0d collars in a build with %0d cores, expected %0d",
+                     mcg_bypass_tally::collars, mcg_bypass_tally::cores, BYPASS_COLLARS));
+      return 1;
+    end
+
+    short_collars = 0;
+    for (int i = 0; i < BYPASS_COLLARS; i++) begin
+      reads = mcg_bypass_tally::loads[i] - mcg_bypass_tally::writes[i];
+      $display("bypass model %s: %0d reads and %0d writes loaded, %0d checks, %0d idle cycles with other inputs, %0d mismatches",
+               mcg_bypass_tally::names[i], reads, mcg_bypass_tally::writes[i], mcg_bypass_tally::checks[i],
+               mcg_bypass_tally::idle_changes[i], mcg_bypass_tally::mismatches[i]);
+      if (mcg_bypass_tally::mismatches[i] != 0) begin
+        fail($sformatf("bypass model: %0d mismatches in %s", mcg_bypass_tally::mismatches[i],
+                       mcg_bypass_tally::names[i]));
+      end
+      if (reads < BYPASS_MIN_READS || mcg_bypass_tally::writes[i] < BYPASS_MIN_WRITES
+          || mcg_bypass_tally::checks[i] < BYPASS_MIN_CHECKS
+          || mcg_bypass_tally::idle_changes[i] < BYPASS_MIN_IDLE_CHANGES) begin
+        short_collars++;
+      end
+    end
+    if (short_collars != 0) begin
+      fail($sformatf("bypass model: %0d collars below %0d reads, %0d writes, %0d checks or %0d idle cycles with other inputs",
+                     short_collars, BYPASS_MIN_READS, BYPASS_MIN_WRITES, BYPASS_MIN_CHECKS,
+                     BYPASS_MIN_IDLE_CHANGES));
+    end
+    return 1;
+  endfunction
+
+  // The workload with scan_mode high from a core reset and gaps in the
+  // input, records checked only in the fields that no read decides. Its
+  // tables hit at nearly every position, so all four lanes read. Then a
+  // block with scan_mode low again, checked in full.
+  task automatic run_bypass();
+    bit modelled;
+
+    group_begin();
+    need_case("workload");
+    latency_limited = 1;
+    in_gap_percent = 20;
+    write_config(block_config[0]);
+    settle_config();
+    core_reset(6);
+    tick(2);
+    scan_mode = 1'b1;
+    bypass_records = 1;
+    play_case();
+    tick(20);
+    scan_mode = 1'b0;
+    bypass_records = 0;
+    modelled = judge_bypass();
+    if (modelled) begin
+      group_end("scan bypass", "workload with scan_mode high, read data as the bypass model's in all 14 collars");
+    end else begin
+      group_end("scan bypass", "workload with scan_mode high, port checks alone with no bypass model in this build");
+    end
+
+    group_begin();
+    in_gap_percent = 0;
+    core_reset(6);
+    void'(send_block(1, block_config[1], 0));
+    drain();
+    check_counters("after scan_mode");
+    group_end("scan bypass", "a block after scan_mode, records as the model's");
   endtask
 
   // Counts at the end of the part that release 1.1's bench also runs
@@ -1891,7 +1996,7 @@ module mcg_tb;
     wait (settings_done);
     case (test_name)
       "workload", "random", "periods", "long_offset", "framing", "conflict", "gaps", "config_change",
-      "core_reset", "ring_reset", "isolation", "registers": ;
+      "core_reset", "ring_reset", "isolation", "registers", "bypass": ;
       default: begin
         fail($sformatf("no run named %s", test_name));
         finish_run();
@@ -1918,6 +2023,16 @@ module mcg_tb;
       run_straight(test_name);
       release_part_done();
       run_then();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (settings_done);
+    if (test_name == "bypass") begin
+      need_case("workload");
+      bring_up(block_config[0]);
+      run_bypass();
       finish_run();
     end
   end
