@@ -5,7 +5,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := mcg_tb
-BENCH_FILES := tb/mcg_ring_master.sv tb/mcg_wbus_checker.sv tb/mcg_tb.sv
+BENCH_FILES := tb/mcg_ring_master.sv tb/mcg_wbus_checker.sv tb/mcg_bypass_tally.sv tb/mcg_bypass_checker.sv tb/mcg_tb.sv
 BENCH_ARGS ?=
 BENCH_SEED ?= 1
 BENCH_JOBS ?= 4
