@@ -1876,9 +1876,10 @@ module mcg_tb;
   endfunction
 
   // The workload with scan_mode high from a core reset and gaps in the
-  // input, records checked only in the fields that no read decides. Its
-  // tables hit at nearly every position, so all four lanes read. Then a
-  // block with scan_mode low again, checked in full.
+  // input, records checked only in the fields that no read decides. The
+  // random case would leave lane 3 a dozen reads, where the workload gives
+  // every lane thousands. Then a block with scan_mode low again, checked in
+  // full.
   task automatic run_bypass();
     bit modelled;
 
