@@ -99,6 +99,114 @@ would open the scan output clamps and run the clock past the root gate into
 the unpowered core. The clamps hold ``scan_out[15:3]`` at 0, and
 ``scan_out[2:0]`` show the last flop of the always-on chains.
 
+Bypass in the bench
+-------------------
+
+The bench has twelve runs, as many as sign-off takes, so short parts ride on
+a run that has room. The random run plays the two_letters case after its own
+(reference model, Cases), five runs go on with the memory test cases (Bench
+cases, below), and the framing run ends with the bypass part:
+
+==========================================  =====================================
+Run                                         Part after the run's own
+==========================================  =====================================
+``+test=workload +seed=1``                  none, throughput and power figures
+``+test=random +seed=2 +then=two_letters``  the two_letters case
+``+test=conflict +seed=3``                  its blocks again until LOOKUP_DROPS
+                                            carries into its upper half
+``+test=periods +seed=4``                   none
+``+test=long_offset +seed=5``               none
+``+test=gaps +seed=6``                      none, input gaps and record stalls
+``+test=config_change +seed=7``             memory test with CONFIG writes
+``+test=framing +seed=8 +then=bypass``      the bypass part
+``+test=core_reset +seed=9``                memory test with core resets
+``+test=ring_reset +seed=10``               memory test with ring resets
+``+test=isolation +seed=11``                memory test with isolation
+``+test=registers +seed=12``                memory test fault runs and registers
+==========================================  =====================================
+
+``+test=bypass`` runs the bypass part alone. After the framing run's own
+blocks the bench resets the core, raises ``scan_mode`` two cycles later with
+``scan_en`` held low, and plays the workload case with a gap of 1 to 12
+cycles after one beat in five. Every read of the tables and lanes now returns a bypass value,
+so hits, offsets and lengths no longer follow the bytes, and the records are
+held to the model only where no macro read can reach them:
+
+=================================  ============================================
+Check                              With ``scan_mode`` high
+=================================  ============================================
+position, literal, first, last,    equal to the model's record
+block, lookup_drop, table_active
+offset, length                     not checked
+candidates, lane, hits, verify     consistent with each other, as in every run
+drops
+counters                           the model's, except VERIFY_DROPS
+ports and latency                  as in every run
+=================================  ============================================
+
+With the workload every lane reads its macros more than 6,000 times, where
+the random case leaves lane 3 with a dozen reads. Then the bench lowers ``scan_mode``, resets the core and checks one
+more workload block in full, which shows that scan mode leaves nothing behind
+that a record can see.
+
+The bypass registers themselves are checked by a model beside each collar.
+``tb/mcg_bypass_checker.sv`` binds one into every instance of
+``mcg_sram_256x64`` and ``mcg_sram_64x256``, 14 in all. At each rising edge
+that opens the bypass clock gate (``scan_mode`` and the macro's enable high,
+or ``scan_en`` high) the model loads the fold of the macro's own inputs,
+after the collar's muxes, and otherwise it holds. From its first load on, it
+compares ``read_data`` with the unfold of its registers in every cycle with
+``scan_mode`` high, and an error names the collar, its clock edge and the
+bits that differ. The fold and unfold follow the specification's words. A
+bank's register ``j`` is write data bit ``j``, with address bit ``j`` for
+``j < 8`` and the write enable at bit 8, and its read data is the registers.
+A lane's byte ``k`` goes into group ``k mod 8`` rotated so that bit ``b``
+takes bit ``(b + k/8) mod 8``, and its read byte ``k`` is that group rotated
+the same way. The specification gives no place for a lane's address and
+write enable, so the model takes the wrapper's (address on registers 0 to 5,
+write enable on 6), and that part is checked against the RTL's choice only.
+
+The bench reads each model's counts at the end of the part and fails unless
+all 14 are bound, none saw a mismatch, and each reached the minimum below. An
+idle cycle with other inputs is one in which the gate stays closed while the
+fold of the inputs differs from the registers, so a gate held open would load
+there. The lowest counts over the collars of each kind, at commit
+``44a1146``:
+
+===============================  =======  =======  =======
+Count per collar                 Minimum  Banks    Lanes
+===============================  =======  =======  =======
+reads loaded                     1,000    5,948    6,166
+writes loaded                    200      5,947    252
+cycles compared                  10,000   17,283   17,264
+idle cycles with other inputs    500      817      4,977
+===============================  =======  =======  =======
+
+Only ``make bench`` compiles the checker, in Verilator and in the four-state
+simulator. Sign-off's design check refuses a bind into the design as a bench
+that reaches inside it, so ``design.json`` lists only the package that holds
+the counts, ``tb/mcg_bypass_tally.sv``. Sign-off's bench, its gate-level runs
+and its mutant runs therefore play the part with the port checks alone, and
+the log says so (``port checks alone with no bypass model in this build``).
+A bind would find nothing there in any case, since the netlists, and the
+design that the mutant runs simulate, are flat. A small probe bound into
+``mcg_core`` tells the bench that the checkers are in the build, so a bind
+lost to a renamed wrapper fails instead of passing as such a build.
+
+We saw each check fail in a scratch copy of the RTL under ``make bench``'s
+checker (run mt2-bypass-bench). Each of the three bypass mutants that survive
+sign-off's draws (Mutants, below), planted by hand in its own collar, and an
+unfold rotated the other way in every lane collar, failed both the framing
+run and ``+test=bypass`` at the first cycle in which that collar's read data
+left the model. A bind to a renamed lane wrapper failed with only 6 collars
+bound, and the random case in place of the workload (two blocks of random
+bytes) left lane 3's collars with 12 and 13 reads and every collar under
+10,000 compared cycles, and failed on the minimums. The part adds under a
+second to the framing run, and sign-off's twelve runs took 13.7 s together
+against 13.5 s before. It also reaches the four lines and the branch of the
+collars' bypass that the bench left uncovered before, so coverage is now 952
+of 952 lines and 361 of 361 branches.
+
 Memory test
 -----------
 
@@ -135,7 +243,7 @@ the tester holds.
 Bench cases
 ~~~~~~~~~~~
 
-The memory test cases ride in six of the bench's twelve runs, after each
+The memory test cases ride in five of the bench's twelve runs, after each
 run's release 1.1 part. Each group prints one line that starts with its
 finding in the design review (MT-1 to MT-4) and ends in pass or the count of
 errors, so a log shows which groups held. The fault runs come from the
@@ -203,7 +311,9 @@ Sign-off draws 30 mutants over the RTL and 20 more in control logic
 (``signoff run signoff/mcg.toml --only mutants``, each draw with its own
 ``--out``, at four jobs), in run mt1-bench-draws. We ran seed 2 on commit
 ``7f8fe3f`` and again on ``6132c54``, and seeds 3 and 4 and the default draw
-on ``6132c54``. Numbers are those of each draw's ``mutants.csv``.
+on ``6132c54``. Run mt2-bypass-bench drew seeds 2 and 4 and the default draw
+again on ``44a1146``, with the bypass part in the framing run. Numbers are
+those of each draw's ``mutants.csv``.
 
 =======  ============  ============  ==============================================
 Draw     All           Control       Survivors
@@ -213,6 +323,9 @@ seed 2   26 of 30      20 of 20      3, 5, 8, 13 (``6132c54``)
 seed 3   30 of 30      19 of 20      102
 seed 4   28 of 30      20 of 20      16, 18
 default  27 of 30      20 of 20      8, 12, 25
+seed 2   26 of 30      20 of 20      3, 5, 8, 13 (``44a1146``)
+seed 4   28 of 30      20 of 20      16, 18 (``44a1146``)
+default  27 of 30      20 of 20      8, 12, 25 (``44a1146``)
 =======  ============  ============  ==============================================
 
 Seed 2's mutant 97 lets an insert merge into bank 1's head entry in the slot
@@ -243,12 +356,19 @@ can time. Five are in the logic of release 1.2.
 * Seed 2, 8 holds one write data bit at 0 in lane 2 odd's bypass fold, seed
   4, 18 holds the enable of lane 3 even's bypass clock gate at 1, and the
   default draw's 8 holds bit 53 of lane 1 even's bypass register at 0. The
-  bypass acts only with ``scan_mode`` high, which no functional run sets,
-  so the read data never comes from it in the bench. The stuck-at ATPG
-  with ``scan_mode`` high targets the same logic in the routed netlist (run
-  at5-so13-release), but we did not look up these three faults there, and
-  no bench run reaches them, so they stay survivors. A bench case with ``scan_mode`` high would need the model to
-  predict the bypass fold in the records, which we have not built.
+  framing run now plays the workload with ``scan_mode`` high (Bypass in the
+  bench), and under ``make bench`` the bypass model beside each collar
+  catches all three. Planted by hand in a scratch copy of the RTL, each
+  failed that run at the first cycle in which its collar's read data left
+  the model. In sign-off's draws they still survive. The design check takes
+  no bind into the design, so sign-off's bench runs without the model, and
+  the mutant runs simulate a flattened design in which no wrapper is left
+  to bind to. What the ports show in scan mode is the offsets, lengths and
+  hits that the bypass values give, and to predict those the model would
+  need what every macro's inputs carry in every cycle, which the
+  specification does not give. The stuck-at ATPG with ``scan_mode`` high
+  targets the same logic in the routed netlist (run at5-so13-release), but
+  we did not look up these three faults there.
 * Seed 2, 109 inverts the condition under which the ring side takes the tag
   for a send, so the tag follows ``MBIST_CONTROL`` while the request is up
   instead of being held. The bench then had only the short reset case,
