@@ -1,4 +1,5 @@
-# CI: sign-off's front checks, the flow through placement, equivalence of the
+# CI: sign-off's front checks, the project's own bench in Verilator with the
+# bypass checker bound in, the flow through placement, equivalence of the
 # placed netlist, sign-off's early run on the placed DEF, and the floorplan
 # and scan targets. Each part fails the run on its own. Paths are expanded
 # late, since tools/flow.mk, which sets FLOW_RESULTS, is read after this file.
@@ -8,14 +9,17 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 CI_PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
 
-.PHONY: ci ci-signoff ci-place ci-netlist ci-eqcheck ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-bench ci-place ci-netlist ci-eqcheck ci-early ci-floorplan
 
-ci: ci-signoff ci-place ci-eqcheck ci-early ci-floorplan
+ci: ci-signoff ci-bench ci-place ci-eqcheck ci-early ci-floorplan
 	@echo "CI PASS"
 
 ci-signoff:
 	mkdir -p $(CI_OUT)
 	signoff run signoff/mcg.toml --only $(CI_CHECKS) --out $(CI_OUT)/signoff
+
+# Sign-off's bench takes no bind into the design, so the bypass model runs here
+ci-bench: bench-verilator
 
 ci-place: place
 
