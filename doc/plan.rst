@@ -382,9 +382,11 @@ sees, so it has the macro's one-cycle read latency. A bank collar has 64
 bypass registers, bit ``j`` the write data bit ``j``, with address bit ``j``
 folded in for ``j < 8`` and the write enable at bit 8. A lane collar folds
 its 256 bits onto 64 registers within byte groups: register ``8g + b`` takes
-the XOR of bit ``(b + k/8) mod 8`` of bytes ``k = g, g+8, g+16, g+24``, and
-byte ``k`` of the read data reads register group ``k mod 8`` rotated by
-``k/8``. Bytes eight apart are then rotations of each other rather than
+the XOR of bit ``(b + k/8) mod 8`` of bytes ``k = g, g+8, g+16, g+24``, with
+address bit ``j`` folded into register ``j`` for ``j < 6`` and the write
+enable into register 6. Bit ``b`` of byte ``k`` of the read data reads
+register ``8(k mod 8) + (b + k/8) mod 8``, the same rotation as on the way
+in. Bytes eight apart are then rotations of each other rather than
 copies, so the aligners' shift selects and the byte compares can be set from
 the chains. The bypass registers are scan flops on VDD_CMP chains, clocked
 through a gate that only ``scan_mode`` or ``scan_en`` opens.

@@ -162,9 +162,8 @@ bank's register ``j`` is write data bit ``j``, with address bit ``j`` for
 ``j < 8`` and the write enable at bit 8, and its read data is the registers.
 A lane's byte ``k`` goes into group ``k mod 8`` rotated so that bit ``b``
 takes bit ``(b + k/8) mod 8``, and its read byte ``k`` is that group rotated
-the same way. The specification gives no place for a lane's address and
-write enable, so the model takes the wrapper's (address on registers 0 to 5,
-write enable on 6), and that part is checked against the RTL's choice only.
+the same way, with the lane's address and
+write enable, which the specification places on registers 0 to 5 and 6.
 
 The bench reads each model's counts at the end of the part and fails unless
 all 14 are bound, none saw a mismatch, and each reached the minimum below. An
@@ -183,7 +182,7 @@ idle cycles with other inputs    500      817      4,977
 ===============================  =======  =======  =======
 
 Only ``make bench`` compiles the checker, in Verilator and in the four-state
-simulator. Sign-off's design check refuses a bind into the design as a bench
+simulator, and CI runs its Verilator half (``make ci-bench``). Sign-off's design check refuses a bind into the design as a bench
 that reaches inside it, so ``design.json`` lists only the package that holds
 the counts, ``tb/mcg_bypass_tally.sv``. Sign-off's bench, its gate-level runs
 and its mutant runs therefore play the part with the port checks alone, and
@@ -192,6 +191,8 @@ A bind would find nothing there in any case, since the netlists, and the
 design that the mutant runs simulate, are flat. A small probe bound into
 ``mcg_core`` tells the bench that the checkers are in the build, so a bind
 lost to a renamed wrapper fails instead of passing as such a build.
+Sign-off's gate-level runs passed with the part in, on the synthesized and
+the routed netlist of the release 1.2 build (24 of 24).
 
 We saw each check fail in a scratch copy of the RTL under ``make bench``'s
 checker (run mt2-bypass-bench). Each of the three bypass mutants that survive

@@ -71,11 +71,24 @@ Unchecked
 The three bypass survivors still survive sign-off's draws. Its bench has no
 checker, and the mutant runs simulate a flattened design, so the bypass
 part runs there with the port checks alone, and the records in scan mode
-are not predicted. The checker runs in ``make bench`` only, which CI does
-not run. The gate-level runs were not run, because this build folder holds
-no final netlist and we built none. That a bind to a module missing from the
-build is ignored was seen on a small case and on the mutant runs' flat
-design, not on a gate netlist. ``--only function`` was not run as one group,
-since it holds the gate-level runs; design, bench, coverage and the three
-draws ran on their own. The lane's address and write enable places in the
-fold are not in the specification, so the model takes them from the wrapper.
+are not predicted. The checker runs in ``make bench`` only. ``--only function`` was not run as
+one group. Design, bench, coverage and the three draws ran on their own, and
+the gate-level runs on their own afterwards.
+
+Gate-level runs and CI
+----------------------
+
+``signoff run signoff/mcg.toml --only gatesim`` on the synthesized and routed
+netlists of the release 1.2 build (run so13-release), with the bench of this
+run merged onto the release notes' commit, passed all runs from every start::
+
+    PASS  gatesim      24 of 24 items passed, 884 s
+
+The bind to modules that a flat netlist lacks is ignored there, as on the
+mutant runs' flat design, and the part ran with the port checks alone. CI
+now runs the Verilator half of ``make bench`` as ``make ci-bench``, so the
+checker runs on every push. Its build took 5 minutes 34 s at four jobs on the
+loaded machine, and the twelve runs 17.0 s. The specification's bypass
+paragraph now places a lane's address bits on registers 0 to 5 and its
+write enable on register 6, as the wrapper and the model do, and spells out
+the unfold's rotation.
