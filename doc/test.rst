@@ -170,7 +170,7 @@ all 14 are bound, none saw a mismatch, and each reached the minimum below. An
 idle cycle with other inputs is one in which the gate stays closed while the
 fold of the inputs differs from the registers, so a gate held open would load
 there. The lowest counts over the collars of each kind, at commit
-``44a1146``:
+``866d9ca``:
 
 ===============================  =======  =======  =======
 Count per collar                 Minimum  Banks    Lanes
@@ -313,7 +313,7 @@ Sign-off draws 30 mutants over the RTL and 20 more in control logic
 ``--out``, at four jobs), in run mt1-bench-draws. We ran seed 2 on commit
 ``7f8fe3f`` and again on ``6132c54``, and seeds 3 and 4 and the default draw
 on ``6132c54``. Run mt2-bypass-bench drew seeds 2 and 4 and the default draw
-again on ``44a1146``, with the bypass part in the framing run. Numbers are
+again on ``866d9ca``, with the bypass part in the framing run. Numbers are
 those of each draw's ``mutants.csv``.
 
 =======  ============  ============  ==============================================
@@ -324,9 +324,9 @@ seed 2   26 of 30      20 of 20      3, 5, 8, 13 (``6132c54``)
 seed 3   30 of 30      19 of 20      102
 seed 4   28 of 30      20 of 20      16, 18
 default  27 of 30      20 of 20      8, 12, 25
-seed 2   26 of 30      20 of 20      3, 5, 8, 13 (``44a1146``)
-seed 4   28 of 30      20 of 20      16, 18 (``44a1146``)
-default  27 of 30      20 of 20      8, 12, 25 (``44a1146``)
+seed 2   26 of 30      20 of 20      3, 5, 8, 13 (``866d9ca``)
+seed 4   28 of 30      20 of 20      16, 18 (``866d9ca``)
+default  27 of 30      20 of 20      8, 12, 25 (``866d9ca``)
 =======  ============  ============  ==============================================
 
 Seed 2's mutant 97 lets an insert merge into bank 1's head entry in the slot

@@ -22,8 +22,8 @@ models each collar's bypass from the specification's fold and unfold and
 compares the read data in every cycle with ``scan_mode`` high. Only
 ``make bench`` compiles it. ``design.json`` lists the package that carries
 its counts, so the bench judges them where the checker is bound and says
-that the port checks ran alone where it is not (commits ``58ba8f2`` and
-``44a1146``).
+that the port checks ran alone where it is not (commits ``c8018c5`` and
+``866d9ca``).
 
 Two of the 14 count lines of the framing run under ``make bench``::
 
@@ -45,7 +45,7 @@ of the workload failed with ``14 collars below 1000 reads, 200 writes, 10000
 checks or 500 idle cycles with other inputs``.
 
 ==========================================  ==============  ===============
-Figure                                      ``370ba18``     ``44a1146``
+Figure                                      ``370ba18``     ``866d9ca``
 ==========================================  ==============  ===============
 sign-off bench                              12 of 12        12 of 12
 Verilator time of the twelve runs           13.5 s          13.7 s
@@ -61,7 +61,7 @@ default, all and control                    27/30, 20/20    27/30, 20/20
 ==========================================  ==============  ===============
 
 The ``370ba18`` mutant figures are those of run mt1-bench-draws on
-``6132c54``, whose bench part is the same. The draws on ``44a1146`` took
+``6132c54``, whose bench part is the same. The draws on ``866d9ca`` took
 453 s, 429 s and 494 s at four jobs and left the same survivors: seed 2's
 3, 5, 8 and 13, seed 4's 16 and 18, and the default draw's 8, 12 and 25.
 

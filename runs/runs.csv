@@ -61,4 +61,4 @@ fl1-feeder,2026-12-21,2410950,route,0.027,0.000,,955,0,,,trial not committed: fe
 at5-so13-release,2026-12-21,465e66c,atpg,,,,,,,,"make atpg with scan_mode held at 1 on the routed netlist of the release 1.2 build at four threads: fault coverage 90.13% test coverage 97.74% (96.81% by scan alone) 7233 patterns none untried 182 s; 4864 faults detected by the memory test; 2218 behind the SRAMs (0.39%); 2 aborted; cross-check 40 of 40"
 so13-release,2026-12-21,fc292bc,signoff,0.0087,0.000,0.0093,1024,0,,95514,"make signoff --record from an empty build folder: SIGNOFF PASS with pending empty, 29 checks pass including rebuilt views; worst pin slew 289.2 ps at SS; clock slew 26.9 ps at TT; port skew 26.0 ps; drop VDD 1.27% VDD_CMP 1.62% VSS 1.46%; power 105.8 mW; release bars not run"
 so13-release-bars,2026-12-21,370ba18,signoff,0.0087,0.000,0.0093,1024,0,,95514,"signoff run --release on the so13-release build (layout of fc292bc): SIGNOFF PASS with 30 checks passed including record; release 1.2"
-mt2-bypass-bench,2026-12-21,44a1146,bench,,,,,,,,"bypass part on the framing run (+then=bypass, scan_mode high over the workload); sign-off refuses a 13th run and a bind into the design, so the bypass checker runs in make bench only (14 collars, 0 mismatches); bench 12 of 12 in 13.7 s (13.5 s before); coverage lines 952/952 branches 361/361 (948/952 and 360/361 before); mutants seed 2 26/30 and 20/20, seed 4 28/30 and 20/20, default 27/30 and 20/20, bypass survivors unchanged in the draws, all three caught by hand under make bench; gatesim not run"
+mt2-bypass-bench,2026-12-21,866d9ca,bench,,,,,,,,"bypass part on the framing run (+then=bypass, scan_mode high over the workload); sign-off refuses a 13th run and a bind into the design, so the bypass checker runs in make bench only (14 collars, 0 mismatches); bench 12 of 12 in 13.7 s (13.5 s before); coverage lines 952/952 branches 361/361 (948/952 and 360/361 before); mutants seed 2 26/30 and 20/20, seed 4 28/30 and 20/20, default 27/30 and 20/20, bypass survivors unchanged in the draws, all three caught by hand under make bench; gatesim not run"
