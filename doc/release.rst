@@ -73,7 +73,12 @@ router markers, DRC markers           none                 0, 0          0, 0
 global route overflow                 465 or fewer         465           1,024
 stuck-at fault / test coverage        95% test coverage    83.91 /       90.13 /
                                                            91.33%        97.74%
+SRAM write setup at SS, banks/lanes   slack >= 0           +162 / +92    +112 / +42
 ====================================  ===================  ============  ============
+
+Release 1.1's SRAM write slacks come from its rebuild at commit dc77e82
+(run rb1-release-1.1-rebuild), whose DEF, netlist and slacks equal run
+so12-release's.
 
 Power during a memory test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
