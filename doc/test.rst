@@ -182,13 +182,14 @@ idle cycles with other inputs    500      817      4,977
 ===============================  =======  =======  =======
 
 Only ``make bench`` compiles the checker, in Verilator and in the four-state
-simulator, and CI runs its Verilator half (``make ci-bench``). Sign-off's design check refuses a bind into the design as a bench
-that reaches inside it, so ``design.json`` lists only the package that holds
-the counts, ``tb/mcg_bypass_tally.sv``. Sign-off's bench, its gate-level runs
-and its mutant runs therefore play the part with the port checks alone, and
-the log says so (``port checks alone with no bypass model in this build``).
-A bind would find nothing there in any case, since the netlists, and the
-design that the mutant runs simulate, are flat. A small probe bound into
+simulator, and CI runs its Verilator half (``make ci-bench``). Sign-off's
+design check refuses a bind into the design as a bench that reaches inside
+it, so ``design.json`` lists only the package that holds the counts,
+``tb/mcg_bypass_tally.sv``. Sign-off's bench, its gate-level runs and its
+mutant runs therefore play the part with the port checks alone, and the log
+says so (``port checks alone with no bypass model in this build``). A bind
+would find nothing there in any case, since the netlists, and the design
+that the mutant runs simulate, are flat. A small probe bound into
 ``mcg_core`` tells the bench that the checkers are in the build, so a bind
 lost to a renamed wrapper fails instead of passing as such a build.
 Sign-off's gate-level runs passed with the part in, on the synthesized and

@@ -88,7 +88,9 @@ The bind to modules that a flat netlist lacks is ignored there, as on the
 mutant runs' flat design, and the part ran with the port checks alone. CI
 now runs the Verilator half of ``make bench`` as ``make ci-bench``, so the
 checker runs on every push. Its build took 5 minutes 34 s at four jobs on the
-loaded machine, and the twelve runs 17.0 s. The specification's bypass
+loaded machine, and the twelve runs 17.0 s. ``.ci/run`` with an empty HOME
+passed at commit ``688252d`` in 1,413 s, beside two DRC draws, against
+1,046 s for the last CI run before the bench target. The specification's bypass
 paragraph now places a lane's address bits on registers 0 to 5 and its
 write enable on register 6, as the wrapper and the model do, and spells out
 the unfold's rotation.
