@@ -150,7 +150,9 @@ Known limits
   the GDS holds their cells empty for the chip to fill.
 * The three SPEF files come from the one set of extraction rules that the kit
   has, so the TT model and the SS and FF models see the same wires.
-* No DRC draws beyond sign-off's own were run on this layout.
+* Seven DRC draws, sign-off's own and six more, read 342 of the die's 561
+  windows (61.0%) with no marker (run dr3-release-1.2-draws). The other
+  windows, most of them over the SRAMs, were not read.
 * The global route overflows by 1,024 tracks. The detailed route has no
   marker.
 * Transition faults were not modelled.
@@ -162,8 +164,11 @@ Listed misses
   three attempts (README, Open).
 * Worst pin slew at SS 289.2 ps against the aim of 288 ps.
 * Four mutants of the release 1.2 logic survive the bench: three in the
-  bypass, which no bench run enables, and one in bank 5's collar (Test,
-  Mutants).
+  bypass, which no bench run of the release enables, and one in bank 5's
+  collar (Test, Mutants). The bench after the release plays the workload
+  with ``scan_mode`` high against a bypass model that catches the three in
+  ``make bench``, but sign-off's draws still count them (run
+  mt2-bypass-bench).
 
 
 Release 1.1

@@ -63,3 +63,4 @@ so13-release,2026-12-21,fc292bc,signoff,0.0087,0.000,0.0093,1024,0,,95514,"make 
 so13-release-bars,2026-12-21,370ba18,signoff,0.0087,0.000,0.0093,1024,0,,95514,"signoff run --release on the so13-release build (layout of fc292bc): SIGNOFF PASS with 30 checks passed including record; release 1.2"
 mt2-bypass-bench,2026-12-21,866d9ca,bench,,,,,,,,"bypass part on the framing run (+then=bypass, scan_mode high over the workload); sign-off refuses a 13th run and a bind into the design, so the bypass checker runs in make bench only (14 collars, 0 mismatches); bench 12 of 12 in 13.7 s (13.5 s before); coverage lines 952/952 branches 361/361 (948/952 and 360/361 before); mutants seed 2 26/30 and 20/20, seed 4 28/30 and 20/20, default 27/30 and 20/20, bypass survivors unchanged in the draws, all three caught by hand under make bench; gatesim not run"
 rb1-release-1.1-rebuild,2026-12-21,dc77e82,signoff,0.034,,0.0116,,,,,"release 1.1 rebuilt from its commit in an empty build folder with make gds at eight threads: DEF and netlist SHA-256 equal the release 1.1 manifest, GDS of the same size (dated records); signoff --only slack PASS 51 of 51 with setup +34.0 ps hold +11.6 ps; worst SRAM write at SS +92.3 ps lanes +162.2 ps banks (release 1.2 +42.4 and +112.4)"
+dr3-release-1.2-draws,2026-12-22,fc292bc,signoff,,,,,0,,,"make drc-draws with seeds 2 to 7 on the so13-release layout: every draw passes with no marker; with the full sign-off's own draw 342 of 561 windows read (61.0%) holding 90.8% of the placed cells"

@@ -150,6 +150,7 @@ recorded in runs/signoff.csv::
 It took 80 minutes on the otherwise idle machine, again mostly in the timing
 audit. Its slacks equal the recorded ones (setup +8.742 ps, hold +9.333 ps).
 
-Not run here: further DRC draws, and the release 1.1 SRAM path slacks,
-which were not kept. Run rb1-release-1.1-rebuild later rebuilt release 1.1
-from its commit and compares them.
+Not run here: further DRC draws (run dr3-release-1.2-draws later drew six
+more on this build), and the release 1.1 SRAM path slacks, which were not
+kept. Run rb1-release-1.1-rebuild later rebuilt release 1.1 from its commit
+and compares them.
