@@ -89,8 +89,9 @@ mutant runs' flat design, and the part ran with the port checks alone. CI
 now runs the Verilator half of ``make bench`` as ``make ci-bench``, so the
 checker runs on every push. Its build took 5 minutes 34 s at four jobs on the
 loaded machine, and the twelve runs 17.0 s. ``.ci/run`` with an empty HOME
-passed at commit ``688252d`` in 1,413 s, beside two DRC draws, against
-1,046 s for the last CI run before the bench target. The specification's bypass
+passed at commit ``688252d`` in 1,413 s, beside two DRC draws, and at
+``aae9a88`` in 1,267 s on the otherwise idle machine, against 1,046 s for
+the last CI run before the bench target. The specification's bypass
 paragraph now places a lane's address bits on registers 0 to 5 and its
 write enable on register 6, as the wrapper and the model do, and spells out
 the unfold's rotation.
