@@ -73,15 +73,18 @@ dict for {pin slack} $hold_ends {
 }
 
 # Cells as routed stay where they are; only new and resized cells move
-remove_fillers
-set fixed {}
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend fixed $inst
+proc record_cells {} {
+    set ::fixed {}
+    set ::masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set ::masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend ::fixed $inst
+        }
     }
 }
+remove_fillers
+record_cells
 global_route -start_incremental
 
 # Input ports whose routed net runs over 100 um get a strong buffer beside
@@ -160,61 +163,95 @@ report_line $out "hold buffers       $padded"
 
 
 # Nets of new and resized cells lose their wires, then the new cells are
-# legalized with the rest held in place
-set touched [dict create]
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name]} {
-        if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
-            continue
+# legalized with the rest held in place and the open nets routed
+proc route_changes {out pass} {
+    set block [ord::get_db_block]
+    set touched [dict create]
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::masters $name]} {
+            if {[dict get $::masters $name] eq [[$inst getMaster] getName]} {
+                continue
+            }
+            incr resized
         }
-        incr resized
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
-}
-report_line $out "cells resized      $resized"
+    report_line $out "cells resized      $resized"
 
-# New cells stay where the repair put them
-# The legalization would move each new buffer into the region of the logic
-# it drives. In run fl1-memory-test that took 22 slew buffers up to 130 um
-# from their drivers and left 37 pins over the slew limit at SS. A group
-# without a region keeps them out of that step, as for the port buffers.
-set eco_group [odb::dbGroup_create $block eco_cells]
-foreach inst [$block getInsts] {
-    if {![dict exists $masters [$inst getName]] && [$inst getGroup] eq "NULL"} {
-        $eco_group addInst $inst
+    # New cells stay where the repair put them
+    # The legalization would move each new buffer into the region of the
+    # logic it drives. In run fl1-memory-test that took 22 slew buffers up to
+    # 130 um from their drivers and left 37 pins over the slew limit at SS. A
+    # group without a region keeps them out of that step, as for the port
+    # buffers.
+    set group [odb::dbGroup_create $block eco_cells_$pass]
+    foreach inst [$block getInsts] {
+        if {![dict exists $::masters [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+        }
+    }
+    report_line $out "new cells kept     [llength [$group getInsts]]"
+
+    foreach inst $::fixed {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $::fixed {
+        $inst setPlacementStatus PLACED
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    report_line $out "nets routed again  [dict size $touched]"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
+    if {[dict size $touched]} {
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$pass.rpt \
+            -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
     }
 }
-report_line $out "new cells kept     [llength [$eco_group getInsts]]"
+route_changes $out timing
 
-foreach inst $fixed {
-    $inst setPlacementStatus LOCKED
+# Slew on extracted wires
+# The slew repair above judges each net that it changes by an estimate, and
+# a resized driver's net can come out much heavier once it is routed again.
+# In run so13-release a 169 um net went from 26 to 35 fF of wire that way,
+# and its far load read 289.2 ps at sign-off, over the 288 ps aimed at. So
+# the routed result is extracted as the final stage extracts it, and what
+# is still within 10% of a slew limit is mended and routed again, once.
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+set vias [regexp -all -inline -line {^set_layer_rc -via \S+ -resistance \S+$} [read $file]]
+close $file
+if {[llength $vias] == 0} {
+    utl::error FLW 994 "eco.tcl: no via resistance in the platform's setRC.tcl"
 }
-detailed_placement
-foreach inst $fixed {
-    $inst setPlacementStatus PLACED
+foreach line $vias {
+    eval $line
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-report_line $out "nets routed again  [dict size $touched]"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set ::spef $::env(OBJECTS_DIR)/5_eco_slew.spef
+write_spef $::spef
+read_parasitics
+report_line $out "slew pass"
+record_cells
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 5
+set_case_analysis 0 [get_ports scan_mode]
+route_changes $out slew
 
-# Detailed route of the open nets, fill, and supplies by domain
-if {[dict size $touched]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-}
+# Fill, and supplies by domain
 filler_placement $::env(FILL_CELLS)
 domains::connect
 close $out
