@@ -16,11 +16,11 @@ so3-macro-power,2026-12-20,e0ac126,signoff,,,,,,,,power check alone: block 75.7 
 rt3-clamps-kept,2026-12-20,6b91dc0,route,,,,,,,,clamps kept with set_dont_touch through the repairs; check-clamps 305 of 305 and scan-shift 16 chains pass on the routed copy (were 270 of 303 and chain 3 broken)
 so2-complete-rtl,2026-12-20,cfbe833,signoff,0.008,0.000,0.004,,4,27760,78066,first whole sign-off of the complete RTL at 340 x 170 um; 24 checks pass; routing 4 M4 markers at abutted banks; power and ir not run (workload named without its seed); utilization 49.1%; own checks: clamps 270 of 303 and chain 3 broken
 rt4-outline-330,2026-12-20,0f60c6e,route,0.004,0.000,0.015,7752 tracks over adjusted capacity; 0 short,92,,79969,outline 330 x 165 um on the same RTL; placed WNS -0.050 ns; utilization 52.0% after routing (flow report)
-so4-full,2026-12-20,6b91dc0,signoff,-0.009,-0.023,0.011,,0,27363,76597,full design at 340 x 170 um from make signoff; 25 checks and all 5 own checks pass; fails drop VDD 2.59% at the band's west end, setup at in_data into the window registers, port skew 83 ps at the history write registers; power 101.4 mW
+so4-full,2026-12-20,6b91dc0,signoff,-0.009,-0.023,0.011,,0,27363,76597,"full design at 340 x 170 um from make signoff; 25 checks and all 5 own checks pass; fails drop VDD 2.59% at the band's west end, setup at in_data into the window registers, port skew 83 ps at the history write registers; power 101.4 mW"
 so5-outline-330,2026-12-20,ba68aae,signoff,0.006,0.000,0.003,,0,27645,77404,first whole sign-off at 330 x 165 um; 27 checks pass with routing clean and all own checks passing; ir not judged (feed points still at the 340 x 170 um bumps); utilization 51.9%; power 102.5 mW; SLVT 6.0%
 so6-hold-ports,2026-12-20,47ef663,signoff,,,-0.019,,0,,,tree with SRAM clock buffers beside their drivers and setup repair 20 ps past zero; hold misses on 8 wbus_in to stage-1 paths (-19 ps at SS); drop VDD 2.69% against 2.4% at the write bus input buffers; VDD_CMP and VSS pass; run stopped after ir
 so7-final,2026-12-20,6f36b0a,signoff,0.047,0.000,0.001,,0,27371,76995,make signoff from a clean checkout; 27 checks pass; ir fails on VDD 2.64% (VDD_CMP 1.14% VSS 1.01%); hold on input ports repaired to 50 ps on the global routes; utilization 51.8%; SLVT 7.2%; power 102.4 mW; all own checks pass
-ir1-band-straps,2026-12-20,2c9b4de,floorplan,,,,,,,,drop at the floorplan by the router's analysis (estimate) with the strip's alternate VDD straps on M7 and M8 run the whole width: VDD 1.69% to 1.23%, VDD_CMP 1.43% to 1.57%, VSS 1.14% unchanged; not committed to the flow, sign-off not run
+ir1-band-straps,2026-12-20,2c9b4de,floorplan,,,,,,,,"drop at the floorplan by the router's analysis (estimate) with the strip's alternate VDD straps on M7 and M8 run the whole width: VDD 1.69% to 1.23%, VDD_CMP 1.43% to 1.57%, VSS 1.14% unchanged; not committed to the flow, sign-off not run"
 rt5-final-stages,2026-12-20,6f36b0a,route,-0.011,-0.012,0.004,6424 tracks over adjusted capacity on 6271 edges; all with free tracks,92,27371,84821,flow's reports of the so7-final layout: 1533 hold buffers (33 at SRAM inputs) and 379 port hold buffers; SRAM clocks 27 to 56 ps early; registers within 7.1 ps of the mean after the tree; SLVT 6.5%; router markers all M8 supply spacing
 ft1-final-timing,2026-12-20,48186d6,final,0.035,0.000,-0.008,,,,,flow's final timing of the so7-final layout per mode and corner in sessions of their own; worst setup and hold of every mode and corner 5 to 13 ps below sign-off's (29 ps on the shift crossing path); wbus_out[287] +35.3 ps against +47.2; write bus input hold -8.1 ps at SS where sign-off reads +1.4
 mu1-survivors,2026-12-20,5f9c32e,signoff,,,,,,,,sign-off's bench coverage and mutants only; same 50 mutants and verdicts as so7-final (28 of 30 and 20 of 20 caught); survivors 10 and 24 change no port and stay; 10 is caught by fourstate-cmp-off; isolation run now reads STATUS and every counter with VDD_CMP off
@@ -64,3 +64,8 @@ so13-release-bars,2026-12-21,370ba18,signoff,0.0087,0.000,0.0093,1024,0,,95514,"
 mt2-bypass-bench,2026-12-21,866d9ca,bench,,,,,,,,"bypass part on the framing run (+then=bypass, scan_mode high over the workload); sign-off refuses a 13th run and a bind into the design, so the bypass checker runs in make bench only (14 collars, 0 mismatches); bench 12 of 12 in 13.7 s (13.5 s before); coverage lines 952/952 branches 361/361 (948/952 and 360/361 before); mutants seed 2 26/30 and 20/20, seed 4 28/30 and 20/20, default 27/30 and 20/20, bypass survivors unchanged in the draws, all three caught by hand under make bench; gatesim not run"
 rb1-release-1.1-rebuild,2026-12-21,dc77e82,signoff,0.034,,0.0116,,,,,"release 1.1 rebuilt from its commit in an empty build folder with make gds at eight threads: DEF and netlist SHA-256 equal the release 1.1 manifest, GDS of the same size (dated records); signoff --only slack PASS 51 of 51 with setup +34.0 ps hold +11.6 ps; worst SRAM write at SS +92.3 ps lanes +162.2 ps banks (release 1.2 +42.4 and +112.4)"
 dr3-release-1.2-draws,2026-12-22,fc292bc,signoff,,,,,0,,,"make drc-draws with seeds 2 to 7 on the so13-release layout: every draw passes with no marker; with the full sign-off's own draw 342 of 561 windows read (61.0%) holding 90.8% of the placed cells"
+sl1-slew-margin-15,2026-12-22,ba9ce52,final,0.000,0.000,0.009,1024,0,,,"trial not committed: ECO slew margin 15% instead of 10% on a copy of the so13-release build; the same driver sized the same way and the net routed again came out worse: worst pin slew at SS 329.6 ps in the flow (299.1 ps before)"
+sl1-routed-repair,2026-12-22,ba9ce52,final,0.000,0.000,0.009,1024,0,,,"trial not committed: the router's own routed-timing repair after the ECO with the session's slew limit at 288 ps: worst pin slew 285.2 ps in the flow; moved cells up to 23 um and is one router's command, left out"
+sl1-slew-pass,2026-12-22,f2d8851,final,0.000,0.000,0.009,1024,0,,,"ECO second pass on the extracted route: 12 drivers within 10% of a limit, 10 resized, 8 buffers, 30 nets routed again, no marker; worst pin slew at SS 283.8 ps in the flow (299.1 ps before); final timing summary unchanged"
+fp4-band-room,2026-12-22,f2d8851,route,-0.047,-4.050,0.008,820,0,,107364,"trial not committed: lane row gap 0.52 of the spare height (30.5 um) instead of 0.62, 5.9 um more rows under the band over the upper lanes; overflow 820 tracks against 1024 but setup -47.3 ps at SS on 243 ends (write bus outputs with up to seven hold buffers) and 5149 hold buffers against 1994"
+at6-so14-release,2026-12-22,f2d8851,atpg,,,,,,,,"make atpg with scan_mode held at 1 on the routed netlist of the release 1.2.1 build at four threads: fault coverage 90.13% test coverage 97.74% (96.81% by scan alone) 7350 patterns none untried 166 s; 4864 faults detected by the memory test; 2218 behind the SRAMs (0.39%); 2 aborted; cross-check 40 of 40"
