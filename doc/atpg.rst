@@ -172,35 +172,38 @@ Results
 -------
 
 The figures below come from ``make atpg`` with four threads on the routed
-netlist of the release 1.2 build (run at5-so13-release, commit 465e66c, the
-netlist that run so13-release signed off). Every fault was tried. The
-development run at4-r12-placed, on a placed netlist of commit fdfedeb, gave
-97.72% test coverage and 2,177 faults behind the SRAMs.
+netlist of the release 1.2.1 build (run at6-so14-release, commit f2d8851,
+the netlist that run so14-release signed off). Every fault was tried. On
+release 1.2's netlist (run at5-so13-release, commit 465e66c) the same run
+gave the same coverages and class counts within 4 faults, with 7,233
+patterns in 182 s. The development run at4-r12-placed, on a placed netlist
+of commit fdfedeb, gave 97.72% test coverage and 2,177 faults behind the
+SRAMs.
 
 ==============================  ==================================================
 Figure                          Value
 ==============================  ==================================================
-pin faults                      787,922
-collapsed faults                567,348
-fault coverage                  90.13% (511,333 detected, 4,864 of them by the
+pin faults                      787,954
+collapsed faults                567,352
+fault coverage                  90.13% (511,337 detected, 4,864 of them by the
                                 memory test)
 test coverage                   97.74% (44,168 untestable left out)
 test coverage by scan alone     96.81%
 behind the SRAMs                2,218 (0.39% of all faults)
 aborted                         2 (0.00%)
-patterns                        7,233 (1,846 random, 5,387 from SAT), 11,812
+patterns                        7,350 (1,833 random, 5,517 from SAT), 11,934
                                 before compaction
 not tried                       0
-run time                        182 s in the ATPG at four threads (116 s of it
-                                SAT), on a machine shared with other jobs
+run time                        166 s in the ATPG at four threads (109 s of it
+                                SAT), beside the views of the same build
 ==============================  ==================================================
 
 =====================================  =========  =======
 Class                                  Collapsed  Pins
 =====================================  =========  =======
-detected by random patterns              382,597  546,695
-detected by SAT patterns                  46,906   65,413
-detected by the chain test                76,966  110,150
+detected by random patterns              382,599  546,715
+detected by SAT patterns                  46,908   65,421
+detected by the chain test                76,966  110,154
 detected by memory test                    4,864    5,088
 untestable, redundant in its cell         41,729   41,731
 untestable, redundant                      1,208    1,260

@@ -432,22 +432,24 @@ ATPG
 ----
 
 We ran our own stuck-at ATPG (``make atpg``, see Stuck-at ATPG) to
-completion on the routed netlist of release 1.2 (run at5-so13-release, commit
-465e66c), with ``scan_mode`` held at 1 and four threads. Every fault was
-tried. Release 1.1's netlist, which had no bypass, is beside it (run
-at3-so12-complete).
+completion on the routed netlist of release 1.2.1 (run at6-so14-release,
+commit f2d8851), with ``scan_mode`` held at 1 and four threads. Every fault
+was tried. Release 1.2's netlist (run at5-so13-release, commit 465e66c) and
+release 1.1's, which had no bypass (run at3-so12-complete), are beside it.
+Release 1.2.1 differs from 1.2 in the ECO's few cells alone, so the two
+agree in every figure but the patterns.
 
-=======================  ==================  ==================
-Figure                   so12-release        so13-release
-=======================  ==================  ==================
-collapsed faults         484,774             567,348
-fault coverage           83.91%              90.13%
-test coverage            91.33%              97.74%
-behind the SRAMs         27,602 (5.7%)       2,218 (0.39%)
-aborted                  10,988 (2.3%)       2 (0.00%)
-detected by memory test  none                4,864
-patterns                 11,011              7,233, compacted
-=======================  ==================  ==================
+=======================  ==================  ==================  ==================
+Figure                   so12-release        so13-release        so14-release
+=======================  ==================  ==================  ==================
+collapsed faults         484,774             567,348             567,352
+fault coverage           83.91%              90.13%              90.13%
+test coverage            91.33%              97.74%              97.74%
+behind the SRAMs         27,602 (5.7%)       2,218 (0.39%)       2,218 (0.39%)
+aborted                  10,988 (2.3%)       2 (0.00%)           2 (0.00%)
+detected by memory test  none                4,864               4,864
+patterns                 11,011              7,233, compacted    7,350, compacted
+=======================  ==================  ==================  ==================
 
 The faults on the macro side of the read-data muxes count as detected by the
 memory test, and the bench shows a stuck bit there flagged on its own macro
