@@ -3,10 +3,11 @@ Integration notes
 
 Marocain-MCG sits in the slot between the block buffer (west) and the
 sequence encoder (east), under the chip's power switch array for VDD_CMP. It
-is delivered as a hard macro. Figures come from run so12-release (commit
-``dc77e82``), the layout of release 1.1, unless a row says otherwise. ``make
-integration`` measures them again from ``build/flow`` and
-``build/signoff/mcg`` into ``build/integration``.
+is delivered as a hard macro. Figures come from run so14-release, the layout
+of release 1.2.1 (built from commit ``f2d8851``, views committed as
+``62733e5``), unless a row says otherwise. ``make integration`` measures
+them again from ``build/flow`` and ``build/signoff/mcg`` into
+``build/integration``.
 
 Supplies
 --------
@@ -163,49 +164,56 @@ ports driven by ``BUFx2_ASAP7_75t_R`` and the constraints' 5% derates left
 out, so that the chip can add its own variation. The SRAM clock pins join the
 tree early on purpose, to cover the hold of their inputs, so they have rows
 of their own. ``flow/clock_report.tcl`` wrote these figures from run
-so12-release, one corner a session.
+so14-release, one corner a session.
 
-===========  ==================  =====  ===========  ===========  ===========
-Clock        Sinks               Count  Slow (ps)    Fast (ps)    Spread slow
-                                        min to max   min to max   and fast
-===========  ==================  =====  ===========  ===========  ===========
-clk_core     VDD flops           1,287  394 to 404   227 to 234   10 / 8 ps
-clk_core     VDD_CMP flops       9,330  351 to 412   201 to 241   61 / 40 ps
-clk_core     VDD_CMP SRAMs       14     313 to 359   185 to 210   46 / 26 ps
-clk_ring     VDD flops           303    160 to 167   91 to 99     7 / 8 ps
-===========  ==================  =====  ===========  ===========  ===========
+===========  ==================  ======  ==============  ==============  =============
+Clock        Sinks               Count   Slow (ps)       Fast (ps)       Spread slow
+                                         min to max      min to max      and fast (ps)
+===========  ==================  ======  ==============  ==============  =============
+clk_core     VDD flops           1,308   398.9 to 405.6  223.3 to 232.8  6.6 / 9.6
+clk_core     VDD_CMP flops       10,524  368.8 to 396.0  208.4 to 223.0  27.3 / 14.5
+clk_core     VDD_CMP SRAMs       14      292.2 to 344.0  174.2 to 198.5  51.8 / 24.2
+clk_ring     VDD flops           333     175.5 to 187.9  97.9 to 108.9   12.3 / 10.9
+===========  ==================  ======  ==============  ==============  =============
 
-The mean insertion delay of ``clk_core`` is 386 ps at the slow corner and
-223 ps at the fast one, and that of ``clk_ring`` 164 ps and 94 ps. Sign-off,
-with its derates and its own extraction, put the mean arrival at the port
-registers at 377 ps (slow) and 219 ps (fast) for
-``clk_core``, and at 161 ps and 93 ps for
-``clk_ring``. ``clk_core`` reaches the VDD_CMP flops through the root clock
-gate in ``u_power``, so with VDD_CMP off only the VDD flops are clocked.
+The mean insertion delay of ``clk_core`` is 381.8 ps at the slow corner and
+217.4 ps at the fast one, and that of ``clk_ring`` 180.0 ps and 102.5 ps.
+Sign-off, with its derates and its own extraction, put the mean arrival at
+the port registers at 372.8 ps (slow) and 213.3 ps (fast) for ``clk_core``,
+and at 177.4 ps and 101.2 ps for ``clk_ring``. ``clk_core`` reaches the
+VDD_CMP flops through the root clock gate in ``u_power``, so with VDD_CMP
+off only the VDD flops are clocked.
 
-The spread of the VDD_CMP flops is 61 ps at the slow corner, against 41 ps
-in run so10-release. The tree came out of the clock tree stage with 12 ps
-of skew on the placement's estimate (run fp3-bank-region-tree), and we have
-not traced which later step widened it; the port registers, which the
-chip's timing sees, stay within 33.2 ps of their mean. Sign-off's
-clock check passes all 24 of its items in this run. Its worst readings in
-the func mode are:
+The spread of the VDD_CMP flops is 27.3 ps at the slow corner, against
+61 ps in release 1.1. Release 1.2 traced those 61 ps to the first
+legalization after the clock tree, which pushed every tree buffer whose
+loads span two regions out of its region, by up to 67 um (run
+fl1-memory-test). A tree cell now joins the region it stands in. On
+average the VDD_CMP flops are clocked 22.8 ps before the VDD flops at the
+slow corner (379.4 against 402.2 ps). The port registers, which the chip's
+timing sees, stay within 26.0 ps of their mean. Sign-off's clock check
+passes all 24 of its items in this run. Its worst readings in the func mode
+are:
 
-=====================  ======  ===========  ==========================================
+=====================  ======  ===========  ==================================================
 Item                   Corner  Measured     Where
-=====================  ======  ===========  ==========================================
-port skew, clk_core    SS      33.2 ps      none of 2,286 port registers over 50 ps,
-                                            worst ``u_window.line_words[12][37]``
-port skew, clk_core    TT      26.3 ps      the same register
-port skew, clk_core    FF      22.2 ps      the same register
-port skew, clk_ring    SS      3.4 ps       none of 298 over 200 ps
-clock slew             TT      31.8 ps      none of 10,920 clock pins over 60 ps,
-                                            worst ``g_bank[5].u_bank.bucket[0][48]``
-=====================  ======  ===========  ==========================================
+=====================  ======  ===========  ==================================================
+port skew, clk_core    SS      26.0 ps      none of 2,276 port registers over 50 ps,
+                                            worst ``u_wbus.stage2[13]``
+port skew, clk_core    TT      19.9 ps      the same register
+port skew, clk_core    FF      16.2 ps      the same register
+port skew, clk_ring    SS      7.9 ps       none of 327 port registers over 200 ps,
+                                            worst ``u_ring.u_status_refresher.counters[5]``
+port skew, clk_ring    TT      6.7 ps       the same register
+port skew, clk_ring    FF      6.3 ps       the same register
+clock slew             TT      26.9 ps      none of 11,269 clock pins over 60 ps,
+                                            worst ``g_bank[2].u_bank.word_valid[173]``
+=====================  ======  ===========  ==================================================
 
 The shift mode reads the same figures against its wider skew limit of
 500 ps, and the cmp_off mode, with only the VDD flops clocked, reads at most
-4.6 ps of port skew and 24.4 ps of slew.
+4.6 ps of port skew and 26.2 ps of slew. Release 1.1 read 33.2 ps of port
+skew for ``clk_core`` at SS and 31.8 ps of clock slew at TT.
 
 Bumps
 -----
