@@ -235,58 +235,70 @@ bump and package sizing should take the same factor.
 ``flow/bump_currents.py`` adds up, for each bump, the current that leaves its
 feed points on the M9 straps under its pad, and checks that the bumps of each
 net carry the analysis's total to 1%. The currents below are those of run
-so12-release.
+so14-release.
 
 =====  =====  =====  ========  ============
 Bump   x um   y um   Net       Current (mA)
 =====  =====  =====  ========  ============
 B00    15     32.5   VDD_CMP   13.07
-B01    65     32.5   VSS       17.83
-B02    115    32.5   VDD_CMP   20.05
-B03    165    32.5   VSS       15.29
-B04    215    32.5   VDD_CMP   18.12
-B05    265    32.5   VSS       15.31
-B06    315    32.5   VDD_CMP   13.10
-B10    15     82.5   VSS       13.05
-B11    65     82.5   VDD_CMP   27.09
-B12    115    82.5   VSS       18.37
-B13    165    82.5   VDD_CMP   21.50
-B14    215    82.5   VSS       14.30
-B15    265    82.5   VDD_CMP   21.13
-B16    315    82.5   VSS       11.18
-B20    15     132.5  VDD       2.76
-B21    65     132.5  VSS       16.67
-B22    115    132.5  VDD       5.55
-B23    165    132.5  VSS       13.90
-B24    215    132.5  VDD       4.58
-B25    265    132.5  VSS       13.83
-B26    315    132.5  VDD       2.15
+B01    65     32.5   VSS       18.02
+B02    115    32.5   VDD_CMP   20.10
+B03    165    32.5   VSS       15.34
+B04    215    32.5   VDD_CMP   18.13
+B05    265    32.5   VSS       15.47
+B06    315    32.5   VDD_CMP   13.26
+B10    15     82.5   VSS       13.29
+B11    65     82.5   VDD_CMP   27.90
+B12    115    82.5   VSS       18.49
+B13    165    82.5   VDD_CMP   21.59
+B14    215    82.5   VSS       14.21
+B15    265    82.5   VDD_CMP   21.10
+B16    315    82.5   VSS       11.07
+B20    15     132.5  VDD       3.08
+B21    65     132.5  VSS       17.53
+B22    115    132.5  VDD       6.01
+B23    165    132.5  VSS       14.37
+B24    215    132.5  VDD       4.86
+B25    265    132.5  VSS       13.99
+B26    315    132.5  VDD       2.07
 =====  =====  =====  ========  ============
 
-The nets carry 15.04 mA (VDD), 134.07 mA (VDD_CMP) and 149.71 mA (VSS).
-B11 carries the most, 27.09 mA. The VDD bumps near the two write-bus
-register arrays (B22 and B24) carry 5.55 and 4.58 mA, and the one at the
-bus's west entry (B20) 2.76 mA. The bumps of the outer columns carry less
-than the inner ones, 11.2 to 13.1 mA on VDD_CMP and VSS, since half of what
-lies around them is outside the die.
+The nets carry 16.02 mA (VDD), 135.15 mA (VDD_CMP) and 151.77 mA (VSS),
+against 15.04, 134.07 and 149.71 mA in release 1.1. B11 carries the most,
+27.90 mA. The VDD bumps near the two write-bus register arrays (B22 and
+B24) carry 6.01 and 4.86 mA, and the one at the bus's west entry (B20)
+3.08 mA. The bumps of the outer columns carry less than the inner ones,
+11.07 to 13.29 mA on VDD_CMP and VSS, since half of what lies around them is
+outside the die.
 
 Power
 -----
 
-==================================  =========  ==========  ======================
-Case                                VDD        VDD_CMP     Source
-==================================  =========  ==========  ======================
-workload, func mode                 10.53 mW   93.8 mW     sign-off, so12-release
-VDD_CMP off, write bus as in the    10.40 mW   0           our own estimate,
-workload                                                   so12-release
-==================================  =========  ==========  ======================
+====================================  =========  ==========  ==========================
+Case                                  VDD        VDD_CMP     Source
+====================================  =========  ==========  ==========================
+workload, func mode                   11.21 mW   94.6 mW     sign-off, so14-release
+memory test, checkerboard half        11.19 mW   90.0 mW     sign-off, so14-release
+VDD_CMP off, write bus as in the      11.09 mW   0           our own estimate,
+workload                                                     so14-release
+====================================  =========  ==========  ==========================
 
-At the workload sign-off's power check gives 104.4 mW in all at the typical
-corner, without a split by supply. The split comes from its static drop
-analysis, which gives each net's share of the same power. Both figures are
-estimates, because the SRAM views are typical only and their power is
-brought up to the specification's 3 mW and 6 mW a macro by sign-off's
-configuration.
+At the workload sign-off's power check gives 105.8 mW in all at the typical
+corner, against 104.4 mW in release 1.1, without a split by supply. The
+split comes from its static drop analysis, which gives each net's share of
+the same power as a current (16.02 mA on VDD and 135.15 mA on VDD_CMP, at
+0.7 V). Both figures are estimates, because the SRAM views are typical only
+and their power is brought up to the specification's 3 mW and 6 mW a macro
+by sign-off's configuration.
+
+The memory test row is the checkerboard half of a clean memory test run,
+in the bench run ``test=registers,seed=12`` between the two FIGURE lines
+that the bench prints (Test, Power window). ``make memory-test-power`` runs
+sign-off's power and drop checks on that window, 101.2 mW in all, and we
+split it the same way. It draws less than the workload on both supplies,
+because the lanes are accessed only a quarter of the time and the matcher's
+logic is idle, so the workload stays the case to size for. Its drop reads
+1.27% on VDD, 1.43% on VDD_CMP and 1.44% on VSS.
 
 For VDD alone with VDD_CMP off we ran ``flow/power_by_supply.tcl`` at the
 typical corner with sign-off's activity of the workload run. It sums the
@@ -294,9 +306,10 @@ power of the cells whose supply pin is on VDD. For the cmp_off case it keeps
 the workload's activity on the write bus, the ring node, their repeaters and
 the clock tree up to the root gate, and holds every other pin still, since
 the clamps, snapshots and power registers don't move with the core off. The
-same session gives 10.52 mW for VDD at the workload, against sign-off's
-10.53 mW. The write bus takes nearly all of it, so with the bus idle VDD would draw
-far less, which we have not measured.
+same session gives 11.22 mW for VDD at the workload, against sign-off's
+11.21 mW, and 11.20 mW in the memory test window. The write bus takes nearly
+all of it, so with the bus idle VDD would draw far less, which we have not
+measured.
 
 Known limits
 ------------
