@@ -316,15 +316,21 @@ Known limits
 
 * The SRAM views are typical only, so power, static drop and every timing
   path through an SRAM are estimates.
-* Sign-off's DRC deck read 352 (62.7%) of the die's 561 windows over
-  seven draws (run dr2-release-draws). The rest of the die was not
-  checked by it.
-* With the bump map above, the static drop reads 1.24% on VDD, 1.43% on
-  VDD_CMP and 1.43% on VSS against the 2.4% limit (run so12-release).
-  Release 1.0's map read 2.19% on VDD at the write bus's input buffers on
-  the band's west edge, which now read 0.72%. The worst cells are strong
-  buffers in the band's top row at x 115 to 120 um, beside B22. The worst
-  place moves with the placement, by about 0.3% between layouts.
+* Sign-off's DRC deck read 342 (61.0%) of the die's 561 windows over seven
+  draws on the release 1.2 layout, with no marker (run
+  dr3-release-1.2-draws). Release 1.2.1 differs from it only in the ECO's
+  slew pass (10 cells resized, 7 new cells, 30 nets routed again), and on
+  release 1.2.1 sign-off's own draw read 113 windows with no marker (run
+  so14-release). The rest of the die was not checked by it.
+* With the bump map above, the static drop reads 1.27% on VDD, 1.62% on
+  VDD_CMP and 1.46% on VSS against the 2.4% limit (run so14-release),
+  against 1.24, 1.43 and 1.43% in release 1.1. Release 1.0's map read 2.19%
+  on VDD at the write bus's input buffers on the band's west edge, which now
+  read 0.73%. The worst VDD and VSS cells are strong buffers in the band's
+  top row at x 114 to 120 um, beside B22. The worst VDD_CMP cell is a clock
+  buffer at (80.6, 129.9) um, at the top of the table banks, 50 um from the
+  nearest VDD_CMP bump. The worst place moves with the placement, by about
+  0.3% between layouts.
 * The UPF follows the RTL's hierarchy, and the layout's netlist is flat. The
   scan chains cross into the always-on domain only once they are stitched in
   the layout, so the UPF names the scan clamps' data pins as their crossing.
@@ -338,9 +344,12 @@ We build the views for the chip from the routed layout with ``make views``.
 The small ones are committed in ``views/`` and the large ones stay in
 ``build/views``, where ``MANIFEST`` gives each file's size and SHA-256 for the
 release record. The committed views were built from the layout of commit
-44f4c4e and committed as dc77e82, and sign-off holds the committed copies
-to the ones that ``make views`` rebuilds. In run so12-release all 11 of
-them were equal.
+f2d8851 and committed as 62733e5, and sign-off holds the committed copies
+to the ones that ``make views`` rebuilds. In run so14-release all 11 of
+them were equal. Release 1.2.1 changed only the three Liberty models
+against release 1.2. The LEF, the constraints, the UPF, the pin order, the
+bump map and the scan chain file are release 1.2's, which added
+``scan_mode`` to the pins and the 21 clamps of the memory test to the UPF.
 
 ===============================  =================  ====================================================
 View                             Corner or mode     Holds
@@ -376,19 +385,22 @@ Every input has a buffer at its pin and every output a driver, so the chip's
 router meets a cell of the kit at each pin.
 
 The three Liberty models come from the same constraints as the layout, the
-func mode with ``scan_en`` free, without the driving cells, since a model
-counts a clock port's driver into every arc. Each corner is written in a
-session of its own. The setup and hold checks include the block's own 5%
-derate on the paths inside it, while the delay arcs (clock to output, clock
-tree) have none, so the chip derates them as it does any cell's. Clock
-uncertainty is left to the chip. ``scan_en`` is timed at the functional
-clock in these models, which gives it a setup time of about 0.7 ns at SS.
-That is fine, because ``scan_en`` is held still in functional operation and
-shifts at 10 ns. The related
-supply is the supply of the cells at the pin. It is VDD for most pins, and
-VDD_CMP for ``in_data``, ``rec_ready`` and the scan inputs of the chains in
-VDD_CMP (78 inputs), which load switched logic directly. These inputs need no
-isolation, but the chip may not count on their load while VDD_CMP is off.
+func mode with ``scan_en`` and ``scan_mode`` free, without the driving
+cells, since a model counts a clock port's driver into every arc. Each
+corner is written in a session of its own. The setup and hold checks include
+the block's own 5% derate on the paths inside it, while the delay arcs
+(clock to output, clock tree) have none, so the chip derates them as it does
+any cell's. Clock uncertainty is left to the chip. ``scan_en`` and
+``scan_mode`` are timed at the functional clock in these models, which gives
+``scan_en`` a setup time of 0.21 to 0.26 ns at SS and ``scan_mode`` 1.40 to
+1.46 ns, more than a ``clk_core`` cycle. That is fine, because ``scan_en``
+is held still in functional operation and shifts at 10 ns, and ``scan_mode``
+changes only between tests, so the chip can time it as a static input. The
+related supply is the supply of the cells at the pin. It is VDD for most
+pins, and VDD_CMP for ``in_data``, ``rec_ready``, ``scan_mode`` and the scan
+inputs of the chains in VDD_CMP (79 inputs), which load switched logic
+directly. These inputs need no isolation, but the chip may not count on
+their load while VDD_CMP is off.
 
 ASAP7 has one set of extraction rules, so there is one extraction. The SPEF
 files of the three corners are the same file, and the TT model uses it too.
