@@ -9,17 +9,17 @@ bits a cycle into its byte aligners, which loads both the routing and the
 timing of the verify array. This document shows how the routed design deals
 with each, from the layout, the sign-off analyses and the global route.
 
-The figures are those of run so14-release, unless a section says
-otherwise. That is release 1.2.1, the layout built from commit ``f2d8851``,
-whose views were committed as ``62733e5``. It keeps release 1.1's bump map
-of 21 sites with four VDD bumps over the band, and its lane and table bank
-regions. Release 1.2 added the memory test and the scan bypass of the 14
-SRAMs in the same outline, 95,522 placed instances against release 1.1's
-80,984, and release 1.2.1 adds a slew pass to the ECO stage on top. Where a
-comparison helps, the figures of run so12-release (release 1.1, commit
-``dc77e82``), or of run so7-final (commit ``6f36b0a``), stand beside them. The last section gives
-the commands that draw them again from another build, so that each number
-can be replaced by the next run's.
+The figures are those of run so14-release, unless a section says otherwise.
+That is release 1.2.1, the layout built from commit ``f2d8851``, whose views
+were committed as ``62733e5``. It keeps release 1.1's bump map of 21 sites
+with four VDD bumps over the band, and its lane and table bank regions.
+Release 1.2 added the memory test and the scan bypass of the 14 SRAMs in the
+same outline, 95,522 placed instances against release 1.1's 80,984, and
+release 1.2.1 adds a slew pass to the ECO stage on top. Where a comparison
+helps, the figures of run so12-release (release 1.1, commit ``dc77e82``), or
+of run so7-final (commit ``6f36b0a``), stand beside them. The last section
+gives the commands that draw them again from another build, so that each
+number can be replaced by the next run's.
 
 The VDD_CMP grid under the band
 -------------------------------
