@@ -387,7 +387,10 @@ router meets a cell of the kit at each pin.
 The three Liberty models come from the same constraints as the layout, the
 func mode with ``scan_en`` and ``scan_mode`` free, without the driving
 cells, since a model counts a clock port's driver into every arc. Each
-corner is written in a session of its own. The setup and hold checks include
+corner is written in a session of its own, because with several corners
+loaded the fast model takes the slow clock-to-output times and hides hold
+misses at the chip. The committed models show it held: the quickest clock
+to output arc is 274.9 ps at SS, 193.7 ps at TT and 147.1 ps at FF. The setup and hold checks include
 the block's own 5% derate on the paths inside it, while the delay arcs
 (clock to output, clock tree) have none, so the chip derates them as it does
 any cell's. Clock uncertainty is left to the chip. ``scan_en`` and
