@@ -69,3 +69,7 @@ sl1-routed-repair,2026-12-22,ba9ce52,final,0.000,0.000,0.009,1024,0,,,"trial not
 sl1-slew-pass,2026-12-22,f2d8851,final,0.000,0.000,0.009,1024,0,,,"ECO second pass on the extracted route: 12 drivers within 10% of a limit, 10 resized, 8 buffers, 30 nets routed again, no marker; worst pin slew at SS 283.8 ps in the flow (299.1 ps before); final timing summary unchanged"
 fp4-band-room,2026-12-22,f2d8851,route,-0.047,-4.050,0.008,820,0,,107364,"trial not committed: lane row gap 0.52 of the spare height (30.5 um) instead of 0.62, 5.9 um more rows under the band over the upper lanes; overflow 820 tracks against 1024 but setup -47.3 ps at SS on 243 ends (write bus outputs with up to seven hold buffers) and 5149 hold buffers against 1994"
 at6-so14-release,2026-12-22,f2d8851,atpg,,,,,,,,"make atpg with scan_mode held at 1 on the routed netlist of the release 1.2.1 build at four threads: fault coverage 90.13% test coverage 97.74% (96.81% by scan alone) 7350 patterns none untried 166 s; 4864 faults detected by the memory test; 2218 behind the SRAMs (0.39%); 2 aborted; cross-check 40 of 40"
+so14-release,2026-12-22,62733e5,signoff,0.0087,0.000,0.0093,1024,0,,95522,"make signoff --record on a copy of the so13-release build with the ECO, final, GDS and view stages redone at f2d8851: SIGNOFF PASS with pending empty, 29 checks pass including rebuilt views; worst pin slew 275.8 ps at SS (289.2 before); clock slew 26.9 ps at TT; port skew 26.0 ps; drop VDD 1.27% VDD_CMP 1.62% VSS 1.46%; power 105.8 mW; all 7 own checks pass"
+so14-release-bars,2026-12-22,e020739,signoff,0.0087,0.000,0.0093,1024,0,,95522,"make views from an empty build folder at e020739 (DEF, netlists and small views equal to release 1.2.1's byte for byte; GDS and SPEF differ only in their date), then signoff run --release: SIGNOFF PASS with 30 checks passed including record in 36 min; release 1.2.1"
+dr4-release-1.2.1-draws,2026-12-22,e020739,signoff,,,,,0,,,"make drc-draws with seeds 2 to 7 on the so14-release-bars layout (release 1.2.1 rebuilt from an empty folder): every draw passes with no marker; with the release bars' own draw 342 of 561 windows read (61.0%) holding 90.8% of the placed cells"
+ci3-release-1.2.1,2026-12-22,caa6549,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 747 s, with the release 1.2.1 layout build of run so14-release-bars at eight threads beside it"
