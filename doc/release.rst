@@ -1,6 +1,123 @@
 Releases
 ========
 
+Release 1.2.1
+-------------
+
+Marocain-MCG 1.2.1 is the layout of commit 62733e5 (tag ``release-1.2.1``),
+release 1.2 with one change to the ECO stage. After the ECO's route, a
+second pass extracts the layout as the final stage does and repairs the
+drivers still within 10% of a slew limit, since a driver that the first
+pass sized against an estimate could come out over the aim once its net was
+routed again (run sl1-slew-pass). The RTL, the constraints and every stage
+before the ECO are release 1.2's, and so are the synthesized and placed
+netlists. The build folder is a copy of release 1.2's, which started empty
+at commit 465e66c. At commit f2d8851, whose only change to a stage's inputs
+is the ECO script, ``make gds views`` rebuilt the ECO, final, GDS and view
+stages and kept the earlier ones. The views were committed as 62733e5, and
+``make signoff SIGNOFF_FLAGS=--record`` at that commit, in the same folder,
+found every stage up to date and ran the whole sign-off and the project's
+own checks (run so14-release). For the release bars we built commit
+``e020739``, which adds only the recorded figures, in a folder that started
+empty. ``make views`` gave the DEF, the netlists and every small view of
+62733e5 again byte for byte, with the GDS and SPEF differing only in their
+date, and ``signoff run signoff/mcg.toml --release`` on that build passed
+(run so14-release-bars).
+
+Verdicts
+~~~~~~~~
+
+======================================  ==============================
+Run                                     Verdict
+======================================  ==============================
+``make signoff`` (so14-release)         SIGNOFF PASS, 29 checks
+``signoff run ... --release``           SIGNOFF PASS, 30 checks
+project's own checks                    7 of 7 pass
+======================================  ==============================
+
+What changed
+~~~~~~~~~~~~
+
+The ECO's second pass found 12 drivers within 10% of a limit on the
+extracted wires, resized 10 cells, added 8 buffers and routed 30 nets again,
+with no marker. The worst pin slew at SS went from 289.2 to 275.8 ps at
+sign-off, inside the aim of 288 ps. Every other figure below is release
+1.2's or within a picosecond of it. Only the three timing models among the
+small views changed.
+
+Figures
+~~~~~~~
+
+From run so14-release, with release 1.2's beside them (run so13-release).
+
+====================================  ===================  ============  ============
+Target                                Specification        so13-release  so14-release
+====================================  ===================  ============  ============
+setup at SS, worst of every mode      slack >= 0           +8.7 ps       +8.7 ps
+hold, worst of every mode and corner  slack >= 0           +9.3 ps       +9.3 ps
+clock slew at TT                      at most 60 ps        26.9 ps       26.9 ps
+port skew of ``clk_core`` at SS       at most 50 ps        26.0 ps       26.0 ps
+worst pin slew at SS                  at most 320 ps       289.2 ps      275.8 ps
+utilization (cells, taps, macros)     55%, planned         55.7%         55.7%
+placed instances                      at most 100,000      95,514        95,522
+static drop VDD                       2.4%                 1.27%         1.27%
+static drop VDD_CMP / VSS             2.4% each            1.62 / 1.46%  1.62 / 1.46%
+power at the peak workload            estimate             105.8 mW      105.8 mW
+router markers, DRC markers           none                 0, 0          0, 0
+global route overflow                 465 or fewer         1,024         1,024
+stuck-at fault / test coverage        95% test coverage    90.13 /       90.13 /
+                                                           97.74%        97.74%
+SRAM write setup at SS, banks/lanes   slack >= 0           +112 / +42    +112 / +42
+====================================  ===================  ============  ============
+
+The stuck-at figures come from runs at5-so13-release and at6-so14-release,
+and the SRAM write slacks from ``flow/sram_paths.py`` on each run's endpoint
+tables.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Small views, with size in bytes and SHA-256::
+
+    mcg.lef                        216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
+    mcg.upf                          4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
+    mcg_bumps.csv                     627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
+    mcg_cmp_off.sdc               4233979  b0267ceab527abed359dde2e473812a1a27c89daef26adb92b5d4ab8a69d2a94
+    mcg_ff_0p77v_0c.lib           3521618  2ebe3fbf043a95776b10ed987282734b479fd81b938faf9244536eccf4eeb1db
+    mcg_func.sdc                  4265640  e2e3c2bcfc4a64ca200f9890652c4a008cb1e7ab3b50d57fb16c0be754a79166
+    mcg_pin_order.csv               53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
+    mcg_scan_chains.csv              2602  c44b051d85d791db23cf692328b5317a44571d46bd231e037d1f2078dfc707b5
+    mcg_shift.sdc                 4235159  67e6da31c576c219f8cb1a61d4994197824d04dd09fc2f1fc35ffaf0d443c2c9
+    mcg_ss_0p63v_100c.lib         3535691  4014987b87ee8e67ec525dda77badcf3bf1d1d536c13b556ccae80bfd49981a6
+    mcg_tt_0p70v_25c.lib          3509428  5f57e3d3cb89edc58022826e472835e7fecab94006a21b11131a47ed37d3b5c4
+
+The large views stay in build/views. Their manifest from run so14-release::
+
+    mcg.gds                     166212338  0b8384f6eb48e398922665d0c3393540822f9ae5106c43a773573d9e57d70470
+    mcg.def                     150425631  8ed3aa4daf6ef2302eb9e96917084a330365ea3b6b557ac2d5a8cdc68d4de2de
+    mcg.v                        12372757  525b3d847dcef43d84ef3889df0d8dfba458e716be7185c4c267954be79b968e
+    mcg_pg.v                     15587133  6825cf8e3fccb4cfb27be9716a0cc01fde38d19cbbea7fc6e8ec57c650ada59b
+    mcg_lvs.v                    26137531  5be052bfe932dc07ddfea0fdac69b7249f59e1cffb31c0e0f2e4239c96bcfbb1
+    mcg_ss_0p63v_100c.spef      225339149  ccc2c849e38a2e2b9e2dfe00d958c2fc638b9c2c6ad7a9ca381013d03fba6fbc
+    mcg_tt_0p70v_25c.spef       225339149  ccc2c849e38a2e2b9e2dfe00d958c2fc638b9c2c6ad7a9ca381013d03fba6fbc
+    mcg_ff_0p77v_0c.spef        225339149  ccc2c849e38a2e2b9e2dfe00d958c2fc638b9c2c6ad7a9ca381013d03fba6fbc
+
+Known limits and misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's known limits and listed misses hold for 1.2.1 as well, but
+for the worst pin slew, which now meets its aim. The global route is release
+1.2's, 1,024 tracks of overflow on 801 gcell edges, with 140 tracks over
+macros and 200 within 5 um of a macro's pin side (``flow/macro_overflow.py``
+on the route stage's report), against 110 and 102 in release 1.1. A fourth
+attempt at it, more rows between the upper lanes and the band, read 820
+tracks but lost 47 ps of setup on the write bus outputs and was left out
+(run fp4-band-room). Seven DRC draws on the release 1.2.1 layout, the
+release bars' own and seeds 2 to 7, read the same 342 of 561 windows as on
+release 1.2, holding 90.8% of the placed cells, with no marker (run
+dr4-release-1.2.1-draws).
+
+
 Release 1.2
 -----------
 
