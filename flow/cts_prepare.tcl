@@ -49,3 +49,20 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 utl::info FLW 972 "cts_prepare.tcl: [dict size $::mcg_sram_clock_sources] SRAM clock pins taken off before the tree"
+
+# Spare flops
+# With the 88 spare flops among its sinks, the tree builder balanced the
+# table lookups' gated branch 39 ps late (run sp1-spares). The spares are
+# taken off here, so that the tree sees the sinks of release 1.2.1, and each
+# hangs on the nearest leaf of its own domain's tree once it stands
+# (cts_repair.tcl).
+set ::mcg_spare_clocks [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {u_*.spare_*} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set pin [$inst findITerm CLK]
+    dict set ::mcg_spare_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+utl::info FLW 961 "cts_prepare.tcl: [dict size $::mcg_spare_clocks] spare flop clock pins taken off before the tree"

@@ -71,6 +71,34 @@ proc tree_nets {inst_name pin_name} {
 # the nets by the estimate, try the best twelve on every SRAM at once, and
 # keep the one that came nearest, a late miss counting three times an early
 # one, since only a late SRAM clock costs hold buffers.
+# Gated branches
+# An x1 clock gate drives its branch's first buffer, which the tree builder
+# puts among the branch's registers. Where that is 20 um away, the gate took
+# 42 ps for the 22 ps of its neighbours, and the branch of one table lookup
+# came 30 ps late (run sp1-spares). The first buffer now stands beside its
+# gate, so the strong buffer drives the wire.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} {
+        continue
+    }
+    [lindex $loads 0] setLocation {*}[$inst getLocation]
+    incr moved_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 964 "cts_repair.tcl: $moved_buffers first buffers of gated branches put beside their clock gates"
+
 set sram_lead 60.0
 set sram_buffer BUFx8_ASAP7_75t_L
 set register_mean [mean_clock_arrival clk_core slow]
@@ -162,6 +190,61 @@ foreach entry $sram_buffers {
     set_dont_touch [get_cells [$buffer getName]]
     utl::info FLW 975 "cts_repair.tcl: $sram_name clocked [format %.1f [expr {$register_mean - [slow_arrival $sram_name/clk]}]] ps before the registers from [[[$buffer findITerm A] getNet] getName]"
 }
+
+# Spare flops on the leaf of the nearest register of their own domain's
+# tree: the root gate's ungated branch below the band, clk_ring in it. The
+# nearest leaf driver was a poor guide, since the root net itself drives
+# clock gates and sits far above the leaves (spread 117 ps, run sp1-spares),
+# so only flops count, never a clock gate.
+proc leaf_sinks {root_net} {
+    set found {}
+    set queue [list [list $root_net 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net inverted
+        set queue [lrange $queue 1 end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst [$load getInst]
+            set kind [string range [[$inst getMaster] getName] 0 2]
+            if {$kind in {BUF INV}} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                    }
+                }
+            } elseif {!$inverted && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                lappend found [list $net {*}[$inst getLocation]]
+            }
+        }
+    }
+    return $found
+}
+
+set spare_sinks [dict create]
+foreach {spare_name root_name} $::mcg_spare_clocks {
+    if {![dict exists $spare_sinks $root_name]} {
+        dict set spare_sinks $root_name [leaf_sinks [$block findNet $root_name]]
+    }
+    set spare [$block findInst $spare_name]
+    lassign [$spare getLocation] spare_x spare_y
+    set nearest ""
+    foreach sink [dict get $spare_sinks $root_name] {
+        lassign $sink net x y
+        set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 962 "cts_repair.tcl: no register on $root_name's tree for $spare_name"
+    }
+    [$spare findITerm CLK] connect $nearest
+}
+estimate_parasitics -placement
+utl::info FLW 963 "cts_repair.tcl: [dict size $::mcg_spare_clocks] spare flops hung on the leaf of their nearest register"
 
 # Hold at the SRAM inputs before repair, to judge the lead
 set sram_hold {}

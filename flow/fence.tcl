@@ -5,6 +5,8 @@
 source $::env(MCG_FLOW)/collars.tcl
 source $::env(MCG_FLOW)/domains.tcl
 source $::env(MCG_FLOW)/regions.tcl
+source $::env(MCG_FLOW)/spares.tcl
+spares::release
 domains::fence
 regions::follow
 domains::connect

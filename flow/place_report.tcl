@@ -61,6 +61,25 @@ foreach inst [$block getInsts] {
     }
 }
 report_line $out "band            [dict size $vdd] always-on cells, $outside outside the band, $intruders others inside it"
+
+# Spares by domain and region group, each on its own domain's rows
+source $::env(MCG_FLOW)/spares.tcl
+spares::report $::env(REPORTS_DIR)/spares.tsv
+set spare_counts [dict create]
+set spare_wrong 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {u_*.spare_*} $name]} {
+        continue
+    }
+    set domain [expr {[string match u_core.* $name] ? "VDD_CMP" : "VDD"}]
+    set group [expr {[$inst getGroup] eq "NULL" ? "none" : [[$inst getGroup] getName]}]
+    dict incr spare_counts "$domain/$group"
+    if {[domains::in_band $inst $box] != ($domain eq "VDD")} {
+        incr spare_wrong
+    }
+}
+report_line $out "spares          [join [lmap {key count} [lsort -stride 2 -index 0 $spare_counts] {list $key $count}] {, }], $spare_wrong off their domain's rows"
 domains::connect
 
 # Congestion: a global route of the placed design, not kept
