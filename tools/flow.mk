@@ -27,7 +27,7 @@ FLOW_COMMON := flow/config.mk tools/flow.mk flow/geometry.tcl flow/domains.tcl f
 FLOOR_INPUTS := $(FLOW_NETLIST) constraints/mcg.sdc /opt/signoff/sdc.tcl \
   flow/pins.tcl flow/floorplan.tcl flow/macros.tcl flow/lanes.tcl flow/pdn.tcl flow/bumps.csv \
   flow/scan_swap.tcl flow/floorplan_report.tcl
-PLACE_INPUTS := flow/place_first.tcl flow/fence.tcl flow/collars.tcl flow/place_report.tcl \
+PLACE_INPUTS := flow/place_first.tcl flow/spares.tcl flow/fence.tcl flow/collars.tcl flow/place_report.tcl \
   flow/scan_stitch.tcl flow/picture.tcl
 
 # Stage runner: $(1) stage, $(2) the stage before it, $(3) inputs, $(4) the
