@@ -618,3 +618,268 @@ and left only layout and configuration faults, which the later runs fixed
 without touching the RTL. From here on an RTL change needs a reason from a
 report, a review or a failing test, and the outline of 330 x 165 um (52.0%
 utilization on the routed design) is proposed as the frozen outline.
+
+Spare cells
+-----------
+
+Release 1.3 is release 1.2.1 with spare cells in its base layers. The RTL,
+outline, floorplan and pins stay as they are, and the spares give a later
+change a place to be made in metal alone. The layout flow creates them after
+the first global placement and before the scan chains are stitched
+(``flow/spares.tcl``), so they are part of the placement from then on.
+
+**Groups.** A group is 13 cells in two short rows:
+
+==========  =====  ==============  ==========================================
+Cell        Count  Name            Used for
+==========  =====  ==============  ==========================================
+SDFHx1      2      ``ff0 ff1``     a register, one bit each
+NAND2x1     1      ``nand``        gating, decodes
+NOR2x1      1      ``nor``         gating, decodes
+INVx1       2      ``inv0 inv1``   a select's complement, ``q`` from ``QN``,
+                                   repeaters in pairs
+BUFx2       2      ``buf0 buf1``   repeaters on long nets
+XOR2x1      1      ``xor``         a comparator bit
+AOI22x1     1      ``aoi``         an enable choice or a two-term match
+OAI22x1     1      ``oai``         the same with the other polarity
+AO22x1      1      ``ao``          a 2-to-1 choice
+TIELOx1     1      ``tie``         ties every input of the group
+==========  =====  ==============  ==========================================
+
+The mix is sized so that a register with an enable and a synchronous reset,
+a 2-to-1 choice or a small comparator fits in one or two groups. ASAP7 has
+no MUX2 cell, so a choice is AO22x1 with a spare inverter on its select. The
+scan flops give only ``QN``, which is why each group has two inverters. A
+register with an enable, for example, is a flop behind an AO22x1 choice
+between the new value and the flop's own value, with ``inv0`` on the enable
+and ``inv1`` turning ``QN`` back into ``q``. A group takes 1.78 um², two
+rows of about 3.8 um.
+
+Every input of a group is tied to its TIELOx1, the flops' ``D`` included, and
+the outputs are left open. A spare flop's ``SE`` is on ``scan_en`` and its
+``SI`` and ``QN`` are in a scan chain (below).
+
+**Sites.** The groups follow the logic. Most of them stand along the
+configuration path from the ring node to rank, where the window change of
+release 1.3.1 needs cells, and more stand at merge, the output FIFO and the
+arbiter channel. The rest form a regular grid for a change that we can't
+foresee.
+
+==========  ======  =======  ================================================
+Site        Groups  Supply   Where
+==========  ======  =======  ================================================
+ring        4       VDD      in the band, beside the ring node's
+                             configuration registers (``u_ring.settings``
+                             and ``u_ring.u_config_sender``)
+receiver    2       VDD_CMP  at the configuration receiver (``u_core.u_config``)
+config      2       VDD_CMP  at the block configurations
+                             (``u_core.u_window.block_config``)
+rank        6       VDD_CMP  at rank
+merge       2       VDD_CMP  at merge
+fifo        2       VDD_CMP  at the output FIFO
+arbiter     3       VDD_CMP  along the arbiter channel, in the table banks'
+                             region
+grid        23      VDD_CMP  on a 36 um grid under the band (count of the
+                             trial placement)
+==========  ======  =======  ================================================
+
+A unit's groups stand at the median of its registers in the first
+placement, 9 um apart along x. The arbiter's three are spread evenly up the
+middle of the tables region. A grid point starts half a pitch in from the
+south-west corner of the floor under the band and is moved to the nearest
+place at least 6 um from every macro and outside the soft blockage between
+the lane rows. It is dropped when no such place is found, and skipped when it
+comes within 15 um (x plus y) of a group already placed. So the number of
+grid groups follows the first placement. The trial placement of run
+sp1-spares kept 23, for 44 groups and 572 cells in all.
+
+In the band the groups sit beside the ring node only, away from the two
+write-bus arrays, which hold most of the band's global route overflow. A
+change in the write bus would need new base layers.
+
+**Naming.** The flow's domain, scan chain and region scripts take a cell's
+supply from its name, so each spare is named into the hierarchy of the
+domain it serves. Below the band a cell is
+``u_core.spare_<site>_<index>_<cell>`` and in the band
+``u_ring.spare_ring_<index>_<cell>``, with the cell names of the table
+above, for example ``u_core.spare_rank_3_aoi``. A group's tie net is
+``<group>_tie`` and a flop's output net ``<group>_ff0_q`` before it is used.
+Each group also joins the placement group of the region that it stands in
+(the band for the ring node's, a lane or the tables region where a grid point
+falls in one), so it stays on its own domain's rows and inside its region
+through every later legalization.
+
+**Clocks and scan.** Spare flops are clocked from the nearest tree of their
+own domain, so a flop that a change uses needs no change to the tree. The
+``u_core`` flops hang on the VDD_CMP branch of ``clk_core``, the net out of
+the root clock gate (``u_power.u_root_gate``), ahead of the table and lane
+gates. The ring node's hang on ``clk_ring``. The flops are stitched by
+location into the chains of their own domain and clock, like every other
+flop, so the trial's 88 spare flops add 8 to the ring node's chain and 80
+to the 13 VDD_CMP chains. A used flop keeps its place in its chain, since
+only its ``D`` moves from the tie to the new logic. The ATPG classes the
+spares' faults as tied, never as detected.
+
+**Keeping them.** Gates, ties and tie nets are dont_touch, so that repair
+neither sizes nor removes cells that drive nothing. Flops are left free,
+because a dont_touch flop stops the tree builder. They drive the next scan
+input of their chain, so nothing removes them either. Each group is FIRM
+through the second global placement, so that the placer builds around it,
+and is released before the detailed placement, which legalizes it with the
+rest. Sign-off needs no entry for spare cells.
+
+**Sizes.** Release 1.2.1 placed 95,522 instances, so the 572 spares of the
+trial bring release 1.3 to about 96,100 against the ceiling of 100,000.
+Their 78 um² is about 0.3% more than the cells and macros already hold,
+0.15 points of utilization over the 53,286 um² core (55.7% to about 55.9%).
+
+Reach and spacing
+~~~~~~~~~~~~~~~~~
+
+A spare that a change uses drives its net with an x1 output, which is weak.
+We keep every net that a spare x1 output drives within the slew aim of
+288 ps at SS, 10% under the 320 ps limit, and place the groups so that no
+such net needs to be longer than that.
+
+We found the longest net for each spare output in OpenROAD's timer
+(``make spare-reach``, ``flow/spare_reach.tcl``). Each cell drives one
+XOR2x1 input, the largest x1 input of a group (1.42 fF), over a wire of
+1 um RC sections with the flow's own signal wire values (33.5 ohm and
+0.215 fF per um, from ``flow/layer_rc.tcl``), using the kit's SS libraries
+(0.63 V, 100 C). The wire grows 1 um at a time until the slew at either end
+of the net is over the aim. The driver's own input is given 288 ps, because
+in a change the net in front of a spare is often another spare's and may be
+at the aim itself.
+
+===========  ============  ==============  ==================
+Driver       Longest net   Slew there      Slew 1 um further
+===========  ============  ==============  ==================
+OAI22x1      61 um         286.6 ps        289.9 ps
+NAND2x1      62 um         286.3 ps        289.7 ps
+AOI22x1      62 um         286.5 ps        289.9 ps
+INVx1        63 um         286.4 ps        289.9 ps
+NOR2x1       63 um         288.0 ps        291.4 ps
+XOR2x1       65 um         284.7 ps        288.2 ps
+SDFHx1       74 um         285.0 ps        288.6 ps
+AO22x1       75 um         286.6 ps        290.3 ps
+BUFx2        125 um        285.7 ps        288.6 ps
+===========  ============  ==============  ==================
+
+The weakest x1 output, OAI22x1, sets the limit. **A net driven by a spare
+x1 output is at most 61 um long**, counted as x plus y between its pins, and
+one driven by a spare BUFx2 at most 125 um. A longer route goes through a
+spare buffer, or a pair of spare inverters, at a group on its way. The
+flop's row is its ``QN`` after a clock edge (AO22x1 ends in an inverter of
+its own, so its input slew hardly matters).
+
+The signal values are the flow's placement estimate, fitted per micron of
+the placement's own length, so they include the router's detours and pair
+with x plus y distances. They are also the most pessimistic of the flow's
+values. With the layer values alone OAI22x1 reaches 88 um on M2, 77 um on M3
+and 76 um on M4, and with 50 ps at its input it reaches 74 um. Via
+resistance is left out, about 18 ohm a via against 2 kohm of wire at 61 um.
+
+On an open floor a 36 um grid leaves no point farther than 36 um (half a
+pitch in x plus half in y) from a group, which leaves 25 um for the grid
+points that macros and the soft blockage push aside or drop.
+``make spare-cover`` measures, in a placed build, how far every point of the
+rows (every 0.5 um along each row) lies from the nearest group of its own
+supply, and fails when a point below the band is beyond the reach. On the
+trial placement of run sp1-spares it fails:
+
+=========================  ===============  ========  =====================
+Area                       Farthest point   Distance  Nearest group
+=========================  ===============  ========  =====================
+between the lane rows      (221.2, 71.1)    65.7 um   ``u_core.spare_rank_2``
+south-east corner          (328.8, 1.2)     65.4 um   ``u_core.spare_grid_4``
+band                       (328.6, 163.5)   172.9 um  ``u_ring.spare_ring_3``
+=========================  ===============  ========  =====================
+
+Below the band 0.5% of the row points lie beyond 61 um, in two holes. The
+grid points in the soft blockage between the lane rows find no place, since
+the blockage's north and south edges are both within 6 um of a lane macro.
+The one that falls on lane 3's odd macro can't move east, where groups keep
+8 um from the core's edge, and moves 29 um west instead. Both holes are open
+for release 1.3. The band's far ends are 173 um from the ring node's groups,
+as planned, since the band holds groups beside the ring node only.
+
+Metal-only change
+-----------------
+
+Release 1.3.1 adds the ``window`` field of ``CONFIG``, bits 12:11, which
+limits how far back a match may point. It is made in metal only, on release
+1.3's routed database, and every base layer stays as release 1.3 has it.
+
+**Sources.** Release 1.3's RTL, constraints and layout scripts are not
+changed, so make rebuilds its routed database from release 1.3's commit. The
+RTL, model and bench change for the field lives as a patch in eco/, and make
+applies it to a copy of those files in the build folder. The committed rtl/,
+model/ and tb/ never hold the change. The patched copy is synthesized only
+for the equivalence check, and no cell of that netlist enters the layout.
+
+**The ECO stage.** A script on release 1.3's routed database connects spare
+cells by routing only. No cell is added, removed, moved or resized, so the
+base layers, pins, pin order, outline and clock tree are release 1.3's. The
+stage has four steps.
+
+1. It connects the spares' pins to the new nets and taps existing nets where
+   the change reads them. Each used input leaves its group's tie net.
+2. It makes every net that the change does not touch special wiring, in a
+   scratch session read from release 1.3's DEF.
+3. It routes the changed nets in that session.
+4. It splices their wiring into a copy of release 1.3's DEF. That copy is
+   the patched DEF, which the later stages and sign-off read.
+
+The router moves neighbours and clock trunks even on a routed database,
+whatever the wire type or dont_touch, and the band has the thinnest margins
+of the design (setup +8.7 ps on the write-bus input in cmp_off, hold
++9.3 ps), with no buffer or resize left to win back a detour. Held as special
+wiring, the untouched nets can't move, so the rerouted nets are exactly the
+touched ones. The ECO run compares that list, and the slack of every
+untouched path in every mode and corner, with release 1.3's.
+
+**Routes.** The new nets run about 150 um from the ring node (x about
+165 um, in the band) to rank, through the receiver and the block
+configurations. Each net that a spare x1 output drives keeps within 61 um
+(Spare cells, Reach and spacing), so the longer routes are planned through
+spare buffers and inverter pairs at the groups on the way. The branches that
+tap nets already timed (the block-start load and the P10 offsets) are timed
+in the ECO's own timing, and the ECO run lists every new net with its length,
+driver and slew.
+
+**Names.** Each used spare flop's output net takes the name of the RTL
+register that it implements, for example ``u_ring.u_config_sender.data[12]``
+or ``u_core.u_config.pending_config[11]``. The configuration crossing is
+listed from ``u_ring.u_config_sender.data`` to
+``u_core.u_config.pending_config``, so it covers the new bits too, and the
+equivalence check pairs them with the patched RTL's registers by name. The
+cells keep their spare names.
+
+**Scan.** The chains keep their order and length, because a used flop keeps
+its ``SI``, ``SE`` and place and only its ``D`` changes. The ATPG runs again
+on the ECO's netlist.
+
+**Sign-off.** The ECO has its own sign-off configuration. It includes the
+same locked limits and a ``[frozen]`` table that holds release 1.3's base
+layers, pins, outline and clock tree. It takes the patched RTL's synthesized
+netlist for equivalence and the patched RTL and bench for the function
+checks. Its own targets are the window cases in the bench, no cell changed, the figures
+of the frozen check, and the same timing, drop and power limits as release
+1.3. Release 1.3 stays buildable from its commit, and ``make signoff``
+builds and judges both.
+
+Cells of the window change by site
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Placeholder.* This table is filled from the ECO script's own count of the
+cells that it connects at each site, against the spares placed there. Until
+then it holds no figure.
+
+==========  ==========  ======  ======
+Site        Cell type   Needed  Placed
+==========  ==========  ======  ======
+ring
+receiver
+config
+rank
+==========  ==========  ======  ======
