@@ -284,3 +284,106 @@ Each serious finding has a bench run or a flow run that shows it fixed.
        setup repair with ``scan_mode`` held and free, and the instances that
        each repair added), and sign-off's timing of the release run
        so13-release with the muxes in
+
+Releases 1.3 and 1.3.1 review
+-----------------------------
+
+The plan for spare cells and for the metal-only change that adds the
+``window`` field was read against the requirements, the released design's
+RTL, scripts and documents, and the sign-off command's help on frozen
+checks, equivalence and ECOs, by a reviewer who had no part in it. The field
+itself was traced from the ring node through the sender, the pending and
+block configurations to rank, with a write in mid-block, each reset alone
+and isolation, without a fault. Each serious finding has a run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - SP-1
+     - serious
+     - The flow's domain, chain and region scripts take a cell's supply from
+       its name and its loads. A spare flop named ``spare_27_ff0`` beside
+       rank is outside ``u_core``, so scan stitching keys it to ``clk_core``
+       on VDD and chains it with the write bus, and the next legalization
+       fences it into the band. A spare NAND2 beside the ring node drives
+       nothing, so it is moved below the band onto VDD_CMP. Once used for
+       the ``window`` bits' reset, a VDD_CMP cell drives a VDD flop, which
+       the clamp check fails and which goes unknown with VDD_CMP off. Groups
+       in the arbiter channel and the lanes drive nothing either and are
+       pushed out of their regions.
+     - Each spare is named into the hierarchy of the domain it serves,
+       ``u_core.spare_*`` below the band and ``u_ring.spare_ring_*`` in it.
+       Each group joins its region's placement group, the band's for the
+       ring node's, and stands on its own domain's rows. The clamp,
+       domain-row and scan checks run on release 1.3 with the spares in.
+     - flow trial sp1-spares (the placement report's spares by supply and
+       region group with none off its domain's rows, and each spare flop's
+       scan input in the spare list), and release 1.3's sign-off run
+       so15-release-1.3 with the clamp, four-state, domain-row and scan
+       shift checks
+   * - SP-2
+     - serious
+     - The ``window`` bits run from the ring node (x about 165 um, in the
+       band) to rank through the receiver and the block configurations,
+       whose load enable starts in the window unit west of the banks. At
+       least one new net is well over 100 um, and at 33.5 ohm and 0.215 fF
+       per um an x1 spare output driving 150 um at SS is far over the 320 ps
+       limit. The change also taps nets that are already timed (the
+       block-start load, the P10 offsets) with unbuffered branches.
+     - Groups along the configuration path and a spacing set from the slew
+       aim. A net driven by a spare x1 output is at most 61 um long (OAI22x1
+       at 288 ps), and a longer route goes through spare buffers or
+       inverter pairs. The specification gives each spare output's limit.
+       The taps on timed nets are checked in the ECO's timing.
+     - ``make spare-reach`` (the limit, Spare cells, Reach and spacing),
+       ``make spare-cover`` on flow trial sp1-spares, which reads 65.7 um
+       at the farthest row point and is open; ECO run eco1-window (slew and
+       timing of every new net and tapped path, with each net's length and
+       driver) and its sign-off so16-release-1.3.1
+   * - SP-3
+     - serious
+     - The router moves neighbours and clock trunks on a routed database,
+       whatever the wire type or dont_touch. The ring node's new nets run in
+       the band, which holds 466 of the 1,024 overflow tracks and the
+       thinnest margins (setup +8.7 ps on the write-bus input in cmp_off,
+       hold +9.3 ps). A detour that costs 9 ps can't be won back without a
+       buffer or a resize, and more nets are rerouted than were touched.
+     - Every net that the change does not touch is held as special wiring
+       in a scratch session read from the DEF. The changed nets are routed
+       there and their wiring is spliced into the patched DEF. The timing
+       of the untouched paths is compared with release 1.3's.
+     - ECO run eco1-window (rerouted nets equal to the touched nets, slack
+       of every untouched path before and after in every mode and corner)
+       and the frozen check of so16-release-1.3.1
+   * - SP-4
+     - serious
+     - The configuration crossing is listed from
+       ``u_ring.u_config_sender.data`` to ``u_core.u_config.pending_config``
+       and matched by instance or output net. The used spare flops carry
+       spare names, so the new bits cross from ``clk_ring`` to ``clk_core``
+       unlisted, and the crossings check of the ECO's configuration fails.
+     - Each used spare flop's output net takes the name of the RTL register
+       that it implements, so the listed crossing covers the new bits and
+       the equivalence check pairs them by name.
+     - sign-off run so16-release-1.3.1 (crossings and equivalence pass with
+       the new bits)
+
+The minor points were taken into the plan. The change needs 50 to 60 gates
+rather than 30 to 40: an enable choice for each new flop, with an inverter
+where a scan flop gives only ``QN``, about 12 cells of read-back, since bits
+12:11 read 0 today, and about 25 in rank. That is about a dozen groups'
+worth at four sites, and the specification gives the count of each cell type
+at each site (Metal-only change, Cells of the window change by site).
+Sign-off needs no entry for spare cells, so none is listed as inserted. The
+bench's case files hold a 12-bit configuration word with bit 11 as a flag
+and the model reads 11 bits, so both grow by the field's two bits. The window's bounds are
+offsets up to 2,047, 1,023 and 511 bytes, so that each test is a zero test
+of the offset's top bits. The band's groups stand beside the ring node only,
+away from the write-bus arrays and their overflow.
