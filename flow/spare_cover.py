@@ -101,10 +101,10 @@ def main():
         rows = read_rows(args.layout)
         weakest, reach = read_reach(args.reach)
     except (OSError, ValueError, layout_maps.LayoutError) as error:
-        print(f"spare_cover: {error}")
+        print(f"check-spares: FAIL: {error}")
         return 1
     if "band" not in design.regions:
-        print(f"spare_cover: {args.layout} has no band region")
+        print(f"check-spares: FAIL: {args.layout} has no band region")
         return 1
     band_y = design.regions["band"][1]
 
@@ -120,7 +120,7 @@ def main():
     core_groups = {name: box for name, box in groups.items() if box[0] == "VDD_CMP"}
     ring_groups = {name: box for name, box in groups.items() if box[0] == "VDD"}
     if not core_groups or not ring_groups:
-        print(f"spare_cover: {len(core_groups)} core groups and {len(ring_groups)} ring groups")
+        print(f"check-spares: FAIL: {len(core_groups)} core groups and {len(ring_groups)} ring groups")
         return 1
     core_worst = farthest(below, core_groups)
     ring_worst = farthest(band, ring_groups)
@@ -131,9 +131,9 @@ def main():
     print(f"reach           {reach} um for {weakest}, the weakest spare output")
 
     if core_worst[0] > reach:
-        print(f"FAIL: {core_worst[0]:.1f} um below the band is beyond the reach of {reach} um")
+        print(f"check-spares: FAIL: {core_worst[0]:.1f} um below the band is beyond the reach of {reach} um")
         return 1
-    print(f"PASS: every row point below the band is within {core_worst[0]:.1f} um of a group, "
+    print(f"check-spares: PASS: every row point below the band is within {core_worst[0]:.1f} um of a group, "
           f"{reach - core_worst[0]:.1f} um inside the reach")
     return 0
 

@@ -333,8 +333,10 @@ namespace eval spares {
         # Groups where the grid left a point beyond reach, farthest first
         variable reach
         set index [llength [lsearch -all -index 2 $groups grid]]
+        set rows_below [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                             [expr {[$core xMax] / double($dbu)}] $band_y0]
         while {1} {
-            lassign [farthest_point $below] distance x y
+            lassign [farthest_point $rows_below] distance x y
             if {$distance <= $reach} {
                 break
             }
@@ -350,7 +352,7 @@ namespace eval spares {
             make_group VDD_CMP grid $index {*}$point
             incr index
         }
-        utl::info FLW 847 [format "spares.tcl: every point under the band within %.1f um of a group" [lindex [farthest_point $below] 0]]
+        utl::info FLW 847 [format "spares.tcl: every point under the band within %.1f um of a group" [lindex [farthest_point $rows_below] 0]]
 
         set cells 0
         set counts [dict create]
@@ -362,8 +364,8 @@ namespace eval spares {
         utl::info FLW 843 "spares.tcl: [llength $groups] groups, $cells cells: [dict map {site count} $counts {set count}]"
     }
 
-    # Point of the rows under the band farthest from any group, on a 4 um
-    # lattice, macros left out
+    # Point of the rows under the band farthest from any group, on a 2 um
+    # lattice out to the core's edges, macros left out
     proc farthest_point {limits} {
         variable block
         variable dbu
@@ -377,8 +379,8 @@ namespace eval spares {
             }
         }
         set worst [list -1.0 0 0]
-        for {set y $y0} {$y <= $y1} {set y [expr {$y + 4.0}]} {
-            for {set x $x0} {$x <= $x1} {set x [expr {$x + 4.0}]} {
+        for {set y $y0} {$y <= $y1} {set y [expr {$y + 2.0}]} {
+            for {set x $x0} {$x <= $x1} {set x [expr {$x + 2.0}]} {
                 set inside 0
                 foreach box $macros {
                     lassign $box mx0 my0 mx1 my1
