@@ -20,15 +20,20 @@ CHECKS_ENV = RTL_FILES="$(RTL_FILES)" MACRO_MODELS="$(MACRO_MODELS)" FLOW_HOME=$
   SIMULATOR='$(CHECKS_SIMULATOR)' SCAN_SIMULATOR='$(CHECKS_SCAN_SIMULATOR)'
 CHECKS_VERDICT = $(CHECKS_ENV) checks/verdict.sh
 
-.PHONY: checks check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid checks-faults
+.PHONY: checks check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid check-spares checks-faults
 
 # Every check, on to the end even after a failure
 checks:
 	@status=0; \
-	for target in check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid; do \
+	for target in check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid check-spares; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Every row point under the band within a spare x1 output's reach of a group
+check-spares: $(BUILD)/spares/spare_reach.txt
+	@$(CHECKS_VERDICT) check-spares $(CHECKS_DIR)/logs/check-spares.log \
+	  python3 flow/spare_cover.py $(FLOW_REPORTS)/spares.tsv $(FLOW_RESULTS)/3_place.def $<
 
 # Clamps on the layout's DEF, or on the synthesized netlist before there is one
 check-clamps:
