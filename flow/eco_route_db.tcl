@@ -1,0 +1,24 @@
+# Routed database of an ECO route, read back from its patched DEF
+
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_final.def
+
+# Wiring and rules over the whole die, with every net regular again
+set out [open $::env(REPORTS_DIR)/eco_route_db.txt w]
+puts $out "wiring faults       [check_wiring]"
+drt::check_drc -output_file $::env(REPORTS_DIR)/eco_route_drc.rpt
+set markers 0
+set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+while {[gets $file line] >= 0} {
+    if {[string match "violation type*" $line]} {
+        incr markers
+    }
+}
+close $file
+puts $out "rule markers        $markers"
+close $out
+
+# The later steps read the database under the final stage's name
+write_db $::env(RESULTS_DIR)/6_final.odb

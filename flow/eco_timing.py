@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Final timing of a layout before and after an ECO, endpoint by endpoint.
+
+    python3 flow/eco_timing.py BEFORE_REPORTS AFTER_REPORTS
+"""
+
+import argparse
+import sys
+from pathlib import Path
+
+from compare_timing import CORNERS, MODES, SIDES, flow_slacks, ps, table
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("before", type=Path, help="the flow's reports folder before the ECO")
+    parser.add_argument("after", type=Path, help="the same after it")
+    parser.add_argument("--prefix", default="6_timing", help="name of the timing reports")
+    parser.add_argument("--moved", type=float, default=0.1, help="least change in ps that counts")
+    args = parser.parse_args()
+
+    rows = []
+    worst_loss = None
+    for mode in MODES:
+        for corner in CORNERS:
+            for side in SIDES:
+                before = flow_slacks(args.before, mode, corner, side, args.prefix)
+                after = flow_slacks(args.after, mode, corner, side, args.prefix)
+                common = before.keys() & after.keys()
+                changes = {name: after[name] - before[name] for name in common}
+                moved = [name for name, change in changes.items() if abs(change) >= args.moved]
+                loss = min(changes.items(), key=lambda item: item[1])
+                if worst_loss is None or loss[1] < worst_loss[1]:
+                    worst_loss = (f"{mode} {CORNERS[corner]} {SIDES[side]} {loss[0]}", loss[1])
+                rows.append([mode, CORNERS[corner], SIDES[side], len(common),
+                             len(before.keys() ^ after.keys()), len(moved),
+                             ps(min(before.values())), ps(min(after.values())),
+                             ps(min(changes.values())), ps(max(changes.values()))])
+    print(f"Slack in ps. An endpoint counts as moved at {args.moved} ps or more.\n")
+    print(table(["mode", "corner", "check", "endpoints", "in one only", "moved",
+                 "worst before", "worst after", "change, lowest", "highest"], rows))
+    print(f"\nlargest loss: {worst_loss[0]} {ps(worst_loss[1])}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
