@@ -144,14 +144,16 @@ if {$hold} {
 } else {
     global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 }
-
-# Antennas are mended with metal alone, since the router's own cure may add a
-# diode or a repeater, and the cells are compared again after the route.
 set routed [clock seconds]
 detailed_route -output_drc $out_dir/drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -bridge_antennas -verbose 1
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 puts "eco_route: detailed route [expr {[clock seconds] - $routed}] s"
+
+# Cells compared again
+# A router's antenna repair may add a diode or a repeater. The platform's
+# LEFs have no antenna rules, so none is expected, but a metal-only ECO
+# must not take one.
 if {[cell_places $block] ne $places_before} {
     utl::error FLW 986 "eco_route.tcl: the router added or moved cells"
 }

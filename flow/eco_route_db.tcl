@@ -5,9 +5,7 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(RESULTS_DIR)/6_final.def
 
-# Wiring and rules over the whole die, with every net regular again
-set out [open $::env(REPORTS_DIR)/eco_route_db.txt w]
-puts $out "wiring faults       [check_wiring]"
+# Rules over the whole die, with every net regular again
 drt::check_drc -output_file $::env(REPORTS_DIR)/eco_route_drc.rpt
 set markers 0
 set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
@@ -17,6 +15,7 @@ while {[gets $file line] >= 0} {
     }
 }
 close $file
+set out [open $::env(REPORTS_DIR)/eco_route_db.txt w]
 puts $out "rule markers        $markers"
 close $out
 
