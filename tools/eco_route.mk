@@ -42,8 +42,9 @@ eco-route: eco-route-edits $(if $(ECO_ROUTE_LAYOUT),,final)
 	$(call flow_stage,$(ECO_ROUTE_NAME),final,$(LAYOUT_COMMON) $(ECO_ROUTE_INPUTS),$(ECO_ROUTE_COMMANDS))
 
 # The later steps on the patched DEF, in a flow variant of their own: the
-# routed database read back from it by laypnr with a check of its wiring and
-# rules, then the final stage's extraction and timing sessions and the GDS.
+# routed database read back from it by laypnr, a check of its rules and of
+# its wiring by laypnr's check_wiring, which stop the rule on any marker or
+# fault, then the final stage's extraction and timing sessions and the GDS.
 # The variant's folders stand in for the flow's own in these commands alone,
 # so the rule runs no stage of the flow first; make eco-route comes before.
 ECO_ROUTE_VARIANT := eco_route
@@ -57,14 +58,17 @@ ECO_ROUTE_FINAL_COMMANDS = rm -rf $(FLOW_RESULTS) $(FLOW_REPORTS) $(FLOW_LOGS) &
   cp $(ECO_ROUTE_DIR)/6_final.def $(ECO_ROUTE_SOURCE)/6_final.sdc $(FLOW_RESULTS)/ && \
   $(LAYOUT_ORFS) run \
     RUN_SCRIPT=$(CURDIR)/flow/eco_route_db.tcl RUN_LOG_NAME_STEM=eco_route_db > /dev/null && \
-  test -s $(FLOW_RESULTS)/6_final.odb && cat $(FLOW_REPORTS)/eco_route_db.txt && \
+  test -s $(FLOW_RESULTS)/6_final.odb && \
+  $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco_route_wiring.tcl RUN_LOG_NAME_STEM=eco_route_wiring > /dev/null && \
+  cat $(FLOW_REPORTS)/eco_route_db.txt && \
+  awk 'END { if (NR != 2) exit 1 } $$NF != 0 { exit 1 }' $(FLOW_REPORTS)/eco_route_db.txt && \
   $(call extract_session,6_final.def,6_final.spef,6_extract) && \
   $(call timing_sessions,6_final.odb,6_final.spef,6_timing) && \
   $(LAYOUT_ORFS) do-gds
 
 eco-route-final:
 	@test -s $(ECO_ROUTE_DIR)/6_final.def || { echo "eco-route-final: no patched DEF, run make eco-route first"; exit 1; }
-	$(call flow_stage,eco_route_final,$(ECO_ROUTE_NAME),$(LAYOUT_COMMON) tools/eco_route.mk flow/eco_route_db.tcl $(FINAL_INPUTS),$(ECO_ROUTE_FINAL_COMMANDS))
+	$(call flow_stage,eco_route_final,$(ECO_ROUTE_NAME),$(LAYOUT_COMMON) tools/eco_route.mk flow/eco_route_db.tcl tools/eco_route_wiring.tcl $(FINAL_INPUTS),$(ECO_ROUTE_FINAL_COMMANDS))
 
 # The splice on its deliberate bad input: the ECO route's wiring with one
 # untouched net moved by a track. It passes only when the splice rejects
