@@ -10,9 +10,8 @@ buffer or resize left to win a detour back, the ECO must leave every net it
 does not change exactly as it was.
 
 The new stage, ``make eco-route`` (``flow/eco_route.tcl``,
-``flow/eco_splice.py``, commit ``409551b``), reads the routed DEF, sources a
-file of connection edits, and takes every net whose pins changed as
-touched. Every other net's wire is turned into special wiring, shape for
+``flow/eco_splice.py``), reads the routed DEF, sources a file of
+connection edits, and takes every net whose pins changed as touched. Every other net's wire is turned into special wiring, shape for
 shape, which the router treats as fixed metal. The touched nets are then
 routed on M2 to M7, and their wiring is spliced into a copy of the DEF's
 NETS section. The splice reads its result back and fails unless exactly the
@@ -20,9 +19,11 @@ touched nets differ from the original, with every other section unchanged.
 
 We tried it on release 1.2.1's DEF (``6_final.def``, SHA-256 ``8ed3aa4d...``,
 the manifest's), copied from a rebuild of the release into
-``build/release-1.2.1`` with its SDC, at four threads. Release 1.2.1 has no
-spare cells, so the edit is a stand-in, ``tests/cases/eco_route/tie_moves.tcl``:
-three constant flops take their ``D`` pin from a tie cell of the same kind
+``build/release-1.2.1`` with its SDC, at four threads. The figures below
+come from the runs at commit ``f17f290``. Runs of the same steps at
+``409551b``, with the machine busier, gave the same DEF and took up to 50%
+longer. Release 1.2.1 has no spare cells, so the edit is a stand-in,
+``tests/cases/eco_route/tie_moves.tcl``: three constant flops take their ``D`` pin from a tie cell of the same kind
 78 to 142 um away. The function is unchanged, and six nets are touched,
 three that gain a pin and three that keep only their tie cell.
 
@@ -30,17 +31,17 @@ The ECO route
 -------------
 
 ``make eco-route ECO_ROUTE_EDITS=tests/cases/eco_route/tie_moves.tcl
-ECO_ROUTE_LAYOUT=build/release-1.2.1`` took 45 s. The routing session
-spent 26 s after reading the DEF, and the splice 10 s. From its log and
+ECO_ROUTE_LAYOUT=build/release-1.2.1`` took 32 s. The routing session
+spent 19 s after reading the DEF, and the splice 10 s. From its log and
 ``build/eco_route/eco_route.txt``::
 
     eco_route: 6 nets touched, 0 removed
-    eco_route: 99489 nets held with 2535524 shapes, 4 s
+    eco_route: 99489 nets held with 2535524 shapes, 3 s
     [INFO GRT-0018] Total wirelength: 402 um
     [INFO DRT-0199]   Number of violations = 4.
     ...
     [INFO DRT-0199]   Number of violations = 0.
-    [INFO LPN-0001] detailed_route: wall 19.55 s, cpu 44.21 s, peak 1510 MB
+    eco_route: detailed route 13 s
 
     net                pins  length um  vias  layers
     _075939_              3     168.15    98  M2 M3 M4 M5 M6
@@ -69,13 +70,13 @@ nets whose wiring changed      6, the touched ones     7
 router markers at the end      0                       0
 length of the three new nets   168.2, 93.1, 141.7 um   163.8, 87.5, 138.6 um
 vias of the three new nets     98, 112, 49             88, 44, 61
-detailed route                 19.6 s                  10.4 s
-``make eco-route``             45 s                    38 s
+detailed route                 13 s                    8 s
+``make eco-route``             32 s                    27 s
 =============================  ======================  ======================
 
 The held route pays for its walls. ``net20385`` runs along lane 2 and 3's
-rows at y = 50 um, where M4 is crowded, and it weaves
-between M4 and M5 with 112 vias where the unheld route took 44. Its length
+rows at y = 50 um, where M4 is crowded, and it weaves between M4 and M5
+with 112 vias where the unheld route took 44. Its length
 grew by 6%. For the real change that is resistance on the new nets, which
 the ECO's timing has to see, since the session reads no library and its
 routes are not timing-driven.
@@ -83,14 +84,15 @@ routes are not timing-driven.
 Later steps on the patched DEF
 ------------------------------
 
-``make eco-route-final ECO_ROUTE_LAYOUT=build/release-1.2.1`` took 226 s in
+``make eco-route-final ECO_ROUTE_LAYOUT=build/release-1.2.1`` took 237 s in
 the flow variant ``eco_route``. A session reads the patched DEF back,
-checks it and writes ``6_final.odb`` (10 s), then the final stage's
-extraction (2 min), its six timing sessions (70 s) and the GDS merge
-(25 s) run there::
+checks the rules over the whole die and writes ``6_final.odb`` (8 s), a
+second one checks its wiring for opens (2 s), and then the final stage's
+extraction (2 min), its six timing sessions (83 s) and the GDS merge (28 s)
+run there::
 
-    wiring faults       0
     rule markers        0
+    wiring faults       0
 
 So the routed database for the later steps is rebuilt by reading the
 patched DEF into the router with the technology, cell and SRAM LEFs and
@@ -98,12 +100,16 @@ writing it out as ``6_final.odb``, with the source's ``6_final.sdc`` beside
 it. Extraction and the GDS merge read the DEF itself, and the final timing
 and the views read the database. To be sure that this path changes nothing
 by itself, we took release 1.2.1's own DEF through the same steps by hand,
-in a variant ``eco_null``: its SPEF equals the release's except for the
+in a variant ``eco_null``: the DEF and SDC copied into its results folder,
+then ``flow/extract.tcl``, ``flow/eco_route_db.tcl`` (as of ``409551b``)
+and the six
+``flow/final_timing.tcl`` sessions through the flow's ``run`` target with
+``FLOW_VARIANT=eco_null``. Its SPEF equals the release's except for the
 date, and the final timing equals the release's on every endpoint of every
 mode, corner and check. ``flow/check_gds.py`` passes on the ECO's GDS.
 
 Against release 1.2.1, from ``python3 flow/eco_timing.py`` on the two
-report folders::
+report folders, six of its twelve rows::
 
     mode     corner  check  endpoints  moved  worst before  worst after  change, lowest  highest
     func     SS      setup  25534      2546   +22.3         +22.2        -10.9           +1.7
@@ -146,7 +152,8 @@ Not checked
   folder holds no flow stages.
 * The null run through the later steps was made by hand, not by a make
   rule.
-* ASAP7's LEFs have no antenna rules, so the metal-only antenna cure was
-  never called on.
+* ASAP7's LEFs have no antenna rules, so the router's antenna repair,
+  which could add a cell, was never called on. The session's cell check
+  would stop the stage if it did.
 * No sign-off was run on the patched layout. Release 1.3.1 gets its own
   configuration.

@@ -73,4 +73,4 @@ so14-release,2026-12-22,62733e5,signoff,0.0087,0.000,0.0093,1024,0,,95522,"make 
 so14-release-bars,2026-12-22,e020739,signoff,0.0087,0.000,0.0093,1024,0,,95522,"make views from an empty build folder at e020739 (DEF, netlists and small views equal to release 1.2.1's byte for byte; GDS and SPEF differ only in their date), then signoff run --release: SIGNOFF PASS with 30 checks passed including record in 36 min; release 1.2.1"
 dr4-release-1.2.1-draws,2026-12-22,e020739,signoff,,,,,0,,,"make drc-draws with seeds 2 to 7 on the so14-release-bars layout (release 1.2.1 rebuilt from an empty folder): every draw passes with no marker; with the release bars' own draw 342 of 561 windows read (61.0%) holding 90.8% of the placed cells"
 ci3-release-1.2.1,2026-12-22,caa6549,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 747 s, with the release 1.2.1 layout build of run so14-release-bars at eight threads beside it"
-eco2-held-route,2026-12-22,409551b,eco-route,0.0002,0.000,0.0086,,0,,,"make eco-route on the release 1.2.1 DEF with the stand-in edit tests/cases/eco_route/tie_moves.tcl at four threads: 6 nets touched, 99489 held as special wiring, 0 router markers, 6 of 99497 nets differ (splice PASS) in 45 s; unheld route moved 1 more net (splice FAIL); make eco-route-final in 226 s: 0 wiring faults, 0 rule markers, timing against release 1.2.1 at worst -10.9 ps on one endpoint through added coupling; the later steps on release 1.2.1's own DEF give its SPEF and timing exactly; make eco-route-faults PASS"
+eco2-held-route,2026-12-22,f17f290,eco-route,0.0002,0.000,0.0086,,0,,,"make eco-route on the release 1.2.1 DEF with the stand-in edit tests/cases/eco_route/tie_moves.tcl at four threads: 6 nets touched, 99489 held as special wiring, 0 router markers, 6 of 99497 nets differ (splice PASS) in 32 s; unheld route moved 1 more net (splice FAIL); make eco-route-final in 237 s: 0 wiring faults, 0 rule markers, timing against release 1.2.1 at worst -10.9 ps on one endpoint through added coupling; the later steps on release 1.2.1's own DEF give its SPEF and timing exactly; make eco-route-faults PASS"
