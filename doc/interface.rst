@@ -110,7 +110,8 @@ Address  Register            Kind  Reset      Contents
 0x00     ``ID``              RO    —          ``32'h4D434701``
 0x01     ``CONFIG``          RW    ``0x209``  bit 0 engine enable (1), bits 6:1
                                               ``min_match`` (4), bits 10:7
-                                              ``offset_cost`` (4)
+                                              ``offset_cost`` (4), bits 12:11
+                                              ``window`` (0, from release 1.3.1)
 0x02     ``STATUS``          RO    0          bit 0 the core needs a configuration,
                                               bit 1 a ``CONFIG`` value that the
                                               core has not acknowledged yet
@@ -137,6 +138,71 @@ at 0. ``STATUS`` bit 0 then reads 0, although the core itself needs a
 configuration after its reset, and the counters keep the values of their last
 copy, which are 0 once a core reset has acted. A ``CONFIG`` write in that time
 shows in ``STATUS`` bit 1 until the core is back and has taken it.
+
+Offset window
+-------------
+
+Release 1.3.1 adds the ``window`` field, ``CONFIG`` bits 12:11. It limits how
+far back a match may point, for a decoder that keeps less history than the
+4 KB block. An offset is the plain distance back, 1 to 4,095, so each bound
+is a test that the offset's top bits are 0.
+
+======  ==============  =========================
+Value   Largest offset  Offset bits that must be 0
+======  ==============  =========================
+0       4,095           none (the whole block)
+1       2,047           11
+2       1,023           11:10
+3       511             11:9
+======  ==============  =========================
+
+The reset value is 0, so ``CONFIG`` still resets to ``0x209`` and a host that
+never writes the field gets the same records as from release 1.2.1. The
+field reads back in ``CONFIG`` as written. Bits 31:13 read 0 and ignore
+writes.
+
+The window acts like the other fields of ``CONFIG``: a value that reaches
+the core becomes active at the next block's first position, and a block
+keeps the window that it started with. For example, when the host writes
+``0x1A09`` (window 3) while block 5 is in mid-block, block 5 can still show
+offsets up to 4,095, and block 6 shows none above 511. When two writes
+reach the core before a block starts, the block takes the later one.
+
+Rank treats a candidate whose offset lies beyond the window as not eligible,
+as it does one shorter than ``min_match``. The candidate still holds its
+verify lane, so it can keep a nearer candidate out of a lower lane. The
+nearer one then wins from its own lane, which the record's ``lane`` field
+shows, even where the far one would score higher. For example, with window
+3 a position whose phrase came 1,000 bytes earlier and whose first four
+bytes came 150 bytes earlier has the far candidate in lane 0 and the near
+one in lane 1, and its record reads offset 150, length 4 and ``lane``
+``0010``. With no eligible candidate the record is a literal. The window
+changes only the choice, so ``candidates``, ``verify_drop``, ``table_hit``
+and every counter read the same whatever its value.
+
+Each reset and isolation acts on the window as on the rest of ``CONFIG``:
+
+=============================  ================================================
+Event                          Window
+=============================  ================================================
+ring reset                     ``CONFIG`` returns to ``0x209``, window 0. The
+                               block in progress keeps its window, and the next
+                               block runs on window 0 unless ``CONFIG`` is
+                               written again first
+core reset                     ``CONFIG`` keeps its window in the ring node.
+                               The block in progress is lost as usual, and the
+                               first block after the reset runs on ``CONFIG``
+isolation, VDD_CMP off         ``CONFIG`` is on VDD and keeps its window. A
+                               write while the core is off shows in ``STATUS``
+                               bit 1, and the first block after power-up runs
+                               on the last value written
+=============================  ================================================
+
+Releases 1.2.1 and 1.3 have no window. There ``CONFIG`` bits 12:11 read 0
+and writes to them are ignored, because the ring node takes only bits 10:0
+of the write data and its 11-bit register reads back with the upper bits 0.
+A host can therefore tell a release without the field by writing a window
+and reading ``CONFIG`` back.
 
 Memory test
 -----------
