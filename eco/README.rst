@@ -1,0 +1,171 @@
+Release 1.3.1 patches
+=====================
+
+Release 1.3.1 adds the ``window`` field of ``CONFIG`` (interface
+description, Offset window) as a metal-only change on release 1.3's routed
+database. Release 1.3 keeps the RTL, model, bench and cases of release 1.2.1
+in rtl/, model/, tb/ and tests/cases/, so that make rebuilds its database
+from them. The change lives here as patches, which make applies to a copy of
+the tree.
+
+=================  ==================================  ==========================================
+Patch              Files                               Change
+=================  ==================================  ==========================================
+``rtl.patch``      ``rtl/mcg_pkg.sv``,                 ``config_t`` grows from 11 to 13 bits with
+                   ``rtl/mcg_ring_node.sv``,           ``window`` in bits 12:11, the ring node
+                   ``rtl/mcg_rank.sv``                 takes write data bits 12:0, and rank's
+                                                       window test
+``model.patch``    ``model/*.py``,                     the window in ``Config`` and ``rank``, its
+                   ``tests/cases/README.rst``,         unit tests, the window case, windows in
+                   ``doc/model.rst``                   config_change, 13-bit configuration words
+``bench.patch``    ``tb/mcg_tb.sv``, ``design.json``   13-bit configurations, the window checks,
+                                                       and the window case after the long_offset
+                                                       run
+=================  ==================================  ==========================================
+
+The patches touch different files, so their order doesn't matter. They are
+plain unified diffs for ``patch -p1`` and apply with no fuzz.
+
+Running it
+----------
+
+::
+
+    make eco-tree               # copy of the tracked files with the patches, in build/eco/tree
+    make eco-cases              # cases from the patched generator, --check, the model's tests
+    make eco-bench              # the twelve runs in Verilator and in the four-state simulator
+    make eco-bench-verilator    # the Verilator half alone, as CI runs the frozen bench
+    make eco-faults             # each deliberate bug of tests/faults/eco_*.patch must fail a run
+
+``make eco-tree`` applies the patches in a fresh stage and then copies only
+the files whose content changed into the tree, so the bench is built again
+only when its sources change. The Verilator build takes about six minutes
+at four jobs. The case files of the tree are generated there and never
+committed, which keeps the patches small.
+
+The RTL change
+--------------
+
+The window travels with the rest of the configuration, so no register is
+added or renamed. Each register that holds a ``config_t`` grows by two bits:
+
+======================================  ==============  =========
+Register                                Clock, supply   New flops
+======================================  ==============  =========
+``u_ring.settings[12:11]``              clk_ring, VDD   2
+``u_ring.u_config_sender.data[12:11]``  clk_ring, VDD   2
+``u_core.u_config.pending_config``      clk_core,       2
+``[12:11]``                             VDD_CMP
+``u_core.u_window.block_config``        clk_core,       4
+``[0][12:11]``, ``[1][12:11]``          VDD_CMP
+======================================  ==============  =========
+
+The configuration crossing already lists ``u_ring.u_config_sender.data`` to
+``u_core.u_config.pending_config`` as a whole, so the new bits cross under
+the same scheme.
+
+Synthesis flattens ``block_config`` into one vector of two elements, and the
+patched RTL's element is two bits wider, so the flat names of the upper
+element move. This matters to an edit of release 1.3's database, since
+sign-off and the equivalence check pair registers by name:
+
+==============================  =========================  =========================
+Bits                            Release 1.3 (as 1.2.1)     Patched RTL
+==============================  =========================  =========================
+lower element, bits 10:1        ``block_config[10:1]``     ``block_config[10:1]``
+lower element, window           none                       ``block_config[12:11]``
+upper element, bits 10:1        ``block_config[21:12]``    ``block_config[23:14]``
+upper element, window           none                       ``block_config[25:24]``
+engine enable of each element   ``[0]``, ``[11]``,         ``[0]``, ``[13]``,
+                                removed as unused          removed as unused
+==============================  =========================  =========================
+
+So ``block_config[12]`` is the upper element's ``min_match`` bit 0 in release
+1.3 and the lower element's window bit 1 in the patched RTL. The edit must
+rename the ten flops ``block_config[21:12]`` of release 1.3 to ``[23:14]``,
+with their output nets, before it gives the window flops their names.
+The packed registers (``settings``, ``data``, ``pending_config``) keep every
+old bit's name and only gain bits 12:11.
+
+Synthesis of the patched tree (``make synth`` inside build/eco/tree) gives
+12,175 flops against release 1.2.1's 12,165, and in the four units that
+change:
+
+===================  =====  =====  =====  =====
+Unit                 Flops         Cells
+-------------------  ------------  ------------
+\                    1.2.1  1.3.1  1.2.1  1.3.1
+===================  =====  =====  =====  =====
+``u_ring``           333    337    1,456  1,475
+``u_core.u_config``  20     22     77     89
+``u_core.u_window``  1,202  1,206  3,655  3,688
+``u_core.u_rank``    223    223    812    827
+===================  =====  =====  =====  =====
+
+That is 69 cells besides the ten flops, somewhat more than the 50 to 60
+gates planned. Synthesis also moves untouched units by up to 152 cells
+between the two runs, so the figure is a guide only. The edit by hand
+counts its own cells.
+
+Rank tests the window at P10, beside ``min_match``, and registers the result
+into ``p11_eligible``. An offset reaches rank as ``p10_candidate_offset``,
+the plain 12-bit distance ``x - position`` that merge forms at P5 and the
+lanes pass on unchanged. Table entries come from earlier positions of the
+same block, so it is 1 to 4,095 and never wraps, and a lane without a
+candidate carries 0 with length 0, which is not eligible anyway. The model
+keeps offsets as Python integers ``x - position``, 1 to 4,095. So rank's
+test that bit 11, bits 11:10 or bits 11:9 are 0 agrees with the model's
+``offset <= 2047``, ``1023`` or ``511``, and each side is written from the
+bounds in its own way.
+
+The bench and its cases
+-----------------------
+
+Sign-off takes at most twelve bench runs, and release 1.2.1 uses all twelve
+(run record mt2-bypass-bench). So the new cases ride on existing runs, and
+one case's content changes:
+
+* the window case, four blocks with windows 1, 2, 3 and 0, rides on the
+  long_offset run (``+then=window``). It holds offsets exactly at and one
+  past each bound, and a far candidate in lane 0 beside a near one in lane
+  1 (reference model, Cases). Its blocks start with different windows, so
+  the bench writes each next window in mid-block, first a stray value and
+  then the right one, and every test position lies after that write;
+* config_change now gives block 1 window 3 and block 2 window 1. The
+  core_reset, ring_reset and isolation runs take block 1's configuration,
+  so each reset alone and isolation run with a window set, without a new
+  run or more time. Their records change where the window acts, and the
+  other cases' records stay as they were, since window 0 is the reset value;
+* the isolation run now writes ``CONFIG`` twice while VDD_CMP is off, the
+  second time with block 2's window 1, and checks that the first block after
+  power-up runs on it. It then writes the reset value back for the memory
+  test part;
+* the registers run reads back each of the 13 bits of ``CONFIG``, and a
+  write of all ones reads ``0x1FFF``;
+* every match record is checked from the bytes sent: its offset is within
+  its block's window, as its length is at least ``min_match``.
+
+A configuration word of 13 bits needs four hex digits in the case files
+(``0x1A09`` for window 3 on the reset value), so ``NAME.config.hex`` now has
+four. The records and counts of every case but config_change and window are
+the same as release 1.2.1's.
+
+The generator runs every case with a window a second time with window 0 and
+fails when a window changes nothing or the window case misses a bound. It
+was seen to fail on its first layout of the window case, where position
+3,100 lost its far candidate's lookup to a bank conflict in blocks 0 and 1.
+
+Release 1.3.1 sign-off
+----------------------
+
+Sign-off of release 1.3.1 judges the patched tree, so it needs a design file
+of its own: a copy of ``design.json`` whose RTL list, bench files, cases
+folder and model name ``build/eco/tree``, whose long_offset run adds
+``+then=window``, and whose every run adds
+``+cases=build/eco/tree/tests/cases``, since the bench reads ``tests/cases``
+from the project's root by default. Clocks, resets, macros and flow stay as
+they are, and no file is added to the RTL list. ``make eco-cases`` must run
+before it, and the synthesized netlist that it names is the patched tree's.
+Run from inside build/eco/tree with the tree's own copy of
+``signoff/mcg.toml``, sign-off's design, bench, coverage and mutant checks
+pass on the patched tree (run record wn1-window-bench).
