@@ -44,6 +44,12 @@ patches, failed the bench (``make eco-faults``, 16 min 28 s)::
       verilator  test=isolation,seed=11               FAIL   0.08 s
     eco-faults: every fault rejected
 
+Given a patch that only adds a comment to rank, the same rule failed as it
+should (``make eco-faults ECO_FAULTS=...``, exit 2)::
+
+    eco_harmless: every run passes
+    eco-faults: missed eco_harmless
+
 Only the window case catches a bound one byte too wide (offset 2,048 taken
 under window 1 above), since no other case chooses an offset of exactly
 2,048, 1,024 or 512.
