@@ -169,7 +169,9 @@ namespace eval spares {
         set x0 [expr {[$core xMin] + (([um $x] - [$core xMin]) / $site_width) * $site_width}]
 
         set tie [odb::dbInst_create $block [$db findMaster ${tie_cell}${suffix}] "${stem}_tie"]
-        set tie_net [net "${stem}_tie"]
+        # The tie net must not share the tie cell's name, which a Verilog
+        # netlist can't hold
+        set tie_net [net "${stem}_low"]
         [$tie getFirstOutput] connect $tie_net
         $tie setDoNotTouch 1
         set cells [list $tie]
