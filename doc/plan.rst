@@ -668,30 +668,39 @@ foresee.
 ==========  ======  =======  ================================================
 Site        Groups  Supply   Where
 ==========  ======  =======  ================================================
-ring        4       VDD      in the band, beside the ring node's
+ring        5       VDD      in the band, beside the ring node's
                              configuration registers (``u_ring.settings``
                              and ``u_ring.u_config_sender``)
-receiver    2       VDD_CMP  at the configuration receiver (``u_core.u_config``)
-config      2       VDD_CMP  at the block configurations
+receiver    3       VDD_CMP  at the configuration receiver (``u_core.u_config``)
+config      3       VDD_CMP  at the block configurations
                              (``u_core.u_window.block_config``)
-rank        6       VDD_CMP  at rank
+rank        7       VDD_CMP  at rank
 merge       2       VDD_CMP  at merge
 fifo        2       VDD_CMP  at the output FIFO
 arbiter     3       VDD_CMP  along the arbiter channel, in the table banks'
                              region
-grid        23      VDD_CMP  on a 36 um grid under the band (count of the
-                             trial placement)
+grid        26      VDD_CMP  on a 42 um grid under the band, and where the
+                             grid left a hole (count of run so15-release-1.3)
 ==========  ======  =======  ================================================
 
 A unit's groups stand at the median of its registers in the first
 placement, 9 um apart along x. The arbiter's three are spread evenly up the
 middle of the tables region. A grid point starts half a pitch in from the
 south-west corner of the floor under the band and is moved to the nearest
-place at least 6 um from every macro and outside the soft blockage between
-the lane rows. It is dropped when no such place is found, and skipped when it
-comes within 15 um (x plus y) of a group already placed. So the number of
-grid groups follows the first placement. The trial placement of run
-sp1-spares kept 23, for 44 groups and 572 cells in all.
+place at least 6 um from every macro. It is dropped when no such place is
+found, and skipped when it comes within 15 um (x plus y) of a group already
+placed. The soft blockage between the lane rows is no keep-out for a group,
+since 13 cells there cost the line words few tracks.
+
+The grid alone leaves holes where macros push its points aside, so the flow
+then measures every point of the rows under the band, on a 2 um lattice out
+to the core's edges, and puts a group at the farthest one while any lies
+more than 48 um from a group. That keeps a fifth of the 61 um reach (Reach
+and spacing, below) for a route's detour. These groups may stand 2.5 um from
+a macro, so that a narrow channel, such as the 9.2 um between the lower
+lanes, can take one. So the number of grid groups follows the first
+placement. Release 1.3 has 26 of them, for 51 groups and 663 cells in all
+(run so15-release-1.3).
 
 In the band the groups sit beside the ring node only, away from the two
 write-bus arrays, which hold most of the band's global route overflow. A
@@ -703,7 +712,7 @@ domain it serves. Below the band a cell is
 ``u_core.spare_<site>_<index>_<cell>`` and in the band
 ``u_ring.spare_ring_<index>_<cell>``, with the cell names of the table
 above, for example ``u_core.spare_rank_3_aoi``. A group's tie net is
-``<group>_tie`` and a flop's output net ``<group>_ff0_q`` before it is used.
+``<group>_low`` and a flop's output net ``<group>_ff0_q`` before it is used.
 Each group also joins the placement group of the region that it stands in
 (the band for the ring node's, a lane or the tables region where a grid point
 falls in one), so it stays on its own domain's rows and inside its region
@@ -711,12 +720,18 @@ through every later legalization.
 
 **Clocks and scan.** Spare flops are clocked from the nearest tree of their
 own domain, so a flop that a change uses needs no change to the tree. The
-``u_core`` flops hang on the VDD_CMP branch of ``clk_core``, the net out of
-the root clock gate (``u_power.u_root_gate``), ahead of the table and lane
-gates. The ring node's hang on ``clk_ring``. The flops are stitched by
-location into the chains of their own domain and clock, like every other
-flop, so the trial's 88 spare flops add 8 to the ring node's chain and 80
-to the 13 VDD_CMP chains. A used flop keeps its place in its chain, since
+``u_core`` flops hang on the VDD_CMP branch of ``clk_core`` below the root
+clock gate (``u_power.u_root_gate``), ahead of the table and lane gates. The
+ring node's hang on ``clk_ring``. The tree builder doesn't see them: their
+clock pins are taken off before the tree is built, and afterwards each flop
+hangs on the leaf that clocks the nearest flop of its own domain's branch.
+With the spares among its sinks, the builder balanced one table lookup's
+gated branch 39 ps late, and hung on the nearest leaf driver instead of the
+nearest flop's leaf, a spare took a net of the tree's upper levels and came
+117 ps early (run sp1-spares). The flops are stitched by location into the
+chains of their own domain and clock, like every other flop, so release
+1.3's 102 spare flops join the ring node's chain (10) and the 13 VDD_CMP
+chains (92). A used flop keeps its place in its chain, since
 only its ``D`` moves from the tie to the new logic. The ATPG classes the
 spares' faults as tied, never as detected.
 
@@ -728,10 +743,10 @@ through the second global placement, so that the placer builds around it,
 and is released before the detailed placement, which legalizes it with the
 rest. Sign-off needs no entry for spare cells.
 
-**Sizes.** Release 1.2.1 placed 95,522 instances, so the 572 spares of the
-trial bring release 1.3 to about 96,100 against the ceiling of 100,000.
-Their 78 um² is about 0.3% more than the cells and macros already hold,
-0.15 points of utilization over the 53,286 um² core (55.7% to about 55.9%).
+**Sizes.** Release 1.2.1 placed 95,522 instances, so the 663 spares bring
+release 1.3 to about 96,200 against the ceiling of 100,000. Their 91 um² is
+about 0.3% more than the cells and macros already hold, 0.17 points of
+utilization over the 53,286 um² core.
 
 Reach and spacing
 ~~~~~~~~~~~~~~~~~
@@ -779,29 +794,26 @@ values. With the layer values alone OAI22x1 reaches 88 um on M2, 77 um on M3
 and 76 um on M4, and with 50 ps at its input it reaches 74 um. Via
 resistance is left out, about 18 ohm a via against 2 kohm of wire at 61 um.
 
-On an open floor a 36 um grid leaves no point farther than 36 um (half a
-pitch in x plus half in y) from a group, which leaves 25 um for the grid
-points that macros and the soft blockage push aside or drop.
-``make spare-cover`` measures, in a placed build, how far every point of the
-rows (every 0.5 um along each row) lies from the nearest group of its own
-supply, and fails when a point below the band is beyond the reach. On the
-trial placement of run sp1-spares it fails:
+On an open floor a 42 um grid leaves no point farther than 42 um (half a
+pitch in x plus half in y) from a group, and the groups that fill the holes
+hold every point within 48 um. ``make check-spares``, one of the project's
+checks, measures in the placed build how far every point of the rows (every
+0.5 um along each row) lies from the nearest group of its own supply, and
+fails when a point below the band is beyond the reach. The same check with
+the grid groups taken out fails (``make spare-cover-fault``).
 
 =========================  ===============  ========  =====================
 Area                       Farthest point   Distance  Nearest group
 =========================  ===============  ========  =====================
-between the lane rows      (221.2, 71.1)    65.7 um   ``u_core.spare_rank_2``
-south-east corner          (328.8, 1.2)     65.4 um   ``u_core.spare_grid_4``
-band                       (328.6, 163.5)   172.9 um  ``u_ring.spare_ring_3``
+below the band             (1.1, 1.2)       44.5 um   ``u_core.spare_grid_0``
+band                       (328.6, 163.5)   168.5 um  ``u_ring.spare_ring_4``
 =========================  ===============  ========  =====================
 
-Below the band 0.5% of the row points lie beyond 61 um, in two holes. The
-grid points in the soft blockage between the lane rows find no place, since
-the blockage's north and south edges are both within 6 um of a lane macro.
-The one that falls on lane 3's odd macro can't move east, where groups keep
-8 um from the core's edge, and moves 29 um west instead. Both holes are open
-for release 1.3. The band's far ends are 173 um from the ring node's groups,
-as planned, since the band holds groups beside the ring node only.
+These are the figures of run so15-release-1.3. The first trial, with a 36 um
+grid, the soft blockage kept clear and no filling, left two holes, 65.7 um
+between the lane rows and 65.4 um at the south-east corner (run sp1-spares).
+The band's far ends lie 168.5 um from the ring node's groups, as planned,
+since the band holds groups beside the ring node only.
 
 Metal-only change
 -----------------
