@@ -292,4 +292,7 @@ mode ``scan_en`` must be low, and it must be low whenever VDD_CMP is off.
 functional mode and through a memory test run. While it is high the SRAMs'
 read data comes from the collars' bypass registers, so the logic behind the
 read data can be set from the chains and the logic in front of the macros
-seen in them.
+seen in them. Records made then still follow the specification (Memory test
+and bypass): a history read returns the fold of the line on the lanes' write
+data, and a read made just before ``scan_mode`` rises returns the value held
+from the last access with ``scan_mode`` high.

@@ -391,6 +391,17 @@ copies, so the aligners' shift selects and the byte compares can be set from
 the chains. The bypass registers are scan flops on VDD_CMP chains, clocked
 through a gate that only ``scan_mode`` or ``scan_en`` opens.
 
+The four lanes share one write data register. It takes line ``L`` at the end
+of the history slot of position ``32L + 31``, when the line is complete, so in
+the history slot of ``x`` every history macro has line ``(x >> 5) - 1`` of the
+block on its write data, whether the lane writes that line, reads another or
+does nothing. With ``scan_mode`` high a lane's read there returns the unfold of
+that line's fold, with the row read on registers 0 to 5 and 0 on register 6.
+In a block's first line the register still holds a line of the block before.
+The gate stays shut for an access made with ``scan_mode`` low, so a read made
+in the last cycle before ``scan_mode`` rises returns in its history slot
+what the bypass register took at its last access with ``scan_mode`` high.
+
 The macro side of each read-data mux is what the memory test reads, so a
 stuck-at fault there is found by the memory test and not by ATPG (Stuck-at
 ATPG has its own class for it).
