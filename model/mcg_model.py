@@ -282,6 +282,7 @@ class HistoryLanes:
         self.written = [[False] * BLOCK_LINES for _ in range(LANES)]
         self.forced_writes = 0
         self.macro_reads = 0
+        self.lines_read = [set() for _ in range(LANES)]
 
     def slot(self, x, offsets):
         """History slot of position x; returns the lanes whose candidate is lost."""
@@ -294,11 +295,13 @@ class HistoryLanes:
 
             # macros this lane reads
             reads = set()
+            self.lines_read[lane] = set()
             if lane < len(offsets):
                 first_line = (x - offsets[lane]) >> 5
                 for line in (first_line, first_line + 1):
                     if line < BLOCK_LINES and written[line]:
                         reads.add(line & 1)
+                        self.lines_read[lane].add(line)
             self.macro_reads += len(reads)
 
             # due line
@@ -326,6 +329,44 @@ def match_length(data, x, offset, length_limit):
     while length < length_limit and data[source + length] == data[x + length]:
         length += 1
     return length
+
+
+def held_match_length(data, x, offset, length_limit, lines_read, held_line):
+    """Length when every line that the lane reads from its macros comes back as held_line."""
+    source = x - offset
+    length = 0
+    while length < length_limit:
+        byte = source + length
+        line = byte >> 5
+        value = held_line[byte & 31] if line in lines_read else data[byte]
+        if value != data[x + length]:
+            break
+        length += 1
+    return length
+
+
+# Scan bypass of a history macro
+
+def lane_fold(line, row, write):
+    """Bypass registers of a lane collar: register 8g+b is the XOR over m of bit (b+m) mod 8 of byte g+8m,
+    with the row on registers 5:0 and the write enable on register 6."""
+    registers = 0
+    for g in range(8):
+        for b in range(8):
+            bit = 0
+            for m in range(4):
+                bit ^= (line[g + 8 * m] >> ((b + m) % 8)) & 1
+            registers |= bit << (8 * g + b)
+    return registers ^ (row & 0x3F) ^ (write << 6)
+
+
+def lane_unfold(registers):
+    """Read data from bypass registers: bit b of byte k is register 8(k mod 8) + (b + k/8) mod 8."""
+    line = bytearray(LINE_BYTES)
+    for k in range(LINE_BYTES):
+        for b in range(8):
+            line[k] |= ((registers >> (8 * (k % 8) + (b + k // 8) % 8)) & 1) << b
+    return bytes(line)
 
 
 def rank(offsets, lengths, config):
@@ -382,13 +423,19 @@ def blocks_to_beats(blocks):
 # Core
 
 class Model:
-    def __init__(self, compare_bytes=32, queue_depth=QUEUE_DEPTH):
+    """held_line is for a bench that raises scan_mode for one cycle after each beat, in the history slot of
+    the last position that the beat completes: that position reads every line that a lane takes from its
+    macros as the bypass value held since the last access with scan_mode high."""
+
+    def __init__(self, compare_bytes=32, queue_depth=QUEUE_DEPTH, held_line=None):
         assert 16 <= compare_bytes <= 32
         self.compare_bytes = compare_bytes
         self.tables = TableBanks(queue_depth)
         self.history = HistoryLanes()
         self.counters = dict.fromkeys(COUNTER_NAMES, 0)
         self.block_count = 0
+        self.held_line = held_line
+        self.held = False
 
     def position(self, data, x, config):
         w = window_bytes(x, self.compare_bytes)
@@ -418,7 +465,12 @@ class Model:
         # compare
         lengths = []
         for lane, offset in enumerate(offsets):
-            lengths.append(0 if lane in forced else match_length(data, x, offset, w))
+            if lane in forced:
+                lengths.append(0)
+            elif self.held:
+                lengths.append(held_match_length(data, x, offset, w, self.history.lines_read[lane], self.held_line))
+            else:
+                lengths.append(match_length(data, x, offset, w))
 
         # rank
         lane = rank(offsets, lengths, config)
@@ -445,8 +497,11 @@ class Model:
         if block.framing:
             self.counters["framing"] += 1
         for x in range(BLOCK_BYTES):
-            if completing_beat(x, self.compare_bytes) >= block.beats:
+            beat = completing_beat(x, self.compare_bytes)
+            if beat >= block.beats:
                 break
+            last_of_beat = x == BLOCK_BYTES - 1 or completing_beat(x + 1, self.compare_bytes) != beat
+            self.held = self.held_line is not None and last_of_beat
             records.append(self.position(block.data, x, config))
         self.block_count += 1
 

@@ -5,8 +5,9 @@ from collections import Counter
 
 from mcg_model import (
     EMPTY, MACROS, Config, Fault, HistoryLanes, Lookup, MemoryTest, Model, TableBanks,
-    blocks_to_beats, completing_beat, macro_shape, march_cycles, march_fails, pack_record,
-    table_address, table_hash, test_word, unpack_record, window_bytes,
+    blocks_to_beats, completing_beat, held_match_length, lane_fold, lane_unfold, macro_shape,
+    march_cycles, march_fails, pack_record, table_address, table_hash, test_word, unpack_record,
+    window_bytes,
 )
 
 
@@ -246,6 +247,33 @@ class MemoryTestRuns(unittest.TestCase):
         test.finish()
         self.assertTrue(test.passed)
         self.assertEqual(test.status, 0x0012_0000)
+
+
+class ScanBypass(unittest.TestCase):
+    def test_fold(self):
+        # bit 6 of byte 21 is bit (4 + 2) mod 8 of byte 5 + 8 * 2, so register 8 * 5 + 4
+        line = bytearray(32)
+        line[21] = 0x40
+        self.assertEqual(lane_fold(line, 0, 0), 1 << 44)
+        self.assertEqual(lane_fold(bytes(32), 0x2A, 1), 0x6A)
+
+    def test_unfold(self):
+        # register 44 is read by bit 4 of byte 5, 3 of byte 13, 2 of byte 21 and 1 of byte 29
+        read = lane_unfold(1 << 44)
+        self.assertEqual({k: read[k] for k in range(32) if read[k]}, {5: 0x10, 13: 0x08, 21: 0x04, 29: 0x02})
+
+    def test_memory_test_leaves(self):
+        # the checkerboard read of row 63 folds to the row alone
+        pattern = test_word(63, 256, 1, 0).to_bytes(32, "little")
+        held = lane_unfold(lane_fold(pattern, 63, 0))
+        self.assertEqual({k: held[k] for k in range(32) if held[k]}, {0: 0x3F, 8: 0x9F, 16: 0xCF, 24: 0xE7})
+
+    def test_held_length(self):
+        # the source starts in line 1, which the lane reads from a macro
+        data = bytes(range(96)) + bytes(range(96))
+        held = bytes(8) + bytes([40, 41, 42]) + bytes(21)
+        self.assertEqual(held_match_length(data, 136, 96, 16, {1}, held), 3)
+        self.assertEqual(held_match_length(data, 136, 96, 16, set(), held), 16)
 
 
 if __name__ == "__main__":
