@@ -9,9 +9,10 @@ import time
 from pathlib import Path
 
 from mcg_model import (
-    BANKS, BLOCK_BYTES, COUNTER_NAMES, FAULT_KINDS, MACROS, TABLE_BYTES, Config,
-    Fault, MemoryTest, Model, blocks_to_beats, byte_word, macro_name, macro_shape,
-    rotate_left24, table_address, table_hash, unpack_record,
+    BANKS, BLOCK_BYTES, BLOCK_LINES, COUNTER_NAMES, FAULT_KINDS, LINE_BITS, LINE_BYTES, LINE_WORDS,
+    MACROS, TABLE_BYTES, Config, Fault, MemoryTest, Model, blocks_to_beats, byte_word, lane_fold,
+    lane_unfold, macro_name, macro_shape, rotate_left8, rotate_left24, table_address, table_hash,
+    test_word, unpack_record,
 )
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -175,6 +176,64 @@ def case_two_letters():
     return [bytes(generator.choice(b"ab") for _ in range(BLOCK_BYTES))], [Config()]
 
 
+# Scan bypass cases
+
+# A zero line with one bit set, sent over and over. With scan_mode high a lane
+# reads the fold of the line behind its window, which here is the line itself,
+# so most of what it reads is zero like the stream and the lengths are long.
+# The bit sits in the fold's register 44 (bit 6 of byte 21) or 53 (bit 5 of
+# byte 6), and the bench predicts each length from the fold.
+def one_bit_line(byte, bit):
+    line = bytearray(LINE_BYTES)
+    line[byte] = 1 << bit
+    return repeated(bytes(line))
+
+
+def case_one_bit():
+    return [one_bit_line(21, 6), one_bit_line(6, 5)], [Config(1, 1, 0)] * 2
+
+
+# A memory test run with scan_mode high leaves every lane collar holding the
+# fold of its last access, the checkerboard read of row 63.
+def held_bypass_line():
+    pattern = test_word(LINE_WORDS - 1, LINE_BITS, 1, 0).to_bytes(LINE_BYTES, "little")
+    return lane_unfold(lane_fold(pattern, LINE_WORDS - 1, 0))
+
+
+def rotate_right8(byte, amount):
+    return rotate_left8(byte, 8 - amount % 8)
+
+
+# Lines whose bytes 16 to 31 repeat, so that position 32D+16 finds the same
+# bytes at offsets 32, 64, 96 and 128, one in each lane. Bytes 8 to 15 are
+# chosen so that a fresh read of the fourth lane, which takes line D-4 from
+# its macros while line D-1 is on their write data, unfolds to exactly those
+# 16 bytes. The value held after the memory test matches none of them.
+HELD_BYTES = bytes([0x5A, 0x17, 0xC3, 0x2E, 0x91, 0x6B, 0xF4, 0x08])
+
+
+def held_lines(seed):
+    generator = random.Random(seed)
+    data = bytearray()
+    for line_index in range(BLOCK_LINES):
+        line = bytearray(LINE_BYTES)
+        for g in range(8):
+            line[g] = generator.randrange(256)
+            line[16 + g] = HELD_BYTES[g]
+            line[24 + g] = rotate_right8(HELD_BYTES[g], 1)
+        row = ((line_index + 1 - 4) >> 1) & 0x3F
+        for g in range(8):
+            target = rotate_left8(HELD_BYTES[g], 2) ^ (row if g == 0 else 0)
+            rest = line[g] ^ rotate_right8(HELD_BYTES[g], 2) ^ rotate_right8(HELD_BYTES[g], 4)
+            line[8 + g] = rotate_left8(target ^ rest, 1)
+        data += line
+    return bytes(data)
+
+
+def case_held_bypass():
+    return [held_lines(81)], [Config(1, 1, 0)]
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -184,6 +243,12 @@ CASES = {
     "config_change": case_config_change,
     "framing": case_framing,
     "two_letters": case_two_letters,
+    "one_bit": case_one_bit,
+    "held_bypass": case_held_bypass,
+}
+
+MODEL_OPTIONS = {
+    "held_bypass": {"held_line": held_bypass_line()},
 }
 
 
@@ -294,7 +359,7 @@ def main():
     for name in args.cases:
         blocks, configs = CASES[name]()
         beats = blocks_to_beats(blocks)
-        records, counters = Model(args.compare_bytes).run(beats, configs)
+        records, counters = Model(args.compare_bytes, **MODEL_OPTIONS.get(name, {})).run(beats, configs)
         print(summary_line(name, records, counters))
 
         # the workload must keep every table busy
