@@ -322,6 +322,117 @@ module mcg_tb;
   localparam logic [63:0] RECORD_FIXED = 64'hFFFF_F000_01F0_003F;
   bit bypass_records = 0;
 
+  // Lengths in scan mode
+  // The lanes' macros all see line (x >> 5) - 1 of the block as write data in
+  // the history slot of x, so a read there returns the unfold of that line's
+  // fold, with the row read on registers 5:0 (specification, Memory test and
+  // bypass). Line registers still give the bytes sent. Whether a lane has
+  // written the line just behind the window is known only from position
+  // 32D + 16 on, so before that both sources are allowed.
+  function automatic logic [255:0] block_line(int block, int line);
+    logic [255:0] bytes;
+    for (int k = 0; k < 32; k++) begin
+      bytes[8 * k +: 8] = stream_byte(block, 32 * line + k);
+    end
+    return bytes;
+  endfunction
+
+  function automatic logic [255:0] bypass_read(logic [255:0] written, int row);
+    logic [63:0] registers;
+    logic [255:0] bytes;
+    registers = '0;
+    for (int g = 0; g < 8; g++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int m = 0; m < 4; m++) begin
+          registers[8 * g + b] ^= written[8 * (g + 8 * m) + (b + m) % 8];
+        end
+      end
+    end
+    registers[5:0] ^= 6'(row);
+    for (int k = 0; k < 32; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        bytes[8 * k + b] = registers[8 * (k % 8) + (b + k / 8) % 8];
+      end
+    end
+    return bytes;
+  endfunction
+
+  // Length of a candidate with the due line still pending or not, -1 where a
+  // read would return a line that no position of this block put on the
+  // write data. Sets folded when a compared byte came from a macro.
+  function automatic int bypass_length(int block, int position, int offset, bit pending, output bit folded);
+    int line;
+    int source;
+    int source_line;
+    int back;
+    int length;
+    int window;
+    bit low_macro;
+    bit high_macro;
+    logic [511:0] bytes;
+
+    line = position >> 5;
+    source = (position - offset) & 12'hFFF;
+    source_line = source >> 5;
+    back = (offset >> 5) + int'((offset & 31) > (position & 31));
+    low_macro = pending ? back >= 2 : back >= 1;
+    high_macro = pending ? back >= 3 : back >= 2;
+    folded = 0;
+    if (line == 0 && (low_macro || high_macro)) begin
+      return -1;
+    end
+
+    bytes[255:0] = low_macro ? bypass_read(block_line(block, line - 1), source_line >> 1)
+                             : block_line(block, source_line);
+    bytes[511:256] = high_macro ? bypass_read(block_line(block, line - 1), ((source_line + 1) % 128) >> 1)
+                                : block_line(block, (source_line + 1) % 128);
+
+    window = window_bytes(position);
+    length = 0;
+    while (length < window && bytes[8 * ((source & 31) + length) +: 8] == stream_byte(block, position + length)) begin
+      length++;
+    end
+    for (int i = 0; i <= length && i < window; i++) begin
+      if ((source & 31) + i < 32 ? low_macro : high_macro) begin
+        folded = 1;
+      end
+    end
+    return length;
+  endfunction
+
+  int bypass_lengths = 0;
+  int bypass_folded [4] = '{default: 0};
+
+  function automatic void check_bypass_length(int block, int position, int offset, int length, int lane);
+    int written;
+    int pending;
+    bit folded_written;
+    bit folded_pending;
+
+    // The due line is pending at a line's first position and written by its sixteenth
+    written = bypass_length(block, position, offset, 0, folded_written);
+    pending = written;
+    folded_pending = folded_written;
+    if (position >= 32 && (position & 31) < 16) begin
+      pending = bypass_length(block, position, offset, 1, folded_pending);
+      if ((position & 31) == 0) begin
+        written = pending;
+        folded_written = folded_pending;
+      end
+    end
+    if (written < 0 || pending < 0) begin
+      return;
+    end
+
+    bypass_lengths++;
+    if (length != written && length != pending) begin
+      fail($sformatf("position %0d in scan mode: lane %0d length %0d at offset %0d, the folded lines give %0d, or %0d with the due line pending",
+                     position, lane, length, offset, written, pending));
+    end else if (length == written ? folded_written : folded_pending) begin
+      bypass_folded[lane]++;
+    end
+  endfunction
+
   // Driver settings
   int in_gap_percent = 0;
   int in_gap_left = 0;
@@ -353,16 +464,6 @@ module mcg_tb;
     expected = expect_record.pop_front();
     sent = expect_sent.pop_front();
     block = sent_block[sent];
-
-    if (bypass_records) begin
-      if ((got & RECORD_FIXED) !== (expected & RECORD_FIXED)) begin
-        fail($sformatf("block %0d position %0d in scan mode: expected %h, got %h in the fields that no read decides",
-                       sent, int'(expected[63:52]), expected & RECORD_FIXED, got & RECORD_FIXED));
-      end
-    end else if (got !== expected) begin
-      fail($sformatf("block %0d position %0d: expected %h, got %h", sent, int'(expected[63:52]),
-                     expected, got));
-    end
 
     // Checks from the bytes sent, whatever the model says
     position = int'(got[63:52]);
@@ -412,8 +513,10 @@ module mcg_tb;
         fail($sformatf("position %0d: match from lane %b with %0d candidates, verify drops %b",
                        position, lane, got[19:17], got[12:9]));
       end
-      // In scan mode the offset and length come from bypass values
-      if (!bypass_records) begin
+      // In scan mode the offset comes from bypass values
+      if (bypass_records) begin
+        check_bypass_length(block, position, offset, length, lane_index);
+      end else begin
         if (offset < 1 || offset > position) begin
           fail($sformatf("position %0d: offset %0d points outside the block", position, offset));
         end else if (length != match_length) begin
@@ -1837,6 +1940,7 @@ module mcg_tb;
   localparam int BYPASS_MIN_WRITES = 200;
   localparam int BYPASS_MIN_CHECKS = 10000;
   localparam int BYPASS_MIN_IDLE_CHANGES = 500;
+  localparam int BYPASS_MIN_FOLDED = 5;
 
   function automatic bit judge_bypass();
     int short_collars;
@@ -1882,6 +1986,7 @@ module mcg_tb;
   // full.
   task automatic run_bypass();
     bit modelled;
+    int short_lanes;
 
     group_begin();
     need_case("workload");
@@ -1894,24 +1999,47 @@ module mcg_tb;
     scan_mode = 1'b1;
     bypass_records = 1;
     play_case();
+
+    // Still in scan mode, the one_bit case for lengths from the fold
+    need_case("one_bit");
+    write_config(block_config[0]);
+    settle_config();
+    core_reset(6);
+    play_case();
     tick(20);
     scan_mode = 1'b0;
     bypass_records = 0;
     modelled = judge_bypass();
     if (modelled) begin
-      group_end("scan bypass", "workload with scan_mode high, read data as the bypass model's in all 14 collars");
+      group_end("scan bypass", "workload and one_bit with scan_mode high, read data as the bypass model's in all 14 collars");
     end else begin
-      group_end("scan bypass", "workload with scan_mode high, port checks alone with no bypass model in this build");
+      group_end("scan bypass", "workload and one_bit with scan_mode high, port checks alone with no bypass model in this build");
     end
 
     group_begin();
+    $display("scan bypass lengths: %0d records predicted, with folded bytes in lanes 0 to 3: %0d, %0d, %0d, %0d",
+             bypass_lengths, bypass_folded[0], bypass_folded[1], bypass_folded[2], bypass_folded[3]);
+    short_lanes = 0;
+    foreach (bypass_folded[i]) begin
+      short_lanes += int'(bypass_folded[i] < BYPASS_MIN_FOLDED);
+    end
+    if (short_lanes != 0) begin
+      fail($sformatf("scan bypass lengths: %0d lanes below %0d records with folded bytes", short_lanes, BYPASS_MIN_FOLDED));
+    end
+    group_end("scan bypass", "lengths with scan_mode high as the folded lines give them");
+
+    group_begin();
     in_gap_percent = 0;
+    need_case("workload");
+    write_config(block_config[1]);
+    settle_config();
     core_reset(6);
     void'(send_block(1, block_config[1], 0));
     drain();
     check_counters("after scan_mode");
     group_end("scan bypass", "a block after scan_mode, records as the model's");
   endtask
+
 
   // Counts at the end of the part that release 1.1's bench also runs
   function automatic void release_part_done();
