@@ -440,6 +440,23 @@ module mcg_tb;
   int ready_stall_left = 0;
   bit ready_hold_low = 0;
 
+  // Held bypass values
+  // In the held part every beat is an exposure: the last position that it
+  // completes reads held bypass values in its history slot, and its record
+  // must leave a fixed number of cycles after that slot.
+  localparam int HELD_PULSE_CYCLES = 7;
+  localparam int HELD_RECORD_CYCLES = 6;
+
+  bit held_part = 0;
+  int held_sent = -1;
+  longint held_record_cycle [4096];
+  int held_exposures = 0;
+  int held_matches = 0;
+
+  function automatic bit held_exposure(int sent, int position);
+    return held_part && sent == held_sent && (position == 4095 || completing_beat(position + 1) != completing_beat(position));
+  endfunction
+
   // Record checks
   function automatic void check_record(logic [63:0] got);
     logic [63:0] expected;
@@ -464,6 +481,25 @@ module mcg_tb;
     expected = expect_record.pop_front();
     sent = expect_sent.pop_front();
     block = sent_block[sent];
+
+    if (held_exposure(sent, int'(got[63:52]))) begin
+      held_exposures++;
+      held_matches += int'(got[25]);
+      if (cycle != held_record_cycle[got[63:52]]) begin
+        fail($sformatf("position %0d read held bypass values but left %0d cycles after its history slot", int'(got[63:52]),
+                       cycle - held_record_cycle[got[63:52]] + HELD_RECORD_CYCLES));
+      end
+    end
+
+    if (bypass_records) begin
+      if ((got & RECORD_FIXED) !== (expected & RECORD_FIXED)) begin
+        fail($sformatf("block %0d position %0d in scan mode: expected %h, got %h in the fields that no read decides",
+                       sent, int'(expected[63:52]), expected & RECORD_FIXED, got & RECORD_FIXED));
+      end
+    end else if (got !== expected) begin
+      fail($sformatf("block %0d position %0d: expected %h, got %h", sent, int'(expected[63:52]),
+                     expected, got));
+    end
 
     // Checks from the bytes sent, whatever the model says
     position = int'(got[63:52]);
@@ -513,10 +549,11 @@ module mcg_tb;
         fail($sformatf("position %0d: match from lane %b with %0d candidates, verify drops %b",
                        position, lane, got[19:17], got[12:9]));
       end
-      // In scan mode the offset comes from bypass values
+      // In scan mode the offset comes from bypass values, and a held read
+      // makes the length the model's alone
       if (bypass_records) begin
         check_bypass_length(block, position, offset, length, lane_index);
-      end else begin
+      end else if (!held_exposure(sent, position)) begin
         if (offset < 1 || offset > position) begin
           fail($sformatf("position %0d: offset %0d points outside the block", position, offset));
         end else if (length != match_length) begin
@@ -690,7 +727,7 @@ module mcg_tb;
   endtask
 
   // Queue a block's beats, and its records if it will be processed
-  function automatic int feed_block(int block, logic [10:0] settings);
+  function automatic int feed_block(int block, logic [10:0] settings, bit beats = 1);
     int sent;
     if (sent_count == MAX_SENT) begin
       fail("too many blocks for one run");
@@ -700,7 +737,7 @@ module mcg_tb;
     sent_block[sent] = block;
     sent_config[sent] = settings;
     sent_beats_taken[sent] = 0;
-    for (int beat = 0; beat < block_beats[block]; beat++) begin
+    for (int beat = 0; beat < block_beats[block] && beats; beat++) begin
       feed.push_back(sent * 1024 + beat);
     end
     return sent;
@@ -1941,6 +1978,7 @@ module mcg_tb;
   localparam int BYPASS_MIN_CHECKS = 10000;
   localparam int BYPASS_MIN_IDLE_CHANGES = 500;
   localparam int BYPASS_MIN_FOLDED = 5;
+  localparam int HELD_EXPOSURES = 511;
 
   function automatic bit judge_bypass();
     int short_collars;
@@ -2038,8 +2076,73 @@ module mcg_tb;
     drain();
     check_counters("after scan_mode");
     group_end("scan bypass", "a block after scan_mode, records as the model's");
+
+    run_held_bypass();
   endtask
 
+  // A memory test run with scan_mode high, after which every lane collar
+  // holds the fold of the checkerboard read of row 63. Then the held_bypass
+  // case one beat at a time, with scan_mode high for the one cycle in which
+  // the last position that the beat completes is in its history slot and no
+  // position is behind it. Only that position reads the held values, no
+  // collar loads, and the model gives every record.
+  task automatic run_held_bypass();
+    logic [31:0] status;
+    int sent;
+    int next;
+    int positions;
+    longint pulse;
+
+    group_begin();
+    need_case("held_bypass");
+    set_engine(0);
+    scan_mode = 1'b1;
+    start_memory_test();
+    wait_memory_test(status, "memory test with scan_mode high");
+    scan_mode = 1'b0;
+    expect_memory_status(status, memory_status(ring_tag, 1, 0, '1), "memory test with scan_mode high");
+    group_end("scan bypass", "memory test with scan_mode high, every macro failed on its bypass values");
+
+    group_begin();
+    write_config(block_config[0]);
+    settle_config();
+    core_reset(6);
+    held_part = 1;
+    held_exposures = 0;
+    held_matches = 0;
+    for (int k = 0; k < block_count; k++) begin
+      sent = feed_block(k, block_config[k], 0);
+      expect_block(sent, 1);
+      held_sent = sent;
+      next = 0;
+      for (int beat = 0; beat < block_beats[k]; beat++) begin
+        feed.push_back(sent * 1024 + beat);
+        wait_beat(sent, beat);
+        positions = 0;
+        while (next < 4096 && completing_beat(next) == beat) begin
+          next++;
+          positions++;
+        end
+        if (positions != 0) begin
+          pulse = beat_cycle[sent][beat] + positions + HELD_PULSE_CYCLES;
+          held_record_cycle[next - 1] = pulse + HELD_RECORD_CYCLES;
+          tick(int'(pulse - cycle));
+          scan_mode = 1'b1;
+          tick();
+          scan_mode = 1'b0;
+        end
+      end
+    end
+    drain();
+    held_part = 0;
+    check_counters("held_bypass");
+    $display("held bypass: %0d positions read the held values, %0d of their records are matches", held_exposures,
+             held_matches);
+    if (held_exposures != HELD_EXPOSURES) begin
+      fail($sformatf("held bypass: %0d positions read held values, expected %0d", held_exposures, HELD_EXPOSURES));
+    end
+    group_end("scan bypass", "held_bypass one beat at a time with held values read, records as the model's");
+  endtask
 
   // Counts at the end of the part that release 1.1's bench also runs
   function automatic void release_part_done();
