@@ -81,6 +81,10 @@ config_change   3       mixed text; block 1 uses ``min_match`` 6 and ``offset_co
                         block 2 ``min_match`` 3 and ``offset_cost`` 0
 framing         3       mixed text; the second block ends with ``in_last`` on beat 200
 two_letters     1       random choices between ``a`` and ``b``
+one_bit         2       a zero line with bit 6 of byte 21 set, then one with bit 5 of
+                        byte 6; ``min_match`` 1 and ``offset_cost`` 0
+held_bypass     1       lines whose bytes 16 to 31 repeat and whose bytes 8 to 15 set
+                        their fold; ``min_match`` 1, ``offset_cost`` 0, held values
 ==============  ======  ===============================================================
 
 The workload phrase was picked with the model. Most phrases of ten bytes or
@@ -98,6 +102,23 @@ of its bank in the same slot. The record then shows whether the insert of
 that slot was kept, which no other case does. The bench plays it after the
 random run.
 
+The last two cases serve the bench's scan bypass part (Test, Bypass in the
+bench). With ``min_match`` 1 and ``offset_cost`` 0 the longest candidate wins,
+so a length of one byte already reaches the record. In one_bit the lines fold
+to a single register, so what a lane reads in scan mode is zero almost
+everywhere, as the stream is. held_bypass is run with ``held_line``: ``Model``
+then takes every line that a lane reads from its macros as that value at the
+last position that each beat completes, as the bench's one-cycle rises of
+``scan_mode`` make the RTL do. The value is the fold of the memory test's last
+lane access, the checkerboard read of row 63. Position ``32D + 16`` of
+held_bypass finds its 16 bytes at offsets 32, 64, 96 and 128 (in 119 of the
+block's 122 lines from line 6 on, four candidates), and bytes 8 to
+15 of each line are chosen so that its fold, which is on the lanes' write
+data while the next line's positions are in their history slots, unfolds
+into those 16 bytes for the row that the fourth lane reads at ``32D + 16``.
+The held value gives none of them, so in the model 120 of those 122
+positions are literals.
+
 With ``COMPARE_BYTES`` 16 the model gives:
 
 ==============  =======  =======  ============  ============  ============
@@ -111,6 +132,8 @@ long_offset     8192     5812     3876          4640          95
 config_change   12288    6119     5586          6930          25
 framing         9785     5380     4491          5594          26
 two_letters     4096     3966     1655          1473          0
+one_bit         8192     8174     1149          1512          0
+held_bypass     4096     1408     2171          2428          0
 ==============  =======  =======  ============  ============  ============
 
 The framing case also counts one framing error, and every case counts its

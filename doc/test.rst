@@ -128,16 +128,18 @@ Run                                         Part after the run's own
 ``+test=bypass`` runs the bypass part alone. After the framing run's own
 blocks the bench resets the core, raises ``scan_mode`` two cycles later with
 ``scan_en`` held low, and plays the workload case with a gap of 1 to 12
-cycles after one beat in five. Every read of the tables and lanes now returns a bypass value,
-so hits, offsets and lengths no longer follow the bytes, and the records are
-held to the model only where no macro read can reach them:
+cycles after one beat in five, then the one_bit case after another core
+reset. Every read of the tables and lanes now returns a bypass value, so
+hits and offsets no longer follow the bytes, and the records are held to the
+model only where no macro read can reach them:
 
 =================================  ============================================
 Check                              With ``scan_mode`` high
 =================================  ============================================
 position, literal, first, last,    equal to the model's record
 block, lookup_drop, table_active
-offset, length                     not checked
+offset                             not checked
+length                             as the folded lines give it (below)
 candidates, lane, hits, verify     consistent with each other, as in every run
 drops
 counters                           the model's, except VERIFY_DROPS
@@ -145,9 +147,53 @@ ports and latency                  as in every run
 =================================  ============================================
 
 With the workload every lane reads its macros more than 6,000 times, where
-the random case leaves lane 3 with a dozen reads. Then the bench lowers ``scan_mode``, resets the core and checks one
-more workload block in full, which shows that scan mode leaves nothing behind
-that a record can see.
+the random case leaves lane 3 with a dozen reads. Then the bench lowers
+``scan_mode``, resets the core and checks one more workload block in full,
+which shows that scan mode leaves nothing behind that a record can see.
+
+**Lengths from the fold.** The offset of a record in scan mode comes from a
+bank's bypass value, which the bench does not predict, but once the offset is
+in the record its length follows from the specification. The lane takes its
+two source lines from the line registers, which hold the bytes sent, or from
+its macros, which now return the unfold of the fold of line ``(x >> 5) - 1``
+with the row read (specification, Memory test and bypass). Line ``D - 1`` is
+pending at position ``32D`` and written by ``32D + 15``, so for positions
+``32D + 1`` to ``32D + 15`` the bench takes either source for that line. A
+read in a block's first line is skipped, since the write data still holds a
+line of the block before. The workload's lengths come almost all from the
+line registers, so the one_bit case follows it: zero lines with one bit set
+(bit 6 of byte 21, then bit 5 of byte 6), whose fold is zero but for one
+register (44, then 53). Its reads come back zero almost everywhere, like the
+stream, and the lengths run on until a byte of that register or of the row.
+For example, position 142 of the first block has a candidate at offset 93 in
+lane 2, which reads line 1 from its odd macro from byte 17 on. Byte 21 of that
+read carries register 44 in bit 2 where the stream has a zero, so the length
+is 4. The bench counts, for each lane, the chosen
+records whose compared bytes reached a folded byte, and fails below 5 in any
+lane. In the framing run 14,492 lengths are predicted, and 1,027, 155, 49 and
+6 of them reach folded bytes in lanes 0 to 3.
+
+**Held values.** The bypass gate opens only for an access with ``scan_mode``
+high, so a read made just before ``scan_mode`` rises returns what the
+register took at its last such access. Last in the part, the bench starts a
+memory test with ``scan_mode`` high. Every read returns its fold, so every
+macro fails (``MBIST_STATUS`` with all 14 fail bits, which the bench checks),
+and every lane collar is left holding the fold of the checkerboard read of row
+63, which reads ``3F``, ``9F``, ``CF`` and ``E7`` in bytes 0, 8, 16 and 24 and
+0 elsewhere. Then ``scan_mode`` goes low and the held_bypass case goes in one
+beat at a time. A position is admitted in the cycle after its beat and is in
+its history slot eight cycles later, so after each beat the bench raises
+``scan_mode`` for exactly the cycle in which the last position that the beat
+completes is in its history slot, with no position behind it. That position
+reads the held value from every macro line, no collar loads, since no access
+happens with ``scan_mode`` high, and the model gives every record
+(``held_line``, Reference model). The bench also checks that each of the 511
+records leaves six cycles after its history slot, which fails if the pulse
+misses its slot. In held_bypass the position ``32D + 16`` finds its bytes at
+offsets 32, 64, 96 and 128, and a fresh read of lane 3's even macro would
+match all 16 of them, while the held value matches none, so the record is a
+literal. A lane 3 that loaded its bypass register on that read would turn the
+record into a 16-byte match.
 
 The bypass registers themselves are checked by a model beside each collar.
 ``tb/mcg_bypass_checker.sv`` binds one into every instance of
@@ -165,20 +211,21 @@ takes bit ``(b + k/8) mod 8``, and its read byte ``k`` is that group rotated
 the same way, with the lane's address and
 write enable, which the specification places on registers 0 to 5 and 6.
 
-The bench reads each model's counts at the end of the part and fails unless
+The bench reads each model's counts after the one_bit case and fails unless
 all 14 are bound, none saw a mismatch, and each reached the minimum below. An
 idle cycle with other inputs is one in which the gate stays closed while the
 fold of the inputs differs from the registers, so a gate held open would load
-there. The lowest counts over the collars of each kind, at commit
-``866d9ca``:
+there. The models go on comparing through the held part. The lowest counts
+over the collars of each kind, with the one_bit case in (run
+mt3-bypass-draws):
 
 ===============================  =======  =======  =======
 Count per collar                 Minimum  Banks    Lanes
 ===============================  =======  =======  =======
-reads loaded                     1,000    5,948    6,166
-writes loaded                    200      5,947    252
-cycles compared                  10,000   17,283   17,264
-idle cycles with other inputs    500      817      4,977
+reads loaded                     1,000    9,045    7,377
+writes loaded                    200      6,225    378
+cycles compared                  10,000   26,112   26,093
+idle cycles with other inputs    500      1,521    12,563
 ===============================  =======  =======  =======
 
 Only ``make bench`` compiles the checker, in Verilator and in the four-state
@@ -187,7 +234,8 @@ design check refuses a bind into the design as a bench that reaches inside
 it, so ``design.json`` lists only the package that holds the counts,
 ``tb/mcg_bypass_tally.sv``. Sign-off's bench, its gate-level runs and its
 mutant runs therefore play the part with the port checks alone, and the log
-says so (``port checks alone with no bypass model in this build``). A bind
+says so (``port checks alone with no bypass model in this build``). The
+lengths from the fold and the held part are port checks, and run there too. A bind
 would find nothing there in any case, since the netlists, and the design
 that the mutant runs simulate, are flat. A small probe bound into
 ``mcg_core`` tells the bench that the checkers are in the build, so a bind
@@ -208,6 +256,18 @@ second to the framing run, and sign-off's twelve runs took 13.7 s together
 against 13.5 s before. It also reaches the four lines and the branch of the
 collars' bypass that the bench left uncovered before, so coverage is now 952
 of 952 lines and 361 of 361 branches.
+
+The port checks were seen to fail without the checker (run
+mt3-bypass-draws). In a scratch copy of the RTL, each of the three bypass
+mutants, switched on by a plusarg, failed the framing run and
+``+test=bypass``: the two fold faults on lengths from the fold, the open gate
+on the held part's records. In a scratch copy of the bench, a pulse one cycle
+early failed the timing check (``position 0 read held bypass values but left
+7 cycles after its history slot``), the memory test with ``scan_mode`` low
+failed on ``MBIST_STATUS`` (no fail bit), a minimum of 10 folded records
+failed on lane 3, and a held part that never marked its positions failed on
+the count of 511. With the one_bit case and the held part the framing run
+takes 3.4 s in sign-off's build, and the twelve runs 15.0 s together.
 
 Memory test
 -----------
@@ -314,8 +374,9 @@ Sign-off draws 30 mutants over the RTL and 20 more in control logic
 ``--out``, at four jobs), in run mt1-bench-draws. We ran seed 2 on commit
 ``7f8fe3f`` and again on ``6132c54``, and seeds 3 and 4 and the default draw
 on ``6132c54``. Run mt2-bypass-bench drew seeds 2 and 4 and the default draw
-again on ``866d9ca``, with the bypass part in the framing run. Numbers are
-those of each draw's ``mutants.csv``.
+again on ``866d9ca``, with the bypass part in the framing run, and run
+mt3-bypass-draws drew them once more on ``e06b9b1``, with the lengths from the
+fold and the held part. Numbers are those of each draw's ``mutants.csv``.
 
 =======  ============  ============  ==============================================
 Draw     All           Control       Survivors
@@ -328,6 +389,9 @@ default  27 of 30      20 of 20      8, 12, 25
 seed 2   26 of 30      20 of 20      3, 5, 8, 13 (``866d9ca``)
 seed 4   28 of 30      20 of 20      16, 18 (``866d9ca``)
 default  27 of 30      20 of 20      8, 12, 25 (``866d9ca``)
+seed 2   27 of 30      20 of 20      3, 5, 13 (``e06b9b1``)
+seed 4   29 of 30      20 of 20      16 (``e06b9b1``)
+default  28 of 30      20 of 20      12, 25 (``e06b9b1``)
 =======  ============  ============  ==============================================
 
 Seed 2's mutant 97 lets an insert merge into bank 1's head entry in the slot
@@ -345,7 +409,7 @@ the status snapshot into the ring node in every cycle of the request phase
 instead of once after the ack. The last copy before the ack arrives holds
 the loaded snapshot, as in the design, and the early ones differ only in the
 few ``clk_ring`` cycles after a ring reset, before any read that the bench
-can time. Five are in the logic of release 1.2.
+can time. Five were in the logic of release 1.2, and one of them survives.
 
 * Seed 2, 5 inverts ``even_value`` in bank 5's collar. It feeds both the
   written pattern and the expected word, so March C- still writes and reads
@@ -357,20 +421,19 @@ can time. Five are in the logic of release 1.2.
   record may show them. No bench run can see it.
 * Seed 2, 8 holds one write data bit at 0 in lane 2 odd's bypass fold, seed
   4, 18 holds the enable of lane 3 even's bypass clock gate at 1, and the
-  default draw's 8 holds bit 53 of lane 1 even's bypass register at 0. The
-  framing run now plays the workload with ``scan_mode`` high (Bypass in the
-  bench), and under ``make bench`` the bypass model beside each collar
-  catches all three. Planted by hand in a scratch copy of the RTL, each
-  failed that run at the first cycle in which its collar's read data left
-  the model. In sign-off's draws they still survive. The design check takes
-  no bind into the design, so sign-off's bench runs without the model, and
-  the mutant runs simulate a flattened design in which no wrapper is left
-  to bind to. What the ports show in scan mode is the offsets, lengths and
-  hits that the bypass values give, and to predict those the model would
-  need what every macro's inputs carry in every cycle, which the
-  specification does not give. The stuck-at ATPG with ``scan_mode`` high
-  targets the same logic in the routed netlist (run at5-so13-release), but
-  we did not look up these three faults there.
+  default draw's 8 holds bit 53 of lane 1 even's bypass register at 0. They
+  survived the draws of run mt2-bypass-bench, since sign-off's bench takes
+  no bind into the design and the bypass model ran only in ``make bench``.
+  The framing run now catches all three from the ports (Bypass in the
+  bench). Bit 174 is bit 6 of byte 21 and bit 53 is fed by bit 5 of byte 6,
+  the two bits of the one_bit case, and with either fault lane 2 or lane 1
+  reports a longer match than the fold gives (``position 142 in scan mode:
+  lane 2 length 7 at offset 93, the folded lines give 4``). The gate held
+  open changes only what the register holds between accesses, which no
+  record shows while ``scan_mode`` stays high. The held part shows it: lane
+  3's even collar loads the read made in the cycle before ``scan_mode``
+  rises, and position 144 of held_bypass becomes a 16-byte match where the
+  model has a literal.
 * Seed 2, 109 inverts the condition under which the ring side takes the tag
   for a send, so the tag follows ``MBIST_CONTROL`` while the request is up
   instead of being held. The bench then had only the short reset case,
