@@ -75,3 +75,4 @@ dr4-release-1.2.1-draws,2026-12-22,e020739,signoff,,,,,0,,,"make drc-draws with 
 ci3-release-1.2.1,2026-12-22,caa6549,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 747 s, with the release 1.2.1 layout build of run so14-release-bars at eight threads beside it"
 eco2-held-route,2026-12-22,f17f290,eco-route,0.0002,0.000,0.0086,,0,,,"make eco-route on the release 1.2.1 DEF with the stand-in edit tests/cases/eco_route/tie_moves.tcl at four threads: 6 nets touched, 99489 held as special wiring, 0 router markers, 6 of 99497 nets differ (splice PASS) in 32 s; unheld route moved 1 more net (splice FAIL); make eco-route-final in 237 s: 0 wiring faults, 0 rule markers, timing against release 1.2.1 at worst -10.9 ps on one endpoint through added coupling; the later steps on release 1.2.1's own DEF give its SPEF and timing exactly; make eco-route-faults PASS"
 wn1-window-bench,2026-12-22,af9f38a,bench,,,,,,,,"release 1.3.1 window field as eco/ patches on a copy of the tree; window case on the long_offset run (+then=window), windows 3 and 1 in config_change for the reset and isolation runs; bench 12 of 12 in Verilator (9.8 s) and four-state (22.6 s); sign-off design, bench and coverage pass from the copy; mutants default draw 27/30 and 20/20, the same 53 mutants as 713c2cb; eco faults 3 of 3 rejected; synthesis 12,175 flops against 12,165"
+mt3-bypass-draws,2026-12-22,e06b9b1,bench,,,,,,,,"framing run's bypass part predicts every length in scan mode from the fold (one_bit case, 14492 lengths) and reads held bypass values after a memory test with scan_mode high (held_bypass, 511 positions, records from the model); bench 12 of 12 in 15.0 s (13.7 s before); make bench 12 of 12 in Verilator and four-state; coverage 952/952 and 361/361; gatesim 24 of 24 on the release 1.2.1 netlists; mutants seed 2 27/30 and 20/20, seed 4 29/30 and 20/20, default 28/30 and 20/20; the three bypass survivors caught by test=framing,seed=8,then=bypass"
