@@ -861,14 +861,17 @@ wiring, the untouched nets can't move, so the rerouted nets are exactly the
 touched ones. The ECO run compares that list, and the slack of every
 untouched path in every mode and corner, with release 1.3's.
 
-**Routes.** The new nets run about 150 um from the ring node (x about
-165 um, in the band) to rank, through the receiver and the block
-configurations. Each net that a spare x1 output drives keeps within 61 um
-(Spare cells, Reach and spacing), so the longer routes are planned through
-spare buffers and inverter pairs at the groups on the way. The branches that
-tap nets already timed (the block-start load and the P10 offsets) are timed
-in the ECO's own timing, and the ECO run lists every new net with its length,
-driver and slew.
+**Routes.** The configuration path is shorter in the layout than in the
+plan. The ring node's configuration registers stand at x 142 to 159 um in
+the band, the receiver and the block configurations just below it at x 145
+to 166 um, and rank's P11 registers at x 211 to 233 um. So the longest net
+that a spare drives runs from a block window flop to rank's window choice,
+69.8 um from an SDFHx1 output whose reach is 74 um, and no route needed a
+spare buffer as a repeater. The spare x1 gates drive at most 46 um, against
+their 61 um. The branches that tap nets already timed (the block-start load,
+the P10 offsets, the CONFIG read select) are timed in the ECO's own timing,
+and run eco1-window lists every touched net with its driver, length and
+slew. The worst is 274.1 ps at SS, 14.3% under the limit.
 
 **Names.** Each used spare flop's output net takes the name of the RTL
 register that it implements, for example ``u_ring.u_config_sender.data[12]``
@@ -894,15 +897,36 @@ builds and judges both.
 Cells of the window change by site
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*Placeholder.* This table is filled from the ECO script's own count of the
-cells that it connects at each site, against the spares placed there. Until
-then it holds no figure.
+The change takes its cells from the groups nearest to the cells that they
+feed, in the sites of its own domain, as ``flow/eco_window.tcl`` finds them.
+The ECO run writes what it used, and this table counts it against what
+release 1.3 placed there (run eco1-window).
 
-==========  ==========  ======  ======
-Site        Cell type   Needed  Placed
-==========  ==========  ======  ======
-ring
-receiver
-config
-rank
-==========  ==========  ======  ======
+==========  ==========  ====  ======  ==================================================
+Site        Cell        Used  Placed  For
+==========  ==========  ====  ======  ==================================================
+ring        SDFHx1      4     10      ``settings[12:11]``, ``data[12:11]``
+ring        AO22x1      2     5       the settings' next state: write, hold, reset
+ring        INVx1       2     10      the settings' true value from ``QN``
+ring        OAI22x1     4     5       the sender's load choice, and the read-back into
+                                      ``out_flit[12:11]``
+receiver    SDFHx1      3     6       ``pending_config[12:11]``, one block window bit
+receiver    OAI22x1     3     3       their load choices
+config      SDFHx1      3     6       three block window bits
+config      OAI22x1     3     3       their load choices
+rank        AO22x1      2     7       the window of the position's block, inverted
+rank        NAND2x1     4     7       the decode and the lanes' tests
+rank        OAI22x1     5     7       the same, as a NAND2 with A2 and B2 left tied
+rank        NOR2x1      5     7       the decode, and each lane's eligible bit
+rank        AOI22x1     4     7       offset bits 11 and 10 against the window
+rank        INVx1       5     14      the half-window bit, true offsets where a lane
+                                      gives only ``QN``
+==========  ==========  ====  ======  ==================================================
+
+A load choice of a register is an OAI22x1 on complements (the source's and
+its own ``QN``, with the enable and its inverse, which the frozen netlist
+already has), so it needs no inverter. The receiver and the block
+configurations use all six OAI22x1 of their six groups. The six AO22x1 and
+twelve INVx1 there are the other form of the same choice, an AO22x1 with an
+inverter for ``q``, so those sites hold twelve choices for the six that the
+change needs.
