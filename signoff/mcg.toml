@@ -7,8 +7,11 @@ patience = 3
 [vars]
 layout = "build/flow"
 
+# Equivalence takes the synthesized netlist with the spare flops added,
+# since a spare flop has no register there and its next state was left
+# undecided (run so15-release-1.3); make signoff writes it.
 [files]
-synth = "build/synth/mcg.v"
+synth = "build/spares/mcg_synth_spares.v"
 def = "$layout/results/asap7/mcg/base/6_final.def"
 gds = "$layout/results/asap7/mcg/base/6_final.gds"
 
