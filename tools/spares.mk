@@ -39,3 +39,14 @@ spare-cover: $(SPARE_DIR)/spare_reach.txt
 spare-cover-fault: $(SPARE_DIR)/spare_reach.txt
 	grep -v '\.spare_grid_' $(SPARE_REPORTS)/spares.tsv > $(SPARE_DIR)/spares_without_grid.tsv
 	! python3 flow/spare_cover.py $(SPARE_DIR)/spares_without_grid.tsv $(SPARE_RESULTS)/3_place.def $<
+
+# The synthesized netlist with the spare flops that the final layout holds
+# unused, which sign-off's equivalence compares the final netlist with
+# (flow/spare_netlist.py says why)
+SPARE_SYNTH = $(BUILD)/spares/mcg_synth_spares.v
+
+$(SPARE_SYNTH): $(BUILD)/synth/mcg.v $(FLOW_RESULTS)/6_final.def flow/spare_netlist.py
+	@mkdir -p $(dir $@)
+	python3 flow/spare_netlist.py $(BUILD)/synth/mcg.v $(FLOW_RESULTS)/6_final.def $@
+
+signoff: $(SPARE_SYNTH)
