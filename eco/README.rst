@@ -13,8 +13,9 @@ Patch              Files                               Change
 =================  ==================================  ==========================================
 ``rtl.patch``      ``rtl/mcg_pkg.sv``,                 ``config_t`` grows from 11 to 13 bits with
                    ``rtl/mcg_ring_node.sv``,           ``window`` in bits 12:11, the ring node
-                   ``rtl/mcg_rank.sv``                 takes write data bits 12:0, and rank's
-                                                       window test
+                   ``rtl/mcg_window.sv``,              takes write data bits 12:0, each block's
+                   ``rtl/mcg_core.sv``,                window is kept in ``block_window``, and
+                   ``rtl/mcg_rank.sv``                 rank's window test
 ``model.patch``    ``model/*.py``,                     the window in ``Config`` and ``rank``, its
                    ``tests/cases/README.rst``,         unit tests, the window case, windows in
                    ``doc/model.rst``                   config_change, 13-bit configuration words
@@ -46,8 +47,9 @@ committed, which keeps the patches small.
 The RTL change
 --------------
 
-The window travels with the rest of the configuration, so no register is
-added or renamed. Each register that holds a ``config_t`` grows by two bits:
+The window travels with the rest of the configuration, and no register is
+renamed. Each register that holds a ``config_t`` grows by two bits, and the
+window unit keeps each block's window in a register of its own:
 
 ======================================  ==============  =========
 Register                                Clock, supply   New flops
@@ -56,34 +58,24 @@ Register                                Clock, supply   New flops
 ``u_ring.u_config_sender.data[12:11]``  clk_ring, VDD   2
 ``u_core.u_config.pending_config``      clk_core,       2
 ``[12:11]``                             VDD_CMP
-``u_core.u_window.block_config``        clk_core,       4
-``[0][12:11]``, ``[1][12:11]``          VDD_CMP
+``u_core.u_window.block_window``        clk_core,       4
+``[0]``, ``[1]``                        VDD_CMP
 ======================================  ==============  =========
 
 The configuration crossing already lists ``u_ring.u_config_sender.data`` to
 ``u_core.u_config.pending_config`` as a whole, so the new bits cross under
 the same scheme.
 
-Synthesis flattens ``block_config`` into one vector of two elements, and the
-patched RTL's element is two bits wider, so the flat names of the upper
-element move. This matters to an edit of release 1.3's database, since
-sign-off and the equivalence check pair registers by name:
+Synthesis flattens an array of registers into one vector, so a wider
+``block_config`` would move the flat names of its upper element
+(``block_config[21:12]`` would become ``[23:14]``, and ``block_config[12]``
+would name another flop in each netlist). Sign-off and the equivalence check
+pair registers by name, and the metal-only change can't rename flops that it
+doesn't touch, so ``block_config`` keeps its 11 bits (``block_config_t``, the
+old layout) and the windows stand beside it in ``block_window``, whose flat
+names are ``block_window[1:0]`` for the lower element and ``[3:2]`` for the
+upper one.
 
-==============================  =========================  =========================
-Bits                            Release 1.3 (as 1.2.1)     Patched RTL
-==============================  =========================  =========================
-lower element, bits 10:1        ``block_config[10:1]``     ``block_config[10:1]``
-lower element, window           none                       ``block_config[12:11]``
-upper element, bits 10:1        ``block_config[21:12]``    ``block_config[23:14]``
-upper element, window           none                       ``block_config[25:24]``
-engine enable of each element   ``[0]``, ``[11]``,         ``[0]``, ``[13]``,
-                                removed as unused          removed as unused
-==============================  =========================  =========================
-
-So ``block_config[12]`` is the upper element's ``min_match`` bit 0 in release
-1.3 and the lower element's window bit 1 in the patched RTL. The edit must
-rename the ten flops ``block_config[21:12]`` of release 1.3 to ``[23:14]``,
-with their output nets, before it gives the window flops their names.
 The packed registers (``settings``, ``data``, ``pending_config``) keep every
 old bit's name and only gain bits 12:11.
 
