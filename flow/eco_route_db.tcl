@@ -21,3 +21,7 @@ close $out
 
 # The later steps read the database under the final stage's name
 write_db $::env(RESULTS_DIR)/6_final.odb
+
+# Netlist of the edited layout, as the final stage writes it
+source $::env(SCRIPTS_DIR)/util.tcl
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]

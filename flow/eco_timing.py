@@ -17,7 +17,16 @@ def main():
     parser.add_argument("after", type=Path, help="the same after it")
     parser.add_argument("--prefix", default="6_timing", help="name of the timing reports")
     parser.add_argument("--moved", type=float, default=0.1, help="least change in ps that counts")
+    parser.add_argument("--touched", type=Path,
+                        help="endpoints that a path through a touched net reaches, one a line; "
+                             "the table then holds the other endpoints alone")
     args = parser.parse_args()
+    excluded = set()
+    if args.touched:
+        excluded = set(args.touched.read_text().split())
+        if not excluded:
+            print(f"eco_timing: no endpoint in {args.touched}")
+            return 1
 
     rows = []
     worst_loss = None
@@ -26,7 +35,7 @@ def main():
             for side in SIDES:
                 before = flow_slacks(args.before, mode, corner, side, args.prefix)
                 after = flow_slacks(args.after, mode, corner, side, args.prefix)
-                common = before.keys() & after.keys()
+                common = (before.keys() & after.keys()) - excluded
                 changes = {name: after[name] - before[name] for name in common}
                 moved = [name for name, change in changes.items() if abs(change) >= args.moved]
                 loss = min(changes.items(), key=lambda item: item[1])
@@ -36,7 +45,8 @@ def main():
                              len(before.keys() ^ after.keys()), len(moved),
                              ps(min(before.values())), ps(min(after.values())),
                              ps(min(changes.values())), ps(max(changes.values()))])
-    print(f"Slack in ps. An endpoint counts as moved at {args.moved} ps or more.\n")
+    scope = f" Endpoints reached through a touched net ({len(excluded)}) are left out." if excluded else ""
+    print(f"Slack in ps. An endpoint counts as moved at {args.moved} ps or more.{scope}\n")
     print(table(["mode", "corner", "check", "endpoints", "in one only", "moved",
                  "worst before", "worst after", "change, lowest", "highest"], rows))
     print(f"\nlargest loss: {worst_loss[0]} {ps(worst_loss[1])}")
