@@ -7,7 +7,7 @@ ECO_STAGE := $(ECO_DIR)/stage
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FAULTS ?= $(sort $(wildcard tests/faults/eco_*.patch))
 
-.PHONY: eco-tree eco-cases eco-bench eco-bench-verilator eco-bench-sim eco-faults
+.PHONY: eco-tree eco-cases eco-bench eco-bench-verilator eco-bench-sim eco-faults eco-synth
 
 # Tracked files and the patches go into a fresh stage first. The tree then
 # takes only the files whose content changed, so that the others keep their
@@ -44,6 +44,12 @@ eco-bench-sim: eco-cases
 	$(MAKE) --no-print-directory -C $(ECO_TREE) bench-sim BUILD=build
 
 eco-bench: eco-bench-verilator eco-bench-sim
+
+# The patched RTL synthesized by the tree's own rules: the netlist that the
+# ECO's equivalence check holds the edited layout to. No cell of it enters
+# the layout.
+eco-synth: eco-tree
+	$(MAKE) --no-print-directory -C $(ECO_TREE) synth BUILD=build
 
 # Each deliberate bug of tests/faults/eco_*.patch on top of the patches must
 # fail some Verilator run. A copy that doesn't build counts as missed.

@@ -91,3 +91,45 @@ eco-route-faults:
 	  tail -n 3 $(ECO_ROUTE_FAULTS)/moved_net.log; \
 	  echo "eco-route-faults: FAIL: the splice failed for another reason"; exit 1; \
 	fi
+
+# Release 1.3.1: the window change of flow/eco_window.tcl on release 1.3's
+# routed database, which make gds builds first, its later steps, then the touched nets' drivers, lengths
+# and slews, the endpoints that they reach, and the slack of every other
+# endpoint against release 1.3's. The patched tree's design.json, with its
+# paths from the project's root, is what the ECO's sign-off reads.
+ECO_WINDOW_RESULTS = $(FLOW_WORK)/results/asap7/mcg/$(ECO_ROUTE_VARIANT)
+ECO_WINDOW_REPORTS = $(FLOW_WORK)/reports/asap7/mcg/$(ECO_ROUTE_VARIANT)
+
+.PHONY: eco-window
+
+eco-window: eco-cases eco-synth
+	test -s $(FLOW_RESULTS)/6_final.def || { echo "eco-window: no routed release 1.3 in $(FLOW_RESULTS), run make gds"; exit 1; }
+	$(MAKE) --no-print-directory eco-route ECO_ROUTE_EDITS=flow/eco_window.tcl ECO_ROUTE_LAYOUT=$(FLOW_RESULTS)
+	$(MAKE) --no-print-directory eco-route-final ECO_ROUTE_LAYOUT=$(FLOW_RESULTS)
+	$(LAYOUT_ORFS) run FLOW_VARIANT=$(ECO_ROUTE_VARIANT) NUM_CORES=$(ECO_ROUTE_THREADS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_nets.tcl RUN_LOG_NAME_STEM=eco_nets CORNERS=slow \
+	  MCG_TIMING_MODE=func MCG_TIMING_DB=6_final.odb MCG_TIMING_SPEF=6_final.spef MCG_TIMING_NAME=eco_nets \
+	  MCG_ECO_ROUTE_REPORT=$(abspath $(ECO_ROUTE_DIR))/eco_route.txt \
+	  MCG_ECO_TOUCHED=$(abspath $(ECO_ROUTE_DIR))/touched.txt \
+	  MCG_ECO_NETS=$(abspath $(ECO_ROUTE_DIR))/nets.txt > /dev/null
+	test -s $(ECO_ROUTE_DIR)/nets.txt
+	$(LAYOUT_ORFS) run FLOW_VARIANT=$(ECO_ROUTE_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco_cone.tcl \
+	  RUN_LOG_NAME_STEM=eco_cone MCG_ECO_TOUCHED=$(abspath $(ECO_ROUTE_DIR))/touched.txt \
+	  MCG_ECO_CONE=$(abspath $(ECO_ROUTE_DIR))/cone.txt > /dev/null
+	python3 flow/eco_timing.py $(FLOW_REPORTS) $(ECO_WINDOW_REPORTS) \
+	  --touched $(ECO_ROUTE_DIR)/cone.txt > $(ECO_ROUTE_DIR)/timing.txt
+	python3 flow/eco_design.py $(ECO_TREE) $(ECO_DIR)/design.json
+	@cat $(ECO_ROUTE_DIR)/timing.txt
+	@tail -n 1 $(ECO_ROUTE_DIR)/nets.txt
+
+# Hand-off views of release 1.3.1 from the ECO's layout, beside release
+# 1.3's, and their copy into views/eco for commit
+.PHONY: eco-views eco-views-update
+
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS_LAYOUT=$(ECO_WINDOW_RESULTS) \
+	  VIEWS_DIR=$(BUILD)/eco/views VIEWS_STAGE=eco_views
+
+eco-views-update: eco-views
+	mkdir -p views/eco
+	cd $(BUILD)/eco/views && cp $(VIEWS_SMALL) $(CURDIR)/views/eco/

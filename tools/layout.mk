@@ -119,7 +119,7 @@ gds: final
 # reference pins with OpenSTA's inner commands there, as sign-off does.
 VIEWS_LAYOUT ?=
 VIEWS_SOURCE := $(if $(VIEWS_LAYOUT),$(VIEWS_LAYOUT),$(FLOW_RESULTS))
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 4
 VIEWS_MODES := func cmp_off shift
@@ -178,8 +178,9 @@ VIEWS_COMMANDS = rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK) && \
       printf "%s  %s  %s\n" $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
     done > MANIFEST )
 
+VIEWS_STAGE ?= views
 views: $(if $(VIEWS_LAYOUT),,gds)
-	$(call flow_stage,views,gds,$(LAYOUT_COMMON) $(VIEWS_INPUTS),$(VIEWS_COMMANDS))
+	$(call flow_stage,$(VIEWS_STAGE),gds,$(LAYOUT_COMMON) $(VIEWS_INPUTS),$(VIEWS_COMMANDS))
 	@echo "views: $(VIEWS_DIR)/MANIFEST" && cat $(VIEWS_DIR)/MANIFEST
 
 # The small views into views/, for commit after a layout changes
@@ -193,8 +194,17 @@ views-update: views
 SIGNOFF_OUT := $(BUILD)/signoff/mcg
 SIGNOFF_FLAGS ?=
 
+# Release 1.3 under signoff/mcg.toml, then release 1.3.1, its window change
+# made in metal on release 1.3's routed database, under its own
+# configuration. ECO_SIGNOFF=0 leaves the second out.
+ECO_SIGNOFF ?= 1
+
 signoff: gds views
 	status=0; \
 	signoff run signoff/mcg.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	if [ "$(ECO_SIGNOFF)" = 1 ]; then \
+	  { $(MAKE) --no-print-directory eco-window && $(MAKE) --no-print-directory eco-views; } || status=1; \
+	  signoff run signoff/mcg_eco.toml --out $(BUILD)/signoff/mcg_eco $(SIGNOFF_FLAGS) || status=1; \
+	fi; \
 	exit $$status
