@@ -16,7 +16,7 @@ index 4c85bdb..a266f63 100644
        "+test=config_change +seed=7",
        "+test=framing +seed=8 +then=bypass",
 diff --git a/tb/mcg_tb.sv b/tb/mcg_tb.sv
-index bb3eb72..4a49d76 100644
+index fc202eb..ce7d8b6 100644
 --- a/tb/mcg_tb.sv
 +++ b/tb/mcg_tb.sv
 @@ -14,7 +14,7 @@ module mcg_tb;
@@ -95,7 +95,7 @@ index bb3eb72..4a49d76 100644
    int sent_beats_taken [MAX_SENT];
    longint beat_cycle [MAX_SENT][BLOCK_BEATS];
  
-@@ -343,6 +353,7 @@ module mcg_tb;
+@@ -471,6 +481,7 @@ module mcg_tb;
      int match_length;
      int lane_index;
      int min_match;
@@ -103,7 +103,7 @@ index bb3eb72..4a49d76 100644
      int beat;
      int latency;
  
-@@ -372,6 +383,7 @@ module mcg_tb;
+@@ -509,6 +520,7 @@ module mcg_tb;
      lane = int'(got[16:13]);
      window = window_bytes(position);
      min_match = int'(sent_config[sent][6:1]);
@@ -111,7 +111,7 @@ index bb3eb72..4a49d76 100644
  
      beat = completing_beat(position);
      if (beat >= block_beats[block]) begin
-@@ -424,6 +436,9 @@ module mcg_tb;
+@@ -564,6 +576,9 @@ module mcg_tb;
        if (length < 1 || length < min_match) begin
          fail($sformatf("position %0d: length %0d below min_match %0d", position, length, min_match));
        end
@@ -121,16 +121,16 @@ index bb3eb72..4a49d76 100644
      end else if (offset != 0 || length != 0 || lane != 0) begin
        fail($sformatf("position %0d: literal with offset %0d, length %0d, lane %b", position, offset,
                       length, lane));
-@@ -587,7 +602,7 @@ module mcg_tb;
+@@ -727,7 +742,7 @@ module mcg_tb;
    endtask
  
    // Queue a block's beats, and its records if it will be processed
--  function automatic int feed_block(int block, logic [10:0] settings);
-+  function automatic int feed_block(int block, logic [12:0] settings);
+-  function automatic int feed_block(int block, logic [10:0] settings, bit beats = 1);
++  function automatic int feed_block(int block, logic [12:0] settings, bit beats = 1);
      int sent;
      if (sent_count == MAX_SENT) begin
        fail("too many blocks for one run");
-@@ -630,7 +645,7 @@ module mcg_tb;
+@@ -770,7 +785,7 @@ module mcg_tb;
      core_blocks++;
    endfunction
  
@@ -139,7 +139,7 @@ index bb3eb72..4a49d76 100644
      int sent;
      sent = feed_block(block, settings);
      expect_block(sent, from_start);
-@@ -638,9 +653,9 @@ module mcg_tb;
+@@ -778,9 +793,9 @@ module mcg_tb;
    endfunction
  
    // Ring accesses
@@ -151,7 +151,7 @@ index bb3eb72..4a49d76 100644
      u_ring.write(ADDRESS_CONFIG, 32'(settings));
      ring_config = settings;
    endtask
-@@ -691,7 +706,7 @@ module mcg_tb;
+@@ -831,7 +846,7 @@ module mcg_tb;
    endtask
  
    // Power-up from both asserted, as the specification orders it
@@ -160,7 +160,7 @@ index bb3eb72..4a49d76 100644
      logic [31:0] values [$];
      bit seen;
  
-@@ -742,7 +757,7 @@ module mcg_tb;
+@@ -882,7 +897,7 @@ module mcg_tb;
        sent = first_sent + k;
        beats = block_beats[k];
        wait_beat(sent, beats / 3);
@@ -169,7 +169,7 @@ index bb3eb72..4a49d76 100644
        wait_beat(sent, beats / 2);
        write_config(block_config[k + 1]);
        settle_config();
-@@ -779,14 +794,27 @@ module mcg_tb;
+@@ -919,14 +934,27 @@ module mcg_tb;
      end
    endtask
  
@@ -200,7 +200,7 @@ index bb3eb72..4a49d76 100644
      return -1;
    endfunction
  
-@@ -908,7 +936,7 @@ module mcg_tb;
+@@ -1048,7 +1076,7 @@ module mcg_tb;
  
    task automatic set_engine(bit enable);
      if (ring_config[0] != enable) begin
@@ -209,7 +209,7 @@ index bb3eb72..4a49d76 100644
        settle_config();
      end
    endtask
-@@ -997,7 +1025,7 @@ module mcg_tb;
+@@ -1137,7 +1165,7 @@ module mcg_tb;
      int block;
      int sent;
      int mark;
@@ -218,7 +218,7 @@ index bb3eb72..4a49d76 100644
  
      need_case("config_change");
      block = changed_block();
-@@ -1125,21 +1153,21 @@ module mcg_tb;
+@@ -1265,21 +1293,21 @@ module mcg_tb;
  
    task automatic run_isolation();
      int block;
@@ -244,7 +244,7 @@ index bb3eb72..4a49d76 100644
      settings = block_config[block];
      bring_up(settings);
      ready_mode = READY_TOGGLE;
-@@ -1239,40 +1267,46 @@ module mcg_tb;
+@@ -1379,40 +1407,46 @@ module mcg_tb;
      tick(int'(32.0 * ring_period_ns / period_ns));
      check_powered_down("with the core powered down", 32'd0);
  
@@ -301,7 +301,7 @@ index bb3eb72..4a49d76 100644
        write_config(pattern);
        u_ring.read_expect(ADDRESS_CONFIG, 32'(pattern), "CONFIG");
        pattern = ~pattern;
-@@ -1293,6 +1327,8 @@ module mcg_tb;
+@@ -1433,6 +1467,8 @@ module mcg_tb;
      u_ring.access(2'd1, 4'd2, ADDRESS_CONFIG, 32'h0, data);
      u_ring.access(2'd3, 4'd0, ADDRESS_CONFIG, 32'h0, data);
      u_ring.read_expect(ADDRESS_CONFIG, 32'(pattern), "CONFIG after passing flits");
@@ -310,7 +310,7 @@ index bb3eb72..4a49d76 100644
      write_config(disabled);
      settle_config();
  
-@@ -1534,7 +1570,7 @@ module mcg_tb;
+@@ -1674,7 +1710,7 @@ module mcg_tb;
      int block;
      int sent;
      longint begun;
@@ -319,7 +319,7 @@ index bb3eb72..4a49d76 100644
      logic [31:0] status;
      string what;
  
-@@ -1566,11 +1602,11 @@ module mcg_tb;
+@@ -1706,11 +1742,11 @@ module mcg_tb;
        tick(1000);
        write_config(settings);
        if (order == 0) begin
@@ -333,7 +333,7 @@ index bb3eb72..4a49d76 100644
        end
        wait_memory_test(status, what, 4 * MARCH_CYCLES);
        expect_memory_status(status, memory_status(ring_tag, 1), what);
-@@ -1637,7 +1673,7 @@ module mcg_tb;
+@@ -1777,7 +1813,7 @@ module mcg_tb;
    task automatic test_memory_core_reset();
      int block;
      int sent;

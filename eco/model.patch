@@ -3,7 +3,7 @@ the window case and windows in config_change, and 13-bit configuration
 words (4 hex digits) in the case files.
 
 diff --git a/doc/model.rst b/doc/model.rst
-index bfeea9e..fd7ea46 100644
+index 33869fb..5518303 100644
 --- a/doc/model.rst
 +++ b/doc/model.rst
 @@ -25,7 +25,7 @@ the pipeline:
@@ -57,10 +57,10 @@ index bfeea9e..fd7ea46 100644
  two_letters     1       random choices between ``a`` and ``b``
 +window          4       one repeated byte with random phrases at and one past each
 +                        window bound; ``window`` 1, 2, 3, then 0
- ==============  ======  ===============================================================
- 
- The workload phrase was picked with the model. Most phrases of ten bytes or
-@@ -98,6 +102,28 @@ of its bank in the same slot. The record then shows whether the insert of
+ one_bit         2       a zero line with bit 6 of byte 21 set, then one with bit 5 of
+                         byte 6; ``min_match`` 1 and ``offset_cost`` 0
+ held_bypass     1       lines whose bytes 16 to 31 repeat and whose bytes 8 to 15 set
+@@ -102,6 +106,28 @@ of its bank in the same slot. The record then shows whether the insert of
  that slot was kept, which no other case does. The bench plays it after the
  random run.
  
@@ -86,10 +86,10 @@ index bfeea9e..fd7ea46 100644
 +so the reset and isolation runs, which take block 1's configuration, see the
 +window act.
 +
- With ``COMPARE_BYTES`` 16 the model gives:
- 
- ==============  =======  =======  ============  ============  ============
-@@ -108,9 +134,10 @@ random          8192     0        3886          4575          0
+ The last two cases serve the bench's scan bypass part (Test, Bypass in the
+ bench). With ``min_match`` 1 and ``offset_cost`` 0 the longest candidate wins,
+ so a length of one byte already reaches the record. In one_bit the lines fold
+@@ -129,9 +155,10 @@ random          8192     0        3886          4575          0
  conflict        8192     0        12232         8658          0
  periods         16384    16354    9876          551           0
  long_offset     8192     5812     3876          4640          95
@@ -98,14 +98,14 @@ index bfeea9e..fd7ea46 100644
  framing         9785     5380     4491          5594          26
  two_letters     4096     3966     1655          1473          0
 +window          16384    15705    15748         16770         5
+ one_bit         8192     8174     1149          1512          0
+ held_bypass     4096     1408     2171          2428          0
  ==============  =======  =======  ============  ============  ============
- 
- The framing case also counts one framing error, and every case counts its
 diff --git a/model/generate_cases.py b/model/generate_cases.py
-index 7a64099..8834557 100644
+index ccf7a24..b53c260 100644
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -6,10 +6,11 @@ import re
+@@ -6,13 +6,14 @@ import re
  import random
  import sys
  import time
@@ -113,12 +113,17 @@ index 7a64099..8834557 100644
  from pathlib import Path
  
  from mcg_model import (
--    BANKS, BLOCK_BYTES, COUNTER_NAMES, FAULT_KINDS, MACROS, TABLE_BYTES, Config,
-+    BANKS, BLOCK_BYTES, COUNTER_NAMES, FAULT_KINDS, MACROS, TABLE_BYTES, WINDOW_LIMITS, Config,
-     Fault, MemoryTest, Model, blocks_to_beats, byte_word, macro_name, macro_shape,
-     rotate_left24, table_address, table_hash, unpack_record,
+     BANKS, BLOCK_BYTES, BLOCK_LINES, COUNTER_NAMES, FAULT_KINDS, LINE_BITS, LINE_BYTES, LINE_WORDS,
+-    MACROS, TABLE_BYTES, Config, Fault, MemoryTest, Model, blocks_to_beats, byte_word, lane_fold,
+-    lane_unfold, macro_name, macro_shape, rotate_left8, rotate_left24, table_address, table_hash,
+-    test_word, unpack_record,
++    MACROS, TABLE_BYTES, WINDOW_LIMITS, Config, Fault, MemoryTest, Model, blocks_to_beats, byte_word,
++    lane_fold, lane_unfold, macro_name, macro_shape, rotate_left8, rotate_left24, table_address,
++    table_hash, test_word, unpack_record,
  )
-@@ -156,9 +157,11 @@ def case_long_offset():
+ 
+ CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+@@ -157,9 +158,11 @@ def case_long_offset():
      return [repeated(random_bytes(generator, 1024)) for _ in range(2)], [Config()] * 2
  
  
@@ -131,7 +136,7 @@ index 7a64099..8834557 100644
  
  
  def case_framing():
-@@ -175,6 +178,105 @@ def case_two_letters():
+@@ -176,6 +179,103 @@ def case_two_letters():
      return [bytes(generator.choice(b"ab") for _ in range(BLOCK_BYTES))], [Config()]
  
  
@@ -232,20 +237,18 @@ index 7a64099..8834557 100644
 +            if missing:
 +                problems.append(f"window block {block}: offsets {sorted(missing)} not seen with window 0")
 +    return problems
-+
-+
- CASES = {
-     "workload": case_workload,
-     "random": case_random,
-@@ -184,6 +286,7 @@ CASES = {
+ # Scan bypass cases
+ 
+ # A zero line with one bit set, sent over and over. With scan_mode high a lane
+@@ -243,6 +343,7 @@ CASES = {
      "config_change": case_config_change,
      "framing": case_framing,
      "two_letters": case_two_letters,
 +    "window": case_window,
+     "one_bit": case_one_bit,
+     "held_bypass": case_held_bypass,
  }
- 
- 
-@@ -246,7 +349,7 @@ def case_files(beats, configs, records, counters):
+@@ -311,7 +412,7 @@ def case_files(beats, configs, records, counters):
      return {
          "stream": [f"{(last << 64) | word:018x}" for word, last in beats],
          "records": [f"{record:016x}" for record in records],
@@ -254,8 +257,8 @@ index 7a64099..8834557 100644
          "counts": [f"{value:08x}" for value in counters],
      }
  
-@@ -297,6 +400,14 @@ def main():
-         records, counters = Model(args.compare_bytes).run(beats, configs)
+@@ -362,6 +463,14 @@ def main():
+         records, counters = Model(args.compare_bytes, **MODEL_OPTIONS.get(name, {})).run(beats, configs)
          print(summary_line(name, records, counters))
  
 +        # the same stream with window 0, which changes only rank's choice
@@ -270,7 +273,7 @@ index 7a64099..8834557 100644
          if name == "workload" and hit_share(records) < WORKLOAD_HIT_SHARE:
              print(f"workload: every table hits at only {hit_share(records):.3f} of positions")
 diff --git a/model/mcg_model.py b/model/mcg_model.py
-index 8623fff..b43d4b6 100644
+index a75e445..ffa2718 100644
 --- a/model/mcg_model.py
 +++ b/model/mcg_model.py
 @@ -31,6 +31,9 @@ COUNTER_NAMES = (
@@ -301,7 +304,7 @@ index 8623fff..b43d4b6 100644
  
  
  RECORD_FIELDS = (
-@@ -332,7 +336,7 @@ def rank(offsets, lengths, config):
+@@ -373,7 +377,7 @@ def rank(offsets, lengths, config):
      best_lane = None
      best_score = None
      for lane, (offset, length) in enumerate(zip(offsets, lengths)):
@@ -311,19 +314,21 @@ index 8623fff..b43d4b6 100644
          score = 8 * length - config.offset_cost * offset.bit_length()
          if best_score is None or score > best_score:
 diff --git a/model/test_model.py b/model/test_model.py
-index b7e90a3..6e7ae07 100644
+index 171238e..fc62260 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -5,7 +5,7 @@ from collections import Counter
- 
+@@ -6,8 +6,8 @@ from collections import Counter
  from mcg_model import (
      EMPTY, MACROS, Config, Fault, HistoryLanes, Lookup, MemoryTest, Model, TableBanks,
--    blocks_to_beats, completing_beat, macro_shape, march_cycles, march_fails, pack_record,
-+    blocks_to_beats, completing_beat, macro_shape, march_cycles, march_fails, pack_record, rank,
-     table_address, table_hash, test_word, unpack_record, window_bytes,
+     blocks_to_beats, completing_beat, held_match_length, lane_fold, lane_unfold, macro_shape,
+-    march_cycles, march_fails, pack_record, table_address, table_hash, test_word, unpack_record,
+-    window_bytes,
++    march_cycles, march_fails, pack_record, rank, table_address, table_hash, test_word,
++    unpack_record, window_bytes,
  )
  
-@@ -159,6 +159,25 @@ class Records(unittest.TestCase):
+ 
+@@ -160,6 +160,25 @@ class Records(unittest.TestCase):
          self.assertEqual(Config.from_word(0x209), Config(1, 4, 4))
          self.assertEqual(Config(1, 6, 9).word, 0x48D)
  
@@ -350,7 +355,7 @@ index b7e90a3..6e7ae07 100644
          record = pack_record({"position": 4095, "literal": 0x41, "last": 1, "block": 5, "table_hit": 4})
          self.assertEqual(record, 0xFFF4100000D00100)
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 41e30a7..66d5c06 100644
+index b6d350c..b4119fb 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
 @@ -13,7 +13,7 @@ File                   One line holds
