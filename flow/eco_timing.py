@@ -29,6 +29,7 @@ def main():
             return 1
 
     rows = []
+    touched_rows = []
     worst_loss = None
     for mode in MODES:
         for corner in CORNERS:
@@ -43,13 +44,21 @@ def main():
                     worst_loss = (f"{mode} {CORNERS[corner]} {SIDES[side]} {loss[0]}", loss[1])
                 rows.append([mode, CORNERS[corner], SIDES[side], len(common),
                              len(before.keys() ^ after.keys()), len(moved),
-                             ps(min(before.values())), ps(min(after.values())),
+                             ps(min(before[name] for name in common)), ps(min(after[name] for name in common)),
                              ps(min(changes.values())), ps(max(changes.values()))])
+                reached = sorted(excluded & after.keys())
+                if reached:
+                    touched_rows.append([mode, CORNERS[corner], SIDES[side], len(reached),
+                                         ps(min(after[name] for name in reached)),
+                                         min(reached, key=lambda name: after[name])])
     scope = f" Endpoints reached through a touched net ({len(excluded)}) are left out." if excluded else ""
     print(f"Slack in ps. An endpoint counts as moved at {args.moved} ps or more.{scope}\n")
     print(table(["mode", "corner", "check", "endpoints", "in one only", "moved",
                  "worst before", "worst after", "change, lowest", "highest"], rows))
     print(f"\nlargest loss: {worst_loss[0]} {ps(worst_loss[1])}")
+    if touched_rows:
+        print("\nEndpoints reached through a touched net, after the ECO:\n")
+        print(table(["mode", "corner", "check", "endpoints", "worst", "worst endpoint"], touched_rows))
     return 0
 
 
