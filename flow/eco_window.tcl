@@ -252,7 +252,7 @@ namespace eval window_eco {
 
         # Rank: the window of the position's block, inverted
         set rank [point [register {u_core.u_rank.p11_eligible[0]}]]
-        set block_bit [positive_tap [register {u_core.u_verify.p10_info[26]}] $rank]
+        set block_bit [positive_tap [register {u_core.u_verify.p10_info[26]}] $rank u_core.u_rank.window_block]
         set block_bit_low [pin_net [register {u_core.u_verify.p10_info[26]}] QN]
         foreach bit $bits {
             set mux [take VDD_CMP ao $rank]
@@ -284,7 +284,8 @@ namespace eval window_eco {
             set not_eligible [pin_net $inverter A]
             set target [point $eligible]
             foreach offset_bit {9 10 11} {
-                set offset($offset_bit) [positive_tap [register "u_core.u_verify.g_lane\[$lane\].u_lane.p10_candidate_offset\[$offset_bit\]"] $target]
+                set offset($offset_bit) [positive_tap [register "u_core.u_verify.g_lane\[$lane\].u_lane.p10_candidate_offset\[$offset_bit\]"] \
+                    $target "u_core.u_rank.window_offset_${lane}_$offset_bit"]
             }
             set gate [take VDD_CMP aoi $target]
             wire $gate A1 $offset(11)
@@ -343,7 +344,7 @@ namespace eval window_eco {
     # the one with a pin nearest the point wins, and a complement gets a
     # spare inverter there. A lane's offset QN otherwise ran 150 um to rank
     # from an x1 flop output.
-    proc positive_tap {inst target} {
+    proc positive_tap {inst target name} {
         lassign $target tx ty
         set queue [list [list [pin_net $inst QN] 1 0]]
         set best ""
@@ -378,7 +379,7 @@ namespace eval window_eco {
         }
         set gate [take VDD_CMP inv $target]
         wire $gate A $net
-        return [output $gate "[regsub -all {[\\\[\]$]} [$inst getName] _]_true"]
+        return [output $gate $name]
     }
 
     # The RTL name of a block configuration's window bit; set by the patch
