@@ -119,6 +119,8 @@ eco-window: eco-cases eco-synth
 	python3 flow/eco_timing.py $(FLOW_REPORTS) $(ECO_WINDOW_REPORTS) \
 	  --touched $(ECO_ROUTE_DIR)/cone.txt > $(ECO_ROUTE_DIR)/timing.txt
 	python3 flow/eco_design.py $(ECO_TREE) $(ECO_DIR)/design.json
+	python3 flow/spare_netlist.py $(ECO_TREE)/build/synth/mcg.v $(ECO_WINDOW_RESULTS)/6_final.def \
+	  $(ECO_DIR)/synth_spares.v
 	@cat $(ECO_ROUTE_DIR)/timing.txt
 	@tail -n 1 $(ECO_ROUTE_DIR)/nets.txt
 
