@@ -10,8 +10,10 @@ patience = 3
 [vars]
 layout = "build/flow"
 
+# Equivalence takes the patched RTL's synthesized netlist with the spare
+# flops that the ECO left unused added by name (flow/spare_netlist.py)
 [files]
-synth = "build/eco/tree/build/synth/mcg.v"
+synth = "build/eco/synth_spares.v"
 def = "$layout/results/asap7/mcg/eco_route/6_final.def"
 gds = "$layout/results/asap7/mcg/eco_route/6_final.gds"
 
