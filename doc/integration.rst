@@ -9,6 +9,24 @@ of release 1.2.1 (built from commit ``f2d8851``, views committed as
 them again from ``build/flow`` and ``build/signoff/mcg`` into
 ``build/integration``.
 
+Releases 1.3 and 1.3.1
+----------------------
+
+Release 1.3 adds spare cells to the base layers and release 1.3.1 builds the
+``window`` field of ``CONFIG`` from them in metal alone. Nothing changes at
+the ports: the LEF, pin order, bump map and UPF of both equal release
+1.2.1's, and the SDCs keep every budget, naming another register near the
+mean clock arrival as their reference. The scan chains keep their ports and
+take in the spare flops, 10 in chain 2 and 92 over chains 3 to 15, and
+release 1.3.1's chains equal release 1.3's in order and length. The timing models
+change with the layout, so the chip takes views/ for release 1.3 and
+views/eco for release 1.3.1. ``CONFIG`` gains bits 12:11 in release 1.3.1,
+which reset to 0 and read 0 in earlier releases, so software that writes
+them as 0 sees the same block (interface description, ``CONFIG``). The
+figures below stay release 1.2.1's. Release 1.3's own are in the release
+notes and differ by little (setup +32.0 ps, hold +9.9 ps, port skew
+19.9 ps, drop at most 1.47%, power 105.9 mW at the workload).
+
 Supplies
 --------
 
