@@ -323,11 +323,11 @@ it.
        Each group joins its region's placement group, the band's for the
        ring node's, and stands on its own domain's rows. The clamp,
        domain-row and scan checks run on release 1.3 with the spares in.
-     - flow trial sp1-spares (the placement report's spares by supply and
-       region group with none off its domain's rows, and each spare flop's
-       scan input in the spare list), and release 1.3's sign-off run
-       so15-release-1.3 with the clamp, four-state, domain-row and scan
-       shift checks
+     - flow trial sp1-spares and release 1.3's sign-off run
+       so15-release-1.3: the placement report's spares by supply and region
+       group with none off its domain's rows, the chains with the spare flops
+       of their own domain, and the clamp, four-state, domain-row and scan
+       shift checks with the spares in
    * - SP-2
      - serious
      - The ``window`` bits run from the ring node (x about 165 um, in the
@@ -343,10 +343,11 @@ it.
        inverter pairs. The specification gives each spare output's limit.
        The taps on timed nets are checked in the ECO's timing.
      - ``make spare-reach`` (the limit, Spare cells, Reach and spacing),
-       ``make spare-cover`` on flow trial sp1-spares, which reads 65.7 um
-       at the farthest row point and is open; ECO run eco1-window (slew and
-       timing of every new net and tapped path, with each net's length and
-       driver) and its sign-off so16-release-1.3.1
+       ``make check-spares`` in release 1.3's run so15-release-1.3 (44.5 um
+       at the farthest row point, after 65.7 um on the first trial of run
+       sp1-spares); ECO run eco1-window (slew and timing of every new net
+       and tapped path, with each net's length and driver) and its sign-off
+       so16-release-1.3.1
    * - SP-3
      - serious
      - The router moves neighbours and clock trunks on a routed database,
