@@ -48,7 +48,9 @@ max = 113
 
 # Peak power: the bench's sustained workload, in the functional mode
 [power]
-workload = "test=workload,seed=1"
+# The patched tree's runs carry the cases folder, so the workload is named
+# by its plusargs
+workload = "+test=workload +seed=1 +cases=build/eco/tree/tests/cases"
 mode = "func"
 
 # The SRAM views' own power at the workload falls short of the
