@@ -78,3 +78,4 @@ wn1-window-bench,2026-12-22,af9f38a,bench,,,,,,,,"release 1.3.1 window field as 
 mt3-bypass-draws,2026-12-22,e06b9b1,bench,,,,,,,,"framing run's bypass part predicts every length in scan mode from the fold (one_bit case, 14492 lengths) and reads held bypass values after a memory test with scan_mode high (held_bypass, 511 positions, records from the model); bench 12 of 12 in 15.0 s (13.7 s before); make bench 12 of 12 in Verilator and four-state; coverage 952/952 and 361/361; gatesim 24 of 24 on the release 1.2.1 netlists; mutants seed 2 27/30 and 20/20, seed 4 29/30 and 20/20, default 28/30 and 20/20; the three bypass survivors caught by test=framing,seed=8,then=bypass"
 sp1-spares,2026-12-22,1172fc6,cts,-0.036,-0.215,0.021,638,0,,100949,"spare groups in the flow on release 1.2.1's netlist: first trial 44 groups stopped at legalization (dont_touch tie took no supply pin), then tree spread 39.4 ps with spare flops as sinks; spare flops hung after the tree on the nearest flop's leaf, gated branches' first buffers beside their gates; grid holes filled to 48 um; figures at the tree stage and the route's overflow of the 51-group build"
 eco1-window,2026-12-22,6a13ccf,eco-route,0.0246,0.000,0.0093,,0,,,"make eco-window on release 1.3's routed database: 113 touched nets of 99446 rerouted with every other net held, 0 router markers, 0 rule markers, 0 wiring faults; 49 spare cells used (10 flops); worst touched-net slew 274.1 ps at SS; untouched endpoints within -13.5/+14.8 ps of release 1.3's slack; flow's final timing"
+ci4-release-1.3,2026-12-22,b1768b8,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 1,953 s, beside release 1.3's release run and release 1.3.1's sign-off (spares in the placed netlist proved equal to the RTL by the equivalence check)"
