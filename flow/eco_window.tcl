@@ -127,7 +127,11 @@ namespace eval window_eco {
     }
 
     # A spare flop's output net takes the RTL register's name, so that the
-    # crossing list and equivalence match it
+    # crossing list and equivalence match it. Sign-off reads that net as the
+    # register's value, so each used flop stores the complement and its QN
+    # is the register's true value: every next state comes from an AOI22.
+    # With the true value stored, the RTL check found the eight registers
+    # that read the new ones different (run so16-release-1.3.1).
     proc flop {domain target register_name} {
         set inst [take $domain ff $target]
         set net [pin_net $inst QN]
@@ -147,13 +151,10 @@ namespace eval window_eco {
         set hold [pin_net $gate B2]
         foreach bit $bits {
             set settings($bit) [flop VDD [point [register {u_ring.settings[10]}]] "u_ring.settings\[$bit\]"]
-            set value [take VDD inv [point $settings($bit)]]
-            wire $value A [pin_net $settings($bit) QN]
-            set true_settings($bit) [output $value "u_ring.window_settings_$bit"]
-            set mux [take VDD ao [point $settings($bit)]]
+            set mux [take VDD aoi [point $settings($bit)]]
             wire $mux A1 $write
             wire $mux A2 [inside_port "ring_in_flit\[$bit\]"]
-            wire $mux B1 $true_settings($bit)
+            wire $mux B1 [pin_net $settings($bit) QN]
             wire $mux B2 $hold
             wire $settings($bit) D [output $mux "u_ring.window_settings_next_$bit"]
         }
@@ -165,10 +166,10 @@ namespace eval window_eco {
         set keep [pin_net $gate B2]
         foreach bit $bits {
             set data($bit) [flop VDD [point [register {u_ring.u_config_sender.data[10]}]] "u_ring.u_config_sender.data\[$bit\]"]
-            set mux [take VDD oai [point $data($bit)]]
-            wire $mux A1 $keep
+            set mux [take VDD aoi [point $data($bit)]]
+            wire $mux A1 $load
             wire $mux A2 [pin_net $settings($bit) QN]
-            wire $mux B1 $load
+            wire $mux B1 $keep
             wire $mux B2 [pin_net $data($bit) QN]
             wire $data($bit) D [output $mux "u_ring.window_data_next_$bit"]
         }
@@ -209,9 +210,12 @@ namespace eval window_eco {
             set inverter [next_state_gate "u_ring.out_flit\[$bit\]"]
             expect_cell $inverter INV* "out_flit\[$bit\]'s next state"
             set old_product [pin_net $inverter A]
+            set inverse [take VDD inv [point $flit]]
+            wire $inverse A [pin_net $settings($bit) QN]
+            set settings_low [output $inverse "u_ring.window_settings_low_$bit"]
             set gate [take VDD oai [point $flit]]
             wire $gate A1 $select_config
-            wire $gate A2 [pin_net $settings($bit) QN]
+            wire $gate A2 $settings_low
             wire $gate B1 $old_product
             wire $flit D [output $gate "u_ring.window_flit_next_$bit"]
         }
@@ -223,10 +227,10 @@ namespace eval window_eco {
         set capture [pin_net $gate B1]
         foreach bit $bits {
             set pending($bit) [flop VDD_CMP [point [register {u_core.u_config.pending_config[10]}]] "u_core.u_config.pending_config\[$bit\]"]
-            set mux [take VDD_CMP oai [point $pending($bit)]]
-            wire $mux A1 $capture_low
+            set mux [take VDD_CMP aoi [point $pending($bit)]]
+            wire $mux A1 $capture
             wire $mux A2 [pin_net $data($bit) QN]
-            wire $mux B1 $capture
+            wire $mux B1 $capture_low
             wire $mux B2 [pin_net $pending($bit) QN]
             wire $pending($bit) D [output $mux "u_core.u_config.window_pending_next_$bit"]
         }
@@ -241,10 +245,10 @@ namespace eval window_eco {
             foreach bit $bits {
                 set name [window_register $block_index $bit]
                 set stored($block_index,$bit) [flop VDD_CMP [point [register $reference]] $name]
-                set mux [take VDD_CMP oai [point $stored($block_index,$bit)]]
-                wire $mux A1 $keep
+                set mux [take VDD_CMP aoi [point $stored($block_index,$bit)]]
+                wire $mux A1 $load
                 wire $mux A2 [pin_net $pending($bit) QN]
-                wire $mux B1 $load
+                wire $mux B1 $keep
                 wire $mux B2 [pin_net $stored($block_index,$bit) QN]
                 wire $stored($block_index,$bit) D [output $mux "u_core.u_window.window_block_next_${block_index}_$bit"]
             }
@@ -255,7 +259,7 @@ namespace eval window_eco {
         set block_bit [positive_tap [register {u_core.u_verify.p10_info[26]}] $rank u_core.u_rank.window_block]
         set block_bit_low [pin_net [register {u_core.u_verify.p10_info[26]}] QN]
         foreach bit $bits {
-            set mux [take VDD_CMP ao $rank]
+            set mux [take VDD_CMP aoi $rank]
             wire $mux A1 [pin_net $stored(0,$bit) QN]
             wire $mux A2 $block_bit_low
             wire $mux B1 [pin_net $stored(1,$bit) QN]

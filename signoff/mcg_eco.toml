@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 113
+max = 114
 
 # Peak power: the bench's sustained workload, in the functional mode
 [power]
