@@ -906,27 +906,26 @@ release 1.3 placed there (run eco1-window).
 Site        Cell        Used  Placed  For
 ==========  ==========  ====  ======  ==================================================
 ring        SDFHx1      4     10      ``settings[12:11]``, ``data[12:11]``
-ring        AO22x1      2     5       the settings' next state: write, hold, reset
-ring        INVx1       2     10      the settings' true value from ``QN``
-ring        OAI22x1     4     5       the sender's load choice, and the read-back into
-                                      ``out_flit[12:11]``
+ring        AOI22x1     4     5       their next states
+ring        INVx1       2     10      the settings' complement for the read-back
+ring        OAI22x1     2     5       the read-back into ``out_flit[12:11]``
 receiver    SDFHx1      3     6       ``pending_config[12:11]``, one block window bit
-receiver    OAI22x1     3     3       their load choices
+receiver    AOI22x1     3     3       their next states
 config      SDFHx1      3     6       three block window bits
-config      OAI22x1     3     3       their load choices
-rank        AO22x1      2     7       the window of the position's block, inverted
+config      AOI22x1     3     3       their next states
+rank        AOI22x1     6     7       the window of the position's block, and offset
+                                      bits 11 and 10 against it
 rank        NAND2x1     4     7       the decode and the lanes' tests
 rank        OAI22x1     5     7       the same, as a NAND2 with A2 and B2 left tied
 rank        NOR2x1      5     7       the decode, and each lane's eligible bit
-rank        AOI22x1     4     7       offset bits 11 and 10 against the window
 rank        INVx1       5     14      the half-window bit, true offsets where a lane
                                       gives only ``QN``
 ==========  ==========  ====  ======  ==================================================
 
-A load choice of a register is an OAI22x1 on complements (the source's and
-its own ``QN``, with the enable and its inverse, which the frozen netlist
-already has), so it needs no inverter. The receiver and the block
-configurations use all six OAI22x1 of their six groups. The six AO22x1 and
-twelve INVx1 there are the other form of the same choice, an AO22x1 with an
-inverter for ``q``, so those sites hold twelve choices for the six that the
-change needs.
+Each used flop stores its register's complement, so that its ``QN``, which
+carries the register's name, is the true value (run so16-release-1.3.1).
+A next state is then an AOI22x1 on the enable, its inverse, the source's
+``QN`` and the flop's own ``QN``. The receiver and the block configurations
+use all six AOI22x1 of their six groups. The six OAI22x1, six AO22x1 and
+twelve INVx1 there give the same choice in other forms, so those sites hold
+more choices than the six that the change needs.

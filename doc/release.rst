@@ -1,6 +1,178 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Marocain-MCG 1.3.1 is commit 0670379, not signed off: release 1.3's layout with the
+``window`` field of ``CONFIG`` built from its spare cells in metal alone.
+The RTL, model and bench change is in eco/ as patches, which ``make
+eco-tree`` applies to a copy of the tree. ``make eco-window`` takes release
+1.3's routed database, connects 49 spare cells (10 flops, 39 gates) to taps
+found by query, routes the 114 nets that the edit touched with every other
+net held as special wiring, and splices their wiring into a copy of the DEF
+(run eco1-window). ``make eco-views`` writes the views, and ``signoff run
+signoff/mcg_eco.toml`` judges the result against the patched tree, with the
+same locked limits, a frozen table that keeps release 1.3's ports, pins, pin
+order, outline, clock tree and base layers, and goals of no cell added,
+removed, resized or moved and at most 114 nets rerouted (run
+so16-release-1.3.1).
+
+Verdicts
+~~~~~~~~
+
+======================================  ==============================
+Run                                     Verdict
+======================================  ==============================
+``signoff run signoff/mcg_eco.toml``    not passed: RTL and equivalence
+(so16-release-1.3.1)
+patched bench (wn1-window-bench)        12 of 12 in both simulators
+deliberate bugs of the patch            3 of 3 rejected
+======================================  ==============================
+
+Figures
+~~~~~~~
+
+Run eco1-window and the partial sign-off of run so16-release-1.3.1 on the
+mended layout: 114 touched nets rerouted and no other, no router marker, no
+cell added, removed, resized or moved (frozen check), the worst touched
+net's slew 265.7 ps at SS, every untouched endpoint within 16.6 ps of
+release 1.3's slack, crossings and electrical rules passing, and rank's four
+``p11_eligible`` bits still different in the RTL and equivalence checks.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The small views are in views/eco. The LEF, pin order, UPF, bump map and scan
+chains equal release 1.3's byte for byte. Sizes in bytes and SHA-256::
+
+    mcg.lef                        216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
+    mcg.upf                          4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
+    mcg_bumps.csv                     627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
+    mcg_cmp_off.sdc               4274113  cff49f9bd1ed2006e9d2f44e5c3554b099dd00878c174309e9638a0c252b61fa
+    mcg_ff_0p77v_0c.lib           3541723  6e38f6e70bf1d839198b8299c0b0d091d38f8562e875128ef9b711c53f98d466
+    mcg_func.sdc                  4320450  5195bba8d1aeeff7ef440e43b83b485a86da2235393482517ae1cbf1df98b724
+    mcg_pin_order.csv               53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
+    mcg_scan_chains.csv              2603  e5625aded0abb610eff04899862fe4324361249b573e686b80d827e68dbca4b7
+    mcg_shift.sdc                 4275293  9158a537cd0a3b790a65446257b8f2e4894929956ca30843c41ab51475137c15
+    mcg_ss_0p63v_100c.lib         3559770  69d6699e421a8b6661b89819ecfd7c8de5ba139cebf17954f8b3e8b1c1c653d6
+    mcg_tt_0p70v_25c.lib          3506572  c5c3f000b8207049138b56eabc415774e703956b44f1627dce76bc504ba74e0e
+
+The large views stay in build/eco/views. Their manifest from run
+so16-release-1.3.1::
+
+    mcg.gds                     167037436  fd6a6a469344d2a50a92fab7cb3809128932006c9ed3700ed841a1513a02e5fc
+    mcg.def                     151104366  8e8a756a212079411343a9adee79e19ec158a77bdb15b5a5ffb8ae7b4da0ec20
+    mcg.v                        12481683  031c717426dcf2680f3c5b53a638e5b791fdbb9aa4c3d705a78ccb6eb1764790
+    mcg_pg.v                     15710323  a42164aa66515bc576080b9774679db3e54c8270557f1e8871dd2bad13cfaca7
+    mcg_lvs.v                    26276953  2d2778afc53d4d3293d5c67cf729c1540b31ee8c6e6c424358ea18eca7d07571
+    mcg_ss_0p63v_100c.spef      226143170  55c94eb7fbba92b01f6369a4a09a7fe455f84fcc15a894a21e45893a5695d901
+    mcg_tt_0p70v_25c.spef       226143170  55c94eb7fbba92b01f6369a4a09a7fe455f84fcc15a894a21e45893a5695d901
+    mcg_ff_0p77v_0c.spef        226143170  55c94eb7fbba92b01f6369a4a09a7fe455f84fcc15a894a21e45893a5695d901
+
+Known limits and misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` at this commit was not run from an empty build folder. The
+sign-off judged release 1.3's build of run so15-release-1.3, copied, with
+``make eco-window`` and ``make eco-views`` run on it at this release's
+scripts. The timing of the untouched endpoints against release 1.3's is the
+flow's, and it moved by up to 13.5 ps through the new wires' coupling.
+
+Release 1.3
+-----------
+
+Marocain-MCG 1.3 is commit 5157511: release 1.2.1's RTL, constraints,
+outline, floorplan and pins with 51 groups of spare cells, 663 cells, in its
+base layers (specification, Spare cells). The flow places the groups after
+its first global placement, at the units of the configuration path, merge,
+the output FIFO and the arbiter channel and on a grid under the band, and
+fills every hole of the rows beyond 48 um of a group. Their flops join the
+scan chains of their own domain and hang after the tree on the leaf of the
+nearest flop of their own branch (run sp1-spares). The build folder started
+empty at commit 456f88e, and the views were committed as 01f778c. The first
+``make signoff SIGNOFF_FLAGS=--record`` passed every check but equivalence,
+which could not pair the spare flops with the synthesized netlist.
+Equivalence now reads that netlist with the spare flops added by name, and
+``make signoff SIGNOFF_FLAGS=--release`` at 5157511, on the same build,
+ended ``SIGNOFF PASS`` with 30 checks, with the first run's figures as the record (run
+so15-release-1.3).
+
+Verdicts
+~~~~~~~~
+
+======================================  ==============================
+Run                                     Verdict
+======================================  ==============================
+``make signoff``, first (so15)          SIGNOFF FAIL, equiv alone
+``make signoff --release`` (so15)       ``SIGNOFF PASS`` with 30 checks
+project's own checks                    8 of 8 pass
+======================================  ==============================
+
+Figures
+~~~~~~~
+
+From run so15-release-1.3, with release 1.2.1's beside them (run
+so14-release).
+
+====================================  ===================  ============  ============
+Target                                Specification        so14-release  so15
+====================================  ===================  ============  ============
+setup at SS, worst of every mode      slack >= 0           +8.7 ps       +32.0 ps
+hold, worst of every mode and corner  slack >= 0           +9.3 ps       +9.9 ps
+clock slew at TT                      at most 60 ps        26.9 ps       33.0 ps
+port skew of ``clk_core`` at SS       at most 50 ps        26.0 ps       19.9 ps
+worst pin slew at SS                  at most 320 ps       275.8 ps      270.5 ps
+utilization (cells, taps, macros)     55%, planned         55.7%         56.0%
+placed instances                      at most 100,000      95,522        95,940
+static drop VDD                       2.4%                 1.27%         1.25%
+static drop VDD_CMP / VSS             2.4% each            1.62 / 1.46%  1.47 / 1.47%
+power at the peak workload            estimate             105.8 mW      105.9 mW
+router markers, DRC markers           none                 0, 0          0, 0
+global route overflow                 465 or fewer         1,024         638
+stuck-at fault / test coverage        95% test coverage    90.13 /       89.75 /
+                                                           97.74%        97.73%
+====================================  ===================  ============  ============
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+Small views, with size in bytes and SHA-256::
+
+    mcg.lef                        216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
+    mcg.upf                          4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
+    mcg_bumps.csv                     627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
+    mcg_cmp_off.sdc               4269415  37934c5d04c2eefb6aef33c681c6186b0339641e7467e08ef679afc56006af17
+    mcg_ff_0p77v_0c.lib           3540088  047e08f662d5c20d18f80dc0ffc261718fcc64f7663452067870910150f52508
+    mcg_func.sdc                  4323090  f3cb3a613f95a4671b1ef37fa53f395c0ceddc1e9b9dcf1fad953e5791b17538
+    mcg_pin_order.csv               53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
+    mcg_scan_chains.csv              2603  e5625aded0abb610eff04899862fe4324361249b573e686b80d827e68dbca4b7
+    mcg_shift.sdc                 4270595  ef35877df7544b60391d3f4b4c1138bf9f28e21814f1ff58869c3efc4de5e4e0
+    mcg_ss_0p63v_100c.lib         3559466  055b7cbb7671d2d8af11871a1d214adced0c78b475fb75cd695e96383403d500
+    mcg_tt_0p70v_25c.lib          3506902  0847484897d8ed5185787a6fefe0eb136d30e1efb662694cb446517e2230068a
+
+The large views stay in build/views. Their manifest from run
+so15-release-1.3::
+
+    mcg.gds                     166830534  7d717d307c448eee6665a7dd140082e40ed8d01dfc0c338d2a7c4815967e8dea
+    mcg.def                     150959259  b531441e1937fc39c5eace4f7339005f18002d729dfd312574e8e55f0651d0c9
+    mcg.v                        12478641  aaf8e1189e18046ab8f2c4954fabd4b1f45eaff730121fb4254bfefd0e82ef23
+    mcg_pg.v                     15707281  dd7a45b9e494ac19750a24f11cd53eb43887e7488913db67a26953e3002f68ad
+    mcg_lvs.v                    26273911  f2977eefad879a7a629db8d9a55e866f05d9d309c5cf1b5e994f99aff8d7ab86
+    mcg_ss_0p63v_100c.spef      225905420  fc1a98b0f12a90c93ee4fe0758ca89ddaeac04201b6eea438715276f93253efb
+    mcg_tt_0p70v_25c.spef       225905420  fc1a98b0f12a90c93ee4fe0758ca89ddaeac04201b6eea438715276f93253efb
+    mcg_ff_0p77v_0c.spef        225905420  fc1a98b0f12a90c93ee4fe0758ca89ddaeac04201b6eea438715276f93253efb
+
+Known limits and misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1's known limits hold, with the global route's overflow at 638
+tracks. The drop on VSS (1.47% against 1.46%), the ATPG test coverage
+(97.73% against 97.74%) and the worst clock slew at TT (33.0 against
+26.9 ps) are a little worse than release 1.2.1's. No further DRC draw was
+run on this layout. The release run was made on the build of the first run,
+not on a new one from an empty folder.
+
 Release 1.2.1
 -------------
 

@@ -44,7 +44,7 @@ Route
     rule markers        0
     wiring faults       0
 
-The 113 nets are 49 new ones (the ten renamed flop outputs among them), the
+On the first layout the 113 nets were 49 new ones (the ten renamed flop outputs among them), the
 tie nets of the 15 groups whose inputs moved, and 49 nets of release 1.3:
 the enables, selects and offsets that gained a branch and the old
 next-state nets that lost their flop.

@@ -80,3 +80,4 @@ sp1-spares,2026-12-22,1172fc6,cts,-0.036,-0.215,0.021,638,0,,100949,"spare group
 eco1-window,2026-12-22,6a13ccf,eco-route,0.0246,0.000,0.0093,,0,,,"make eco-window on release 1.3's routed database: 113 touched nets of 99446 rerouted with every other net held, 0 router markers, 0 rule markers, 0 wiring faults; 49 spare cells used (10 flops); worst touched-net slew 274.1 ps at SS; untouched endpoints within -13.5/+14.8 ps of release 1.3's slack; flow's final timing"
 ci4-release-1.3,2026-12-22,b1768b8,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 1,953 s, beside release 1.3's release run and release 1.3.1's sign-off (spares in the placed netlist proved equal to the RTL by the equivalence check)"
 so15-release-1.3,2026-12-22,5157511,signoff,0.0320,0.000,0.0099,638,0,12957.5,95940,"release 1.3, spare cells in the base layers, built from an empty folder at 456f88e (views 01f778c): make signoff --record failed equiv alone (42 spare flops undecided); equivalence against the synthesized netlist with the spare flops added; make signoff --release at 5157511 on the same build: SIGNOFF PASS with 30 checks including record, 8 of 8 own checks; ATPG 97.73% test coverage"
+so16-release-1.3.1,2026-12-22,0670379,signoff,,,,,0,,,"release 1.3.1 not signed off: first full run (layout of 6a13ccf) passed frozen, crossings, timing and electrical and failed rtl on 8 registers (used spare flops stored the true value while their named QN nets held the complement); flops now store the complement (114 touched nets, worst touched slew 265.7 ps); logic checks on the mended layout: frozen, crossings, electrical pass, rtl and equiv fail on p11_eligible[3:0]; whole sign-off not rerun"
