@@ -128,3 +128,14 @@ The ECO's own sign-off is run so16-release-1.3.1. The timing comparison here
 is the flow's, not sign-off's. ``make signoff`` at the ECO's commit was not
 run from an empty build folder: release 1.3's layout was copied from run
 so15-release-1.3's folder, which started empty at its own commit.
+
+Mended layout
+-------------
+
+After run so16-release-1.3.1's RTL check, each used flop stores its
+register's complement (commit ``0670379``). ``make eco-window`` then touched
+114 nets with no marker, the worst touched net's slew read 265.7 ps at SS,
+and every untouched endpoint stayed within 16.6 ps of release 1.3's slack
+(shift SS setup on ``u_core.u_rank.p11_offset[2][7]$_DFF_P_/SI``, with
+454 ps to spare). The figures above are the first layout's. The ATPG was not
+run again on the mended netlist.
