@@ -78,7 +78,7 @@
       "+test=random +seed=2 +then=two_letters",
       "+test=conflict +seed=3",
       "+test=periods +seed=4",
-      "+test=long_offset +seed=5",
+      "+test=long_offset +seed=5 +then=window",
       "+test=gaps +seed=6",
       "+test=config_change +seed=7",
       "+test=framing +seed=8 +then=bypass",

@@ -111,8 +111,10 @@ if {$mcg_hold_modes && $mcg_mode eq "shift"} {
     set_case_analysis 0 [get_ports cmp_iso_en]
     set_case_analysis 1 [get_ports cmp_rst_n]
 
-    # Every chain shifts, and the bypass registers stand in for the macros
-    set_case_analysis 1 [get_ports scan_en]
+    # The bypass registers stand in for the macros. scan_en stays free, so
+    # that its paths to the scan flops, the clock gates' test enables and
+    # the scan output clamps are timed against its budget, with the shift
+    # and capture paths of each flop.
     set_case_analysis 1 [get_ports scan_mode]
 }
 
@@ -170,9 +172,9 @@ mcg_input_budget $ring_reference $budget(scan) {scan_in[2]}
 mcg_output_budget $ring_reference $budget(scan) {scan_out[2]}
 
 if {!$mcg_hold_modes} {
-    # scan_en opens the scan output clamps for shift alone, where the shift
-    # mode times it at 10 ns. Functional operation holds it static, so the
-    # flow does not hold this pin-to-pin path to 1000 ps.
+    # scan_en opens the scan output clamps for shift alone, and the shift
+    # mode times that path in its 10 ns cycle. The flow's 1000 ps cycle
+    # would hold this pin-to-pin path to a limit that no mode has.
     set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 

@@ -25,7 +25,7 @@ the pipeline:
 #. the history slot decides, per lane, which macros the lane reads, whether
    its due line is written and whether a write is forced;
 #. the lanes measure their lengths over ``W_x`` bytes and rank picks the
-   record.
+   record from the candidates whose offsets lie within the block's window.
 
 The table state is kept as the specification describes it: bank words with
 their valid bits, four-entry queues per bank whose entries hold either a full
@@ -48,14 +48,15 @@ Running it
 The self-test works small examples by hand (the window rule at the block end,
 a list insert seen by the next position, the view order, a queue-full drop, a
 fill read followed by an idle slot, a forced write, a framing error, the
-memory test's patterns, its tags and one fault of each kind)::
+window's bounds, the memory test's patterns, its tags and one fault of each
+kind)::
 
     cd model
     python3 -m unittest test_model
 
 The case generator writes the testbench inputs and expected outputs into
 ``tests/cases`` (formats in the README there) and prints a summary. It takes
-about 10 s::
+about 25 s::
 
     python3 generate_cases.py                      # all cases, COMPARE_BYTES 32
     python3 generate_cases.py --compare-bytes 24   # another window
@@ -65,8 +66,8 @@ Cases
 -----
 
 All cases start from a core reset and use the reset configuration (``0x209``:
-engine enabled, ``min_match`` 4, ``offset_cost`` 4) unless the table says
-otherwise. Every seed is fixed.
+engine enabled, ``min_match`` 4, ``offset_cost`` 4, ``window`` 0) unless the
+table says otherwise. Every seed is fixed.
 
 ==============  ======  ===============================================================
 Case            Blocks  Stream
@@ -77,10 +78,13 @@ conflict        2       text chosen byte by byte so that the tables of a positio
                         share a bank
 periods         4       period 1, 2, 3 and 8 (``s``, ``bc``, ``hsr``, ``hlmegwbc``)
 long_offset     2       1 KB of random bytes repeated four times per block
-config_change   3       mixed text; block 1 uses ``min_match`` 6 and ``offset_cost`` 9,
-                        block 2 ``min_match`` 3 and ``offset_cost`` 0
+config_change   3       mixed text; block 1 uses ``min_match`` 6, ``offset_cost`` 9 and
+                        ``window`` 3, block 2 ``min_match`` 3, ``offset_cost`` 0 and
+                        ``window`` 1
 framing         3       mixed text; the second block ends with ``in_last`` on beat 200
 two_letters     1       random choices between ``a`` and ``b``
+window          4       one repeated byte with random phrases at and one past each
+                        window bound; ``window`` 1, 2, 3, then 0
 one_bit         2       a zero line with bit 6 of byte 21 set, then one with bit 5 of
                         byte 6; ``min_match`` 1 and ``offset_cost`` 0
 held_bypass     1       lines whose bytes 16 to 31 repeat and whose bytes 8 to 15 set
@@ -101,6 +105,28 @@ holds a candidate that no other table has, and its row meets the head write
 of its bank in the same slot. The record then shows whether the insert of
 that slot was kept, which no other case does. The bench plays it after the
 random run.
+
+The window case shows each bound of ``CONFIG``'s window field. Its filler is
+one byte repeated, which floods only its own buckets, so 24-byte random
+phrases keep their table entries across the block. Block 0 has window 1 and
+repeats one phrase at offset 2,047 and another at 2,048, blocks 1 and 2 do
+the same at 1,023 and 1,024 and at 511 and 512, and block 3 holds all six
+offsets and one of 3,000 under window 0. Blocks 0 to 2 also have a far
+candidate beside a near one around position 3,100: the phrase came 2,600, 1,600
+or 1,000 bytes earlier, and its first four bytes 150 bytes earlier. The far
+candidate hits table 2 and takes lane 0, the near one hits only table 0 and
+takes lane 1, and although the far one scores higher, lane 1 wins because
+lane 0 is beyond the window. Every repeat lies past position 2,200, where the
+bench has already written the next block's configuration, so a write that
+acted at once would change records. The bench plays the case after the
+long_offset run.
+
+The generator runs every case that has a window a second time with window 0
+and fails when a match lies past its block's window, when a window changes
+no record, or when the window case misses a bound or the lane 1 choice. In
+config_change the windows change 814 records of block 1 and 120 of block 2,
+so the reset and isolation runs, which take block 1's configuration, see the
+window act.
 
 The last two cases serve the bench's scan bypass part (Test, Bypass in the
 bench). With ``min_match`` 1 and ``offset_cost`` 0 the longest candidate wins,
@@ -129,9 +155,10 @@ random          8192     0        3886          4575          0
 conflict        8192     0        12232         8658          0
 periods         16384    16354    9876          551           0
 long_offset     8192     5812     3876          4640          95
-config_change   12288    6119     5586          6930          25
+config_change   12288    5305     5586          6930          25
 framing         9785     5380     4491          5594          26
 two_letters     4096     3966     1655          1473          0
+window          16384    15705    15748         16770         5
 one_bit         8192     8174     1149          1512          0
 held_bypass     4096     1408     2171          2428          0
 ==============  =======  =======  ============  ============  ============

@@ -265,9 +265,10 @@ foreach corner {slow fast} {
 # Repair
 # Slew and load first, for the new SRAM clock buffers and the scan enable,
 # then setup, then hold, counted apart. Setup is repaired with scan_en held
-# low as in sign-off's functional mode, since its shift paths have 10 ns
-# there and no 1 ns path from the pin to 11,000 scan flops can be met. Hold
-# is repaired with it free, so that the shift paths get their hold buffers.
+# low as in sign-off's functional modes, since no 1 ns path from the pin to
+# 11,000 scan flops can be met, and the shift mode times scan_en in a 10 ns
+# cycle after its 4.0 ns budget. Hold is repaired with it free, so that the
+# shift paths and scan_en's own paths get their hold buffers.
 #
 # scan_mode is held low by the constraints, and the repair leaves the nets
 # of a held pin alone. Its net reaches 2,432 read data muxes and the 14

@@ -6,13 +6,14 @@ import re
 import random
 import sys
 import time
+from dataclasses import replace
 from pathlib import Path
 
 from mcg_model import (
     BANKS, BLOCK_BYTES, BLOCK_LINES, COUNTER_NAMES, FAULT_KINDS, LINE_BITS, LINE_BYTES, LINE_WORDS,
-    MACROS, TABLE_BYTES, Config, Fault, MemoryTest, Model, blocks_to_beats, byte_word, lane_fold,
-    lane_unfold, macro_name, macro_shape, rotate_left8, rotate_left24, table_address, table_hash,
-    test_word, unpack_record,
+    MACROS, TABLE_BYTES, WINDOW_LIMITS, Config, Fault, MemoryTest, Model, blocks_to_beats, byte_word,
+    lane_fold, lane_unfold, macro_name, macro_shape, rotate_left8, rotate_left24, table_address,
+    table_hash, test_word, unpack_record,
 )
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -157,9 +158,11 @@ def case_long_offset():
     return [repeated(random_bytes(generator, 1024)) for _ in range(2)], [Config()] * 2
 
 
+# The reset and isolation runs take block 1's configuration, so its window
+# of 511 bytes rides through every reset, and block 2 changes it to 2,047.
 def case_config_change():
     blocks = [mixed_text(61), mixed_text(62), mixed_text(63)]
-    return blocks, [Config(), Config(1, 6, 9), Config(1, 3, 0)]
+    return blocks, [Config(), Config(1, 6, 9, 3), Config(1, 3, 0, 1)]
 
 
 def case_framing():
@@ -176,6 +179,103 @@ def case_two_letters():
     return [bytes(generator.choice(b"ab") for _ in range(BLOCK_BYTES))], [Config()]
 
 
+# Window case. Each plant (x, offset, length) repeats the first bytes of a
+# random phrase at x from x - offset. A filler of one repeated byte floods
+# only its own buckets, so the phrases keep their table entries across the
+# block. Every x lies past position 2,200, after the bench's mid-block
+# write of the next block's configuration, so a write that acted at once
+# would show.
+WINDOW_FILLER = 0x2E
+PHRASE_BYTES = 24
+NEAR_BYTES = 4
+WINDOW_POSITION = 3100
+NEAR_OFFSET = 150
+
+
+def planted_block(seed, plants):
+    generator = random.Random(seed)
+    data = bytearray([WINDOW_FILLER] * BLOCK_BYTES)
+    taken = []
+    for x, offset, length in plants:
+        source = x - offset
+        spans = [(source, source + length)]
+        if data[x] == WINDOW_FILLER:
+            data[x:x + PHRASE_BYTES] = bytes(generator.randrange(WINDOW_FILLER + 1, 256) for _ in range(PHRASE_BYTES))
+            spans.append((x, x + PHRASE_BYTES))
+        for low, high in spans:
+            assert all(high < start or end < low for start, end in taken), (x, offset)
+            taken.append((low, high))
+        data[source:source + length] = data[x:x + length]
+
+        # the earlier copy ends with its own bytes
+        if data[source + length] == data[x + length]:
+            data[source + length] ^= 0xFF
+    return bytes(data)
+
+
+def bound_plants(window, far_offset):
+    """Offsets at and one past the bound, and a far candidate beside a near one at WINDOW_POSITION."""
+    bound = WINDOW_LIMITS[window]
+    return [(2300, bound, PHRASE_BYTES), (2700, bound + 1, PHRASE_BYTES),
+            (WINDOW_POSITION, far_offset, PHRASE_BYTES),
+            (WINDOW_POSITION, NEAR_OFFSET, NEAR_BYTES)]
+
+
+WHOLE_BLOCK_PLANTS = [
+    (2200, 2047, PHRASE_BYTES), (2400, 2048, PHRASE_BYTES),
+    (2600, 1023, PHRASE_BYTES), (2800, 1024, PHRASE_BYTES),
+    (3000, 511, PHRASE_BYTES), (3200, 512, PHRASE_BYTES),
+    (3600, 3000, PHRASE_BYTES), (3600, NEAR_OFFSET, NEAR_BYTES),
+]
+
+
+def case_window():
+    blocks = [planted_block(81, bound_plants(1, 2600)),
+              planted_block(82, bound_plants(2, 1600)),
+              planted_block(83, bound_plants(3, 1000)),
+              planted_block(84, WHOLE_BLOCK_PLANTS)]
+    return blocks, [Config(window=1), Config(window=2), Config(window=3), Config()]
+
+
+def window_findings(name, configs, records, whole_records):
+    """What the windows of a case show, against the same stream with window 0 everywhere."""
+    problems = []
+    for block, config in enumerate(configs):
+        limit = WINDOW_LIMITS[config.window]
+        windowed = {}
+        whole = {}
+        for record, other in zip(records, whole_records):
+            fields = unpack_record(record)
+            if fields["block"] == block:
+                windowed[fields["position"]] = fields
+                whole[fields["position"]] = unpack_record(other)
+        offsets = {f["offset"] for f in windowed.values() if f["match"]}
+        whole_offsets = {f["offset"] for f in whole.values() if f["match"]}
+        changed = sum(windowed[x] != whole[x] for x in windowed)
+        if max(offsets, default=0) > limit:
+            problems.append(f"{name} block {block}: a match past the window's {limit} bytes")
+        if config.window and not changed:
+            problems.append(f"{name} block {block}: window {config.window} changes no record")
+        if name != "window":
+            continue
+
+        # the window case must show each bound, and the far candidate beside the near one
+        if config.window:
+            if limit not in offsets or limit + 1 not in whole_offsets:
+                problems.append(f"window block {block}: offsets {limit} and {limit + 1} not both seen")
+
+            # lanes are one-hot: the far candidate in lane 0, the near one in lane 1
+            beside = [x for x in range(WINDOW_POSITION - 4, WINDOW_POSITION + 1)
+                      if (windowed[x]["lane"], windowed[x]["offset"]) == (2, NEAR_OFFSET)
+                      and whole[x]["lane"] == 1 and whole[x]["offset"] > limit]
+            if not beside:
+                problems.append(f"window block {block}: no position near {WINDOW_POSITION} takes the near "
+                                f"candidate in lane 1 beside a far one in lane 0")
+        else:
+            missing = {2047, 2048, 1023, 1024, 511, 512, 3000} - offsets
+            if missing:
+                problems.append(f"window block {block}: offsets {sorted(missing)} not seen with window 0")
+    return problems
 # Scan bypass cases
 
 # A zero line with one bit set, sent over and over. With scan_mode high a lane
@@ -243,6 +343,7 @@ CASES = {
     "config_change": case_config_change,
     "framing": case_framing,
     "two_letters": case_two_letters,
+    "window": case_window,
     "one_bit": case_one_bit,
     "held_bypass": case_held_bypass,
 }
@@ -311,7 +412,7 @@ def case_files(beats, configs, records, counters):
     return {
         "stream": [f"{(last << 64) | word:018x}" for word, last in beats],
         "records": [f"{record:016x}" for record in records],
-        "config": [f"{config.word:03x}" for config in configs],
+        "config": [f"{config.word:04x}" for config in configs],
         "counts": [f"{value:08x}" for value in counters],
     }
 
@@ -361,6 +462,14 @@ def main():
         beats = blocks_to_beats(blocks)
         records, counters = Model(args.compare_bytes, **MODEL_OPTIONS.get(name, {})).run(beats, configs)
         print(summary_line(name, records, counters))
+
+        # the same stream with window 0, which changes only rank's choice
+        if any(config.window for config in configs):
+            whole_configs = [replace(config, window=0) for config in configs]
+            whole_records, _ = Model(args.compare_bytes).run(beats, whole_configs)
+            for problem in window_findings(name, configs, records, whole_records):
+                print(problem)
+                failures += 1
 
         # the workload must keep every table busy
         if name == "workload" and hit_share(records) < WORKLOAD_HIT_SHARE:

@@ -31,6 +31,9 @@ COUNTER_NAMES = (
     "blocks",
 )
 
+# Largest offset that each value of CONFIG's window field allows
+WINDOW_LIMITS = (BLOCK_BYTES - 1, 2047, 1023, 511)
+
 
 # Window rule
 
@@ -90,14 +93,15 @@ class Config:
     enable: int = 1
     min_match: int = 4
     offset_cost: int = 4
+    window: int = 0
 
     @classmethod
     def from_word(cls, word):
-        return cls(word & 1, (word >> 1) & 0x3F, (word >> 7) & 0xF)
+        return cls(word & 1, (word >> 1) & 0x3F, (word >> 7) & 0xF, (word >> 11) & 3)
 
     @property
     def word(self):
-        return (self.offset_cost << 7) | (self.min_match << 1) | self.enable
+        return (self.window << 11) | (self.offset_cost << 7) | (self.min_match << 1) | self.enable
 
 
 RECORD_FIELDS = (
@@ -373,7 +377,7 @@ def rank(offsets, lengths, config):
     best_lane = None
     best_score = None
     for lane, (offset, length) in enumerate(zip(offsets, lengths)):
-        if length < max(config.min_match, 1):
+        if length < max(config.min_match, 1) or offset > WINDOW_LIMITS[config.window]:
             continue
         score = 8 * length - config.offset_cost * offset.bit_length()
         if best_score is None or score > best_score:

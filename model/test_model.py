@@ -6,8 +6,8 @@ from collections import Counter
 from mcg_model import (
     EMPTY, MACROS, Config, Fault, HistoryLanes, Lookup, MemoryTest, Model, TableBanks,
     blocks_to_beats, completing_beat, held_match_length, lane_fold, lane_unfold, macro_shape,
-    march_cycles, march_fails, pack_record, table_address, table_hash, test_word, unpack_record,
-    window_bytes,
+    march_cycles, march_fails, pack_record, rank, table_address, table_hash, test_word,
+    unpack_record, window_bytes,
 )
 
 
@@ -159,6 +159,25 @@ class Records(unittest.TestCase):
     def test_config_reset(self):
         self.assertEqual(Config.from_word(0x209), Config(1, 4, 4))
         self.assertEqual(Config(1, 6, 9).word, 0x48D)
+
+    def test_window_field(self):
+        # bits 12:11, so a window of 3 on the reset value reads 0x1A09
+        self.assertEqual(Config(window=3).word, 0x1A09)
+        self.assertEqual(Config.from_word(0x1209), Config(window=2))
+        self.assertEqual(Config.from_word(0xFFFF).window, 3)
+
+    def test_window_bounds(self):
+        # each bound allowed, one byte past it not
+        for window, bound in ((1, 2047), (2, 1023), (3, 511)):
+            config = Config(window=window)
+            self.assertEqual(rank([bound], [16], config), 0)
+            self.assertIsNone(rank([bound + 1], [16], config))
+        self.assertEqual(rank([4095], [16], Config()), 0)
+
+    def test_far_candidate_keeps_its_lane(self):
+        # the far one would win on score, but the near one in lane 1 is taken
+        self.assertEqual(rank([600, 100], [16, 4], Config()), 0)
+        self.assertEqual(rank([600, 100], [16, 4], Config(window=3)), 1)
 
     def test_fields(self):
         record = pack_record({"position": 4095, "literal": 0x41, "last": 1, "block": 5, "table_hit": 4})

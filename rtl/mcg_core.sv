@@ -74,7 +74,8 @@ module mcg_core
   position_t       p0_info;
   logic [63:0]     p0_bytes;
   logic [1023:0]   line_data;
-  config_t         block_config [2];
+  block_config_t   block_config [2];
+  logic [1:0]      block_window [2];
   logic            framing_error;
   logic            block_start;
 
@@ -95,6 +96,7 @@ module mcg_core
     .p0_bytes      (p0_bytes),
     .line_data     (line_data),
     .block_config  (block_config),
+    .block_window  (block_window),
     .block_start   (block_start),
     .block_open    (block_open),
     .framing_error (framing_error)
@@ -216,6 +218,7 @@ module mcg_core
     .clock               (clock),
     .reset               (reset),
     .block_config        (block_config),
+    .block_window        (block_window),
     .p10_valid           (p10_valid),
     .p10_info            (p10_info),
     .p10_candidate_valid (p10_candidate_valid),

@@ -45,8 +45,19 @@ package mcg_pkg;
     logic [3:0] tag;
   } lookup_t;
 
-  // Core configuration, as held in the ring node
+  // Configuration of a block as the window unit keeps it. The window field
+  // is kept apart there (block_window), so that every register of release
+  // 1.3 keeps its name for the metal-only change.
   typedef struct packed {
+    logic [3:0] offset_cost;
+    logic [5:0] min_match;
+    logic       enable;
+  } block_config_t;
+
+  // Core configuration, as held in the ring node. window limits a match's
+  // offset to the whole block (0), 2,047 (1), 1,023 (2) or 511 bytes (3).
+  typedef struct packed {
+    logic [1:0] window;
     logic [3:0] offset_cost;
     logic [5:0] min_match;
     logic       enable;

@@ -42,9 +42,11 @@ module mcg_power_control (
   // the clamps on the VDD_CMP scan outputs.
   assign scan_clamp_open = clamp_open || scan_enable;
 
-  // Block framing at the west port, kept across a core reset
+  // Block framing at the west port, kept across a core reset and across an
+  // isolation. It clears only while isolation and reset are both asserted,
+  // which every power sequence passes and neither alone does.
   always_ff @(posedge clock) begin
-    if (iso_register) begin
+    if (iso_register && !reset_register_n) begin
       mid_block <= 1'b0;
     end else if (in_valid && in_ready) begin
       mid_block <= !in_last;

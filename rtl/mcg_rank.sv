@@ -8,7 +8,8 @@ module mcg_rank
 (
   input  logic             clock,
   input  logic             reset,
-  input  config_t          block_config [2],
+  input  block_config_t    block_config [2],
+  input  logic [1:0]       block_window [2],
   input  logic             p10_valid,
   input  position_t        p10_info,
   input  logic             p10_candidate_valid  [LANES],
@@ -21,10 +22,12 @@ module mcg_rank
   output logic [63:0]      p12_record
 );
 
-  // Configuration of the position's block
-  config_t configuration;
+  // Configuration and window of the position's block
+  block_config_t configuration;
+  logic [1:0]    window;
 
   assign configuration = block_config[p10_info.block[0]];
+  assign window = block_window[p10_info.block[0]];
 
   // Offset bit length
   logic [3:0] offset_bits [LANES];
@@ -40,16 +43,25 @@ module mcg_rank
     end
   end
 
+  // Offset bits 11 to 9 that must be 0 in the block's window. An offset is
+  // the plain distance back, 1 to 4,095, so the bounds of 2,047, 1,023 and
+  // 511 bytes are zero tests of its top bits.
+  logic [2:0] window_mask;
+
+  assign window_mask = {window != 2'd0, window[1], window == 2'd3};
+
   // Scores and eligibility
   logic [7:0]        offset_weight [LANES];
   logic signed [9:0] score         [LANES];
+  logic [LANES-1:0]  in_window;
   logic [LANES-1:0]  eligible;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       offset_weight[lane] = 8'(configuration.offset_cost) * 8'(offset_bits[lane]);
       score[lane] = signed'({1'b0, p10_length[lane], 3'b000}) - signed'({2'b00, offset_weight[lane]});
-      eligible[lane] = (p10_length[lane] != 6'd0) && (p10_length[lane] >= configuration.min_match);
+      in_window[lane] = (p10_candidate_offset[lane][11:9] & window_mask) == 3'd0;
+      eligible[lane] = (p10_length[lane] != 6'd0) && (p10_length[lane] >= configuration.min_match) && in_window[lane];
     end
   end
 
@@ -156,13 +168,10 @@ module mcg_rank
     p12_record <= record;
   end
 
-  // Verify never reports a length without a candidate or past the window,
-  // and a block starts only with the engine enabled
+  // Verify never reports a length without a candidate or past the window
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
     length_needs_candidate: assert property (@(posedge clock) disable iff (reset) p10_valid && !p10_candidate_valid[lane] |-> p10_length[lane] == 6'd0);
     length_within_window: assert property (@(posedge clock) disable iff (reset) p10_valid |-> p10_length[lane] <= p10_info.length);
   end
-
-  block_enabled: assert property (@(posedge clock) disable iff (reset) p10_valid |-> configuration.enable);
 
 endmodule

@@ -29,7 +29,7 @@ module mcg_ring_node
   localparam logic [7:0] ADDRESS_POSITIONS = 8'h03;
   localparam logic [7:0] ADDRESS_MBIST_CONTROL = 8'h0A;
   localparam logic [7:0] ADDRESS_MBIST_STATUS = 8'h0B;
-  localparam config_t CONFIG_RESET = 11'h209;
+  localparam config_t CONFIG_RESET = 13'h209;
 
   // Flit fields
   logic [1:0]  kind;
@@ -40,7 +40,7 @@ module mcg_ring_node
   assign kind = in_flit[45:44];
   assign hop = in_flit[43:40];
   assign address = in_flit[39:32];
-  assign write_settings = in_flit[10:0];
+  assign write_settings = in_flit[12:0];
 
   logic request;
   logic execute;

@@ -22,7 +22,8 @@ module mcg_window
   output position_t     p0_info,
   output logic [63:0]   p0_bytes,
   output logic [1023:0] line_data,
-  output config_t       block_config [2],
+  output block_config_t block_config [2],
+  output logic [1:0]    block_window [2],
   output logic          block_start,
   output logic          block_open,
   output logic          framing_error
@@ -355,6 +356,10 @@ module mcg_window
   // in_last before its first position is counted too.
   assign block_start = take & beat_zero;
 
+  // A block starts only while the newest configuration enables the engine.
+  // Its positions may later run on a value with the engine off.
+  block_enabled: assert property (@(posedge clock) disable iff (reset) block_start |-> pending_config.enable);
+
   // Block open for the memory test. Between blocks X and the beat count are
   // both 0, and a block being drained or dropped counts as open.
   assign block_open = (position != 12'd0) | (beats != 10'd0) | draining | discard;
@@ -362,7 +367,8 @@ module mcg_window
   // Configuration of each block, taken at its first position
   always_ff @(posedge clock) begin
     if (admit & (position == 12'd0)) begin
-      block_config[block[0]] <= pending_config;
+      block_config[block[0]] <= block_config_t'(pending_config[10:0]);
+      block_window[block[0]] <= pending_config.window;
     end
   end
 
