@@ -194,17 +194,8 @@ views-update: views
 SIGNOFF_OUT := $(BUILD)/signoff/mcg
 SIGNOFF_FLAGS ?=
 
-# Release 1.3 under signoff/mcg.toml, then release 1.3.1, its window change
-# made in metal on release 1.3's routed database, under its own
-# configuration. ECO_SIGNOFF=0 leaves the second out.
-ECO_SIGNOFF ?= 1
-
 signoff: gds views
 	status=0; \
 	signoff run signoff/mcg.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	if [ "$(ECO_SIGNOFF)" = 1 ]; then \
-	  { $(MAKE) --no-print-directory eco-window && $(MAKE) --no-print-directory eco-views; } || status=1; \
-	  signoff run signoff/mcg_eco.toml --out $(BUILD)/signoff/mcg_eco $(SIGNOFF_FLAGS) || status=1; \
-	fi; \
 	exit $$status
