@@ -435,12 +435,17 @@ reset register resets the VDD_CMP logic and also closes the clamps. In shift
 mode ``scan_en`` holds the scan output clamps open, so that shifted values in
 the two registers can't cut the VDD_CMP chains off.
 
-A VDD flop remembers whether the west port is in the middle of a block: it is
-set by a beat taken without ``in_last``, cleared by a beat with ``in_last``,
-and cleared by isolation. After a core reset the window unit drops beats up
-to and including the next ``in_last`` when that flop is set, so a reset in
-mid-block resumes at the next block, while a power-up after a clean stop keeps
-its first block.
+A VDD flop, ``mid_block`` in ``u_power``, remembers whether the west port is
+in the middle of a block. A beat taken without ``in_last`` sets it and a beat
+with ``in_last`` clears it. A core reset alone or an isolation alone leaves
+it as it is. It clears only in a cycle in which the isolation and reset
+registers are both set, a state that every power-down and power-up passes
+and that gives it a known value after VDD comes up. The window unit copies
+it into its discard flag in every cycle of a core reset, so the value in the
+reset's last cycle counts. While the flag is set the unit drops beats up to
+and including the next ``in_last``. So a reset in mid-block resumes at the
+next block, with or without an isolation before it, and a power-up after a
+clean stop keeps its first block.
 
 Power-down: stop at a block end, assert ``cmp_rst_n``, then ``cmp_iso_en``,
 then switch VDD_CMP off. Power-up: switch on with both asserted, release
