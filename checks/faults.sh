@@ -133,6 +133,16 @@ else
   missed grid_macro_cut "no layout DEF to damage at $GRID_DEF"
 fi
 
+# scan_en timing, with the shift mode holding it at 1 as the constraints once did
+if [ "${GRID_DEF%6_final.def}" = "$GRID_DEF" ]; then
+  missed scan_en_held "no routed layout yet"
+elif python3 tests/faults/scan_en_held.py constraints/mcg.sdc "$work/scan_en_held.sdc"; then
+  reject scan_en_held check-scan-en "no timed path from scan_en" \
+    make --no-print-directory check-scan-en CHECKS_SCAN_EN_SDC="$work/scan_en_held.sdc" CHECKS_DIR="$work/scan_en_held"
+else
+  missed scan_en_held "the constraints no longer hold the shift mode's scan_mode line"
+fi
+
 # Latency
 reject latency_late check-latency "max_latency_cycles 29" python3 checks/latency.py tests/faults/latency_late.log
 

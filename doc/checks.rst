@@ -29,6 +29,10 @@ check-latency      the newest of the sign-off report and the    ``max_latency_cy
                    bench's workload logs that has both figures  ``positions_per_cycle`` at least 1.0
 check-grid         the layout's DEF (final, else placed) and    every supply pin of every cell and macro on VDD,
                    the kit's LEF views                          VDD_CMP and VSS reaches a bump of its own net
+check-scan-en      the routed DEF and its parasitics, with the  ``scan_en`` reaches the scan flops' ``SE`` pins,
+                   constraints of sign-off's shift mode         the clock gates' test enables and the scan output
+                                                                clamps on timed paths at SS, TT and FF, setup
+                                                                and hold, and none misses
 ================== ============================================ ==================================================
 
 Clamps
@@ -174,6 +178,19 @@ bump pins are the net's M9 strap pieces under each pad. The check prints, for
 each net, the pins reached out of all, the pieces of the grid and the bumps
 that feed them, and names every pin that is not reached.
 
+scan_en in shift
+----------------
+
+Sign-off's shift mode leaves ``scan_en`` free, with its 4.0 ns budget, so
+its paths are timed among the others there. check-scan-en shows that they
+are. It loads the three corners into one timing session, reads the
+constraints as the shift mode does and finds every endpoint that
+``scan_en`` reaches, for setup and for hold. It counts the endpoints of
+each kind and the worst slack, and fails when a kind has no timed path or
+any path misses. The kinds are the ``SE`` pins of scan flops (spare flops
+included), the ``SE`` pins of the clock gates and the scan outputs behind
+their clamps.
+
 Mutants the bench can't catch
 -----------------------------
 
@@ -317,6 +334,9 @@ Case                                  Check              Planted bug and how it 
                                                          history macro are left out of the final DEF. The
                                                          check named that macro's ``VDD`` pin, 13 of 14
                                                          macro pins reached.
+``scan_en_held.py``                   check-scan-en      the shift mode holds ``scan_en`` at 1. On release
+                                                         1.3's routed layout the check found no timed path
+                                                         from ``scan_en`` at any corner.
 ===================================== ================== ===================================================
 
 Last results
