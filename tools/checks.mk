@@ -20,12 +20,12 @@ CHECKS_ENV = RTL_FILES="$(RTL_FILES)" MACRO_MODELS="$(MACRO_MODELS)" FLOW_HOME=$
   SIMULATOR='$(CHECKS_SIMULATOR)' SCAN_SIMULATOR='$(CHECKS_SCAN_SIMULATOR)'
 CHECKS_VERDICT = $(CHECKS_ENV) checks/verdict.sh
 
-.PHONY: checks check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid check-spares checks-faults
+.PHONY: checks check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid check-spares check-scan-en checks-faults
 
 # Every check, on to the end even after a failure
 checks:
 	@status=0; \
-	for target in check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid check-spares; do \
+	for target in check-clamps check-upf fourstate-cmp-off fourstate-reset scan-shift check-latency check-grid check-spares check-scan-en; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -87,6 +87,15 @@ check-latency:
 check-grid:
 	@$(CHECKS_VERDICT) check-grid $(CHECKS_DIR)/logs/check-grid.log \
 	  python3 checks/grid_connectivity.py $(or $(CHECKS_LAYOUT_DEF),$(FLOW_RESULTS)/6_final.def) --flow-home $(FLOW_HOME)
+
+# scan_en's paths in sign-off's shift mode on the routed layout, in a
+# session of the router's own flow, which knows the corners' libraries
+CHECKS_SCAN_EN_SDC ?= constraints/mcg.sdc
+
+check-scan-en:
+	@$(CHECKS_VERDICT) check-scan-en $(CHECKS_DIR)/logs/check-scan-en.log \
+	  $(LAYOUT_ORFS) run RUN_SCRIPT=$(CURDIR)/checks/scan_en_timing.tcl RUN_LOG_NAME_STEM=check_scan_en \
+	    MCG_CHECK_LAYOUT=$(abspath $(FLOW_RESULTS)) MCG_CHECK_SDC=$(abspath $(CHECKS_SCAN_EN_SDC))
 
 # Each check on its deliberate test bugs, where it must fail
 checks-faults:
