@@ -55,7 +55,8 @@ First review
      - The last beat of a block completes W+7 windows, so position 4095's
        record came about 52 cycles after that beat, against 24.
      - The tail rule shortens windows so that no beat completes more than
-       ten. The bound holds for every position.
+       ten. The bound holds for every position (specification, Latency
+       and throughput).
      - bench: ``workload`` (``max_latency_cycles`` over every position)
    * - DR-5
      - minor

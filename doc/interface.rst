@@ -42,17 +42,23 @@ Input stream
 ------------
 
 A beat moves when ``in_valid`` and ``in_ready`` are both high at a rising edge
-of ``clk_core``. ``in_data`` holds eight bytes, byte ``k`` in bits
-``8k+7:8k``, the lowest byte first in the stream. A block is exactly 512 beats
-and ``in_last`` is high on beat 511. ``in_ready`` may stay low for many cycles
-in mid-block, since the block takes a beat only shortly before it needs it.
+of ``clk_core``. In any cycle in which no beat moves, ``in_valid`` may fall and
+``in_data`` and ``in_last`` may change. ``in_data`` holds eight bytes, byte
+``k`` in bits ``8k+7:8k``, the lowest byte first in the stream. A block is
+exactly 512 beats and ``in_last`` is high on beat 511. ``in_ready`` may stay
+low for many cycles in mid-block, since the block takes a beat only shortly
+before it needs it.
 
 Records
 -------
 
 A record moves when ``rec_valid`` and ``rec_ready`` are both high. There is
-one record for every position of every block, in order. While ``rec_valid``
-is low, ``rec_data`` holds its last value, and the bench checks that it does.
+one record for every position of every block, in order. Once ``rec_valid`` is
+high it stays high, and ``rec_data`` holds, until the record moves. Between
+records ``rec_data`` holds the last record presented. The clamps hold both at
+0 while the core is in reset or isolated. After a core reset, until the next
+record, ``rec_data`` may show a record of the lost block that was never
+presented.
 
 ===========  ==================  ===============================================
 Bits         Field               Meaning
@@ -99,10 +105,10 @@ Bits       Field     Meaning
 The node registers each flit once, so it leaves on ``ring_out_*`` one
 ``clk_ring`` cycle later. A request with ``hop`` zero is executed and replaced
 by its response (``kind`` plus two, same address, ``hop`` zero, the read data
-or the written data). A request with a non-zero ``hop`` leaves with ``hop``
-one less. Responses pass unchanged. While ``ring_rst_n`` is low the node
-passes no flit and every flit that arrives is lost, so the ring master needs a
-timeout.
+or, for a write, its data as the request carried it). A request with a
+non-zero ``hop`` leaves with ``hop`` one less. Responses pass unchanged.
+While ``ring_rst_n`` is low the node passes no flit and every flit that
+arrives is lost, so the ring master needs a timeout.
 
 =======  ==================  ====  =========  =======================================
 Address  Register            Kind  Reset      Contents
@@ -121,23 +127,32 @@ Address  Register            Kind  Reset      Contents
 0x06     ``INSERT_DROPS``    RO    0          inserts that found their queue full
 0x07     ``VERIFY_DROPS``    RO    0          candidates lost to forced line writes
 0x08     ``FRAMING``         RO    0          blocks ended early by ``in_last``
-0x09     ``BLOCKS``          RO    0          blocks started
+0x09     ``BLOCKS``          RO    0          blocks started, counted at beat 0, so
+                                              a block that ``in_last`` ends at beat
+                                              0 counts too, in the record's
+                                              ``block`` field as well
 0x0A     ``MBIST_CONTROL``   RW    0          write: bit 0 set starts a memory test
                                               run; read: bits 3:0 the run tag
 0x0B     ``MBIST_STATUS``    RO    0          the core's memory test result, below
 =======  ==================  ====  =========  =======================================
 
-Unmapped addresses read as 0 and ignore writes; their response is sent as
-usual. Counters are the ring node's copy, refreshed every few ``clk_ring``
-cycles, and clear with a core reset. A write to ``CONFIG`` reaches the core
-within a few cycles of both clocks and takes effect at the next block's first
-position.
+Unmapped addresses read as 0 and ignore writes, and their response is sent
+as usual. Counters are the ring node's copy, refreshed every 6 ``clk_ring``
+cycles. While the clamps are open the copy is at most 10 ``clk_ring`` cycles
+old, and within 10 ``clk_ring`` cycles of a core reset it starts again from 0.
+
+While the core is out of reset and isolation, a ``CONFIG`` value reaches the
+core within 7 ``clk_ring`` cycles of the edge at which the write request
+arrives, and ``STATUS`` bit 1 reads clear from the 10th edge after it. The
+value takes effect at the next block's first position.
 
 While the core is in reset or isolated, its clamps hold every level it sends
 at 0. ``STATUS`` bit 0 then reads 0, although the core itself needs a
 configuration after its reset, and the counters keep the values of their last
-copy, which are 0 once a core reset has acted. A ``CONFIG`` write in that time
-shows in ``STATUS`` bit 1 until the core is back and has taken it.
+copy, which read 0 from a core reset on, even one that isolation keeps from
+acting. A reset that begins and ends within one isolation doesn't reset the
+core, and its counts come back when the clamps open. A ``CONFIG`` write in
+that time shows in ``STATUS`` bit 1 until the core is back and has taken it.
 
 Offset window
 -------------
@@ -263,10 +278,10 @@ isolation during a run                    the run pauses with the core clock and
 ========================================  =======================================
 
 So tag equal with done 0 and refused 0 means that the start was not acted
-on, and the host starts again. The ring node's copy follows a core reset at
-its next refresh, a few ``clk_ring`` cycles later, and until then a read can
-still show the result from before the reset. After a ring reset the node
-reads busy until its first copy has come back. While the core is isolated ``MBIST_STATUS``
+on, and the host starts again. The ring node's copy follows a core reset as
+the counters do (Register ring), and until then a read can still show the
+result from before the reset. After a ring reset the node reads busy until
+its first copy has come back. While the core is isolated ``MBIST_STATUS``
 keeps its last copy, as the counters do, and a start written then reads busy
 until the core is back and has answered it. While a run is busy the core
 takes no beat 0, so ``in_ready`` stays low at a block's start until the run

@@ -88,9 +88,10 @@ A block starts only while the newest configuration has the engine enabled. A
 beat with ``in_last`` before beat 511 ends the block early. The positions whose
 windows are complete have already been admitted and keep their records; the
 rest of the block gives no records, and the framing error counter counts one.
-The unit then takes no beat until the pipeline is empty, and the next beat is
-beat 0 of a new block. ``in_last`` missing on beat 511 is not an error that we
-can see, so the next beat simply starts the next block.
+``in_ready`` then stays low until 14 cycles after the later of the beat with
+``in_last`` and the last position admitted, when the pipeline is empty, and
+the next beat is beat 0 of a new block. ``in_last`` missing on beat 511 is not
+an error that we can see, so the next beat simply starts the next block.
 
 Hashing (P1)
 ------------
@@ -177,7 +178,8 @@ Inserts of ``x-1`` and ``x-2`` are seen whether or not they will be dropped
 later, and older inserts only if they joined a queue. A full insert from
 ``x-1`` is newer than everything the queue or macro holds, so the view stops
 there. The hits of table ``t`` are the bucket entries whose tag equals
-``tag_t``, in bucket order; the empty entry never hits.
+``tag_t``, in bucket order; the empty entry never hits. A dropped lookup sees
+no bucket, so its table has no hit at that position.
 
 Merge (P5, P6)
 --------------
@@ -241,9 +243,12 @@ Latency and throughput
 
 A position is admitted at P0 at the latest ten cycles after the beat that
 completes its window, runs P0 to P12 in 13 cycles, and is presented on
-``rec_data`` one cycle after P12. So with ``rec_ready`` high the record is
-taken at most 23 cycles after that beat, against the limit of 24. We count a
-beat at its transfer cycle and a record at its transfer cycle.
+``rec_data`` one cycle after P12. So when no record waits in the FIFO at that
+beat and ``rec_ready`` stays high, the record is taken at most 23 cycles after
+the beat, against the limit of 24. Records that a stall of ``rec_ready`` left
+in the FIFO delay the ones behind them by up to two cycles, for as long as
+positions arrive at full rate. We count a beat at its transfer cycle and a
+record at its transfer cycle.
 
 The FIFO gives credits for its 16 places. Thirteen positions can be in flight,
 so a FIFO of 16 covers the pipeline and the one-cycle return of a credit, and
