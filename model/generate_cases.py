@@ -170,6 +170,30 @@ def case_framing():
     return blocks, [Config()] * 3
 
 
+# Block 2 runs on a value with the engine off, which the bench has arrive
+# after its beat 0 and before its first position, and block 3 waits until
+# the engine is on again. The two blocks before it set the bench's timing.
+ENGINE_OFF = Config(0, 3, 5)
+
+
+def case_engine_off():
+    blocks = [mixed_text(seed) for seed in (91, 92, 93, 94)]
+    return blocks, [Config(), Config(), ENGINE_OFF, Config()]
+
+
+def engine_off_findings(configs, records, enabled_records):
+    """A block that ran on CONFIG's reset value instead of its own must show in its records."""
+    problems = []
+    for block, config in enumerate(configs):
+        if config.enable:
+            continue
+        changed = sum(record != other for record, other in zip(records, enabled_records)
+                      if unpack_record(record)["block"] == block)
+        if not changed:
+            problems.append(f"engine_off block {block}: {config.word:03x} gives the records of {Config().word:03x}")
+    return problems
+
+
 # Over two letters every 4-byte string comes back within a few dozen bytes
 # with another byte after it, so table 0 often holds a candidate alone. Its
 # rows then meet the head write of their bank in the same slot, and the
@@ -346,6 +370,7 @@ CASES = {
     "window": case_window,
     "one_bit": case_one_bit,
     "held_bypass": case_held_bypass,
+    "engine_off": case_engine_off,
 }
 
 MODEL_OPTIONS = {
@@ -468,6 +493,14 @@ def main():
             whole_configs = [replace(config, window=0) for config in configs]
             whole_records, _ = Model(args.compare_bytes).run(beats, whole_configs)
             for problem in window_findings(name, configs, records, whole_records):
+                print(problem)
+                failures += 1
+
+        # a block with the engine off must not give the records of the reset value
+        if not all(config.enable for config in configs):
+            enabled_configs = [config if config.enable else Config() for config in configs]
+            enabled_records, _ = Model(args.compare_bytes).run(beats, enabled_configs)
+            for problem in engine_off_findings(configs, records, enabled_records):
                 print(problem)
                 failures += 1
 

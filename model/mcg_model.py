@@ -495,7 +495,8 @@ class Model:
         return pack_record(fields)
 
     def run_block(self, block, config):
-        assert config.enable, "a block starts only with the engine enabled"
+        # The engine enable plays no part in the records. A block may run on a
+        # value with it off, one that arrived after the block's beat 0.
         records = []
         self.counters["blocks"] += 1
         if block.framing:

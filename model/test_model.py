@@ -268,6 +268,17 @@ class MemoryTestRuns(unittest.TestCase):
         self.assertEqual(test.status, 0x0012_0000)
 
 
+class EngineOff(unittest.TestCase):
+    def test_block_on_engine_off(self):
+        # a value with the engine off that arrives after beat 0 still runs the block
+        data = bytes(range(48)) * 86
+        beats = blocks_to_beats([data[:4096]])
+        off, off_counts = Model().run(beats, [Config(0, 3, 5)])
+        on, on_counts = Model().run(beats, [Config(1, 3, 5)])
+        self.assertEqual(off, on)
+        self.assertEqual(off_counts, on_counts)
+
+
 class ScanBypass(unittest.TestCase):
     def test_fold(self):
         # bit 6 of byte 21 is bit (4 + 2) mod 8 of byte 5 + 8 * 2, so register 8 * 5 + 4
