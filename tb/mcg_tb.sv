@@ -1206,6 +1206,46 @@ module mcg_tb;
     check_counters("after a core reset at a block end");
   endtask
 
+  // Isolation in mid-block, then a core reset, with CONFIG at its reset
+  // value. Isolation alone loses nothing, so the reset still finds the block
+  // open and drops its rest up to in_last. Cycles count from the first one
+  // with in_valid low after beat 147.
+  task automatic run_reset_after_isolation();
+    int interrupted;
+
+    group_begin();
+    need_case("workload");
+    if (block_config[0] != CONFIG_RESET || block_config[1] != CONFIG_RESET || block_beats[0] != BLOCK_BEATS) begin
+      fail("workload: blocks 0 and 1 must be whole and on CONFIG's reset value");
+      return;
+    end
+    write_config(CONFIG_RESET);
+    settle_config();
+
+    interrupted = feed_block(0, CONFIG_RESET, 0);
+    expect_block(interrupted, 0);
+    for (int beat = 0; beat < 148; beat++) begin
+      feed.push_back(interrupted * 1024 + beat);
+    end
+    wait_beat(interrupted, 147);
+    cmp_iso_en = 1'b1;
+    tick(20);
+    cmp_iso_en = 1'b0;
+    tick();
+    core_reset(3);
+    tick(6);
+    $display("core reset after an isolation in mid-block, %0d records in all", records_received);
+
+    // The rest of the block, then the next one
+    for (int beat = 148; beat < block_beats[0]; beat++) begin
+      feed.push_back(interrupted * 1024 + beat);
+    end
+    void'(send_block(1, CONFIG_RESET));
+    drain();
+    check_counters("after a core reset that follows an isolation in mid-block");
+    group_end("R2-2", "core reset after an isolation in mid-block: the rest dropped up to in_last, the next block's records, BLOCKS and FRAMING as the model's");
+  endtask
+
   // A ring reset returns CONFIG to its reset value and sends that to the
   // core, so the block in progress keeps its configuration and the next one
   // runs on the reset value until CONFIG is written again.
@@ -2340,6 +2380,7 @@ module mcg_tb;
       run_core_reset();
       release_part_done();
       test_memory_core_reset();
+      run_reset_after_isolation();
       finish_run();
     end
   end
