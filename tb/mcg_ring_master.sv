@@ -30,6 +30,9 @@ module mcg_ring_master
   longint unsigned arrived_edge [$];
   longint unsigned sent_edge;
 
+  // Time of the clk_ring edge at which the node took the last request
+  realtime taken_ns = 0.0;
+
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -93,6 +96,7 @@ module mcg_ring_master
     @(posedge clk_ring);
     #(period_ns / 4);
     sent_edge = edges;
+    taken_ns = $realtime - period_ns / 4;
     ring_in_valid = 1'b0;
     ring_in_flit = junk_flit();
     for (int i = 0; i < timeout && arrived.size() == 0; i++) begin

@@ -1246,6 +1246,156 @@ module mcg_tb;
     group_end("R2-2", "core reset after an isolation in mid-block: the rest dropped up to in_last, the next block's records, BLOCKS and FRAMING as the model's");
   endtask
 
+  // CONFIG with the engine off, reaching the core after beat 0 of block 2 is
+  // taken and before block 2's first position is admitted, ten cycles at
+  // full rate. Block 2 has started, so it runs on that value, and block 3
+  // waits until the engine is on again.
+  //
+  // The ring node sends its configuration to the core over and over, one
+  // handshake every few clk_ring cycles, so a write lands with the next send
+  // and the sends fall on a fixed lattice. With no block open, in_ready
+  // follows the engine enable and shows where the sends land. Block 1 starts
+  // from idle in the cycle that puts a send ENGINE_OFF_AIM cycles after beat
+  // 0 of block 2, and the write reaches the node half a handshake before
+  // that send.
+  localparam int ENGINE_OFF_AIM = 4;
+  localparam int ENGINE_OFF_PAUSE = 16;
+  localparam int ENGINE_OFF_HOLD = 100;
+
+  // Time of the clk_core edge that counted cycle c
+  function automatic realtime edge_time(longint c);
+    return (real'(c) - 0.5) * period_ns;
+  endfunction
+
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // Cycle from which in_ready reads value
+  task automatic wait_in_ready(logic value, output longint seen);
+    seen = -1;
+    repeat (1000) begin
+      if (in_ready === value) begin
+        seen = cycle;
+        return;
+      end
+      tick();
+    end
+    fail($sformatf("in_ready not %b within 1000 cycles", value));
+  endtask
+
+  task automatic run_engine_off();
+    int sent [4];
+    int span;
+    int send;
+    int handshake_edges;
+    longint on_seen;
+    longint off_seen;
+    longint lattice;
+    longint ready_seen;
+    longint earliest;
+    longint landing_cycle;
+    longint start_one;
+    longint beat_zero;
+    logic [12:0] disabled;
+    realtime handshake;
+    realtime landing;
+    realtime register_at;
+    real sends;
+
+    group_begin();
+    need_case("engine_off");
+    if (block_count != 4 || !block_config[0][0] || !block_config[1][0] || block_config[2][0] || !block_config[3][0]) begin
+      fail("engine_off: blocks 0, 1 and 3 must have the engine on, block 2 off");
+      return;
+    end
+    disabled = {block_config[0][12:1], 1'b0};
+
+    // Sends seen at in_ready with no block open: on, off, on
+    write_config(disabled);
+    settle_config();
+    core_reset(6);
+    tick(ENGINE_OFF_HOLD);
+    if (in_ready !== 1'b0) begin
+      fail("engine_off: in_ready high with the engine off and no block open");
+    end
+    fork
+      write_config(block_config[0]);
+      wait_in_ready(1'b1, on_seen);
+    join
+    fork
+      write_config(disabled);
+      wait_in_ready(1'b0, off_seen);
+    join
+    fork
+      write_config(block_config[0]);
+      wait_in_ready(1'b1, lattice);
+    join
+    handshake_edges = int'((edge_time(off_seen) - edge_time(on_seen)) / ring_period_ns);
+    handshake = real'(handshake_edges) * ring_period_ns;
+    sends = (edge_time(lattice) - edge_time(off_seen)) / handshake;
+    if (on_seen < 0 || off_seen < 0 || lattice < 0 || handshake_edges < 3
+        || magnitude(edge_time(off_seen) - edge_time(on_seen) - handshake) > period_ns
+        || magnitude(sends - real'(longint'(sends))) * handshake > period_ns) begin
+      fail($sformatf("engine_off: sends seen in cycles %0d, %0d and %0d fall on no lattice", on_seen, off_seen,
+                     lattice));
+      return;
+    end
+
+    // Block 0 from idle gives the span from beat 0 to the next block's beat 0
+    sent[0] = send_block(0, block_config[0], 1);
+    wait_beat(sent[0], block_beats[0] - 1);
+    wait_in_ready(1'b1, ready_seen);
+    span = int'(ready_seen + 1 - beat_cycle[sent[0]][0]);
+
+    // Block 1 from idle, and blocks 2 and 3 back to back after it
+    earliest = ready_seen + ENGINE_OFF_PAUSE + span + ENGINE_OFF_AIM;
+    send = int'($ceil((edge_time(earliest) - edge_time(lattice)) / handshake));
+    landing = edge_time(lattice) + real'(send) * handshake;
+    landing_cycle = longint'(landing / period_ns + 0.5);
+    start_one = landing_cycle - ENGINE_OFF_AIM - span;
+    beat_zero = start_one + span;
+    tick(int'(start_one - 1 - cycle));
+    for (int k = 1; k < block_count; k++) begin
+      sent[k] = send_block(k, block_config[k], 1);
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (i != COUNT_INSERT_DROPS && expected_counts[i] != case_counts[i]) begin
+        fail($sformatf("case %s: counter %0d is %0d in the model, %0d in its records", case_name, i,
+                       case_counts[i], expected_counts[i]));
+      end
+    end
+    expected_counts[COUNT_INSERT_DROPS] = case_counts[COUNT_INSERT_DROPS];
+    insert_drops_known = 1;
+
+    // The node takes a write at the second clk_ring edge after the call
+    register_at = landing - handshake / 2;
+    @(posedge clk_ring);
+    while ($realtime + 2.5 * ring_period_ns < register_at) begin
+      @(posedge clk_ring);
+    end
+    write_config(block_config[2]);
+    wait_beat(sent[2], 0);
+    $display("engine_off: a send every %0d clk_ring cycles, CONFIG %h taken by the node %0.1f ns before the send due %0.1f cycles after beat 0 of block 2",
+             handshake_edges, block_config[2], landing - u_ring.taken_ns, (landing - edge_time(beat_zero)) / period_ns);
+    if (beat_cycle[sent[1]][0] != start_one || beat_cycle[sent[2]][0] != beat_zero) begin
+      fail($sformatf("engine_off: beat 0 of blocks 1 and 2 taken in cycles %0d and %0d, expected %0d and %0d",
+                     beat_cycle[sent[1]][0], beat_cycle[sent[2]][0], start_one, beat_zero));
+    end
+
+    // Block 3 waits for the engine
+    wait_beat(sent[2], block_beats[2] - 1);
+    tick(ENGINE_OFF_HOLD);
+    if (sent_beats_taken[sent[3]] != 0) begin
+      fail("engine_off: beat 0 of block 3 taken while the newest CONFIG has the engine off");
+    end
+    write_config(block_config[3]);
+    settle_config();
+    drain();
+    check_counters("engine_off");
+    group_end("engine off", "CONFIG with the engine off after beat 0 of a block: the block runs on it, the next waits, records and counters as the model's");
+  endtask
+
   // A ring reset returns CONFIG to its reset value and sends that to the
   // core, so the block in progress keeps its configuration and the next one
   // runs on the reset value until CONFIG is written again.
@@ -2370,6 +2520,7 @@ module mcg_tb;
       run_straight(test_name);
       release_part_done();
       test_memory_configuration();
+      run_engine_off();
       finish_run();
     end
   end
