@@ -89,6 +89,8 @@ one_bit         2       a zero line with bit 6 of byte 21 set, then one with bit
                         byte 6; ``min_match`` 1 and ``offset_cost`` 0
 held_bypass     1       lines whose bytes 16 to 31 repeat and whose bytes 8 to 15 set
                         their fold; ``min_match`` 1, ``offset_cost`` 0, held values
+engine_off      4       mixed text; block 2 on ``0x286``, the engine off with
+                        ``min_match`` 3 and ``offset_cost`` 5
 ==============  ======  ===============================================================
 
 The workload phrase was picked with the model. Most phrases of ten bytes or
@@ -127,6 +129,14 @@ no record, or when the window case misses a bound or the lane 1 choice. In
 config_change the windows change 814 records of block 1 and 120 of block 2,
 so the reset and isolation runs, which take block 1's configuration, see the
 window act.
+
+The engine_off case has a block that runs with the engine off. A block starts
+only with the engine enabled, but a value written with bit 0 clear may arrive
+after its beat 0 and before its first position, and the block then runs on
+it, so the model gives such a block its records as for any other value. The
+bench makes the value arrive there (Test, Resets and configuration in the
+bench). Under ``0x209`` 17 records of block 2 would differ, and the generator
+fails if a block with the engine off gives the records of the reset value.
 
 The last two cases serve the bench's scan bypass part (Test, Bypass in the
 bench). With ``min_match`` 1 and ``offset_cost`` 0 the longest candidate wins,

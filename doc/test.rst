@@ -104,8 +104,10 @@ Bypass in the bench
 
 The bench has twelve runs, as many as sign-off takes, so short parts ride on
 a run that has room. The random run plays the two_letters case after its own
-(reference model, Cases), five runs go on with the memory test cases (Bench
-cases, below), and the framing run ends with the bypass part:
+and the long_offset run the window case (reference model, Cases), five runs go
+on with the memory test cases (Bench cases, below), two of them end with a
+part on resets or configuration (Resets and configuration in the bench,
+below), and the framing run ends with the bypass part:
 
 ==========================================  =====================================
 Run                                         Part after the run's own
@@ -115,11 +117,13 @@ Run                                         Part after the run's own
 ``+test=conflict +seed=3``                  its blocks again until LOOKUP_DROPS
                                             carries into its upper half
 ``+test=periods +seed=4``                   none
-``+test=long_offset +seed=5``               none
+``+test=long_offset +seed=5 +then=window``  the window case
 ``+test=gaps +seed=6``                      none, input gaps and record stalls
-``+test=config_change +seed=7``             memory test with CONFIG writes
+``+test=config_change +seed=7``             memory test with CONFIG writes, then
+                                            the engine_off case
 ``+test=framing +seed=8 +then=bypass``      the bypass part
-``+test=core_reset +seed=9``                memory test with core resets
+``+test=core_reset +seed=9``                memory test with core resets, then a
+                                            core reset after an isolation
 ``+test=ring_reset +seed=10``               memory test with ring resets
 ``+test=isolation +seed=11``                memory test with isolation
 ``+test=registers +seed=12``                memory test fault runs and registers
@@ -268,6 +272,64 @@ failed on ``MBIST_STATUS`` (no fail bit), a minimum of 10 folded records
 failed on lane 3, and a held part that never marked its positions failed on
 the count of 511. With the one_bit case and the held part the framing run
 takes 3.4 s in sign-off's build, and the twelve runs 15.0 s together.
+
+Resets and configuration in the bench
+-------------------------------------
+
+Two parts check rules whose outcome depends on the cycle in which something
+happens, so the bench plays each with exact timing.
+
+**Core reset after an isolation.** A core reset alone in mid-traffic drops
+the rest of the current block up to its ``in_last``, and isolation alone
+loses nothing (integration notes, Power sequencing). At the end of the
+core_reset run the bench sends beats 0 to 147 of workload block 0 with
+``CONFIG`` at ``0x209``. In the next cycle, cycle 0, it stops offering beats
+and raises ``cmp_iso_en``. It lowers it in cycle 20, holds ``cmp_rst_n`` low
+from cycle 21 to cycle 24, and from cycle 30 offers beats 148 to 511 of the
+same block, with ``in_last`` on 511, and then workload block 1. It expects no
+record of the interrupted block after the reset, every record of block 1 as
+the model gives it, numbered as the core's first block, and counters of one
+block with no framing error. The log line starts with ``R2-2``, the design
+review's finding on the flop that keeps a block open across a reset.
+
+**Engine off after beat 0.** A block starts only while the newest
+configuration has the engine enabled, and it runs on the configuration that
+is newest when its first position is admitted (specification, Window and
+input), so a ``CONFIG`` write with bit 0 clear that arrives in between gives
+a block that runs with the engine off. At full rate the two events are ten
+cycles apart: beat 0 of the next block is taken while position 4,086 of the
+block before is admitted. The config_change run ends with the engine_off
+case, whose block 2 is on ``0x286`` and the others on ``0x209``.
+
+Ten cycles take some care to hit. The ring node sends its configuration to
+the core over and over, one four-phase handshake after another, and a write
+lands with the next send. At the default clocks a handshake takes six
+``clk_ring`` cycles (23.8 ns), so a write made at a given cycle lands
+anywhere in a span of 24 cycles, depending on where the handshake stands.
+The bench finds the handshakes from the ports. With no block open,
+``in_ready`` follows the engine enable, so the bench writes ``CONFIG`` on, off
+and on again and sees each send land, which gives the handshake's length and
+a send to count from. Block 0 from idle gives the cycles from its beat 0 to
+the next beat 0 (4,088). Block 1 then starts from idle in the cycle that puts
+a send four cycles after beat 0 of block 2, blocks 2 and 3 follow back to
+back at full rate, and ``0x286`` reaches the node half a handshake before
+that send, while positions near 4,080 of block 1 are admitted. The bench
+checks
+
+* that beat 0 of block 2 is taken in the predicted cycle, so the value did
+  not arrive before it,
+* every record of block 2 against the model under ``0x286``. The reset value
+  gives 17 of them differently (the generator fails if none differ), so a
+  value that arrived after position 0 fails here,
+* that beat 0 of block 3 is not taken in the 100 cycles after block 2's last
+  beat, while the newest value has the engine off,
+* block 3's records once ``0x209`` is written again, and every counter.
+
+The log gives the handshake and the send, for example ``a send every 6
+clk_ring cycles, CONFIG 0286 taken by the node 10.7 ns before the send due
+3.9 cycles after beat 0 of block 2``. A probe in a scratch copy of the RTL
+saw the value arrive 3 to 5 cycles after beat 0 of block 2 over seeds 1 to 40
+of the config_change run and ``clk_ring`` periods from 2.5 to 8 ns.
 
 Memory test
 -----------
