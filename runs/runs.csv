@@ -81,3 +81,4 @@ eco1-window,2026-12-22,6a13ccf,eco-route,0.0246,0.000,0.0093,,0,,,"make eco-wind
 ci4-release-1.3,2026-12-22,b1768b8,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 1,953 s, beside release 1.3's release run and release 1.3.1's sign-off (spares in the placed netlist proved equal to the RTL by the equivalence check)"
 so15-release-1.3,2026-12-22,5157511,signoff,0.0320,0.000,0.0099,638,0,12957.5,95940,"release 1.3, spare cells in the base layers, built from an empty folder at 456f88e (views 01f778c): make signoff --record failed equiv alone (42 spare flops undecided); equivalence against the synthesized netlist with the spare flops added; make signoff --release at 5157511 on the same build: SIGNOFF PASS with 30 checks including record, 8 of 8 own checks; ATPG 97.73% test coverage"
 so16-release-1.3.1,2026-12-22,0670379,signoff,,,,,0,,,"release 1.3.1 not signed off: first full run (layout of 6a13ccf) passed frozen, crossings, timing and electrical and failed rtl on 8 registers (used spare flops stored the true value while their named QN nets held the complement); flops now store the complement (114 touched nets, worst touched slew 265.7 ps); logic checks on the mended layout: frozen, crossings, electrical pass, rtl and equiv fail on p11_eligible[3:0]; whole sign-off not rerun"
+ts1-reset-and-enable-tests,2026-12-23,acdaf7f,bench,,,,,,,,"two bench parts: core reset after an isolation in mid-block at the end of the core_reset run (workload blocks 0 and 1, records after the reset and every counter against the model), CONFIG 0x286 landing between beat 0 and the first position of engine_off block 2 at the end of the config_change run (handshake and block span read off in_ready); before the mends in scratch copies core_reset fails (old clear rule: first record after the reset is byte 1184, BLOCKS 2, FRAMING 1) and config_change fails (old rank assertion at block 2 position 0, both simulators); after, bench 12 of 12 in Verilator (8.7 s) and four-state (17.0 s); value lands 3 to 5 cycles after beat 0 of block 2 over seeds 1 to 40 and five clk_ring periods (probe)"
