@@ -170,10 +170,12 @@ Second reading
      - After a core reset the core can't tell a mid-block reset (drop the
        rest of the block) from a power-up at a block end (keep the next
        block).
-     - A VDD flop tracks whether the west port is in mid-block. Isolation
-       clears it, a core reset leaves it, and the core drops input after a
-       reset only while it is set.
-     - bench: ``core_reset``
+     - A VDD flop tracks whether the west port is in mid-block. A core
+       reset alone or an isolation alone leaves it, it clears only while
+       isolation and reset are both asserted, and the core drops input after
+       a reset only while it is set.
+     - bench: ``core_reset``, with a core reset after an isolation in
+       mid-block (run ts1-reset-and-enable-tests)
    * - R2-3
      - serious
      - A dropped insert was visible to a lookup or not depending on input
