@@ -17,11 +17,12 @@ Patch              Files                               Change
                    ``rtl/mcg_core.sv``,                window is kept in ``block_window``, and
                    ``rtl/mcg_rank.sv``                 rank's window test
 ``model.patch``    ``model/*.py``,                     the window in ``Config`` and ``rank``, its
-                   ``tests/cases/README.rst``,         unit tests, the window case, windows in
-                   ``doc/model.rst``                   config_change, 13-bit configuration words
+                   ``tests/cases/README.rst``,         unit tests, the window and window_change
+                   ``doc/model.rst``                   cases, windows in config_change, 13-bit
+                                                       configuration words
 ``bench.patch``    ``tb/mcg_tb.sv``, ``design.json``   13-bit configurations, the window checks,
-                                                       and the window case after the long_offset
-                                                       run
+                                                       the window case after the long_offset run
+                                                       and window_change after the periods run
 =================  ==================================  ==========================================
 
 The patches touch different files, so their order doesn't matter. They are
@@ -123,6 +124,14 @@ one case's content changes:
   1 (reference model, Cases). Its blocks start with different windows, so
   the bench writes each next window in mid-block, first a stray value and
   then the right one, and every test position lies after that write;
+* the window_change case rides on the periods run
+  (``+then=window_change``). After a reset of both sides, blocks 0 and 1 run
+  on the reset value. Once block 1's records are in, the bench writes
+  ``CONFIG`` with ``0x1A09`` (window 3) and polls ``STATUS`` until it reads
+  0, and only then sends block 2. At position 3,500 of blocks 1 and 2 the
+  only candidate lies 3,000 bytes back, so block 1 gives a match there and
+  block 2 a literal. The bench also runs the case alone as
+  ``+test=window_change``, from power-up;
 * config_change now gives block 1 window 3 and block 2 window 1. The
   core_reset, ring_reset and isolation runs take block 1's configuration,
   so each reset alone and isolation run with a window set, without a new
@@ -143,7 +152,9 @@ four. The records and counts of every case but config_change and window are
 the same as release 1.2.1's.
 
 The generator runs every case with a window a second time with window 0 and
-fails when a window changes nothing or the window case misses a bound. It
+fails when a window changes nothing, the window case misses a bound, or
+window_change loses its far match at position 3,500 under window 0 or keeps
+it in block 2. It
 was seen to fail on its first layout of the window case, where position
 3,100 lost its far candidate's lookup to a bank conflict in blocks 0 and 1.
 

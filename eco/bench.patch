@@ -1,22 +1,25 @@
 Release 1.3.1, bench: 13-bit configurations, the window check on every
 match, CONFIG bits 12:0 read back, windows through the resets and through
-VDD_CMP off, and the window case after the long_offset run.
+VDD_CMP off, the window case after the long_offset run, and the
+window_change case after the periods run or alone.
 
 diff --git a/design.json b/design.json
-index 4c85bdb..a266f63 100644
+index 4c85bdb..e671a91 100644
 --- a/design.json
 +++ b/design.json
-@@ -78,7 +78,7 @@
+@@ -77,8 +77,8 @@
+       "+test=workload +seed=1",
        "+test=random +seed=2 +then=two_letters",
        "+test=conflict +seed=3",
-       "+test=periods +seed=4",
+-      "+test=periods +seed=4",
 -      "+test=long_offset +seed=5",
++      "+test=periods +seed=4 +then=window_change",
 +      "+test=long_offset +seed=5 +then=window",
        "+test=gaps +seed=6",
        "+test=config_change +seed=7",
        "+test=framing +seed=8 +then=bypass",
 diff --git a/tb/mcg_tb.sv b/tb/mcg_tb.sv
-index fc202eb..ce7d8b6 100644
+index fc202eb..9fefb48 100644
 --- a/tb/mcg_tb.sv
 +++ b/tb/mcg_tb.sv
 @@ -14,7 +14,7 @@ module mcg_tb;
@@ -160,7 +163,7 @@ index fc202eb..ce7d8b6 100644
      logic [31:0] values [$];
      bit seen;
  
-@@ -882,7 +897,7 @@ module mcg_tb;
+@@ -882,15 +897,18 @@ module mcg_tb;
        sent = first_sent + k;
        beats = block_beats[k];
        wait_beat(sent, beats / 3);
@@ -169,7 +172,43 @@ index fc202eb..ce7d8b6 100644
        wait_beat(sent, beats / 2);
        write_config(block_config[k + 1]);
        settle_config();
-@@ -919,14 +934,27 @@ module mcg_tb;
+     end
+   endtask
+ 
+-  // A whole case, blocks back to back, checked against the model
+-  task automatic play_case();
++  // A whole case, checked against the model: blocks back to back with each
++  // next configuration written in mid-block, or with between set, each new
++  // configuration written after the records before it and settled before
++  // its block
++  task automatic play_case(bit between = 0);
+     int first_sent;
+     if (block_config[0] != ring_config) begin
+       write_config(block_config[0]);
+@@ -898,6 +916,11 @@ module mcg_tb;
+     end
+     first_sent = sent_count;
+     for (int k = 0; k < block_count; k++) begin
++      if (between && k > 0 && block_config[k] != block_config[k - 1]) begin
++        drain();
++        write_config(block_config[k]);
++        settle_config();
++      end
+       void'(send_block(k, block_config[k], 1));
+     end
+     for (int i = 0; i < COUNTERS; i++) begin
+@@ -908,7 +931,9 @@ module mcg_tb;
+     end
+     expected_counts[COUNT_INSERT_DROPS] = case_counts[COUNT_INSERT_DROPS];
+     insert_drops_known = 1;
+-    change_configs(first_sent);
++    if (!between) begin
++      change_configs(first_sent);
++    end
+     drain();
+     check_counters(case_name);
+   endtask
+@@ -919,14 +944,27 @@ module mcg_tb;
      end
    endtask
  
@@ -181,10 +220,9 @@ index fc202eb..ce7d8b6 100644
      for (int k = 0; k < block_count; k++) begin
 -      if (block_config[k] != CONFIG_RESET && block_config[k][0]) begin
 +      if (block_config[k] != CONFIG_RESET && block_config[k][0] && block_config[k][12:11] != 2'd0) begin
-         return k;
-       end
-     end
--    fail("config_change has no block with an enabled configuration other than the reset value");
++        return k;
++      end
++    end
 +    fail("config_change has no block with an enabled configuration and a window");
 +    return -1;
 +  endfunction
@@ -193,14 +231,15 @@ index fc202eb..ce7d8b6 100644
 +    for (int k = 0; k < block_count; k++) begin
 +      if (block_config[k][0] && block_config[k][12:11] != 2'd0
 +          && block_config[k][12:11] != block_config[block][12:11]) begin
-+        return k;
-+      end
-+    end
+         return k;
+       end
+     end
+-    fail("config_change has no block with an enabled configuration other than the reset value");
 +    fail($sformatf("config_change has no enabled block with a window other than block %0d's", block));
      return -1;
    endfunction
  
-@@ -1048,7 +1076,7 @@ module mcg_tb;
+@@ -1048,7 +1086,7 @@ module mcg_tb;
  
    task automatic set_engine(bit enable);
      if (ring_config[0] != enable) begin
@@ -209,7 +248,7 @@ index fc202eb..ce7d8b6 100644
        settle_config();
      end
    endtask
-@@ -1137,7 +1165,7 @@ module mcg_tb;
+@@ -1137,7 +1175,7 @@ module mcg_tb;
      int block;
      int sent;
      int mark;
@@ -218,7 +257,7 @@ index fc202eb..ce7d8b6 100644
  
      need_case("config_change");
      block = changed_block();
-@@ -1265,21 +1293,21 @@ module mcg_tb;
+@@ -1265,21 +1303,21 @@ module mcg_tb;
  
    task automatic run_isolation();
      int block;
@@ -244,7 +283,7 @@ index fc202eb..ce7d8b6 100644
      settings = block_config[block];
      bring_up(settings);
      ready_mode = READY_TOGGLE;
-@@ -1379,40 +1407,46 @@ module mcg_tb;
+@@ -1379,40 +1417,46 @@ module mcg_tb;
      tick(int'(32.0 * ring_period_ns / period_ns));
      check_powered_down("with the core powered down", 32'd0);
  
@@ -301,7 +340,7 @@ index fc202eb..ce7d8b6 100644
        write_config(pattern);
        u_ring.read_expect(ADDRESS_CONFIG, 32'(pattern), "CONFIG");
        pattern = ~pattern;
-@@ -1433,6 +1467,8 @@ module mcg_tb;
+@@ -1433,6 +1477,8 @@ module mcg_tb;
      u_ring.access(2'd1, 4'd2, ADDRESS_CONFIG, 32'h0, data);
      u_ring.access(2'd3, 4'd0, ADDRESS_CONFIG, 32'h0, data);
      u_ring.read_expect(ADDRESS_CONFIG, 32'(pattern), "CONFIG after passing flits");
@@ -310,7 +349,7 @@ index fc202eb..ce7d8b6 100644
      write_config(disabled);
      settle_config();
  
-@@ -1674,7 +1710,7 @@ module mcg_tb;
+@@ -1674,7 +1720,7 @@ module mcg_tb;
      int block;
      int sent;
      longint begun;
@@ -319,7 +358,7 @@ index fc202eb..ce7d8b6 100644
      logic [31:0] status;
      string what;
  
-@@ -1706,11 +1742,11 @@ module mcg_tb;
+@@ -1706,11 +1752,11 @@ module mcg_tb;
        tick(1000);
        write_config(settings);
        if (order == 0) begin
@@ -333,7 +372,7 @@ index fc202eb..ce7d8b6 100644
        end
        wait_memory_test(status, what, 4 * MARCH_CYCLES);
        expect_memory_status(status, memory_status(ring_tag, 1), what);
-@@ -1777,7 +1813,7 @@ module mcg_tb;
+@@ -1777,7 +1823,7 @@ module mcg_tb;
    task automatic test_memory_core_reset();
      int block;
      int sent;
@@ -342,3 +381,50 @@ index fc202eb..ce7d8b6 100644
      logic [31:0] status;
  
      block = changed_block();
+@@ -1961,8 +2007,17 @@ module mcg_tb;
+     need_case(then_case);
+     write_config(block_config[0]);
+     settle_config();
++
++    // window_change starts from a reset of both sides
++    if (then_case == "window_change") begin
++      u_ring.reset_node(5, ADDRESS_CONFIG, 32'(CONFIG_RESET));
++      ring_config = CONFIG_RESET;
++    end
+     core_reset(6);
+-    play_case();
++    if (then_case == "window_change") begin
++      settle_config();
++    end
++    play_case(then_case == "window_change");
+     $display("run %s: case %s after it, %0d records in all", test_name, then_case, records_received);
+   endtask
+ 
+@@ -2228,7 +2283,7 @@ module mcg_tb;
+     wait (settings_done);
+     case (test_name)
+       "workload", "random", "periods", "long_offset", "framing", "conflict", "gaps", "config_change",
+-      "core_reset", "ring_reset", "isolation", "registers", "bypass": ;
++      "core_reset", "ring_reset", "isolation", "registers", "bypass", "window_change": ;
+       default: begin
+         fail($sformatf("no run named %s", test_name));
+         finish_run();
+@@ -2259,6 +2314,18 @@ module mcg_tb;
+     end
+   end
+ 
++  // window_change alone, from power-up, for the netlist of the metal-only
++  // change
++  initial begin
++    wait (settings_done);
++    if (test_name == "window_change") begin
++      need_case(test_name);
++      bring_up(block_config[0]);
++      play_case(1);
++      finish_run();
++    end
++  end
++
+   initial begin
+     wait (settings_done);
+     if (test_name == "bypass") begin

@@ -1,9 +1,9 @@
 Release 1.3.1, model: the window field in Config and rank, its unit tests,
-the window case and windows in config_change, and 13-bit configuration
-words (4 hex digits) in the case files.
+the window and window_change cases and windows in config_change, and 13-bit
+configuration words (4 hex digits) in the case files.
 
 diff --git a/doc/model.rst b/doc/model.rst
-index 33869fb..5518303 100644
+index 33869fb..ad16fa7 100644
 --- a/doc/model.rst
 +++ b/doc/model.rst
 @@ -25,7 +25,7 @@ the pipeline:
@@ -44,7 +44,7 @@ index 33869fb..5518303 100644
  
  ==============  ======  ===============================================================
  Case            Blocks  Stream
-@@ -77,10 +78,13 @@ conflict        2       text chosen byte by byte so that the tables of a positio
+@@ -77,10 +78,16 @@ conflict        2       text chosen byte by byte so that the tables of a positio
                          share a bank
  periods         4       period 1, 2, 3 and 8 (``s``, ``bc``, ``hsr``, ``hlmegwbc``)
  long_offset     2       1 KB of random bytes repeated four times per block
@@ -57,10 +57,13 @@ index 33869fb..5518303 100644
  two_letters     1       random choices between ``a`` and ``b``
 +window          4       one repeated byte with random phrases at and one past each
 +                        window bound; ``window`` 1, 2, 3, then 0
++window_change   3       one repeated byte with a phrase at position 3,500 that came
++                        300 bytes earlier in block 0 and 3,000 in blocks 1 and 2;
++                        ``window`` 0, 0, then 3
  one_bit         2       a zero line with bit 6 of byte 21 set, then one with bit 5 of
                          byte 6; ``min_match`` 1 and ``offset_cost`` 0
  held_bypass     1       lines whose bytes 16 to 31 repeat and whose bytes 8 to 15 set
-@@ -102,6 +106,28 @@ of its bank in the same slot. The record then shows whether the insert of
+@@ -102,6 +109,41 @@ of its bank in the same slot. The record then shows whether the insert of
  that slot was kept, which no other case does. The bench plays it after the
  random run.
  
@@ -79,9 +82,22 @@ index 33869fb..5518303 100644
 +acted at once would change records. The bench plays the case after the
 +long_offset run.
 +
++The window_change case sets a window between blocks instead, with the
++engine idle. Blocks 0 and 1 run on the reset value, and the bench writes
++block 2's value of ``0x1A09`` after block 1's last record and polls
++``STATUS`` until it reads 0 before block 2 starts. Blocks 1 and 2 repeat at
++position 3,500 the 16 bytes at position 500, and no other candidate reaches
++that position. Block 1 takes the match at offset 3,000, and block 2, on
++window 3, gives literals there. Block 0's phrase comes 300 bytes back, so
++no offset in it lies past 511 bytes and its records are the same under every
++window. The bench plays the case after the periods run, and alone as
++``+test=window_change``.
++
 +The generator runs every case that has a window a second time with window 0
 +and fails when a match lies past its block's window, when a window changes
-+no record, or when the window case misses a bound or the lane 1 choice. In
++no record, when the window case misses a bound or the lane 1 choice, or when
++window_change has no match at offset 3,000 at position 3,500 of blocks 1 and 2
++under window 0, or a match there in block 2 under window 3. In
 +config_change the windows change 814 records of block 1 and 120 of block 2,
 +so the reset and isolation runs, which take block 1's configuration, see the
 +window act.
@@ -89,7 +105,7 @@ index 33869fb..5518303 100644
  The last two cases serve the bench's scan bypass part (Test, Bypass in the
  bench). With ``min_match`` 1 and ``offset_cost`` 0 the longest candidate wins,
  so a length of one byte already reaches the record. In one_bit the lines fold
-@@ -129,9 +155,10 @@ random          8192     0        3886          4575          0
+@@ -129,9 +171,11 @@ random          8192     0        3886          4575          0
  conflict        8192     0        12232         8658          0
  periods         16384    16354    9876          551           0
  long_offset     8192     5812     3876          4640          95
@@ -98,11 +114,12 @@ index 33869fb..5518303 100644
  framing         9785     5380     4491          5594          26
  two_letters     4096     3966     1655          1473          0
 +window          16384    15705    15748         16770         5
++window_change   12288    12166    12136         4986          0
  one_bit         8192     8174     1149          1512          0
  held_bypass     4096     1408     2171          2428          0
  ==============  =======  =======  ============  ============  ============
 diff --git a/model/generate_cases.py b/model/generate_cases.py
-index ccf7a24..b53c260 100644
+index ccf7a24..684769a 100644
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
 @@ -6,13 +6,14 @@ import re
@@ -136,7 +153,7 @@ index ccf7a24..b53c260 100644
  
  
  def case_framing():
-@@ -176,6 +179,103 @@ def case_two_letters():
+@@ -176,6 +179,132 @@ def case_two_letters():
      return [bytes(generator.choice(b"ab") for _ in range(BLOCK_BYTES))], [Config()]
  
  
@@ -198,6 +215,21 @@ index ccf7a24..b53c260 100644
 +    return blocks, [Config(window=1), Config(window=2), Config(window=3), Config()]
 +
 +
++# A window set between blocks. Blocks 1 and 2 repeat at position 3,500 the
++# bytes at 500, the only candidate there. Block 1 runs on window 0 and takes
++# the match at 3,000, block 2 on window 3 and must give a literal. Block 0
++# repeats its phrase from 300 bytes back only, so it has no offset past 511.
++CHANGE_POSITION = 3500
++CHANGE_OFFSET = 3000
++
++
++def case_window_change():
++    blocks = [planted_block(85, [(CHANGE_POSITION, 300, 16)]),
++              planted_block(86, [(CHANGE_POSITION, CHANGE_OFFSET, 16)]),
++              planted_block(87, [(CHANGE_POSITION, CHANGE_OFFSET, 16)])]
++    return blocks, [Config(), Config(), Config(window=3)]
++
++
 +def window_findings(name, configs, records, whole_records):
 +    """What the windows of a case show, against the same stream with window 0 everywhere."""
 +    problems = []
@@ -217,6 +249,20 @@ index ccf7a24..b53c260 100644
 +            problems.append(f"{name} block {block}: a match past the window's {limit} bytes")
 +        if config.window and not changed:
 +            problems.append(f"{name} block {block}: window {config.window} changes no record")
++        # window_change: the far entry reaches rank in blocks 1 and 2, and
++        # block 2 gives a literal there
++        if name == "window_change":
++            if block == 0 and max(offsets, default=0) > WINDOW_LIMITS[3]:
++                problems.append("window_change block 0: an offset past 511 bytes")
++            if block > 0:
++                far = whole[CHANGE_POSITION]
++                if not far["match"] or far["offset"] != CHANGE_OFFSET:
++                    problems.append(f"window_change block {block}: no match {CHANGE_OFFSET} bytes back "
++                                    f"at {CHANGE_POSITION} with window 0")
++                if config.window and windowed[CHANGE_POSITION]["match"]:
++                    problems.append(f"window_change block {block}: a match at {CHANGE_POSITION} "
++                                    f"under window {config.window}")
++            continue
 +        if name != "window":
 +            continue
 +
@@ -240,15 +286,16 @@ index ccf7a24..b53c260 100644
  # Scan bypass cases
  
  # A zero line with one bit set, sent over and over. With scan_mode high a lane
-@@ -243,6 +343,7 @@ CASES = {
+@@ -243,6 +372,8 @@ CASES = {
      "config_change": case_config_change,
      "framing": case_framing,
      "two_letters": case_two_letters,
 +    "window": case_window,
++    "window_change": case_window_change,
      "one_bit": case_one_bit,
      "held_bypass": case_held_bypass,
  }
-@@ -311,7 +412,7 @@ def case_files(beats, configs, records, counters):
+@@ -311,7 +442,7 @@ def case_files(beats, configs, records, counters):
      return {
          "stream": [f"{(last << 64) | word:018x}" for word, last in beats],
          "records": [f"{record:016x}" for record in records],
@@ -257,7 +304,7 @@ index ccf7a24..b53c260 100644
          "counts": [f"{value:08x}" for value in counters],
      }
  
-@@ -362,6 +463,14 @@ def main():
+@@ -362,6 +493,14 @@ def main():
          records, counters = Model(args.compare_bytes, **MODEL_OPTIONS.get(name, {})).run(beats, configs)
          print(summary_line(name, records, counters))
  
