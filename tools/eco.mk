@@ -7,7 +7,7 @@ ECO_STAGE := $(ECO_DIR)/stage
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_FAULTS ?= $(sort $(wildcard tests/faults/eco_*.patch))
 
-.PHONY: eco-tree eco-cases eco-bench eco-bench-verilator eco-bench-sim eco-faults eco-synth
+.PHONY: eco-tree eco-cases eco-bench eco-bench-verilator eco-bench-sim eco-faults eco-synth eco-gates
 
 # Tracked files and the patches go into a fresh stage first. The tree then
 # takes only the files whose content changed, so that the others keep their
@@ -74,3 +74,43 @@ eco-faults: eco-cases
 	done; \
 	if [ -n "$$missed" ]; then echo "eco-faults: missed$$missed"; exit 1; fi; \
 	echo "eco-faults: every fault rejected"
+
+# The patched bench's window runs on the ECO's routed netlist in poppy, four
+# states from X, with the kit's cell models as the four-state checks take
+# them (checks/fourstate.py, which also makes the LVT and SLVT copies). The
+# netlist holds no package, so the tree's mcg_pkg.sv comes first for the
+# bench. ECO_GATES_NETLIST names another netlist, a kept copy of an earlier
+# ECO's for one.
+ECO_GATES_DIR := $(ECO_DIR)/gates
+ECO_GATES_NETLIST ?= $(FLOW_WORK)/results/asap7/mcg/eco_route/6_final.v
+ECO_GATES_RUNS ?= +test=window_change,+seed=13 +test=long_offset,+seed=5,+then=window
+ECO_GATES_BENCH = $(addprefix $(ECO_TREE)/,$(shell python3 -c 'import json; \
+  print(" ".join(json.load(open("$(ECO_TREE)/design.json"))["bench"]["files"]))'))
+
+eco-gates: eco-cases
+	@test -s $(ECO_GATES_NETLIST) || { echo "eco-gates: FAIL: no netlist at $(ECO_GATES_NETLIST)"; exit 1; }
+	@rm -rf $(ECO_GATES_DIR) && mkdir -p $(ECO_GATES_DIR)
+	@cp $(ECO_GATES_NETLIST) $(ECO_GATES_DIR)/mcg.v
+	@FLOW_HOME=$(FLOW_HOME) python3 -c 'import sys; sys.path.insert(0, "checks"); import fourstate; \
+	  print("\n".join("-v " + path for path in fourstate.kit_models(sys.argv[1])))' $(abspath $(ECO_GATES_DIR)) \
+	  > $(ECO_GATES_DIR)/kit.f
+	@printf '%s\n' $(ECO_TREE)/rtl/mcg_pkg.sv $(ECO_GATES_DIR)/mcg.v $(MACRO_MODELS) > $(ECO_GATES_DIR)/files.f
+	@cat $(ECO_GATES_DIR)/kit.f >> $(ECO_GATES_DIR)/files.f
+	@printf '%s\n' $(ECO_GATES_BENCH) >> $(ECO_GATES_DIR)/files.f
+	@echo "eco-gates: $(ECO_GATES_NETLIST), $$(sha256sum < $(ECO_GATES_DIR)/mcg.v | cut -c1-12)"
+	@failed=0; \
+	for run in $(ECO_GATES_RUNS); do \
+	  name=$$(echo $$run | tr -d '+'); \
+	  log=$(ECO_GATES_DIR)/$$name.log; \
+	  start=$$(date +%s); \
+	  poppy sim -f $(ECO_GATES_DIR)/files.f --timescale 1ns/1ps --top $(BENCH_TOP) --seed 1 -nospecify \
+	    --threads 1 --build-threads 4 --cache $(ECO_GATES_DIR)/cache \
+	    $$(echo $$run | tr ',' ' ') +cases=$(ECO_TREE)/tests/cases +period_ns=1 > $$log 2>&1; status=$$?; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    result=pass; else result=FAIL; failed=1; fi; \
+	  printf 'gates      %-36s %-4s %6s s\n' $$name $$result $$(( $$(date +%s) - start )); \
+	  if [ $$result = FAIL ]; then grep -m 6 'BENCH ERROR\|error' $$log | cut -c1-160 | sed 's/^/  /'; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "eco-gates: FAIL"; exit 1; fi; \
+	echo "eco-gates: PASS"
