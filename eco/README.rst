@@ -38,6 +38,7 @@ Running it
     make eco-bench              # the twelve runs in Verilator and in the four-state simulator
     make eco-bench-verilator    # the Verilator half alone, as CI runs the frozen bench
     make eco-faults             # each deliberate bug of tests/faults/eco_*.patch must fail a run
+    make eco-gates              # window_change and the window case on the ECO's routed netlist
 
 ``make eco-tree`` applies the patches in a fresh stage and then copies only
 the files whose content changed into the tree, so the bench is built again
@@ -67,15 +68,18 @@ The configuration crossing already lists ``u_ring.u_config_sender.data`` to
 ``u_core.u_config.pending_config`` as a whole, so the new bits cross under
 the same scheme.
 
-Synthesis flattens an array of registers into one vector, so a wider
-``block_config`` would move the flat names of its upper element
-(``block_config[21:12]`` would become ``[23:14]``, and ``block_config[12]``
-would name another flop in each netlist). Sign-off and the equivalence check
-pair registers by name, and the metal-only change can't rename flops that it
-doesn't touch, so ``block_config`` keeps its 11 bits (``block_config_t``, the
-old layout) and the windows stand beside it in ``block_window``, whose flat
-names are ``block_window[1:0]`` for the lower element and ``[3:2]`` for the
-upper one.
+Synthesis flattens an array of registers into one vector and puts element 0
+in the upper bits. A wider ``block_config`` would move the flat names of
+element 0 (``block_config[21:12]`` would become ``[23:14]``, and
+``block_config[12]`` would name another flop in each netlist). Sign-off and
+the equivalence check pair registers by name, and the metal-only change
+can't rename flops that it doesn't touch, so ``block_config`` keeps its 11
+bits (``block_config_t``, the old layout) and the windows stand beside it in
+``block_window``. Element 0, which even blocks load, is ``block_config[21:11]``
+and ``block_window[3:2]``, and element 1, which odd blocks load, is
+``block_config[10:0]`` and ``block_window[1:0]``. The edit loads each window
+slot with the enable of its own element's ``block_config`` bit 10, and rank
+takes element 0 when the position's block number is even.
 
 The packed registers (``settings``, ``data``, ``pending_config``) keep every
 old bit's name and only gain bits 12:11.

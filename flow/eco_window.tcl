@@ -235,22 +235,23 @@ namespace eval window_eco {
             wire $pending($bit) D [output $mux "u_core.u_config.window_pending_next_$bit"]
         }
 
-        # Block configurations, each loaded at its block's first position
-        foreach block_index {0 1} {
-            set reference "u_core.u_window.block_config\[[expr {$block_index * 11 + 10}]\]"
+        # Block configurations, each loaded at its block's first position.
+        # stored is kept by element, the block number's bit 0.
+        foreach element {0 1} {
+            set reference [config_register $element 10]
             set gate [next_state_gate $reference]
             expect_cell $gate AO32* "$reference's next state"
             set keep [pin_net $gate A1]
             set load [pin_net $gate B2]
             foreach bit $bits {
-                set name [window_register $block_index $bit]
-                set stored($block_index,$bit) [flop VDD_CMP [point [register $reference]] $name]
-                set mux [take VDD_CMP aoi [point $stored($block_index,$bit)]]
+                set name [window_register $element $bit]
+                set stored($element,$bit) [flop VDD_CMP [point [register $reference]] $name]
+                set mux [take VDD_CMP aoi [point $stored($element,$bit)]]
                 wire $mux A1 $load
                 wire $mux A2 [pin_net $pending($bit) QN]
                 wire $mux B1 $keep
-                wire $mux B2 [pin_net $stored($block_index,$bit) QN]
-                wire $stored($block_index,$bit) D [output $mux "u_core.u_window.window_block_next_${block_index}_$bit"]
+                wire $mux B2 [pin_net $stored($element,$bit) QN]
+                wire $stored($element,$bit) D [output $mux "u_core.u_window.window_block_next_${element}_$bit"]
             }
         }
 
@@ -386,10 +387,17 @@ namespace eval window_eco {
         return [output $gate $name]
     }
 
-    # The RTL name of a block configuration's window bit; set by the patch
-    # that widens the block configurations
-    proc window_register {block_index bit} {
-        return "u_core.u_window.block_window\[[expr {$block_index * 2 + $bit - 11}]\]"
+    # Flat names of an element's registers. Synthesis puts element 0 of an
+    # unpacked array in the upper bits of the flat vector, so element 1, the
+    # odd blocks, holds block_config[10:0] and block_window[1:0].
+    proc slot {element} {
+        expr {1 - $element}
+    }
+    proc config_register {element bit} {
+        return "u_core.u_window.block_config\[[expr {[slot $element] * 11 + $bit}]\]"
+    }
+    proc window_register {element bit} {
+        return "u_core.u_window.block_window\[[expr {[slot $element] * 2 + $bit - 11}]\]"
     }
 
     proc write_report {file} {
