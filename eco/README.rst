@@ -167,12 +167,21 @@ Release 1.3.1 sign-off
 
 Sign-off of release 1.3.1 judges the patched tree, so it needs a design file
 of its own: a copy of ``design.json`` whose RTL list, bench files, cases
-folder and model name ``build/eco/tree``, whose long_offset run adds
-``+then=window``, and whose every run adds
+folder and model name ``build/eco/tree``, whose long_offset and periods
+runs add ``+then=window`` and ``+then=window_change``, and whose every run adds
 ``+cases=build/eco/tree/tests/cases``, since the bench reads ``tests/cases``
 from the project's root by default. Clocks, resets, macros and flow stay as
 they are, and no file is added to the RTL list. ``make eco-cases`` must run
 before it, and the synthesized netlist that it names is the patched tree's.
+
+The equivalence check reads that netlist as ``flow/spare_netlist.py`` writes
+it into ``build/eco/synth_spares.v``. The spare flops that the change left
+unused are added by name, and each register that the change built from a
+spare flop is stored in complement, with an inverter before its ``D`` and
+one after its ``QN``, as the layout stores it. The ten registers are then
+alike in both netlists from any start, and the check pairs them all. With
+the true value stored, it paired none of the eight that have no reset
+(``data``, ``pending_config`` and ``block_window``).
 Run from inside build/eco/tree with the tree's own copy of
 ``signoff/mcg.toml``, sign-off's design, bench, coverage and mutant checks
 pass on the patched tree (run record wn1-window-bench).

@@ -11,7 +11,9 @@ patience = 3
 layout = "build/flow"
 
 # Equivalence takes the patched RTL's synthesized netlist with the spare
-# flops that the ECO left unused added by name (flow/spare_netlist.py)
+# flops that the ECO left unused added by name, and the registers that it
+# built from spare flops stored in complement as the layout stores them
+# (flow/spare_netlist.py)
 [files]
 synth = "build/eco/synth_spares.v"
 def = "$layout/results/asap7/mcg/eco_route/6_final.def"
