@@ -81,3 +81,4 @@ eco1-window,2026-12-22,6a13ccf,eco-route,0.0246,0.000,0.0093,,0,,,"make eco-wind
 ci4-release-1.3,2026-12-22,b1768b8,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 1,953 s, beside release 1.3's release run and release 1.3.1's sign-off (spares in the placed netlist proved equal to the RTL by the equivalence check)"
 so15-release-1.3,2026-12-22,5157511,signoff,0.0320,0.000,0.0099,638,0,12957.5,95940,"release 1.3, spare cells in the base layers, built from an empty folder at 456f88e (views 01f778c): make signoff --record failed equiv alone (42 spare flops undecided); equivalence against the synthesized netlist with the spare flops added; make signoff --release at 5157511 on the same build: SIGNOFF PASS with 30 checks including record, 8 of 8 own checks; ATPG 97.73% test coverage"
 so16-release-1.3.1,2026-12-22,0670379,signoff,,,,,0,,,"release 1.3.1 not signed off: first full run (layout of 6a13ccf) passed frozen, crossings, timing and electrical and failed rtl on 8 registers (used spare flops stored the true value while their named QN nets held the complement); flops now store the complement (114 touched nets, worst touched slew 265.7 ps); logic checks on the mended layout: frozen, crossings, electrical pass, rtl and equiv fail on p11_eligible[3:0]; whole sign-off not rerun"
+eco3-window-select,2026-12-23,7ae0cf4,eco-route,0.0248,0.000,0.0048,,0,,,"release 1.3 rebuilt at 2361310; make eco-window with each window slot taken by its element (element 0 in the upper flat bits): 114 touched nets, 0 router markers, 0 rule markers, 0 wiring faults, worst touched slew 249.7 ps at SS, untouched endpoints within -17.8/+14.9 ps of release 1.3 (flow's final timing); make eco-gates fails on the unmended ECO and passes on the mended one, 12 of 12 bench runs on its netlist from X; whole sign-off on the mended layout: 29 passed, failed equiv (8 new registers without reset unpaired, p11_eligible[3:0]) and record (no --record row); with the reference holding the ECO's registers in complement, equiv 6 of 6, rtl 7 of 7, size pass; views rebuilt"
