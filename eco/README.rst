@@ -17,11 +17,12 @@ Patch              Files                               Change
                    ``rtl/mcg_core.sv``,                window is kept in ``block_window``, and
                    ``rtl/mcg_rank.sv``                 rank's window test
 ``model.patch``    ``model/*.py``,                     the window in ``Config`` and ``rank``, its
-                   ``tests/cases/README.rst``,         unit tests, the window case, windows in
-                   ``doc/model.rst``                   config_change, 13-bit configuration words
+                   ``tests/cases/README.rst``,         unit tests, the window and window_change
+                   ``doc/model.rst``                   cases, windows in config_change, 13-bit
+                                                       configuration words
 ``bench.patch``    ``tb/mcg_tb.sv``, ``design.json``   13-bit configurations, the window checks,
-                                                       and the window case after the long_offset
-                                                       run
+                                                       the window case after the long_offset run
+                                                       and window_change after the periods run
 =================  ==================================  ==========================================
 
 The patches touch different files, so their order doesn't matter. They are
@@ -37,6 +38,7 @@ Running it
     make eco-bench              # the twelve runs in Verilator and in the four-state simulator
     make eco-bench-verilator    # the Verilator half alone, as CI runs the frozen bench
     make eco-faults             # each deliberate bug of tests/faults/eco_*.patch must fail a run
+    make eco-gates              # window_change and the window case on the ECO's routed netlist
 
 ``make eco-tree`` applies the patches in a fresh stage and then copies only
 the files whose content changed into the tree, so the bench is built again
@@ -66,15 +68,18 @@ The configuration crossing already lists ``u_ring.u_config_sender.data`` to
 ``u_core.u_config.pending_config`` as a whole, so the new bits cross under
 the same scheme.
 
-Synthesis flattens an array of registers into one vector, so a wider
-``block_config`` would move the flat names of its upper element
-(``block_config[21:12]`` would become ``[23:14]``, and ``block_config[12]``
-would name another flop in each netlist). Sign-off and the equivalence check
-pair registers by name, and the metal-only change can't rename flops that it
-doesn't touch, so ``block_config`` keeps its 11 bits (``block_config_t``, the
-old layout) and the windows stand beside it in ``block_window``, whose flat
-names are ``block_window[1:0]`` for the lower element and ``[3:2]`` for the
-upper one.
+Synthesis flattens an array of registers into one vector and puts element 0
+in the upper bits. A wider ``block_config`` would move the flat names of
+element 0 (``block_config[21:12]`` would become ``[23:14]``, and
+``block_config[12]`` would name another flop in each netlist). Sign-off and
+the equivalence check pair registers by name, and the metal-only change
+can't rename flops that it doesn't touch, so ``block_config`` keeps its 11
+bits (``block_config_t``, the old layout) and the windows stand beside it in
+``block_window``. Element 0, which even blocks load, is ``block_config[21:11]``
+and ``block_window[3:2]``, and element 1, which odd blocks load, is
+``block_config[10:0]`` and ``block_window[1:0]``. The edit loads each window
+slot with the enable of its own element's ``block_config`` bit 10, and rank
+takes element 0 when the position's block number is even.
 
 The packed registers (``settings``, ``data``, ``pending_config``) keep every
 old bit's name and only gain bits 12:11.
@@ -123,6 +128,14 @@ one case's content changes:
   1 (reference model, Cases). Its blocks start with different windows, so
   the bench writes each next window in mid-block, first a stray value and
   then the right one, and every test position lies after that write;
+* the window_change case rides on the periods run
+  (``+then=window_change``). After a reset of both sides, blocks 0 and 1 run
+  on the reset value. Once block 1's records are in, the bench writes
+  ``CONFIG`` with ``0x1A09`` (window 3) and polls ``STATUS`` until it reads
+  0, and only then sends block 2. At position 3,500 of blocks 1 and 2 the
+  only candidate lies 3,000 bytes back, so block 1 gives a match there and
+  block 2 a literal. The bench also runs the case alone as
+  ``+test=window_change``, from power-up;
 * config_change now gives block 1 window 3 and block 2 window 1. The
   core_reset, ring_reset and isolation runs take block 1's configuration,
   so each reset alone and isolation run with a window set, without a new
@@ -143,7 +156,9 @@ four. The records and counts of every case but config_change and window are
 the same as release 1.2.1's.
 
 The generator runs every case with a window a second time with window 0 and
-fails when a window changes nothing or the window case misses a bound. It
+fails when a window changes nothing, the window case misses a bound, or
+window_change loses its far match at position 3,500 under window 0 or keeps
+it in block 2. It
 was seen to fail on its first layout of the window case, where position
 3,100 lost its far candidate's lookup to a bank conflict in blocks 0 and 1.
 
@@ -152,12 +167,21 @@ Release 1.3.1 sign-off
 
 Sign-off of release 1.3.1 judges the patched tree, so it needs a design file
 of its own: a copy of ``design.json`` whose RTL list, bench files, cases
-folder and model name ``build/eco/tree``, whose long_offset run adds
-``+then=window``, and whose every run adds
+folder and model name ``build/eco/tree``, whose long_offset and periods
+runs add ``+then=window`` and ``+then=window_change``, and whose every run adds
 ``+cases=build/eco/tree/tests/cases``, since the bench reads ``tests/cases``
 from the project's root by default. Clocks, resets, macros and flow stay as
 they are, and no file is added to the RTL list. ``make eco-cases`` must run
 before it, and the synthesized netlist that it names is the patched tree's.
+
+The equivalence check reads that netlist as ``flow/spare_netlist.py`` writes
+it into ``build/eco/synth_spares.v``. The spare flops that the change left
+unused are added by name, and each register that the change built from a
+spare flop is stored in complement, with an inverter before its ``D`` and
+one after its ``QN``, as the layout stores it. The ten registers are then
+alike in both netlists from any start, and the check pairs them all. With
+the true value stored, it paired none of the eight that have no reset
+(``data``, ``pending_config`` and ``block_window``).
 Run from inside build/eco/tree with the tree's own copy of
 ``signoff/mcg.toml``, sign-off's design, bench, coverage and mutant checks
 pass on the patched tree (run record wn1-window-bench).
