@@ -1,5 +1,7 @@
 # Release 1.3.1: the patches of eco/ on a copy of the frozen tree, whose cases
 # come from its own patched generator, and its bench in Verilator and poppy.
+# These targets run at commit 9857e17, whose rtl/ is release 1.3's; later
+# commits hold the window field in rtl/, and the patches no longer apply.
 
 ECO_DIR := $(BUILD)/eco
 ECO_TREE := $(ECO_DIR)/tree

@@ -4,6 +4,7 @@
 #   make eco-route ECO_ROUTE_EDITS=FILE.tcl
 # or, without building a layout stage, from a DEF beside its SDC:
 #   make eco-route ECO_ROUTE_EDITS=FILE.tcl ECO_ROUTE_LAYOUT=FOLDER
+# The window change's targets run at commit 9857e17 (tools/eco.mk).
 
 ECO_ROUTE_EDITS ?=
 ECO_ROUTE_LAYOUT ?=
