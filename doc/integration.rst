@@ -9,6 +9,21 @@ of release 1.2.1 (built from commit ``f2d8851``, views committed as
 them again from ``build/flow`` and ``build/signoff/mcg`` into
 ``build/integration``.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new placement and route of the RTL with the ``window`` field
+of ``CONFIG`` in it, so ``CONFIG`` has bits 12:11 as in release 1.3.1, with
+the same reset value 0x209 (interface description, ``CONFIG``). Nothing
+changes at the ports. The LEF, pin order, bump map and UPF equal release
+1.3's byte for byte. The scan chains keep their ports and count, and their
+lengths and order follow the new placement (``views/mcg_scan_chains.csv``).
+The timing models and the SDCs change with the layout. In
+``views/mcg_shift.sdc`` ``scan_en`` is free, with its input budget of
+4.0 ns, so the chip times it in scan shift against the block's scan flops,
+clock gates and scan output clamps. The func and cmp_off SDCs hold it at 0
+as before.
+
 Releases 1.3 and 1.3.1
 ----------------------
 
@@ -19,8 +34,9 @@ the ports: the LEF, pin order, bump map and UPF of both equal release
 mean clock arrival as their reference. The scan chains keep their ports and
 take in the spare flops, 10 in chain 2 and 92 over chains 3 to 15, and
 release 1.3.1's chains equal release 1.3's in order and length. The timing models
-change with the layout, so the chip takes views/ for release 1.3 and
-views/eco for release 1.3.1. ``CONFIG`` gains bits 12:11 in release 1.3.1,
+change with the layout, so at commit 9857e17 the chip takes views/ for
+release 1.3 and views/eco for release 1.3.1. From release 1.4 on, views/ is
+release 1.4's. ``CONFIG`` gains bits 12:11 in release 1.3.1,
 which reset to 0 and read 0 in earlier releases, so software that writes
 them as 0 sees the same block (interface description, ``CONFIG``). The
 figures below stay release 1.2.1's. Release 1.3's own are in the release
@@ -382,7 +398,8 @@ View                             Corner or mode     Holds
 ``views/mcg_ff_0p77v_0c.lib``    FF, 0.77 V, 0 C    as SS
 ``views/mcg_func.sdc``           func               the block's constraints, numbers only
 ``views/mcg_cmp_off.sdc``        cmp_off            as func, with VDD_CMP off
-``views/mcg_shift.sdc``          shift              as func, for scan shift at 10 ns
+``views/mcg_shift.sdc``          shift              as func, for scan shift at 10 ns, with ``scan_en``
+                                                    free against its 4.0 ns budget
 ``views/mcg.upf``                any                the power intent, a copy of the UPF
 ``views/mcg_pin_order.csv``      any                signal pins along each edge, with layer and centre
 ``views/mcg_bumps.csv``          any                bump sites, nets and pad size

@@ -260,7 +260,7 @@ loses no cycle.
 Configuration and status
 ------------------------
 
-The configuration (engine enable, ``min_match``, ``offset_cost``) lives in the
+The configuration (engine enable, ``min_match``, ``offset_cost``, ``window``) lives in the
 ring node on ``clk_ring``. It crosses to the core by a four-phase request and
 acknowledge handshake, with the data held still while the request is high. The
 ring side sends the whole configuration over and over, starting each handshake
@@ -846,9 +846,12 @@ limits how far back a match may point. It is made in metal only, on release
 **Sources.** Release 1.3's RTL, constraints and layout scripts are not
 changed, so make rebuilds its routed database from release 1.3's commit. The
 RTL, model and bench change for the field lives as a patch in eco/, and make
-applies it to a copy of those files in the build folder. The committed rtl/,
-model/ and tb/ never hold the change. The patched copy is synthesized only
-for the equivalence check, and no cell of that netlist enters the layout.
+applies it to a copy of those files in the build folder. The patched copy is
+synthesized only for the equivalence check, and no cell of that netlist
+enters the layout. From release 1.4 on, rtl/, model/ and tb/ hold the field
+and the layout is placed and routed afresh, so the patches, the ECO scripts
+and their make targets run at commit 9857e17, the last whose rtl/ is
+release 1.3's (README, Earlier releases).
 
 **The ECO stage.** A script on release 1.3's routed database connects spare
 cells by routing only. No cell is added, removed, moved or resized, so the
@@ -898,11 +901,12 @@ on the ECO's netlist.
 **Sign-off.** The ECO has its own sign-off configuration. It includes the
 same locked limits and a ``[frozen]`` table that holds release 1.3's base
 layers, pins, outline and clock tree. It takes the patched RTL's synthesized
-netlist for equivalence and the patched RTL and bench for the function
-checks. Its own targets are the window cases in the bench, no cell changed, the figures
+netlist for equivalence, with the unused spare flops added by name and each
+register built from a spare flop stored in complement behind an inverter on
+each side, as the layout stores it, and the patched RTL and bench for the
+function checks. Its own targets are the window cases in the bench, no cell changed, the figures
 of the frozen check, and the same timing, drop and power limits as release
-1.3. Release 1.3 stays buildable from its commit, and ``make signoff``
-builds and judges both.
+1.3. At commit 9857e17, ``make signoff`` builds and judges both.
 
 Cells of the window change by site
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

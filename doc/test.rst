@@ -527,23 +527,35 @@ Shift timing
 ------------
 
 Sign-off times the shift mode with both clocks at 10 ns and 4.0 ns outside
-the block on every data port, at each corner. In run so12-release every
-setup and hold item passed:
+the block on every data port, at each corner. ``scan_mode`` is held at 1
+there and ``scan_en`` is free, so the mode times both the shift and the
+capture through each flop, and ``scan_en``'s own paths to the scan flops'
+``SE`` pins, the clock gates' test enables and the scan output clamps. In
+run so17-release-1.4 every setup and hold item passed:
 
 ======  ============  ===========
 Corner  Setup slack   Hold slack
 ======  ============  ===========
-SS      +629.0 ps     +32.3 ps
-TT      +762.3 ps     +21.4 ps
-FF      +834.1 ps     +11.6 ps
+SS      +625.2 ps     +34.7 ps
+TT      +757.6 ps     +20.6 ps
+FF      +831.2 ps     +11.1 ps
 ======  ============  ===========
 
 The worst setup path is a crossing from a status snapshot into the ring
-node's copy of the counters (``u_snapshot.snapshot[114]`` to
-``u_ring.u_status_refresher.counters[114]``), which keeps its 1.0 ns bound
-in every mode. The worst hold path at FF is a scan path, from the verify
-array into rank (``u_verify.p10_info[21]`` to ``u_rank.p12_record[59]``,
-its scan input).
+node's copy of the counters, which keeps its 1.0 ns bound in every mode.
+``scan_en``'s own paths are far from binding. check-scan-en (Checks beyond
+sign-off, scan_en in shift) counts them on the same layout:
+
+======  ===========  ==========  ============  ============
+Corner  Kind         Endpoints   Setup slack   Hold slack
+======  ===========  ==========  ============  ============
+SS      scan flops   12,279      +5,360.5 ps   +39.4 ps
+SS      clock gates  24          +5,416.8 ps   +169.3 ps
+SS      clamps       13          +1,622.3 ps   +162.0 ps
+FF      scan flops   12,279      +5,618.6 ps   +26.2 ps
+FF      clock gates  24          +5,646.1 ps   +100.4 ps
+FF      clamps       13          +1,769.0 ps   +97.0 ps
+======  ===========  ==========  ============  ============
 
 The shift mode's clock checks pass as well. Its clock slew reads 31.8 ps at
 the typical corner against 60 ps, on the same tree as the func mode
