@@ -557,13 +557,13 @@ FF      clock gates  24          +5,646.1 ps   +100.4 ps
 FF      clamps       13          +1,769.0 ps   +97.0 ps
 ======  ===========  ==========  ============  ============
 
-The shift mode's clock checks pass as well. Its clock slew reads 31.8 ps at
+The shift mode's clock checks pass as well. Its clock slew reads 32.5 ps at
 the typical corner against 60 ps, on the same tree as the func mode
-(integration notes, Clocks), and the port skew of ``clk_core``, 33.2 ps at
+(integration notes, Clocks), and the port skew of ``clk_core``, 36.8 ps at
 SS, is far within the shift mode's 500 ps.
 
 The scan shift simulation (Checks beyond sign-off, Scan shift) passed 256
-random bits through every chain of run so12-release's routed netlist.
+random bits through every chain of run so17-release-1.4's routed netlist.
 
 ATPG
 ----
