@@ -1,6 +1,102 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Marocain-MCG 1.4 is commit 61794a8: a new placement and route of the RTL
+with the ``window`` field of ``CONFIG``, release 1.3.1's function, on
+release 1.3's layout scripts with its spare groups. The mid-block flop
+clears only while isolation and core reset are both asserted, the assertion
+``block_enabled`` tests the newest configuration where beat 0 is taken, and
+sign-off's shift mode times ``scan_en`` against its 4.0 ns budget. The record
+run, ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at
+commit 2d661cb, whose layout inputs 61794a8 keeps, ended ``SIGNOFF PASS``,
+and its figures are the record of 61794a8. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a second empty build folder at 61794a8, ended
+``SIGNOFF PASS`` with 30 checks and signoff/pending empty, and its figures
+equal the record's (run so17-release-1.4).
+
+Verdicts
+~~~~~~~~
+
+======================================  ==============================
+Run                                     Verdict
+======================================  ==============================
+``make signoff --record`` (so17)        ``SIGNOFF PASS``, 29 checks
+``make signoff --release`` (so17)       ``SIGNOFF PASS``, 30 checks
+project's own checks                    9 of 9 pass
+deliberate bad inputs of the checks     13 of 13 rejected
+======================================  ==============================
+
+Figures
+~~~~~~~
+
+From run so17-release-1.4, with release 1.3's beside them (run
+so15-release-1.3).
+
+====================================  ===================  ============  ============
+Target                                Specification        so15          so17
+====================================  ===================  ============  ============
+setup at SS, worst of every mode      slack >= 0           +32.0 ps      +27.9 ps
+hold, worst of every mode and corner  slack >= 0           +9.9 ps       +11.1 ps
+clock slew at TT                      at most 60 ps        33.0 ps       32.5 ps
+port skew of ``clk_core`` at SS       at most 50 ps        19.9 ps       32.1 ps
+worst pin slew at SS                  at most 320 ps       270.5 ps      273.0 ps
+utilization (cells, taps, macros)     55%, planned         56.0%         56.0%
+placed instances                      at most 100,000      95,940        95,935
+static drop VDD                       2.4%                 1.25%         1.22%
+static drop VDD_CMP / VSS             2.4% each            1.47 / 1.47%  1.67 / 1.50%
+power at the peak workload            estimate             105.9 mW      106.2 mW
+router markers, DRC markers           none                 0, 0          0, 0
+global route overflow                 465 or fewer         638           625
+stuck-at fault / test coverage        95% test coverage    89.75 /       89.96 /
+                                                           97.73%        97.70%
+====================================  ===================  ============  ============
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The LEF, UPF, pin order and bump map equal release 1.3's byte for byte.
+Small views, with size in bytes and SHA-256::
+
+    mcg.lef                        216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
+    mcg.upf                          4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
+    mcg_bumps.csv                     627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
+    mcg_cmp_off.sdc               4248077  6fc70486427ad0f41a730424efe8bf39ec4ad6453242c92d0fab6868155eeec4
+    mcg_ff_0p77v_0c.lib           3546912  a8a39e0b1c33068575915895f7b28d8d290b4033041f08f963bb55b1083ce927
+    mcg_func.sdc                  4296860  2d16c187ff7b6ad557ae93eb872857ac5c7e3b83e2a53debfb833b556947ea78
+    mcg_pin_order.csv               53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
+    mcg_scan_chains.csv              2510  78d6a01cec57a577c636edaa0e8742f932177ec695203cb51cc206fc1a663165
+    mcg_shift.sdc                 4298135  81bda623d683081d37348637f82ccc50bc84b576a667c6dc9d3784448af6c7f3
+    mcg_ss_0p63v_100c.lib         3574929  79efd97e19b12b95914355ccf706bb51ad8bfe17dc2432ef8a72e44b070650e5
+    mcg_tt_0p70v_25c.lib          3534159  af2da9e1367147cc7fdc8416e5a84370744304a359a501e4ac0ce28cf31f194f
+
+The large views stay in build/views. Their manifest from run
+so17-release-1.4::
+
+    mcg.gds                     166696324  a517c28d7ad7c1f2a45ce22e33f8186990a23df1ce9f0db541d0b6b9f0c1a762
+    mcg.def                     150768525  47d98268682dc70e535257014766c206c35e05109127687e77fb60da25beab29
+    mcg.v                        12440893  9c1b76e9221fbb244e95a6c743bca22e5c257e385c357d203f949331d7e8333d
+    mcg_pg.v                     15671219  38c76e52e2c6f03c428737f832ef4216b9a21dc97297ed4a634fdbd33e5b3d9e
+    mcg_lvs.v                    26262917  61dd6fab8cfee85edff0fb960e16b1ac4e451960023eb5a9a26c48eb03386e39
+    mcg_ss_0p63v_100c.spef      224643669  4b408be019b4e3caa66aa873ca8d1fdd1b467ae7a8befbf95a400f9398d36323
+    mcg_tt_0p70v_25c.spef       224643669  4b408be019b4e3caa66aa873ca8d1fdd1b467ae7a8befbf95a400f9398d36323
+    mcg_ff_0p77v_0c.spef        224643669  4b408be019b4e3caa66aa873ca8d1fdd1b467ae7a8befbf95a400f9398d36323
+
+The release run's DEF and its three netlists are the same bytes. Its GDS
+and SPEF carry the dates of their own run, so their checksums differ.
+
+Known limits and misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's known limits hold, with the global route's overflow at 625
+tracks. Against release 1.3, setup at SS (+27.9 against +32.0 ps), the port
+skew in the func mode (32.1 against 19.9 ps), the drop on VDD_CMP (1.67
+against 1.47%) and VSS (1.50 against 1.47%) and the ATPG test coverage
+(97.70 against 97.73%) are worse, each within its limit, and none was traced. No further
+DRC draw was run on this layout.
+
 Release 1.3.1
 -------------
 
