@@ -377,7 +377,8 @@ it.
        that it implements, so the listed crossing covers the new bits and
        the equivalence check pairs them by name.
      - sign-off run so16-release-1.3.1 (crossings and equivalence pass with
-       the new bits)
+       the new bits), and the whole sign-off of the mended ECO in release run
+       so18-release-1.3.1
 
 The minor points were taken into the plan. The change needs 50 to 60 gates
 rather than 30 to 40: an enable choice for each new flop, with an inverter

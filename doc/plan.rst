@@ -850,8 +850,8 @@ applies it to a copy of those files in the build folder. The patched copy is
 synthesized only for the equivalence check, and no cell of that netlist
 enters the layout. From release 1.4 on, rtl/, model/ and tb/ hold the field
 and the layout is placed and routed afresh, so the patches, the ECO scripts
-and their make targets run at commit 9857e17, the last whose rtl/ is
-release 1.3's (README, Earlier releases).
+and their make targets run at commit 9857e17, whose rtl/ is release 1.3's
+(README, Earlier releases).
 
 **The ECO stage.** A script on release 1.3's routed database connects spare
 cells by routing only. No cell is added, removed, moved or resized, so the

@@ -100,19 +100,27 @@ DRC draw was run on this layout.
 Release 1.3.1
 -------------
 
-Marocain-MCG 1.3.1 is commit 0670379, not signed off: release 1.3's layout with the
+Marocain-MCG 1.3.1 is commit 5549185: release 1.3's layout with the
 ``window`` field of ``CONFIG`` built from its spare cells in metal alone.
 The RTL, model and bench change is in eco/ as patches, which ``make
 eco-tree`` applies to a copy of the tree. ``make eco-window`` takes release
 1.3's routed database, connects 49 spare cells (10 flops, 39 gates) to taps
 found by query, routes the 114 nets that the edit touched with every other
-net held as special wiring, and splices their wiring into a copy of the DEF
-(run eco1-window). ``make eco-views`` writes the views, and ``signoff run
+net held as special wiring, and splices their wiring into a copy of the DEF.
+``make eco-views`` writes the views, and ``signoff run
 signoff/mcg_eco.toml`` judges the result against the patched tree, with the
 same locked limits, a frozen table that keeps release 1.3's ports, pins, pin
 order, outline, clock tree and base layers, and goals of no cell added,
-removed, resized or moved and at most 114 nets rerouted (run
-so16-release-1.3.1).
+removed, resized or moved and at most 114 nets rerouted.
+
+The first ECO, commit 0670379, loaded each block's window into the other
+block's slot (run so16-release-1.3.1). Commit 9857e17 mends the script and
+stores the change's registers in complement in the equivalence reference
+(run eco3-window-select). From an empty build folder at 9857e17, sign-off
+with ``--record`` ended ``SIGNOFF PASS``, and 5549185 commits its figures.
+From a second empty folder at 5549185, sign-off with ``--release`` ended
+``SIGNOFF PASS`` with 31 checks and signoff/pending empty (run
+so18-release-1.3.1).
 
 Verdicts
 ~~~~~~~~
@@ -120,8 +128,13 @@ Verdicts
 ======================================  ==============================
 Run                                     Verdict
 ======================================  ==============================
-``signoff run signoff/mcg_eco.toml``    not passed: RTL and equivalence
-(so16-release-1.3.1)
+``signoff/mcg_eco.toml --record``       ``SIGNOFF PASS``, 30 checks
+(so18)
+``signoff/mcg_eco.toml --release``      ``SIGNOFF PASS``, 31 checks
+(so18)
+first ECO at 0670379 (so16)             not passed: RTL and equivalence
+``make eco-gates``, window set          fails on the first ECO, passes
+between blocks (eco3)                   on the mended one
 patched bench (wn1-window-bench)        12 of 12 in both simulators
 deliberate bugs of the patch            3 of 3 rejected
 ======================================  ==============================
@@ -129,12 +142,12 @@ deliberate bugs of the patch            3 of 3 rejected
 Figures
 ~~~~~~~
 
-Run eco1-window and the partial sign-off of run so16-release-1.3.1 on the
-mended layout: 114 touched nets rerouted and no other, no router marker, no
-cell added, removed, resized or moved (frozen check), the worst touched
-net's slew 265.7 ps at SS, every untouched endpoint within 16.6 ps of
-release 1.3's slack, crossings and electrical rules passing, and rank's four
-``p11_eligible`` bits still different in the RTL and equivalence checks.
+From run so18-release-1.3.1: 114 touched nets rerouted and no other, no
+router marker, no cell added, removed, resized or moved, setup +31.9 ps at
+SS, hold +6.6 ps at FF (on the spare flop that holds ``settings[11]``),
+port skew 19.8 ps, drop 1.25, 1.47 and 1.47% on VDD, VDD_CMP and VSS,
+106.0 mW at the workload, and 97.73% stuck-at test coverage on the ECO's
+routed netlist.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -145,35 +158,35 @@ chains equal release 1.3's byte for byte. Sizes in bytes and SHA-256::
     mcg.lef                        216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
     mcg.upf                          4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
     mcg_bumps.csv                     627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
-    mcg_cmp_off.sdc               4274113  cff49f9bd1ed2006e9d2f44e5c3554b099dd00878c174309e9638a0c252b61fa
-    mcg_ff_0p77v_0c.lib           3541723  6e38f6e70bf1d839198b8299c0b0d091d38f8562e875128ef9b711c53f98d466
-    mcg_func.sdc                  4320450  5195bba8d1aeeff7ef440e43b83b485a86da2235393482517ae1cbf1df98b724
+    mcg_cmp_off.sdc               4274307  03d0258e0a965b93a29bce259f3e03fd1dccd7b6cef5de59e59d6b7c2e618258
+    mcg_ff_0p77v_0c.lib           3541296  7d08aeb17640caf2935a07f34911dffa7b705ff85078ce907ac9561289b6615c
+    mcg_func.sdc                  4320644  dec2e790dd97c00c3393c1cefd6b71b8458a37b972c93219bc53ad1959565fcd
     mcg_pin_order.csv               53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
     mcg_scan_chains.csv              2603  e5625aded0abb610eff04899862fe4324361249b573e686b80d827e68dbca4b7
-    mcg_shift.sdc                 4275293  9158a537cd0a3b790a65446257b8f2e4894929956ca30843c41ab51475137c15
-    mcg_ss_0p63v_100c.lib         3559770  69d6699e421a8b6661b89819ecfd7c8de5ba139cebf17954f8b3e8b1c1c653d6
-    mcg_tt_0p70v_25c.lib          3506572  c5c3f000b8207049138b56eabc415774e703956b44f1627dce76bc504ba74e0e
+    mcg_shift.sdc                 4275487  c7b8adc2af310d327bb029f746cec990d1867e57dc42538e6449c04e959b2e83
+    mcg_ss_0p63v_100c.lib         3560596  0cf63f3af13208ff03d95ac6c954947e78f0e0752739fa088f7ac5a036b231f2
+    mcg_tt_0p70v_25c.lib          3507058  f972488f7eabe149b17366c152f37adcb1c4a7126ca8c6d609c9299d3c929573
 
 The large views stay in build/eco/views. Their manifest from run
-so16-release-1.3.1::
+so18-release-1.3.1's release run::
 
-    mcg.gds                     167037436  fd6a6a469344d2a50a92fab7cb3809128932006c9ed3700ed841a1513a02e5fc
-    mcg.def                     151104366  8e8a756a212079411343a9adee79e19ec158a77bdb15b5a5ffb8ae7b4da0ec20
-    mcg.v                        12481683  031c717426dcf2680f3c5b53a638e5b791fdbb9aa4c3d705a78ccb6eb1764790
-    mcg_pg.v                     15710323  a42164aa66515bc576080b9774679db3e54c8270557f1e8871dd2bad13cfaca7
-    mcg_lvs.v                    26276953  2d2778afc53d4d3293d5c67cf729c1540b31ee8c6e6c424358ea18eca7d07571
-    mcg_ss_0p63v_100c.spef      226143170  55c94eb7fbba92b01f6369a4a09a7fe455f84fcc15a894a21e45893a5695d901
-    mcg_tt_0p70v_25c.spef       226143170  55c94eb7fbba92b01f6369a4a09a7fe455f84fcc15a894a21e45893a5695d901
-    mcg_ff_0p77v_0c.spef        226143170  55c94eb7fbba92b01f6369a4a09a7fe455f84fcc15a894a21e45893a5695d901
+    mcg.gds                     167037852  a2172a73cca43c44cacfb4b58f01f4e7c79f85548322f5338895aff48e9c74c6
+    mcg.def                     151103369  97309e98a54ef1d51f9bcd43ab89b5668fa1cb698a0ec589572bda9831af8c9b
+    mcg.v                        12481715  3345a0eab73d1f79b4b4e8fc1fdf0340d9cab5d399d6142816f0c20150059bcd
+    mcg_pg.v                     15710355  2abfeb4208fd6102a75af2138669772fb7d9edd832f3be5643976c944a889fc6
+    mcg_lvs.v                    26276985  648c5eab8ef154822e1106af606ea01a65074e9a8aa135bf2eae29bf50d5e66f
+    mcg_ss_0p63v_100c.spef      226138299  6f4708bfce3fe58d4e30a858e104a6b1180e40eb180af1167d8b1e107fbef370
+    mcg_tt_0p70v_25c.spef       226138299  6f4708bfce3fe58d4e30a858e104a6b1180e40eb180af1167d8b1e107fbef370
+    mcg_ff_0p77v_0c.spef        226138299  6f4708bfce3fe58d4e30a858e104a6b1180e40eb180af1167d8b1e107fbef370
 
 Known limits and misses
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` at this commit was not run from an empty build folder. The
-sign-off judged release 1.3's build of run so15-release-1.3, copied, with
-``make eco-window`` and ``make eco-views`` run on it at this release's
-scripts. The timing of the untouched endpoints against release 1.3's is the
-flow's, and it moved by up to 13.5 ps through the new wires' coupling.
+The timing of the untouched endpoints against release 1.3's is the flow's,
+and it moved by up to 17.8 ps through the new wires' coupling (run
+eco3-window-select). Release 1.4 holds the same function in a new layout,
+so release 1.3.1 matters only where the chip keeps release 1.3's base
+layers. No further DRC draw was run on the ECO's layout.
 
 Release 1.3
 -----------
@@ -504,28 +517,28 @@ release layout, and sign-off holds them to it. The pin order has
 new clamps, and the scan chain file lists chains of 332 to 810 flops. Small
 views, with size in bytes and SHA-256::
 
-    mcg.lef                       216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
-    mcg.upf                         4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
-    mcg_bumps.csv                    627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
-    mcg_cmp_off.sdc              4233979  b0267ceab527abed359dde2e473812a1a27c89daef26adb92b5d4ab8a69d2a94
-    mcg_ff_0p77v_0c.lib          3521361  7a84c458bcf381cf2401b4df67ef2526f2929ebdc5cf2f82978b9062e530214a
-    mcg_func.sdc                 4265640  e2e3c2bcfc4a64ca200f9890652c4a008cb1e7ab3b50d57fb16c0be754a79166
-    mcg_pin_order.csv              53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
-    mcg_scan_chains.csv             2602  c44b051d85d791db23cf692328b5317a44571d46bd231e037d1f2078dfc707b5
-    mcg_shift.sdc                4235159  67e6da31c576c219f8cb1a61d4994197824d04dd09fc2f1fc35ffaf0d443c2c9
-    mcg_ss_0p63v_100c.lib        3534990  0d24184d82de2b843d1cd6b86fc91dc3a785179d9105459c16f9493b90429bde
-    mcg_tt_0p70v_25c.lib         3509631  b0a0b79723eb309a3291ef87427c4c7568828aef94474ffbaffa65d1a460935c
+    mcg.lef                        216108  dafc64eda76f2f44f890b5bb47ba2048878342c6729a3ff0cb6cdcd773b68e7c
+    mcg.upf                          4150  b9d6711f7586110ba90d84c65a0a52d3ac8886949714565102fb741bcd8dbb6f
+    mcg_bumps.csv                     627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
+    mcg_cmp_off.sdc               4233979  b0267ceab527abed359dde2e473812a1a27c89daef26adb92b5d4ab8a69d2a94
+    mcg_ff_0p77v_0c.lib           3521361  7a84c458bcf381cf2401b4df67ef2526f2929ebdc5cf2f82978b9062e530214a
+    mcg_func.sdc                  4265640  e2e3c2bcfc4a64ca200f9890652c4a008cb1e7ab3b50d57fb16c0be754a79166
+    mcg_pin_order.csv               53459  f18b917fa1c83f98c5bf92173cc842cd91d5372a08b62736bd0702f93998d808
+    mcg_scan_chains.csv              2602  c44b051d85d791db23cf692328b5317a44571d46bd231e037d1f2078dfc707b5
+    mcg_shift.sdc                 4235159  67e6da31c576c219f8cb1a61d4994197824d04dd09fc2f1fc35ffaf0d443c2c9
+    mcg_ss_0p63v_100c.lib         3534990  0d24184d82de2b843d1cd6b86fc91dc3a785179d9105459c16f9493b90429bde
+    mcg_tt_0p70v_25c.lib          3509631  b0a0b79723eb309a3291ef87427c4c7568828aef94474ffbaffa65d1a460935c
 
 The large views stay in build/views. Their manifest from run so13-release::
 
-    mcg.gds                    166192848  d9551d7260acfc44761f1aa4bf04e03339f1cc662c04b18edb73800bf644bdb2
-    mcg.def                    150410130  d81f596058feb7b18975186522331f75e4271ee95e346663b3381cd20f15460f
-    mcg.v                       12372081  f148d09d8e581c1775eb7b23e1ddc4fa68aa4acc7715168feabece50828651da
-    mcg_pg.v                    15586185  02154bea8fcd31381c3453f087343392bd93eb4764dafe61a61f109e08e3c8ba
-    mcg_lvs.v                   26136721  54b3307f4b2de0cb69aa9bfddec12b3727e23a5a064933fb0a5f89d881c722b0
-    mcg_ss_0p63v_100c.spef     225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
-    mcg_tt_0p70v_25c.spef      225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
-    mcg_ff_0p77v_0c.spef       225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
+    mcg.gds                     166192848  d9551d7260acfc44761f1aa4bf04e03339f1cc662c04b18edb73800bf644bdb2
+    mcg.def                     150410130  d81f596058feb7b18975186522331f75e4271ee95e346663b3381cd20f15460f
+    mcg.v                        12372081  f148d09d8e581c1775eb7b23e1ddc4fa68aa4acc7715168feabece50828651da
+    mcg_pg.v                     15586185  02154bea8fcd31381c3453f087343392bd93eb4764dafe61a61f109e08e3c8ba
+    mcg_lvs.v                    26136721  54b3307f4b2de0cb69aa9bfddec12b3727e23a5a064933fb0a5f89d881c722b0
+    mcg_ss_0p63v_100c.spef      225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
+    mcg_tt_0p70v_25c.spef       225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
+    mcg_ff_0p77v_0c.spef        225311178  db08ebe20169f9ab5111943debe25341ca5e8ac6ab0c7845282f893838380429
 
 Known limits
 ~~~~~~~~~~~~
@@ -628,28 +641,28 @@ The small views are committed in views/, each generated by ``make views``
 from the routed layout, and sign-off holds every one of them to the view that
 ``make views`` rebuilds. Small views, with size in bytes and SHA-256::
 
-    mcg.lef                      215962  554ae3739d04ec21a2d60cec795740d7c3efe669405e8d4bed128f7e85a15989
-    mcg.upf                        4115  8ce93d5fa2f4e244357781bbad8681f7d569fbb0e718c93d065631eca6ebee7c
-    mcg_bumps.csv                   627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
-    mcg_cmp_off.sdc             3829149  e1c67aa12ad70f8ba48e8521b28e8454bb9228d96b1f3f879ab5ca18e33892a1
-    mcg_ff_0p77v_0c.lib         3560146  7f0d4c7b79867120d88d073e6a83f1aae91d9dba42190e54019734d7a49bd1ab
-    mcg_func.sdc                3899888  c0ec55156643c10b5f46ba19d32527acd3ca4923a4b199744544d1fbebc44a86
-    mcg_pin_order.csv             53420  174f6009b2aa525465ae77c1ddb83f864b67793a7aa5f7a4c8e9fa417096fe39
-    mcg_scan_chains.csv            2520  09ab2926cf16fbbafd29f207705a53e558bc5bd0b53e82961f06f9a1d7e16424
-    mcg_shift.sdc               3830328  c7154b9531f655454dccddb7b6ba30efac6510891b6dea0f8565ffe3abdb056e
-    mcg_ss_0p63v_100c.lib       3565568  fbe7f5ac7500e383ea97524c8b728c472d3363ea3f6a2619aab2eecd08580529
-    mcg_tt_0p70v_25c.lib        3536908  12ee32e0edd39c8352c4b934da9b8538bc47dd07d58cb30aaa33f5380e5a142b
+    mcg.lef                        215962  554ae3739d04ec21a2d60cec795740d7c3efe669405e8d4bed128f7e85a15989
+    mcg.upf                          4115  8ce93d5fa2f4e244357781bbad8681f7d569fbb0e718c93d065631eca6ebee7c
+    mcg_bumps.csv                     627  c7a0c2c243b2fef03810e0d0318e2cb448614284f6956373d39d51f325bad04a
+    mcg_cmp_off.sdc               3829149  e1c67aa12ad70f8ba48e8521b28e8454bb9228d96b1f3f879ab5ca18e33892a1
+    mcg_ff_0p77v_0c.lib           3560146  7f0d4c7b79867120d88d073e6a83f1aae91d9dba42190e54019734d7a49bd1ab
+    mcg_func.sdc                  3899888  c0ec55156643c10b5f46ba19d32527acd3ca4923a4b199744544d1fbebc44a86
+    mcg_pin_order.csv               53420  174f6009b2aa525465ae77c1ddb83f864b67793a7aa5f7a4c8e9fa417096fe39
+    mcg_scan_chains.csv              2520  09ab2926cf16fbbafd29f207705a53e558bc5bd0b53e82961f06f9a1d7e16424
+    mcg_shift.sdc                 3830328  c7154b9531f655454dccddb7b6ba30efac6510891b6dea0f8565ffe3abdb056e
+    mcg_ss_0p63v_100c.lib         3565568  fbe7f5ac7500e383ea97524c8b728c472d3363ea3f6a2619aab2eecd08580529
+    mcg_tt_0p70v_25c.lib          3536908  12ee32e0edd39c8352c4b934da9b8538bc47dd07d58cb30aaa33f5380e5a142b
 
 The large views stay in build/views. Their manifest from run so12-release::
 
-    mcg.gds                   147408856  0eedf6353c596afab2231f4d39b36951c45f5072b30fda6b135306328fb857fa
-    mcg.def                   133969633  2cc6aaff9b4ad872af8d428df8c05e41689f360b8724565ab5b6eafcb5e7a5cc
-    mcg.v                      10656332  41fca73b2d3a43d5fcc98ca88e4d764b68220d0a36c77ca9b379030bf582c81c
-    mcg_pg.v                   13377952  960b2e8de5583017d00d4a6640d7bfcdae48e6a1b5882f6185c5af6d744c9504
-    mcg_lvs.v                  24061214  42894ed4f705a5c54a5d6a50cb9c857994e42c69293d2ab38b908858468ed268
-    mcg_ss_0p63v_100c.spef    191345599  b1bbe73afa400b62f1a1e713acbc6c8179580d70ee1d3d35bca98840a29fb732
-    mcg_tt_0p70v_25c.spef     191345599  b1bbe73afa400b62f1a1e713acbc6c8179580d70ee1d3d35bca98840a29fb732
-    mcg_ff_0p77v_0c.spef      191345599  b1bbe73afa400b62f1a1e713acbc6c8179580d70ee1d3d35bca98840a29fb732
+    mcg.gds                     147408856  0eedf6353c596afab2231f4d39b36951c45f5072b30fda6b135306328fb857fa
+    mcg.def                     133969633  2cc6aaff9b4ad872af8d428df8c05e41689f360b8724565ab5b6eafcb5e7a5cc
+    mcg.v                        10656332  41fca73b2d3a43d5fcc98ca88e4d764b68220d0a36c77ca9b379030bf582c81c
+    mcg_pg.v                     13377952  960b2e8de5583017d00d4a6640d7bfcdae48e6a1b5882f6185c5af6d744c9504
+    mcg_lvs.v                    24061214  42894ed4f705a5c54a5d6a50cb9c857994e42c69293d2ab38b908858468ed268
+    mcg_ss_0p63v_100c.spef      191345599  b1bbe73afa400b62f1a1e713acbc6c8179580d70ee1d3d35bca98840a29fb732
+    mcg_tt_0p70v_25c.spef       191345599  b1bbe73afa400b62f1a1e713acbc6c8179580d70ee1d3d35bca98840a29fb732
+    mcg_ff_0p77v_0c.spef        191345599  b1bbe73afa400b62f1a1e713acbc6c8179580d70ee1d3d35bca98840a29fb732
 
 Known limits
 ~~~~~~~~~~~~
@@ -738,30 +751,30 @@ what each holds.
 
 Small views, with size in bytes and SHA-256::
 
-    mcg.lef                     215067  ff566c5c8cfa60015beba713e62aa6823ac000736675bdb8a1eae7d507a181db
-    mcg.upf                       4115  8ce93d5fa2f4e244357781bbad8681f7d569fbb0e718c93d065631eca6ebee7c
-    mcg_bumps.csv                  550  ea400f58de3f2da1128fd56b2f899516cdcf6e733f8c6b9a46a4efb495977e13
-    mcg_cmp_off.sdc            3833843  27e9e91082332986b4aad69b40b641990e09838c23ad7bd9de07766a13c19235
-    mcg_ff_0p77v_0c.lib        3506351  cc138182be2e26254329303b23cd564f0637fd001de5d0127230b5daec8a864d
-    mcg_func.sdc               3843482  02e154e215f9a046a5585f0432a9fe24eec23be50aa84a105e406ccd4079b189
-    mcg_pin_order.csv            53420  174f6009b2aa525465ae77c1ddb83f864b67793a7aa5f7a4c8e9fa417096fe39
-    mcg_scan_chains.csv           2522  b53ec8302e205f6205751f1e0b5a95ce53555a9a7f6d0002398381e4ddc9c83d
-    mcg_shift.sdc              3835022  df9152a1f50f4a5b86e07c4f0733a6ded1975327ab70dfab764bfd97b35302b3
-    mcg_ss_0p63v_100c.lib      3490567  afe0b25c6dd66a05f31f8d3cb93426718838fd88c9847015558ff281733bed31
-    mcg_tt_0p70v_25c.lib       3474726  bfe1b9c33bfe7961991a10c09a3a32ec1578f499fd294823684b2af3750e2cbb
+    mcg.lef                        215067  ff566c5c8cfa60015beba713e62aa6823ac000736675bdb8a1eae7d507a181db
+    mcg.upf                          4115  8ce93d5fa2f4e244357781bbad8681f7d569fbb0e718c93d065631eca6ebee7c
+    mcg_bumps.csv                     550  ea400f58de3f2da1128fd56b2f899516cdcf6e733f8c6b9a46a4efb495977e13
+    mcg_cmp_off.sdc               3833843  27e9e91082332986b4aad69b40b641990e09838c23ad7bd9de07766a13c19235
+    mcg_ff_0p77v_0c.lib           3506351  cc138182be2e26254329303b23cd564f0637fd001de5d0127230b5daec8a864d
+    mcg_func.sdc                  3843482  02e154e215f9a046a5585f0432a9fe24eec23be50aa84a105e406ccd4079b189
+    mcg_pin_order.csv               53420  174f6009b2aa525465ae77c1ddb83f864b67793a7aa5f7a4c8e9fa417096fe39
+    mcg_scan_chains.csv              2522  b53ec8302e205f6205751f1e0b5a95ce53555a9a7f6d0002398381e4ddc9c83d
+    mcg_shift.sdc                 3835022  df9152a1f50f4a5b86e07c4f0733a6ded1975327ab70dfab764bfd97b35302b3
+    mcg_ss_0p63v_100c.lib         3490567  afe0b25c6dd66a05f31f8d3cb93426718838fd88c9847015558ff281733bed31
+    mcg_tt_0p70v_25c.lib          3474726  bfe1b9c33bfe7961991a10c09a3a32ec1578f499fd294823684b2af3750e2cbb
 
 The large views stay in build/views. Their manifest from run so10-release:
 
 ::
 
-    mcg.gds                  148197388  284631a849cbb3dab142fc2db680c5ed821dbbc92c20344e55d5032c88d23ad2
-    mcg.def                  134177322  b48acecf93e4b6f86e2fc36b36ede8d62503587926d036fd70aa6ce0d2b93c81
-    mcg.v                     10428769  b3acc684626a58342d8f3c91c44a7e40d229fc4e5bf7c147dc626b927f5706d6
-    mcg_pg.v                  13077287  37416d25abe8e543f3ca08aa872b62e2ad66148e8360c05f938a1db9c6083271
-    mcg_lvs.v                 24138732  d3e07e5bfada320c75332b44e053fa273113905692d57ec94bf5a3f8e5e84864
-    mcg_ss_0p63v_100c.spef   224354682  2897e3c6c08437f06ee418bb5c380a06303578295f91a61b7e3d1ed1b8c8e32a
-    mcg_tt_0p70v_25c.spef    224354682  2897e3c6c08437f06ee418bb5c380a06303578295f91a61b7e3d1ed1b8c8e32a
-    mcg_ff_0p77v_0c.spef     224354682  2897e3c6c08437f06ee418bb5c380a06303578295f91a61b7e3d1ed1b8c8e32a
+    mcg.gds                     148197388  284631a849cbb3dab142fc2db680c5ed821dbbc92c20344e55d5032c88d23ad2
+    mcg.def                     134177322  b48acecf93e4b6f86e2fc36b36ede8d62503587926d036fd70aa6ce0d2b93c81
+    mcg.v                        10428769  b3acc684626a58342d8f3c91c44a7e40d229fc4e5bf7c147dc626b927f5706d6
+    mcg_pg.v                     13077287  37416d25abe8e543f3ca08aa872b62e2ad66148e8360c05f938a1db9c6083271
+    mcg_lvs.v                    24138732  d3e07e5bfada320c75332b44e053fa273113905692d57ec94bf5a3f8e5e84864
+    mcg_ss_0p63v_100c.spef      224354682  2897e3c6c08437f06ee418bb5c380a06303578295f91a61b7e3d1ed1b8c8e32a
+    mcg_tt_0p70v_25c.spef       224354682  2897e3c6c08437f06ee418bb5c380a06303578295f91a61b7e3d1ed1b8c8e32a
+    mcg_ff_0p77v_0c.spef        224354682  2897e3c6c08437f06ee418bb5c380a06303578295f91a61b7e3d1ed1b8c8e32a
 
 The three SPEF files are one extraction, as the limits below explain.
 

@@ -8,10 +8,12 @@ in rtl/, model/, tb/ and tests/cases/, so that make rebuilds its database
 from them. The change lives here as patches, which make applies to a copy of
 the tree.
 
-The patches and the ECO's make targets run at commit 9857e17, the last whose
-rtl/ is release 1.3's. From release 1.4 on, rtl/, model/ and tb/ hold the
-window field themselves, so the patches no longer apply, and neither CI nor
-``make signoff`` runs them.
+The patches and the ECO's make targets run at commits 9857e17 and 5549185,
+whose rtl/ is release 1.3's. The second adds the record of release 1.3.1's
+sign-off, which passed there with ``--release`` from an empty build folder.
+From release 1.4 on, rtl/, model/ and tb/ hold the window field themselves,
+so the patches no longer apply, and neither CI nor ``make signoff`` runs
+them.
 
 =================  ==================================  ==========================================
 Patch              Files                               Change

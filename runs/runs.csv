@@ -84,3 +84,5 @@ so16-release-1.3.1,2026-12-22,0670379,signoff,,,,,0,,,"release 1.3.1 not signed 
 ts1-reset-and-enable-tests,2026-12-23,acdaf7f,bench,,,,,,,,"two bench parts: core reset after an isolation in mid-block at the end of the core_reset run (workload blocks 0 and 1, records after the reset and every counter against the model), CONFIG 0x286 landing between beat 0 and the first position of engine_off block 2 at the end of the config_change run (handshake and block span read off in_ready); before the mends in scratch copies core_reset fails (old clear rule: first record after the reset is byte 1184, BLOCKS 2, FRAMING 1) and config_change fails (old rank assertion at block 2 position 0, both simulators); after, bench 12 of 12 in Verilator (8.7 s) and four-state (17.0 s); value lands 3 to 5 cycles after beat 0 of block 2 over seeds 1 to 40 and five clk_ring periods (probe)"
 eco3-window-select,2026-12-23,7ae0cf4,eco-route,0.0248,0.000,0.0048,,0,,,"release 1.3 rebuilt at 2361310; make eco-window with each window slot taken by its element (element 0 in the upper flat bits): 114 touched nets, 0 router markers, 0 rule markers, 0 wiring faults, worst touched slew 249.7 ps at SS, untouched endpoints within -17.8/+14.9 ps of release 1.3 (flow's final timing); make eco-gates fails on the unmended ECO and passes on the mended one, 12 of 12 bench runs on its netlist from X; whole sign-off on the mended layout: 29 passed, failed equiv (8 new registers without reset unpaired, p11_eligible[3:0]) and record (no --record row); with the reference holding the ECO's registers in complement, equiv 6 of 6, rtl 7 of 7, size pass; views rebuilt"
 so17-release-1.4,2026-12-23,61794a8,signoff,0.0279,0.000,0.0111,625,0,12964.0,95935,"release 1.4, a new layout of the RTL with the window field, the mid-block flop cleared by isolation and reset together, block_enabled at beat 0 and scan_en free in the shift mode: make signoff --record from an empty folder at 2d661cb passed 29 checks and its figures were committed; make signoff --release from a second empty folder at 61794a8 passed 30 checks with pending empty and the same figures; 9 of 9 own checks passed"
+ci5-release-1.4,2026-12-23,8cea757,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: CI PASS in 497 s, beside release 1.3.1's record sign-off; lock not applicable there, since the clone has no locked limits beside it"
+so18-release-1.3.1,2026-12-23,5549185,signoff,0.0319,0.000,0.0066,,0,12957.5,95940,"release 1.3.1, the window field in metal on release 1.3 with the mended ECO script and the equivalence reference in complement: signoff/mcg_eco.toml --record from an empty folder at 9857e17 passed 30 checks (figures committed as 5549185); --release from a second empty folder at 5549185 passed 31 checks with pending empty; ATPG on the ECO netlist 97.73% test coverage"
