@@ -284,10 +284,13 @@ those of their own draw.
        instead of low, so the core takes a configuration one ``clk_core``
        cycle later.
      - The ring side holds the word still while its request is high, so the
-       same value is taken. A ``CONFIG`` write reaches the core within a few
-       cycles of both clocks (interface document, Register ring), and one
-       cycle more on an asynchronous handshake is inside that.
-     - No run.
+       same value is taken, one ``clk_core`` cycle late. A ``CONFIG`` value
+       must reach the core within 7 ``clk_ring`` cycles, 28 ns at the rated
+       clocks, of the edge at which the write request arrives (interface
+       description, Register ring). No run has measured the design's worst
+       case over the ring phases with that cycle added, so the delay is not
+       shown to stay inside the figure. Not shown to be harmless.
+     - No run. Open.
 
 Deliberate test bugs
 --------------------

@@ -184,9 +184,28 @@ Known limits and misses
 
 The timing of the untouched endpoints against release 1.3's is the flow's,
 and it moved by up to 17.8 ps through the new wires' coupling (run
-eco3-window-select). Release 1.4 holds the same function in a new layout,
-so release 1.3.1 matters only where the chip keeps release 1.3's base
-layers. No further DRC draw was run on the ECO's layout.
+eco3-window-select). A chip takes release 1.3.1 only where it must keep
+release 1.3's base layers. No further DRC draw was run on the ECO's layout.
+
+Release 1.3.1 keeps three faults that release 1.4 mends, and release 1.3 has
+the same three.
+
+* A core reset after an isolation in mid-block takes the rest of that block
+  as a new block, since the mid-block flop in ``mcg_power_control`` clears
+  on isolation alone. For example, with both resets released and ``CONFIG``
+  at 0x209, take beats 0 to 147 of a block. Then, counting from the next
+  cycle as 0, hold ``in_valid`` low, raise ``cmp_iso_en`` at cycle 0 and
+  drop it at cycle 20, hold ``cmp_rst_n`` low from cycle 21 to cycle 24, and
+  send beats 148 to 511 from cycle 30. Beat 148 is taken as beat 0 of a
+  new block, so about 2,900 records of the old block's bytes go to the
+  encoder, ``BLOCKS`` counts one more and ``FRAMING`` one. Release 1.4 drops beats 148 to 511, as the integration
+  notes require for a core reset alone.
+* Its sign-off and views/eco/mcg_shift.sdc hold ``scan_en`` at 1 in the
+  shift mode, so ``scan_en``'s paths to the scan flops, the clock gates'
+  test enables and the scan output clamps are timed in no mode.
+* Rank's assertion ``block_enabled`` stops a simulation when a ``CONFIG``
+  value with the engine off reaches the core between a block's beat 0 and
+  its first position, which is legal input.
 
 Release 1.3
 -----------
@@ -682,9 +701,11 @@ Known limits
 Listed misses
 ~~~~~~~~~~~~~
 
-* Seed 2's mutant 97 changes records but no bench run makes it show; the
-  other five survivors of three draws change nothing a bench run can reach
-  (Checks beyond sign-off, Mutants the bench can't catch).
+* Seed 2's mutant 97 changes records but no bench run makes it show, and
+  seed 3's mutant 98 takes a configuration one ``clk_core`` cycle late,
+  which is not shown to stay inside the interface's figure. The other four
+  survivors of three draws change nothing a bench run can reach (Checks
+  beyond sign-off, Mutants the bench can't catch).
 * The global route's overflow is not zero, and 110 tracks of it lie
   over macro edges.
 
